@@ -1,0 +1,343 @@
+Hermippe-DEMOD specification
+============================
+
+Hermippe-DEMOD is a four-aperture DPSK uplink demodulator. It takes one
+complex sample per aperture per ``clk_dsp`` cycle from the ADC capture block,
+combines the four apertures with adaptive weights, equalizes the combined
+signal, detects DPSK symbols, finds the frame marker and hands each
+deinterleaved codeword to the LDPC decoder on ``clk_fec``. Control and status
+travel on a daisy-chained register ring on ``clk_ring``. The block is one
+flat level (``demod``, top module ``hermippe_demod``) in IHP SG13G2 with
+eight SRAMs and about 32,000 placed cells.
+
+Ports, registers and the ring protocol are specified in ``interface.rst``.
+This document fixes the arithmetic, the pipelines, the framing, the clocking
+and resets, the floorplan and the budgets.
+
+Notation
+--------
+
+All datapath values are two's complement integers. The following operators
+are used throughout, and the reference model (``model/demod_model.py``)
+implements exactly these.
+
+============== =============================================================
+operator       meaning
+============== =============================================================
+``asr(v, s)``  arithmetic shift right, ``floor(v / 2**s)``
+``rnd(v, s)``  round half up, ``asr(v + 2**(s-1), s)``; ``rnd(v, 0) = v``
+``sat(v, w)``  clamp to ``[-2**(w-1), 2**(w-1) - 1]``
+``conj(a)``    ``(a.i, -a.q)``
+``a * b``      exact complex product ``(a.i*b.i - a.q*b.q, a.i*b.q + a.q*b.i)``
+============== =============================================================
+
+Operators on a complex value act on both components. Complex products are
+built from three real multiplies where that saves area; the result is the
+exact product in every case.
+
+Sample stream and indices
+-------------------------
+
+The block takes one sample on every ``clk_dsp`` rising edge. Aperture ``k``
+of ``smp_data`` is bits ``[16k+15:16k]``, I in the upper byte and Q in the
+lower, so ``x_k.i = smp_data[16k+15:16k+8]`` and
+``x_k.q = smp_data[16k+7:16k]``. A cycle with ``smp_valid`` low enters a zero
+sample in all four apertures; every counter advances as usual. There is no
+stall anywhere in the datapath.
+
+Samples are numbered from the release of the ``clk_dsp`` reset. Let ``E0`` be
+the first rising edge of ``clk_dsp`` at which ``rst_dsp_n`` is sampled high by
+the reset synchronizer (the input must rise at least 1 ns before ``E0``).
+The sample presented at the third rising edge, ``E0`` counted as the first,
+is sample ``n = 0``. Every quantity of a sample index ``n < 0`` is zero.
+
+Windows are 256 samples: window ``m`` holds samples ``256m`` to ``256m+255``,
+and ``j = n mod 256`` is the position in the window. Symbols are pairs of
+samples: symbol slot ``s`` holds samples ``2s`` and ``2s+1``.
+
+Combiner
+--------
+
+Weights are complex, 10 bits per component, with ``256`` standing for 1.0.
+Every weight resets to ``(64, 0)``. For each window ``m`` the combiner uses
+one set of active weights ``w_k(m)``::
+
+    y[n] = sat(rnd(sum_k w_k(m) * x_k[n], 8), 10)      n in window m
+
+The sum is exact (20 bits). ``y`` is 10 bits per component.
+
+Estimator
+---------
+
+Window writer
+  Sample ``n`` (the raw 64-bit input word, zero for an invalid cycle) is
+  written at address ``j`` of ``xbank(m mod 2)``, and ``y[n]`` at address
+  ``j`` of ``ybank(m mod 2)`` as ``{6'b0, y.i, 6'b0, y.q}``. A bank's
+  written flag is cleared by reset and set when all 256 addresses of a window
+  have been written since the reset.
+
+Correlator
+  During window ``m + 1`` the correlator reads the bank pair of window ``m``,
+  one address per cycle in address order, and computes for each aperture::
+
+      xr = sat(rnd(x_k[n], 2), 6)
+      yr = sat(rnd(y[n], 4), 6)
+      c_k(m) = sum over the window of xr * conj(yr)        (21 bits exact)
+
+  The four results and a valid flag are loaded into the result registers
+  within the first 32 cycles of window ``m + 2``. The valid flag is the
+  written flag of the bank that was read, sampled when the correlator started
+  the window, so a window with an unwritten bank gives an invalid result and
+  leaves the old results in place. The correlator never reads the bank that
+  the window writer is writing.
+
+Normalization
+  With the result registers, a common exponent is formed::
+
+      v  = OR over k and components of (c < 0 ? ~c : c)     (20 bits)
+      e  = max(0, bitlength(v) - 8)
+      t_k = sat(asr(conj(c_k), e), 10)
+
+  so the largest component of ``t`` lies in ``[-256, 255]``.
+
+Shared update
+  A free-running 4-bit counter ``u`` counts every cycle from zero at reset.
+  Its low two bits are the phase and its high two bits the aperture
+  ``a = u[3:2]``. At phase 0 the operand register loads ``c_a``, ``e``, the
+  valid flag and the active weight ``w_a``. At phase 3, if the operand is
+  valid and ``EST_EN`` is set, only shadow weight ``a`` loads::
+
+      shadow_a = sat(w_a + asr(t_a - w_a, EST_MU), 10)
+
+  The result does not depend on how often it repeats within a window, since
+  ``t_a`` and ``w_a`` are constant between result loads and window
+  boundaries.
+
+Window boundary
+  At the boundary between windows ``m`` and ``m + 1`` every shadow weight is
+  copied to its active weight, and sample ``256(m+1)`` is the first combined
+  with the new weights. The result registers change only in the first 32
+  cycles of a window, so the shadows copied at the end of window ``m`` are
+  the update of ``c(m-2)`` (if valid) applied to ``w(m)``::
+
+      w_k(m+1) = sat(w_k(m) + asr(t_k(m-2) - w_k(m), EST_MU), 10)   if valid
+      w_k(m+1) = w_k(m)                                             otherwise
+
+  With ``EST_EN`` clear the shadows keep their values and the active weights
+  stay constant.
+
+The operand register is the only source of the update path and loads only at
+phase 0; the shadow weight of aperture ``a`` loads only at phase 3 of slot
+``a``, three edges later. The path from the operand register to the shadow
+registers is a multicycle path of setup 3 and hold 2 (see `Multicycle path`_).
+
+Equalizer
+---------
+
+The equalizer is a complex T/2-spaced feed-forward filter of ``EQ_TAPS``
+taps (``T``), adapted by the constant-modulus algorithm. Each tap ``i`` keeps
+a 16-bit accumulator ``acc_i`` per component; the filter uses
+``c_i = asr(acc_i, 6)`` (10 bits, ``256`` for 1.0). At reset the centre tap
+``i = T/2`` (rounded down) is ``(16384, 0)`` and the others are zero.
+
+For output sample ``n``::
+
+    z[n]   = sat(rnd(sum_i c_i[n] * y[n-i], 8), 10)
+    mod[n] = z.i**2 + z.q**2                                 (19 bits)
+    err[n] = sat(rnd(EQ_RADIUS - mod[n], 6), 12)             (real)
+    g[n]   = sat(rnd(z[n] * err[n], 12), 10)                 (complex times real)
+    yr     = sat(rnd(y[n-i], 4), 6)
+    u_i[n] = asr(g[n] * conj(yr), EQ_MU)                     (EQ_EN set, else 0)
+
+The accumulators take one update per cycle, in sample order, saturating in
+one cycle::
+
+    acc_i[t] = sat(acc_i[t-1] + u_i[t-9], 16)
+
+so ``c_i[n]`` contains every update from samples up to ``n - 9``. The
+pipeline, counted in ``clk_dsp`` edges after the sample enters the
+equalizer's input register at edge 1:
+
+===== ===========================================================
+edge  registered at that edge
+===== ===========================================================
+1     input register and delay line (one copy per tap)
+2     product stage 1, which reads the tap registers
+3     product stage 2
+4     tap sum, rounding: ``z[n]``
+5     squares of ``z``
+6     ``err[n]``
+7     ``g[n]``
+8     update product stage 1
+9     update product stage 2 with the step shift: ``u_i[n]``
+10    saturating accumulate into ``acc_i``
+11    product stage 1 of sample ``n + 9`` reads the new tap
+===== ===========================================================
+
+The loop from the equalizer's input register to the tap register in use is
+therefore 11 cycles, within the limit of 12. The testbench measures it.
+
+Detector
+--------
+
+::
+
+    zr[n] = sat(rnd(z[n], 4), 6)
+    d[n]  = zr.i[n] * zr.i[n-2] + zr.q[n] * zr.q[n-2]        (13 bits)
+    soft  = sat(rnd(d[n], 3), 4)
+
+A negative soft value means a phase change of half a turn (bit 1). The
+detector chooses one sample of each symbol slot by the symbol phase ``p``.
+For each window ``m`` (by ``z`` index) it sums ``|d[n]|`` over even ``n``
+(``S0``) and odd ``n`` (``S1``); at the end of the window ``p`` becomes 1 if
+``S1 > S0``, 0 if ``S1 < S0``, and is unchanged if they are equal. The phase
+chosen from window ``m`` applies to the symbol slots of window ``m + 1``, and
+``p`` is 0 after reset. Symbol slot ``s`` gives one soft value,
+``soft(d[2s + p])``, with ``p`` the phase in force for window
+``floor(2s / 256)``. Exactly 128 soft values leave the detector per window,
+one every second cycle, so a frame of 2,080 symbols spans exactly 4,160
+cycles whatever the phase does.
+
+Framer
+------
+
+The hard decision of a soft value is 1 when it is negative. The sync marker
+is ``0x1ACFFC1D``, sent most significant bit first. At each symbol the last
+32 hard decisions (the oldest against bit 31) are compared with the marker,
+and the marker matches when at most ``SYNC_THR`` bits differ. A frame is the
+marker and a codeword of 2,048 symbols, 2,080 symbols in all.
+
+========= ======================================================================
+state     behaviour
+========= ======================================================================
+SEARCH    A match at symbol ``s`` moves to VERIFY, expecting the next marker to end at ``s + 2080``. No codeword is delivered.
+VERIFY    Only the expected symbol is checked. A match there moves to LOCK; a miss returns to SEARCH, which resumes at the next symbol.
+LOCK      The 2,048 symbols after each expected marker end are a codeword and are delivered. At each expected end a match clears the miss count; a miss increments it, and when it reaches ``SYNC_LOSS`` the framer returns to SEARCH without delivering that codeword and the sync-loss counter increments.
+========= ======================================================================
+
+``SYNC_LOSS`` of 0 acts as 1. The framer's outputs are the soft value, a
+codeword-symbol strobe and a first-symbol flag.
+
+Deinterleaver and buffer queue
+------------------------------
+
+Codeword symbol ``q`` (0 to 2,047) is written to word ``q mod 256``, nibble
+``floor(q / 256)`` (bits ``[4p+3:4p]``) of the frame buffer at the queue's
+write pointer, through port A with a nibble mask. Reading words 0 to 255 in
+address order gives the deinterleaved codeword: word ``a`` holds symbols
+``a + 256p`` in nibble ``p``.
+
+The four frame buffers form a queue with 3-bit pointers (``wr`` in the dsp
+domain, ``rd`` in the fec domain), passed across in Gray code. Buffer
+``wr[1:0]`` is written; the pointer advances after the codeword's last
+symbol. The queue is full when ``wr - rd = 4``. A codeword that starts while
+the queue is full is dropped whole, and the drop counter increments.
+
+``fec_reader`` reads buffer ``rd[1:0]`` on port B once ``rd`` differs from
+the synchronized ``wr``, and presents words 0 to 255 on ``dec_data`` with
+``dec_sop`` on word 0. ``rd`` advances after word 255 is accepted. The
+decoder handshake is given in ``interface.rst``.
+
+Clock controllers and test modes
+--------------------------------
+
+================= ============= =========== ======================================================
+mode              ``test_mode`` ``scan_en`` registers of each domain are clocked by
+================= ============= =========== ======================================================
+``func``          0             0           ``clk_dsp``, ``clk_fec``, ``clk_ring``
+``shift``         1             1           ``scan_clk``
+``capture``       1             0           two pulses of the domain's own clock, in the domain that ``test_occ_sel`` selects
+================= ============= =========== ======================================================
+
+Each domain's tree starts at its clock controller (``occ_dsp``, ``occ_fec``,
+``occ_ring``). A controller holds a clock gate (``sg13g2_slgcp_1``) on the
+functional clock, a clock mux whose select is ``test_mode & scan_en`` taken
+from the ports, and a pulse generator clocked by the raw functional clock.
+``test_mode``, ``scan_en`` and ``test_occ_sel`` pass two-flop synchronizers
+in the controller. With ``test_mode`` low the gate is open. With
+``test_mode`` high the gate is closed except for exactly two cycles after a
+synchronized fall of ``scan_en``, and only in the controller that
+``test_occ_sel`` selects (01 dsp, 10 fec, 11 ring, 00 none). Controller flops
+are not on scan chains.
+
+The switches are glitch-free under this tester protocol:
+
+* ``test_mode`` changes only while ``scan_en`` is low.
+* ``scan_en`` changes only while ``scan_clk`` is low, at least 320 ns after
+  ``test_mode`` rose.
+* ``scan_en`` stays low for at least 320 ns in capture, which covers the
+  synchronizers, arming and both pulses at ``clk_ring``.
+* ``test_occ_sel`` is stable from 320 ns before the fall of ``scan_en`` until
+  320 ns after it.
+
+In ``shift`` and ``capture`` the reset synchronizers are bypassed, so each
+reset is taken from its pin.
+
+Resets
+------
+
+Each reset is active low, asserted asynchronously in its own domain and
+released through a two-flop synchronizer there. Every other domain receives
+it as a partner reset, through an asynchronous-assert synchronizer followed
+by one register of the receiving clock, so that it asserts and releases on
+that clock's edges and a short pulse is not lost. Each reset must be held low
+for at least 120 ns (three ``clk_ring`` periods).
+
+=============== ================================================================================ =============================================================
+reset           own domain                                                                       as a partner reset
+=============== ================================================================================ =============================================================
+``rst_dsp_n``   weights, taps, windows and flags, detector phase, framer to SEARCH,              fec: ``rd`` to 0, the codeword being read is dropped and ``dec_valid`` falls.
+                deinterleaver idle, ``wr`` to 0, drop and sync-loss counters, dsp copy of         ring: status handshake cleared, configuration sent again when it ends.
+                the configuration to defaults
+``rst_fec_n``   reader, ``rd`` to 0, ``dec_`` outputs low, codeword counter, fec copy of the      dsp: ``wr`` to 0, the deinterleaver drops its codeword and waits for the next
+                configuration to defaults                                                          marker (the framer keeps its state). ring: as above.
+``rst_ring_n``  ring registers to defaults, ring node idle, ``ring_out_valid`` low                dsp and fec: configuration copies to defaults, handshakes cleared.
+=============== ================================================================================ =============================================================
+
+The receiving side registers its pointer comparison once more, so a partner
+reset always arrives before a cleared pointer takes effect.
+
+Multicycle path
+---------------
+
+The update path runs from the estimator's operand register to the four shadow
+weight registers. Its proof follows "High-Level Synthesis with Behavioral
+Level Multi-Cycle Path Analysis" (Section 3.2, Theorem 2): a path from a
+source register to a sink register is a multicycle path of ``N`` cycles when
+every pair of a source load and the next sink load that can observe it are
+``N`` or more cycles apart under the enable schedule. Here the only state
+that drives either enable is the 4-bit counter ``u``, which advances by one
+every cycle, and the proof covers all 16 start values, since in ``capture``
+the counter starts from a scan-loaded value.
+
+========= ================== ================================ ===================
+``u``     operand loads      shadow that loads                cycles since the operand load
+========= ================== ================================ ===================
+0, 4, 8,  yes (aperture u/4) none                             0
+12
+1, 5, 9,  no                 none                             1
+13
+2, 6, 10, no                 none                             2
+14
+3, 7, 11, no                 shadow ``u[3:2]``                3
+15
+========= ================== ================================ ===================
+
+From any start value the counter reaches a shadow load (``u[1:0] = 3``) at
+least three edges after the last operand load (``u[1:0] = 0``) and before
+the next one, and the aperture bits change only on the edge that ends phase
+3. A launch from the operand register is therefore captured three edges
+later (setup 3), and the value at the shadow input may change from one edge
+after the launch (hold 2). Only the first shadow load after reset or after a
+scan load can see an operand that was not loaded by the schedule; it then
+holds a value that is rewritten one slot later, before the next window
+boundary copies it. In ``capture`` only two pulses run, so no shadow load
+follows an operand load within a pattern, and the exception holds there too.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle, long side east-west, at 52% starting
+utilization. SRAMs form facing pairs along the north and south edges, with a
+band across the die between them in data-flow order. The region table,
+derivation and pin sides are given in ``floorplan.rst``.
