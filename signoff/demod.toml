@@ -1,0 +1,39 @@
+include = "signoff/demod.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/hermippe_demod/base/1_synth.v"
+odb = "build/flow/results/ihp-sg13g2/hermippe_demod/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/hermippe_demod/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/constraints/capture.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and the ten chains are stitched at placement"
+
+[[fault]]
+patch = "tests/faults/drop_codeword.patch"
+fails = "bench"
