@@ -98,7 +98,7 @@ Normalization
       e  = max(0, bitlength(v) - 8)
       t_k = sat(asr(conj(c_k), e), 10)
 
-  so the largest component of ``t`` lies in ``[-256, 255]``.
+  so the largest component of ``t`` lies in ``[-256, 256]``.
 
 Shared update
   A free-running 4-bit counter ``u`` counts every cycle from zero at reset.
@@ -143,13 +143,15 @@ a 16-bit accumulator ``acc_i`` per component; the filter uses
 For output sample ``n``::
 
     z[n]   = sat(rnd(sum_i c_i[n] * y[n-i], 8), 10)
-    mod[n] = z.i**2 + z.q**2                                 (19 bits)
+    mod[n] = z.i**2 + z.q**2                                 (20 bits, unsigned)
     err[n] = sat(rnd(EQ_RADIUS - mod[n], 6), 12)             (real)
     g[n]   = sat(rnd(z[n] * err[n], 12), 10)                 (complex times real)
     yr     = sat(rnd(y[n-i], 4), 6)
-    u_i[n] = asr(g[n] * conj(yr), EQ_MU)                     (EQ_EN set, else 0)
+    u_i[n] = rnd(g[n] * conj(yr), EQ_MU)                     (EQ_EN set, else 0)
 
-The accumulators take one update per cycle, in sample order, saturating in
+The update is rounded, not truncated, because a truncated update pulls every
+tap towards negative values and the taps then drift by hundreds of steps over
+a few dozen frames. The accumulators take one update per cycle, in sample order, saturating in
 one cycle::
 
     acc_i[t] = sat(acc_i[t-1] + u_i[t-9], 16)
@@ -184,9 +186,11 @@ Detector
 
     zr[n] = sat(rnd(z[n], 4), 6)
     d[n]  = zr.i[n] * zr.i[n-2] + zr.q[n] * zr.q[n-2]        (13 bits)
-    soft  = sat(rnd(d[n], 3), 4)
+    soft  = sat(asr(d[n], 4), 4)
 
 A negative soft value means a phase change of half a turn (bit 1). The
+soft value truncates, so its sign is exactly the sign of ``d`` and the hard
+decision has no offset. The
 detector chooses one sample of each symbol slot by the symbol phase ``p``.
 For each window ``m`` (by ``z`` index) it sums ``|d[n]|`` over even ``n``
 (``S0``) and odd ``n`` (``S1``); at the end of the window ``p`` becomes 1 if

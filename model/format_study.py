@@ -1,0 +1,162 @@
+#!/usr/bin/env python3
+import collections
+import dataclasses
+import math
+import multiprocessing
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from channel import run_channel
+from demod_model import (APERTURES, EQ_TAPS, EQ_UPDATE_DELAY, WINDOW_LEN, Config, Demodulator,
+                         Formats, Framer, unpack_sample)
+from make_vectors import CASES, frame_of
+
+SNR_LEVELS = (13.0, 7.0)
+FRAMES = 12
+SEED = 101
+
+VARIANTS = [
+    ("specification", Formats()),
+    ("tap accumulator 14 bits (c = acc >> 4)", Formats(tap_frac=4, tap_acc_width=14)),
+    ("tap accumulator 18 bits (c = acc >> 8)", Formats(tap_frac=8, tap_acc_width=18)),
+    ("correlator operands 5 bits", Formats(corr_x_shift=3, corr_y_shift=5, corr_width=5)),
+    ("correlator operands 7 bits", Formats(corr_x_shift=1, corr_y_shift=3, corr_width=7)),
+    ("detector zr 5 bits (soft shift 1)", Formats(det_shift=5, det_width=5, soft_shift=1)),
+    ("detector zr 7 bits (soft shift 5)", Formats(det_shift=3, det_width=7, soft_shift=5)),
+    ("soft shift 3", Formats(soft_shift=3)),
+    ("soft shift 5", Formats(soft_shift=5)),
+]
+
+
+# Same receiver without rounding or saturation, in the units of the fixed-point one.
+class FloatDemodulator:
+    def __init__(self, config):
+        self.config = config
+        self.weights = [64.0 + 0j] * APERTURES
+        self.window = []
+        self.results = {}
+        self.acc = [0j] * EQ_TAPS
+        self.acc[EQ_TAPS // 2] = 16384.0 + 0j
+        self.line = collections.deque([0j] * EQ_TAPS, maxlen=EQ_TAPS)
+        self.pending = collections.deque([[0j] * EQ_TAPS] * EQ_UPDATE_DELAY)
+        self.history = collections.deque([0j] * 2, maxlen=2)
+        self.phase = 0
+        self.sums = [0.0, 0.0]
+        self.pair = []
+        self.framer = Framer(config)
+        self.n = 0
+
+    def end_of_window(self, m):
+        self.results[m] = [
+            sum((x[k] / 4) * (y / 16).conjugate() for x, y in self.window) for k in range(APERTURES)
+        ]
+        self.window = []
+        source = self.results.pop(m - 2, None)
+        if source is None:
+            return
+        largest = max(max(abs(c.real), abs(c.imag)) for c in source)
+        e = max(0, math.frexp(largest)[1] - 8) if largest > 0 else 0
+        mu = 2 ** self.config.est_mu
+        self.weights = [w + (c.conjugate() / 2 ** e - w) / mu for w, c in zip(self.weights, source)]
+
+    def step(self, valid, word):
+        n = self.n
+        x = [complex(*a) for a in unpack_sample(word)] if valid else [0j] * APERTURES
+        y = sum(w * v for w, v in zip(self.weights, x)) / 256
+        self.window.append((x, y))
+
+        self.acc = [a + u for a, u in zip(self.acc, self.pending.popleft())]
+        self.line.appendleft(y)
+        z = sum(a / 64 * v for a, v in zip(self.acc, self.line)) / 256
+        err = (self.config.eq_radius - abs(z) ** 2) / 64
+        g = z * err / 4096
+        step = 2 ** self.config.eq_mu
+        self.pending.append([g * (v / 16).conjugate() / step for v in self.line])
+
+        zr = z / 16
+        d = (zr * self.history[1].conjugate()).real
+        self.history.appendleft(zr)
+        self.sums[n % 2] += abs(d)
+        self.pair.append(d)
+        if n % 2 == 1:
+            self.framer.step(n // 2, self.pair[self.phase] / 8)
+            self.pair = []
+        if n % WINDOW_LEN == WINDOW_LEN - 1:
+            if self.sums[1] != self.sums[0]:
+                self.phase = int(self.sums[1] > self.sums[0])
+            self.sums = [0.0, 0.0]
+            self.end_of_window(n // WINDOW_LEN)
+        self.n += 1
+
+    def run(self, samples):
+        for valid, word in samples:
+            self.step(valid, word)
+        return self.framer.codewords
+
+
+def measure(job):
+    label, formats, snr = job
+    params = dataclasses.replace(CASES["workload"], seed=SEED, frames=FRAMES, snr_db=snr)
+    channel = run_channel(params)
+    if formats is None:
+        codewords = FloatDemodulator(Config()).run(channel.samples)
+    else:
+        codewords = Demodulator(Config(), formats).run(channel.samples)
+    bits = 0
+    errors = 0
+    for codeword in codewords:
+        sent = channel.codeword_bits[frame_of(channel, codeword.first_symbol)]
+        bits += len(sent)
+        errors += sum(int(s < 0) != int(b) for s, b in zip(codeword.symbols, sent))
+    return label, snr, len(codewords), errors, bits
+
+
+def update_statistics():
+    channel = run_channel(CASES["workload"])
+    demod = Demodulator()
+    counts = collections.Counter()
+    compute = demod.equalizer.updates
+
+    def counted(z):
+        terms = compute(z)
+        for term in terms:
+            counts.update(term)
+        return terms
+
+    demod.equalizer.updates = counted
+    demod.run(channel.samples)
+    total = sum(counts.values())
+    print(f"workload case, update terms: {100 * counts[0] / total:.0f}% are 0, "
+          f"{100 * counts[-1] / total:.0f}% are -1, "
+          f"{100 * (total - counts[0] - counts[-1]) / total:.0f}% other")
+    print(f"workload case, final taps: {demod.equalizer.coefficients()}")
+
+
+def main():
+    jobs = [("floating point", None, snr) for snr in SNR_LEVELS]
+    jobs += [(label, formats, snr) for label, formats in VARIANTS for snr in SNR_LEVELS]
+    with multiprocessing.Pool(4) as pool:
+        results = pool.map(measure, jobs)
+
+    table = collections.OrderedDict()
+    for label, snr, count, errors, bits in results:
+        table.setdefault(label, {})[snr] = (count, errors, bits)
+
+    header = f"{'format':42s}" + "".join(f"  {'snr ' + format(s, 'g') + ' dB':>22s}" for s in SNR_LEVELS)
+    print(f"workload channel, seed {SEED}, {FRAMES} frames, per-aperture snr as given")
+    print("each cell: codewords delivered / hard-decision bit error rate over them")
+    print(header)
+    for label, cells in table.items():
+        row = f"{label:42s}"
+        for snr in SNR_LEVELS:
+            count, errors, bits = cells[snr]
+            rate = f"{errors / bits:.2e}" if bits else "-"
+            row += f"  {str(count) + ' / ' + rate:>22s}"
+        print(row)
+    update_statistics()
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,277 @@
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import pytest
+
+from channel import marker_bits, run_channel
+from demod_model import (CODEWORD_LEN, EQ_UPDATE_DELAY, FRAME_LEN, LOCK, SEARCH, VERIFY,
+                         Config, Demodulator, Equalizer, Framer, asr, pack_codeword,
+                         pack_sample, rnd, sat, unpack_sample)
+from make_vectors import CASES, frame_of
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+
+# operators
+
+def test_asr_floors():
+    assert asr(7, 2) == 1
+    assert asr(-1, 4) == -1
+    assert asr(-8, 2) == -2
+    assert asr(-9, 2) == -3
+    assert asr(5, 0) == 5
+    assert asr(-(1 << 20), 20) == -1
+
+
+def test_rnd_half_up():
+    assert rnd(5, 0) == 5
+    assert rnd(-5, 0) == -5
+    assert rnd(2, 2) == 1
+    assert rnd(1, 2) == 0
+    assert rnd(-2, 2) == 0
+    assert rnd(-3, 2) == -1
+    assert rnd(6, 2) == 2
+    assert rnd(-6, 2) == -1
+    assert rnd(127, 2) == 32
+    assert rnd(-128, 2) == -32
+    assert rnd(-4, 3) == 0
+    assert rnd(-5, 3) == -1
+
+
+def test_sat_limits():
+    assert sat(511, 10) == 511
+    assert sat(512, 10) == 511
+    assert sat(-512, 10) == -512
+    assert sat(-513, 10) == -512
+    assert sat(32, 6) == 31
+    assert sat(-33, 6) == -32
+    assert sat(8, 4) == 7
+    assert sat(-9, 4) == -8
+    assert sat(32767 + 1, 16) == 32767
+    assert sat(-32768 - 1, 16) == -32768
+
+
+def test_sample_word_layout():
+    apertures = [(-128, 127), (1, -1), (0x12, 0x34), (-2, 0)]
+    word = pack_sample(apertures)
+    assert word & 0xFFFF == 0x807F
+    assert (word >> 16) & 0xFFFF == 0x01FF
+    assert (word >> 32) & 0xFFFF == 0x1234
+    assert (word >> 48) & 0xFFFF == 0xFE00
+    assert unpack_sample(word) == apertures
+
+
+# equalizer update delay
+
+class ImpulseEqualizer(Equalizer):
+    def __init__(self, config, impulse_at):
+        super().__init__(config)
+        self.impulse_at = impulse_at
+        self.count = 0
+
+    def updates(self, z):
+        value = (64, -64) if self.count == self.impulse_at else (0, 0)
+        self.count += 1
+        return [value] * self.taps
+
+
+def test_equalizer_update_takes_nine_samples():
+    equalizer = ImpulseEqualizer(Config(), impulse_at=5)
+    initial = list(equalizer.acc)
+    seen = []
+    for n in range(30):
+        equalizer.step((100, 0))
+        seen.append(list(equalizer.acc))
+    first_change = next(n for n, acc in enumerate(seen) if acc != initial)
+    assert first_change == 5 + EQ_UPDATE_DELAY
+    assert seen[first_change][0] == (64, -64)
+    assert seen[first_change][1] == (16384 + 64, -64)
+    assert seen[-1] == seen[first_change]
+
+
+def test_equalizer_update_reaches_filter_at_sample_plus_nine():
+    reference = ImpulseEqualizer(Config(), impulse_at=-1)
+    probe = ImpulseEqualizer(Config(), impulse_at=5)
+    outputs = []
+    for n in range(20):
+        outputs.append((reference.step((200, 50)), probe.step((200, 50))))
+    differing = [n for n, (a, b) in enumerate(outputs) if a != b]
+    assert differing[0] == 14
+
+
+def test_equalizer_accumulator_saturates():
+    equalizer = Equalizer(Config())
+    equalizer.acc = [(32760, -32760)] * equalizer.taps
+    equalizer.accumulate([(100, -100)] * equalizer.taps)
+    assert equalizer.acc[0] == (32767, -32768)
+
+
+# deinterleaver
+
+def test_deinterleaver_packing():
+    symbols = [((q * 7) % 16) - 8 for q in range(CODEWORD_LEN)]
+    words = pack_codeword(symbols)
+    assert len(words) == 256
+    for address in (0, 1, 100, 255):
+        for p in range(8):
+            nibble = (words[address] >> (4 * p)) & 0xF
+            value = nibble - 16 if nibble >= 8 else nibble
+            assert value == symbols[address + 256 * p]
+    assert pack_codeword([-1] * CODEWORD_LEN)[17] == 0xFFFFFFFF
+    assert pack_codeword([7] + [0] * (CODEWORD_LEN - 1))[0] == 0x00000007
+    assert pack_codeword([0] * 256 + [-8] + [0] * (CODEWORD_LEN - 257))[0] == 0x00000080
+
+
+# framer
+
+def soft_of(bits):
+    return [-5 if bit else 5 for bit in bits]
+
+
+def frame_stream(rng, frames, corrupt=()):
+    stream = soft_of(rng.getrandbits(1) for _ in range(500))
+    payloads = []
+    for frame in range(frames):
+        marker = marker_bits()
+        for position in corrupt[frame] if frame < len(corrupt) else ():
+            marker[position] ^= 1
+        payload = [rng.getrandbits(1) for _ in range(CODEWORD_LEN)]
+        payloads.append(payload)
+        stream += soft_of(marker) + soft_of(payload)
+    return stream, payloads
+
+
+def run_framer(stream, config=None):
+    framer = Framer(config or Config())
+    for symbol, soft in enumerate(stream):
+        framer.step(symbol, soft)
+    return framer
+
+
+def test_framer_search_verify_lock():
+    stream, payloads = frame_stream(random.Random(1), 4)
+    framer = run_framer(stream)
+    first_end = 500 + 31
+    assert framer.transitions == [(first_end, VERIFY), (first_end + FRAME_LEN, LOCK)]
+    assert len(framer.codewords) == 3
+    for index, codeword in enumerate(framer.codewords):
+        assert codeword.first_symbol == first_end + FRAME_LEN * (index + 1) + 1
+        assert [int(s < 0) for s in codeword.symbols] == payloads[index + 1]
+
+
+def test_framer_threshold():
+    three = [[0, 5, 9]] + [[]] * 3
+    stream, _ = frame_stream(random.Random(2), 4, corrupt=three)
+    assert run_framer(stream).transitions[0] == (531, VERIFY)
+
+    four = [[0, 5, 9, 30]] + [[]] * 3
+    stream, _ = frame_stream(random.Random(2), 4, corrupt=four)
+    assert run_framer(stream).transitions[0] == (531 + FRAME_LEN, VERIFY)
+
+
+def test_framer_verify_miss_returns_to_search():
+    corrupt = [[], list(range(8)), [], []]
+    stream, _ = frame_stream(random.Random(3), 4, corrupt=corrupt)
+    framer = run_framer(stream)
+    assert framer.transitions[:3] == [(531, VERIFY), (531 + FRAME_LEN, SEARCH),
+                                      (531 + 2 * FRAME_LEN, VERIFY)]
+    assert framer.transitions[3] == (531 + 3 * FRAME_LEN, LOCK)
+
+
+def test_framer_flywheel_and_loss():
+    corrupt = [[], [], list(range(8)), list(range(8)), list(range(8)), [], [], []]
+    stream, payloads = frame_stream(random.Random(4), 8, corrupt=corrupt)
+    framer = run_framer(stream)
+    delivered = [(c.first_symbol - 500 - 32) // FRAME_LEN for c in framer.codewords]
+    assert delivered == [1, 2, 3, 6, 7]
+    assert framer.loss_count == 1
+    assert (531 + 4 * FRAME_LEN, SEARCH) in framer.transitions
+    for codeword in framer.codewords:
+        frame = (codeword.first_symbol - 500 - 32) // FRAME_LEN
+        assert [int(s < 0) for s in codeword.symbols] == payloads[frame]
+
+
+def test_framer_sync_loss_zero_acts_as_one():
+    corrupt = [[], [], list(range(8)), [], []]
+    stream, _ = frame_stream(random.Random(5), 5, corrupt=corrupt)
+    framer = run_framer(stream, Config(sync_loss=0))
+    assert framer.loss_count == 1
+    assert [(c.first_symbol - 532) // FRAME_LEN for c in framer.codewords] == [1, 4]
+
+
+def test_soft_zero_is_hard_zero():
+    framer = Framer(Config())
+    for symbol, bit in enumerate(marker_bits()):
+        framer.step(symbol, -1 if bit else 0)
+    assert framer.state == VERIFY
+
+
+# estimator window timing
+
+def test_weights_hold_until_window_three():
+    channel = run_channel(CASES["gaps"])
+    demod = Demodulator()
+    for valid, word in channel.samples[:5 * 256]:
+        demod.step(valid, word)
+    history = demod.estimator.weight_history
+    assert history[0] == history[1] == history[2] == [(64, 0)] * 4
+    assert history[3] != history[2]
+
+
+def test_estimator_disabled_keeps_weights():
+    channel = run_channel(CASES["gaps"])
+    demod = Demodulator(Config(est_en=0))
+    for valid, word in channel.samples[:6 * 256]:
+        demod.step(valid, word)
+    assert all(w == [(64, 0)] * 4 for w in demod.estimator.weight_history)
+
+
+# whole receiver on the workload
+
+@pytest.fixture(scope="module")
+def workload():
+    channel = run_channel(CASES["workload"])
+    demod = Demodulator()
+    codewords = demod.run(channel.samples)
+    return channel, demod, codewords
+
+
+def test_workload_locks_by_third_frame(workload):
+    channel, demod, codewords = workload
+    assert len(codewords) >= 8
+    assert frame_of(channel, codewords[0].first_symbol) <= 2
+    assert demod.framer.loss_count == 0
+    spacing = [b.first_symbol - a.first_symbol for a, b in zip(codewords, codewords[1:])]
+    assert set(spacing) == {FRAME_LEN}
+
+
+def test_workload_hard_decisions_equal_sent_bits(workload):
+    channel, _, codewords = workload
+    for codeword in codewords:
+        sent = channel.codeword_bits[frame_of(channel, codeword.first_symbol)]
+        assert [int(s < 0) for s in codeword.symbols] == [int(b) for b in sent]
+
+
+def test_workload_vectors_match_model(workload):
+    channel, _, codewords = workload
+    folder = os.path.join(ROOT, "tests", "cases", "workload")
+    with open(os.path.join(folder, "meta.hex")) as handle:
+        meta = [int(line, 16) for line in handle]
+    with open(os.path.join(folder, "codewords.hex")) as handle:
+        words = [int(line, 16) for line in handle]
+    with open(os.path.join(folder, "samples.hex")) as handle:
+        lines = handle.read().split()
+    assert meta[0] == len(lines) == len(channel.samples)
+    assert meta[1] == len(codewords)
+    assert meta[2] == frame_of(channel, codewords[0].first_symbol)
+    assert meta[4] == CASES["workload"].frames
+    assert meta[5] == 0
+    assert all(len(line) == 17 for line in lines)
+    assert int(lines[1000], 16) == (channel.samples[1000][0] << 64) | channel.samples[1000][1]
+    expected = []
+    for codeword in codewords:
+        expected += pack_codeword(codeword.symbols)
+    assert words == expected
