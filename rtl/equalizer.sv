@@ -1,0 +1,284 @@
+module equalizer #(
+  parameter int EQ_TAPS = 3
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [19:0] y,
+  input  logic        y_live,
+  input  logic        eq_en,
+  input  logic [3:0]  eq_mu,
+  input  logic [15:0] eq_radius,
+  output logic [19:0] z,
+  output logic        z_live
+);
+
+  localparam int CENTRE = EQ_TAPS / 2;
+  localparam int SUM_W = 22 + $clog2(EQ_TAPS);
+
+  function automatic logic signed [31:0] sat(input logic signed [31:0] v, input int width);
+    logic signed [31:0] high;
+    logic signed [31:0] low;
+    high = (32'sd1 <<< (width - 1)) - 32'sd1;
+    low = -(32'sd1 <<< (width - 1));
+    if (v > high) begin
+      return high;
+    end else if (v < low) begin
+      return low;
+    end
+    return v;
+  endfunction
+
+  // lms update of one sample, straight from the formulas, for the loop check
+  function automatic logic signed [31:0] lms_update(input logic [19:0] z_word, input logic [19:0] y_word,
+                                                    input logic [15:0] radius, input logic [3:0] mu,
+                                                    input logic enable, input logic imag);
+    int zi;
+    int zq;
+    int modulus;
+    int err;
+    int gi;
+    int gq;
+    int ri;
+    int rq;
+    int v;
+    zi = int'($signed(z_word[19:10]));
+    zq = int'($signed(z_word[9:0]));
+    modulus = zi * zi + zq * zq;
+    err = sat((int'(radius) - modulus + 32) >>> 6, 12);
+    gi = sat((zi * err + 2048) >>> 12, 10);
+    gq = sat((zq * err + 2048) >>> 12, 10);
+    ri = sat((int'($signed(y_word[19:10])) + 8) >>> 4, 6);
+    rq = sat((int'($signed(y_word[9:0])) + 8) >>> 4, 6);
+    v = imag ? gq * ri - gi * rq : gi * ri + gq * rq;
+    if (!enable) begin
+      return 0;
+    end else if (mu == 4'd0) begin
+      return v;
+    end
+    return (v + (1 <<< (int'(mu) - 1))) >>> mu;
+  endfunction
+
+  // delay line, one entry per tap plus one for the product stage
+  logic signed [9:0] line_i [EQ_TAPS+1];
+  logic signed [9:0] line_q [EQ_TAPS+1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i <= EQ_TAPS; i++) begin
+        line_i[i] <= '0;
+        line_q[i] <= '0;
+      end
+    end else begin
+      line_i[0] <= y[19:10];
+      line_q[0] <= y[9:0];
+      for (int i = 1; i <= EQ_TAPS; i++) begin
+        line_i[i] <= line_i[i-1];
+        line_q[i] <= line_q[i-1];
+      end
+    end
+  end
+
+  // rounded samples for the update, taken from the end of the delay line
+  // entry 5 - EQ_TAPS + i holds y[n-i] when g[n] is registered
+  logic signed [5:0] round_i [5];
+  logic signed [5:0] round_q [5];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 5; p++) begin
+        round_i[p] <= '0;
+        round_q[p] <= '0;
+      end
+    end else begin
+      round_i[0] <= 6'(sat((32'(line_i[EQ_TAPS]) + 32'sd8) >>> 4, 6));
+      round_q[0] <= 6'(sat((32'(line_q[EQ_TAPS]) + 32'sd8) >>> 4, 6));
+      for (int p = 1; p < 5; p++) begin
+        round_i[p] <= round_i[p-1];
+        round_q[p] <= round_q[p-1];
+      end
+    end
+  end
+
+  // filter products
+  logic signed [15:0] acc_i [EQ_TAPS];
+  logic signed [15:0] acc_q [EQ_TAPS];
+  logic signed [20:0] prod_1 [EQ_TAPS];
+  logic signed [20:0] prod_2 [EQ_TAPS];
+  logic signed [20:0] prod_3 [EQ_TAPS];
+
+  for (genvar i = 0; i < EQ_TAPS; i++) begin : g_filter
+    logic signed [9:0]  coef_i;
+    logic signed [9:0]  coef_q;
+    logic signed [9:0]  pre_coef;
+    logic signed [10:0] pre_diff;
+    logic signed [10:0] pre_sum;
+    logic signed [10:0] pre_sample;
+
+    assign coef_i = acc_i[i][15:6];
+    assign coef_q = acc_q[i][15:6];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pre_coef <= '0;
+        pre_diff <= '0;
+        pre_sum <= '0;
+        pre_sample <= '0;
+        prod_1[i] <= '0;
+        prod_2[i] <= '0;
+        prod_3[i] <= '0;
+      end else begin
+        pre_coef <= coef_i;
+        pre_diff <= 11'(coef_q) - 11'(coef_i);
+        pre_sum <= 11'(coef_i) + 11'(coef_q);
+        pre_sample <= 11'(line_i[i]) + 11'(line_q[i]);
+        prod_1[i] <= pre_coef * pre_sample;
+        prod_2[i] <= line_i[i+1] * pre_diff;
+        prod_3[i] <= line_q[i+1] * pre_sum;
+      end
+    end
+  end
+
+  // tap sum and rounding
+  // the sums are exact in SUM_W bits, so the partial sums may wrap
+  logic signed [SUM_W-1:0] sum_i;
+  logic signed [SUM_W-1:0] sum_q;
+
+  always_comb begin
+    sum_i = SUM_W'(128);
+    sum_q = SUM_W'(128);
+    for (int i = 0; i < EQ_TAPS; i++) begin
+      sum_i = sum_i + SUM_W'(prod_1[i]) - SUM_W'(prod_3[i]);
+      sum_q = sum_q + SUM_W'(prod_1[i]) + SUM_W'(prod_2[i]);
+    end
+  end
+
+  // modulus error and gradient
+  logic signed [9:0]  z_i;
+  logic signed [9:0]  z_q;
+  logic [18:0]        z_square_i;
+  logic [18:0]        z_square_q;
+  logic [18:0]        square_i;
+  logic [18:0]        square_q;
+  logic signed [9:0]  err_z_i;
+  logic signed [9:0]  err_z_q;
+  logic signed [9:0]  grad_z_i;
+  logic signed [9:0]  grad_z_q;
+  logic signed [11:0] err_a;
+  logic signed [11:0] err_b;
+  logic signed [20:0] radius_error;
+  logic signed [21:0] grad_prod_i;
+  logic signed [21:0] grad_prod_q;
+  logic signed [9:0]  grad_i;
+  logic signed [9:0]  grad_q;
+  logic [3:0]         live;
+
+  assign z_square_i = z_i * z_i;
+  assign z_square_q = z_q * z_q;
+  assign radius_error = $signed({5'd0, eq_radius}) - $signed({2'd0, square_i}) - $signed({2'd0, square_q});
+  assign grad_prod_i = grad_z_i * err_a;
+  assign grad_prod_q = grad_z_q * err_b;
+  assign grad_i = 10'(sat((32'(grad_prod_i) + 32'sd2048) >>> 12, 10));
+  assign grad_q = 10'(sat((32'(grad_prod_q) + 32'sd2048) >>> 12, 10));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      z_i <= '0;
+      z_q <= '0;
+      square_i <= '0;
+      square_q <= '0;
+      err_z_i <= '0;
+      err_z_q <= '0;
+      err_a <= '0;
+      err_b <= '0;
+      grad_z_i <= '0;
+      grad_z_q <= '0;
+      live <= '0;
+    end else begin
+      z_i <= 10'(sat(32'(sum_i >>> 8), 10));
+      z_q <= 10'(sat(32'(sum_q >>> 8), 10));
+      square_i <= z_square_i;
+      square_q <= z_square_q;
+      err_z_i <= z_i;
+      err_z_q <= z_q;
+      err_a <= 12'(sat((32'(radius_error) + 32'sd32) >>> 6, 12));
+      err_b <= 12'(sat((32'(radius_error) + 32'sd32) >>> 6, 12));
+      grad_z_i <= err_z_i;
+      grad_z_q <= err_z_q;
+      live <= {live[2:0], y_live};
+    end
+  end
+
+  assign z = {z_i, z_q};
+
+  // assertions run from the first edge after reset
+  logic checking;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b0;
+    end else begin
+      checking <= 1'b1;
+    end
+  end
+  assign z_live = live[3];
+
+  // update products, step and saturating accumulate
+  for (genvar i = 0; i < EQ_TAPS; i++) begin : g_update
+    localparam int P = 5 - EQ_TAPS + i;
+    localparam logic signed [15:0] ACC_RESET = (i == CENTRE) ? 16'sd16384 : 16'sd0;
+
+    logic signed [9:0]  g_i;
+    logic signed [9:0]  g_q;
+    logic signed [16:0] upd_prod_1;
+    logic signed [16:0] upd_prod_2;
+    logic signed [16:0] upd_prod_3;
+    logic signed [16:0] step_i;
+    logic signed [16:0] step_q;
+    logic signed [10:0] g_sum;
+    logic signed [6:0]  r_sum;
+    logic signed [6:0]  r_diff;
+    logic signed [17:0] half_step;
+    logic signed [17:0] full_i;
+    logic signed [17:0] full_q;
+
+    assign g_sum = 11'(g_i) + 11'(g_q);
+    assign r_sum = 7'(round_i[P]) + 7'(round_q[P]);
+    assign r_diff = 7'(round_i[P]) - 7'(round_q[P]);
+    assign half_step = eq_mu == 4'd0 ? 18'sd0 : 18'sd1 <<< (eq_mu - 4'd1);
+    assign full_i = 18'(upd_prod_1) - 18'(upd_prod_3) + half_step;
+    assign full_q = 18'(upd_prod_1) - 18'(upd_prod_2) + half_step;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        g_i <= '0;
+        g_q <= '0;
+        upd_prod_1 <= '0;
+        upd_prod_2 <= '0;
+        upd_prod_3 <= '0;
+        step_i <= '0;
+        step_q <= '0;
+        acc_i[i] <= ACC_RESET;
+        acc_q[i] <= '0;
+      end else begin
+        g_i <= grad_i;
+        g_q <= grad_q;
+        upd_prod_1 <= round_i[P] * g_sum;
+        upd_prod_2 <= g_i * r_sum;
+        upd_prod_3 <= g_q * r_diff;
+        step_i <= eq_en ? 17'(full_i >>> eq_mu) : 17'sd0;
+        step_q <= eq_en ? 17'(full_q >>> eq_mu) : 17'sd0;
+        acc_i[i] <= 16'(sat(32'(acc_i[i]) + 32'(step_i), 16));
+        acc_q[i] <= 16'(sat(32'(acc_q[i]) + 32'(step_q), 16));
+      end
+    end
+
+    // the update from z[n] reaches the tap ten edges after y[n] enters the delay line
+    lms_loop_i : assert property (@(posedge clk) disable iff (!checking)
+      acc_i[i] == 16'(sat(32'($past(acc_i[i])) + lms_update($past(z, 6), {$past(line_i[i], 9), $past(line_q[i], 9)},
+                                                            $past(eq_radius, 5), $past(eq_mu, 2), $past(eq_en, 2), 1'b0), 16)));
+    lms_loop_q : assert property (@(posedge clk) disable iff (!checking)
+      acc_q[i] == 16'(sat(32'($past(acc_q[i])) + lms_update($past(z, 6), {$past(line_i[i], 9), $past(line_q[i], 9)},
+                                                            $past(eq_radius, 5), $past(eq_mu, 2), $past(eq_en, 2), 1'b1), 16)));
+  end
+
+endmodule
