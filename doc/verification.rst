@@ -1,0 +1,166 @@
+Hermippe-DEMOD verification
+===========================
+
+The top-level testbench ``tb/hermippe_demod_tb.sv`` (module
+``hermippe_demod_tb``) drives ``hermippe_demod`` through its ports only and
+checks it against the vectors that the reference model writes to
+``tests/cases/``. One build serves every run, and the plusarg ``+test`` selects
+the run. Every run has a watchdog, counts its checks, and ends with
+``BENCH PASS`` only when it made at least one check and none failed.
+
+Stimulus
+--------
+
+The clocks run at their periods with fixed phase offsets, so that no two
+domains share edges. ``+period_ns`` sets the ``clk_dsp`` period.
+
+========== ========= ====================== =====================================
+clock      period    first rising edge      notes
+========== ========= ====================== =====================================
+clk_dsp    7.518 ns  0.370 ns
+clk_fec    10 ns     3.050 ns               random in ``reset_random``
+clk_ring   40 ns     11.700 ns              random in ``reset_random``
+scan_clk   40 ns     25.3 ns                toggles in the ``ring`` run only
+========== ========= ====================== =====================================
+
+Inputs change 1 ns after a ``clk_dsp`` or ``clk_fec`` rising edge and 5 ns
+after a ``clk_ring`` rising edge. Outputs are sampled 0.1 ns (``clk_fec``) or
+0.2 ns (``clk_ring``) before the edge at which they are taken. The test pins
+stay at ``func``.
+
+At power-up the three resets fall 20 ns after time zero, so that
+asynchronous resets see an edge as they would when leaving X, and rise at
+220 ns (``rst_ring_n``), 253 ns (``rst_fec_n``) and about 284 ns
+(``rst_dsp_n``). Every later pulse is 120 ns long unless a run says otherwise.
+The release of ``rst_dsp_n`` is kept at least 1 ns ahead of the next
+``clk_dsp`` edge, which is ``E0``. Line ``n`` of ``samples.hex`` is presented
+at rising edge ``E0 + 2 + n``, and zero samples are presented before it and
+after the end of the file. A ``clk_dsp`` reset restarts the file from
+``n = 0``.
+
+Unless a run says otherwise, ``dec_ready`` is low in every ``clk_fec`` cycle
+whose index modulo 8 is 5 and high otherwise (the ready pattern). This keeps up
+with the block by a wide margin, because a codeword of 256 words needs 293
+``clk_fec`` cycles against 3,127 per frame. After every reset, ``dec_ready`` is
+forced high for the first eight ``clk_fec`` cycles.
+
+Scoreboard and monitors
+-----------------------
+
+A codeword is 256 transfers beginning with ``dec_sop``. Each complete codeword
+must equal an expected codeword of ``codewords.hex`` at or after the next
+expected index, so codewords are never repeated or reordered. A skipped
+expected codeword is counted as missing, and a run allows it only where a
+reset or a full queue explains it (at most two per ``rst_fec_n`` pulse). A
+``clk_dsp`` reset restarts the expected list at its first codeword, and only
+codewords offered after the reset are held to it.
+
+The monitors also check:
+
+* ``dec_valid`` is low while ``rst_fec_n`` is low, and from the third
+  ``clk_fec`` edge of a ``rst_dsp_n`` pulse on.
+* An offered word holds its data and ``dec_sop`` until it is taken, outside
+  resets.
+* A codeword is cut short only by a reset, and no word is taken after the
+  reset without a new ``dec_sop``.
+* ``dec_`` outputs change only within 1 ns after a ``clk_fec`` rising edge,
+  or at the instant ``rst_fec_n`` falls. ``ring_out_`` outputs change only
+  after a ``clk_ring`` rising edge, or at the instant ``rst_ring_n`` falls.
+* Consecutive codewords start (``dec_sop`` first offered) 4,160 ``clk_dsp``
+  periods apart, or a whole multiple of that in the sync-loss case, within two
+  ``clk_fec`` periods.
+* Ring packets to this node come back complete, with the done bit set, one
+  ``clk_ring`` cycle after each byte, with read data or written data as the
+  register model says.
+
+Runs
+----
+
+===================================== =============================================================================
+plusargs                              checks
+===================================== =============================================================================
+``+test=workload``                    The workload case against every expected codeword, in order and complete.
+                                      Prints ``FIGURE sample_rate_pct`` (the percentage of expected codewords, from
+                                      the first that the model delivers, that arrived complete, matching and in
+                                      order). Frame spacing, then ``CW_COUNT``, ``DROP_COUNT``, ``LOSS_COUNT``,
+                                      ``STATUS`` and ``EVENT``.
+``+test=gaps``                        As workload, with the gaps case (``smp_valid`` low on some cycles).
+``+test=syncloss``                    Sync loss and reacquisition: every expected codeword, spacing in whole frames,
+                                      ``STATUS`` polled every 3 us with consistent fields, ``LOSS_COUNT`` equal to the
+                                      number of gaps and to the losses seen in ``STATUS``, ``EVENT`` bit 0 and its
+                                      clearing.
+``+test=backpressure``                ``dec_ready`` held low until the queue is full and all but the last two
+                                      codewords have met it. The four queued codewords arrive intact and in order,
+                                      ``DROP_COUNT`` equals the codewords missing at the port, ``EVENT`` bit 1 is
+                                      set. Write-1-to-clear of ``EVENT`` timed well after, well before and across
+                                      each later drop.
+``+test=reset_dsp``                   ``rst_dsp_n`` alone for 120 ns at the first, middle and last nibble of a
+                                      codeword being written and at its pointer advance. A ring read of ``CONTROL``
+                                      in the first ``clk_ring`` cycle after each release, and a new sample stream from
+                                      the first edge. ``STATUS``, ``DROP_COUNT`` and ``LOSS_COUNT`` cleared, the
+                                      first two expected codewords after every restart.
+``+test=reset_fec``                   ``rst_fec_n`` alone in one stream, in codewords 1, 3 and 5 (first, middle and
+                                      last nibble) and at the pointer advance of codeword 7, with a ring write in the
+                                      first cycle after each release. The framer stays locked, ``CW_COUNT`` restarts,
+                                      the codeword after each nibble pulse and every codeword after the last pulse
+                                      arrive, in order and never twice.
+``+test=reset_ring``                  ``rst_ring_n`` alone at the four positions. Registers read their reset values,
+                                      and not one codeword is lost or disturbed. A read of ``ID`` in the first cycle
+                                      after each release is either answered correctly or ignored, never misread.
+``+test=reset_offsets``               Each reset 16 times for 120 ns, asserted at offsets k/16 of a ``clk_fec``
+                                      period and (5k mod 16)/16 of a ``clk_dsp`` period. ``rst_ring_n`` pulses meet
+                                      a codeword held by ``dec_ready`` low, which must stay offered. ``rst_fec_n``
+                                      pulses follow each other 300 ns apart in mid-traffic. Every ``rst_dsp_n`` pulse
+                                      meets a codeword being read with ``dec_ready`` high one cycle in four. The
+                                      output edge monitors and the scoreboard run throughout.
+``+test=reset_random +seed=N``        Two rounds of random traffic (noise or the workload, a random ready mode,
+                                      random register writes), then all three resets asserted and released in random
+                                      order at random offsets. Registers and counters at their reset values, then the
+                                      first two expected codewords. Clock phases are random too.
+``+test=ring``                        ``ID``, every rw register with all ones, zeros and a pattern (unlisted bits read
+                                      0), writes to read-only and reserved addresses, reserved reads, packets for
+                                      other nodes and done packets passed unchanged, five packets back to back,
+                                      packets cut after one to three bytes, all while ``scan_clk`` runs.
+``+test=config``                      Non-default values in every rw register, then each reset alone. After
+                                      ``rst_dsp_n`` the registers keep their values, ``DEC_HOLD`` still holds the
+                                      reader, and no codeword equals the default-configuration expectation. After
+                                      ``rst_fec_n``, ``DEC_HOLD`` holds again. ``DEC_HOLD`` set mid-codeword lets that
+                                      codeword finish and no other start. ``rst_ring_n`` releases the hold. Then
+                                      ``rst_ring_n`` in each of ten cycles after a write of ``DEC_HOLD``, after which
+                                      the reader must not hold.
+===================================== =============================================================================
+
+Limits of the testbench
+-----------------------
+
+Write-1-to-clear of ``EVENT`` meeting its hardware set in one ``clk_ring``
+cycle cannot be isolated from the ports, because a read samples a register
+only once per four-byte packet and the event's arrival varies with the status
+snapshot. The run sweeps the clear across the predicted arrival and reports the
+outcome, but checks only the clears that lie well before or well after the
+event. A cut-short packet may leave with its done bit already set, because the
+header leaves before the node can know that the packet will be cut. The
+testbench accepts either header and checks the other bytes and the absence of
+any effect. Whether a packet in the first cycle after ``rst_ring_n`` is taken
+depends on the reset synchronizer, so either outcome is accepted.
+
+Configuration values other than ``DEC_HOLD`` are seen only through the data,
+so after ``rst_dsp_n`` the testbench checks that the data differ from the
+default-configuration expectation rather than that each value is in use.
+The vectors end during the frame after the last expected codeword. The
+framer is still locked then, so it may deliver one more codeword built from
+the zero samples that follow the file. Such a codeword is reported and not
+judged.
+
+Scan shift, capture and the clock controllers are covered by their own
+simulation, not by this testbench.
+
+Diagnostics and the deliberate fault
+------------------------------------
+
+``+verbose`` reports every expected codeword as it arrives, and ``+poll``
+reports each change of ``STATUS`` during the workload and gaps runs.
+``+reset_at_zero`` holds the resets low from time zero instead of giving them
+a falling edge. ``tests/faults/drop_codeword.patch`` makes the deinterleaver
+drop one codeword start in twenty, the fifth after reset among them, and the
+workload run must then miss its figure.
