@@ -19,25 +19,30 @@ module clock_controller #(
   logic       hold;
   logic       gated_clk;
   logic       shift_select;
+  logic       control_rst_n;
+
+  // a reset pin pulsed in test mode must not open the gate, so the
+  // controller ignores its reset while test_mode is high
+  assign control_rst_n = rst_n | test_mode;
 
   // test pins into the functional clock
   sync_2ff u_test_mode_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (control_rst_n),
     .d     (test_mode),
     .q     (test_mode_sync)
   );
 
   sync_2ff u_scan_en_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (control_rst_n),
     .d     (scan_en),
     .q     (scan_en_sync)
   );
 
   sync_2ff #(.WIDTH(2)) u_occ_sel_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (control_rst_n),
     .d     (test_occ_sel),
     .q     (occ_sel_sync)
   );
@@ -47,8 +52,8 @@ module clock_controller #(
 
   // the gate latches its enable while clk is low, so an enable raised at edge k
   // passes the edges k+1 and k+2 and no other
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge control_rst_n) begin
+    if (!control_rst_n) begin
       scan_en_last <= 1'b0;
       second_pulse <= 1'b0;
       hold <= 1'b0;

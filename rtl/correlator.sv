@@ -27,9 +27,9 @@ module correlator (
   endfunction
 
   // control follows the read data; index k is the stage after read issue k
-  logic [7:2] start;
+  logic [8:2] start;
   logic [6:2] bank;
-  logic [7:2] valid;
+  logic [8:2] valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -37,9 +37,9 @@ module correlator (
       bank <= '0;
       valid <= '0;
     end else begin
-      start <= {start[6:2], read_start};
+      start <= {start[7:2], read_start};
       bank <= {bank[5:2], read_bank};
-      valid <= {valid[6:2], read_valid};
+      valid <= {valid[7:2], read_valid};
     end
   end
 
@@ -99,21 +99,21 @@ module correlator (
     end
   end
 
-  // per aperture: operands, three products and the accumulators
+  // per aperture: operands, three products, the product terms and the accumulators
   logic       acc_valid;
   logic       result_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_valid <= 1'b0;
-    end else if (start[7]) begin
-      acc_valid <= valid[7];
+    end else if (start[8]) begin
+      acc_valid <= valid[8];
     end
   end
 
   clock_gate u_result_gate (
     .clk(clk),
-    .enable(start[7] && acc_valid),
+    .enable(start[8] && acc_valid),
     .test_enable(scan_en),
     .gated_clk(result_clk)
   );
@@ -136,6 +136,8 @@ module correlator (
     logic signed [12:0] prod_1;
     logic signed [12:0] prod_2;
     logic signed [12:0] prod_3;
+    logic signed [13:0] term_i;
+    logic signed [13:0] term_q;
     logic signed [20:0] acc_i;
     logic signed [20:0] acc_q;
     logic signed [20:0] base_i;
@@ -144,8 +146,8 @@ module correlator (
     assign prod_1 = op_c * op_ab;
     assign prod_2 = op_a * op_cd_sum;
     assign prod_3 = op_b * op_cd_diff;
-    assign base_i = start[7] ? 21'sd0 : acc_i;
-    assign base_q = start[7] ? 21'sd0 : acc_q;
+    assign base_i = start[8] ? 21'sd0 : acc_i;
+    assign base_q = start[8] ? 21'sd0 : acc_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -155,6 +157,8 @@ module correlator (
         op_c <= '0;
         op_cd_sum <= '0;
         op_cd_diff <= '0;
+        term_i <= '0;
+        term_q <= '0;
         acc_i <= '0;
         acc_q <= '0;
       end else begin
@@ -164,8 +168,10 @@ module correlator (
         op_c <= yr_i;
         op_cd_sum <= 7'(yr_i) + 7'(yr_q);
         op_cd_diff <= 7'(yr_i) - 7'(yr_q);
-        acc_i <= base_i + 21'(prod_1) - 21'(prod_3);
-        acc_q <= base_q + 21'(prod_1) - 21'(prod_2);
+        term_i <= 14'(prod_1) - 14'(prod_3);
+        term_q <= 14'(prod_1) - 14'(prod_2);
+        acc_i <= base_i + 21'(term_i);
+        acc_q <= base_q + 21'(term_q);
       end
     end
 

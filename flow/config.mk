@@ -1,0 +1,69 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = hermippe_demod
+export DESIGN_NICKNAME = hermippe_demod
+
+# sources, package first
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+export VERILOG_FILES ?= $(RTL_DIR)/demod_pkg.sv \
+	$(filter-out $(RTL_DIR)/demod_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+export SDC_FILE = $(FLOW_DIR)/constraints/func.sdc
+export DEMOD_CONSTRAINTS = $(FLOW_DIR)/constraints
+
+# kit SRAMs
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist \
+	RM_IHPSG13_1P_256x32_c2_bm_bist \
+	RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_LIBS)
+export LIB_FILES = $(TYP_LIB_FILES)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7518
+
+# floorplan
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 10
+export REMOVE_ABC_BUFFERS = 1
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/size_core.tcl
+export PRE_MACRO_PLACE_TCL = $(FLOW_DIR)/scan_replace.tcl
+export SCAN_FLOP = sg13g2_sdfrbp_1
+export SCAN_EXCLUDE = occ_*
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+# Signals stay on Metal1 to Metal5: Metal1 carries only the cells' pins and the rails, so routing starts
+# on Metal2, and TopMetal1 and TopMetal2 are left to the grid and the chip.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PLACE_DENSITY = 0.58
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+# Hold repair aims 50 ps past zero, since a margin of 30 ps was seen to vanish at sign-off on this kit.
+export HOLD_SLACK_MARGIN = 0.05
+
+# clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take at most eight sinks.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export DEMOD_SDC = $(SDC_FILE)

@@ -1,0 +1,135 @@
+# Sourced by func.sdc, shift.sdc and capture.sdc, which set sdc_mode first.
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name clk_dsp -period 7.518 [get_ports clk_dsp]
+create_clock -name clk_fec -period 10.0 [get_ports clk_fec]
+create_clock -name clk_ring -period 40.0 [get_ports clk_ring]
+if {$sdc_mode eq "shift"} {
+  create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+}
+
+set_clock_uncertainty -setup 0.226 [get_clocks clk_dsp]
+set_clock_uncertainty -setup 0.3 [get_clocks clk_fec]
+set_clock_uncertainty -setup 1.2 [get_clocks clk_ring]
+if {$sdc_mode eq "shift"} {
+  set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
+}
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# test mode decode
+# The controllers' clock mux select is test_mode & scan_en taken from the ports, so these two values
+# choose the clock of every tree: func 0/0, shift 1/1 (scan_clk), capture 1/0 (functional pulses).
+set mode_pins [dict get {func {0 0} shift {1 1} capture {1 0}} $sdc_mode]
+set_case_analysis [lindex $mode_pins 0] [get_ports test_mode]
+set_case_analysis [lindex $mode_pins 1] [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_dsp clk_fec clk_ring}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {rst_* smp_* dec_ready ring_in_* scan_clk scan_en scan_in[*] test_*}]
+set_load 0.020 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# sample port
+if {$sdc_mode ne "shift"} {
+  set dsp_reference [at_mean_arrival clk_dsp]
+  set_input_delay {*}$dsp_reference -max 3.0 [get_ports {smp_data[*] smp_valid}]
+  set_input_delay {*}$dsp_reference -min 0.0 [get_ports {smp_data[*] smp_valid}]
+}
+
+# decoder port
+if {$sdc_mode ne "shift"} {
+  set fec_reference [at_mean_arrival clk_fec]
+  set_input_delay {*}$fec_reference -max 4.5 [get_ports dec_ready]
+  set_input_delay {*}$fec_reference -min 0.0 [get_ports dec_ready]
+  set_output_delay {*}$fec_reference -max 4.5 [get_ports {dec_data[*] dec_valid dec_sop}]
+  set_output_delay {*}$fec_reference -min 0.0 [get_ports {dec_data[*] dec_valid dec_sop}]
+}
+
+# register ring
+if {$sdc_mode ne "shift"} {
+  set ring_reference [at_mean_arrival clk_ring]
+  set_input_delay {*}$ring_reference -max 20.0 [get_ports {ring_in_data[*] ring_in_valid}]
+  set_input_delay {*}$ring_reference -min 0.0 [get_ports {ring_in_data[*] ring_in_valid}]
+  set_output_delay {*}$ring_reference -max 20.0 [get_ports {ring_out_data[*] ring_out_valid}]
+  set_output_delay {*}$ring_reference -min 0.0 [get_ports {ring_out_data[*] ring_out_valid}]
+}
+
+# scan chains
+if {$sdc_mode eq "shift"} {
+  set scan_reference [at_mean_arrival scan_clk]
+  set_input_delay {*}$scan_reference -max 22.0 [get_ports {scan_in[*]}]
+  set_input_delay {*}$scan_reference -min 0.0 [get_ports {scan_in[*]}]
+  set_output_delay {*}$scan_reference -max 22.0 [get_ports {scan_out[*]}]
+  set_output_delay {*}$scan_reference -min 0.0 [get_ports {scan_out[*]}]
+}
+
+# functional ports in shift
+# The tester holds the data pins still while it shifts, and no port budget applies to them in this
+# mode, so their paths are only bounded by one scan clock period.
+if {$sdc_mode eq "shift"} {
+  set held_inputs [get_ports {smp_data[*] smp_valid dec_ready ring_in_data[*] ring_in_valid}]
+  set held_outputs [get_ports {dec_data[*] dec_valid dec_sop ring_out_data[*] ring_out_valid}]
+  set_max_delay 40.0 -ignore_clock_latency -from $held_inputs
+  set_false_path -hold -from $held_inputs
+  set_max_delay 40.0 -ignore_clock_latency -to $held_outputs
+  set_false_path -hold -to $held_outputs
+}
+
+# clock domain crossings
+# The functional clocks are asynchronous. Each crossing ends in a synchronizer or a held bus, so only
+# its delay needs a bound: the faster clock's period, counted without clock latency. Hold between
+# unrelated clocks has no meaning and is dropped.
+set crossing_bounds {
+  clk_dsp clk_fec 7.518
+  clk_fec clk_dsp 7.518
+  clk_dsp clk_ring 7.518
+  clk_ring clk_dsp 7.518
+  clk_fec clk_ring 10.0
+  clk_ring clk_fec 10.0
+}
+foreach {launch capture bound} $crossing_bounds {
+  set_max_delay $bound -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+  set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+}
+
+# asynchronous resets
+# Each reset pin asserts asynchronously and is released through the synchronizers in func (and
+# directly in the test modes), so its reach is bounded by its own domain's period and its removal is
+# not timed against any clock.
+foreach {reset bound} {rst_dsp_n 7.518 rst_fec_n 10.0 rst_ring_n 40.0} {
+  set_max_delay $bound -ignore_clock_latency -from [get_ports $reset]
+  set_false_path -hold -from [get_ports $reset]
+}
+
+# capture domain select
+# test_occ_sel is static during a pattern and enters every controller through a two-flop
+# synchronizer, so it only needs a bound.
+set_max_delay 7.518 -ignore_clock_latency -from [get_ports {test_occ_sel[*]}]
+set_false_path -hold -from [get_ports {test_occ_sel[*]}]
+
+# estimator update registers
+set weight_update u_dsp/u_estimator/u_weight_update
+set estimator_operand [get_cells $weight_update/op_*]
+set estimator_shadow [get_cells $weight_update/g_shadow*weight*]
+
+# estimator weight update
+# The operand register loads only at phase 0 of the 4-bit update counter and shadow weight u[3:2]
+# loads only at phase 3, three edges later, from every one of the 16 counter values (scan-loaded ones
+# included), and the aperture bits change only on the edge that ends phase 3. The proof follows
+# "High-Level Synthesis with Behavioral Level Multi-Cycle Path Analysis", Section 3.2, Theorem 2, and
+# the specification's section "Multicycle path".
+if {$sdc_mode ne "shift"} {
+  set_multicycle_path -setup 3 -from $estimator_operand -to $estimator_shadow
+  # hold 2 keeps the hold check on the launch edge, the pair of the setup 3 above
+  set_multicycle_path -hold 2 -from $estimator_operand -to $estimator_shadow
+}

@@ -1,0 +1,7 @@
+# layer capacity
+# Metal2 carries the cells' pin access and Metal3 the pin escapes, so both keep more headroom than the upper layers.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

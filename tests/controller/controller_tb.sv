@@ -1,0 +1,338 @@
+`timescale 1ns/1ps
+
+module controller_tb;
+
+  localparam real DSP_PERIOD = 7.518;
+  localparam real FEC_PERIOD = 10.0;
+  localparam real RING_PERIOD = 40.0;
+  localparam real SCAN_PERIOD = 40.0;
+  localparam real TOLERANCE = 0.01;
+  localparam real STEP = 0.1;
+
+  // one pattern: test_mode rises at its start, four shift and capture pairs, test_mode falls,
+  // then func; the pattern length is a whole number of clk_ring and clk_fec periods plus one step
+  localparam real PATTERN = 3520.0;
+  localparam real FIRST_PATTERN = 1000.0;
+  localparam real SHIFT_START = 400.0;
+  localparam real SHIFT_LENGTH = 160.0;
+  localparam real CAPTURE_LENGTH = 520.0;
+  localparam real SELECT_CHANGE = 340.0;
+  localparam int  SCAN_PULSES = 4;
+  localparam int  CAPTURES = 4;
+
+  localparam int CLOCKS = 3;
+  localparam int EDGE_KINDS = 4;
+  localparam int MAX_BINS = 400;
+  localparam int SCAN_OFFSETS = 199;
+
+  logic       clk_dsp = 1'b0;
+  logic       clk_fec = 1'b0;
+  logic       clk_ring = 1'b0;
+  logic       scan_clk = 1'b0;
+  logic       rst_n = 1'b0;
+  logic       scan_en = 1'b0;
+  logic       test_mode = 1'b0;
+  logic [1:0] test_occ_sel = 2'b00;
+  logic       armed = 1'b0;
+  logic [2:0] clk_out;
+
+  // free-running clocks with unrelated first edges
+  initial begin
+    #0.370;
+    forever begin
+      clk_dsp = 1'b1;
+      #(DSP_PERIOD / 2.0);
+      clk_dsp = 1'b0;
+      #(DSP_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    #3.050;
+    forever begin
+      clk_fec = 1'b1;
+      #(FEC_PERIOD / 2.0);
+      clk_fec = 1'b0;
+      #(FEC_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    #11.700;
+    forever begin
+      clk_ring = 1'b1;
+      #(RING_PERIOD / 2.0);
+      clk_ring = 1'b0;
+      #(RING_PERIOD / 2.0);
+    end
+  end
+
+  // controllers
+  clock_controller #(.DOMAIN(2'b01)) occ_dsp (
+    .clk          (clk_dsp),
+    .rst_n        (rst_n),
+    .scan_clk     (scan_clk),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .test_occ_sel (test_occ_sel),
+    .clk_out      (clk_out[0])
+  );
+
+  clock_controller #(.DOMAIN(2'b10)) occ_fec (
+    .clk          (clk_fec),
+    .rst_n        (rst_n),
+    .scan_clk     (scan_clk),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .test_occ_sel (test_occ_sel),
+    .clk_out      (clk_out[1])
+  );
+
+  clock_controller #(.DOMAIN(2'b11)) occ_ring (
+    .clk          (clk_ring),
+    .rst_n        (rst_n),
+    .scan_clk     (scan_clk),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .test_occ_sel (test_occ_sel),
+    .clk_out      (clk_out[2])
+  );
+
+  // monitors
+  occ_monitor #(.DOMAIN(2'b01), .PERIOD(DSP_PERIOD), .SCAN_PERIOD(SCAN_PERIOD), .TOLERANCE(TOLERANCE)) monitor_dsp (
+    .armed        (armed),
+    .clk          (clk_dsp),
+    .clk_out      (clk_out[0]),
+    .scan_clk     (scan_clk),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .test_occ_sel (test_occ_sel)
+  );
+
+  occ_monitor #(.DOMAIN(2'b10), .PERIOD(FEC_PERIOD), .SCAN_PERIOD(SCAN_PERIOD), .TOLERANCE(TOLERANCE)) monitor_fec (
+    .armed        (armed),
+    .clk          (clk_fec),
+    .clk_out      (clk_out[1]),
+    .scan_clk     (scan_clk),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .test_occ_sel (test_occ_sel)
+  );
+
+  occ_monitor #(.DOMAIN(2'b11), .PERIOD(RING_PERIOD), .SCAN_PERIOD(SCAN_PERIOD), .TOLERANCE(TOLERANCE)) monitor_ring (
+    .armed        (armed),
+    .clk          (clk_ring),
+    .clk_out      (clk_out[2]),
+    .scan_clk     (scan_clk),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .test_occ_sel (test_occ_sel)
+  );
+
+  // phase coverage of the test pin edges
+  real periods [CLOCKS] = '{DSP_PERIOD, FEC_PERIOD, RING_PERIOD};
+  real last_rise [CLOCKS] = '{-1.0, -1.0, -1.0};
+  bit  phase_hit [EDGE_KINDS][CLOCKS][MAX_BINS];
+  bit  capture_hit [CLOCKS][MAX_BINS];
+  bit  scan_hit [2][SCAN_OFFSETS + 1];
+  int  coverage_passed = 0;
+  int  coverage_failed = 0;
+
+  always @(posedge clk_dsp) last_rise[0] = $realtime;
+  always @(posedge clk_fec) last_rise[1] = $realtime;
+  always @(posedge clk_ring) last_rise[2] = $realtime;
+
+  function automatic int phase_bin(input int clock);
+    real phase;
+    int  slot;
+    int  bin_count;
+
+    // an edge on the clock edge itself may be seen before the clock's own process has run
+    phase = $realtime - last_rise[clock];
+    if (phase > periods[clock] - 0.0005)
+      phase = 0.0;
+
+    bin_count = $rtoi(periods[clock] / STEP + 0.001);
+    slot = $rtoi(phase / STEP + 0.001);
+    if (slot >= bin_count)
+      slot = bin_count - 1;
+    return slot;
+  endfunction
+
+  task automatic mark_edge(input int kind);
+    if (armed)
+      for (int clock = 0; clock < CLOCKS; clock++)
+        phase_hit[kind][clock][phase_bin(clock)] = 1'b1;
+  endtask
+
+  always @(posedge test_mode) mark_edge(0);
+  always @(negedge test_mode) mark_edge(1);
+  always @(posedge scan_en) mark_edge(2);
+
+  always @(negedge scan_en) begin
+    mark_edge(3);
+    if (armed && test_mode && test_occ_sel != 2'b00)
+      capture_hit[test_occ_sel - 1][phase_bin(test_occ_sel - 1)] = 1'b1;
+  end
+
+  task automatic coverage_check(input bit ok, input string what);
+    if (ok) begin
+      coverage_passed++;
+    end else begin
+      coverage_failed++;
+      $display("FAIL coverage: %s", what);
+    end
+  endtask
+
+  function automatic int bins_missed(input int kind, input int clock, input bit capture);
+    int missed;
+    int bin_count;
+
+    missed = 0;
+    bin_count = $rtoi(periods[clock] / STEP + 0.001);
+    for (int slot = 0; slot < bin_count; slot++)
+      if (!(capture ? capture_hit[clock][slot] : phase_hit[kind][clock][slot]))
+        missed++;
+    return missed;
+  endfunction
+
+  // tester
+  string violation;
+  int    patterns;
+  real   base;
+  real   scan_offset;
+  real   shift_start;
+  real   capture_start;
+
+  task automatic wait_until(input real when);
+    if (when > $realtime)
+      #(when - $realtime);
+  endtask
+
+  event burst;
+  real  burst_rise;
+
+  always @(burst) begin
+    for (int pulse = 0; pulse < SCAN_PULSES; pulse++) begin
+      wait_until(burst_rise + pulse * SCAN_PERIOD);
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    if (!$value$plusargs("violate=%s", violation))
+      violation = "none";
+    // reset pins may pulse in test mode; the controller must keep its gate shut
+    if ($test$plusargs("reset_pulse"))
+      violation = "reset";
+    if (!$value$plusargs("patterns=%d", patterns))
+      patterns = 400;
+    $display("controller sweep: %0d patterns, %0.1f ns step, violation %0s", patterns, STEP, violation);
+
+    #203.3;
+    rst_n = 1'b1;
+    #300.0;
+    armed = 1'b1;
+
+    for (int index = 0; index < patterns; index++) begin
+      base = FIRST_PATTERN + index * (PATTERN + STEP);
+      scan_offset = STEP * (1 + index % SCAN_OFFSETS);
+
+      wait_until(base);
+      test_occ_sel = 2'(index % 4);
+      test_mode = 1'b1;
+
+      for (int capture = 0; capture < CAPTURES; capture++) begin
+        shift_start = base + SHIFT_START + capture * (SHIFT_LENGTH + CAPTURE_LENGTH);
+        capture_start = shift_start + SHIFT_LENGTH;
+
+        // scan_en moves only while scan_clk is low, scan_offset ahead of its rise or after its fall
+        wait_until(shift_start);
+        scan_en = 1'b1;
+        burst_rise = shift_start + scan_offset;
+        -> burst;
+        if (violation == "test_mode" && capture == CAPTURES - 1) begin
+          wait_until(shift_start + 90.0);
+          test_mode = 1'b0;
+        end
+        wait_until(capture_start);
+        scan_en = 1'b0;
+
+        if (violation == "capture" && capture < CAPTURES - 1) begin
+          wait_until(capture_start + 40.0);
+          scan_en = 1'b1;
+        end
+
+        // the protocol says nothing of the reset pins in test mode
+        if (violation == "reset" && capture == 0) begin
+          wait_until(capture_start + 250.0);
+          rst_n = 1'b0;
+          #120.0;
+          rst_n = 1'b1;
+        end
+
+        wait_until(capture_start + SELECT_CHANGE);
+        test_occ_sel = 2'((index + capture + 1) % 4);
+      end
+
+      wait_until(capture_start + CAPTURE_LENGTH);
+      test_mode = 1'b0;
+    end
+
+    wait_until(base + PATTERN);
+    scan_clk = 1'b0;
+    test_mode = 1'b0;
+    #100.0;
+    finish_run();
+  end
+
+  // scan_en rises and falls at the same offset within the scan_clk low phase
+  always @(scan_en) if (armed && test_mode && violation == "none")
+    scan_hit[scan_en][$rtoi(scan_offset / STEP + 0.5)] = 1'b1;
+
+  task automatic finish_run;
+    string kinds [EDGE_KINDS] = '{"test_mode rise", "test_mode fall", "scan_en rise", "scan_en fall"};
+    string names [CLOCKS] = '{"clk_dsp", "clk_fec", "clk_ring"};
+    int missed;
+    int passed;
+    int failed;
+
+    for (int kind = 0; kind < EDGE_KINDS; kind++)
+      for (int clock = 0; clock < CLOCKS; clock++) begin
+        missed = bins_missed(kind, clock, 0);
+        coverage_check(missed == 0, $sformatf("%0s: %0d of the 0.1 ns phase bins of %0s not reached",
+                                              kinds[kind], missed, names[clock]));
+      end
+
+    for (int clock = 0; clock < CLOCKS; clock++) begin
+      missed = bins_missed(0, clock, 1);
+      coverage_check(missed == 0, $sformatf("capture in %0s: %0d of its 0.1 ns phase bins not reached",
+                                            names[clock], missed));
+    end
+
+    if (violation == "none")
+      for (int edge_kind = 0; edge_kind < 2; edge_kind++) begin
+        missed = 0;
+        for (int offset = 1; offset <= SCAN_OFFSETS; offset++)
+          if (!scan_hit[edge_kind][offset])
+            missed++;
+        coverage_check(missed == 0, $sformatf("scan_en %0s: %0d of the %0d scan_clk low-phase offsets not reached",
+                                              edge_kind ? "rise" : "fall", missed, SCAN_OFFSETS));
+      end
+
+    monitor_dsp.report("dsp");
+    monitor_fec.report("fec");
+    monitor_ring.report("ring");
+    $display("coverage: %0d passed, %0d failed", coverage_passed, coverage_failed);
+
+    passed = monitor_dsp.passed + monitor_fec.passed + monitor_ring.passed + coverage_passed;
+    failed = monitor_dsp.failed + monitor_fec.failed + monitor_ring.failed + coverage_failed;
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed > 0 || passed == 0)
+      $fatal(1, "controller sweep failed");
+    $finish;
+  endtask
+
+endmodule

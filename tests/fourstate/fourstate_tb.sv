@@ -1,0 +1,344 @@
+`timescale 1ns/1ps
+
+module fourstate_tb;
+
+  localparam real DSP_PERIOD = 7.518;
+  localparam real FEC_PERIOD = 10.0;
+  localparam real RING_PERIOD = 40.0;
+  localparam real RESET_LENGTH = 200.0;
+  localparam int  MAX_SAMPLES = 65536;
+  localparam int  REPORT_LIMIT = 20;
+  localparam int  STATUS_INTERVAL = 100;
+  localparam logic [7:0] NODE = 8'd5;
+
+  logic        clk_dsp = 1'b0;
+  logic        clk_fec = 1'b0;
+  logic        clk_ring = 1'b0;
+  logic        rst_dsp_n = 1'b1;
+  logic        rst_fec_n = 1'b1;
+  logic        rst_ring_n = 1'b1;
+  logic [63:0] smp_data = '0;
+  logic        smp_valid = 1'b0;
+  logic [31:0] dec_data;
+  logic        dec_valid;
+  logic        dec_sop;
+  logic        dec_ready = 1'b1;
+  logic [7:0]  ring_in_data = '0;
+  logic        ring_in_valid = 1'b0;
+  logic [7:0]  ring_out_data;
+  logic        ring_out_valid;
+  logic [9:0]  scan_out;
+
+  hermippe_demod dut (
+    .clk_dsp        (clk_dsp),
+    .clk_fec        (clk_fec),
+    .clk_ring       (clk_ring),
+    .rst_dsp_n      (rst_dsp_n),
+    .rst_fec_n      (rst_fec_n),
+    .rst_ring_n     (rst_ring_n),
+    .smp_data       (smp_data),
+    .smp_valid      (smp_valid),
+    .dec_data       (dec_data),
+    .dec_valid      (dec_valid),
+    .dec_sop        (dec_sop),
+    .dec_ready      (dec_ready),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .scan_clk       (1'b0),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .test_occ_sel   (2'b00),
+    .scan_in        (10'd0),
+    .scan_out       (scan_out)
+  );
+
+  // clocks
+  initial begin
+    #0.370;
+    forever begin
+      clk_dsp = 1'b1;
+      #(DSP_PERIOD / 2.0);
+      clk_dsp = 1'b0;
+      #(DSP_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    #3.050;
+    forever begin
+      clk_fec = 1'b1;
+      #(FEC_PERIOD / 2.0);
+      clk_fec = 1'b0;
+      #(FEC_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    #11.700;
+    forever begin
+      clk_ring = 1'b1;
+      #(RING_PERIOD / 2.0);
+      clk_ring = 1'b0;
+      #(RING_PERIOD / 2.0);
+    end
+  end
+
+  // check bookkeeping
+  int passed = 0;
+  int failed = 0;
+  int glitches = 0;
+
+  // $isunknown of a concatenation is not reliable in this simulator, so an xor reduction is used
+  function automatic bit unknown(input logic [63:0] value);
+    return (^value) === 1'bx;
+  endfunction
+
+  int unknown_scan_out = 0;
+  int unknown_dec_valid = 0;
+  int unknown_dec_sop = 0;
+  int unknown_dec_data = 0;
+  int unknown_ring_valid = 0;
+  int unknown_ring_data = 0;
+  int bad_reads = 0;
+
+  task automatic check(input bit ok, input string what, inout int misses);
+    if (ok) begin
+      passed++;
+    end else begin
+      failed++;
+      misses++;
+      if (failed <= REPORT_LIMIT || misses == 1)
+        $display("FAIL at %0.3f ns: %s", $realtime, what);
+    end
+  endtask
+
+  // resets
+  string skip_reset;
+  bit    dsp_released = 0;
+  bit    fec_released = 0;
+  bit    ring_released = 0;
+
+  initial begin
+    if (!$value$plusargs("skip_reset=%s", skip_reset))
+      skip_reset = "none";
+
+    #10.0;
+    if (skip_reset != "dsp")
+      rst_dsp_n = 1'b0;
+    if (skip_reset != "fec")
+      rst_fec_n = 1'b0;
+    if (skip_reset != "ring")
+      rst_ring_n = 1'b0;
+    #RESET_LENGTH;
+
+    // each release 1 ns after its own clock edge, well ahead of the next
+    fork
+      begin
+        @(posedge clk_dsp);
+        #1.0;
+        rst_dsp_n = 1'b1;
+        dsp_released = 1'b1;
+      end
+      begin
+        @(posedge clk_fec);
+        #1.0;
+        rst_fec_n = 1'b1;
+        fec_released = 1'b1;
+      end
+      begin
+        @(posedge clk_ring);
+        #5.0;
+        rst_ring_n = 1'b1;
+        ring_released = 1'b1;
+      end
+    join
+  end
+
+  // samples from E0 + 2 on, zero before and after the file
+  logic [67:0] samples [0:MAX_SAMPLES-1];
+  logic [31:0] meta [0:5];
+  int          sample_count;
+  int          dsp_edges = 0;
+  int          cycles;
+
+  initial begin
+    string dir;
+
+    if (!$value$plusargs("case=%s", dir))
+      dir = "tests/cases/workload";
+    $readmemh({dir, "/meta.hex"}, meta);
+    sample_count = meta[0];
+    if (sample_count > MAX_SAMPLES)
+      sample_count = MAX_SAMPLES;
+    $readmemh({dir, "/samples.hex"}, samples, 0, sample_count - 1);
+  end
+
+  always @(posedge clk_dsp) if (dsp_released) begin
+    int index;
+
+    dsp_edges++;
+    index = dsp_edges - 2;
+    #1.0;
+    if (index >= 0 && index < sample_count) begin
+      smp_valid = samples[index][64];
+      smp_data = samples[index][63:0];
+    end else begin
+      smp_valid = 1'b0;
+      smp_data = '0;
+    end
+  end
+
+  // control outputs, sampled mid-cycle
+  bit  dec_seen = 0;
+  real first_valid = 0.0;
+  int dec_words = 0;
+  int codewords = 0;
+
+  always @(negedge clk_dsp) if (dsp_released) begin
+    check(!unknown(scan_out), $sformatf("scan_out is %b", scan_out), unknown_scan_out);
+  end
+
+  always @(negedge clk_fec) if (fec_released) begin
+    check(!unknown(dec_valid), $sformatf("dec_valid is %b", dec_valid), unknown_dec_valid);
+    check(!unknown(dec_sop), $sformatf("dec_sop is %b", dec_sop), unknown_dec_sop);
+    if (dec_valid === 1'b1 && !dec_seen) begin
+      dec_seen = 1'b1;
+      first_valid = $realtime;
+    end
+    if (dec_seen)
+      check(!unknown(dec_data), $sformatf("dec_data is %h", dec_data), unknown_dec_data);
+    if (dec_valid === 1'b1 && dec_ready) begin
+      dec_words++;
+      if (dec_sop === 1'b1)
+        codewords++;
+    end
+  end
+
+  always @(negedge clk_ring) if (ring_released) begin
+    check(!unknown(ring_out_valid), $sformatf("ring_out_valid is %b", ring_out_valid), unknown_ring_valid);
+    if (ring_out_valid === 1'b1)
+      check(!unknown(ring_out_data), $sformatf("ring_out_data is %h with ring_out_valid", ring_out_data),
+            unknown_ring_data);
+  end
+
+  // an unknown between the samples is a failure as well
+  always @(dec_valid or dec_sop or ring_out_valid or scan_out) begin
+    if ((fec_released && unknown({dec_valid, dec_sop})) ||
+        (ring_released && unknown(ring_out_valid)) ||
+        (dsp_released && unknown(scan_out))) begin
+      glitches++;
+      failed++;
+      if (failed <= REPORT_LIMIT)
+        $display("FAIL at %0.3f ns: control output unknown (dec_valid %b dec_sop %b ring_out_valid %b)",
+                 $realtime, dec_valid, dec_sop, ring_out_valid);
+    end
+  end
+
+  // ring packets coming back
+  logic [7:0] returned [4];
+  int         returned_bytes = 0;
+  int         packets = 0;
+  int         status_reads = 0;
+  logic [7:0] expected_address;
+  logic [15:0] expected_data;
+  bit          check_data;
+  logic [15:0] last_status = 'x;
+
+  always @(negedge clk_ring) if (ring_released) begin
+    if (ring_out_valid === 1'b1) begin
+      returned[returned_bytes] = ring_out_data;
+      returned_bytes++;
+      if (returned_bytes == 4) begin
+        returned_bytes = 0;
+        packets++;
+        check(returned[0] === 8'hC5 && returned[1] === expected_address,
+              $sformatf("packet returned with header %h address %h", returned[0], returned[1]), bad_reads);
+        check(!unknown({returned[2], returned[3]}),
+              $sformatf("read of %h returned %h%h", returned[1], returned[2], returned[3]), bad_reads);
+        if (check_data)
+          check({returned[2], returned[3]} === expected_data,
+                $sformatf("read of %h returned %h%h, expected %h", returned[1], returned[2], returned[3],
+                          expected_data), bad_reads);
+        if (expected_address == 8'h10) begin
+          status_reads++;
+          last_status = {returned[2], returned[3]};
+        end
+      end
+    end else begin
+      returned_bytes = 0;
+    end
+  end
+
+  task automatic ring_read(input logic [7:0] address, input bit known_value, input logic [15:0] value);
+    logic [7:0] packet [4];
+
+    packet = '{8'h80 | NODE, address, 8'h00, 8'h00};
+    expected_address = address;
+    expected_data = value;
+    check_data = known_value;
+    for (int index = 0; index < 4; index++) begin
+      @(posedge clk_ring);
+      #5.0;
+      ring_in_valid = 1'b1;
+      ring_in_data = packet[index];
+    end
+    @(posedge clk_ring);
+    #5.0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+
+    // wait for the packet to pass before the next one
+    repeat (4) @(posedge clk_ring);
+  endtask
+
+  // run
+  initial begin
+    if (!$value$plusargs("cycles=%d", cycles))
+      cycles = 16000;
+    $display("four-state run: %0d clk_dsp cycles after reset, skipped reset %0s", cycles, skip_reset);
+
+    wait (dsp_released && fec_released && ring_released);
+
+    while (dsp_edges < cycles) begin
+      repeat (STATUS_INTERVAL) @(posedge clk_ring);
+      ring_read(8'h10, 1'b0, 16'h0000);
+    end
+
+    // every register once, defaults where nothing in the run changes them
+    ring_read(8'h00, 1'b1, 16'hD3A4);
+    ring_read(8'h01, 1'b1, 16'h0003);
+    ring_read(8'h02, 1'b1, 16'h0001);
+    ring_read(8'h03, 1'b1, 16'h0006);
+    ring_read(8'h04, 1'b1, 16'h4000);
+    ring_read(8'h05, 1'b1, 16'h0033);
+    ring_read(8'h10, 1'b0, 16'h0000);
+    ring_read(8'h11, 1'b0, 16'h0000);
+    ring_read(8'h12, 1'b0, 16'h0000);
+    ring_read(8'h13, 1'b0, 16'h0000);
+    ring_read(8'h14, 1'b0, 16'h0000);
+
+    check(status_reads > 0, "no STATUS read came back", bad_reads);
+    check(packets > 0 && returned_bytes == 0, $sformatf("%0d packets, %0d stray bytes", packets, returned_bytes),
+          bad_reads);
+
+    $display("%0d clk_dsp cycles after reset, %0d codewords and %0d words taken at the decoder port",
+             dsp_edges, codewords, dec_words);
+    if (dec_seen)
+      $display("first dec_valid at %0.1f ns, last STATUS read %h", first_valid, last_status);
+    else
+      $display("no dec_valid, last STATUS read %h", last_status);
+    $display("%0d ring packets returned, %0d of them STATUS reads, %0d unknowns between samples",
+             packets, status_reads, glitches);
+    $display("failed samples: dec_valid %0d, dec_sop %0d, dec_data %0d, ring_out_valid %0d, ring_out_data %0d, %0s %0d",
+             unknown_dec_valid, unknown_dec_sop, unknown_dec_data, unknown_ring_valid, unknown_ring_data,
+             "scan_out", unknown_scan_out);
+    $display("failed ring reads: %0d", bad_reads);
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed > 0 || passed == 0)
+      $fatal(1, "four-state run failed");
+    $finish;
+  end
+
+endmodule
