@@ -42,11 +42,12 @@ CASES = {
         corrupt_frames=(4, 5, 6),
         corrupt_bits=8,
     ),
-    # gaps of one to three cycles start at a rate of one in 400 cycles
+    # gaps of one to three cycles start at a rate of one in 400 cycles; the
+    # larger amplitude drives the strongest aperture into the rounding limits
     "gaps": ChannelParams(
         seed=13,
         frames=6,
-        amplitude=40.0,
+        amplitude=60.0,
         gains=(1.0, 0.7, 0.7, 0.45),
         phases=(1.1, -2.6, 0.2, 2.4),
         scint_gain=0.2,

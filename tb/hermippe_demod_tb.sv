@@ -1478,6 +1478,13 @@ module hermippe_demod_tb;
     sb_old_tolerant = 1'b1;
     power_up();
 
+    // a write with no reset since the first transfer must still reach the datapath
+    ring_write(ADDR_EST_STEP, 16'h0000);
+    sb_expect_differ = 1'b1;
+    wait_until(sample_time(marker_end(2) + CODEWORD_SAMPLES + 2000));
+    `CHECK(differing > 0, ("no codeword differed from the expectation after EST_MU was written without a reset"))
+    sb_expect_differ = 1'b0;
+
     // non-default values everywhere; DEC_HOLD set
     ring_write(ADDR_CONTROL, 16'h0006);
     ring_write(ADDR_EST_STEP, 16'h0004);
