@@ -10,24 +10,24 @@ and saturation. Both run the register reset values.
 Formats
 -------
 
-============================ ============================================= ==========================
-quantity                     format                                        scale
-============================ ============================================= ==========================
-input sample ``x``           8 bits per component                          ADC units
-weight ``w``                 10 bits per component                         256 is 1.0
-combiner output ``y``        ``sat(rnd(sum, 8), 10)``                      ADC units
+============================ ============================================================= ==========================
+quantity                     format                                                        scale
+============================ ============================================================= ==========================
+input sample ``x``           8 bits per component                                          ADC units
+weight ``w``                 10 bits per component                                         256 is 1.0
+combiner output ``y``        ``sat(rnd(sum, 8), 10)``                                      ADC units
 correlator operands          ``x`` to 6 bits (``rnd 2``), ``y`` to 6 bits (``rnd 4``)
 correlator result ``c``      21 bits, exact over 256 samples
 target ``t``                 10 bits, common exponent from 8 significant bits
-tap accumulator ``acc``      16 bits per component                         16384 is 1.0
-tap ``c_i``                  ``asr(acc, 6)``, 10 bits                      256 is 1.0
+tap accumulator ``acc``      16 bits per component                                         16384 is 1.0
+tap ``c_i``                  ``asr(acc, 6)``, 10 bits                                      256 is 1.0
 equalizer output ``z``       10 bits per component
 error ``err``                ``sat(rnd(EQ_RADIUS - |z|^2, 6), 12)``
 ``g``                        ``sat(rnd(z * err, 12), 10)``
 update operand ``yr``        ``y`` to 6 bits (``rnd 4``)
 detector operand ``zr``      ``z`` to 6 bits (``rnd 4``)
 soft value                   ``sat(asr(d, 4), 4)``
-============================ ============================================= ==========================
+============================ ============================================================= ==========================
 
 Study
 -----

@@ -40,14 +40,14 @@ Port timing
 Port budgets assume the delays outside the block given below, counted from
 the mean clock arrival at the block's port registers.
 
-========================= ======== ==========================================
-ports                     clock    delay outside the block
-========================= ======== ==========================================
-``smp_data``, ``smp_valid`` clk_dsp 3.0 ns input
-``dec_*``                 clk_fec  4.5 ns input and output
-``ring_*``                clk_ring 20 ns input and output
-``scan_in``, ``scan_out`` scan_clk 22 ns input and output (shift)
-========================= ======== ==========================================
+============================= ======== ==========================================
+ports                         clock    delay outside the block
+============================= ======== ==========================================
+``smp_data``, ``smp_valid``   clk_dsp  3.0 ns input
+``dec_*``                     clk_fec  4.5 ns input and output
+``ring_*``                    clk_ring 20 ns input and output
+``scan_in``, ``scan_out``     scan_clk 22 ns input and output (shift)
+============================= ======== ==========================================
 
 Every input is driven by the equivalent of ``sg13g2_buf_4`` and every output
 sees 20 fF.

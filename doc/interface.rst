@@ -109,20 +109,19 @@ codeword in progress is finished. The dsp domain uses ``EST_EN``,
 Where requests meet
 -------------------
 
-================================================ ==============================================================================================
-case                                             outcome
-================================================ ==============================================================================================
-ring write to a configuration register           The ring register changes at once and reads back the new value. The value reaches the dsp and fec copies in the next transfer; while a transfer is in flight the bus holds the earlier value, and a further transfer starts after the acknowledgement. The copies therefore follow the ring registers within two transfers (under 40 ``clk_ring`` cycles).
-ring write of 1 to an ``EVENT`` bit in the cycle  The set wins and the bit stays 1.
-its hardware event arrives
-read of a counter while it counts                A status read returns the latest snapshot. Snapshots of every status register of one domain are taken in one cycle of that domain, so the fields of one snapshot agree with each other. A snapshot is at most 20 ``clk_ring`` cycles old.
-codeword start with the queue full               The codeword is dropped whole, ``DROP_COUNT`` increments and ``EVENT`` bit 1 is set. Codewords already queued are sent intact.
-decoder back-pressure                            ``dec_data`` holds; the queue absorbs four codewords, then codewords are dropped as above. Nothing already written is overwritten.
-``DEC_HOLD`` set mid-codeword                    The codeword is finished; no further codeword starts until ``DEC_HOLD`` is cleared.
-reset of one domain mid-transfer                 As in the reset table of ``specification.rst``: the codeword being written or read is abandoned, pointers clear on both sides, and the configuration is sent again.
-configuration transfer against a dsp or fec reset The receiving copy resets to the defaults, the ring sees the partner reset, and the whole configuration is sent again once it ends.
-two packets for this node back to back           Each is taken in order; there is no limit on packet rate.
-================================================ ==============================================================================================
+============================================================================== ==============================================================================================
+case                                                                           outcome
+============================================================================== ==============================================================================================
+ring write to a configuration register                                         The ring register changes at once and reads back the new value. The value reaches the dsp and fec copies in the next transfer; while a transfer is in flight the bus holds the earlier value, and a further transfer starts after the acknowledgement. The copies therefore follow the ring registers within two transfers (under 40 ``clk_ring`` cycles).
+ring write of 1 to an ``EVENT`` bit in the cycle its hardware event arrives    The set wins and the bit stays 1.
+read of a counter while it counts                                              A status read returns the latest snapshot. Snapshots of every status register of one domain are taken in one cycle of that domain, so the fields of one snapshot agree with each other. A snapshot is at most 20 ``clk_ring`` cycles old.
+codeword start with the queue full                                             The codeword is dropped whole, ``DROP_COUNT`` increments and ``EVENT`` bit 1 is set. Codewords already queued are sent intact.
+decoder back-pressure                                                          ``dec_data`` holds; the queue absorbs four codewords, then codewords are dropped as above. Nothing already written is overwritten.
+``DEC_HOLD`` set mid-codeword                                                  The codeword is finished; no further codeword starts until ``DEC_HOLD`` is cleared.
+reset of one domain mid-transfer                                               As in the reset table of ``specification.rst``: the codeword being written or read is abandoned, pointers clear on both sides, and the configuration is sent again.
+configuration transfer against a dsp or fec reset                              The receiving copy resets to the defaults, the ring sees the partner reset, and the whole configuration is sent again once it ends.
+two packets for this node back to back                                         Each is taken in order; there is no limit on packet rate.
+============================================================================== ==============================================================================================
 
 Status from the dsp and fec domains crosses as a held snapshot qualified by a
 toggle synchronizer. Configuration to the dsp and fec domains crosses as a

@@ -338,10 +338,73 @@ holds a value that is rewritten one slot later, before the next window
 boundary copies it. In ``capture`` only two pulses run, so no shadow load
 follows an operand load within a pattern, and the exception holds there too.
 
+Known hazard of the symbol phase
+--------------------------------
+
+When the symbol timing of the received signal sits near the middle between
+the two samples of a slot, the phase choice can change between windows and
+the chosen sample can then belong to the neighbouring symbol. The symbol
+stream slips by one symbol, the next expected marker is missed, and the
+framer loses and regains sync after ``SYNC_LOSS`` frames. The reference
+model shows this on a channel with a timing offset of half a sample. The
+block does not correct the slip.
+
+Size
+----
+
+``EQ_TAPS`` is set from the first synthesis. The cell counts per unit come
+from the hierarchical synthesis of the flow (``ABC_AREA``, slow corner
+library, synthesis buffers removed) before the correlator got its product
+stage, in the placement run ``place-1`` of ``runs/``.
+
+=============================================================== ========== ==========
+unit                                                            cells      plan
+=============================================================== ========== ==========
+``equalizer`` (2 taps)                                          14,501     10,000 (3 taps)
+``smp_in`` and ``combiner``                                     9,949      4,500
+estimator (correlator 8,472, update 1,493, window writer 310)   10,275     6,000
+``detector``                                                    1,221      1,000
+``framer``                                                      573        1,500
+``deinterleaver``, ``fec_reader``, ``buf_sync``                 1,527      1,500
+``ring_node``, ``cfg_sync``, ``status_sync`` 1,075              2,500
+clock controllers and reset synchronizers                       about 110  300
+whole block, synthesized                                        37,273
+whole block, placed (scan, repair)                              42,974     32,000
+=============================================================== ========== ==========
+
+With three taps the equalizer was 19,881 cells and the block 44,627 cells
+synthesized. Two taps is the setting nearest the planned 32,000 placed
+cells, and even that misses it by about 11,000 cells, so the planned size is
+corrected to about 43,000 placed cells. The formats were not narrowed below
+those that the fixed-point study justifies (``fixed_point.rst``), and no
+function was cut. The larger units are the complex products: the combiner's
+four weight products, the equalizer's filter and update products and the
+correlator's four multiply-accumulates each come to about twice the plan's
+estimate of their cells.
+
+Budgets
+-------
+
+All figures are at the slow corner with 5% on-chip variation, unless marked.
+
+============================ ============================================================
+item                         budget
+============================ ============================================================
+insertion delay              at most 3.5 ns from clock pin to flop or SRAM clock pin: pin buffer 0.13, trunk up to 1.0, controller 0.6, tree 1.2
+skew                         at most 0.6 ns per domain tree in every mode, gated registers and SRAM clock pins included
+SRAM read at 7.518 ns        5.67 clock to ``DOUT`` with variation, 0.38 scan-flop setup, 0.23 uncertainty, 0.12 clock variation, leaving 1.1 ns for skew and wire
+SRAM input hold              up to 1.0 ns at the slow corner, met with delay cells at the registers in the channel
+sample input                 3.0 ns outside, 4.3 ns to the ``smp_in`` registers at the pins
+decoder port                 4.5 ns outside on outputs and ``dec_ready``
+ring and scan ports          20 ns and 22 ns outside
+static IR drop               3% of the supply per rail, all of it at this level
+setup uncertainty            3% of each period; hold uncertainty 50 ps
+============================ ============================================================
+
 Floorplan
 ---------
 
 The outline is a 1.6:1 rectangle, long side east-west, at 52% starting
 utilization. SRAMs form facing pairs along the north and south edges, with a
 band across the die between them in data-flow order. The region table,
-derivation and pin sides are given in ``floorplan.rst``.
+derivation, pin sides and power grid are given in ``floorplan.rst``.
