@@ -120,8 +120,12 @@ plusargs                              checks
 ``+test=ring``                        ``ID``, every rw register with all ones, zeros and a pattern (unlisted bits read
                                       0), writes to read-only and reserved addresses, reserved reads, packets for
                                       other nodes and done packets passed unchanged, five packets back to back,
-                                      packets cut after one to three bytes, all while ``scan_clk`` runs.
-``+test=config``                      Non-default values in every rw register, then each reset alone. After
+                                      packets cut after one to three bytes, all while ``scan_clk`` runs. Then
+                                      ``test_mode`` with ``scan_clk`` stopped: the ring outputs hold with no
+                                      capture and in captures of the other domains, and a ring capture
+                                      (``test_occ_sel`` 11) forwards the offered byte and nothing after it.
+``+test=config``                      ``EST_MU`` written after the first transfer, with no reset, must change the
+                                      delivered codewords. Non-default values in every rw register, then each reset alone. After
                                       ``rst_dsp_n`` the registers keep their values, ``DEC_HOLD`` still holds the
                                       reader, and no codeword equals the default-configuration expectation. After
                                       ``rst_fec_n``, ``DEC_HOLD`` holds again. ``DEC_HOLD`` set mid-codeword lets that

@@ -1463,7 +1463,59 @@ module hermippe_demod_tb;
     ring_read(ADDR_STATUS, value);
     `CHECK(value[0] == 1'b0 && value[3:2] == 2'd0, ("STATUS reads %04h without a signal", value))
     `CHECK(received == 0, ("%0d codewords delivered without a signal", received))
+
+    // test mode with scan_clk stopped: no ring register moves until a ring capture, which passes exactly its two pulses
+    scan_running = 1'b0;
+    wait_ring_cycles(4);
+    test_mode = 1'b1;
+    wait_ring_cycles(10);
+    ring_hold_byte(9'h105, 40);
+    `CHECK(ring_out_valid == 1'b0, ("ring outputs moved in test mode with no capture (valid %b data %02h)", ring_out_valid,
+                                    ring_out_data))
+    ring_drain();
+    for (int domain = 0; domain < 3; domain++) begin
+      logic [1:0] selects [3] = '{2'b01, 2'b10, 2'b00};
+      test_occ_sel = selects[domain];
+      ring_capture(9'h147);
+      `CHECK(ring_out_valid == 1'b0, ("ring outputs moved in a capture of domain %b (valid %b data %02h)", selects[domain],
+                                      ring_out_valid, ring_out_data))
+    end
+    test_occ_sel = 2'b11;
+    ring_capture(9'h147);
+    `CHECK(ring_out_valid == 1'b1 && ring_out_data == 8'h47, ("ring capture left valid %b data %02h, expected the byte 47",
+                                                             ring_out_valid, ring_out_data))
+    ring_hold_byte(9'h148, 40);
+    `CHECK(ring_out_valid == 1'b1 && ring_out_data == 8'h47, ("ring outputs moved after the capture (valid %b data %02h)",
+                                                             ring_out_valid, ring_out_data))
+    ring_drain();
+    test_occ_sel = 2'b00;
+    wait_ring_cycles(10);
+    test_mode = 1'b0;
     finish_run();
+  endtask
+
+  // one byte offered for a number of ring cycles; returns while it is still offered
+  task automatic ring_hold_byte(logic [8:0] entry, int cycles);
+    for (int k = 0; k < cycles; k++) begin
+      ring_tx.push_back(entry);
+      ring_tx_tag.push_back(-1);
+    end
+    wait_ring_cycles(cycles - 5);
+  endtask
+
+  // scan_en high and low again with scan_clk stopped, while a byte is offered at the ring input
+  task automatic ring_capture(logic [8:0] entry);
+    for (int k = 0; k < 60; k++) begin
+      ring_tx.push_back(entry);
+      ring_tx_tag.push_back(-1);
+    end
+    wait_ring_cycles(10);
+    scan_en = 1'b1;
+    wait_ring_cycles(10);
+    scan_en = 1'b0;
+    wait_ring_cycles(20);
+    ring_drain();
+    wait_ring_cycles(4);
   endtask
 
   // configuration kept and resent across each reset alone, DEC_HOLD, and rst_ring_n during a transfer
