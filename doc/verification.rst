@@ -156,8 +156,37 @@ framer is still locked then, so it may deliver one more codeword built from
 the zero samples that follow the file. Such a codeword is reported and not
 judged.
 
-Scan shift, capture and the clock controllers are covered by their own
-simulation, not by this testbench.
+Scan shift and the clock controllers' pulse timing are covered by their own
+simulations. The testbench sees a capture only through the ring, so a
+capture of the dsp or fec domain is checked only in that it leaves the ring
+still.
+
+Two faults pass unnoticed. With ``+reset_at_zero`` (resets low from time
+zero, no falling edge) the block never leaves reset in Verilator, because
+the clock-gated registers never see their reset. With random start values
+(``+verilator+rand+reset+2``) the RTL assertions of the equalizer and the
+shared update fire before the first reset, since their enable flop starts
+at a random value.
+
+Surviving mutants
+-----------------
+
+The mutant bars pass (26 of 30 over all modules, and the control set), with
+these survivors in the run at commit 556f56c. Each is a known gap of the
+testbench.
+
+========================================================= ==================================================================
+mutant                                                    why no run fails
+========================================================= ==================================================================
+``occ_dsp`` ``scan_en`` synchronizer stuck at 1            a dsp capture is not observable at the ports
+``occ_fec`` ``scan_en_last`` stuck at 1                    a fec capture with no codeword queued changes no port
+``fbuf1`` port A clock inverted                           the write data and address are held for a whole cycle
+shared update ``load_operand`` stuck at 1                 the operand reloads the same values in every phase of a slot
+correlator rounding limit stuck at 0 on ``xr.i``          the gaps case reaches the limit on 22 samples, too few to move a weight
+``u_detector.index`` not reset                            every run starts from zero state
+``u_ring_rst_in_fec`` synchronizer not reset              every run starts from zero state
+miss count entering LOCK at 1 instead of 0                no run misses a marker in LOCK before the first hit there
+========================================================= ==================================================================
 
 Diagnostics and the deliberate fault
 ------------------------------------
