@@ -14,7 +14,9 @@ STAMPS = $(WORK_HOME)/stamps
 SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) $(FLOW_CONFIG) $(sort $(wildcard flow/constraints/*.sdc))
 FLOORPLAN_INPUTS = $(addprefix flow/,size_core.tcl scan_replace.tcl macro_place.tcl pins.tcl \
 	pdn.tcl make_tracks.tcl fastroute.tcl)
-PLACE_INPUTS = flow/pins.tcl
+PLACE_INPUTS = flow/pins.tcl flow/scan_stitch.tcl flow/clock_domains.tcl flow/connect_supplies.tcl
+CTS_INPUTS = flow/clock_prep.tcl flow/post_cts.tcl flow/clock_domains.tcl
+GRT_INPUTS = flow/antennas.tcl
 
 # run command $(2) unless the hash of files $(1) and earlier stamp $(3) equals stamp $(4)
 define staged
@@ -27,7 +29,8 @@ define staged
 	fi
 endef
 
-.PHONY: all synth floorplan place check-floorplan clean-flow
+.PHONY: all synth floorplan place cts grt route final eco views ci-place early signoff check-floorplan \
+	check-flow check-clocks clean-flow
 all: place
 
 synth:
@@ -39,9 +42,81 @@ floorplan: synth
 place: floorplan
 	$(call staged,$(PLACE_INPUTS),$(ORFS) do-place,$(STAMPS)/floorplan.stamp,$(STAMPS)/place.stamp)
 
+cts: place
+	$(call staged,$(CTS_INPUTS),$(ORFS) do-cts,$(STAMPS)/place.stamp,$(STAMPS)/cts.stamp)
+
+grt: cts
+	$(call staged,$(GRT_INPUTS),$(ORFS) do-5_1_grt,$(STAMPS)/cts.stamp,$(STAMPS)/grt.stamp)
+
+route: grt
+	$(call staged,,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(STAMPS)/grt.stamp,$(STAMPS)/route.stamp)
+
+final: route
+	$(call staged,,$(ORFS) do-finish do-gds,$(STAMPS)/route.stamp,$(STAMPS)/final.stamp)
+
+# timing ECO on the routed database, written as a flow variant of its own and reported and
+# streamed by the stock final steps
+ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/hermippe_demod/eco
+ECO_INPUTS = flow/eco.tcl $(sort $(wildcard flow/constraints/*.sdc))
+eco: final
+	$(call staged,$(ECO_INPUTS),mkdir -p $(ECO_RESULTS) $(WORK_HOME)/logs/ihp-sg13g2/hermippe_demod/eco \
+		&& rm -f $(ECO_RESULTS)/6_1_fill.odb \
+		&& ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef ECO_OUT_DIR=$(ECO_RESULTS) NUM_CORES=$(NUM_CORES) \
+		openroad -no_init -exit flow/eco.tcl 2>&1 | tee $(WORK_HOME)/logs/ihp-sg13g2/hermippe_demod/eco/6_0_eco.log \
+		&& test -f $(ECO_RESULTS)/6_1_fill.odb \
+		&& $(ORFS) FLOW_VARIANT=eco do-6_report do-gds,$(STAMPS)/final.stamp,$(STAMPS)/eco.stamp)
+
+# hand-off views
+VIEWS = build/views
+views: eco
+	mkdir -p $(VIEWS)
+	for view in lef slow fast; do \
+		VIEW=$$view VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_SPEF=$(ECO_RESULTS)/6_final.spef VIEW_DIR=$(VIEWS) \
+			openroad -no_init -exit scripts/write_views.tcl || exit 1; \
+	done
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(VIEWS)/
+	cp flow/constraints/*.sdc $(VIEWS)/
+
+# continuous integration: synthesis through placement and the placed database's checks
+ci-place: place check-flow check-floorplan
+
+check-flow: place
+	CHECK_ODB=$(RESULTS)/3_place.odb openroad -no_init -exit scripts/check_flow.tcl
+
+early: place
+	signoff run signoff/demod.toml --early $(RESULTS)/3_place.odb --out build/signoff_early
+
+check-clocks: eco
+	CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_RESULTS)/6_final.spef \
+		openroad -no_init -exit scripts/check_clocks.tcl
+
+# full sign-off from a clean build; the own checks run even when the command fails
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) eco
+	status=0; \
+	signoff run signoff/demod.toml --out build/signoff_full || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-clocks || status=1; \
+	exit $$status
+
 check-floorplan: place
 	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_CONFIG=$(FLOW_CONFIG) CHECK_SYNTH_STAT=$(REPORTS)/synth_stat.txt \
 		openroad -no_init -exit scripts/check_floorplan.tcl
 
 clean-flow:
 	rm -rf $(WORK_HOME)
+
+# checks of every landing, run by .ci/run
+.PHONY: test model-test function own-sims
+test: model-test function ci-place early own-sims
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+
+function:
+	signoff run signoff/demod.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
+
+own-sims: place
+	bash scripts/run_controller_sim.sh
+	bash scripts/run_fourstate_sim.sh

@@ -55,6 +55,8 @@ export MAX_ROUTING_LAYER = Metal5
 # placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_DENSITY = 0.58
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # Hold repair aims 50 ps past zero, since a margin of 30 ps was seen to vanish at sign-off on this kit.
@@ -62,8 +64,22 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take at most eight sinks.
+# CTS_ARGS replaces the stock flags, so all of them are given here, and clock_prep.tcl adds the nets
+# below the trunks and clock gates.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_prep.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 \
+	-repair_clock_nets -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export DEMOD_SDC = $(SDC_FILE)
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+# Decap cells break Metal1 spacing on this kit, so only plain fill goes in.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# The metrics reports time from the port pins through the clock muxes, which does not end once the
+# port delays count from a reference pin.
+export SKIP_REPORT_METRICS = 1

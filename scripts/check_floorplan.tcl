@@ -210,6 +210,57 @@ foreach inst $cells {
 }
 verdict "registers replaced by scan flops" [expr {$plain == 0 && $scan > 0}] "$scan scan, $plain plain"
 
+# placed cells against the planned size of about 32,000
+set planned_cells 32000
+verdict "placed cells within 10% of plan" [expr {abs([llength $cells] - $planned_cells) <= 0.1 * $planned_cells}] \
+  "[llength $cells] against $planned_cells"
+
+# scan chains, traced from each scan_out back to its scan_in
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow clock_domains.tcl]
+proc through_buffers {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} { return $net }
+    set net [pin_net $driver A]
+  }
+}
+set chain_domains {0 dsp 1 dsp 2 dsp 3 dsp 4 dsp 5 dsp 6 dsp 7 dsp 8 fec 9 ring}
+set stitched 0
+dict for {index expected} $chain_domains {
+  set net [through_buffers [[$block findBTerm "scan_out\[$index\]"] getNet]]
+  set flop [net_driver $net]
+  set problem ""
+  set last [expr {$flop eq "" ? "" : [$flop getName]}]
+  if {[regexp {/meta(\\\[[0-9]+\\\])?\$} $last]} { set problem "ends on a synchronizer first stage" }
+  set count 0
+  set seen {}
+  while {$problem eq ""} {
+    if {$flop eq "" || ![regexp {^sg13g2_sdfrbp_[0-9]+$} [[$flop getMaster] getName]]} {
+      set problem "broken after $count flops at [expr {$flop eq "" ? "an undriven net" : "[$flop getName] ([[$flop getMaster] getName])"}]"
+      break
+    }
+    if {[dict exists $seen [$flop getName]]} { set problem "loop"; break }
+    dict set seen [$flop getName] 1
+    if {[string match occ_* [$flop getName]]} { set problem "controller flop [$flop getName]"; break }
+    set domain [clock_domain [pin_net $flop CLK]]
+    if {$domain ne $expected} { set problem "[$flop getName] in $domain"; break }
+    set enable [through_buffers [pin_net $flop SCE]]
+    set enable_port [expr {[llength [$enable getBTerms]] ? [[lindex [$enable getBTerms] 0] getName] : ""}]
+    if {$enable_port ne "scan_en"} { set problem "[$flop getName] SCE not on scan_en"; break }
+    incr count
+    set net [through_buffers [pin_net $flop SCD]]
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      if {[[lindex $bterms 0] getName] ne "scan_in\[$index\]"} { set problem "starts at [[lindex $bterms 0] getName]" }
+      break
+    }
+    set flop [net_driver $net]
+  }
+  if {$problem eq ""} { incr stitched $count }
+  verdict "scan chain $index in $expected" [expr {$problem eq ""}] [expr {$problem eq "" ? "$count flops, ends on $last" : $problem}]
+}
+verdict "every scan flop on a chain" [expr {$stitched == $scan}] "$stitched of $scan"
+
 # region density
 # Regions follow the SRAM pairs: the four channels, the middle band west and east, and the centre
 # column. Free area is the region less SRAMs and hard blockages; soft blockages count as free.

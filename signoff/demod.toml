@@ -2,10 +2,14 @@ include = "signoff/demod.limits.toml"
 design = "design.json"
 patience = 4
 
+# the layout after the timing ECO; -D variant=base judges the flow's own final database
+[vars]
+variant = "eco"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/hermippe_demod/base/1_synth.v"
-odb = "build/flow/results/ihp-sg13g2/hermippe_demod/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/hermippe_demod/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/hermippe_demod/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/hermippe_demod/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/hermippe_demod/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -73,6 +73,14 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$scan_reference -min 0.0 [get_ports {scan_out[*]}]
 }
 
+# scan ports outside shift
+# The tester drives scan_in and reads scan_out only in shift. With scan_en low the first flop of each
+# chain takes D, and scan_out is not observed, so these ports have no path to time in func and capture.
+if {$sdc_mode ne "shift"} {
+  set_false_path -from [get_ports {scan_in[*]}]
+  set_false_path -to [get_ports {scan_out[*]}]
+}
+
 # functional ports in shift
 # The tester holds the data pins still while it shifts, and no port budget applies to them in this
 # mode, so their paths are only bounded by one scan clock period.
