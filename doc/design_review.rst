@@ -20,59 +20,59 @@ state at the commit that last changed this table.
      - Full-width complex products everywhere give about 54,000 cells at three taps and 46,000 at two, twice the size target, and a tap moves only 7,800 cells.
      - high
      - Formats fixed from a fixed-point study on the model (``fixed_point.rst``), three-multiplier complex products, per-unit budgets, equalizer synthesized alone first.
-     - Hierarchical synthesis with per-module counts at ``EQ_TAPS`` 2 to 5 (``runs/``); placed cells in CI.
+     - Hierarchical synthesis with per-module counts at ``EQ_TAPS`` 2 to 5 (``runs/``); placed cells in CI. Run ``place-1``: 37,273 synthesized cells at two taps, 44,627 at three; ``EQ_TAPS`` 2 still misses the plan, which is corrected (``specification.rst``, Size).
    * - R2
      - With SRAM columns west and east, the centre column held 0.36 mm2 of logic in 0.41 mm2, over 100% after the tree, while the east column was nearly empty.
      - high
      - SRAMs in facing pairs on the north and south edges with 100 um channels; a band across the die in data-flow order; regions sized from synthesized areas.
-     - Region density after global placement (``scripts/check_floorplan.py`` in CI); global-route overflow map.
+     - Region density after global placement (``scripts/check_floorplan.py`` in CI); global-route overflow map. Run ``place-1``: highest region 54.9%, one 100 um bin at 73.8%. Global-route overflow is in the routing run record.
    * - R3
      - One phase enable loaded all four shadow weights with the same aperture's update, losing 6 dB of combined power, and repeated 64 times a window.
      - high
      - 4-bit counter with phase and aperture fields; operand loads at phase 0, only the selected shadow at phase 3; idempotent update; proof over all 16 counter values.
-     - Workload with four apertures at distinct phases and gains against the model; RTL assertions on shadow slots and operand stability.
+     - Workload with four apertures at distinct phases and gains against the model; RTL assertions on shadow slots and operand stability. Workload passes (11 of 11 codewords bit-exact); the assertions hold in every run. The 16 counter values loaded before capture pulses are not simulated.
    * - R4
      - A fec reset alone while a frame buffer was half written let the deinterleaver finish a mixed codeword that was then sent; a dsp reset during a read sent seven stale codewords.
      - high
      - A partner reset ends the work in progress at both ends; the deinterleaver waits for the next marker, the reader drops the rest and lowers ``dec_valid``.
-     - Testbench reset runs at the first, middle and last nibble and at the pointer advance; the scoreboard accepts only codewords begun after the reset.
+     - Testbench reset runs at the first, middle and last nibble and at the pointer advance; the scoreboard accepts only codewords begun after the reset. Passes (``reset_dsp``, ``reset_fec``).
    * - R5
      - After a reset of one side the configuration copies disagreed with the ring registers, and a transfer in flight could load a mix of bits.
      - high
      - The ring resends the whole configuration after its own or a partner reset; copies reset to the ring defaults; bus held from request to acknowledgement.
-     - Testbench ring run with programmed values and each reset alone; four-state simulation after reset.
+     - Testbench ring run with programmed values and each reset alone; four-state simulation after reset. Passes (``config``); four-state simulation passes (51,387 checks).
    * - R6
      - The ring clock mux switched on ``test_mode`` alone and gave a 0.1 ns pulse; a ``scan_en`` change inside a capture pulse left a runt.
      - high
      - Same controller in every domain, ``test_mode`` synchronized, tester protocol with 320 ns guards.
-     - Controller simulation stepping each ``test_mode`` and ``scan_en`` edge in 0.1 ns steps across every running clock.
+     - Controller simulation stepping each ``test_mode`` and ``scan_en`` edge in 0.1 ns steps across every running clock. Passes: 368,683 checks, and 368,681 with a reset pulse in every capture, which failed before the controller fix.
    * - R7
      - Gated branches ended 0.6 ns late and SRAM clock pins 0.5 ns early, 1.1 ns of skew against 0.6 ns.
      - high
      - SRAM clock pins joined to leaf nets after the tree; clock gates one level above the leaves; one target arrival for every root.
-     - Arrivals of every clock after the tree, flops, gated registers and SRAM pins included.
+     - Arrivals of every clock after the tree, flops, gated registers and SRAM pins included. First tree (``runs/clock_tree.rst``): skew 0.889 ns dsp, 1.120 ns fec, 0.359 ns ring; open.
    * - R8
      - A partner reset asserted asynchronously inside a running domain let ``dec_valid`` change inside the decoder's hold window.
      - medium
      - Partner resets pass an asynchronous-assert synchronizer and one register of the receiving clock; the pointer comparison is registered once more.
-     - Testbench run with each reset at 16 offsets in a ``clk_fec`` and a ``clk_dsp`` period, with an assertion that ``dec_`` outputs change only just after a ``clk_fec`` edge.
+     - Testbench run with each reset at 16 offsets in a ``clk_fec`` and a ``clk_dsp`` period, with an assertion that ``dec_`` outputs change only just after a ``clk_fec`` edge. Passes (``reset_offsets``).
    * - R9
      - ``sample_rate_pct`` counted from the start of the run, so a flawless run scored 95% and a design dropping one codeword in twenty would pass.
      - medium
      - Count from the first codeword that the model delivers; every later codeword must arrive and match; markers 4,160 cycles apart.
-     - Workload figure; the planted fault ``tests/faults/drop_codeword.patch`` (a ``[[fault]]`` in ``signoff/demod.toml``) must fail it.
+     - Workload figure; the planted fault ``tests/faults/drop_codeword.patch`` (a ``[[fault]]`` in ``signoff/demod.toml``) must fail it. The workload gives 100; the fault gives 90.91 and fails.
    * - R10
      - Metal5 stripes parallel to the Metal1 rails touched one rail pair in ten and took signal tracks over the SRAMs.
      - medium
      - Rails joined to TopMetal1 by via stacks; Metal5 straps over the SRAMs only.
-     - ``check_power_grid`` on VDD and VSS at the floorplan; the grid and drop checks of ``signoff``.
+     - ``check_power_grid`` on VDD and VSS at the floorplan; the grid and drop checks of ``signoff``. ``check_power_grid`` passed on VDD and VSS at the floorplan (``place-1``); sign-off grid and drop checks not yet passed.
    * - R11
      - The SRAM read budget used a 0.15 ns setup; input hold of up to 1.0 ns at the slow corner was not budgeted.
      - medium
      - Read and write registers in the channel at the SRAM pins; about 0.75 ns of hold delay on switching inputs.
-     - Setup and hold from ``DOUT`` to the read registers and from the registers to the SRAM inputs at both corners, after the tree.
+     - Setup and hold from ``DOUT`` to the read registers and from the registers to the SRAM inputs at both corners, after the tree. Hold at the fast corner missed by up to 0.18 ns at SRAM inputs before the tree; the routed run decides it.
    * - R12
      - The correlator's first window after a dsp reset read the other bank, which held old or unknown data, and every later output became unknown.
      - medium
      - A written flag per bank, cleared by reset; the correlator and update skip a window whose bank is not marked.
-     - Four-state simulation for more than 600 cycles after reset; dsp reset in mid-traffic compared with the model.
+     - Four-state simulation for more than 600 cycles after reset; dsp reset in mid-traffic compared with the model. Four-state run passes over 16,765 cycles after reset; ``reset_dsp`` passes.
