@@ -1,12 +1,13 @@
 Own checks
 ==========
 
-Two simulations check behaviour that the top-level testbench cannot reach:
-the clock controllers under the tester protocol (design review item R6) and
-the reset of the synthesized block from an all-unknown start (R5, R12). Both
-run in Icarus Verilog 13 (``iverilog -g2012``, ``vvp``) with the cell models
-of the PDK, taken by path from ``$PDK_ROOT/ihp-sg13g2/libs.ref``. Both
-scripts run from the project root without arguments, write to
+Three simulations check behaviour that the top-level testbench cannot reach:
+the clock controllers under the tester protocol (design review item R6), the
+reset of the synthesized block from an all-unknown start (R5, R12) and the
+shift through every scan chain of the placed block. All three run in Icarus
+Verilog 13 (``iverilog -g2012``, ``vvp``) with the cell models of the PDK,
+taken by path from ``$PDK_ROOT/ihp-sg13g2/libs.ref``. The scripts run from
+the project root without arguments, write to
 ``build/owncheck/``, count their checks, end with the line
 ``<N> passed, <M> failed`` and exit non-zero when a check failed or none ran.
 Extra arguments are passed to ``vvp`` as plusargs.
@@ -298,3 +299,164 @@ The SRAM models take an unknown enable as no access, so an unknown enable
 leaves the array and the read data unchanged instead of spreading unknowns.
 The run covers one start from an all-unknown state in ``func``. Resets in
 mid-traffic are left to the top-level testbench.
+
+Scan shift simulation
+---------------------
+
+``scripts/run_scan_sim.sh`` shifts data through the ten scan chains of the
+placed block and checks that each ``scan_out[c]`` returns what entered
+``scan_in[c]``, delayed by the length of the chain. It takes the newest of
+``6_final.odb``, ``5_route.odb``, ``4_cts.odb`` and ``3_place.odb`` in
+``build/flow/results/ihp-sg13g2/hermippe_demod/base``, or a database given as
+an argument ending in ``.odb``. ``scripts/write_scan_netlist.tcl``
+(``openroad -no_init -exit``) writes its netlist without the fill and decap
+cells to ``build/owncheck/scan/netlist.v`` and traces the chains in the
+database.
+
+The trace starts at each ``scan_out[c]`` and walks back through buffers,
+delay cells, inverters and scan flops (from ``Q`` or ``Q_N`` to ``SCD``)
+until it reaches an input port. It gives the length and the inversion parity
+of each chain, and the domain of each flop, which is the controller whose
+clock mux drives its clock pin through buffers and clock gates. The flops of
+each chain in order are listed in ``build/owncheck/scan/chain_flops.txt``.
+
+The netlist is simulated with the kit's cell and SRAM models
+(``-DFUNCTIONAL``) in ``tests/scan/scan_tb.sv``. Every flop is renamed in a
+copy of the netlist to a wrapper in ``tests/scan/owncheck_flops.v`` that
+delays ``Q`` and ``Q_N`` by 0.1 ns, for the reason given for the four-state
+simulation. Without the wrappers the run on ``4_cts.odb`` failed on every
+chain, with ``scan_out`` repeating the data 3 to 42 shifts early (delay 325
+instead of 345 on chain 0), because flops behind clock gates took data
+launched on the same edge. The script stops if the netlist holds a flop or latch without a
+wrapper.
+
+Stimulus
+~~~~~~~~
+
+============= ===================================================================
+time          event
+============= ===================================================================
+0             resets asserted, functional clocks running, test pins low
+200 ns        resets released, then held high
+400 ns        ``test_mode`` rises
+800 ns        ``scan_en`` rises, with ``scan_clk`` low
+820 ns        first run of shifts, ``clk_dsp``, ``clk_fec`` and ``clk_ring`` running
+after it      the functional clocks stop low, and a second run follows
+end           ``scan_en`` falls, and ``test_mode`` 400 ns later
+============= ===================================================================
+
+``scan_clk`` has a period of 40 ns and is high for 20 ns. ``scan_in`` changes
+2 ns after each fall of ``scan_clk``, and ``scan_out`` is sampled 2 ns before
+each rise. Each run shifts every chain at once with its own data, in this
+order:
+
+* ``L + 8`` zeros, with ``L`` the longest chain,
+* a window of 16 bits that holds a single 1 at position ``c``,
+* 32 bits of ``0011``,
+* ``2L + 16`` random bits, different for each chain and run.
+
+With ``L = 397`` a run is 1,263 shifts, and the two runs take 102 us of
+simulated time.
+
+Checks
+~~~~~~
+
+============ ======= ==========================================================================================
+check        count   condition
+============ ======= ==========================================================================================
+traced       10      ``scan_out[c]`` traces back to ``scan_in[c]`` through buffers, delay cells, inverters and at least one scan flop.
+domain       10      Every flop of chain ``c`` is clocked by ``occ_dsp`` (chains 0 to 7), ``occ_fec`` (8) or ``occ_ring`` (9).
+controller   10      No controller flop (``occ_*``) is on the chain.
+synchronizer 10      Every synchronizer first stage (``meta``) is followed on the chain by its own second stage (``q``).
+coverage     1       Every scan flop of the block is on exactly one chain.
+shift        20      For each run, ``scan_out[c]`` at shift ``j`` equals ``scan_in[c]`` at shift ``j - n`` (inverted when the parity is odd), for every ``j`` from the traced length ``n`` on.
+============ ======= ==========================================================================================
+
+A missing chain fails its static checks and its shifts. For each chain and
+run the testbench also searches for the smallest delay at which
+``scan_out[c]`` repeats ``scan_in[c]`` from the single 1 on, independently of
+the trace, and reports it.
+
+Running
+~~~~~~~
+
+::
+
+   scripts/run_scan_sim.sh
+   scripts/run_scan_sim.sh build/flow/results/ihp-sg13g2/hermippe_demod/base/3_place.odb
+   scripts/run_scan_sim.sh +swap=0,8
+   scripts/run_scan_sim.sh +break=3
+
+The trace is in ``build/owncheck/scan/trace.log`` and the simulation log in
+``run.log`` (``run_<plusargs>.log`` with options). A run takes 60 to 90 s,
+most of it in ``vvp``.
+
+Results
+~~~~~~~
+
+The run on ``5_route.odb`` passed with 61 checks and none failed. The runs
+on ``3_place.odb`` and ``4_cts.odb`` gave the same chains (lengths, domains
+and last flops) and the same result, with fewer buffers on the links.
+
+===== ====== ===== ======= ============== ============== ============== ==============================================
+chain domain flops buffers measured delay clocks running clocks stopped last flop
+===== ====== ===== ======= ============== ============== ============== ==============================================
+0     dsp    345   15      345            pass           pass           ``u_dsp/u_estimator/u_correlator/x0_read[1]``
+1     dsp    345   26      345            pass           pass           ``u_dsp/u_estimator/u_correlator/x0_read[18]``
+2     dsp    345   41      345            pass           pass           ``u_dsp/u_estimator/u_correlator/x0_read[29]``
+3     dsp    345   48      345            pass           pass           ``u_dsp/u_estimator/u_correlator/xr_q[9]``
+4     dsp    345   41      345            pass           pass           ``u_dsp/u_estimator/u_correlator/x0_read[61]``
+5     dsp    345   23      345            pass           pass           ``u_framer/history[4]``
+6     dsp    345   16      345            pass           pass           ``u_framer/history[25]``
+7     dsp    345   10      345            pass           pass           ``u_dsp/u_detector/diff_prev[7]``
+8     fec    397   14      397            pass           pass           ``u_fec_reader/read_word[126]``
+9     ring   188   7       188            pass           pass           ``u_ring_node/ring_out_data[2]``
+===== ====== ===== ======= ============== ============== ============== ==============================================
+
+The buffers column counts the buffers and delay cells on the links, the two
+port buffers included. No chain inverts. All 3,345 scan flops are on a chain,
+none on two, no chain leaves its domain and no controller flop is on a chain.
+Every one of the 23 synchronizer first stages on the chains is followed by
+its own second stage, so no chain ends on a first stage. The functional
+clocks running at full rate do not disturb the shift, since the controllers
+pass ``scan_clk`` to every tree while ``test_mode`` and ``scan_en`` are high.
+
+A failing chain
+~~~~~~~~~~~~~~~
+
+Two options must fail. ``+swap=0,8`` exchanges ``scan_in[0]`` and
+``scan_in[8]`` at the testbench, and ``+break=3`` leaves the ``SCD`` pin of
+the middle flop of chain 3
+(``u_dsp/u_estimator/u_weight_update/g_shadow[3].weight[1]``) open in a copy
+of the netlist (``netlist_break.v``), while the trace is taken from the intact
+database. Both runs failed and exit with status 1.
+
+============= ======= ====== =================================================================
+option        passed  failed failures
+============= ======= ====== =================================================================
+``+swap=0,8`` 57      4      chains 0 and 8 in both runs, no delay found for either
+``+break=3``  59      2      chain 3 in both runs, every compared bit unknown
+============= ======= ====== =================================================================
+
+::
+
+   FAIL at 51340.000 ns: chain 0, clocks running: 241 of 918 bits wrong, 0 unknown, traced length 345, scan_out repeats at delay none
+     chain 0 bit 405: sent 1, scan_out 0 at shift 750
+   FAIL at 51340.000 ns: chain 8, clocks running: 211 of 866 bits wrong, 0 unknown, traced length 397, scan_out repeats at delay none
+
+   FAIL at 51340.000 ns: chain 3, clocks running: 918 of 918 bits wrong, 918 unknown, traced length 345, scan_out repeats at delay none
+
+With the inputs swapped, the zeros of the flush still agree, and the first
+wrong bit is the single 1 of chain 0 (bit 405). The open ``SCD`` pin makes
+every flop after it unknown, and the unknown value reaches ``scan_out[3]``
+before the first compared shift.
+
+Limits
+~~~~~~
+
+The cells have zero delay, so the run checks the connections of the chains,
+the scan enable of every flop and the clock switch of the controllers, not
+the timing of the shift, which is left to the timing analysis of the shift
+mode. Capture is not exercised. The trace and the netlist come from the same
+database, and the chain order of the flow is not compared with any other
+source.

@@ -20,20 +20,54 @@ foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist R
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 
-# constraints that match nothing
-set ::env(DEMOD_CONSTRAINTS) $project/flow/constraints
-tee -variable sdc_messages -quiet [list read_sdc $project/flow/constraints/func.sdc]
-set unmatched [regexp -all -line {^\[WARNING STA-[0-9]+\].*(not found|matched no)} $sdc_messages]
-verdict "constraints match" [expr {$unmatched == 0}] "$unmatched warnings"
-foreach line [split $sdc_messages "\n"] {
-  if {[regexp {not found|matched no} $line]} { puts "     $line" }
+# one session a mode: the constraints of that mode and its endpoints that no path times
+if {[info exists ::env(CHECK_MODE)]} {
+  set ::env(DEMOD_CONSTRAINTS) $project/flow/constraints
+  tee -variable sdc_messages -quiet [list read_sdc $project/flow/constraints/$::env(CHECK_MODE).sdc]
+  foreach line [split $sdc_messages "\n"] {
+    if {[regexp {not found|matched no} $line]} { puts "UNMATCHED $line" }
+  }
+  tee -variable setup_messages -quiet { check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks }
+  foreach line [split $setup_messages "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^Warning: There are [0-9]+ unconstrained endpoints} $line]} continue
+    if {[regexp {^Warning|^Error} $line]} {
+      puts "SETUP $line"
+      continue
+    }
+    # an endpoint that only a set_max_delay reaches is timed, though check_setup lists it
+    set pin [get_pins -quiet $line]
+    if {$pin eq ""} { set pin [get_ports -quiet $line] }
+    if {$pin ne "" && [llength [find_timing_paths -to $pin -path_delay max]] > 0} continue
+    puts "ENDPOINT $line"
+  }
+  exit 0
 }
 
-# unconstrained endpoints and the rest of the setup checks
-tee -variable setup_messages -quiet { check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks }
-set setup_lines [lsearch -all -inline -not -regexp [split [string trim $setup_messages] "\n"] {^\s*$}]
-verdict "check_setup clean" [expr {[llength $setup_lines] == 0}] "[llength $setup_lines] lines"
-foreach line [lrange $setup_lines 0 39] { puts "     $line" }
+# constraints that match nothing, and endpoints that no mode times (scan ports are timed in shift only)
+set unconstrained {}
+set first_mode 1
+foreach mode {func shift capture} {
+  set report [exec env CHECK_MODE=$mode openroad -no_init -exit [info script] 2>@1]
+  set mode_endpoints {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^UNMATCHED (.*)} $line -> text]} {
+      verdict "constraints match ($mode)" 0 $text
+    } elseif {[regexp {^SETUP (.*)} $line -> text]} {
+      verdict "check_setup ($mode)" 0 $text
+    } elseif {[regexp {^ENDPOINT (.*)} $line -> name]} {
+      lappend mode_endpoints $name
+    }
+  }
+  if {$first_mode} {
+    set unconstrained $mode_endpoints
+    set first_mode 0
+  } else {
+    set unconstrained [lmap name $unconstrained { expr {$name in $mode_endpoints ? $name : [continue]} }]
+  }
+}
+verdict "unconstrained endpoints" [expr {[llength $unconstrained] == 0}] "[llength $unconstrained] in every mode"
+foreach name [lrange $unconstrained 0 39] { puts "     $name" }
 
 # macros
 set core [$block getCoreArea]
