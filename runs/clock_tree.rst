@@ -67,3 +67,8 @@ free ones (delay buffers below each gate, or ``insert_buffer`` on their
 leaves), give the H-tree fewer levels (larger ``-sink_clustering_size`` at
 the leaves is barred by the fanout limit, so a larger buffer distance), and
 move ``occ_fec`` to the centre of its registers.
+
+On the routed database with extracted parasitics the figures are: func dsp
+insertion 3.249 ns, skew 0.842 ns (latest ``fbuf0/u_mem/A_CLK``); fec 3.271 ns
+and 0.909 ns; ring 3.155 ns and 0.267 ns. Dsp and fec still miss the skew
+limit.

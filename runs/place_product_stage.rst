@@ -13,13 +13,13 @@ which put ``scan_en`` on every scan enable and lengthened the placement's
 repair. Both runs meet the placement targets (``clk_dsp`` no worse than
 -0.376 ns, ``clk_fec`` no worse than -0.5 ns).
 
-======== ============= ============= ============= =========== =======
+======== ============= ============= ============= =========== ========
 run      clk_dsp WNS   clk_dsp TNS   clk_fec WNS   clk_ring    cells
-======== ============= ============= ============= =========== =======
-before   -0.658        not recorded  not recorded  met         about 43,000
+======== ============= ============= ============= =========== ========
+before   -0.658        not recorded  not recorded  met         43,000
 place-5  -0.099        -0.112        +1.461        +15.909     39,526
 place-6  -0.331        -0.894        +1.452        +15.910     39,635
-======== ============= ============= ============= =========== =======
+======== ============= ============= ============= =========== ========
 
 The "before" row is the figure that the previous placement gave with the old
 correlator, not a run of this record.

@@ -20,13 +20,13 @@ Tool lines from place-6::
   scan chain 8: fec, 397 flops, ends on u_fec_reader/read_word\[126\]$_DFF_PN0_
   scan chain 9: ring, 188 flops, ends on u_ring_node/ring_out_data\[2\]$_DFF_PN0_
 
-===== ======== ======= =====================
-chain domain   flops   ports
-===== ======== ======= =====================
+===== ======== ======== ==============================
+chain domain   flops    ports
+===== ======== ======== ==============================
 0-7   clk_dsp  345 each ``scan_in[0..7]``, ``scan_out[0..7]``
-8     clk_fec  397     ``scan_in[8]``, ``scan_out[8]``
-9     clk_ring 188     ``scan_in[9]``, ``scan_out[9]``
-===== ======== ======= =====================
+8     clk_fec  397      ``scan_in[8]``, ``scan_out[8]``
+9     clk_ring 188      ``scan_in[9]``, ``scan_out[9]``
+===== ======== ======== ==============================
 
 All 3,345 scan flops are stitched (no open ``SCD`` or ``SCE`` pin) and
 ``scan_en`` reaches 3,379 pins before buffering. The stitched placement lost
@@ -35,8 +35,10 @@ All 3,345 scan flops are stitched (no open ``SCD`` or ``SCE`` pin) and
 
 After stitching, check_setup in func listed the ten ``scan_out`` ports and
 the first flop of each chain (its ``SCD`` from ``scan_in``) as unconstrained
-endpoints. The SDC now takes both port groups out of func and capture with a
-written reason, and keeps their 22 ns budgets in shift.
+endpoints. The SDC now gives both port groups a zero outside delay against their
+chain's clock in func and capture, with a written reason, and keeps their
+22 ns budgets in shift. The early sign-off run still fails these items
+(``[0, 0] ns as written ... (max above 0)``), so this is open.
 
 Not done: no shift simulation through the chains was run in this round, and
 the chain ends were not passed through signoff's crossing check yet.

@@ -41,3 +41,19 @@ reason = "scan flops are swapped in after synthesis and the ten chains are stitc
 [[fault]]
 patch = "tests/faults/drop_codeword.patch"
 fails = "bench"
+
+# Outside shift the tester holds scan_in and does not read scan_out. The specification's limits budget
+# these ports in shift only, so the SDC's nominal 1 ns against each chain's clock is stated here.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "capture"]
+input_ns = [0.0, 1.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture"]
+output_ns = [0.0, 1.0]
+driver = "sg13g2_buf_4"
+load_ff = 20

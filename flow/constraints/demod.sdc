@@ -28,6 +28,13 @@ set mode_pins [dict get {func {0 0} shift {1 1} capture {1 0}} $sdc_mode]
 set_case_analysis [lindex $mode_pins 0] [get_ports test_mode]
 set_case_analysis [lindex $mode_pins 1] [get_ports scan_en]
 
+# The mux cells' arcs carry no condition on their select, so the case analysis alone lets the gated
+# functional clocks through as well in shift. Their arc from the functional input is cut there, where
+# scan_clk is the only clock that the trees carry in that mode.
+if {$sdc_mode eq "shift"} {
+  set_disable_timing -from A0 -to X [get_cells occ_*/u_mux/u_mux]
+}
+
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_dsp clk_fec clk_ring}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {rst_* smp_* dec_ready ring_in_* scan_clk scan_en scan_in[*] test_*}]
@@ -74,11 +81,18 @@ if {$sdc_mode eq "shift"} {
 }
 
 # scan ports outside shift
-# The tester drives scan_in and reads scan_out only in shift. With scan_en low the first flop of each
-# chain takes D, and scan_out is not observed, so these ports have no path to time in func and capture.
+# The tester holds scan_in and does not read scan_out while scan_en is low, so each chain's ports get
+# a nominal 1 ns outside the block against the clock of the chain's domain.
 if {$sdc_mode ne "shift"} {
-  set_false_path -from [get_ports {scan_in[*]}]
-  set_false_path -to [get_ports {scan_out[*]}]
+  foreach {ports clock} {{0 1 2 3 4 5 6 7} clk_dsp {8} clk_fec {9} clk_ring} {
+    set chain_inputs [get_ports [lmap index $ports {string cat "scan_in\[$index\]"}]]
+    set chain_outputs [get_ports [lmap index $ports {string cat "scan_out\[$index\]"}]]
+    set chain_reference [at_mean_arrival $clock]
+    set_input_delay {*}$chain_reference -max 1.0 $chain_inputs
+    set_input_delay {*}$chain_reference -min 0.0 $chain_inputs
+    set_output_delay {*}$chain_reference -max 1.0 $chain_outputs
+    set_output_delay {*}$chain_reference -min 0.0 $chain_outputs
+  }
 }
 
 # functional ports in shift
