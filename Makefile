@@ -120,3 +120,4 @@ function:
 own-sims: place
 	bash scripts/run_controller_sim.sh
 	bash scripts/run_fourstate_sim.sh
+	bash scripts/run_scan_sim.sh
