@@ -57,3 +57,45 @@ modes = ["func", "capture"]
 output_ns = [0.0, 1.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# clock domain crossings
+[[crossing]]
+scheme = "other"
+modes = ["capture", "shift"]
+from = ["rst_dsp_n", "rst_fec_n", "rst_ring_n"]
+reason = "in the test modes the reset synchronizers are bypassed and every reset comes from its pin, which the tester holds still during shift and capture"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["test_occ_sel"]
+to = ["occ_dsp.u_occ_sel_sync.meta", "occ_fec.u_occ_sel_sync.meta", "occ_ring.u_occ_sel_sync.meta"]
+reason = "static test pin, synchronized in each clock controller"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_dsp.ack", "u_cfg_dsp.req", "u_cfg_fec.ack", "u_cfg_fec.req", "u_status_dsp.ack", "u_status_dsp.req", "u_status_fec.ack", "u_status_fec.req", "u_deinterleaver.wr_gray", "u_deinterleaver.wr[2]", "u_fec_reader.rd_gray", "u_fec_reader.rd[2]"]
+reason = "request and acknowledge toggles of the held configuration and status buses, and the Gray-coded frame buffer pointers"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_rst_dsp.u_sync.q", "u_rst_fec.u_sync.q", "u_rst_ring.u_sync.q"]
+reason = "a domain's synchronized reset enters the other domains only through their partner reset synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_dsp.u_snapshot.q", "u_status_fec.u_snapshot.q", "u_cfg_dsp.u_bus.q", "u_cfg_fec.u_bus.q"]
+reason = "held snapshot or configuration bus, loaded into the copy when the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_dsp_n", "rst_fec_n", "rst_ring_n"]
+to = ["occ_*.hold", "occ_*.second_pulse", "occ_*.scan_en_last"]
+reason = "the clock controllers' pulse flops take the reset pin directly so that a reset in test mode cannot open the gate; in func test_mode is low, their inputs are 0 and they hold 0 through a reset and its release"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_dsp_n", "rst_fec_n", "rst_ring_n"]
+reason = "each reset pin enters its own and its partner domains through asynchronous-assert synchronizers"
