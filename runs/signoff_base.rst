@@ -29,3 +29,29 @@ resizer never buffered ``scan_en`` (case analysis holds it constant), and
 the wrapper NOR gates on the enables see huge slews (see ``route.rst``).
 The ECO stage lifts the case analysis before ``repair_design``, but it was
 not run.
+
+Follow-up runs on the same database
+-----------------------------------
+
+After the run, ``[[crossing]]`` entries were written from the run's drafts
+and ``signoff run signoff/demod.toml -D variant=base --only crossings``
+was repeated. The first repeat still failed one item: the reset pins reach
+the clock controllers' pulse flops directly (``occ_dsp.hold`` feeds the
+gate's ``GATE`` pin), which the reset scheme does not allow. Those flops
+hold 0 in ``func`` through a reset and its release, so they got an entry of
+their own, and the second repeat passed 11 of 11 crossing items.
+
+The scan ports got ``[[timing.port]]`` entries and delays in ``func`` and
+``capture``, and the shift SDC now cuts the functional-clock arc of the
+controller muxes (``check_setup`` had found 3,357 registers with two clocks
+in ``shift``). ``signoff --early`` on a fresh placement then passed lock,
+sdc, constrained and exceptions. Neither change has been through a whole
+sign-off run yet.
+
+Diagnosis of the main failure, for the next flow run: ``scan_en`` must be
+buffered. The flow's SDC holds it at 0 by case analysis, so the resizer
+treats it as a constant and left one net of 3,379 pins, whose slew of about
+205 ns also reaches the memory enables through the SRAM wrappers' NOR gates
+and gives the setup misses of up to -18.6 ns. The closing notes of the
+sign-off tool advise leaving the enable free in the flow's SDC and letting
+the sign-off modes hold it by case analysis.
