@@ -120,13 +120,17 @@ decoder back-pressure                                                          `
 ``DEC_HOLD`` set mid-codeword                                                  The codeword is finished; no further codeword starts until ``DEC_HOLD`` is cleared.
 reset of one domain mid-transfer                                               As in the reset table of ``specification.rst``: the codeword being written or read is abandoned, pointers clear on both sides, and the configuration is sent again.
 configuration transfer against a dsp or fec reset                              The receiving copy resets to the defaults, the ring sees the partner reset, and the whole configuration is sent again once it ends.
+``rst_ring_n`` asserted as a dsp or fec copy is being loaded                   The copy takes the whole value on the bus, which the reset does not change, and returns to the defaults on the next edge of its clock. The whole configuration is sent again after the reset.
 two packets for this node back to back                                         Each is taken in order; there is no limit on packet rate.
 ============================================================================== ==============================================================================================
 
 Status from the dsp and fec domains crosses as a held snapshot qualified by a
 toggle synchronizer. Configuration to the dsp and fec domains crosses as a
 held bus qualified by a toggle synchronizer; the ring node sends the whole
-configuration after its own reset and after either partner reset ends.
+configuration after its own reset and after either partner reset ends. The
+held bus and the snapshot have no reset and keep their values through every
+reset, so a copy is always taken from a whole value. The handshake is given
+in the Crossings section of the Hermippe-DEMOD specification.
 
 Tester protocol
 ---------------

@@ -44,28 +44,28 @@ Pattern
 Each pattern follows the tester protocol of the specification. Times are in ns
 from the start of the pattern.
 
-============================== =================================================================
+============================== ====================================================================
 time                           event
-============================== =================================================================
+============================== ====================================================================
 0                              ``test_mode`` rises
-400 + 680k (k = 0 to 3)        ``scan_en`` rises, ``s`` ahead of the first ``scan_clk`` rise
-560 + 680k                     ``scan_en`` falls, ``20 - s`` after the last ``scan_clk`` fall
-900 + 680k                     ``test_occ_sel`` moves to the next domain
-3,120                          ``test_mode`` falls, 520 ns after the last ``scan_en`` fall
-3,120 to 3,520                 func
-============================== =================================================================
+400 + 960k (k = 0 to 3)        ``scan_en`` rises, ``s`` ahead of the first of eleven ``scan_clk`` rises
+400 + 960k + c                 ``test_occ_sel`` moves to the next domain (0.1 <= c <= 120)
+840 + 960k                     ``scan_en`` falls, ``20 - s`` after the last ``scan_clk`` fall
+4,240                          ``test_mode`` falls, 520 ns after the last ``scan_en`` fall
+4,240 to 4,640                 func
+============================== ====================================================================
 
 The four captures of a pattern select 00, 01, 10 and 11 in a rotating order,
-so every pattern captures once in each domain and once in none.
-``test_occ_sel`` is stable from 340 ns before each fall of ``scan_en`` to
-340 ns after it.
+so every pattern captures once in each domain and once in none. Under the
+tester protocol ``test_occ_sel`` changes only while ``scan_en`` is high, at
+least 320 ns before its fall. The change point ``c`` steps through its window
+at a stride of 7 of 1,200 positions, so the least setup to the fall is
+exactly 320 ns and the changes reach every phase of each clock.
 
-Pattern ``i`` starts at ``1,000 + 3,520.1 i`` ns. Because 3,520 ns is a whole
+Pattern ``i`` starts at ``1,000 + 4,640.1 i`` ns. Because 4,640 ns is a whole
 number of ``clk_ring`` and ``clk_fec`` periods, every ``test_mode`` and
 ``scan_en`` edge moves 0.1 ns against those clocks from one pattern to the
-next, and 400 patterns cover a full ``clk_ring`` period. Against
-``clk_dsp`` a pattern moves the edges by 1.676 ns modulo 7.518 ns, which
-leaves no gap wider than 0.046 ns between the 400 phases. The
+next, and 400 patterns cover a full ``clk_ring`` period. The
 ``scan_clk`` offset ``s`` steps from 0.1 to 19.9 ns in 0.1 ns steps, so
 ``scan_en`` takes every position inside the low phase of ``scan_clk``. The
 testbench measures the phase of every edge against each clock and fails
@@ -86,9 +86,10 @@ width          Every high and low time at the output after reset is at least the
 edge           The output is never unknown, and every rising edge outside shift coincides with a rising edge of the functional clock.
 gate closed    No output edge later than three clock periods after ``test_mode`` rises, until the first shift.
 shift          Every output rising edge in shift coincides with a ``scan_clk`` rising edge, and their counts agree.
-capture        From the fall of ``scan_en`` to the next rise or to the fall of ``test_mode``, exactly two rising edges one clock period apart in the selected domain, none in the others.
+capture        From the fall of ``scan_en`` to the next rise or to the fall of ``test_mode``, exactly two rising edges one clock period apart in the selected domain, none in the others. Each capture is also counted by the number of domains that pulse in it.
+select         Every ``test_occ_sel`` change comes with ``scan_en`` high, at least 320 ns before its fall.
 func           From four clock periods after ``test_mode`` falls to two periods after it rises again, every clock edge reaches the output.
-coverage       Every 0.1 ns phase bin of each clock reached by each kind of edge (12 checks), by the capture edges of each selected domain (3) and every ``scan_clk`` offset by both ``scan_en`` edges (2).
+coverage       Every 0.1 ns phase bin of each clock reached by each kind of edge (12 checks), by the capture edges of each selected domain (3), by the ``test_occ_sel`` changes (3), and every ``scan_clk`` offset by both ``scan_en`` edges (2).
 ============== ===========================================================================================
 
 Running
@@ -100,6 +101,7 @@ Running
    scripts/run_controller_sim.sh +violate=capture
    scripts/run_controller_sim.sh +violate=test_mode
    scripts/run_controller_sim.sh +violate=reset
+   scripts/run_controller_sim.sh +violate=select
 
 The log is ``build/owncheck/controller/run.log`` (``run_<plusargs>.log``
 with options). The sweep of 400 patterns (1.41 ms simulated) takes about 3 s.
@@ -108,16 +110,19 @@ with options). The sweep of 400 patterns (1.41 ms simulated) takes about 3 s.
 Results
 ~~~~~~~
 
-The sweep passed with 368,683 checks and none failed.
+The sweep passed with 538,283 checks and none failed.
 
 ========== ========= ======== ============ =========== ======== ===================================
 domain     captures  shifts   width checks func edges  checks   last capture edge after ``scan_en``
 ========== ========= ======== ============ =========== ======== ===================================
-dsp        1,600     1,600    57,131       20,566      168,194  41.3 ns
-fec        1,600     1,600    46,527       15,261      136,378  55.0 ns
-ring       1,600     1,600    22,432       3,214       64,094   219.9 ns
-coverage                                               17
+dsp        1,600     1,600    79,530       20,563      224,188  41.3 ns
+fec        1,600     1,600    68,927       15,261      192,378  55.0 ns
+ring       1,600     1,600    44,832       3,214       120,094  219.9 ns
+coverage                                               23
 ========== ========= ======== ============ =========== ======== ===================================
+
+Of the 1,600 captures, 1,200 pulsed exactly the selected domain and 400
+(select 00) none. None pulsed two domains or an unselected one.
 
 The second ``clk_ring`` capture pulse ends at most 219.9 ns after ``scan_en``
 falls, inside the 320 ns that the protocol keeps ``scan_en`` low.
@@ -125,26 +130,32 @@ falls, inside the 320 ns that the protocol keeps ``scan_en`` low.
 Protocol violations
 ~~~~~~~~~~~~~~~~~~~
 
-Two options break the protocol and must fail. ``+violate=capture`` raises
+Three options break the protocol and must fail. ``+violate=capture`` raises
 ``scan_en`` again 40 ns after it fell in the first three captures of each
 pattern. ``+violate=test_mode`` drops ``test_mode`` 90 ns into the last shift,
-with ``scan_en`` high. Both runs failed, and each exits with status 1.
+with ``scan_en`` high. ``+violate=select`` changes ``test_occ_sel`` 0.5 ns
+after each fall of ``scan_en``, as a tester would that changes both pins in
+one vector with a little skew between them. Every run failed and exited with
+status 1.
 
 ====================== ======= ====== ======================================================
 option                 passed  failed failures
 ====================== ======= ====== ======================================================
-``+violate=capture``   362,780 801    dsp 53 width, fec 148 width and 300 capture, ring 300 capture
-``+violate=test_mode`` 720,164 374    dsp 74, fec 98 and ring 200 width, 2 coverage
+``+violate=capture``   531,779 1,399  600 of 1,600 captures wrong
+``+violate=test_mode`` 1,020,762 374  width in every domain, 2 coverage
+``+violate=select``    533,275 3,856  44 captures in two domains, 1,103 in an unselected one
 ====================== ======= ====== ======================================================
 
 The first failures of each run::
 
-   FAIL at 2960.000 ns, domain 10: 1 capture pulses, expected 2
-   FAIL at 6480.100 ns, domain 11: 0 capture pulses, expected 2
-   FAIL at 13520.300 ns, domain 01: high time 2.566 ns
+   FAIL at 3800.000 ns, domain 10: 1 capture pulses, expected 2
+   FAIL at 3800.000 ns: test_occ_sel 10, capture pulses dsp 0 fec 1 ring 0
 
-   FAIL at 3530.000 ns, domain 11: high time 9.900 ns
-   FAIL at 179535.000 ns, domain 10: high time 4.900 ns
+   FAIL at 4370.000 ns, domain 11: high time 9.900 ns
+   FAIL at 9010.100 ns, domain 11: high time 9.800 ns
+
+   FAIL at 3320.000 ns, domain 01: 2 capture pulses with test_occ_sel 00
+   FAIL at 4280.000 ns, domain 01: 0 capture pulses, expected 2
 
 With ``scan_en`` back high 40 ns into the capture, the mux switches to
 ``scan_clk`` while the capture pulses are under way. This leaves runts at
@@ -154,7 +165,10 @@ shift, the mux leaves ``scan_clk`` while it is high for half of the
 ``scan_clk`` offsets and cuts the pulse short, which every domain flags
 where the cut pulse is below its minimum width. The last capture of each
 pattern then never happens, so the capture coverage of ``clk_fec`` and
-``clk_ring`` fails as well.
+``clk_ring`` fails as well. With the select changed just after ``scan_en``
+falls, each controller takes the fall with whichever select its own clock
+saw first, so a domain pulses that was not selected and, 44 times, two
+domains capture together.
 
 Reset pins in test mode
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -271,8 +271,13 @@ The switches are glitch-free under this tester protocol:
   ``test_mode`` rose.
 * ``scan_en`` stays low for at least 320 ns in capture, which covers the
   synchronizers, arming and both pulses at ``clk_ring``.
-* ``test_occ_sel`` is stable from 320 ns before the fall of ``scan_en`` until
-  320 ns after it.
+* ``test_occ_sel`` changes only while ``scan_en`` is high, at least 320 ns
+  before ``scan_en`` falls, and then holds until ``scan_en`` rises again.
+
+Each controller synchronizes ``scan_en`` and the select bits separately. A
+select that changed close to the fall of ``scan_en`` could be seen with its
+old value in one controller and its new value in another, and two domains
+would then capture.
 
 In ``shift`` and ``capture`` the reset synchronizers are bypassed, so each
 reset is taken from its pin.
@@ -300,6 +305,57 @@ reset           own domain                                                      
 
 The receiving side registers its pointer comparison once more, so a partner
 reset always arrives before a cleared pointer takes effect.
+
+The held configuration buses and status snapshots have no reset and keep
+their values through every reset (see `Crossings`_). The copies named in the
+table take their defaults from their own reset at once, and from a partner
+reset one receiving-clock edge after it arrives. The configuration copies
+default to the reset values of the ring registers, the status copies to 0.
+
+Crossings
+---------
+
+Configuration and status cross the domains as held buses with a toggle
+handshake. The frame buffer pointers cross in Gray code (see `Deinterleaver
+and buffer queue`_).
+
+================== ============================= ============ ============ =========================================
+crossing           held register                 source       receiver     sent
+================== ============================= ============ ============ =========================================
+dsp configuration  ``u_cfg_dsp.bus``             ``clk_ring`` ``clk_dsp``  on a change, and in whole after a reset
+fec configuration  ``u_cfg_fec.bus``             ``clk_ring`` ``clk_fec``  on a change, and in whole after a reset
+dsp status         ``u_status_dsp.snapshot``     ``clk_dsp``  ``clk_ring`` as soon as the last one is acknowledged
+fec status         ``u_status_fec.snapshot``     ``clk_fec``  ``clk_ring`` as soon as the last one is acknowledged
+================== ============================= ============ ============ =========================================
+
+The source loads the held register and toggles ``req`` on the same edge, and
+only once the previous toggle has come back as ``ack``. The receiver passes
+``req`` through a two-flop synchronizer (``req_sync``). When ``req_sync``
+differs from ``ack``, the receiver loads its copy from the held register and
+sets ``ack`` to ``req_sync`` on the same edge. The held register is
+therefore stable for at least two receiver edges before it is taken, and
+until the acknowledgement is back at the source. Status events that arrive
+between snapshots are collected and ride in the next snapshot.
+
+The held registers have no reset, while the toggles, the synchronizers, the
+pending flags and the copies keep theirs. A source reset can fall just before
+the receiver edge that takes the bus, and the partner reset reaches the
+receiver only on that edge or later. A bus that went to its defaults
+asynchronously at that moment would be taken as a mix of old and default
+bits, or metastable. With no reset the receiver takes a whole earlier value,
+and the partner reset sets the copy to its default one edge later. The source cannot load the held
+register during its own reset, because its load enable includes the partner
+reset, which the source's own reset holds asserted.
+
+After power-up the held registers are unknown until their first load, and
+they can never be taken before it. The receiver loads its copy only when
+``req_sync`` differs from ``ack``. Every reset sets ``req``, ``req_sync`` and
+``ack`` to 0 and never to 1, and ``req`` leaves 0 only on the edge that loads
+the held register. As long as nothing has been loaded since the power-up
+resets, both sides therefore hold 0 and no transfer can start. After its first
+load a held register is never unknown again. A load cut short by a reset that
+asserts at the source's clock edge is not taken either, because the same
+reset clears ``req``, and the next toggle comes with a new load.
 
 Multicycle path
 ---------------

@@ -48,9 +48,12 @@ module cfg_sync #(
     end
   end
 
-  gated_reg #(.WIDTH(WIDTH), .RESET(DEFAULT)) u_bus (
+  // The bus has no reset, so that a ring reset cannot change it while the other domain takes it. It
+  // loads only on the edge that toggles req, and the resets only clear req and ack, so a bus that was
+  // never loaded is never taken.
+  gated_reg #(.WIDTH(WIDTH), .RESETTABLE(1'b0)) u_bus (
     .clk     (ring_clk),
-    .rst_n   (ring_rst_n),
+    .rst_n   (1'b1),
     .scan_en (scan_en),
     .enable  (start),
     .d       (cfg_in),

@@ -1,6 +1,7 @@
 module gated_reg #(
   parameter int               WIDTH = 8,
-  parameter logic [WIDTH-1:0] RESET = '0
+  parameter logic [WIDTH-1:0] RESET = '0,
+  parameter bit               RESETTABLE = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -15,9 +16,6 @@ module gated_reg #(
     logic gated_clk;
     logic gate_enable;
 
-    // the clock also runs in reset, so a two-state simulation that starts in reset loads RESET
-    assign gate_enable = enable | ~rst_n;
-
     clock_gate u_gate (
       .clk         (clk),
       .enable      (gate_enable),
@@ -25,10 +23,24 @@ module gated_reg #(
       .gated_clk   (gated_clk)
     );
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        q <= RESET;
-      end else begin
+    if (RESETTABLE) begin : g_reset
+      // the clock also runs in reset, so a two-state simulation that starts in reset loads RESET
+      assign gate_enable = enable | ~rst_n;
+
+      always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          q <= RESET;
+        end else begin
+          q <= d;
+        end
+      end
+    end else begin : g_hold
+      logic unused_rst_n;
+
+      assign unused_rst_n = rst_n;
+      assign gate_enable = enable;
+
+      always_ff @(posedge gated_clk) begin
         q <= d;
       end
     end
@@ -37,11 +49,23 @@ module gated_reg #(
 
     assign unused_scan_en = scan_en;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        q <= RESET;
-      end else if (enable) begin
-        q <= d;
+    if (RESETTABLE) begin : g_reset
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          q <= RESET;
+        end else if (enable) begin
+          q <= d;
+        end
+      end
+    end else begin : g_hold
+      logic unused_rst_n;
+
+      assign unused_rst_n = rst_n;
+
+      always_ff @(posedge clk) begin
+        if (enable) begin
+          q <= d;
+        end
       end
     end
   end

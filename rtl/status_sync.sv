@@ -53,10 +53,11 @@ module status_sync #(
     end
   end
 
-  // events between snapshots ride in the next one
-  gated_reg #(.WIDTH(EVENTS + WIDTH)) u_snapshot (
+  // Events between snapshots ride in the next one. The snapshot has no reset, so that a source reset
+  // cannot change it while the ring domain takes it, and it loads only with the req toggle.
+  gated_reg #(.WIDTH(EVENTS + WIDTH), .RESETTABLE(1'b0)) u_snapshot (
     .clk     (src_clk),
-    .rst_n   (src_rst_n),
+    .rst_n   (1'b1),
     .scan_en (scan_en),
     .enable  (take),
     .d       ({pending | src_event, src_data}),

@@ -1,5 +1,5 @@
 #!/bin/bash
-# extra arguments go to the simulation, e.g. +violate=capture or +violate=test_mode
+# extra arguments go to the simulation, e.g. +violate=capture, +violate=test_mode or +violate=select
 set -eo pipefail
 cd "$(dirname "$0")/.."
 

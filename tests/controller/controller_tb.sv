@@ -11,17 +11,23 @@ module controller_tb;
 
   // one pattern: test_mode rises at its start, four shift and capture pairs, test_mode falls,
   // then func; the pattern length is a whole number of clk_ring and clk_fec periods plus one step
-  localparam real PATTERN = 3520.0;
+  localparam real PATTERN = 4640.0;
   localparam real FIRST_PATTERN = 1000.0;
   localparam real SHIFT_START = 400.0;
-  localparam real SHIFT_LENGTH = 160.0;
+  localparam real SHIFT_LENGTH = 440.0;
   localparam real CAPTURE_LENGTH = 520.0;
-  localparam real SELECT_CHANGE = 340.0;
-  localparam int  SCAN_PULSES = 4;
+  localparam int  SCAN_PULSES = 11;
   localparam int  CAPTURES = 4;
 
+  // test_occ_sel changes in each shift between the scan_en rise and SELECT_SETUP before the fall,
+  // at a stride through that window that walks the change across the phases of every clock
+  localparam real SELECT_SETUP = 320.0;
+  localparam int  SELECT_OFFSETS = 1200;
+  localparam int  SELECT_STRIDE = 7;
+  localparam real SELECT_SKEW = 0.5;
+
   localparam int CLOCKS = 3;
-  localparam int EDGE_KINDS = 4;
+  localparam int EDGE_KINDS = 5;
   localparam int MAX_BINS = 400;
   localparam int SCAN_OFFSETS = 199;
 
@@ -175,6 +181,94 @@ module controller_tb;
       capture_hit[test_occ_sel - 1][phase_bin(test_occ_sel - 1)] = 1'b1;
   end
 
+  always @(test_occ_sel) if (test_mode) mark_edge(4);
+
+  // select changes against the scan_en edges
+  real last_scan_en_rise = -1.0;
+  real last_select_change = -1.0;
+  real least_setup = 1.0e12;
+  real least_after_rise = 1.0e12;
+  int  select_changes = 0;
+  int  select_outside = 0;
+
+  always @(posedge scan_en) last_scan_en_rise = $realtime;
+
+  always @(test_occ_sel) if (armed && test_mode) begin
+    select_changes++;
+    last_select_change = $realtime;
+    if (scan_en !== 1'b1)
+      select_outside++;
+    else if ($realtime - last_scan_en_rise < least_after_rise)
+      least_after_rise = $realtime - last_scan_en_rise;
+  end
+
+  always @(negedge scan_en) if (armed && test_mode && last_select_change > last_scan_en_rise) begin
+    if ($realtime - last_select_change < least_setup)
+      least_setup = $realtime - last_select_change;
+  end
+
+  // domains that pulse in each capture, against the select at the fall of scan_en
+  bit         capture_window = 0;
+  logic [1:0] window_select;
+  int         window_pulses [CLOCKS];
+  int         windows = 0;
+  int         single_domain = 0;
+  int         no_domain = 0;
+  int         several_domains = 0;
+  int         other_domain = 0;
+  int         capture_passed = 0;
+  int         capture_failed = 0;
+
+  task automatic close_window;
+    int domains;
+    int pulsed;
+
+    if (capture_window) begin
+      windows++;
+      domains = 0;
+      pulsed = 0;
+      for (int clock = 0; clock < CLOCKS; clock++)
+        if (window_pulses[clock] > 0) begin
+          domains++;
+          pulsed = clock + 1;
+        end
+
+      if (domains == 0)
+        no_domain++;
+      else if (domains == 1)
+        single_domain++;
+      else
+        several_domains++;
+      if (domains == 1 && pulsed != window_select)
+        other_domain++;
+
+      if ((window_select == 2'b00 && domains == 0) ||
+          (domains == 1 && pulsed == window_select && window_pulses[pulsed - 1] == 2)) begin
+        capture_passed++;
+      end else begin
+        capture_failed++;
+        if (capture_failed <= 10 || (domains > 1 && several_domains <= 10))
+          $display("FAIL at %0.3f ns: test_occ_sel %b, capture pulses dsp %0d fec %0d ring %0d",
+                   $realtime, window_select, window_pulses[0], window_pulses[1], window_pulses[2]);
+      end
+    end
+    capture_window = 0;
+  endtask
+
+  always @(negedge scan_en) if (armed && test_mode) begin
+    close_window();
+    capture_window = 1;
+    window_select = test_occ_sel;
+    window_pulses = '{0, 0, 0};
+  end
+
+  always @(posedge scan_en) close_window();
+  always @(negedge test_mode) close_window();
+
+  always @(posedge clk_out[0]) if (capture_window) window_pulses[0]++;
+  always @(posedge clk_out[1]) if (capture_window) window_pulses[1]++;
+  always @(posedge clk_out[2]) if (capture_window) window_pulses[2]++;
+
   task automatic coverage_check(input bit ok, input string what);
     if (ok) begin
       coverage_passed++;
@@ -211,6 +305,14 @@ module controller_tb;
 
   event burst;
   real  burst_rise;
+  event select_change;
+  real  select_time;
+  logic [1:0] select_next;
+
+  always @(select_change) begin
+    wait_until(select_time);
+    test_occ_sel = select_next;
+  end
 
   always @(burst) begin
     for (int pulse = 0; pulse < SCAN_PULSES; pulse++) begin
@@ -241,7 +343,6 @@ module controller_tb;
       scan_offset = STEP * (1 + index % SCAN_OFFSETS);
 
       wait_until(base);
-      test_occ_sel = 2'(index % 4);
       test_mode = 1'b1;
 
       for (int capture = 0; capture < CAPTURES; capture++) begin
@@ -253,6 +354,14 @@ module controller_tb;
         scan_en = 1'b1;
         burst_rise = shift_start + scan_offset;
         -> burst;
+
+        // the select for this capture, within the protocol or a moment after the fall of scan_en
+        select_next = 2'((index + capture) % 4);
+        if (violation == "select")
+          select_time = capture_start + SELECT_SKEW;
+        else
+          select_time = shift_start + STEP * (1 + (index * CAPTURES + capture) * SELECT_STRIDE % SELECT_OFFSETS);
+        -> select_change;
         if (violation == "test_mode" && capture == CAPTURES - 1) begin
           wait_until(shift_start + 90.0);
           test_mode = 1'b0;
@@ -272,9 +381,6 @@ module controller_tb;
           #120.0;
           rst_n = 1'b1;
         end
-
-        wait_until(capture_start + SELECT_CHANGE);
-        test_occ_sel = 2'((index + capture + 1) % 4);
       end
 
       wait_until(capture_start + CAPTURE_LENGTH);
@@ -293,7 +399,8 @@ module controller_tb;
     scan_hit[scan_en][$rtoi(scan_offset / STEP + 0.5)] = 1'b1;
 
   task automatic finish_run;
-    string kinds [EDGE_KINDS] = '{"test_mode rise", "test_mode fall", "scan_en rise", "scan_en fall"};
+    string kinds [EDGE_KINDS] = '{"test_mode rise", "test_mode fall", "scan_en rise", "scan_en fall",
+                                  "test_occ_sel change"};
     string names [CLOCKS] = '{"clk_dsp", "clk_fec", "clk_ring"};
     int missed;
     int passed;
@@ -322,13 +429,28 @@ module controller_tb;
                                               edge_kind ? "rise" : "fall", missed, SCAN_OFFSETS));
       end
 
+    if (violation == "none") begin
+      coverage_check(select_changes == patterns * CAPTURES - 1 && select_outside == 0,
+                     $sformatf("%0d test_occ_sel changes, %0d of them with scan_en low", select_changes,
+                               select_outside));
+      coverage_check(least_setup >= SELECT_SETUP - TOLERANCE && least_setup <= SELECT_SETUP + STEP / 2.0,
+                     $sformatf("least test_occ_sel setup to the scan_en fall %0.3f ns", least_setup));
+      coverage_check(least_after_rise <= STEP + TOLERANCE,
+                     $sformatf("earliest test_occ_sel change %0.3f ns after the scan_en rise", least_after_rise));
+    end
+
+    $display("select: %0d changes, %0d with scan_en low, least setup %0.3f ns, earliest %0.3f ns after the rise",
+             select_changes, select_outside, least_setup, least_after_rise);
+    $display("captures: %0d, one domain %0d, none %0d, two or more domains %0d, unselected domain %0d",
+             windows, single_domain, no_domain, several_domains, other_domain);
+    $display("captures: %0d passed, %0d failed", capture_passed, capture_failed);
     monitor_dsp.report("dsp");
     monitor_fec.report("fec");
     monitor_ring.report("ring");
     $display("coverage: %0d passed, %0d failed", coverage_passed, coverage_failed);
 
-    passed = monitor_dsp.passed + monitor_fec.passed + monitor_ring.passed + coverage_passed;
-    failed = monitor_dsp.failed + monitor_fec.failed + monitor_ring.failed + coverage_failed;
+    passed = monitor_dsp.passed + monitor_fec.passed + monitor_ring.passed + coverage_passed + capture_passed;
+    failed = monitor_dsp.failed + monitor_fec.failed + monitor_ring.failed + coverage_failed + capture_failed;
     $display("%0d passed, %0d failed", passed, failed);
     if (failed > 0 || passed == 0)
       $fatal(1, "controller sweep failed");
