@@ -25,6 +25,7 @@ equalizer output ``z``       10 bits per component
 error ``err``                ``sat(rnd(EQ_RADIUS - |z|^2, 6), 12)``
 ``g``                        ``sat(rnd(z * err, 12), 10)``
 update operand ``yr``        ``y`` to 6 bits (``rnd 4``)
+update ``u``                 ``rnd(g * conj(yr), EQ_MU)``, on the detector's sample only   accumulator units
 detector operand ``zr``      ``z`` to 6 bits (``rnd 4``)
 soft value                   ``sat(asr(d, 4), 4)``
 ============================ ============================================================= ==========================
@@ -49,36 +50,41 @@ The table was made with::
 ========================================== ================== ==================
 format                                     13 dB              7 dB
 ========================================== ================== ==================
-floating point                             11 / 0             10 / 4.20e-03
-specification                              10 / 0             10 / 2.05e-03
-tap accumulator 14 bits (``c = acc >> 4``) 9 / 6.74e-02       9 / 2.48e-01
+floating point                             11 / 0             10 / 2.44e-04
+specification                              10 / 0             10 / 5.22e-03
+tap accumulator 14 bits (``c = acc >> 4``) 10 / 0             10 / 0
 tap accumulator 18 bits (``c = acc >> 8``) 10 / 0             10 / 1.95e-03
-correlator operands 5 bits                 10 / 0             10 / 2.10e-03
-correlator operands 7 bits                 10 / 0             10 / 2.20e-03
-detector ``zr`` 5 bits (soft shift 1)      10 / 4.88e-05      10 / 1.37e-02
-detector ``zr`` 7 bits (soft shift 5)      10 / 0             10 / 1.66e-03
-soft shift 3                               10 / 0             10 / 2.05e-03
-soft shift 5                               10 / 0             10 / 2.05e-03
+correlator operands 5 bits                 10 / 0             10 / 5.13e-03
+correlator operands 7 bits                 10 / 0             10 / 5.18e-03
+detector ``zr`` 5 bits (soft shift 1)      10 / 4.88e-05      10 / 1.31e-02
+detector ``zr`` 7 bits (soft shift 5)      10 / 0             10 / 1.61e-03
+soft shift 3                               10 / 0             10 / 5.22e-03
+soft shift 5                               10 / 0             10 / 5.22e-03
 ========================================== ================== ==================
 
 At the workload level the formats of the specification deliver every
 codeword after lock without a bit error. The floating-point receiver locks
 one frame earlier. At 7 dB the specification delivers the same codewords as
-the floating-point receiver with about half its bit error rate, since the
-floating-point loop adapts the equalizer further and moves it more with the
-noise.
+the floating-point receiver, at about 20 times its bit error rate. The
+equalizer adapts on the detector's sample only, and the floating-point loop
+then settles well. The fixed-point loop at the default step hardly moves (see
+below), so the equalizer gains little over its start.
 
 The equalizer update is rounded. An earlier form that truncated it
 (``asr`` in place of ``rnd``) pulled every tap toward negative values: on
 the workload case 59% of the update terms were 0 and 34% were -1, and over
 12 frames the taps moved from ``(0, 0), (256, 0), (0, 0)`` to
-``(-276, -186), (166, -215), (-176, -68)`` without settling. With rounding
-the taps stay near their start, ``(-2, 0), (251, 0), (-2, 0)`` at the end
-of the workload case, and nearly every update term at the default step
-(``EQ_MU`` 6) is zero on this channel (the script prints both figures after
-the table). The default step is therefore slow. Steps of 3 and 4 diverged on
-a 30-frame run at 10 dB, so the default was kept at 6. A 14-bit accumulator
-loses the small updates entirely and fails; an 18-bit one gains nothing.
+``(-276, -186), (166, -215), (-176, -68)`` without settling. That was
+measured with three taps and with every sample adapting. With rounding and
+the update on the detector's sample only, every update term at the default
+step (``EQ_MU`` 6) is zero on the workload case, and the taps end at
+``(0, 0), (253, 0)`` (the script prints both figures after the table). The
+default step is therefore slow, and at 13 dB the equalizer does not adapt at
+all. Steps of 3 and 4 diverged on a 30-frame run at 10 dB with every sample
+adapting, so the default was kept at 6; that run has not been repeated with
+the present rule. The 14-bit accumulator, whose update shift is two bits
+smaller, rounds fewer updates to zero and reaches no bit error at 7 dB on
+this run; an 18-bit one gains nothing.
 
 The correlator operands are not critical: 5 and 7 bits give the same error
 rates as 6 bits within the statistics of one run. A narrower ``zr`` costs a

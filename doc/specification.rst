@@ -42,8 +42,14 @@ The block takes one sample on every ``clk_dsp`` rising edge. Aperture ``k``
 of ``smp_data`` is bits ``[16k+15:16k]``, I in the upper byte and Q in the
 lower, so ``x_k.i = smp_data[16k+15:16k+8]`` and
 ``x_k.q = smp_data[16k+7:16k]``. A cycle with ``smp_valid`` low enters a zero
-sample in all four apertures; every counter advances as usual. There is no
-stall anywhere in the datapath.
+sample in all four apertures, and that sample is invalid. Every counter
+advances as usual, so time passes and the sample indices stay tied to the
+cycles. There is no stall anywhere in the datapath.
+
+An invalid sample stops adaptation only. The estimator discards every window
+that contains one, and the equalizer takes no update that depends on one. The
+detector, the framer and the symbol strobes treat it as any other sample.
+Samples of index ``n < 0`` count as valid.
 
 Samples are numbered from the release of the ``clk_dsp`` reset. Let ``E0`` be
 the first rising edge of ``clk_dsp`` at which ``rst_dsp_n`` is sampled high by
@@ -74,7 +80,9 @@ Window writer
   written at address ``j`` of ``xbank(m mod 2)``, and ``y[n]`` at address
   ``j`` of ``ybank(m mod 2)`` as ``{6'b0, y.i, 6'b0, y.q}``. A bank's
   written flag is cleared by reset and set when all 256 addresses of a window
-  have been written since the reset.
+  have been written since the reset. A bank's clean flag is set by a valid
+  sample at address 0 and cleared by an invalid sample at any address, so at
+  the end of a window it is set only if all 256 samples were valid.
 
 Correlator
   During window ``m + 1`` the correlator reads the bank pair of window ``m``,
@@ -84,11 +92,15 @@ Correlator
       yr = sat(rnd(y[n], 4), 6)
       c_k(m) = sum over the window of xr * conj(yr)        (21 bits exact)
 
-  The four results and a valid flag are loaded into the result registers
-  within the first 32 cycles of window ``m + 2``. The valid flag is the
-  written flag of the bank that was read, sampled when the correlator started
-  the window, so a window with an unwritten bank gives an invalid result and
-  leaves the old results in place. The correlator never reads the bank that
+  The window's valid flag is the AND of the written and clean flags of the
+  bank that was read, sampled when the correlator started the window. A window
+  with an unwritten bank or an invalid sample therefore gives an invalid
+  result. A valid result is loaded into the result registers within the first
+  32 cycles of window ``m + 2``, and an invalid one leaves the old results in
+  place. The valid flag of ``c(m)`` is loaded into the result valid flag at
+  the boundary between windows ``m + 1`` and ``m + 2``, ahead of the result,
+  so that no shadow weight of window ``m + 2`` is computed from an older
+  result when ``c(m)`` is invalid. The correlator never reads the bank that
   the window writer is writing.
 
 Normalization
@@ -111,7 +123,9 @@ Shared update
 
   The result does not depend on how often it repeats within a window, since
   ``t_a`` and ``w_a`` are constant between result loads and window
-  boundaries.
+  boundaries. Shadows loaded before the result load of a window are loaded
+  again after it. In a window whose result is invalid no shadow loads, and the
+  shadows keep the active weights.
 
 Window boundary
   At the boundary between windows ``m`` and ``m + 1`` every shadow weight is
@@ -120,11 +134,12 @@ Window boundary
   cycles of a window, so the shadows copied at the end of window ``m`` are
   the update of ``c(m-2)`` (if valid) applied to ``w(m)``::
 
-      w_k(m+1) = sat(w_k(m) + asr(t_k(m-2) - w_k(m), EST_MU), 10)   if valid
+      w_k(m+1) = sat(w_k(m) + asr(t_k(m-2) - w_k(m), EST_MU), 10)   if c(m-2) is valid
       w_k(m+1) = w_k(m)                                             otherwise
 
-  With ``EST_EN`` clear the shadows keep their values and the active weights
-  stay constant.
+  A window lost to an invalid sample thus skips exactly one update, and the
+  windows around it are used as usual. With ``EST_EN`` clear the shadows keep
+  their values and the active weights stay constant.
 
 The operand register is the only source of the update path and loads only at
 phase 0; the shadow weight of aperture ``a`` loads only at phase 3 of slot
@@ -147,7 +162,26 @@ For output sample ``n``::
     err[n] = sat(rnd(EQ_RADIUS - mod[n], 6), 12)             (real)
     g[n]   = sat(rnd(z[n] * err[n], 12), 10)                 (complex times real)
     yr     = sat(rnd(y[n-i], 4), 6)
-    u_i[n] = rnd(g[n] * conj(yr), EQ_MU)                     (EQ_EN set, else 0)
+    u_i[n] = rnd(g[n] * conj(yr), EQ_MU)                     (if enabled, else 0)
+
+The update of sample ``n`` is enabled when all of the following hold:
+
+* ``EQ_EN`` is set.
+* ``n mod 2 = p``, with ``p`` the detector's symbol phase in force for the
+  window of ``z[n]``. This is the sample from which the detector takes the
+  soft value of the slot (see `Detector`_).
+* Samples ``y[n-EQ_TAPS+1]`` to ``y[n]`` all come from valid cycles, since
+  ``z[n]`` and every ``yr`` of the update depend on them.
+
+Only the symbol centres of a DPSK signal have a constant modulus. At the
+sample between the two symbols of a phase reversal the centre tap sees nearly
+zero, the modulus error is close to its maximum, and the update drives a side
+tap further from zero. In the reference model, on a clean channel with three
+reversals in four symbols and ``EQ_MU`` of 2, a side tap that starts at
+``(0, 32)`` grows to ``(-61, 240)`` when both samples of a slot adapt, and
+the noise gain of the filter (the sum of ``|c_i|**2``) rises to 1.88, a loss
+of 2.7 dB. With the rule above the side tap ends at ``(0, 35)`` and the noise
+gain at 1.02.
 
 The update is rounded, not truncated, because a truncated update pulls every
 tap towards negative values and the taps then drift by hundreds of steps over
@@ -170,7 +204,7 @@ edge  registered at that edge
 5     squares of ``z``
 6     ``err[n]``
 7     ``g[n]``
-8     update product stage 1
+8     update product stage 1, update enable from the detector's choice and the valid flags
 9     update product stage 2 with the step shift: ``u_i[n]``
 10    saturating accumulate into ``acc_i``
 11    product stage 1 of sample ``n + 9`` reads the new tap
@@ -178,6 +212,11 @@ edge  registered at that edge
 
 The loop from the equalizer's input register to the tap register in use is
 therefore 11 cycles, within the limit of 12. The testbench measures it.
+
+The detector's choice for ``z[n]`` is known after edge 7, when ``d[n]``
+reaches its symbol choice, and the valid flags travel with the samples. Both are
+registered into the update enable at edge 8, which gates the step register at
+edge 9, so the enable adds no logic to the update products.
 
 Detector
 --------
@@ -200,7 +239,12 @@ chosen from window ``m`` applies to the symbol slots of window ``m + 1``, and
 ``soft(d[2s + p])``, with ``p`` the phase in force for window
 ``floor(2s / 256)``. Exactly 128 soft values leave the detector per window,
 one every second cycle, so a frame of 2,080 symbols spans exactly 4,160
-cycles whatever the phase does.
+cycles whatever the phase does. The equalizer adapts on the same samples
+(``n mod 2 = p``).
+
+Invalid samples pass through the detector as zero samples. The phase sums,
+the symbol count and the soft value strobe go on unchanged, so a lost cycle
+can cost soft values but never moves the symbol stream.
 
 Framer
 ------

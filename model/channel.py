@@ -29,6 +29,7 @@ class ChannelParams:
     corrupt_bits: int = 8
     gap_rate: float = 0.0
     gap_length: int = 3
+    lost: tuple = ()
 
 
 @dataclasses.dataclass
@@ -130,6 +131,8 @@ def run_channel(params):
         starts = np.flatnonzero(rng.random(length) < params.gap_rate)
         for start in starts:
             valid[start:start + rng.integers(1, params.gap_length + 1)] = 0
+    for start, cycles in params.lost:
+        valid[start:start + cycles] = 0
 
     samples = []
     for n in range(length):

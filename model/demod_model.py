@@ -131,6 +131,7 @@ class Estimator:
         self.weights = [(64, 0)] * APERTURES
         self.window_x = []
         self.window_y = []
+        self.window_clean = True
         self.results = {}
         self.weight_history = [list(self.weights)]
 
@@ -141,9 +142,10 @@ class Estimator:
             total = cadd(total, cmul(self.weights[k], x[k]))
         return csat(crnd(total, 8), f.y_width)
 
-    def write(self, x, y):
+    def write(self, x, y, valid=True):
         self.window_x.append(x)
         self.window_y.append(y)
+        self.window_clean = self.window_clean and bool(valid)
 
     def correlate(self):
         f = self.formats
@@ -168,10 +170,13 @@ class Estimator:
         return targets, e
 
     def end_of_window(self, m):
-        # c(m) from the bank just completed, used at the end of window m + 2
-        self.results[m] = self.correlate()
+        # c(m) from the bank just completed, used at the end of window m + 2;
+        # a window with an invalid sample gives no result
+        if self.window_clean:
+            self.results[m] = self.correlate()
         self.window_x = []
         self.window_y = []
+        self.window_clean = True
 
         source = self.results.pop(m - 2, None)
         if source is not None and self.config.est_en:
@@ -195,6 +200,7 @@ class Equalizer:
         unity = 256 << formats.tap_frac
         self.acc = [(unity, 0) if i == centre else (0, 0) for i in range(taps)]
         self.line = collections.deque([(0, 0)] * taps, maxlen=taps)
+        self.line_valid = collections.deque([True] * taps, maxlen=taps)
         self.pending = collections.deque([[(0, 0)] * taps] * EQ_UPDATE_DELAY)
         self.update_shift = config.eq_mu + formats.tap_frac - SPEC_FORMATS.tap_frac
 
@@ -229,12 +235,16 @@ class Equalizer:
                 result.append((product[0] << -self.update_shift, product[1] << -self.update_shift))
         return result
 
-    def step(self, y):
+    def step(self, y, valid=True, selected=True):
         # acc takes u[n - 9] before the filter of sample n reads it
         self.accumulate(self.pending.popleft())
         self.line.appendleft(y)
+        self.line_valid.appendleft(bool(valid))
         z = self.filter(self.coefficients())
-        self.pending.append(self.updates(z))
+        if selected and all(self.line_valid):
+            self.pending.append(self.updates(z))
+        else:
+            self.pending.append([(0, 0)] * self.taps)
         return z
 
 
@@ -381,8 +391,18 @@ class Demodulator:
         x = unpack_sample(word) if valid else [(0, 0)] * APERTURES
 
         y = self.estimator.combine(x)
-        self.estimator.write(x, y)
-        z = self.equalizer.step(y)
+        self.estimator.write(x, y, valid)
+        self.equalize(n, y, valid)
+
+        # new weights take effect with sample 256(m + 1)
+        if n % WINDOW_LEN == WINDOW_LEN - 1:
+            self.estimator.end_of_window(n // WINDOW_LEN)
+        self.n += 1
+
+    def equalize(self, n, y, valid=True):
+        # the equalizer adapts only on the sample that the detector takes from the slot
+        selected = n % 2 == self.detector.phase
+        z = self.equalizer.step(y, valid, selected)
         soft = self.detector.step(n, z)
         if soft is not None:
             self.framer.step(n // 2, soft)
@@ -391,11 +411,7 @@ class Demodulator:
         self.trace["z"].append(z)
         if soft is not None:
             self.trace["soft"].append(soft)
-
-        # new weights take effect with sample 256(m + 1)
-        if n % WINDOW_LEN == WINDOW_LEN - 1:
-            self.estimator.end_of_window(n // WINDOW_LEN)
-        self.n += 1
+        return z
 
     def run(self, samples):
         for valid, word in samples:

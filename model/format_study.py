@@ -36,10 +36,12 @@ class FloatDemodulator:
         self.config = config
         self.weights = [64.0 + 0j] * APERTURES
         self.window = []
+        self.window_clean = True
         self.results = {}
         self.acc = [0j] * EQ_TAPS
         self.acc[EQ_TAPS // 2] = 16384.0 + 0j
         self.line = collections.deque([0j] * EQ_TAPS, maxlen=EQ_TAPS)
+        self.line_valid = collections.deque([True] * EQ_TAPS, maxlen=EQ_TAPS)
         self.pending = collections.deque([[0j] * EQ_TAPS] * EQ_UPDATE_DELAY)
         self.history = collections.deque([0j] * 2, maxlen=2)
         self.phase = 0
@@ -49,10 +51,12 @@ class FloatDemodulator:
         self.n = 0
 
     def end_of_window(self, m):
-        self.results[m] = [
-            sum((x[k] / 4) * (y / 16).conjugate() for x, y in self.window) for k in range(APERTURES)
-        ]
+        if self.window_clean:
+            self.results[m] = [
+                sum((x[k] / 4) * (y / 16).conjugate() for x, y in self.window) for k in range(APERTURES)
+            ]
         self.window = []
+        self.window_clean = True
         source = self.results.pop(m - 2, None)
         if source is None:
             return
@@ -66,14 +70,19 @@ class FloatDemodulator:
         x = [complex(*a) for a in unpack_sample(word)] if valid else [0j] * APERTURES
         y = sum(w * v for w, v in zip(self.weights, x)) / 256
         self.window.append((x, y))
+        self.window_clean = self.window_clean and bool(valid)
 
         self.acc = [a + u for a, u in zip(self.acc, self.pending.popleft())]
         self.line.appendleft(y)
+        self.line_valid.appendleft(bool(valid))
         z = sum(a / 64 * v for a, v in zip(self.acc, self.line)) / 256
         err = (self.config.eq_radius - abs(z) ** 2) / 64
         g = z * err / 4096
         step = 2 ** self.config.eq_mu
-        self.pending.append([g * (v / 16).conjugate() / step for v in self.line])
+        if n % 2 == self.phase and all(self.line_valid):
+            self.pending.append([g * (v / 16).conjugate() / step for v in self.line])
+        else:
+            self.pending.append([0j] * EQ_TAPS)
 
         zr = z / 16
         d = (zr * self.history[1].conjugate()).real

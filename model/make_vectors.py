@@ -5,7 +5,14 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from channel import ChannelParams, run_channel
-from demod_model import FRAME_LEN, Demodulator, pack_codeword
+from demod_model import FRAME_LEN, MARKER_LEN, Demodulator, pack_codeword
+
+LEAD_SYMBOLS = 200
+
+
+def codeword_sample(frame, symbol):
+    return 2 * (LEAD_SYMBOLS + frame * FRAME_LEN + MARKER_LEN + symbol)
+
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
@@ -57,6 +64,28 @@ CASES = {
         timing=0.3,
         gap_rate=1.0 / 400.0,
         gap_length=3,
+    ),
+    # single lost cycles inside the codewords of frames 3 to 5, on even and odd
+    # samples, and a gap of 24 cycles in frame 6, all after lock
+    "lost_sample": ChannelParams(
+        seed=31,
+        frames=8,
+        lead_symbols=LEAD_SYMBOLS,
+        amplitude=40.0,
+        gains=(0.9, 1.0, 0.7, 0.5),
+        phases=(2.5, -0.6, 1.2, -2.1),
+        scint_gain=0.2,
+        scint_phase=0.5,
+        scint_time=6000.0,
+        snr_db=13.0,
+        timing=0.3,
+        lost=(
+            (codeword_sample(3, 700), 1),
+            (codeword_sample(4, 1101) + 1, 1),
+            (codeword_sample(5, 300), 1),
+            (codeword_sample(5, 1700) + 1, 1),
+            (codeword_sample(6, 1000), 24),
+        ),
     ),
 }
 
@@ -118,7 +147,7 @@ def main():
     errors = make_case("workload", CASES["workload"])
     if any(errors):
         raise SystemExit("workload: delivered hard decisions differ from the sent codewords")
-    for name in ("syncloss", "gaps"):
+    for name in ("syncloss", "gaps", "lost_sample"):
         make_case(name, CASES[name])
 
 

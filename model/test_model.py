@@ -7,9 +7,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import pytest
 
 from channel import marker_bits, run_channel
-from demod_model import (CODEWORD_LEN, EQ_UPDATE_DELAY, FRAME_LEN, LOCK, SEARCH, VERIFY,
-                         Config, Demodulator, Equalizer, Framer, asr, pack_codeword,
-                         pack_sample, rnd, sat, unpack_sample)
+from demod_model import (CODEWORD_LEN, EQ_TAPS, EQ_UPDATE_DELAY, FRAME_LEN, LOCK, SEARCH,
+                         VERIFY, WINDOW_LEN, Config, Demodulator, Equalizer, Framer, asr,
+                         pack_codeword, pack_sample, rnd, sat, unpack_sample)
 from make_vectors import CASES, frame_of
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -100,6 +100,120 @@ def test_equalizer_update_reaches_filter_at_sample_plus_nine():
         outputs.append((reference.step((200, 50)), probe.step((200, 50))))
     differing = [n for n, (a, b) in enumerate(outputs) if a != b]
     assert differing[0] == 14
+
+
+# equalizer adaptation on the detector's sample
+
+def reversal_stream(rng, symbols, amplitude=128):
+    # clean channel, symbol centres on even samples and the mean of the
+    # neighbours between them
+    stream = []
+    level = amplitude
+    for _ in range(symbols):
+        following = -level if rng.random() < 0.75 else level
+        stream += [(level, 0), ((level + following) // 2, 0)]
+        level = following
+    return stream
+
+
+class EverySampleEqualizer(Equalizer):
+    def step(self, y, valid=True, selected=True):
+        return super().step(y, valid, True)
+
+
+def adapt_on_reversals(every_sample):
+    demod = Demodulator(Config(eq_mu=2))
+    if every_sample:
+        demod.equalizer = EverySampleEqualizer(demod.config)
+    demod.equalizer.acc[0] = (0, 2048)
+    stream = reversal_stream(random.Random(7), 20000)
+    power = []
+    for n, y in enumerate(stream):
+        selected = n % 2 == demod.detector.phase
+        z = demod.equalize(n, y)
+        if selected and n >= len(stream) - 4000:
+            power.append(z[0] ** 2 + z[1] ** 2)
+    taps = [(i * i + q * q) / 256 ** 2 for i, q in demod.equalizer.coefficients()]
+    return demod, taps, sum(power) / len(power) / demod.config.eq_radius
+
+
+def test_equalizer_adapts_on_detector_sample_only():
+    demod, taps, power = adapt_on_reversals(every_sample=False)
+    assert demod.detector.phase_history[1:] == [1] * (len(demod.detector.phase_history) - 1)
+    assert taps[0] < 0.03
+    assert 0.97 < taps[1] < 1.03
+    assert sum(taps) < 1.05
+    assert 0.97 < power < 1.05
+
+
+def test_equalizer_on_every_sample_drifts():
+    _, taps, _ = adapt_on_reversals(every_sample=True)
+    assert taps[0] > 0.5
+    assert sum(taps) > 1.5
+
+
+def test_equalizer_update_follows_phase():
+    # sample n takes an update only when n mod 2 equals the phase in force
+    demod = Demodulator(Config(eq_mu=0))
+    stream = reversal_stream(random.Random(8), 3 * WINDOW_LEN // 2, amplitude=100)
+    taken = 0
+    for n, y in enumerate(stream):
+        selected = n % 2 == demod.detector.phase
+        demod.equalize(n, y)
+        update = demod.equalizer.pending[-1]
+        if not selected:
+            assert update == [(0, 0)] * EQ_TAPS
+        elif update != [(0, 0)] * EQ_TAPS:
+            taken += 1
+    assert demod.detector.phase_history == [0, 1, 1, 1]
+    assert taken > 100
+
+
+# lost samples
+
+def test_invalid_sample_stops_tap_updates():
+    lost = 10
+    equalizer = Equalizer(Config())
+    for n in range(20):
+        equalizer.step((200, 50), valid=n != lost)
+        update = equalizer.pending[-1]
+        if lost <= n < lost + EQ_TAPS:
+            assert update == [(0, 0)] * EQ_TAPS
+        elif n >= 1:
+            assert all(term != (0, 0) for term in update)
+
+
+def test_invalid_sample_discards_estimator_window():
+    channel = run_channel(CASES["workload"])
+    samples = list(channel.samples)
+    lost = 3 * WINDOW_LEN + 100
+    samples[lost] = (0, samples[lost][1])
+    demod = Demodulator()
+    reference = Demodulator()
+    for (valid, word), (_, clean_word) in zip(samples[:8 * WINDOW_LEN], channel.samples):
+        demod.step(valid, word)
+        reference.step(1, clean_word)
+    history = demod.estimator.weight_history
+    clean = reference.estimator.weight_history
+    assert history[:6] == clean[:6]
+    assert clean[6] != clean[5]
+    assert history[6] == history[5]
+    assert history[7] != history[6]
+
+
+def test_lost_sample_case_stays_locked():
+    params = CASES["lost_sample"]
+    channel = run_channel(params)
+    demod = Demodulator()
+    codewords = demod.run(channel.samples)
+    lost = [n for n, (valid, _) in enumerate(channel.samples) if not valid]
+    assert len(lost) == sum(cycles for _, cycles in params.lost)
+    assert {n % 2 for n, cycles in params.lost if cycles == 1} == {0, 1}
+    assert demod.framer.loss_count == 0
+    assert [frame_of(channel, c.first_symbol) for c in codewords] == list(range(2, params.frames))
+    spans = [(2 * c.first_symbol, 2 * (c.first_symbol + CODEWORD_LEN)) for c in codewords[1:]]
+    for n in lost:
+        assert any(first <= n < last for first, last in spans)
 
 
 def test_equalizer_accumulator_saturates():
@@ -212,7 +326,7 @@ def test_soft_zero_is_hard_zero():
 # estimator window timing
 
 def test_weights_hold_until_window_three():
-    channel = run_channel(CASES["gaps"])
+    channel = run_channel(CASES["workload"])
     demod = Demodulator()
     for valid, word in channel.samples[:5 * 256]:
         demod.step(valid, word)
@@ -255,9 +369,18 @@ def test_workload_hard_decisions_equal_sent_bits(workload):
         assert [int(s < 0) for s in codeword.symbols] == [int(b) for b in sent]
 
 
-def test_workload_vectors_match_model(workload):
-    channel, _, codewords = workload
-    folder = os.path.join(ROOT, "tests", "cases", "workload")
+@pytest.fixture(scope="module")
+def lost_sample():
+    channel = run_channel(CASES["lost_sample"])
+    demod = Demodulator()
+    codewords = demod.run(channel.samples)
+    return channel, demod, codewords
+
+
+@pytest.mark.parametrize("name", ["workload", "lost_sample"])
+def test_vectors_match_model(name, request):
+    channel, _, codewords = request.getfixturevalue(name)
+    folder = os.path.join(ROOT, "tests", "cases", name)
     with open(os.path.join(folder, "meta.hex")) as handle:
         meta = [int(line, 16) for line in handle]
     with open(os.path.join(folder, "codewords.hex")) as handle:
@@ -267,10 +390,11 @@ def test_workload_vectors_match_model(workload):
     assert meta[0] == len(lines) == len(channel.samples)
     assert meta[1] == len(codewords)
     assert meta[2] == frame_of(channel, codewords[0].first_symbol)
-    assert meta[4] == CASES["workload"].frames
+    assert meta[4] == CASES[name].frames
     assert meta[5] == 0
     assert all(len(line) == 17 for line in lines)
-    assert int(lines[1000], 16) == (channel.samples[1000][0] << 64) | channel.samples[1000][1]
+    for n in (1000, *(start for start, _ in CASES[name].lost)):
+        assert int(lines[n], 16) == (channel.samples[n][0] << 64) | channel.samples[n][1]
     expected = []
     for codeword in codewords:
         expected += pack_codeword(codeword.symbols)

@@ -92,4 +92,8 @@ module cfg_sync #(
     .q       (cfg_out)
   );
 
+  // the held word is still for a whole receiving period before it is taken
+  held_before_capture : assert property (@(posedge clk) disable iff (!rst_n)
+    capture |-> $stable(bus));
+
 endmodule

@@ -4,11 +4,13 @@ module combiner (
   input  logic             scan_en,
   input  logic [63:0]      x,
   input  logic             x_live,
+  input  logic             x_ok,
   input  logic [7:0]       x_index,
   input  logic [3:0][19:0] shadow,
   output logic [3:0][19:0] active,
   output logic [19:0]      y,
-  output logic             y_live
+  output logic             y_live,
+  output logic             y_ok
 );
 
   function automatic logic signed [9:0] sat10(input logic signed [31:0] v);
@@ -69,6 +71,7 @@ module combiner (
   logic signed [18:0] prod_2 [4];
   logic signed [18:0] prod_3 [4];
   logic [2:0]         live;
+  logic [2:0]         ok;
 
   for (genvar k = 0; k < 4; k++) begin : g_product
     always_ff @(posedge clk or negedge rst_n) begin
@@ -108,12 +111,15 @@ module combiner (
     if (!rst_n) begin
       y <= '0;
       live <= '0;
+      ok <= '1;
     end else begin
       y <= {sat10(32'(sum_i >>> 8)), sat10(32'(sum_q >>> 8))};
       live <= {live[1:0], x_live};
+      ok <= {ok[1:0], x_ok};
     end
   end
 
   assign y_live = live[2];
+  assign y_ok = ok[2];
 
 endmodule

@@ -5,6 +5,7 @@ module correlator (
   input  logic             read_start,
   input  logic             read_bank,
   input  logic             read_valid,
+  input  logic             boundary,
   input  logic [63:0]      x0_dout,
   input  logic [63:0]      x1_dout,
   input  logic [31:0]      y0_dout,
@@ -118,11 +119,13 @@ module correlator (
     .gated_clk(result_clk)
   );
 
-  always_ff @(posedge result_clk or negedge rst_n) begin
+  // The valid flag changes at the window boundary, ahead of the result load. The shadow weights
+  // computed before the load in a window would otherwise keep an update from the previous result.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       corr_valid <= 1'b0;
-    end else begin
-      corr_valid <= 1'b1;
+    end else if (boundary) begin
+      corr_valid <= acc_valid;
     end
   end
 

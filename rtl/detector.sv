@@ -5,7 +5,8 @@ module detector (
   input  logic        z_live,
   output logic [3:0]  sym_soft,
   output logic        sym_valid,
-  output logic        phase
+  output logic        phase,
+  output logic        selected
 );
 
   function automatic logic signed [31:0] sat(input logic signed [31:0] v, input int width);
@@ -71,6 +72,9 @@ module detector (
 
   assign sum_odd_last = sum_odd + 19'(diff_abs);
   assign chosen = phase ? diff_now : diff_prev;
+
+  // the sample that the phase picks, while diff_now holds d[index]
+  assign selected = index[0] == phase;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -38,11 +38,14 @@ module dsp_path #(
 
   logic [63:0]      x;
   logic             x_live;
+  logic             x_ok;
   logic [8:0]       x_pos;
   logic [19:0]      y;
   logic             y_live;
+  logic             y_ok;
   logic [19:0]      z;
   logic             z_live;
+  logic             selected;
   logic [3:0][19:0] active;
   logic [3:0][19:0] shadow;
 
@@ -57,6 +60,7 @@ module dsp_path #(
     .smp_valid(smp_valid),
     .x(x),
     .x_live(x_live),
+    .x_ok(x_ok),
     .x_pos(x_pos)
   );
 
@@ -66,11 +70,13 @@ module dsp_path #(
     .scan_en(scan_en),
     .x(x),
     .x_live(x_live),
+    .x_ok(x_ok),
     .x_index(x_pos[7:0]),
     .shadow(shadow),
     .active(active),
     .y(y),
-    .y_live(y_live)
+    .y_live(y_live),
+    .y_ok(y_ok)
   );
 
   estimator u_estimator (
@@ -81,6 +87,7 @@ module dsp_path #(
     .est_mu(cfg.est_mu),
     .x(x),
     .x_live(x_live),
+    .x_ok(x_ok),
     .x_pos(x_pos),
     .y(y),
     .y_live(y_live),
@@ -119,6 +126,8 @@ module dsp_path #(
     .rst_n(rst_n),
     .y(y),
     .y_live(y_live),
+    .y_ok(y_ok),
+    .selected(selected),
     .eq_en(cfg.eq_en),
     .eq_mu(cfg.eq_mu),
     .eq_radius(cfg.eq_radius),
@@ -133,7 +142,8 @@ module dsp_path #(
     .z_live(z_live),
     .sym_soft(sym_soft),
     .sym_valid(sym_valid),
-    .phase(phase)
+    .phase(phase),
+    .selected(selected)
   );
 
 endmodule

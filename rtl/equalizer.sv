@@ -5,6 +5,8 @@ module equalizer #(
   input  logic        rst_n,
   input  logic [19:0] y,
   input  logic        y_live,
+  input  logic        y_ok,
+  input  logic        selected,
   input  logic        eq_en,
   input  logic [3:0]  eq_mu,
   input  logic [15:0] eq_radius,
@@ -75,6 +77,30 @@ module equalizer #(
         line_i[i] <= line_i[i-1];
         line_q[i] <= line_q[i-1];
       end
+    end
+  end
+
+  // valid flags of the delay line
+  logic [EQ_TAPS-1:0] line_ok;
+  logic [5:0]         clean;
+  logic               update_en;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_ok <= '1;
+      clean <= '1;
+    end else begin
+      line_ok <= {line_ok[EQ_TAPS-2:0], y_ok};
+      clean <= {clean[4:0], &line_ok};
+    end
+  end
+
+  // update enable of z[n]
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_en <= 1'b0;
+    end else begin
+      update_en <= clean[5] && selected;
     end
   end
 
@@ -265,8 +291,8 @@ module equalizer #(
         upd_prod_1 <= round_i[P] * g_sum;
         upd_prod_2 <= g_i * r_sum;
         upd_prod_3 <= g_q * r_diff;
-        step_i <= eq_en ? 17'(full_i >>> eq_mu) : 17'sd0;
-        step_q <= eq_en ? 17'(full_q >>> eq_mu) : 17'sd0;
+        step_i <= eq_en && update_en ? 17'(full_i >>> eq_mu) : 17'sd0;
+        step_q <= eq_en && update_en ? 17'(full_q >>> eq_mu) : 17'sd0;
         acc_i[i] <= 16'(sat(32'(acc_i[i]) + 32'(step_i), 16));
         acc_q[i] <= 16'(sat(32'(acc_q[i]) + 32'(step_q), 16));
       end
@@ -275,10 +301,14 @@ module equalizer #(
     // the update from z[n] reaches the tap ten edges after y[n] enters the delay line
     lms_loop_i : assert property (@(posedge clk) disable iff (!checking)
       acc_i[i] == 16'(sat(32'($past(acc_i[i])) + lms_update($past(z, 6), {$past(line_i[i], 9), $past(line_q[i], 9)},
-                                                            $past(eq_radius, 5), $past(eq_mu, 2), $past(eq_en, 2), 1'b0), 16)));
+                                                            $past(eq_radius, 5), $past(eq_mu, 2),
+                                                            $past(eq_en, 2) && $past(selected, 3) && &$past(line_ok, 9),
+                                                            1'b0), 16)));
     lms_loop_q : assert property (@(posedge clk) disable iff (!checking)
       acc_q[i] == 16'(sat(32'($past(acc_q[i])) + lms_update($past(z, 6), {$past(line_i[i], 9), $past(line_q[i], 9)},
-                                                            $past(eq_radius, 5), $past(eq_mu, 2), $past(eq_en, 2), 1'b1), 16)));
+                                                            $past(eq_radius, 5), $past(eq_mu, 2),
+                                                            $past(eq_en, 2) && $past(selected, 3) && &$past(line_ok, 9),
+                                                            1'b1), 16)));
   end
 
 endmodule

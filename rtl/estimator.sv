@@ -6,6 +6,7 @@ module estimator (
   input  logic [2:0]          est_mu,
   input  logic [63:0]         x,
   input  logic                x_live,
+  input  logic                x_ok,
   input  logic [8:0]          x_pos,
   input  logic [19:0]         y,
   input  logic                y_live,
@@ -42,12 +43,17 @@ module estimator (
   logic             read_valid;
   logic [3:0][41:0] corr;
   logic             corr_valid;
+  logic             boundary;
+
+  // same edge as the active weight load in the combiner
+  assign boundary = x_live && x_pos[7:0] == 8'd0;
 
   window_writer u_window_writer (
     .clk(clk),
     .rst_n(rst_n),
     .x(x),
     .x_live(x_live),
+    .x_ok(x_ok),
     .x_pos(x_pos),
     .y(y),
     .y_live(y_live),
@@ -83,6 +89,7 @@ module estimator (
     .read_start(read_start),
     .read_bank(read_bank),
     .read_valid(read_valid),
+    .boundary(boundary),
     .x0_dout(x0_dout),
     .x1_dout(x1_dout),
     .y0_dout(y0_dout),

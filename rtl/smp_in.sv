@@ -5,6 +5,7 @@ module smp_in (
   input  logic        smp_valid,
   output logic [63:0] x,
   output logic        x_live,
+  output logic        x_ok,
   output logic [8:0]  x_pos
 );
 
@@ -13,10 +14,12 @@ module smp_in (
     if (!rst_n) begin
       x <= '0;
       x_live <= 1'b0;
+      x_ok <= 1'b1;
       x_pos <= '0;
     end else begin
       x <= smp_valid ? smp_data : 64'd0;
       x_live <= 1'b1;
+      x_ok <= smp_valid;
       if (x_live) begin
         x_pos <= x_pos + 9'd1;
       end

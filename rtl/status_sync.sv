@@ -104,4 +104,8 @@ module status_sync #(
   assign dst_data = copy[WIDTH-1:0];
   assign dst_event = update ? copy[EVENTS+WIDTH-1:WIDTH] : '0;
 
+  // the held word is still for a whole receiving period before it is taken
+  held_before_capture : assert property (@(posedge dst_clk) disable iff (!dst_rst_n)
+    capture |-> $stable(snapshot));
+
 endmodule

@@ -3,6 +3,7 @@ module window_writer (
   input  logic        rst_n,
   input  logic [63:0] x,
   input  logic        x_live,
+  input  logic        x_ok,
   input  logic [8:0]  x_pos,
   input  logic [19:0] y,
   input  logic        y_live,
@@ -35,6 +36,7 @@ module window_writer (
   logic       x_bank;
   logic [7:0] x_addr;
   logic [1:0] written;
+  logic [1:0] clean;
 
   assign x_bank = x_pos[8];
   assign x_addr = x_pos[7:0];
@@ -42,6 +44,7 @@ module window_writer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       written <= '0;
+      clean <= '0;
       x0_men <= 1'b0;
       x0_wen <= 1'b0;
       x0_ren <= 1'b0;
@@ -59,6 +62,9 @@ module window_writer (
       if (x_live && x_addr == 8'd255) begin
         written[x_bank] <= 1'b1;
       end
+      if (x_live) begin
+        clean[x_bank] <= x_ok && (x_addr == 8'd0 || clean[x_bank]);
+      end
       x0_men <= x_live && (!x_bank || written[0]);
       x0_wen <= x_live && !x_bank;
       x0_ren <= x_live && x_bank && written[0];
@@ -71,7 +77,7 @@ module window_writer (
       x1_din <= x;
       read_start <= x_live && x_addr == 8'd0;
       read_bank <= !x_bank;
-      read_valid <= written[!x_bank];
+      read_valid <= written[!x_bank] && clean[!x_bank];
     end
   end
 
