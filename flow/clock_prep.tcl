@@ -110,16 +110,22 @@ foreach {port domain} {clk_dsp dsp clk_fec fec clk_ring ring} {
   lappend trunk_ends [build_trunk $port $net [port_place $port] [dict get $targets $domain] $loads]
 }
 
-# scan clock, one trunk from the port buffer to each controller's mux
+# scan clock, one trunk from the port (or its buffer, where the flow gave it one) to each controller's mux
 set scan_net [[$block findBTerm scan_clk] getNet]
+set scan_root $scan_net
+set scan_start [port_place scan_clk]
 foreach iterm [$scan_net getITerms] {
-  if {[[$iterm getMTerm] getName] eq "A"} { set scan_buffer [$iterm getInst] }
+  set inst [$iterm getInst]
+  if {[[$iterm getMTerm] getName] eq "A" && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+    set scan_root [pin_net $inst X]
+    set scan_start [centre_of $inst]
+  }
 }
-set scan_root [pin_net $scan_buffer X]
-lappend ::trunk_nets $scan_net $scan_root
+lappend ::trunk_nets $scan_net
+if {$scan_root ne $scan_net} { lappend ::trunk_nets $scan_root }
 foreach domain {dsp fec ring} {
   set mux_pin [[$block findInst occ_$domain/u_mux/u_mux] findITerm A1]
-  build_trunk scan_clk_$domain $scan_root [centre_of $scan_buffer] [dict get $targets $domain] [list $mux_pin]
+  build_trunk scan_clk_$domain $scan_root $scan_start [dict get $targets $domain] [list $mux_pin]
 }
 
 # the controllers' own nets get a small tree below the trunk

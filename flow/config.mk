@@ -9,7 +9,7 @@ export DESIGN_NICKNAME = hermippe_demod
 RTL_DIR ?= $(PROJECT_DIR)/rtl
 export VERILOG_FILES ?= $(RTL_DIR)/demod_pkg.sv \
 	$(filter-out $(RTL_DIR)/demod_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
-export SDC_FILE = $(FLOW_DIR)/constraints/func.sdc
+export SDC_FILE = $(FLOW_DIR)/constraints/flow.sdc
 export DEMOD_CONSTRAINTS = $(FLOW_DIR)/constraints
 
 # kit SRAMs

@@ -1,7 +1,7 @@
 # timing ECO on the routed database
-# Setup and hold are repaired at both corners on the extracted parasitics in func, then hold in
-# shift, where every tree runs on scan_clk and the chains and the paths between domains get their
-# only hold check. Only new and resized cells move, and only their nets are routed again.
+# Slew, setup and hold are repaired at both corners on the extracted parasitics in the flow mode, in
+# which the trees carry the functional clocks and scan_clk together. Only new and resized cells
+# move, and only their nets are routed again.
 set project [file dirname [file dirname [file normalize [info script]]]]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -42,7 +42,7 @@ proc net_shapes {} {
 }
 set before [net_shapes]
 set old_cells {}
-foreach inst [$block getInsts] { lappend old_cells $inst }
+foreach inst [$block getInsts] { dict set old_cells [$inst getName] [[$inst getMaster] getName] }
 
 remove_fillers
 set ::env(MIN_ROUTING_LAYER) Metal2
@@ -51,30 +51,30 @@ source $project/flow/fastroute.tcl
 global_route -start_incremental
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-load_mode func
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+foreach mode {func shift} {
+  load_mode $mode
+  puts "eco: $mode before"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
 
-# scan_en and test_mode switch between modes, so their fanout is buffered with the case analysis
-# lifted, which otherwise makes the resizer pass them over as constants
-unset_case_analysis [get_ports {scan_en test_mode}]
+load_mode flow
 repair_design
-load_mode func
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 
-load_mode shift
-report_worst_slack -min -digits 3
-repair_timing -hold -hold_margin 0.05
-
 # only new and resized cells move
-foreach inst $old_cells {
-  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+set held {}
+dict for {name master} $old_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
 }
 detailed_placement
-foreach inst $old_cells {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
+foreach inst $held { $inst setPlacementStatus PLACED }
 
 # reroute what changed
 set after [net_shapes]
@@ -94,8 +94,12 @@ filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 check_placement
 
-load_mode func
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+foreach mode {func shift} {
+  load_mode $mode
+  puts "eco: $mode after"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
+load_mode flow
 write_db $::env(ECO_OUT_DIR)/6_1_fill.odb
 write_sdc $::env(ECO_OUT_DIR)/6_1_fill.sdc

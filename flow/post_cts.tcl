@@ -4,28 +4,6 @@ set block [ord::get_db_block]
 proc loads {net} { return [expr {[llength [$net getITerms]] - 1}] }
 proc is_buffer {inst} { return [expr {$inst ne "" && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]}] }
 
-# clock gates one level up
-# A gate takes the net that feeds its leaf buffer, where that net has room under the fanout limit,
-# so the gate's delay stands in for the leaf buffer and gated registers end level with free ones.
-set lifted 0
-foreach gate [$block getInsts] {
-  if {![regexp {^sg13g2_s?lgcp_} [[$gate getMaster] getName]] || [string match occ_* [$gate getName]]} continue
-  set leaf [pin_net $gate CLK]
-  set leaf_buffer [net_driver $leaf]
-  if {![is_buffer $leaf_buffer]} continue
-  set parent [pin_net $leaf_buffer A]
-  if {![is_buffer [net_driver $parent]] || [loads $parent] >= 8} continue
-  set iterm [$gate findITerm CLK]
-  $iterm disconnect
-  $iterm connect $parent
-  if {[loads $leaf] == 0} {
-    odb::dbInst_destroy $leaf_buffer
-    odb::dbNet_destroy $leaf
-  }
-  incr lifted
-}
-puts "clock gates lifted one level: $lifted"
-
 # SRAM clock pins onto leaf nets
 # Each pin joins the leaf net of its read registers (its write registers for a write-only port)
 # that is nearest and still under the fanout limit.
@@ -89,10 +67,79 @@ foreach sram [$block getInsts] {
   }
 }
 
+# leaf balance
+# The tree builder gives each clock gate's branch a tree of its own, one or two levels deep, so gated
+# registers arrive early. In func, with the tree's arrivals at the slow corner, the sinks on any net
+# whose earliest is more than the window ahead of its domain's latest get one more buffer in front of
+# them, as long as their own latest stays behind the domain's. Only the sinks move, since a net can
+# also feed buffers further down. A few rounds of this bring the spread within the window.
+set balance_window 0.40
+set balance_master sg13g2_buf_2
+set ::clock_tree_built 1
+set sdc_folder [file dirname $::env(DEMOD_SDC)]
+read_sdc $sdc_folder/func.sdc
+set_propagated_clock [all_clocks]
+
+proc domain_sinks {} {
+  set sinks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match occ_* [$inst getName]]} continue
+    set master [$inst getMaster]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      if {[$master isBlock] ? ($pin ni {A_CLK B_CLK}) : ($pin ne "CLK" || ![regexp {dfrbp} [$master getName]])} continue
+      set domain [clock_domain $net]
+      if {$domain ne ""} { dict lappend sinks $domain $iterm }
+    }
+  }
+  return $sinks
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set padded 0
+for {set round 0} {$round < 12} {incr round} {
+  estimate_parasitics -placement
+  set inserted 0
+  dict for {domain iterms} [domain_sinks] {
+    set arrivals {}
+    set pins {}
+    set latest 0.0
+    foreach iterm $iterms {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set arrival [get_property [get_pins $name] arrival_max_rise]
+      if {![string is double -strict $arrival]} continue
+      set latest [expr {max($latest, $arrival)}]
+      set net [[$iterm getNet] getName]
+      dict lappend arrivals $net $arrival
+      dict lappend pins $net $name
+    }
+    set earliest $latest
+    dict for {net times} $arrivals {
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      set earliest [expr {min($earliest, $low)}]
+      if {$low >= $latest - $balance_window || $high > $latest - 0.15} continue
+      set driver [net_driver [$block findNet $net]]
+      if {$driver eq "" || [string match occ_* [$driver getName]] || [string match *_trunk_* [$driver getName]]} continue
+      lassign [centre_of $driver] x y
+      insert_buffer -buffer_cell $balance_master -net $net -load_pins [dict get $pins $net] \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name clk_balance_${domain}_$padded -net_name clk_balance_net_${domain}_$padded
+      incr inserted
+      incr padded
+    }
+    puts [format "leaf balance round %d %s: latest %.3f ns, spread %.3f ns" $round $domain $latest [expr {$latest - $earliest}]]
+  }
+  if {!$inserted} break
+}
+puts "leaf balance: $padded buffers"
+detailed_placement
+
 # port budgets after the tree
 # The SDC measures port delays from the mean clock arrival, which exists only once the tree is built,
 # so it is read again here before the timing repair that the stock tree step skips.
-set ::clock_tree_built 1
 read_sdc $::env(DEMOD_SDC)
 estimate_parasitics -placement
 repair_timing_helper

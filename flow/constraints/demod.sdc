@@ -1,18 +1,20 @@
-# Sourced by func.sdc, shift.sdc and capture.sdc, which set sdc_mode first.
+# Sourced by func.sdc, shift.sdc, capture.sdc and flow.sdc, which set sdc_mode first. The flow mode
+# is the physical flow's own: it leaves test_mode and scan_en free, so that their fanout is buffered
+# and the shift paths on scan_clk get hold repair along with the functional ones.
 source /opt/signoff/sdc.tcl
 
 # clocks
 create_clock -name clk_dsp -period 7.518 [get_ports clk_dsp]
 create_clock -name clk_fec -period 10.0 [get_ports clk_fec]
 create_clock -name clk_ring -period 40.0 [get_ports clk_ring]
-if {$sdc_mode eq "shift"} {
+if {$sdc_mode in {shift flow}} {
   create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 }
 
 set_clock_uncertainty -setup 0.226 [get_clocks clk_dsp]
 set_clock_uncertainty -setup 0.3 [get_clocks clk_fec]
 set_clock_uncertainty -setup 1.2 [get_clocks clk_ring]
-if {$sdc_mode eq "shift"} {
+if {$sdc_mode in {shift flow}} {
   set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
 }
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -24,9 +26,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # test mode decode
 # The controllers' clock mux select is test_mode & scan_en taken from the ports, so these two values
 # choose the clock of every tree: func 0/0, shift 1/1 (scan_clk), capture 1/0 (functional pulses).
-set mode_pins [dict get {func {0 0} shift {1 1} capture {1 0}} $sdc_mode]
-set_case_analysis [lindex $mode_pins 0] [get_ports test_mode]
-set_case_analysis [lindex $mode_pins 1] [get_ports scan_en]
+if {$sdc_mode ne "flow"} {
+  set mode_pins [dict get {func {0 0} shift {1 1} capture {1 0}} $sdc_mode]
+  set_case_analysis [lindex $mode_pins 0] [get_ports test_mode]
+  set_case_analysis [lindex $mode_pins 1] [get_ports scan_en]
+}
+
+# In the flow mode both clocks pass every controller's mux, where only one of them can run.
+if {$sdc_mode eq "flow"} {
+  set_clock_groups -physically_exclusive -group [get_clocks scan_clk] \
+    -group [get_clocks {clk_dsp clk_fec clk_ring}]
+}
 
 # The mux cells' arcs carry no condition on their select, so the case analysis alone lets the gated
 # functional clocks through as well in shift. Their arc from the functional input is cut there, where
@@ -72,12 +82,21 @@ if {$sdc_mode ne "shift"} {
 }
 
 # scan chains
-if {$sdc_mode eq "shift"} {
+if {$sdc_mode in {shift flow}} {
   set scan_reference [at_mean_arrival scan_clk]
-  set_input_delay {*}$scan_reference -max 22.0 [get_ports {scan_in[*]}]
-  set_input_delay {*}$scan_reference -min 0.0 [get_ports {scan_in[*]}]
-  set_output_delay {*}$scan_reference -max 22.0 [get_ports {scan_out[*]}]
-  set_output_delay {*}$scan_reference -min 0.0 [get_ports {scan_out[*]}]
+  set also [expr {$sdc_mode eq "flow" ? "-add_delay" : ""}]
+  set_input_delay {*}$scan_reference -max 22.0 {*}$also [get_ports {scan_in[*]}]
+  set_input_delay {*}$scan_reference -min 0.0 {*}$also [get_ports {scan_in[*]}]
+  set_output_delay {*}$scan_reference -max 22.0 {*}$also [get_ports {scan_out[*]}]
+  set_output_delay {*}$scan_reference -min 0.0 {*}$also [get_ports {scan_out[*]}]
+}
+
+# test controls in the flow mode
+# The tester changes scan_en and test_mode only while the clocks that their loads see are still, so
+# they have no edge to meet. A bound of half a scan clock period keeps their trees short.
+if {$sdc_mode eq "flow"} {
+  set_max_delay 20.0 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+  set_false_path -hold -from [get_ports {scan_en test_mode}]
 }
 
 # scan ports outside shift
