@@ -90,10 +90,10 @@
       "+test=reset_fec",
       "+test=reset_ring",
       "+test=reset_offsets",
-      "+test=reset_random +seed=1",
-      "+test=reset_random +seed=2",
+      "+test=reset_random +seed=1 +rounds=4",
       "+test=ring",
-      "+test=config"
+      "+test=config",
+      "+test=reset_transfer"
     ]
   },
   "spec": "doc/specification.rst",

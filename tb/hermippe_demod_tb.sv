@@ -1135,13 +1135,15 @@ module hermippe_demod_tb;
   // the resets together from a random state
   task automatic run_reset_random();
     int order [$];
+    int rounds = 2;
     reset_t which;
+    void'($value$plusargs("rounds=%d", rounds));
     load_case("workload");
     spacing_mode = 1;
     stream_restart = 1'b1;
     sb_old_tolerant = 1'b1;
     power_up();
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < rounds; round++) begin
       int frames = $urandom_range(0, 3);
       int choice = $urandom_range(0, 2);
       int pulses = 0;
@@ -1626,6 +1628,106 @@ module hermippe_demod_tb;
     finish_run();
   endtask
 
+  // resets during configuration and status transfers; the req toggle of a configuration write comes on
+  // the fourth clk_ring edge after the one that samples the packet header
+  localparam int TOGGLE_LAG = 4;
+
+  // a read in the first ring cycle after the release and another 40 cycles later; each must give the
+  // value before the reset or the reset value, and the later one the reset value
+  task automatic status_across_reset(reset_t which, logic [7:0] address, int k, real offset, output logic [15:0] after);
+    logic [7:0] response [$];
+    logic [15:0] held;
+    logic [15:0] first;
+    bit complete;
+    longint next_edge;
+    ring_read(address, held);
+    next_edge = ring_count_at($realtime) + 1;
+    wait_until(ring_rise(next_edge + (k % 3)) + offset);
+    pulse_reset(which, RESET_WIDTH, '{NODE_READ, address, 8'h00, 8'h00}, response, complete);
+    first = {response[2], response[3]};
+    `CHECK(complete && response[0] == (NODE_READ | DONE_BIT) && response[1] == address
+           && (first === held || first === 16'h0000),
+           ("register %02h read right after %0s pulse %0d gives %0s, expected %04h or 0000", address, which.name(), k,
+            bytes_text(response, complete), held))
+    wait_ring_cycles(40);
+    ring_read(address, after);
+  endtask
+
+  // a fresh sample stream once the file has two frames left
+  task automatic restart_near_end();
+    if ($realtime > sample_time(sample_count) - 2.0 * real'(FRAME_SAMPLES) * dsp_period) begin
+      pulse(RESET_DSP, RESET_WIDTH);
+      wait_delivered(0, codeword_timeout(0));
+    end
+  endtask
+
+  task automatic run_reset_transfer();
+    logic [15:0] value;
+    bit seen;
+    load_case("workload");
+    ready_mode = READY_PATTERN;
+    spacing_mode = 0;
+    stream_restart = 1'b1;
+    power_up();
+    wait_delivered(0, codeword_timeout(0));
+
+    // rst_ring_n at 24 offsets after the req toggle of a write that moves both configuration buses; the
+    // copies must return to the defaults, so the next codeword starts and equals the expectation
+    for (int k = 0; k < 24; k++) begin
+      int tag;
+      int matched_before;
+      real offset = 0.3 + 1.7 * real'(k);
+      ring_drain();
+      ring_push('{NODE_WRITE, ADDR_CONTROL, 8'h00, 8'h04}, tag);
+      do
+        @(posedge clk_ring);
+      while (ring_tag_edge[tag] < 0);
+      wait_until(ring_rise(ring_tag_edge[tag] + TOGGLE_LAG) + offset);
+      pulse(RESET_RING, RESET_WIDTH);
+      wait_ring_cycles(40);
+      check_registers();
+      matched_before = matched;
+      while (matched == matched_before && $realtime < sample_time(sample_count) + 40000.0)
+        #200.0;
+      `CHECK(matched > matched_before, ("no codeword matched after rst_ring_n pulse %0d, %0.1f ns after the req toggle",
+                                        k, offset))
+      restart_near_end();
+    end
+
+    // rst_dsp_n across status transfers, each once the framer has left SEARCH again
+    for (int k = 0; k < 16; k++) begin
+      real limit = $realtime + codeword_timeout(0);
+      do begin
+        #1000.0;
+        ring_read(ADDR_STATUS, value);
+      end while (value == 16'h0000 && $realtime < limit);
+      `CHECK(value != 16'h0000, ("STATUS stayed 0000 before rst_dsp_n pulse %0d", k))
+      status_across_reset(RESET_DSP, ADDR_STATUS, k, 0.3 + real'(k) * RING_PERIOD / 16.0, value);
+      `CHECK(value == 16'h0000, ("STATUS reads %04h 40 clk_ring cycles after rst_dsp_n pulse %0d", value, k))
+      ring_read_check(ADDR_DROP_COUNT, 16'h0000);
+      ring_read_check(ADDR_LOSS_COUNT, 16'h0000);
+    end
+
+    // rst_fec_n across status transfers, each once a codeword has been counted
+    for (int k = 0; k < 16; k++) begin
+      real limit;
+      restart_near_end();
+      limit = $realtime + 3.0 * real'(FRAME_SAMPLES) * dsp_period;
+      while (completed_since_fec_reset == 0 && $realtime < limit)
+        #1000.0;
+      `CHECK(completed_since_fec_reset > 0, ("no codeword counted before rst_fec_n pulse %0d", k))
+      wait_ring_cycles(30);
+      status_across_reset(RESET_FEC, ADDR_CW_COUNT, k, 0.3 + real'(k) * RING_PERIOD / 16.0, value);
+      `CHECK(value == 16'(completed_since_fec_reset),
+             ("CW_COUNT reads %0d 40 clk_ring cycles after rst_fec_n pulse %0d, %0d codewords completed since", value, k,
+              completed_since_fec_reset))
+    end
+    wait_valid(2.0 * real'(FRAME_SAMPLES) * dsp_period, seen);
+    `CHECK(seen, ("no codeword offered after the rst_fec_n series"))
+    `CHECK(unexpected == 0, ("%0d unexpected codewords", unexpected))
+    finish_run();
+  endtask
+
   initial begin
     real watchdog;
     void'($value$plusargs("test=%s", test));
@@ -1671,6 +1773,7 @@ module hermippe_demod_tb;
       "syncloss": run_syncloss();
       "ring": run_ring();
       "config": run_config();
+      "reset_transfer": run_reset_transfer();
       default: begin
         fail($sformatf("unknown test %0s", test));
         finish_run();
