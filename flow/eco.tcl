@@ -21,11 +21,6 @@ set block [ord::get_db_block]
 
 set ::env(DEMOD_CONSTRAINTS) $project/flow/constraints
 set ::clock_tree_built 1
-proc load_mode {mode} {
-  read_sdc $::env(DEMOD_CONSTRAINTS)/$mode.sdc
-  set_propagated_clock [all_clocks]
-  foreach corner {slow fast} { read_spef -corner $corner $::env(ECO_SPEF) }
-}
 
 # connections before the edits
 proc net_shapes {} {
@@ -51,14 +46,14 @@ source $project/flow/fastroute.tcl
 global_route -start_incremental
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-foreach mode {func shift} {
-  load_mode $mode
-  puts "eco: $mode before"
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-}
-
-load_mode flow
+# The port budgets are taken from a reference pin, which OpenSTA cannot unset, so one session reads
+# one mode only: the flow mode, which holds the functional and the shift paths together.
+read_sdc $::env(DEMOD_CONSTRAINTS)/flow.sdc
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} { read_spef -corner $corner $::env(ECO_SPEF) }
+puts "eco: before"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 repair_design
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
@@ -94,12 +89,8 @@ filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 check_placement
 
-foreach mode {func shift} {
-  load_mode $mode
-  puts "eco: $mode after"
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-}
-load_mode flow
+puts "eco: after, with the nets that changed counted without their wires"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 write_db $::env(ECO_OUT_DIR)/6_1_fill.odb
 write_sdc $::env(ECO_OUT_DIR)/6_1_fill.sdc
