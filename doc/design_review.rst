@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and received only the requirements and the plan. Each finding below was
-worked through a concrete failing case, and the plan and this specification
-carry the fix. The last column names the test or run that covers it, and its
-state at the commit that last changed this table.
+The findings below were found in the plan before design work, R1 to R12 in
+a first reading and R13 to R16 in a second. Each was worked through a
+concrete failing case, and the plan and this specification carry the fix.
+The last column names the test or run that covers it, and its state at the
+commit that last changed this table.
 
 .. list-table::
    :header-rows: 1
@@ -76,3 +76,23 @@ state at the commit that last changed this table.
      - medium
      - A written flag per bank, cleared by reset; the correlator and update skip a window whose bank is not marked.
      - Four-state simulation for more than 600 cycles after reset; dsp reset in mid-traffic compared with the model. Four-state run passes over 16,765 cycles after reset; ``reset_dsp`` passes.
+   * - R13
+     - With the constant-modulus update taken on both samples of a symbol, a mid-symbol sample at a reversal has no constant modulus and feeds noise into the side tap, which grows until the detector's sample loses about 3 dB on a clean channel.
+     - high
+     - The taps adapt only on the sample that the detector uses (``n mod 2 = p``), with the detector's phase passed to the update pipeline; the loop stays at 11 cycles.
+     - Model tests ``test_equalizer_on_every_sample_drifts`` (old rule: side tap (-61, 240), noise gain 1.88, 2.7 dB; new rule: (0, 35), 1.02) and ``test_equalizer_adapts_on_detector_sample_only``; the ``lms_loop`` assertions in every bench run. Passes.
+   * - R14
+     - A low ``smp_valid`` had no stated effect. Read as a skipped word it moves the stream against the symbol strobe; and with no stall, the taps and estimator windows adapt on whatever the input holds before data starts.
+     - medium
+     - A low ``smp_valid`` is a lost sample whose time passes (zero input, counters run). No tap update that depends on it is taken, and the estimator window that holds it is discarded.
+     - Model tests ``test_invalid_sample_stops_tap_updates`` and ``test_invalid_sample_discards_estimator_window``; vector cases ``gaps`` and ``lost_sample`` bit-exact on the bench. Passes. At the default step the bench cannot tell the equalizer part of the rule, since every update term near a lost sample rounds to zero; only the model test shows it.
+   * - R15
+     - The tester protocol let ``test_occ_sel`` change in the vector that lowers ``scan_en``. Each controller synchronizes the pins separately, so with a little skew two domains open their gates and capture on unrelated clocks.
+     - high
+     - ``test_occ_sel`` changes only while ``scan_en`` is high, at least 320 ns before it falls, and holds until ``scan_en`` rises again.
+     - Controller simulation with the select change swept across every clock phase inside the protocol: 1,600 captures, none in two domains. ``+violate=select`` (change 0.5 ns after the fall) gives 44 captures in two domains and fails.
+   * - R16
+     - An asynchronous source reset set the held configuration bus (or status snapshot) to its defaults while the other domain was capturing it, so the copy could take a mixed word that nobody wrote.
+     - high
+     - The held words sit in registers without reset that load only with the request toggle; only the toggles and handshakes are reset.
+     - RTL assertion ``held_before_capture`` (the held word is still for a receiving period before capture) in every bench run, and the ``reset_transfer`` run of 56 resets during transfers. With the earlier registers the assertion fails in five runs; with the present ones all pass.

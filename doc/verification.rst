@@ -76,63 +76,83 @@ The monitors also check:
 Runs
 ----
 
-===================================== =============================================================================
-plusargs                              checks
-===================================== =============================================================================
-``+test=workload``                    The workload case against every expected codeword, in order and complete.
-                                      Prints ``FIGURE sample_rate_pct`` (the percentage of expected codewords, from
-                                      the first that the model delivers, that arrived complete, matching and in
-                                      order). Frame spacing, then ``CW_COUNT``, ``DROP_COUNT``, ``LOSS_COUNT``,
-                                      ``STATUS`` and ``EVENT``.
-``+test=gaps``                        As workload, with the gaps case (``smp_valid`` low on some cycles).
-``+test=syncloss``                    Sync loss and reacquisition: every expected codeword, spacing in whole frames,
-                                      ``STATUS`` polled every 3 us with consistent fields, ``LOSS_COUNT`` equal to the
-                                      number of gaps and to the losses seen in ``STATUS``, ``EVENT`` bit 0 and its
-                                      clearing.
-``+test=backpressure``                ``dec_ready`` held low until the queue is full and all but the last two
-                                      codewords have met it. The four queued codewords arrive intact and in order,
-                                      ``DROP_COUNT`` equals the codewords missing at the port, ``EVENT`` bit 1 is
-                                      set. Write-1-to-clear of ``EVENT`` timed well after, well before and across
-                                      each later drop.
-``+test=reset_dsp``                   ``rst_dsp_n`` alone for 120 ns at the first, middle and last nibble of a
-                                      codeword being written and at its pointer advance. A ring read of ``CONTROL``
-                                      in the first ``clk_ring`` cycle after each release, and a new sample stream from
-                                      the first edge. ``STATUS``, ``DROP_COUNT`` and ``LOSS_COUNT`` cleared, the
-                                      first two expected codewords after every restart.
-``+test=reset_fec``                   ``rst_fec_n`` alone in one stream, in codewords 1, 3 and 5 (first, middle and
-                                      last nibble) and at the pointer advance of codeword 7, with a ring write in the
-                                      first cycle after each release. The framer stays locked, ``CW_COUNT`` restarts,
-                                      the codeword after each nibble pulse and every codeword after the last pulse
-                                      arrive, in order and never twice.
-``+test=reset_ring``                  ``rst_ring_n`` alone at the four positions. Registers read their reset values,
-                                      and not one codeword is lost or disturbed. A read of ``ID`` in the first cycle
-                                      after each release is either answered correctly or ignored, never misread.
-``+test=reset_offsets``               Each reset 16 times for 120 ns, asserted at offsets k/16 of a ``clk_fec``
-                                      period and (5k mod 16)/16 of a ``clk_dsp`` period. ``rst_ring_n`` pulses meet
-                                      a codeword held by ``dec_ready`` low, which must stay offered. ``rst_fec_n``
-                                      pulses follow each other 300 ns apart in mid-traffic. Every ``rst_dsp_n`` pulse
-                                      meets a codeword being read with ``dec_ready`` high one cycle in four. The
-                                      output edge monitors and the scoreboard run throughout.
-``+test=reset_random +seed=N``        Two rounds of random traffic (noise or the workload, a random ready mode,
-                                      random register writes), then all three resets asserted and released in random
-                                      order at random offsets. Registers and counters at their reset values, then the
-                                      first two expected codewords. Clock phases are random too.
-``+test=ring``                        ``ID``, every rw register with all ones, zeros and a pattern (unlisted bits read
-                                      0), writes to read-only and reserved addresses, reserved reads, packets for
-                                      other nodes and done packets passed unchanged, five packets back to back,
-                                      packets cut after one to three bytes, all while ``scan_clk`` runs. Then
-                                      ``test_mode`` with ``scan_clk`` stopped: the ring outputs hold with no
-                                      capture and in captures of the other domains, and a ring capture
-                                      (``test_occ_sel`` 11) forwards the offered byte and nothing after it.
-``+test=config``                      ``EST_MU`` written after the first transfer, with no reset, must change the
-                                      delivered codewords. Non-default values in every rw register, then each reset alone. After
-                                      ``rst_dsp_n`` the registers keep their values, ``DEC_HOLD`` still holds the
-                                      reader, and no codeword equals the default-configuration expectation. After
-                                      ``rst_fec_n``, ``DEC_HOLD`` holds again. ``DEC_HOLD`` set mid-codeword lets that
-                                      codeword finish and no other start. ``rst_ring_n`` releases the hold. Then
-                                      ``rst_ring_n`` in each of ten cycles after a write of ``DEC_HOLD``, after which
-                                      the reader must not hold.
-===================================== =============================================================================
+========================================= =============================================================================
+plusargs                                  checks
+========================================= =============================================================================
+``+test=workload``                        The workload case against every expected codeword, in order and complete.
+                                          Prints ``FIGURE sample_rate_pct`` (the percentage of expected codewords, from
+                                          the first that the model delivers, that arrived complete, matching and in
+                                          order). Frame spacing, then ``CW_COUNT``, ``DROP_COUNT``, ``LOSS_COUNT``,
+                                          ``STATUS`` and ``EVENT``.
+``+test=gaps``                            As workload, with the gaps case (``smp_valid`` low on some cycles). Then all
+                                          three resets as at power-up and the lost_sample case, whose single lost
+                                          samples (at even and odd indices) fall in three codewords and a run of 24
+                                          lost samples in a fourth, all after lock. The scoreboard is cleared between
+                                          the two streams, and each stream is checked against its own expected
+                                          codewords and counters.
+``+test=syncloss``                        Sync loss and reacquisition: every expected codeword, spacing in whole
+                                          frames, ``STATUS`` polled every 3 us with consistent fields, ``LOSS_COUNT``
+                                          equal to the number of gaps and to the losses seen in ``STATUS``, ``EVENT``
+                                          bit 0 and its clearing.
+``+test=backpressure``                    ``dec_ready`` held low until the queue is full and all but the last two
+                                          codewords have met it. The four queued codewords arrive intact and in order,
+                                          ``DROP_COUNT`` equals the codewords missing at the port, ``EVENT`` bit 1 is
+                                          set. Write-1-to-clear of ``EVENT`` timed well after, well before and across
+                                          each later drop.
+``+test=reset_dsp``                       ``rst_dsp_n`` alone for 120 ns at the first, middle and last nibble of a
+                                          codeword being written and at its pointer advance. A ring read of ``CONTROL``
+                                          in the first ``clk_ring`` cycle after each release, and a new sample stream
+                                          from the first edge. ``STATUS``, ``DROP_COUNT`` and ``LOSS_COUNT`` cleared,
+                                          the first two expected codewords after every restart.
+``+test=reset_fec``                       ``rst_fec_n`` alone in one stream, in codewords 1, 3 and 5 (first, middle and
+                                          last nibble) and at the pointer advance of codeword 7, with a ring write in
+                                          the first cycle after each release. The framer stays locked, ``CW_COUNT``
+                                          restarts, the codeword after each nibble pulse and every codeword after the
+                                          last pulse arrive, in order and never twice.
+``+test=reset_ring``                      ``rst_ring_n`` alone at the four positions. Registers read their reset
+                                          values, and not one codeword is lost or disturbed. A read of ``ID`` in the
+                                          first cycle after each release is either answered correctly or ignored, never
+                                          misread.
+``+test=reset_offsets``                   Each reset 16 times for 120 ns, asserted at offsets k/16 of a ``clk_fec``
+                                          period and (5k mod 16)/16 of a ``clk_dsp`` period. ``rst_ring_n`` pulses meet
+                                          a codeword held by ``dec_ready`` low, which must stay offered. ``rst_fec_n``
+                                          pulses follow each other 300 ns apart in mid-traffic. Every ``rst_dsp_n``
+                                          pulse meets a codeword being read with ``dec_ready`` high one cycle in four.
+                                          The output edge monitors and the scoreboard run throughout.
+``+test=reset_random +seed=1 +rounds=4``  Four rounds (``+rounds``, two by default) of random traffic (noise or the
+                                          workload, a random ready mode, random register writes), each followed by all
+                                          three resets asserted and released in random order at random offsets.
+                                          Registers and counters at their reset values, then the first two expected
+                                          codewords of every round. Clock phases are random too.
+``+test=ring``                            ``ID``, every rw register with all ones, zeros and a pattern (unlisted bits
+                                          read 0), writes to read-only and reserved addresses, reserved reads, packets
+                                          for other nodes and done packets passed unchanged, five packets back to back,
+                                          packets cut after one to three bytes, all while ``scan_clk`` runs. Then
+                                          ``test_mode`` with ``scan_clk`` stopped: the ring outputs hold with no
+                                          capture and in captures of the other domains, and a ring capture
+                                          (``test_occ_sel`` 11) forwards the offered byte and nothing after it.
+``+test=config``                          ``EST_MU`` written after the first transfer, with no reset, must change the
+                                          delivered codewords. Non-default values in every rw register, then each reset
+                                          alone. After ``rst_dsp_n`` the registers keep their values, ``DEC_HOLD``
+                                          still holds the reader, and no codeword equals the default-configuration
+                                          expectation. After ``rst_fec_n``, ``DEC_HOLD`` holds again. ``DEC_HOLD`` set
+                                          mid-codeword lets that codeword finish and no other start. ``rst_ring_n``
+                                          releases the hold. Then ``rst_ring_n`` in each of ten cycles after a write of
+                                          ``DEC_HOLD``, after which the reader must not hold.
+``+test=reset_transfer``                  The workload case. ``rst_ring_n`` 24 times, from 0.3 ns to 39.4 ns in steps
+                                          of 1.7 ns after the ``clk_ring`` edge that toggles ``req`` for a ``CONTROL``
+                                          write of 0x0004, which changes both configuration buses. The registers then
+                                          read their reset values and the next codeword matches the expectation, so
+                                          neither copy keeps any part of the write. ``rst_dsp_n`` 16 times once
+                                          ``STATUS`` is no longer 0000, and ``rst_fec_n`` 16 times once a codeword has
+                                          been counted, at offsets k/16 of a ``clk_ring`` period while the status
+                                          snapshots cross. A read of ``STATUS`` or ``CW_COUNT`` in the first cycle
+                                          after each release returns the value read before the pulse or 0000. Forty
+                                          cycles later ``STATUS``, ``DROP_COUNT`` and ``LOSS_COUNT`` read 0000 and
+                                          ``CW_COUNT`` the codewords completed since the pulse. The pulses are placed
+                                          to stress the RTL assertion ``held_before_capture`` (the held word is stable
+                                          for one receiving period before each capture).
+========================================= =============================================================================
 
 Limits of the testbench
 -----------------------
@@ -171,9 +191,12 @@ at a random value.
 Surviving mutants
 -----------------
 
-The mutant bars pass (26 of 30 over all modules, and the control set), with
-these survivors in the run at commit 556f56c. Each is a known gap of the
-testbench.
+The mutant bars pass with 28 of 30 over all modules (one proved equivalent,
+three set aside) and 17 of 20 in control logic (one equivalent, two set
+aside), with the held words, the update rule and the ``lost_sample`` stream
+in place. Coverage is 100% of lines (812 of 812) and 99.6% of branches (275
+of 276; the one missed is the ``SEARCH`` arm of the framer's state update on
+a marker miss). Each survivor is a known gap of the testbench.
 
 ========================================================= ==================================================================
 mutant                                                    why no run fails
@@ -181,11 +204,8 @@ mutant                                                    why no run fails
 ``occ_dsp`` ``scan_en`` synchronizer stuck at 1            a dsp capture is not observable at the ports
 ``occ_fec`` ``scan_en_last`` stuck at 1                    a fec capture with no codeword queued changes no port
 ``fbuf1`` port A clock inverted                           the write data and address are held for a whole cycle
-shared update ``load_operand`` stuck at 1                 the operand reloads the same values in every phase of a slot
-correlator rounding limit stuck at 0 on ``xr.i``          the gaps case reaches the limit on 22 samples, too few to move a weight
-``u_detector.index`` not reset                            every run starts from zero state
-``u_ring_rst_in_fec`` synchronizer not reset              every run starts from zero state
-miss count entering LOCK at 1 instead of 0                no run misses a marker in LOCK before the first hit there
+``u_ring_rst_in_fec`` synchronizer not reset              not analysed; no run shows a difference at the ports
+miss count entering LOCK, bit 0 inverted                  no run misses a marker in LOCK before the first hit there
 ========================================================= ==================================================================
 
 Diagnostics and the deliberate fault

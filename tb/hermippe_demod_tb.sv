@@ -902,7 +902,7 @@ module hermippe_demod_tb;
     end
   endtask
 
-  // sustained workload and the gaps case
+  // sustained workload, gaps and lost samples
   task automatic run_stream(string name, bit figure);
     real percent;
     int in_order = 0;
@@ -932,7 +932,42 @@ module hermippe_demod_tb;
     `CHECK(value[0] == 1'b1 && value[3:2] == 2'd2 && value[15:4] == '0,
            ("STATUS reads %04h after the last codeword, expected locked in LOCK", value))
     ring_read_check(ADDR_EVENT, 16'h0000);
-    finish_run();
+    note($sformatf("stream %0s: %0d codewords received, %0d matched, %0d missing, %0d unexpected", name, received,
+                   matched, missing, unexpected));
+  endtask
+
+  // scoreboard and monitors cleared ahead of a second power-up
+  task automatic clear_scoreboard();
+    monitor_on = 1'b0;
+    edge_checks_on = 1'b0;
+    feed_mode = FEED_ZERO;
+    word_count = 0;
+    codeword_dead = 1'b0;
+    abandon_ok = 1'b0;
+    sop_seen = 1'b0;
+    previous_wait = 1'b0;
+    valid_strobes = 0;
+    transfers = 0;
+    abandoned = 0;
+    completed_since_fec_reset = 0;
+    sops_since_mark = 0;
+    sb_next = 0;
+    sb_epoch_time = $realtime;
+    sb_skip_budget = 0;
+    sb_mismatch_budget = 0;
+    matched = 0;
+    missing = 0;
+    unexpected = 0;
+    tolerated = 0;
+    received = 0;
+    old_accepted = 0;
+    beyond_file = 0;
+    differing = 0;
+    last_index = -1;
+    last_sop_time = 0.0;
+    spacing_valid = 1'b0;
+    spacing_gaps = 0;
+    spacing_checked = 0;
   endtask
 
   // each reset alone at the first, middle and last nibble and at the pointer advance
@@ -1762,8 +1797,17 @@ module hermippe_demod_tb;
     join_none
 
     case (test)
-      "workload": run_stream("workload", 1'b1);
-      "gaps": run_stream("gaps", 1'b0);
+      "workload": begin
+        run_stream("workload", 1'b1);
+        finish_run();
+      end
+      // lost_sample after a full power-up, judged on its own codewords
+      "gaps": begin
+        run_stream("gaps", 1'b0);
+        clear_scoreboard();
+        run_stream("lost_sample", 1'b0);
+        finish_run();
+      end
       "reset_dsp": run_reset_dsp();
       "reset_fec": run_reset_fec();
       "reset_ring": run_reset_ring();
