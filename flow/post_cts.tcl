@@ -75,10 +75,13 @@ foreach sram [$block getInsts] {
 # also feed buffers further down. A few rounds of this bring the spread within the window.
 set balance_window 0.40
 set balance_master sg13g2_buf_2
+# The port budgets count from the mean clock arrival, which exists only once the tree is built, so the
+# SDC is read again here, once, since a second reading cannot replace them. The balance runs with
+# the test controls held at func, and they are freed again for the repair.
 set ::clock_tree_built 1
-set sdc_folder [file dirname $::env(DEMOD_SDC)]
-read_sdc $sdc_folder/func.sdc
+read_sdc $::env(DEMOD_SDC)
 set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 proc domain_sinks {} {
   set sinks {}
@@ -137,10 +140,8 @@ for {set round 0} {$round < 12} {incr round} {
 puts "leaf balance: $padded buffers"
 detailed_placement
 
-# port budgets after the tree
-# The SDC measures port delays from the mean clock arrival, which exists only once the tree is built,
-# so it is read again here before the timing repair that the stock tree step skips.
-read_sdc $::env(DEMOD_SDC)
+# repair after the tree, which the stock tree step skips
+unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

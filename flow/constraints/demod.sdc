@@ -81,24 +81,6 @@ if {$sdc_mode ne "shift"} {
   set_output_delay {*}$ring_reference -min 0.0 [get_ports {ring_out_data[*] ring_out_valid}]
 }
 
-# scan chains
-if {$sdc_mode in {shift flow}} {
-  set scan_reference [at_mean_arrival scan_clk]
-  set also [expr {$sdc_mode eq "flow" ? "-add_delay" : ""}]
-  set_input_delay {*}$scan_reference -max 22.0 {*}$also [get_ports {scan_in[*]}]
-  set_input_delay {*}$scan_reference -min 0.0 {*}$also [get_ports {scan_in[*]}]
-  set_output_delay {*}$scan_reference -max 22.0 {*}$also [get_ports {scan_out[*]}]
-  set_output_delay {*}$scan_reference -min 0.0 {*}$also [get_ports {scan_out[*]}]
-}
-
-# test controls in the flow mode
-# The tester changes scan_en and test_mode only while the clocks that their loads see are still, so
-# they have no edge to meet. A bound of half a scan clock period keeps their trees short.
-if {$sdc_mode eq "flow"} {
-  set_max_delay 20.0 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
-  set_false_path -hold -from [get_ports {scan_en test_mode}]
-}
-
 # scan ports outside shift
 # The tester holds scan_in and does not read scan_out while scan_en is low, so each chain's ports get
 # a nominal 1 ns outside the block against the clock of the chain's domain.
@@ -112,6 +94,25 @@ if {$sdc_mode ne "shift"} {
     set_output_delay {*}$chain_reference -max 1.0 $chain_outputs
     set_output_delay {*}$chain_reference -min 0.0 $chain_outputs
   }
+}
+
+# scan chains
+if {$sdc_mode in {shift flow}} {
+  set scan_reference [at_mean_arrival scan_clk]
+  # in the flow mode these come on top of the nominal delays above
+  set also [expr {$sdc_mode eq "flow" ? "-add_delay" : ""}]
+  set_input_delay {*}$scan_reference -max 22.0 {*}$also [get_ports {scan_in[*]}]
+  set_input_delay {*}$scan_reference -min 0.0 {*}$also [get_ports {scan_in[*]}]
+  set_output_delay {*}$scan_reference -max 22.0 {*}$also [get_ports {scan_out[*]}]
+  set_output_delay {*}$scan_reference -min 0.0 {*}$also [get_ports {scan_out[*]}]
+}
+
+# test controls in the flow mode
+# The tester changes scan_en and test_mode only while the clocks that their loads see are still, so
+# they have no edge to meet. A bound of half a scan clock period keeps their trees short.
+if {$sdc_mode eq "flow"} {
+  set_max_delay 20.0 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+  set_false_path -hold -from [get_ports {scan_en test_mode}]
 }
 
 # functional ports in shift
