@@ -7,13 +7,14 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 
+# The typical corner is loaded for its Liberty limits, which are tighter than the slow corner's at
+# the SRAM pins.
 set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach macro $macros {
-  read_liberty -corner slow $sram_lib/${macro}_slow_1p08V_125C.lib
-  read_liberty -corner fast $sram_lib/${macro}_fast_1p32V_m55C.lib
+define_corners slow typ fast
+foreach {corner cells sram} {slow slow_1p08V_125C slow_1p08V_125C typ typ_1p20V_25C typ_1p20V_25C
+                             fast fast_1p32V_m40C fast_1p32V_m55C} {
+  read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cells.lib
+  foreach macro $macros { read_liberty -corner $corner $sram_lib/${macro}_$sram.lib }
 }
 read_db $::env(ECO_ODB)
 source $platform/setRC.tcl
@@ -50,10 +51,50 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # one mode only: the flow mode, which holds the functional and the shift paths together.
 read_sdc $::env(DEMOD_CONSTRAINTS)/flow.sdc
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} { read_spef -corner $corner $::env(ECO_SPEF) }
+foreach corner {slow typ fast} { read_spef -corner $corner $::env(ECO_SPEF) }
 puts "eco: before"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# long routed nets
+# repair_design sees only estimated wires, and a few routed nets run far longer than their estimate.
+# Each net whose extracted slew or load breaks a limit (the cells' tightened here by a tenth, which
+# SDC cannot do for a macro's pins) gets a strong
+# buffer at its driver, so the driver sees a short stub and the buffer drives the route. An SRAM
+# output gets a small one, since its own limit is the load of the stub.
+set_max_transition 2.25 [current_design]
+set_max_capacitance 0.27 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violators [sta::redirect_string_end]
+set long_nets {}
+foreach line [split $violators \n] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  set net [$iterm getNet]
+  if {[$net getSigType] ne "SIGNAL" || [$net getName] in $long_nets} continue
+  lappend long_nets [$net getName]
+}
+set driven 0
+foreach name $long_nets {
+  set net [$block findNet $name]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  }
+  if {$driver eq "" || [llength [$net getBTerms]] || ![llength $loads]} continue
+  set box [$driver getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set master [expr {[[[$driver getInst] getMaster] isBlock] ? "sg13g2_buf_2" : "sg13g2_buf_8"}]
+  insert_buffer -buffer_cell $master -net $name -load_pins $loads -location [list $x $y] \
+    -buffer_name eco_drive_$driven -net_name eco_drive_net_$driven
+  incr driven
+}
+puts "eco: $driven long nets given a buffer at their driver"
+
 repair_design
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
@@ -84,6 +125,13 @@ foreach net [$block getNets] {
 puts "eco: $rerouted nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $::env(ECO_OUT_DIR)/eco_route_drc.rpt -verbose 0
+
+# antennas on the new routes
+for {set round 0} {$round < 3} {incr round} {
+  if {![repair_antennas]} break
+  detailed_route -output_drc $::env(ECO_OUT_DIR)/eco_route_drc.rpt -verbose 0
+}
+check_antennas -report_file $::env(ECO_OUT_DIR)/eco_antenna.rpt
 
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
