@@ -87,15 +87,21 @@ early: place
 	signoff run signoff/demod.toml --early $(RESULTS)/3_place.odb --out build/signoff_early
 
 check-clocks: eco
-	CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_RESULTS)/6_final.spef \
-		openroad -no_init -exit scripts/check_clocks.tcl
+	status=0; \
+	for mode in func shift capture; do \
+		CHECK_MODE=$$mode CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_RESULTS)/6_final.spef \
+			openroad -no_init -exit scripts/check_clocks.tcl || status=1; \
+	done; \
+	exit $$status
 
 # full sign-off from a clean build; the own checks run even when the command fails
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) eco
 	status=0; \
-	signoff run signoff/demod.toml --out build/signoff_full || status=1; \
+	signoff run signoff/demod.toml $(SIGNOFF_FLAGS) --out build/signoff_full || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-clocks || status=1; \
 	exit $$status

@@ -152,6 +152,14 @@ foreach inst [$block getInsts] {
 
 detailed_placement
 
+# The controllers and trunks stay where they are. Left free, a later legalization moved the fec
+# clock mux 270 um from its gate, which put 0.5 ns more on that tree's insertion delay.
+foreach inst [$block getInsts] {
+  if {[string match occ_* [$inst getName]] || [string match *_trunk_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
 # nets below the controllers and the clock gates
 set tree_nets $trunk_ends
 foreach domain {dsp fec ring} {

@@ -1,6 +1,7 @@
-# Insertion delay and skew of each domain tree in every mode at the slow corner.
-# openroad -exit scripts/check_clocks.tcl with CHECK_ODB set (and CHECK_SPEF for extracted
-# parasitics); exits 1 when a figure is over its limit.
+# Insertion delay and skew of each domain tree at the slow corner in one mode.
+# openroad -exit scripts/check_clocks.tcl with CHECK_ODB and CHECK_MODE set (and CHECK_SPEF for
+# extracted parasitics); exits 1 when a figure is over its limit. One session reads one mode, since
+# the port delays taken from a reference pin cannot be read twice.
 
 set insertion_limit 3.5
 set skew_limit 0.6
@@ -42,36 +43,35 @@ foreach inst [$block getInsts] {
 set failures 0
 set ::env(DEMOD_CONSTRAINTS) $project/flow/constraints
 set ::clock_tree_built 1
-foreach mode {func shift capture} {
-  read_sdc $project/flow/constraints/$mode.sdc
-  set_propagated_clock [all_clocks]
-  if {[info exists ::env(CHECK_SPEF)]} {
-    read_spef $::env(CHECK_SPEF)
-  } else {
-    estimate_parasitics -placement
-  }
-  sta::worst_slack_cmd max
-  dict for {domain names} $sinks {
-    set low ""
-    set high ""
-    foreach name $names {
-      set arrival [get_property [get_pins $name] arrival_max_rise]
-      if {![string is double -strict $arrival]} {
-        puts "FAIL $mode $domain no clock at $name"
-        incr failures
-        continue
-      }
-      if {$low eq "" || $arrival < $low} { set low $arrival; set first $name }
-      if {$high eq "" || $arrival > $high} { set high $arrival; set last $name }
+set mode $::env(CHECK_MODE)
+read_sdc $project/flow/constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+if {[info exists ::env(CHECK_SPEF)]} {
+  read_spef $::env(CHECK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+sta::worst_slack_cmd max
+dict for {domain names} $sinks {
+  set low ""
+  set high ""
+  foreach name $names {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      puts "FAIL $mode $domain no clock at $name"
+      incr failures
+      continue
     }
-    if {$low eq ""} continue
-    set insertion $high
-    set skew [expr {$high - $low}]
-    set pass [expr {$insertion <= $insertion_limit && $skew <= $skew_limit}]
-    if {!$pass} { incr failures }
-    puts [format "%-4s %-7s %-4s sinks %5d insertion %.3f ns skew %.3f ns (earliest %s, latest %s)" \
-      [expr {$pass ? "ok" : "FAIL"}] $mode $domain [llength $names] $insertion $skew $first $last]
+    if {$low eq "" || $arrival < $low} { set low $arrival; set first $name }
+    if {$high eq "" || $arrival > $high} { set high $arrival; set last $name }
   }
+  if {$low eq ""} continue
+  set insertion $high
+  set skew [expr {$high - $low}]
+  set pass [expr {$insertion <= $insertion_limit && $skew <= $skew_limit}]
+  if {!$pass} { incr failures }
+  puts [format "%-4s %-7s %-4s sinks %5d insertion %.3f ns skew %.3f ns (earliest %s, latest %s)" \
+    [expr {$pass ? "ok" : "FAIL"}] $mode $domain [llength $names] $insertion $skew $first $last]
 }
 
 if {$failures} {
