@@ -70,3 +70,23 @@ and the func case analysis stayed in force for the repair and the later
 stages, so shift paths still had no hold repair after the tree. The tree
 step now reads the flow constraints once and holds the test controls by a
 case analysis that it removes before the repair.
+
+ECO on the routed database (eco-1)
+----------------------------------
+
+cts-3 was taken on through routing to GDS with the stock steps, and the ECO
+stage (``flow/eco.tcl``, four threads) was tried on that database with the
+flow's extracted parasitics. Its first version read func and then shift in
+one session and stopped at the second mode, since a port delay taken from a
+reference pin cannot be read twice; it now reads the flow mode once. Then::
+
+  eco: before
+  worst slack max 0.607
+  worst slack min -0.048
+  [INFO RSZ-0038] Inserted 9 buffers in 24 nets.
+  [INFO RSZ-0032] Inserted 44 hold buffers.
+  eco: 109 nets to route again
+  worst slack min 0.050
+
+The negative hold before the ECO is in shift, which the tree step had not
+repaired (see above). The router left no violation and no net unrouted.

@@ -5,7 +5,12 @@ Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, in func unless
 noted, in ns. Placement runs use ideal clocks, later runs propagated clocks.
 Area is the standard cells' area without fill (the SRAMs add 670,405 um2).
 Records: place_product_stage.rst and scan_chains.rst (place-5, place-6),
-clock_tree.rst (cts-1), route.rst (grt-1, route-1). Every run but place-1 (RTL commit 62052cc, record place-1.rst) is on RTL commit 72d9108 with ``EQ_TAPS`` 2 and ``NUM_CORES=8``.
+clock_tree.rst (cts-1), route.rst (grt-1, route-1), signoff_base.rst
+(signoff-1), flow_mode.rst (place-7, cts-2, cts-3; eco-1 is in full_pass.rst) and full_pass.rst
+(full-1, signoff-2). Runs up to signoff-1 are on RTL commit 72d9108
+(place-1 on 62052cc), place-7 to eco-1 on the RTL of 9603e1e, and full-1 on
+the frozen RTL of 92eb614, all with ``EQ_TAPS`` 2 and ``NUM_CORES=8`` (eco-1
+with 4).
 
 ========= ============================== ======= ======= ============ ======== === =============
 run       stage reached                  WNS     TNS     hold         overflow DRC cell area um2
@@ -17,9 +22,18 @@ cts-1     clock tree and repair          -0.046  -0.046  +0.070       n/a      n
 grt-1     global route, repair, antennas -2.754  -6.811  -0.006       0        n/a not read
 route-1   detailed route, fill, GDS      -16.112 -45.193 -2.844       0        0   not read
 signoff-1 sign-off of route-1, cut short -18.605 n/a     -0.344       0        n/a not read
+place-7   detailed placement, flow mode  +0.158  0.000   -0.337 ideal n/a      n/a not read
+cts-3     clock tree, leaf balance, func +0.017  0.000   +0.070       n/a      n/a not read
+eco-1     ECO on cts-3 routed, flow mode +0.607  0.000   +0.050       0        n/a not read
+full-1    make signoff, clean checkout   -0.068  -0.1    +0.023       0        0   not read
+signoff-2 sign-off of full-1 after ECO   +0.142  0.000   +0.033       0        0   637,195
 ========= ============================== ======= ======= ============ ======== === =============
 
-WNS and TNS are those of ``clk_dsp``; ``clk_fec`` is +1.452 at place-6,
+WNS and TNS are those of ``clk_dsp``, or from place-7 on the worst of the
+flow mode (functional and shift paths together) at the stage reached, and
+for signoff-2 the worst of every mode at the slow corner with the worst hold
+of all corners (fast, func). full-1's figures are those of global routing.
+Up to signoff-1, ``clk_fec`` is +1.452 at place-6,
 +1.105 at cts-1, -1.267 at grt-1 and -17.136 at route-1 (extracted), and ``clk_ring`` keeps over 14 ns
 throughout. Hold in shift after the tree is -0.164 (``scan_clk``), which the
 flow does not repair; the ECO stage does.
