@@ -25,7 +25,7 @@ commit that last changed this table.
      - With SRAM columns west and east, the centre column held 0.36 mm2 of logic in 0.41 mm2, over 100% after the tree, while the east column was nearly empty.
      - high
      - SRAMs in facing pairs on the north and south edges with 100 um channels; a band across the die in data-flow order; regions sized from synthesized areas.
-     - Region density after global placement (``scripts/check_floorplan.py`` in CI); global-route overflow map. Run ``place-1``: highest region 54.9%, one 100 um bin at 73.8%. Global-route overflow is in the routing run record.
+     - Region density after global placement (``scripts/check_floorplan.tcl`` in CI); global-route overflow. Run ``place-1``: highest region 54.9%, one 100 um bin at 73.8%. Run ``full-1``: highest region 54.2% (west band), global-route overflow 0.
    * - R3
      - One phase enable loaded all four shadow weights with the same aperture's update, losing 6 dB of combined power, and repeated 64 times a window.
      - high
@@ -45,12 +45,12 @@ commit that last changed this table.
      - The ring clock mux switched on ``test_mode`` alone and gave a 0.1 ns pulse; a ``scan_en`` change inside a capture pulse left a runt.
      - high
      - Same controller in every domain, ``test_mode`` synchronized, tester protocol with 320 ns guards.
-     - Controller simulation stepping each ``test_mode`` and ``scan_en`` edge in 0.1 ns steps across every running clock. Passes: 368,683 checks, and 368,681 with a reset pulse in every capture, which failed before the controller fix.
+     - Controller simulation stepping each ``test_mode`` and ``scan_en`` edge in 0.1 ns steps across every running clock. Passes: 538,283 checks, and 538,278 with a reset pulse in every capture, which failed before the controller fix.
    * - R7
      - Gated branches ended 0.6 ns late and SRAM clock pins 0.5 ns early, 1.1 ns of skew against 0.6 ns.
      - high
-     - SRAM clock pins joined to leaf nets after the tree; clock gates one level above the leaves; one target arrival for every root.
-     - Arrivals of every clock after the tree, flops, gated registers and SRAM pins included. First tree (``runs/clock_tree.rst``): skew 0.889 ns dsp, 1.120 ns fec, 0.359 ns ring; open.
+     - SRAM clock pins joined to leaf nets after the tree. The gated branches came out early, not late, so they are padded after the tree: every net whose sinks arrive more than 0.4 ns ahead of the domain's latest gets buffers in front of them.
+     - Arrivals of every clock after the tree, flops, gated registers and SRAM pins included (``scripts/check_clocks.tcl``). First tree (``runs/clock_tree.rst``): skew 0.889 ns dsp, 1.120 ns fec, 0.359 ns ring. Run ``full-1``, routed and extracted: skew 0.515, 0.369 and 0.270 ns, met; fec insertion 3.617 ns against 3.5, open (``runs/full_pass.rst``).
    * - R8
      - A partner reset asserted asynchronously inside a running domain let ``dec_valid`` change inside the decoder's hold window.
      - medium
@@ -65,12 +65,12 @@ commit that last changed this table.
      - Metal5 stripes parallel to the Metal1 rails touched one rail pair in ten and took signal tracks over the SRAMs.
      - medium
      - Rails joined to TopMetal1 by via stacks; Metal5 straps over the SRAMs only.
-     - ``check_power_grid`` on VDD and VSS at the floorplan; the grid and drop checks of ``signoff``. ``check_power_grid`` passed on VDD and VSS at the floorplan (``place-1``); sign-off grid and drop checks not yet passed.
+     - ``check_power_grid`` on VDD and VSS at the floorplan; the grid and drop checks of ``signoff``. ``check_power_grid`` passed on VDD and VSS at the floorplan (``place-1``); in ``signoff-2`` the grid check passed and the static drop was 0.138% (1.66 mV).
    * - R11
      - The SRAM read budget used a 0.15 ns setup; input hold of up to 1.0 ns at the slow corner was not budgeted.
      - medium
      - Read and write registers in the channel at the SRAM pins; about 0.75 ns of hold delay on switching inputs.
-     - Setup and hold from ``DOUT`` to the read registers and from the registers to the SRAM inputs at both corners, after the tree. Hold at the fast corner missed by up to 0.18 ns at SRAM inputs before the tree; the routed run decides it.
+     - Setup and hold from ``DOUT`` to the read registers and from the registers to the SRAM inputs at both corners, after the tree. Hold at the fast corner missed by up to 0.18 ns at SRAM inputs before the tree. In ``signoff-2`` every path met setup and hold at the slow, typical and fast corners in all three modes (worst hold +0.033 ns, fast, func).
    * - R12
      - The correlator's first window after a dsp reset read the other bank, which held old or unknown data, and every later output became unknown.
      - medium

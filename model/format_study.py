@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import collections
 import dataclasses
 import math
@@ -9,8 +10,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from channel import run_channel
-from demod_model import (APERTURES, EQ_TAPS, EQ_UPDATE_DELAY, WINDOW_LEN, Config, Demodulator,
-                         Formats, Framer, unpack_sample)
+from demod_model import (APERTURES, EQ_TAPS, EQ_UPDATE_DELAY, FRAME_LEN, WINDOW_LEN, Config,
+                         Demodulator, Formats, Framer, unpack_sample)
 from make_vectors import CASES, frame_of
 
 SNR_LEVELS = (13.0, 7.0)
@@ -143,7 +144,149 @@ def update_statistics():
     print(f"workload case, final taps: {demod.equalizer.coefficients()}")
 
 
+# step study
+
+def step_run(job):
+    mu, fixed, snr, seed, frames = job
+    params = dataclasses.replace(CASES["workload"], seed=seed, frames=frames, snr_db=snr)
+    channel = run_channel(params)
+    config = Config(eq_mu=mu) if mu is not None else Config(eq_en=0)
+    demod = Demodulator(config) if fixed else FloatDemodulator(config)
+
+    counts = collections.Counter()
+    updates = 0
+    silent = 0
+    if fixed:
+        compute = demod.equalizer.updates
+
+        def counted(z):
+            nonlocal updates, silent
+            terms = compute(z)
+            updates += 1
+            silent += all(term == (0, 0) for term in terms)
+            for term in terms:
+                counts.update(term)
+            return terms
+
+        demod.equalizer.updates = counted
+
+    def taps():
+        if fixed:
+            return [complex(*c) for c in demod.equalizer.coefficients()]
+        return [a / 64 for a in demod.acc]
+
+    trajectory = [taps()]
+    for valid, word in channel.samples:
+        demod.step(valid, word)
+        if demod.n % WINDOW_LEN == 0:
+            trajectory.append(taps())
+    codewords = demod.framer.codewords
+
+    bits = 0
+    errors = 0
+    for codeword in codewords:
+        sent = channel.codeword_bits[frame_of(channel, codeword.first_symbol)]
+        bits += len(sent)
+        errors += sum(int(s < 0) != int(b) for s, b in zip(codeword.symbols, sent))
+    return dict(mu=mu, fixed=fixed, snr=snr, seed=seed, count=len(codewords), errors=errors,
+                bits=bits, zeros=counts[0], terms=sum(counts.values()), updates=updates,
+                silent=silent, trajectory=trajectory)
+
+
+def step_label(mu, fixed):
+    if mu is None:
+        return "equalizer off"
+    return f"EQ_MU {mu} " + ("fixed" if fixed else "float")
+
+
+def describe(tap):
+    return f"({tap.real:.0f}, {tap.imag:.0f})"
+
+
+def step_study(args):
+    jobs = []
+    for mu in args.eq_mu:
+        for fixed in (True, False):
+            jobs += [(mu, fixed, snr, seed, args.frames) for snr in args.snr for seed in args.seeds]
+    jobs += [(None, True, snr, seed, args.frames) for snr in args.snr for seed in args.seeds]
+    with multiprocessing.Pool(args.jobs) as pool:
+        results = pool.map(step_run, jobs)
+
+    print(f"workload channel, seeds {' '.join(map(str, args.seeds))}, {args.frames} frames, "
+          f"per-aperture snr as given")
+    print("each cell: codewords delivered (all seeds) / hard-decision bit error rate over them "
+          "/ per-seed errors")
+    print(f"{'receiver':22s}" + "".join(f"  {format(s, 'g') + ' dB':>32s}" for s in args.snr))
+    rows = collections.OrderedDict()
+    for r in results:
+        rows.setdefault((r["mu"], r["fixed"]), {}).setdefault(r["snr"], []).append(r)
+    for (mu, fixed), cells in rows.items():
+        line = f"{step_label(mu, fixed):22s}"
+        for snr in args.snr:
+            runs = cells[snr]
+            count = sum(r["count"] for r in runs)
+            errors = sum(r["errors"] for r in runs)
+            bits = sum(r["bits"] for r in runs)
+            rate = f"{errors / bits:.2e}" if bits else "-"
+            each = ",".join(str(r["errors"]) for r in runs)
+            line += f"  {f'{count} / {rate} / {each}':>32s}"
+        print(line)
+
+    print()
+    print("fixed point, zero update terms (per component) and updates with every term zero")
+    for (mu, fixed), cells in rows.items():
+        if not fixed or mu is None:
+            continue
+        line = f"{step_label(mu, fixed):22s}"
+        for snr in args.snr:
+            runs = cells[snr]
+            terms = sum(r["terms"] for r in runs)
+            zeros = sum(r["zeros"] for r in runs)
+            silent = sum(r["silent"] for r in runs)
+            updates = sum(r["updates"] for r in runs)
+            line += f"  {format(snr, 'g') + ' dB':>6s} {100 * zeros / terms:6.2f}% {100 * silent / updates:6.2f}%"
+        print(line)
+
+    print()
+    windows = FRAME_LEN * 2 / WINDOW_LEN
+    marks = [f for f in (1, 5, 10, 20, 30, 45, 60, 90, 120) if f <= args.frames]
+    print(f"taps (side, centre) at the end of frame, first seed, {args.trajectory_snr:g} dB; "
+          "noise gain sum |c/256|^2 at the end; largest step of any tap component over the last 10 frames")
+    for r in results:
+        if r["snr"] != args.trajectory_snr or r["seed"] != args.seeds[0] or r["mu"] is None:
+            continue
+        trajectory = r["trajectory"]
+        print(step_label(r["mu"], r["fixed"]))
+        for f in marks:
+            taps = trajectory[min(len(trajectory) - 1, round(f * windows))]
+            print(f"    frame {f:3d}: " + " ".join(describe(t) for t in taps))
+        final = trajectory[-1]
+        gain = sum(abs(t / 256) ** 2 for t in final)
+        tail = trajectory[-round(10 * windows):]
+        spread = max(max(t[i].real for t in tail) - min(t[i].real for t in tail)
+                     for i in range(EQ_TAPS))
+        spread = max(spread, max(max(t[i].imag for t in tail) - min(t[i].imag for t in tail)
+                                 for i in range(EQ_TAPS)))
+        peak = max(max(abs(t.real), abs(t.imag)) for taps in trajectory for t in taps)
+        print(f"    end: {' '.join(describe(t) for t in final)}, noise gain {gain:.3f}, "
+              f"spread over last 10 frames {spread:.0f}, largest component {peak:.0f}")
+
+
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--eq-mu", type=int, nargs="+",
+                        help="run the equalizer step study for these EQ_MU values instead")
+    parser.add_argument("--snr", type=float, nargs="+", default=[13.0, 10.0, 7.0],
+                        help="step study only")
+    parser.add_argument("--seeds", type=int, nargs="+", default=[SEED], help="step study only")
+    parser.add_argument("--frames", type=int, default=30, help="step study only")
+    parser.add_argument("--trajectory-snr", type=float, default=10.0, help="step study only")
+    parser.add_argument("--jobs", type=int, default=4, help="step study only")
+    args = parser.parse_args()
+    if args.eq_mu:
+        step_study(args)
+        return
+
     jobs = [("floating point", None, snr) for snr in SNR_LEVELS]
     jobs += [(label, formats, snr) for label, formats in VARIANTS for snr in SNR_LEVELS]
     with multiprocessing.Pool(4) as pool:

@@ -20,7 +20,8 @@ fi
 echo "netlist $netlist"
 
 # every flop goes through the delayed wrapper
-others=$(grep -oE '^\s+sg13g2_(df|sdf|dl|sdl)\w+' $netlist | awk '{print $1}' | sort -u \
+# (flops and latches: df, sdf, dlh, dll; the dlygate delay cells are combinational)
+others=$(grep -oE '^\s+sg13g2_(s?df|s?dl[hl])\w+' $netlist | awk '{print $1}' | sort -u \
   | grep -vx sg13g2_dfrbpq_1 || true)
 if [ -n "$others" ]; then
   echo "sequential cells without a delayed wrapper: $others"
