@@ -91,7 +91,7 @@ address name            type  reset    fields
 0x00    ``ID``          ro    0xD3A4   block identifier
 0x01    ``CONTROL``     rw    0x0003   bit 0 ``EST_EN``, bit 1 ``EQ_EN``, bit 2 ``DEC_HOLD``
 0x02    ``EST_STEP``    rw    0x0001   bits 2:0 ``EST_MU``
-0x03    ``EQ_STEP``     rw    0x0006   bits 3:0 ``EQ_MU``
+0x03    ``EQ_STEP``     rw    0x0003   bits 3:0 ``EQ_MU``
 0x04    ``EQ_RADIUS``   rw    0x4000   bits 15:0 ``EQ_RADIUS`` (unsigned)
 0x05    ``SYNC_CFG``    rw    0x0033   bits 2:0 ``SYNC_THR``, bits 6:4 ``SYNC_LOSS``
 0x10    ``STATUS``      ro    0x0000   bit 0 locked, bit 1 symbol phase, bits 3:2 framer state (0 SEARCH, 1 VERIFY, 2 LOCK)

@@ -68,7 +68,7 @@ class Config:
     est_en: int = 1
     eq_en: int = 1
     est_mu: int = 1
-    eq_mu: int = 6
+    eq_mu: int = 3
     eq_radius: int = 0x4000
     sync_thr: int = 3
     sync_loss: int = 3

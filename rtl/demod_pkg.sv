@@ -30,7 +30,7 @@ package demod_pkg;
     est_en:    1'b1,
     eq_en:     1'b1,
     est_mu:    3'd1,
-    eq_mu:     4'd6,
+    eq_mu:     4'd3,
     eq_radius: 16'h4000,
     sync_thr:  3'd3,
     sync_loss: 3'd3

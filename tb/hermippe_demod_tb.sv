@@ -558,7 +558,7 @@ module hermippe_demod_tb;
     model[ADDR_ID] = BLOCK_ID;
     model[ADDR_CONTROL] = 16'h0003;
     model[ADDR_EST_STEP] = 16'h0001;
-    model[ADDR_EQ_STEP] = 16'h0006;
+    model[ADDR_EQ_STEP] = 16'h0003;
     model[ADDR_EQ_RADIUS] = 16'h4000;
     model[ADDR_SYNC_CFG] = 16'h0033;
   endfunction
@@ -1598,7 +1598,7 @@ module hermippe_demod_tb;
     // defaults with DEC_HOLD, a fresh stream, then rst_fec_n while codewords wait in the queue
     ring_write(ADDR_CONTROL, 16'h0007);
     ring_write(ADDR_EST_STEP, 16'h0001);
-    ring_write(ADDR_EQ_STEP, 16'h0006);
+    ring_write(ADDR_EQ_STEP, 16'h0003);
     ring_write(ADDR_EQ_RADIUS, 16'h4000);
     ring_write(ADDR_SYNC_CFG, 16'h0033);
     wait_ring_cycles(40);
