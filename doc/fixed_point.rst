@@ -50,41 +50,74 @@ The table was made with::
 ========================================== ================== ==================
 format                                     13 dB              7 dB
 ========================================== ================== ==================
-floating point                             11 / 0             10 / 2.44e-04
-specification                              10 / 0             10 / 5.22e-03
-tap accumulator 14 bits (``c = acc >> 4``) 10 / 0             10 / 0
-tap accumulator 18 bits (``c = acc >> 8``) 10 / 0             10 / 1.95e-03
-correlator operands 5 bits                 10 / 0             10 / 5.13e-03
-correlator operands 7 bits                 10 / 0             10 / 5.18e-03
-detector ``zr`` 5 bits (soft shift 1)      10 / 4.88e-05      10 / 1.31e-02
-detector ``zr`` 7 bits (soft shift 5)      10 / 0             10 / 1.61e-03
-soft shift 3                               10 / 0             10 / 5.22e-03
-soft shift 5                               10 / 0             10 / 5.22e-03
+floating point                             11 / 0             10 / 0
+specification                              10 / 0             10 / 4.88e-05
+tap accumulator 14 bits (``c = acc >> 4``) 10 / 0             10 / 9.77e-05
+tap accumulator 18 bits (``c = acc >> 8``) 10 / 0             10 / 9.77e-05
+correlator operands 5 bits                 10 / 0             10 / 0
+correlator operands 7 bits                 10 / 0             10 / 4.88e-05
+detector ``zr`` 5 bits (soft shift 1)      10 / 0             10 / 1.95e-04
+detector ``zr`` 7 bits (soft shift 5)      10 / 0             10 / 0
+soft shift 3                               10 / 0             10 / 4.88e-05
+soft shift 5                               10 / 0             10 / 4.88e-05
 ========================================== ================== ==================
 
 At the workload level the formats of the specification deliver every
 codeword after lock without a bit error. The floating-point receiver locks
-one frame earlier. At 7 dB the specification delivers the same codewords as
-the floating-point receiver, at about 20 times its bit error rate. The
-equalizer adapts on the detector's sample only, and the floating-point loop
-then settles well. The fixed-point loop at the default step hardly moves (see
-below), so the equalizer gains little over its start.
+one frame earlier, with or without the equalizer. At 7 dB the specification
+makes one bit error in ten codewords where floating point makes none; one
+error is 4.9e-05 here, so the formats cannot be told apart at this length.
 
 The equalizer update is rounded. An earlier form that truncated it
 (``asr`` in place of ``rnd``) pulled every tap toward negative values: on
 the workload case 59% of the update terms were 0 and 34% were -1, and over
 12 frames the taps moved from ``(0, 0), (256, 0), (0, 0)`` to
 ``(-276, -186), (166, -215), (-176, -68)`` without settling. That was
-measured with three taps and with every sample adapting. With rounding and
-the update on the detector's sample only, every update term at the default
-step (``EQ_MU`` 6) is zero on the workload case, and the taps end at
-``(0, 0), (253, 0)`` (the script prints both figures after the table). The
-default step is therefore slow, and at 13 dB the equalizer does not adapt at
-all. Steps of 3 and 4 diverged on a 30-frame run at 10 dB with every sample
-adapting, so the default was kept at 6; that run has not been repeated with
-the present rule. The 14-bit accumulator, whose update shift is two bits
-smaller, rounds fewer updates to zero and reaches no bit error at 7 dB on
-this run; an 18-bit one gains nothing.
+measured with three taps and with every sample adapting.
+
+Step size
+~~~~~~~~~
+
+The equalizer's step ``EQ_MU`` resets to 3. The step study runs the
+fixed-point receiver, the floating-point receiver at the same step and the
+receiver with the equalizer off, on the workload channel with seeds 101 to
+104 and 30 frames each::
+
+    python3 model/format_study.py --eq-mu 2 3 4 5 6 --snr 13 10 7 --seeds 101 102 103 104 --frames 30
+    python3 model/format_study.py --eq-mu 2 3 4 5 6 --snr 5 --seeds 101 102 103 104 --frames 30
+    python3 model/format_study.py --eq-mu 2 3 4 5 6 --snr 10 --seeds 101 --frames 120
+
+Each cell gives the codewords delivered and the bit error rate over all
+four seeds (one error is 4.4e-06).
+
+============= ======= ============= ============= ============= =================
+receiver      13 dB   10 dB         7 dB          5 dB          zero terms, 10 dB
+============= ======= ============= ============= ============= =================
+step 2        112 / 0 112 / 0       112 / 8.7e-06 112 / 7.0e-05 35%
+step 3        112 / 0 112 / 0       112 / 4.4e-06 112 / 1.3e-04 53%
+step 4        112 / 0 112 / 0       112 / 4.4e-06 112 / 3.1e-04 68%
+step 5        112 / 0 112 / 0       112 / 3.5e-05 112 / 8.0e-04 91%
+step 6        112 / 0 112 / 1.4e-04 112 / 9.2e-03 112 / 2.7e-02 99.6%
+floating, 3   115 / 0 113 / 0       113 / 4.3e-06 113 / 9.1e-05
+equalizer off 112 / 0 112 / 1.4e-04 112 / 6.7e-03 112 / 2.2e-02
+============= ======= ============= ============= ============= =================
+
+At step 6 nearly every update term rounds to zero, and the few that do not
+are mostly -1 on the centre tap's real part, so the centre tap shrinks (256
+to 218 over 120 frames at 10 dB) and the receiver does worse than with the
+equalizer off. Steps 2 to 5 track the channel: over 120 frames at 10 dB the
+taps neither diverge nor saturate (largest component 405 at step 2, 391 at
+step 3, 353 at step 4, against the limit of 511), and keep following the
+scintillation as the floating-point taps do. Step 3 matches floating point
+from 7 to 13 dB and stays within a factor of 1.8 of step 2 at 5 dB. An
+earlier run with every sample adapting diverged at steps 3 and 4; taking
+only the detector's sample is what makes the smaller steps stable.
+
+The accumulator variants keep the step: their update shift moves against
+the fraction bits (``EQ_MU + 6 - f`` for ``c = acc >> f``). An earlier
+version of the study moved it the wrong way, so its 14-bit variant ran at a
+step 16 times larger; the table above is from the corrected script. Neither
+a 14-bit nor an 18-bit accumulator gains over 16 bits.
 
 The correlator operands are not critical: 5 and 7 bits give the same error
 rates as 6 bits within the statistics of one run. A narrower ``zr`` costs a

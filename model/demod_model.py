@@ -202,7 +202,7 @@ class Equalizer:
         self.line = collections.deque([(0, 0)] * taps, maxlen=taps)
         self.line_valid = collections.deque([True] * taps, maxlen=taps)
         self.pending = collections.deque([[(0, 0)] * taps] * EQ_UPDATE_DELAY)
-        self.update_shift = config.eq_mu + formats.tap_frac - SPEC_FORMATS.tap_frac
+        self.update_shift = config.eq_mu + SPEC_FORMATS.tap_frac - formats.tap_frac
 
     def coefficients(self):
         return [casr(a, self.formats.tap_frac) for a in self.acc]
