@@ -141,9 +141,15 @@ plusargs                                  checks
                                           ``DEC_HOLD``, after which the reader must not hold.
 ``+test=reset_transfer``                  The workload case. ``rst_ring_n`` 24 times, from 0.3 ns to 39.4 ns in steps
                                           of 1.7 ns after the ``clk_ring`` edge that toggles ``req`` for a ``CONTROL``
-                                          write of 0x0004, which changes both configuration buses. The registers then
-                                          read their reset values and the next codeword matches the expectation, so
-                                          neither copy keeps any part of the write. ``rst_dsp_n`` 16 times once
+                                          write of 0x0006 (``EST_EN`` clear, ``DEC_HOLD`` set), which changes both
+                                          configuration buses. The registers then read their reset values and the next
+                                          codeword matches the expectation, so neither copy keeps any part of the
+                                          write. The write keeps ``EQ_EN``, because a spell without equalizer
+                                          updates changes the later codewords, while one without the estimator does
+                                          not, since its update repeats through each window. The copies return to
+                                          their defaults in two ways, by the partner reset and by the transfer that
+                                          the ring node sends after its own reset, so a fault in one alone is not
+                                          seen by this run. ``rst_dsp_n`` 16 times once
                                           ``STATUS`` is no longer 0000, and ``rst_fec_n`` 16 times once a codeword has
                                           been counted, at offsets k/16 of a ``clk_ring`` period while the status
                                           snapshots cross. A read of ``STATUS`` or ``CW_COUNT`` in the first cycle

@@ -1707,13 +1707,15 @@ module hermippe_demod_tb;
     wait_delivered(0, codeword_timeout(0));
 
     // rst_ring_n at 24 offsets after the req toggle of a write that moves both configuration buses; the
-    // copies must return to the defaults, so the next codeword starts and equals the expectation
+    // copies must return to the defaults, so the next codeword starts and equals the expectation. The
+    // write clears EST_EN and keeps EQ_EN: a short spell without the estimator leaves the weights as
+    // they were, since its update repeats through the window, but one without the equalizer does not.
     for (int k = 0; k < 24; k++) begin
       int tag;
       int matched_before;
       real offset = 0.3 + 1.7 * real'(k);
       ring_drain();
-      ring_push('{NODE_WRITE, ADDR_CONTROL, 8'h00, 8'h04}, tag);
+      ring_push('{NODE_WRITE, ADDR_CONTROL, 8'h00, 8'h06}, tag);
       do
         @(posedge clk_ring);
       while (ring_tag_edge[tag] < 0);
