@@ -76,6 +76,26 @@ foreach line [split $violators \n] {
   if {[$net getSigType] ne "SIGNAL" || [$net getName] in $long_nets} continue
   lappend long_nets [$net getName]
 }
+# SRAM inputs have the tightest slew limits (0.595 ns slow, 0.476 ns typical), which the extraction at
+# sign-off reads about a tenth worse than the flow's, so any input net whose driver stands more than
+# 150 um from the pin is counted as long too.
+foreach sram [$block getInsts] {
+  if {![[$sram getMaster] isBlock]} continue
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] in $long_nets} continue
+    if {[string match *_CLK [[$iterm getMTerm] getName]]} continue
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal]} continue
+      set pin [$iterm getBBox]
+      set source [$other getBBox]
+      set distance [expr {abs(([$pin xMin] + [$pin xMax] - [$source xMin] - [$source xMax]) / 2.0)
+                          + abs(([$pin yMin] + [$pin yMax] - [$source yMin] - [$source yMax]) / 2.0)}]
+      if {$distance > 150 * [$block getDbUnitsPerMicron]} { lappend long_nets [$net getName] }
+    }
+  }
+}
+
 set driven 0
 foreach name $long_nets {
   set net [$block findNet $name]
