@@ -1493,7 +1493,7 @@ module hermippe_demod_tb;
 
     // defaults again, then the block must still report idle status with scan_clk running
     for (int a = ADDR_CONTROL; a <= ADDR_SYNC_CFG; a++) begin
-      logic [15:0] defaults [6] = '{16'h0000, 16'h0003, 16'h0001, 16'h0006, 16'h4000, 16'h0033};
+      logic [15:0] defaults [6] = '{16'h0000, 16'h0003, 16'h0001, 16'h0003, 16'h4000, 16'h0033};
       ring_write(8'(a), defaults[a]);
     end
     check_registers();

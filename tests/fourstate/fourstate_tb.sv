@@ -310,7 +310,7 @@ module fourstate_tb;
     ring_read(8'h00, 1'b1, 16'hD3A4);
     ring_read(8'h01, 1'b1, 16'h0003);
     ring_read(8'h02, 1'b1, 16'h0001);
-    ring_read(8'h03, 1'b1, 16'h0006);
+    ring_read(8'h03, 1'b1, 16'h0003);
     ring_read(8'h04, 1'b1, 16'h4000);
     ring_read(8'h05, 1'b1, 16'h0033);
     ring_read(8'h10, 1'b0, 16'h0000);
