@@ -76,22 +76,24 @@ foreach line [split $violators \n] {
   if {[$net getSigType] ne "SIGNAL" || [$net getName] in $long_nets} continue
   lappend long_nets [$net getName]
 }
-# SRAM inputs have the tightest slew limits (0.595 ns slow, 0.476 ns typical), which the extraction at
-# sign-off reads about a tenth worse than the flow's, so any input net whose driver stands more than
-# 150 um from the pin is counted as long too.
+# SRAM pins have the tightest limits (0.595 ns of input slew slow, 0.476 ns typical, 64 fF on an
+# output), which the extraction at sign-off reads about a tenth worse than the flow's, so any SRAM net
+# whose driver and load stand more than 150 um apart (100 um for an output) is counted as long too.
 foreach sram [$block getInsts] {
   if {![[$sram getMaster] isBlock]} continue
   foreach iterm [$sram getITerms] {
     set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] in $long_nets} continue
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] in $long_nets} continue
     if {[string match *_CLK [[$iterm getMTerm] getName]]} continue
+    set reach [expr {[$iterm isOutputSignal] ? 100 : 150}]
     foreach other [$net getITerms] {
-      if {![$other isOutputSignal]} continue
+      if {$other eq $iterm || [$other isOutputSignal] == [$iterm isOutputSignal]} continue
+      if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} continue
       set pin [$iterm getBBox]
       set source [$other getBBox]
       set distance [expr {abs(([$pin xMin] + [$pin xMax] - [$source xMin] - [$source xMax]) / 2.0)
                           + abs(([$pin yMin] + [$pin yMax] - [$source yMin] - [$source yMax]) / 2.0)}]
-      if {$distance > 150 * [$block getDbUnitsPerMicron]} { lappend long_nets [$net getName] }
+      if {$distance > $reach * [$block getDbUnitsPerMicron] && [$net getName] ni $long_nets} { lappend long_nets [$net getName] }
     }
   }
 }
@@ -115,9 +117,27 @@ foreach name $long_nets {
 }
 puts "eco: $driven long nets given a buffer at their driver"
 
+# clock pins behind the leaf balance
+# A balance buffer that drives registers spread over a few hundred um gave 155 ps of clock slew at the
+# typical corner (limit 150), so each one that drives sinks becomes the largest size.
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![string match clk_balance_* [$inst getName]]} continue
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK A_CLK B_CLK}} {
+      replace_cell $inst sg13g2_buf_8
+      incr upsized
+      break
+    }
+  }
+}
+puts "eco: $upsized balance buffers upsized"
+
+# Hold is repaired to 0.1 ns, since the nets that feed the new buffers keep the parasitics of their
+# old, longer routes until they are routed again, which makes their arrivals look late.
 repair_design
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
 
 # only new and resized cells move
 set held {}
