@@ -125,7 +125,7 @@ foreach inst [$block getInsts] {
   if {![string match clk_balance_* [$inst getName]]} continue
   foreach iterm [[[$inst findITerm X] getNet] getITerms] {
     if {[[$iterm getMTerm] getName] in {CLK A_CLK B_CLK}} {
-      replace_cell $inst sg13g2_buf_8
+      replace_cell [get_cells [$inst getName]] sg13g2_buf_8
       incr upsized
       break
     }
