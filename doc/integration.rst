@@ -3,7 +3,12 @@ Integration notes
 
 Hermippe-DEMOD is delivered as a hard block with its GDS, LEF, Liberty
 timing views for the slow and fast corners, the final netlist, SPEF, and the
-SDC of each mode. ``make views`` builds them from this repository.
+SDC of each mode. ``make views`` builds them from this repository. It was
+run on the final layout of run ``full-3`` (the LEF, both Liberty views, the
+netlist, SPEF, GDS and SDC were written). The Liberty views were written
+from the func constraints, so the driving cell set on the clock ports is
+part of every arc; a chip-level check of hold against the views should
+allow for it. The views were not compared with flat timing.
 
 Placement at the chip level
 ---------------------------

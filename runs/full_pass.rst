@@ -81,3 +81,106 @@ database it buffered 46 nets, found 21 antenna violations and left none, at
 +0.500 ns setup and +0.051 ns hold in the flow mode. The controllers and
 trunks are locked once placed, and the clock check reads one mode per
 session.
+
+Second and third passes (full-2, full-3)
+========================================
+
+full-2 was ``make signoff`` on a clean checkout of c95d263 (the same RTL,
+ECO with long-net buffering and antenna repair, locked controllers). The
+ECO buffered 37 nets and repaired 15 antenna violations to 0. Its sign-off
+run was stopped during the DRC decks once full-3 had started, after 26
+checks had passed (slack, clocks, antenna and LVS among them) and one had
+failed: electrical, with nine SRAM data inputs at 0.655 ns of slew against
+0.595 ns at the slow corner (``xbank1/u_mem/A_DIN[48]``), on nets that one
+``sg13g2_buf_2`` drives to both banks, which the flow's extraction put just
+under the limit. No figure of full-2 is used elsewhere.
+
+full-3 was ``make signoff`` on a clean checkout of 6aae0a5, with the
+equalizer step resetting to 3 (RTL commit 6aae0a5, the last change to the
+RTL). It was stopped during the ECO stage, and the ECO was run again with
+SRAM input nets over 150 um counted as long (0ade138). Flow figures, slow
+corner, flow mode:
+
+========= ==================================================================
+stage     figures
+========= ==================================================================
+tree      leaf balance 386 buffers; spread 0.395 (dsp), 0.397 (fec),
+          0.392 ns (ring), latest 3.188, 3.584, 3.372 ns (placement
+          parasitics); 372 hold buffers
+grt       0 overflow; setup +0.002 ns, hold +0.050 ns after 83 hold buffers
+route     0 violations
+ECO       284 nets buffered at their driver, 53 antenna violations repaired
+          to 0; setup +0.534 ns, hold +0.004 ns before and +0.050 ns after
+========= ==================================================================
+
+Its sign-off run (signoff-4) was stopped during the DRC decks, with three
+checks failing by small amounts:
+
+=========== ===========================================================================
+check       miss
+=========== ===========================================================================
+electrical  ``fbuf1/u_mem/B_DOUT[31]`` 64.84 fF against 64 fF, slow corner
+slack       hold -0.002 ns at the fast corner, ``u_window_writer/x1_din[51]`` to
+            ``xbank1/u_mem/A_DIN[51]``, a net that the ECO had buffered
+clocks      154.66 ps of clock slew at the typical corner (limit 150) on six registers
+            of ``u_combiner`` behind one leaf-balance ``sg13g2_buf_2``, whose loads
+            spread over 270 um
+=========== ===========================================================================
+
+The ECO now also buffers SRAM outputs with a load over 100 um away, makes
+every balance buffer that drives registers a ``sg13g2_buf_8``, and repairs
+hold to 0.1 ns, since in its session the nets that feed the new buffers
+keep the parasitics of their old, longer routes (30eb9da).
+
+Final ECO round and sign-off (signoff-5)
+----------------------------------------
+
+The ECO stage ran again on full-3's routed database with the script of
+54edddb (``make eco NUM_CORES=10``)::
+
+  eco: before
+  worst slack max 0.534
+  worst slack min 0.004
+  eco: 302 long nets given a buffer at their driver
+  eco: 200 balance buffers upsized
+  [INFO RSZ-0032] Inserted 159 hold buffers.
+  eco: 1341 nets to route again
+  [INFO GRT-0012] Found 54 antenna violations.
+  [INFO GRT-0012] Found 0 antenna violations.
+  worst slack min 0.100
+
+``signoff run signoff/demod.toml --record`` on that layout ended with
+``SIGNOFF PASS demod: 30 passed; not applicable: frozen, rebuilt, levels,
+record`` (the DRC decks took 54 minutes, with 0 violations).
+
+======= ============ ============ ============ ============ ============ ============
+mode    setup slow   hold slow    setup typ    hold typ     setup fast   hold fast
+======= ============ ============ ============ ============ ============ ============
+func    +0.319       +0.231       +2.316       +0.127       +3.046       +0.064
+shift   +2.448       +0.231       +4.532       +0.142       +5.691       +0.066
+capture +0.319       +0.231       +2.316       +0.127       +3.046       +0.064
+======= ============ ============ ============ ============ ============ ============
+
+Other figures: 43,403 placed cells, 653,431 um2 of cells, 59.8%
+utilization, IR drop 0.108% (1.30 mV), 80.4 mW on the workload, coverage
+100% of lines and 99.6% of branches, mutants 28 of 30 and 17 of 20.
+
+Own checks on the same layout: the floorplan check passed (highest region
+54.3%); the clock check passed in every mode, one session each:
+
+======= ============================ ============================
+mode    insertion dsp / fec / ring   skew dsp / fec / ring
+======= ============================ ============================
+func    2.978 / 3.231 / 3.048 ns     0.359 / 0.285 / 0.220 ns
+shift   2.669 / 2.895 / 2.703 ns     0.359 / 0.285 / 0.220 ns
+capture 2.978 / 3.231 / 3.048 ns     0.359 / 0.285 / 0.220 ns
+======= ============================ ============================
+
+The scan shift simulation on this layout passed all ten chains (61
+checks), the four-state simulation on full-3's synthesized netlist passed
+51,387 checks, and ``make views`` wrote the hand-off views.
+
+Not done: this layout did not come from one uninterrupted ``make signoff``;
+the run's steps after the ECO were started by hand in the same order. Each
+ECO round reroutes more nets (1,341 in the last), so a further round would
+take longer.

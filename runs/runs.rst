@@ -9,7 +9,8 @@ clock_tree.rst (cts-1), route.rst (grt-1, route-1), signoff_base.rst
 (signoff-1), flow_mode.rst (place-7, cts-2, cts-3; eco-1 is in full_pass.rst) and full_pass.rst
 (full-1, signoff-2). Runs up to signoff-1 are on RTL commit 72d9108
 (place-1 on 62052cc), place-7 to eco-1 on the RTL of 9603e1e, and full-1 on
-the frozen RTL of 92eb614, all with ``EQ_TAPS`` 2 and ``NUM_CORES=8`` (eco-1
+the RTL of 92eb614, full-3 on the frozen RTL of 6aae0a5 (equalizer step
+3), all with ``EQ_TAPS`` 2 and ``NUM_CORES=8`` (eco-1
 with 4).
 
 ========= ============================== ======= ======= ============ ======== === =============
@@ -27,6 +28,10 @@ cts-3     clock tree, leaf balance, func +0.017  0.000   +0.070       n/a      n
 eco-1     ECO on cts-3 routed, flow mode +0.607  0.000   +0.050       0        n/a not read
 full-1    make signoff, clean checkout   -0.068  -0.1    +0.023       0        0   not read
 signoff-2 sign-off of full-1 after ECO   +0.142  0.000   +0.033       0        0   637,195
+full-2    make signoff, stopped in DRC   n/a     n/a     n/a          0        n/a not read
+full-3    make signoff, grt (step 3)     +0.002  0.000   +0.050       0        0   not read
+signoff-4 full-3, ECO round 2, no DRC    n/a     n/a     -0.002       0        n/a not read
+signoff-5 full-3, ECO round 3            +0.319  0.000   +0.064       0        0   653,431
 ========= ============================== ======= ======= ============ ======== === =============
 
 WNS and TNS are those of ``clk_dsp``, or from place-7 on the worst of the
