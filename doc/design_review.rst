@@ -50,7 +50,7 @@ commit that last changed this table.
      - Gated branches ended 0.6 ns late and SRAM clock pins 0.5 ns early, 1.1 ns of skew against 0.6 ns.
      - high
      - SRAM clock pins joined to leaf nets after the tree. The gated branches came out early, not late, so they are padded after the tree: every net whose sinks arrive more than 0.4 ns ahead of the domain's latest gets buffers in front of them.
-     - Arrivals of every clock after the tree, flops, gated registers and SRAM pins included (``scripts/check_clocks.tcl``). First tree (``runs/clock_tree.rst``): skew 0.889 ns dsp, 1.120 ns fec, 0.359 ns ring. Run ``full-1``, routed and extracted: skew 0.515, 0.369 and 0.270 ns, met; fec insertion 3.617 ns against 3.5, open (``runs/full_pass.rst``).
+     - Arrivals of every clock after the tree, flops, gated registers and SRAM pins included (``scripts/check_clocks.tcl``). First tree (``runs/clock_tree.rst``): skew 0.889 ns dsp, 1.120 ns fec, 0.359 ns ring. Run ``full-1``, routed and extracted: skew 0.515, 0.369 and 0.270 ns, met; fec insertion 3.617 ns against 3.5 (its clock mux had been moved from its gate). Final layout (``full-3``, ``signoff-5``): insertion 2.978, 3.231 and 3.048 ns, skew 0.359, 0.285 and 0.220 ns; passes (``runs/full_pass.rst``).
    * - R8
      - A partner reset asserted asynchronously inside a running domain let ``dec_valid`` change inside the decoder's hold window.
      - medium
