@@ -89,3 +89,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_sample_rate_pct"
 min = 100
+
+# outline: 52% starting utilization of the frozen netlist (cells and SRAMs over the core), 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 2285000
