@@ -113,6 +113,88 @@ from 7 to 13 dB and stays within a factor of 1.8 of step 2 at 5 dB. An
 earlier run with every sample adapting diverged at steps 3 and 4; taking
 only the detector's sample is what makes the smaller steps stable.
 
+The specification gives no operating range for the channel, so the step was
+also checked on six channels around the workload channel. Each changes one
+property of the workload channel and keeps the rest. The signal-to-noise ratio
+is defined as before, at the aperture's nominal gain before scintillation.
+
+==================== ================================================================
+condition            change from the workload channel
+==================== ================================================================
+workload             none (echo 0.25 one sample late, roll-off 0.5, log-gain deviation 0.2, phase deviation 0.5 rad, time constant 6,000 samples)
+no echo              echo removed
+strong echo          echo 0.5, same delay and phase
+narrow roll-off      roll-off 0.25, so the timing offset of 0.3 sample leaves more interference
+deep scintillation   log-gain deviation 0.5 on every aperture
+fast scintillation   time constant of gain and phase 1,500 samples
+phase drift          phase deviation 1.5 rad on every aperture
+==================== ================================================================
+
+With deep scintillation, up to 0.28% of the sample components reach the
+limits of the 8-bit input. On the other channels it is at most 0.003%.
+
+The runs take the fixed-point receiver at steps 2 to 6 and with the
+equalizer off, on seeds 101 to 104 with 30 frames each::
+
+    for condition in workload no-echo strong-echo narrow-rolloff deep-scintillation fast-scintillation phase-drift; do
+        python3 model/format_study.py --eq-mu 2 3 4 5 6 --condition $condition --snr 10 7 5 --seeds 101 102 103 104 --frames 30
+    done
+
+Each cell gives the bit error rate over all four seeds. One error is about
+4.4e-06. The workload rows repeat the table above.
+
+==================== ====== ======= ======= ======= ======= ======= =============
+condition            SNR    step 2  step 3  step 4  step 5  step 6  equalizer off
+==================== ====== ======= ======= ======= ======= ======= =============
+workload             10 dB  0       0       0       0       1.4e-04 1.4e-04
+\                    7 dB   8.7e-06 4.4e-06 4.4e-06 3.5e-05 9.2e-03 6.7e-03
+\                    5 dB   7.0e-05 1.3e-04 3.1e-04 8.0e-04 2.7e-02 2.2e-02
+no echo              10 dB  0       0       0       0       1.3e-05 1.3e-05
+\                    7 dB   0       4.4e-06 4.4e-06 1.7e-05 6.4e-04 6.6e-04
+\                    5 dB   1.7e-04 1.7e-04 2.5e-04 5.1e-04 4.4e-03 4.5e-03
+strong echo          10 dB  4.4e-06 4.4e-06 0       8.8e-03 2.2e-05 8.7e-04
+\                    7 dB   2.5e-04 2.3e-04 1.6e-03 2.0e-02 1.2e-03 7.9e-03
+\                    5 dB   2.3e-03 2.5e-03 2.9e-03 5.1e-02 7.1e-03 2.2e-02
+narrow roll-off      10 dB  0       0       0       0       1.7e-03 1.6e-03
+\                    7 dB   8.7e-06 0       4.4e-06 1.6e-04 1.0e-02 1.5e-02
+\                    5 dB   4.8e-05 4.8e-05 2.9e-04 9.7e-04 3.8e-02 3.8e-02
+deep scintillation   10 dB  0       0       0       8.6e-06 5.2e-03 1.1e-03
+\                    7 dB   3.0e-05 1.3e-05 3.0e-05 1.8e-04 1.3e-02 5.9e-03
+\                    5 dB   2.9e-04 2.6e-04 4.1e-04 1.2e-03 3.3e-02 1.9e-02
+fast scintillation   10 dB  0       0       0       0       4.8e-04 4.6e-04
+\                    7 dB   8.7e-06 0       2.2e-05 2.2e-04 9.4e-03 6.9e-03
+\                    5 dB   3.4e-04 4.2e-04 8.7e-04 1.9e-03 3.1e-02 2.4e-02
+phase drift          10 dB  0       0       0       0       2.7e-03 1.8e-03
+\                    7 dB   4.4e-06 4.4e-06 1.3e-05 1.3e-04 8.8e-03 8.9e-03
+\                    5 dB   1.4e-04 2.1e-04 5.5e-04 1.4e-03 3.1e-02 2.6e-02
+==================== ====== ======= ======= ======= ======= ======= =============
+
+At each condition and level every receiver delivered the same number of
+codewords (112 to 114 over the four seeds), with two exceptions. With the
+strong echo, steps 2 and 3 delivered 111 codewords where step 6 delivered
+112, and step 5 delivered only 24 or 25 of the 28 codewords of seed 101 at
+every level. With fast scintillation at 5 dB, step 6
+delivered 109. The errors come in bursts (at step 3 and 5 dB the four seeds
+give 9, 4, 10 and 6 errors on the workload channel), so a factor of two
+between cells with a few tens of errors is within the spread of the seeds.
+
+Steps 2 and 3 give the lowest error rates on every channel, apart from
+single errors at 10 dB. They differ by less than the spread of the seeds.
+Step 2 is slightly ahead at 5 dB on four channels and step 3 at 7 dB on
+five. Step 4 costs a factor of 1.2 to 6 against step 3 at 5 dB. Step 5 is
+worse again and fails with the strong echo. There the side tap walks to
+``(99, 2)`` and the centre tap falls to ``(175, -1)`` over 30 frames at
+10 dB, and the other seeds make 222 to 1,176 errors at 7 dB. Step 6
+gives error rates of the order of the equalizer off, except with the strong
+echo. Step 2 leaves the taps closer to the limit of 511 (largest component
+441 with the strong echo at 10 dB, against 413 at step 3) and with a higher
+noise gain (2.40 against 2.11). The reset value of 3 is therefore kept.
+
+With the strong echo, the fixed-point receiver at steps 2 and 3 makes fewer
+errors than the floating-point receiver at the same step (2.3e-04 against
+8.7e-04 at step 3 and 7 dB). The cause was not analysed. The channel model has
+no laser phase noise common to all apertures, so that case is not covered.
+
 The accumulator variants keep the step: their update shift moves against
 the fraction bits (``EQ_MU + 6 - f`` for ``c = acc >> f``). An earlier
 version of the study moved it the wrong way, so its 14-bit variant ran at a

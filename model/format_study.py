@@ -7,6 +7,8 @@ import multiprocessing
 import os
 import sys
 
+import numpy as np
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from channel import run_channel
@@ -146,9 +148,22 @@ def update_statistics():
 
 # step study
 
+# channel conditions around the workload case
+CONDITIONS = {
+    "workload": {},
+    "no-echo": dict(echo=0j),
+    "strong-echo": dict(echo=0.5 * np.exp(0.9j)),
+    "narrow-rolloff": dict(rolloff=0.25),
+    "deep-scintillation": dict(scint_gain=0.5),
+    "fast-scintillation": dict(scint_time=1500.0),
+    "phase-drift": dict(scint_phase=1.5),
+}
+
+
 def step_run(job):
-    mu, fixed, snr, seed, frames = job
-    params = dataclasses.replace(CASES["workload"], seed=seed, frames=frames, snr_db=snr)
+    condition, mu, fixed, snr, seed, frames = job
+    params = dataclasses.replace(CASES["workload"], seed=seed, frames=frames, snr_db=snr,
+                                 **CONDITIONS[condition])
     channel = run_channel(params)
     config = Config(eq_mu=mu) if mu is not None else Config(eq_en=0)
     demod = Demodulator(config) if fixed else FloatDemodulator(config)
@@ -188,9 +203,10 @@ def step_run(job):
         sent = channel.codeword_bits[frame_of(channel, codeword.first_symbol)]
         bits += len(sent)
         errors += sum(int(s < 0) != int(b) for s, b in zip(codeword.symbols, sent))
-    return dict(mu=mu, fixed=fixed, snr=snr, seed=seed, count=len(codewords), errors=errors,
-                bits=bits, zeros=counts[0], terms=sum(counts.values()), updates=updates,
-                silent=silent, trajectory=trajectory)
+    return dict(condition=condition, mu=mu, fixed=fixed, snr=snr, seed=seed,
+                count=len(codewords), errors=errors, bits=bits, zeros=counts[0],
+                terms=sum(counts.values()), updates=updates, silent=silent,
+                trajectory=trajectory, clipped=channel.clipped)
 
 
 def step_label(mu, fixed):
@@ -205,15 +221,27 @@ def describe(tap):
 
 def step_study(args):
     jobs = []
-    for mu in args.eq_mu:
-        for fixed in (True, False):
-            jobs += [(mu, fixed, snr, seed, args.frames) for snr in args.snr for seed in args.seeds]
-    jobs += [(None, True, snr, seed, args.frames) for snr in args.snr for seed in args.seeds]
+    for condition in args.condition:
+        for mu in args.eq_mu:
+            for fixed in (True, False):
+                jobs += [(condition, mu, fixed, snr, seed, args.frames)
+                         for snr in args.snr for seed in args.seeds]
+        jobs += [(condition, None, True, snr, seed, args.frames)
+                 for snr in args.snr for seed in args.seeds]
     with multiprocessing.Pool(args.jobs) as pool:
         results = pool.map(step_run, jobs)
 
-    print(f"workload channel, seeds {' '.join(map(str, args.seeds))}, {args.frames} frames, "
-          f"per-aperture snr as given")
+    for condition in args.condition:
+        step_report(args, condition, [r for r in results if r["condition"] == condition])
+
+
+def step_report(args, condition, results):
+    overrides = ", ".join(f"{key} {value:g}" if not isinstance(value, complex) else
+                          f"{key} {abs(value):g} at {np.angle(value):g} rad"
+                          for key, value in CONDITIONS[condition].items()) or "as the workload case"
+    clipped = max(r["clipped"] for r in results)
+    print(f"condition {condition} ({overrides}), seeds {' '.join(map(str, args.seeds))}, "
+          f"{args.frames} frames, per-aperture snr as given, clipped samples at most {100 * clipped:.3f}%")
     print("each cell: codewords delivered (all seeds) / hard-decision bit error rate over them "
           "/ per-seed errors")
     print(f"{'receiver':22s}" + "".join(f"  {format(s, 'g') + ' dB':>32s}" for s in args.snr))
@@ -248,6 +276,8 @@ def step_study(args):
         print(line)
 
     print()
+    if args.trajectory_snr not in args.snr:
+        return
     windows = FRAME_LEN * 2 / WINDOW_LEN
     marks = [f for f in (1, 5, 10, 20, 30, 45, 60, 90, 120) if f <= args.frames]
     print(f"taps (side, centre) at the end of frame, first seed, {args.trajectory_snr:g} dB; "
@@ -270,12 +300,15 @@ def step_study(args):
         peak = max(max(abs(t.real), abs(t.imag)) for taps in trajectory for t in taps)
         print(f"    end: {' '.join(describe(t) for t in final)}, noise gain {gain:.3f}, "
               f"spread over last 10 frames {spread:.0f}, largest component {peak:.0f}")
+    print()
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--eq-mu", type=int, nargs="+",
                         help="run the equalizer step study for these EQ_MU values instead")
+    parser.add_argument("--condition", nargs="+", choices=list(CONDITIONS), default=["workload"],
+                        help="step study only")
     parser.add_argument("--snr", type=float, nargs="+", default=[13.0, 10.0, 7.0],
                         help="step study only")
     parser.add_argument("--seeds", type=int, nargs="+", default=[SEED], help="step study only")
