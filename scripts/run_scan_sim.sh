@@ -1,35 +1,51 @@
 #!/bin/bash
-# an .odb argument replaces the newest database and the others go to the simulation, e.g. +swap=0,8
-# (+break=C also opens one scan link of chain C in a copy of the netlist)
+# --odb FILE (or SCAN_ODB) names the database, else the newest stage present is taken. --stil FILE (or
+# SCAN_STIL) names the STIL file whose chains are checked, else one is written from the same database.
+# Other arguments go to the simulation, e.g. +swap=0,8 (+break=C also opens one scan link of chain C
+# in a copy of the netlist).
 set -eo pipefail
-cd "$(dirname "$0")/.."
 
+database=${SCAN_ODB:-}
+stil=${SCAN_STIL:-}
+plusargs=()
+break_chain=
+while [ $# -gt 0 ]; do
+  case $1 in
+    --odb) database=$2; shift ;;
+    --stil) stil=$2; shift ;;
+    *.odb) database=$1 ;;
+    +break=*) break_chain=${1#+break=}; plusargs+=("$1") ;;
+    *) plusargs+=("$1") ;;
+  esac
+  shift
+done
+
+# a named input must exist
+if [ -n "$database" ]; then
+  [ -f "$database" ] || { echo "database $database not found"; exit 1; }
+  database=$(realpath -s "$database")
+fi
+if [ -n "$stil" ]; then
+  [ -f "$stil" ] || { echo "STIL file $stil not found"; exit 1; }
+  stil=$(realpath -s "$stil")
+fi
+
+cd "$(dirname "$0")/.."
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
-results=build/flow/results/ihp-sg13g2/hermippe_demod/base
+results=build/flow/results/ihp-sg13g2/hermippe_demod
 out=build/owncheck/scan
 mkdir -p $out
 
-database=
-plusargs=()
-break_chain=
-for argument in "$@"; do
-  case $argument in
-    *.odb) database=$argument ;;
-    +break=*) break_chain=${argument#+break=}; plusargs+=("$argument") ;;
-    *) plusargs+=("$argument") ;;
-  esac
-done
-
 # newest stage present
 if [ -z "$database" ]; then
-  for stage in 6_final 5_route 4_cts 3_place; do
+  for stage in eco/6_final base/6_final base/5_route base/4_cts base/3_place; do
     if [ -f $results/$stage.odb ]; then
       database=$results/$stage.odb
       break
     fi
   done
 fi
-if [ -z "$database" ] || [ ! -f "$database" ]; then
+if [ -z "$database" ]; then
   echo "no placed database in $results, run the flow through placement first"
   exit 1
 fi
@@ -40,6 +56,15 @@ SCAN_DATABASE=$database SCAN_OUT=$out SCAN_BREAK=$break_chain \
   openroad -no_init -exit scripts/write_scan_netlist.tcl > $out/trace.log 2>&1 \
   || { cat $out/trace.log; exit 1; }
 grep -E '^(database|chain|scan flop)' $out/trace.log
+
+if [ -z "$stil" ]; then
+  rm -rf $out/stil
+  TEST_VIEW_ODB=$database TEST_VIEW_DIR=$out/stil \
+    openroad -no_init -exit scripts/write_test_view.tcl > $out/test_view.log 2>&1 \
+    || { cat $out/test_view.log; exit 1; }
+  stil=$out/stil/hermippe_demod.stil
+fi
+echo "STIL file $stil"
 
 netlist=$out/netlist.v
 if [ -n "$break_chain" ]; then
@@ -60,7 +85,11 @@ if [ -n "$others" ]; then
 fi
 sed -E "s/^(\s+)$wrapped(\s)/\1owncheck_\2\3/" $netlist > $out/netlist_sim.v
 
-iverilog -g2012 -DFUNCTIONAL -o $out/scan.vvp \
+# chains of the STIL file, checked against the netlist by the testbench
+rm -f $out/stil_chains.txt $out/stil_cells.svh
+python3 tests/scan/read_stil.py "$stil" $out/netlist_sim.v $out
+
+iverilog -g2012 -DFUNCTIONAL -I $out -o $out/scan.vvp \
   tests/scan/scan_tb.sv \
   tests/scan/owncheck_flops.v \
   $out/netlist_sim.v \
@@ -77,4 +106,4 @@ log=$out/run.log
 if [ ${#plusargs[@]} -gt 0 ]; then
   log=$out/run_$(echo "${plusargs[*]}" | tr -c 'A-Za-z0-9\n' '_').log
 fi
-vvp -n $out/scan.vvp +chains=$out/chains.txt "${plusargs[@]}" | tee $log
+vvp -n $out/scan.vvp +chains=$out/chains.txt +stil_chains=$out/stil_chains.txt "${plusargs[@]}" | tee $log

@@ -11,6 +11,7 @@ module scan_tb;
   localparam int  TOGGLE = 32;
   localparam int  MIN_COMPARED = 64;
   localparam int  MAX_CYCLES = 32768;
+  localparam int  CODE_BITS = 16;
 
   logic        clk_dsp = 1'b0;
   logic        clk_fec = 1'b0;
@@ -114,6 +115,18 @@ module scan_tb;
   int    twice = -1;
   int    longest = 0;
 
+  // chains of the STIL file, with the position and polarity of every cell
+  int stil_listed [CHAINS];
+  int stil_ports [CHAINS];
+  int stil_length [CHAINS];
+  int stil_cells [CHAINS];
+  int stil_inversion [CHAINS];
+  int stil_domain [CHAINS];
+  int stil_offset [CHAINS];
+  int stil_total = 0;
+
+  `include "stil_cells.svh"
+
   int passed = 0;
   int failed = 0;
 
@@ -162,11 +175,48 @@ module scan_tb;
     $fclose(file);
   endtask
 
+  task automatic read_stil_chains(input string path);
+    int file;
+    int chain;
+    int ports;
+    int declared;
+    int cells;
+    int inversion;
+    int domain;
+    int offset;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $display("cannot open %s", path);
+      return;
+    end
+    while ($fscanf(file, "%d %d %d %d %d %d %d", chain, ports, declared, cells, inversion, domain, offset) == 7) begin
+      stil_total += cells;
+      if (chain < 0 || chain >= CHAINS) begin
+        $display("STIL chain with scan_in index %0d", chain);
+        continue;
+      end
+      stil_listed[chain]++;
+      stil_ports[chain] = ports;
+      stil_length[chain] = declared;
+      stil_cells[chain] = cells;
+      stil_inversion[chain] = inversion;
+      stil_domain[chain] = domain;
+      stil_offset[chain] = offset;
+      if (declared > longest) longest = declared;
+      if (cells > longest) longest = cells;
+    end
+    $fclose(file);
+  endtask
+
   // shift data, pattern and response of one run
   logic [CHAINS-1:0] sent [MAX_CYCLES];
   logic [CHAINS-1:0] seen [MAX_CYCLES];
   int                cycles;
   int                flush;
+  int                code_bits;
+  int                code_at [MAX_CYCLES];
+  int                code_seen [STIL_CELLS];
 
   // zeros for the flush, a walking 1 at a different place in each chain, 0011, then random bits
   task automatic make_pattern(input int seed);
@@ -192,13 +242,48 @@ module scan_tb;
     end
   endtask
 
+  // Position code: after load b, the cell at position k from scan_in of chain c holds bit b of
+  // c * longest + k, so over all loads each cell spells the chain and position it really has.
+  task automatic make_code;
+    code_bits = 1;
+    while ((1 << code_bits) < CHAINS * longest) code_bits++;
+    if (code_bits > CODE_BITS) $fatal(1, "chains longer than the position code");
+    cycles = code_bits * longest + 1;
+    if (cycles > MAX_CYCLES) $fatal(1, "chains longer than the pattern store");
+    for (int cycle = 0; cycle < cycles; cycle++) code_at[cycle] = -1;
+    for (int bit_index = 0; bit_index < code_bits; bit_index++) begin
+      code_at[(bit_index + 1) * longest] = bit_index;
+      for (int position = 0; position < longest; position++) begin
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          sent[(bit_index + 1) * longest - 1 - position][chain] = ((chain * longest + position) >> bit_index) & 1;
+        end
+      end
+    end
+    sent[cycles - 1] = '0;
+    for (int member = 0; member < STIL_CELLS; member++) code_seen[member] = 0;
+  endtask
+
+  task automatic read_code(input int bit_index);
+    logic [STIL_CELLS-1:0] state;
+
+    state = stil_q ^ stil_parity;
+    for (int member = 0; member < stil_total && member < STIL_CELLS; member++) begin
+      if (state[member] === 1'b1) begin
+        code_seen[member] |= 1 << bit_index;
+      end else if (state[member] !== 1'b0) begin
+        code_seen[member] |= 1 << CODE_BITS;
+      end
+    end
+  endtask
+
   // scan_in moves 2 ns after the fall of scan_clk and scan_out is sampled 2 ns before its rise
-  task automatic shift_all;
+  task automatic shift_all(input bit with_code);
     for (int cycle = 0; cycle < cycles; cycle++) begin
       #2.0;
       pattern_in = sent[cycle];
       #16.0;
       seen[cycle] = scan_out;
+      if (with_code && code_at[cycle] >= 0) read_code(code_at[cycle]);
       #2.0;
       scan_clk = 1'b1;
       #20.0;
@@ -235,35 +320,39 @@ module scan_tb;
   task automatic check_shift(input int run, input string label);
     int                bad;
     int                unknown;
+    int                chain_length;
+    int                inversion;
     logic [CHAINS-1:0] word;
     string             text;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       measure(chain, text);
       measured_delay[chain][run] = text;
-      if (!listed[chain] || !traced[chain]) begin
-        shift_result[chain][run] = "no trace";
-        check(1'b0, $sformatf("chain %0d, %s: no traced chain to compare with, scan_out repeats at delay %s",
+      if (stil_listed[chain] != 1) begin
+        shift_result[chain][run] = "no chain";
+        check(1'b0, $sformatf("chain %0d, %s: no chain in the STIL file to compare with, scan_out repeats at delay %s",
                               chain, label, measured_delay[chain][run]));
         continue;
       end
-      bad = mismatches(chain, length[chain], parity[chain], 0);
+      chain_length = stil_length[chain];
+      inversion = stil_inversion[chain];
+      bad = mismatches(chain, chain_length, inversion, 0);
       unknown = 0;
-      for (int cycle = length[chain]; cycle < cycles; cycle++) begin
+      for (int cycle = chain_length; cycle < cycles; cycle++) begin
         word = seen[cycle];
         if ($isunknown(word[chain])) unknown++;
       end
       shift_result[chain][run] = "pass";
       if (bad != 0) shift_result[chain][run] = $sformatf("%0d wrong", bad);
-      text = $sformatf("%0d of %0d bits wrong, %0d unknown", bad, cycles - length[chain], unknown);
-      check(bad == 0, $sformatf("chain %0d, %s: %s, traced length %0d, scan_out repeats at delay %s",
-                                chain, label, text, length[chain], measured_delay[chain][run]));
+      text = $sformatf("%0d of %0d bits wrong, %0d unknown", bad, cycles - chain_length, unknown);
+      check(bad == 0, $sformatf("chain %0d, %s: %s, STIL length %0d, scan_out repeats at delay %s",
+                                chain, label, text, chain_length, measured_delay[chain][run]));
       if (bad != 0) begin
         int shown = 0;
-        for (int cycle = 0; cycle + length[chain] < cycles && shown < REPORT_LIMIT; cycle++) begin
-          if (seen[cycle + length[chain]][chain] !== (sent[cycle][chain] ^ parity[chain][0])) begin
+        for (int cycle = 0; cycle + chain_length < cycles && shown < REPORT_LIMIT; cycle++) begin
+          if (seen[cycle + chain_length][chain] !== (sent[cycle][chain] ^ inversion[0])) begin
             $display("  chain %0d bit %0d: sent %b, scan_out %b at shift %0d", chain, cycle,
-                     sent[cycle][chain], seen[cycle + length[chain]][chain], cycle + length[chain]);
+                     sent[cycle][chain], seen[cycle + chain_length][chain], cycle + chain_length);
             shown++;
           end
         end
@@ -271,18 +360,55 @@ module scan_tb;
     end
   endtask
 
+  // every cell of the STIL file at the position it is listed at
+  string order_result [CHAINS];
+
+  task automatic check_order;
+    int wrong;
+    int member;
+    int shown;
+
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      order_result[chain] = "not run";
+      if (stil_listed[chain] != 1) continue;
+      wrong = 0;
+      shown = 0;
+      for (int position = 0; position < stil_cells[chain]; position++) begin
+        member = stil_offset[chain] + position;
+        if (code_seen[member] != chain * longest + position) begin
+          wrong++;
+          if (shown++ < REPORT_LIMIT) begin
+            if (code_seen[member] >= (1 << CODE_BITS)) begin
+              $display("  chain %0d: %s listed at %0d holds unknown values", chain, stil_name[member], position);
+            end else begin
+              $display("  chain %0d: %s listed at %0d sits at %0d of chain %0d", chain, stil_name[member], position,
+                       code_seen[member] % longest, code_seen[member] / longest);
+            end
+          end
+        end
+      end
+      order_result[chain] = "pass";
+      if (wrong != 0) order_result[chain] = $sformatf("%0d wrong", wrong);
+      check(wrong == 0, $sformatf("chain %0d: %0d of %0d cells of the STIL file not at their listed position",
+                                  chain, wrong, stil_cells[chain]));
+    end
+  endtask
+
   initial begin
     string chains_file;
+    string stil_file;
     string swap;
     int    domain;
     real   started;
 
     if (!$value$plusargs("chains=%s", chains_file)) chains_file = "build/owncheck/scan/chains.txt";
+    if (!$value$plusargs("stil_chains=%s", stil_file)) stil_file = "build/owncheck/scan/stil_chains.txt";
     if ($value$plusargs("swap=%s", swap)) begin
       void'($sscanf(swap, "%d,%d", swap_a, swap_b));
       $display("scan_in[%0d] and scan_in[%0d] swapped", swap_a, swap_b);
     end
     read_chains(chains_file);
+    read_stil_chains(stil_file);
 
     // static checks of the trace
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -302,6 +428,26 @@ module scan_tb;
     check(scan_flops > 0 && unstitched == 0 && twice == 0,
           $sformatf("%0d scan flops, %0d on no chain, %0d on two chains", scan_flops, unstitched, twice));
 
+    // the STIL file against the trace
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      domain = expected_domain(chain);
+      check(stil_listed[chain] == 1 && stil_ports[chain] == 1,
+            $sformatf("chain %0d: %0d STIL chains from scan_in[%0d], scan_out %s", chain, stil_listed[chain], chain,
+                      stil_ports[chain] ? "agrees" : "differs"));
+      check(stil_length[chain] == stil_cells[chain],
+            $sformatf("chain %0d: STIL ScanLength %0d with %0d ScanCells", chain, stil_length[chain],
+                      stil_cells[chain]));
+      check(listed[chain] && stil_length[chain] == length[chain],
+            $sformatf("chain %0d: STIL ScanLength %0d, traced length %0d", chain, stil_length[chain], length[chain]));
+      check(listed[chain] && stil_inversion[chain] == parity[chain],
+            $sformatf("chain %0d: STIL ScanInversion %0d, traced parity %0d", chain, stil_inversion[chain],
+                      parity[chain]));
+      check(stil_domain[chain] == domain,
+            $sformatf("chain %0d: STIL domain %0d, not %0d (%s)", chain, stil_domain[chain], domain,
+                      domain_name[domain]));
+    end
+    check(stil_total == scan_flops, $sformatf("%0d STIL cells for %0d scan flops", stil_total, scan_flops));
+
     // reset in func with the clocks running, then held high
     #200.0;
     rst_dsp_n = 1'b1;
@@ -316,7 +462,7 @@ module scan_tb;
     if (longest > 0) begin
       started = $realtime;
       make_pattern(7);
-      shift_all();
+      shift_all(1'b0);
       check_shift(0, "clocks running");
       $display("shift with the functional clocks running: %0d cycles, %0.1f us", cycles,
                ($realtime - started) / 1000.0);
@@ -325,10 +471,16 @@ module scan_tb;
       #(2 * RING_PERIOD);
       started = $realtime;
       make_pattern(1234567);
-      shift_all();
+      shift_all(1'b0);
       check_shift(1, "clocks stopped");
       $display("shift with the functional clocks stopped: %0d cycles, %0.1f us", cycles,
                ($realtime - started) / 1000.0);
+
+      started = $realtime;
+      make_code();
+      shift_all(1'b1);
+      check_order();
+      $display("position code of %0d loads: %0d cycles, %0.1f us", code_bits, cycles, ($realtime - started) / 1000.0);
     end
 
     #20.0;
@@ -337,11 +489,11 @@ module scan_tb;
     test_mode = 1'b0;
 
     $display("");
-    $display("chain domain length parity delay running  delay stopped  clocks running  clocks stopped");
+    $display("chain domain traced STIL   parity delay running  delay stopped  clocks running  clocks stopped  order");
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("%5d %-6s %6d %6d %-14s %-14s %-15s %s", chain, domain_name[expected_domain(chain)],
-               length[chain], parity[chain], measured_delay[chain][0], measured_delay[chain][1],
-               shift_result[chain][0], shift_result[chain][1]);
+      $display("%5d %-6s %6d %6d %6d %-14s %-14s %-15s %-15s %s", chain, domain_name[expected_domain(chain)],
+               length[chain], stil_length[chain], parity[chain], measured_delay[chain][0], measured_delay[chain][1],
+               shift_result[chain][0], shift_result[chain][1], order_result[chain]);
     end
     $display("");
     if (longest == 0) begin
