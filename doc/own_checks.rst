@@ -195,26 +195,61 @@ reset while ``test_mode`` is high (its flops are reset by
 Four-state reset simulation
 ---------------------------
 
-``tests/fourstate/fourstate_tb.sv`` drives the synthesized netlist of
-``hermippe_demod`` through its ports. The netlist is
-``build/flow/results/ihp-sg13g2/hermippe_demod/base/1_synth.v`` when present;
-the flow version in use writes it as ``1_2_yosys.v`` only, and the script then
-takes that file. The netlist is simulated with the kit's cell models and the
+``tests/fourstate/fourstate_tb.sv`` drives a gate-level netlist of
+``hermippe_demod`` through its ports, with the kit's cell models and the
 functional models of the three SRAM types (``-DFUNCTIONAL``). Every flop,
-latch and SRAM word starts unknown.
+latch and SRAM word starts unknown. The simulation runs on two netlists:
 
-The flops are all ``sg13g2_dfrbpq_1``. The script renames them in a copy of the
-netlist (``build/owncheck/fourstate/netlist.v``) to
-``tests/fourstate/owncheck_dfrbpq_1.v``, which wraps the kit model and
-delays its output by 0.1 ns. Without it, a flop behind a clock gate, whose
-clock passes more zero-delay gates, can take data launched on the same edge.
-The script stops if the netlist holds any other sequential cell.
+================ ====================================================================================
+netlist          source
+================ ====================================================================================
+synthesized      ``1_synth.v`` in ``build/flow/results/ihp-sg13g2/hermippe_demod/base``, or ``1_2_yosys.v`` there, which is the only name this flow version writes. It is the default.
+final            ``6_final.odb`` of the ECO variant (``.../hermippe_demod/eco``), given as an argument.
+================ ====================================================================================
+
+A netlist (``.v``) or a database (``.odb``) is given as an argument,
+and the script stops when it does not exist. From a database,
+``tests/fourstate/write_netlist.tcl`` (``openroad -no_init -exit``) writes the
+netlist without the fill, decap and tap cells. The antenna diodes
+(``sg13g2_antennanp``, 219 in the final layout) stay in, since their model
+has an input only. The flow's own ``6_final.v`` differs from this netlist by
+the antenna diodes alone. The final netlist holds the scan flops, the clock
+tree, the repair and ECO buffers and the delay cells.
+
+Delayed wrappers
+~~~~~~~~~~~~~~~~
+
+The cells have zero delay, so a flop whose clock passes more buffers and
+clock gates than another sees the same edge later in the time step and can
+take data launched on it. The script therefore renames every sequential cell
+in a copy of the netlist to a wrapper in ``tests/fourstate/owncheck_cells.v``.
+The wrappers of the flops and latches delay ``Q`` and ``Q_N`` by 0.1 ns. The
+wrappers of the clock gates delay ``GATE`` and ``SCE`` by 0.1 ns and leave
+``GCLK`` undelayed, because a later gated clock would let its flops take data
+launched on the same edge.
+
+The list of sequential cells is read from the kit's Verilog model (every cell
+built on a flop or latch primitive, 16 cells) and the script stops when the
+netlist holds one without a wrapper. With the ``sg13g2_slgcp_1`` wrapper
+removed from a copy of the file, it stopped with
+``sequential cells without a delayed wrapper: sg13g2_slgcp_1``.
+
+=================== =========== =====
+cell                synthesized final
+=================== =========== =====
+``sg13g2_dfrbpq_1`` 3,397       33
+``sg13g2_sdfrbp_1``             3,348
+``sg13g2_sdfrbp_2``             12
+``sg13g2_slgcp_1``  18          18
+=================== =========== =====
+
+No lockup latch is in the final netlist.
 
 Stimulus
 ~~~~~~~~
 
-* The test pins stay at ``func`` (``test_mode``, ``scan_en``, ``scan_clk``
-  and ``test_occ_sel`` low).
+* The test pins stay at ``func`` (``test_mode``, ``scan_en``, ``scan_clk``,
+  ``test_occ_sel`` and ``scan_in`` low).
 * The three resets fall together at 10 ns with the clocks running, are held
   for at least 200 ns, and each is released 1 ns after a rising edge of its
   own clock (5 ns for ``clk_ring``).
@@ -228,6 +263,9 @@ Stimulus
 ``+cycles=N`` sets the run length in ``clk_dsp`` cycles after reset (16,000 by
 default, long enough for the first codewords to reach the decoder port), and
 ``+skip_reset=dsp``, ``fec`` or ``ring`` leaves one reset pin high.
+``--tie-reset=PATTERN`` ties ``RESET_B`` high on every instance whose name
+matches the extended regular expression ``PATTERN``, in a copy of the
+netlist, and the script stops when no pin matched.
 
 Checks
 ~~~~~~
@@ -239,8 +277,8 @@ check            condition
 ================ ===============================================================================================
 dec port         ``dec_valid`` and ``dec_sop`` known at every ``clk_fec`` falling edge, and ``dec_data`` as well from the first ``dec_valid``.
 ring port        ``ring_out_valid`` known at every ``clk_ring`` falling edge, and ``ring_out_data`` whenever ``ring_out_valid`` is high.
-scan_out         Known at every ``clk_dsp`` falling edge.
-between samples  Any change of ``dec_valid``, ``dec_sop``, ``ring_out_valid`` or ``scan_out`` to an unknown value is a failure.
+scan_out         Known at every ``clk_dsp`` falling edge while the netlist ties it low. Once the chains are stitched it is chain data in ``func`` and is only counted (``+scan_out_data``, which the script sets when the netlist holds scan flops).
+between samples  Any change of ``dec_valid``, ``dec_sop`` or ``ring_out_valid`` to an unknown value is a failure, and of ``scan_out`` while it is tied low.
 ring reads       Every packet returns with header 0xC5 and its address, with known data. ``ID`` and the six configuration registers return their reset values, since nothing writes them. At least one ``STATUS`` read returns.
 ================ ===============================================================================================
 
@@ -252,39 +290,75 @@ Running
    make synth
    scripts/run_fourstate_sim.sh
    scripts/run_fourstate_sim.sh +skip_reset=ring +cycles=2000
+   make eco
+   scripts/run_fourstate_sim.sh build/flow/results/ihp-sg13g2/hermippe_demod/eco/6_final.odb
+   scripts/run_fourstate_sim.sh build/flow/results/ihp-sg13g2/hermippe_demod/eco/6_final.odb \
+       --tie-reset='^u_rst_ring/u_sync/' +cycles=2000
 
-The log is ``build/owncheck/fourstate/run.log``.
+The log is ``build/owncheck/fourstate/<netlist>/run.log``, with ``<netlist>``
+the file name without extension (``1_2_yosys``, ``6_final``), and
+``run_<options>.log`` with options. Runs with ``--tie-reset`` write to
+``<netlist>_tied``.
 
 Results
 ~~~~~~~
 
-The run passed with 51,387 checks and none failed, in 4 to 5 minutes
-(126 us simulated).
+Both netlists were simulated for 16,765 ``clk_dsp`` cycles after reset
+(126 us simulated), and both runs passed. On the final netlist ``scan_out``
+was unknown in 8,751 samples, which is chain data and not a control output
+(see below).
 
-============================================ ==============
-quantity                                     value
-============================================ ==============
-``clk_dsp`` cycles after reset               16,765
-first ``dec_valid``                          66,048 ns
-codewords taken at the decoder port          2 (512 words)
-ring packets returned                        39
-``STATUS`` reads                             29, last 0x000B
-unknown samples or changes                   0
-checks                                       51,387 passed
-============================================ ==============
+============================================ ================ ================
+quantity                                     synthesized      final
+============================================ ================ ================
+run time                                     4 min 23 s       6 min 17 s
+first ``dec_valid``                          66,048 ns        66,048 ns
+codewords taken at the decoder port          2 (512 words)    2 (512 words)
+ring packets returned                        39               39
+``STATUS`` reads                             29, last 0x000B  29, last 0x000B
+unknown control samples or changes           0                0
+unknown ``scan_out`` samples                 0                8,751
+unknown ``scan_out`` changes                 0                7,273
+checks                                       51,387 passed    34,622 passed
+============================================ ================ ================
 
 The last ``STATUS`` value 0x000B is LOCK with the lock bit set. No control
 output, no ``dec_data`` word from the first ``dec_valid`` on and no ring read
-was unknown at any point. No state left unknown by the resets reaches the
-ports in this run, which covers 65 windows after the reset, the first ones
-included.
+was unknown at any point on either netlist. No state left unknown by the
+resets reaches the control outputs in this run, which covers 65 windows after
+the reset, the first ones included.
+
+In the synthesized netlist ``scan_out`` is tied low. In the final netlist
+each bit in ``func`` is the last flop of its scan chain, and bits 0, 1, 3, 4
+and 8 turn unknown between 233 ns and 256 ns. A first run that still
+checked ``scan_out`` on the final netlist failed on them
+(``FAIL at 259.741 ns: scan_out is 0x000xx0xx``, 16,024 failed).
+
+===== =====================================================
+chain last flop in the final layout
+===== =====================================================
+0     ``u_dsp/u_estimator/u_correlator/x0_read[12]``
+1     ``u_dsp/u_estimator/u_correlator/xr_q[16]``
+3     ``u_dsp/u_estimator/u_correlator/x0_read[35]``
+4     ``u_dsp/u_estimator/u_correlator/x0_read[51]``
+8     ``u_fec_reader/read_word[126]``
+===== =====================================================
+
+These flops hold SRAM read data or, for ``xr_q``, a value derived from it.
+They are reset, but load the SRAM output on every clock cycle, and that
+output is unknown until a written word is read. The other five chains end on
+flops that stay known.
+The interface times ``scan_out`` to ``scan_clk`` in shift only, and the
+specification sets no value for it in ``func``, so on a stitched netlist
+these bits are counted and reported but fail nothing. The run above
+(34,622 checks) is the one with that rule.
 
 A failing reset
 ~~~~~~~~~~~~~~~
 
 ``+skip_reset`` leaves one reset pin high, so the registers of that domain
-keep their unknown start. Each of the three runs of 2,000 cycles failed and
-exits with status 1.
+keep their unknown start. Each of the three runs of 2,000 cycles on the
+synthesized netlist failed and exits with status 1.
 
 ====================== ======= ====== ================================================== =================
 option                 passed  failed unknown samples                                    failed ring reads
@@ -306,13 +380,40 @@ bits after a missing ``rst_ring_n`` or ``rst_dsp_n``, and ``CW_COUNT`` after
 a missing ``rst_fec_n``.
 ``ring_out_valid`` stays known in all three runs.
 
+On the final netlist, ``--tie-reset='^u_rst_ring/u_sync/'`` ties the reset
+pin of both flops of the ``clk_ring`` reset synchronizer high, so the
+synchronizer never asserts the internal ring reset. The run of 2,000 cycles
+failed with 713 passed and 8,653 failed, and exits with status 1.
+
+======================================== ========= ===========
+unknown at the control outputs           intact    reset tied
+======================================== ========= ===========
+``dec_valid`` and ``dec_sop`` samples    0         2,083 each
+``ring_out_data`` samples                0         18
+control output changes                   0         31
+failed ring reads                        0         19
+======================================== ========= ===========
+
+::
+
+   tied u_rst_ring/u_sync/meta$_DFF_PN0_
+   tied u_rst_ring/u_sync/q$_DFF_PN0_
+   FAIL at 788.050 ns: dec_valid is x
+   FAIL at 4431.700 ns: read of 10 returned 000x
+
+The control outputs fail as they do with ``+skip_reset=ring`` on the
+synthesized netlist, with the same counts. The intact column is taken from
+the full run above.
+
 Limits
 ~~~~~~
 
 The SRAM models take an unknown enable as no access, so an unknown enable
 leaves the array and the read data unchanged instead of spreading unknowns.
-The run covers one start from an all-unknown state in ``func``. Resets in
-mid-traffic are left to the top-level testbench.
+The run covers one start from an all-unknown state in ``func``, so the scan
+inputs are held and the scan path of each flop is not exercised. Resets in
+mid-traffic are left to the top-level testbench. The cells have zero delay,
+so timing is left to the timing analysis.
 
 Scan shift simulation
 ---------------------

@@ -196,8 +196,16 @@ module fourstate_tb;
   int dec_words = 0;
   int codewords = 0;
 
+  // Once the chains are stitched, scan_out is the last chain flop's Q, which in func mode holds data
+  // (an SRAM word that nothing has written yet reads unknown), so it is counted but fails nothing.
+  bit scan_out_data = $test$plusargs("scan_out_data");
+  int scan_out_data_unknown = 0;
+
   always @(negedge clk_dsp) if (dsp_released) begin
-    check(!unknown(scan_out), $sformatf("scan_out is %b", scan_out), unknown_scan_out);
+    if (scan_out_data)
+      scan_out_data_unknown += unknown(scan_out);
+    else
+      check(!unknown(scan_out), $sformatf("scan_out is %b", scan_out), unknown_scan_out);
   end
 
   always @(negedge clk_fec) if (fec_released) begin
@@ -224,15 +232,24 @@ module fourstate_tb;
   end
 
   // an unknown between the samples is a failure as well
-  always @(dec_valid or dec_sop or ring_out_valid or scan_out) begin
-    if ((fec_released && unknown({dec_valid, dec_sop})) ||
-        (ring_released && unknown(ring_out_valid)) ||
-        (dsp_released && unknown(scan_out))) begin
+  int scan_glitches = 0;
+
+  always @(dec_valid or dec_sop or ring_out_valid) begin
+    if ((fec_released && unknown({dec_valid, dec_sop})) || (ring_released && unknown(ring_out_valid))) begin
       glitches++;
       failed++;
       if (failed <= REPORT_LIMIT)
         $display("FAIL at %0.3f ns: control output unknown (dec_valid %b dec_sop %b ring_out_valid %b)",
                  $realtime, dec_valid, dec_sop, ring_out_valid);
+    end
+  end
+
+  always @(scan_out) begin
+    if (dsp_released && !scan_out_data && unknown(scan_out)) begin
+      scan_glitches++;
+      failed++;
+      if (failed <= REPORT_LIMIT)
+        $display("FAIL at %0.3f ns: scan_out changed to %b", $realtime, scan_out);
     end
   end
 
@@ -329,8 +346,10 @@ module fourstate_tb;
       $display("first dec_valid at %0.1f ns, last STATUS read %h", first_valid, last_status);
     else
       $display("no dec_valid, last STATUS read %h", last_status);
-    $display("%0d ring packets returned, %0d of them STATUS reads, %0d unknowns between samples",
-             packets, status_reads, glitches);
+    $display("%0d ring packets returned, %0d of them STATUS reads", packets, status_reads);
+    $display("unknowns between samples: control outputs %0d, scan_out %0d", glitches, scan_glitches);
+    if (scan_out_data)
+      $display("scan_out is chain data here and was unknown in %0d samples, not counted as failures", scan_out_data_unknown);
     $display("failed samples: dec_valid %0d, dec_sop %0d, dec_data %0d, ring_out_valid %0d, ring_out_data %0d, %0s %0d",
              unknown_dec_valid, unknown_dec_sop, unknown_dec_data, unknown_ring_valid, unknown_ring_data,
              "scan_out", unknown_scan_out);
