@@ -85,7 +85,7 @@ commit that last changed this table.
      - A low ``smp_valid`` had no stated effect. Read as a skipped word it moves the stream against the symbol strobe; and with no stall, the taps and estimator windows adapt on whatever the input holds before data starts.
      - medium
      - A low ``smp_valid`` is a lost sample whose time passes (zero input, counters run). No tap update that depends on it is taken, and the estimator window that holds it is discarded.
-     - Model tests ``test_invalid_sample_stops_tap_updates`` and ``test_invalid_sample_discards_estimator_window``; vector cases ``gaps`` and ``lost_sample`` bit-exact on the bench. Passes. At the step of 6, the reset value then, the bench could not tell the equalizer part of the rule, since every update term near a lost sample rounded to zero, and only the model test showed it; this was not tried again at the present step of 3.
+     - Model tests ``test_invalid_sample_stops_tap_updates`` and ``test_invalid_sample_discards_estimator_window``; vector cases ``gaps`` and ``lost_sample`` bit-exact on the bench. Passes. At the step of 6, the reset value then, the bench could not tell the equalizer part of the rule, since every update term near a lost sample rounded to zero. At the present step of 3 it can: with the old rule (and the RTL assertions changed to match) ``gaps`` fails, codeword 1 of ``lost_sample`` differing in 4 words.
    * - R15
      - The tester protocol let ``test_occ_sel`` change in the vector that lowers ``scan_en``. Each controller synchronizes the pins separately, so with a little skew two domains open their gates and capture on unrelated clocks.
      - high

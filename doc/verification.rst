@@ -26,7 +26,7 @@ scan_clk   40 ns     25.3 ns                toggles in the ``ring`` run only
 Inputs change 1 ns after a ``clk_dsp`` or ``clk_fec`` rising edge and 5 ns
 after a ``clk_ring`` rising edge. Outputs are sampled 0.1 ns (``clk_fec``) or
 0.2 ns (``clk_ring``) before the edge at which they are taken. The test pins
-stay at ``func``.
+stay at ``func`` except in the ``ring`` run.
 
 At power-up the three resets fall 20 ns after time zero, so that
 asynchronous resets see an edge as they would when leaving X, and rise at
@@ -73,6 +73,29 @@ The monitors also check:
   ``clk_ring`` cycle after each byte, with read data or written data as the
   register model says.
 
+Test mode
+---------
+
+The testbench keeps a model of the ``occ_dsp`` and ``occ_fec`` clock
+controllers, driven by the test pins as the clock controller section of the
+specification describes them: two-flop synchronizers on ``test_mode``,
+``scan_en`` and ``test_occ_sel``, a gate that closes on the edge after the
+synchronized ``test_mode`` is high, and exactly two edges passed after a
+synchronized fall of ``scan_en`` in the selected domain. In shift the model
+passes no edge, because ``scan_clk`` is stopped.
+
+The edges that a domain receives are counted through its data. The sample
+feed advances only on the ``clk_dsp`` edges that the model passes, so the
+datapath sees the sample file without a gap or a repeat only if it receives
+exactly those edges. One edge more or less moves every later sample against
+the framer, and the codewords no longer match. In the same way the decoder
+port monitor judges only the ``clk_fec`` edges that the model passes. With
+``dec_ready`` high and a codeword in transfer, a fec capture must take
+exactly two words, and the words offered after test mode must continue the
+codeword from the third. The test pins change 2 ns after a ``clk_fec`` edge
+and at least 0.5 ns away from any ``clk_dsp`` edge, so the model and the
+controllers take them on the same edges.
+
 Runs
 ----
 
@@ -93,7 +116,13 @@ plusargs                                  checks
 ``+test=syncloss``                        Sync loss and reacquisition: every expected codeword, spacing in whole
                                           frames, ``STATUS`` polled every 3 us with consistent fields, ``LOSS_COUNT``
                                           equal to the number of gaps and to the losses seen in ``STATUS``, ``EVENT``
-                                          bit 0 and its clearing.
+                                          bit 0 and its clearing. Then all three resets as at power-up and the
+                                          lock_miss case, with ``SYNC_CFG`` written to 0x0023 (``SYNC_LOSS`` 2) from
+                                          its ``meta.hex`` before the first marker. The framer finds frame 1, returns
+                                          to ``SEARCH`` at the corrupted marker of frame 2, locks at frame 4 and misses
+                                          the marker of frame 5, its first in ``LOCK``. Every codeword from frame 4 on
+                                          must arrive, with ``LOSS_COUNT`` and ``EVENT`` at 0, so the miss count must
+                                          start from 0 in ``LOCK``.
 ``+test=backpressure``                    ``dec_ready`` held low until the queue is full and all but the last two
                                           codewords have met it. The four queued codewords arrive intact and in order,
                                           ``DROP_COUNT`` equals the codewords missing at the port, ``EVENT`` bit 1 is
@@ -131,13 +160,22 @@ plusargs                                  checks
                                           ``test_mode`` with ``scan_clk`` stopped: the ring outputs hold with no
                                           capture and in captures of the other domains, and a ring capture
                                           (``test_occ_sel`` 11) forwards the offered byte and nothing after it.
+                                          Then the workload stream after ``rst_dsp_n`` with ``dec_ready`` high. Once
+                                          codeword 0 is 64 words into its transfer, ``test_mode`` rises, and shift
+                                          alternates with captures of 01, 10, 00, 11 and 00, 400 ns each (see Test
+                                          mode). The fec capture takes exactly two words and the others none. All
+                                          11 expected codewords must then arrive in order and complete, with
+                                          ``LOSS_COUNT`` 0 and the framer in ``LOCK``.
 ``+test=config``                          ``EST_MU`` written after the first transfer, with no reset, must change the
                                           delivered codewords. Non-default values in every rw register, then each reset
                                           alone. After ``rst_dsp_n`` the registers keep their values, ``DEC_HOLD``
                                           still holds the reader, and no codeword equals the default-configuration
                                           expectation. After ``rst_fec_n``, ``DEC_HOLD`` holds again. ``DEC_HOLD`` set
                                           mid-codeword lets that codeword finish and no other start. ``rst_ring_n``
-                                          releases the hold. Then ``rst_ring_n`` in each of ten cycles after a write of
+                                          is then held low for 2 us with codewords queued, and a codeword must start
+                                          while it is still low. The copies must therefore take the defaults from the
+                                          partner reset, since the ring node cannot resend anything before the
+                                          release. Then ``rst_ring_n`` in each of ten cycles after a write of
                                           ``DEC_HOLD``, after which the reader must not hold.
 ``+test=reset_transfer``                  The workload case. ``rst_ring_n`` 24 times, from 0.3 ns to 39.4 ns in steps
                                           of 1.7 ns after the ``clk_ring`` edge that toggles ``req`` for a ``CONTROL``
@@ -149,7 +187,7 @@ plusargs                                  checks
                                           not, since its update repeats through each window. The copies return to
                                           their defaults in two ways, by the partner reset and by the transfer that
                                           the ring node sends after its own reset, so a fault in one alone is not
-                                          seen by this run. ``rst_dsp_n`` 16 times once
+                                          seen by this run (see Reset mechanisms). ``rst_dsp_n`` 16 times once
                                           ``STATUS`` is no longer 0000, and ``rst_fec_n`` 16 times once a codeword has
                                           been counted, at offsets k/16 of a ``clk_ring`` period while the status
                                           snapshots cross. A read of ``STATUS`` or ``CW_COUNT`` in the first cycle
@@ -182,10 +220,11 @@ framer is still locked then, so it may deliver one more codeword built from
 the zero samples that follow the file. Such a codeword is reported and not
 judged.
 
-Scan shift and the clock controllers' pulse timing are covered by their own
-simulations. The testbench sees a capture only through the ring, so a
-capture of the dsp or fec domain is checked only in that it leaves the ring
-still.
+Scan shift and the clock controllers' pulse timing against every clock phase
+are covered by their own simulations. The testbench counts the edges of the
+dsp and fec domains in capture (see Test mode) but not those of the ring
+domain, which it checks only through the byte that a ring capture forwards.
+Shift is tried only with ``scan_clk`` stopped.
 
 Two faults pass unnoticed. With ``+reset_at_zero`` (resets low from time
 zero, no falling edge) the block never leaves reset in Verilator, because
@@ -194,25 +233,108 @@ the clock-gated registers never see their reset. With random start values
 shared update fire before the first reset, since their enable flop starts
 at a random value.
 
+Reset mechanisms
+----------------
+
+After ``rst_ring_n`` the configuration copies return to the defaults in two
+ways. The partner reset loads the defaults into each copy while
+``rst_ring_n`` is low, and the ring node sends the whole configuration once
+its own reset ends. The long ``rst_ring_n`` of the ``config`` run is the
+only check that tells the first from the second. The ring node also sends
+the whole configuration after a partner reset, and ``config`` sees that
+through ``EST_MU`` after ``rst_dsp_n`` and ``DEC_HOLD`` after ``rst_fec_n``.
+
+The transfer after the ring node's own reset cannot be seen at the ports
+while the partner reset works. After the reset the ring registers hold the
+defaults and every copy already holds them. A transfer also starts whenever
+the held bus differs from the ring registers, so a bus left with an earlier
+value is replaced even when no transfer is pending. Every run passes with
+that transfer removed (table below), and a fault there is left to review.
+
+Faults tried
+------------
+
+Each fault below was made in a copy of the RTL for a bench build of its own,
+and all twelve runs were then made on it. The RTL was not changed.
+
+=============================================================== ============================== ==========================================================
+fault                                                           runs that fail                 first failure
+=============================================================== ============================== ==========================================================
+``occ_dsp`` ``scan_en`` synchronizer output stuck at 1          ``ring``                       no dsp capture edges, every later codeword differs
+``occ_fec`` ``scan_en_last`` stuck at 1                         ``ring``                       fec gate open through the capture, codeword 0 cut short
+miss count entering ``LOCK`` set to 1                           ``syncloss``                   lock lost at frame 5, two codewords missing
+copies ignore the partner ``rst_ring_n`` (defaults not loaded)  ``config``                     queued codewords still held 2 us into ``rst_ring_n``
+no transfer after a partner reset                               ``config``                     codewords after ``rst_dsp_n`` equal the defaults' ones
+no transfer after the ring node's own reset                     none                           see Reset mechanisms
+tap updates taken on lost samples (the rule before R14)         ``gaps``                       lost_sample codeword 1 differs in 4 words; gaps fails too
+``fbuf1`` port A clock inverted                                 none                           see Surviving mutants
+``u_ring_rst_in_fec`` synchronizer output not reset             none                           see Surviving mutants
+=============================================================== ============================== ==========================================================
+
+For the tap-update fault the equalizer's ``update_en`` was taken from the
+detector's choice alone, and the ``lms_loop`` assertions were changed the
+same way, so that only the ports could show it. With the assertions as they
+are, they fail first (at 30.8 us of the ``gaps`` run). The lost_sample
+stream runs at the reset step (``EQ_STEP`` 3), and one lost sample there
+changes four words of codeword 1.
+
 Surviving mutants
 -----------------
 
-The mutant bars pass with 28 of 30 over all modules (one proved equivalent,
-three set aside) and 17 of 20 in control logic (one equivalent, two set
-aside), with the held words, the update rule and the ``lost_sample`` stream
-in place. Coverage is 100% of lines (812 of 812) and 99.6% of branches (275
-of 276; the one missed is the ``SEARCH`` arm of the framer's state update on
-a marker miss). Each survivor is a known gap of the testbench.
+The mutant bars pass with 29 of 30 over all modules (one proved equivalent,
+three set aside) and 18 of 20 in control logic (one equivalent, two set
+aside). Coverage is 100% of lines (812 of 812) and of branches (276 of 276),
+since the lock_miss case reaches the ``SEARCH`` arm of the framer's
+``VERIFY`` state. These figures come from ``signoff run signoff/demod.toml
+--only lock,design,bench,coverage,mutants`` with the default draw. The same
+command before the test mode, lock_miss and long ``rst_ring_n`` checks gave
+28 of 30, 17 of 20 and 275 of 276 branches. The twelve runs take 8.2 s
+together.
 
-========================================================= ==================================================================
-mutant                                                    why no run fails
-========================================================= ==================================================================
-``occ_dsp`` ``scan_en`` synchronizer stuck at 1            a dsp capture is not observable at the ports
-``occ_fec`` ``scan_en_last`` stuck at 1                    a fec capture with no codeword queued changes no port
-``fbuf1`` port A clock inverted                           the write data and address are held for a whole cycle
-``u_ring_rst_in_fec`` synchronizer not reset              not analysed; no run shows a difference at the ports
-miss count entering LOCK, bit 0 inverted                  no run misses a marker in LOCK before the first hit there
-========================================================= ==================================================================
+================================================ ======== ===========================================================
+mutant                                           state    reason
+================================================ ======== ===========================================================
+``occ_dsp`` ``scan_en`` synchronizer stuck at 1  caught   ``ring``: the dsp capture loses its two edges
+``occ_fec`` ``scan_en_last`` stuck at 1          caught   ``ring``: the fec gate stays open through the capture
+``fbuf1`` port A clock inverted                  survives equivalent in RTL simulation, see below
+``u_ring_rst_in_fec`` synchronizer not reset     survives one ``clk_fec`` cycle later partner reset, see below
+``u_framer.misses`` next value, bit 0 inverted   survives equivalent, see below
+================================================ ======== ===========================================================
+
+With ``fbuf1`` port A on the falling edge of ``clk_dsp``, each write takes
+place half a cycle earlier, with the address, data and mask that the
+deinterleaver registered on the rising edge before it, so the same word
+reaches the same address. The fec side reads a buffer only after its write
+pointer has crossed, many cycles after the last write, and a write cut
+short by ``rst_dsp_n`` lies in a codeword that is abandoned and written
+again whole. The frame buffer contents seen at the decoder port are
+therefore the same in RTL simulation, and all twelve runs pass with the
+fault. In a netlist the fault would put one SRAM clock pin of the dsp tree
+on the opposite phase, about 3.76 ns from the domain's mean arrival, which
+the sign-off ``clocks`` check (arrivals at ports near the mean) and the
+``slack`` check on half-cycle write paths are expected to report. Neither
+was run on a netlist with the fault.
+
+Without the reset on its second flop, ``u_ring_rst_in_fec`` asserts the
+partner reset in the fec domain one ``clk_fec`` edge later, since the second
+flop must first sample the cleared first flop. The release is unchanged.
+The partner reset still clears the fec copy and the handshakes, only 10 ns
+later, and the ring reset crossing is asynchronous, so the ports give no
+cycle to hold it against. All twelve runs pass with the fault. The second
+flop then samples a flop that the ring reset clears asynchronously, which
+is a reset crossing without its synchronizer structure. The sign-off
+``crossings`` check, which requires the listed reset scheme's structure in
+the netlist, is expected to report it. It was not run on a netlist with the
+fault.
+
+The framer mutant inverts bit 0 of the miss count's next value on every
+symbol, not only on entering ``LOCK``. Between two markers the count is
+loaded 2,079 times (``FRAME_LEN - 1``), an odd number, so bit 0 is right
+again at each marker, which is the only time the count is read. The mutant
+is equivalent at the ports, and its proof did not end within the time the
+mutant check allows. The lock_miss case catches the narrower fault of a miss
+count of 1 entering ``LOCK`` (table above), which needs ``SYNC_LOSS`` 2,
+because at 3 a single extra miss still leaves the framer locked.
 
 Diagnostics and the deliberate fault
 ------------------------------------

@@ -10,7 +10,7 @@ from channel import marker_bits, run_channel
 from demod_model import (CODEWORD_LEN, EQ_TAPS, EQ_UPDATE_DELAY, FRAME_LEN, LOCK, SEARCH,
                          VERIFY, WINDOW_LEN, Config, Demodulator, Equalizer, Framer, asr,
                          pack_codeword, pack_sample, rnd, sat, unpack_sample)
-from make_vectors import CASES, frame_of
+from make_vectors import CASES, CONFIGS, frame_of, sync_cfg
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -377,21 +377,41 @@ def lost_sample():
     return channel, demod, codewords
 
 
-@pytest.mark.parametrize("name", ["workload", "lost_sample"])
+@pytest.fixture(scope="module")
+def lock_miss():
+    channel = run_channel(CASES["lock_miss"])
+    demod = Demodulator(CONFIGS["lock_miss"])
+    codewords = demod.run(channel.samples)
+    return channel, demod, codewords
+
+
+# one miss right after VERIFY, with SYNC_LOSS 2, keeps the lock only if the
+# miss count starts from 0 in LOCK
+def test_lock_miss_reaches_every_framer_branch(lock_miss):
+    _, demod, codewords = lock_miss
+    states = [state for _, state in demod.framer.transitions]
+    assert states == [VERIFY, SEARCH, VERIFY, LOCK]
+    assert demod.framer.loss_count == 0
+    assert len(codewords) == 5
+
+
+def read_hex(path):
+    with open(path) as handle:
+        return [line.strip() for line in handle if line.strip() and not line.startswith("//")]
+
+
+@pytest.mark.parametrize("name", ["workload", "lost_sample", "lock_miss"])
 def test_vectors_match_model(name, request):
     channel, _, codewords = request.getfixturevalue(name)
     folder = os.path.join(ROOT, "tests", "cases", name)
-    with open(os.path.join(folder, "meta.hex")) as handle:
-        meta = [int(line, 16) for line in handle]
-    with open(os.path.join(folder, "codewords.hex")) as handle:
-        words = [int(line, 16) for line in handle]
-    with open(os.path.join(folder, "samples.hex")) as handle:
-        lines = handle.read().split()
+    meta = [int(line, 16) for line in read_hex(os.path.join(folder, "meta.hex"))]
+    words = [int(line, 16) for line in read_hex(os.path.join(folder, "codewords.hex"))]
+    lines = read_hex(os.path.join(folder, "samples.hex"))
     assert meta[0] == len(lines) == len(channel.samples)
     assert meta[1] == len(codewords)
     assert meta[2] == frame_of(channel, codewords[0].first_symbol)
     assert meta[4] == CASES[name].frames
-    assert meta[5] == 0
+    assert meta[5] == (sync_cfg(CONFIGS[name]) if name in CONFIGS else 0)
     assert all(len(line) == 17 for line in lines)
     for n in (1000, *(start for start, _ in CASES[name].lost)):
         assert int(lines[n], 16) == (channel.samples[n][0] << 64) | channel.samples[n][1]

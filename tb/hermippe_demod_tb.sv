@@ -15,6 +15,7 @@ module hermippe_demod_tb;
   localparam real RING_PERIOD = 40.0;
   localparam real SCAN_PERIOD = 40.0;
   localparam real RESET_WIDTH = 120.0;
+  localparam real RING_HOLD_WIDTH = 2000.0;
 
   // allowed distance between consecutive codeword starts and a multiple of the frame time
   localparam real SPACING_TOLERANCE = 2.0 * FEC_PERIOD;
@@ -159,6 +160,44 @@ module hermippe_demod_tb;
     repeat (n) @(posedge clk_ring);
   endtask
 
+  // The testbench follows each clock controller from the test pins as the specification gives it: two-flop
+  // synchronizers, a gate closed one edge after the synchronized test_mode, and opened for exactly the two
+  // edges after a synchronized fall of scan_en in the selected domain. The sample feed and the decoder port
+  // monitor skip the edges that this model holds back, so a domain that gets any other edges is put out of
+  // step with its data. Index 0 is the dsp controller, index 1 the fec controller.
+  logic [1:0] occ_mode_meta = '0;
+  logic [1:0] occ_mode_sync = '0;
+  logic [1:0] occ_enable_meta = '0;
+  logic [1:0] occ_enable_sync = '0;
+  logic [1:0] occ_enable_last = '0;
+  logic [1:0] occ_second = '0;
+  logic [1:0] occ_hold = '0;
+  logic [1:0] occ_select_meta [2] = '{2'b00, 2'b00};
+  logic [1:0] occ_select_sync [2] = '{2'b00, 2'b00};
+  longint occ_held [2] = '{0, 0};
+  bit fec_passes = 1'b1;
+
+  function automatic bit occ_passes(int domain);
+    return !occ_hold[domain] && !(test_mode && scan_en);
+  endfunction
+
+  function automatic void occ_step(int domain);
+    logic [1:0] select = domain == 0 ? 2'b01 : 2'b10;
+    logic start = occ_mode_sync[domain] && occ_enable_last[domain] && !occ_enable_sync[domain]
+                  && occ_select_sync[domain] == select;
+    if (!occ_passes(domain))
+      occ_held[domain]++;
+    occ_hold[domain] = occ_mode_sync[domain] && !start && !occ_second[domain];
+    occ_second[domain] = start;
+    occ_enable_last[domain] = occ_enable_sync[domain];
+    occ_mode_sync[domain] = occ_mode_meta[domain];
+    occ_mode_meta[domain] = test_mode;
+    occ_enable_sync[domain] = occ_enable_meta[domain];
+    occ_enable_meta[domain] = scan_en;
+    occ_select_sync[domain] = occ_select_meta[domain];
+    occ_select_meta[domain] = test_occ_sel;
+  endfunction
+
   // sample feed
   feed_t feed_mode = FEED_ZERO;
   longint feed_base_edge = 0;
@@ -183,6 +222,9 @@ module hermippe_demod_tb;
     #(dsp_t0);
     forever begin
       dsp_edges++;
+      if (!occ_passes(0))
+        feed_base_edge++;
+      occ_step(0);
       clk_dsp = 1'b1;
       #1.0;
       drive_sample();
@@ -211,8 +253,10 @@ module hermippe_demod_tb;
   task automatic fec_clock();
     #(fec_t0 - 0.1);
     forever begin
+      fec_passes = occ_passes(1);
       fec_monitor();
       #0.1;
+      occ_step(1);
       fec_edges++;
       fec_rise_time = $realtime;
       clk_fec = 1'b1;
@@ -448,7 +492,7 @@ module hermippe_demod_tb;
       quiet_strobes = 0;
     else
       quiet_strobes++;
-    if (!monitor_on)
+    if (!monitor_on || !fec_passes)
       return;
 
     // no word offered while the reader is in reset
@@ -857,6 +901,8 @@ module hermippe_demod_tb;
     sample_count = meta[0];
     codeword_count = meta[1];
     first_marker_end = meta[3];
+    if (meta[5] != 0)
+      note($sformatf("case %0s runs with SYNC_CFG %04h", name, meta[5]));
     if (sample_count > MAX_SAMPLES || codeword_count > MAX_CODEWORDS || codeword_count == 0) begin
       fail($sformatf("case %0s: %0d samples and %0d codewords do not fit the bench", name, sample_count, codeword_count));
       finish_run();
@@ -912,6 +958,8 @@ module hermippe_demod_tb;
     spacing_mode = 1;
     power_up();
     ring_read_check(ADDR_ID, BLOCK_ID);
+    if (meta[5] != 0)
+      ring_write(ADDR_SYNC_CFG, 16'(meta[5]));
     if ($test$plusargs("poll"))
       poll_status(sample_time(sample_count));
     wait_delivered(codeword_count - 1, sample_time(sample_count) - $realtime + 60000.0);
@@ -1387,7 +1435,6 @@ module hermippe_demod_tb;
     ring_write(ADDR_EVENT, 16'h0001);
     ring_read_check(ADDR_EVENT, 16'h0000);
     ring_read_check(ADDR_DROP_COUNT, 16'h0000);
-    finish_run();
   endtask
 
   // ring protocol
@@ -1528,7 +1575,82 @@ module hermippe_demod_tb;
     test_occ_sel = 2'b00;
     wait_ring_cycles(10);
     test_mode = 1'b0;
+    wait_ring_cycles(10);
+    test_mode_in_stream();
     finish_run();
+  endtask
+
+  // test pins change 2 ns after a clk_fec edge and at least 0.5 ns from a clk_dsp edge
+  task automatic set_test_pins(logic mode, logic enable, logic [1:0] select);
+    real phase;
+    do begin
+      @(posedge clk_fec);
+      #2.0;
+      phase = $realtime - dsp_t0 - $floor(($realtime - dsp_t0) / dsp_period) * dsp_period;
+    end while (phase < 0.5 || dsp_period - phase < 0.5);
+    test_mode = mode;
+    scan_en = enable;
+    test_occ_sel = select;
+  endtask
+
+  // Shift with scan_clk stopped, and a capture of each domain, while the workload stream is read with
+  // dec_ready high. The dsp capture takes two samples and the fec capture two words at the decoder port.
+  task automatic test_mode_in_stream();
+    logic [1:0] selects [5] = '{2'b01, 2'b10, 2'b00, 2'b11, 2'b00};
+    real limit;
+    longint transfers_before;
+    longint held_start [2];
+    longint held_before [2];
+    longint edges_before [2];
+    longint dsp_count;
+    longint fec_count;
+    logic [15:0] value;
+    ready_mode = READY_HIGH;
+    pulse(RESET_DSP, RESET_WIDTH);
+    limit = $realtime + codeword_timeout(0);
+    while (!(word_count >= 64 && dec_valid === 1'b1) && $realtime < limit)
+      #20.0;
+    `CHECK(word_count >= 64, ("codeword 0 not in transfer before test mode (%0d words)", word_count))
+
+    held_start = occ_held;
+    set_test_pins(1'b1, 1'b0, 2'b00);
+    #400.0;
+    set_test_pins(1'b1, 1'b1, 2'b00);
+    #400.0;
+    for (int i = 0; i < 5; i++) begin
+      set_test_pins(1'b1, 1'b1, selects[i]);
+      #400.0;
+      transfers_before = transfers;
+      held_before = occ_held;
+      edges_before = '{dsp_edges, fec_edges};
+      set_test_pins(1'b1, 1'b0, selects[i]);
+      #400.0;
+      dsp_count = dsp_edges - edges_before[0] - (occ_held[0] - held_before[0]);
+      fec_count = fec_edges - edges_before[1] - (occ_held[1] - held_before[1]);
+      note($sformatf("capture %b: the model passes %0d clk_dsp and %0d clk_fec edges, %0d words taken", selects[i],
+                     dsp_count, fec_count, transfers - transfers_before));
+      if (selects[i] == 2'b10)
+        `CHECK(transfers - transfers_before == 2, ("fec capture took %0d words at the decoder port, expected 2",
+                                                   transfers - transfers_before))
+      else
+        `CHECK(transfers == transfers_before, ("capture %b took %0d words at the decoder port", selects[i],
+                                               transfers - transfers_before))
+      if (i < 4) begin
+        set_test_pins(1'b1, 1'b1, selects[i]);
+        #400.0;
+      end
+    end
+    set_test_pins(1'b0, 1'b0, 2'b00);
+    note($sformatf("test mode in mid-stream: %0d clk_dsp and %0d clk_fec edges held back", occ_held[0] - held_start[0],
+                   occ_held[1] - held_start[1]));
+
+    wait_delivered(codeword_count - 1, sample_time(sample_count) - $realtime + 60000.0);
+    check_all_delivered();
+    `CHECK(unexpected == 0 && missing == 0, ("%0d unexpected and %0d missing codewords across test mode", unexpected,
+                                             missing))
+    ring_read_check(ADDR_LOSS_COUNT, 16'h0000);
+    ring_read(ADDR_STATUS, value);
+    `CHECK(value[0] == 1'b1 && value[3:2] == 2'd2, ("STATUS reads %04h after test mode, expected LOCK", value))
   endtask
 
   // one byte offered for a number of ring cycles; returns while it is still offered
@@ -1630,10 +1752,16 @@ module hermippe_demod_tb;
             word_count))
     `CHECK(matched >= 1 && last_index >= 3, ("the codeword read under DEC_HOLD did not arrive intact"))
 
-    // rst_ring_n alone: defaults again, so DEC_HOLD is released and the queue drains in order
+    // rst_ring_n alone: the copies take the defaults while it is low, so DEC_HOLD is released before the ring
+    // node can resend anything, and the queue drains in order
     ready_mode = READY_PATTERN;
     sops_before = sops_since_mark;
-    pulse(RESET_RING, RESET_WIDTH);
+    ring_drain();
+    assert_reset(RESET_RING);
+    #(RING_HOLD_WIDTH);
+    `CHECK(sops_since_mark > sops_before, ("queued codewords still held %0.0f ns into rst_ring_n, DEC_HOLD kept in the fec copy",
+                                          RING_HOLD_WIDTH))
+    release_reset(RESET_RING, FEED_FILE);
     wait_ring_cycles(60);
     check_registers();
     `CHECK(sops_since_mark > sops_before, ("queued codewords still held after rst_ring_n cleared DEC_HOLD"))
@@ -1816,7 +1944,13 @@ module hermippe_demod_tb;
       "reset_offsets": run_reset_offsets();
       "reset_random": run_reset_random();
       "backpressure": run_backpressure();
-      "syncloss": run_syncloss();
+      // lock_miss after a full power-up: one missed marker right after VERIFY, with SYNC_LOSS 2
+      "syncloss": begin
+        run_syncloss();
+        clear_scoreboard();
+        run_stream("lock_miss", 1'b0);
+        finish_run();
+      end
       "ring": run_ring();
       "config": run_config();
       "reset_transfer": run_reset_transfer();
