@@ -20,7 +20,9 @@ SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist \
 export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
-export CORNERS = slow fast
+# Repair sees all three corners, since the typical one has the tightest limits at the SRAM pins and
+# the clock-pin slew limit is set there.
+export CORNERS = slow typ fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -60,8 +62,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# Hold repair aims 50 ps past zero, since a margin of 30 ps was seen to vanish at sign-off on this kit.
-export HOLD_SLACK_MARGIN = 0.05
+# Hold repair aims 100 ps past zero after the tree and after global routing, which the routed
+# database's extraction needed (a margin of 30 ps was seen to vanish at sign-off on this kit). Design
+# repair keeps a fifth below each slew and capacitance limit, since routed nets run longer than their
+# placement and global-route estimates.
+export HOLD_SLACK_MARGIN = 0.1
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take at most eight sinks.

@@ -19,6 +19,7 @@ foreach {corner cells sram} {slow slow_1p08V_125C slow_1p08V_125C typ typ_1p20V_
 read_db $::env(ECO_ODB)
 source $platform/setRC.tcl
 set block [ord::get_db_block]
+source $project/flow/long_nets.tcl
 
 set ::env(DEMOD_CONSTRAINTS) $project/flow/constraints
 set ::clock_tree_built 1
@@ -57,11 +58,10 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # long routed nets
-# repair_design sees only estimated wires, and a few routed nets run far longer than their estimate.
+# The flow's repair sees only estimated wires, and a routed net can run longer than its estimate.
 # Each net whose extracted slew or load breaks a limit (the cells' tightened here by a tenth, which
-# SDC cannot do for a macro's pins) gets a strong
-# buffer at its driver, so the driver sees a short stub and the buffer drives the route. An SRAM
-# output gets a small one, since its own limit is the load of the stub.
+# SDC cannot do for a macro's pins), and each SRAM net that the flow left long, gets a buffer at its
+# driver.
 set_max_transition 2.25 [current_design]
 set_max_capacitance 0.27 [current_design]
 sta::redirect_string_begin
@@ -76,53 +76,21 @@ foreach line [split $violators \n] {
   if {[$net getSigType] ne "SIGNAL" || [$net getName] in $long_nets} continue
   lappend long_nets [$net getName]
 }
-# SRAM pins have the tightest limits (0.595 ns of input slew slow, 0.476 ns typical, 64 fF on an
-# output), which the extraction at sign-off reads about a tenth worse than the flow's, so any SRAM net
-# whose driver and load stand more than 150 um apart (100 um for an output) is counted as long too.
-foreach sram [$block getInsts] {
-  if {![[$sram getMaster] isBlock]} continue
-  foreach iterm [$sram getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] in $long_nets} continue
-    if {[string match *_CLK [[$iterm getMTerm] getName]]} continue
-    set reach [expr {[$iterm isOutputSignal] ? 100 : 150}]
-    foreach other [$net getITerms] {
-      if {$other eq $iterm || [$other isOutputSignal] == [$iterm isOutputSignal]} continue
-      if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} continue
-      set pin [$iterm getBBox]
-      set source [$other getBBox]
-      set distance [expr {abs(([$pin xMin] + [$pin xMax] - [$source xMin] - [$source xMax]) / 2.0)
-                          + abs(([$pin yMin] + [$pin yMax] - [$source yMin] - [$source yMax]) / 2.0)}]
-      if {$distance > $reach * [$block getDbUnitsPerMicron] && [$net getName] ni $long_nets} { lappend long_nets [$net getName] }
-    }
-  }
+set slew_nets [llength $long_nets]
+foreach name [long_sram_nets] {
+  if {$name ni $long_nets} { lappend long_nets $name }
 }
-
-set driven 0
-foreach name $long_nets {
-  set net [$block findNet $name]
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
-  }
-  if {$driver eq "" || [llength [$net getBTerms]] || ![llength $loads]} continue
-  set box [$driver getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-  set master [expr {[[[$driver getInst] getMaster] isBlock] ? "sg13g2_buf_2" : "sg13g2_buf_8"}]
-  insert_buffer -buffer_cell $master -net $name -load_pins $loads -location [list $x $y] \
-    -buffer_name eco_drive_$driven -net_name eco_drive_net_$driven
-  incr driven
-}
+puts "eco: $slew_nets nets over the tightened limits, [expr {[llength $long_nets] - $slew_nets}] more long SRAM nets"
+set driven [drive_at_driver $long_nets eco_drive]
 puts "eco: $driven long nets given a buffer at their driver"
 
 # clock pins behind the leaf balance
 # A balance buffer that drives registers spread over a few hundred um gave 155 ps of clock slew at the
-# typical corner (limit 150), so each one that drives sinks becomes the largest size.
+# typical corner (limit 150), so each one that drives sinks must be the largest size. The flow
+# inserts them at that size, so this finds only those that the tree step left smaller.
 set upsized 0
 foreach inst [$block getInsts] {
-  if {![string match clk_balance_* [$inst getName]]} continue
+  if {![string match clk_balance_* [$inst getName]] || [[$inst getMaster] getName] eq "sg13g2_buf_8"} continue
   foreach iterm [[[$inst findITerm X] getNet] getITerms] {
     if {[[$iterm getMTerm] getName] in {CLK A_CLK B_CLK}} {
       replace_cell [get_cells [$inst getName]] sg13g2_buf_8

@@ -73,8 +73,10 @@ foreach sram [$block getInsts] {
 # whose earliest is more than the window ahead of its domain's latest get one more buffer in front of
 # them, as long as their own latest stays behind the domain's. Only the sinks move, since a net can
 # also feed buffers further down. A few rounds of this bring the spread within the window.
+# Each new buffer drives registers that can stand a few hundred um apart, and a small one gave up to
+# 155 ps of clock slew at the typical corner once routed (limit 150), so each is the largest size.
 set balance_window 0.40
-set balance_master sg13g2_buf_2
+set balance_master sg13g2_buf_8
 # The port budgets count from the mean clock arrival, which exists only once the tree is built, so the
 # SDC is read again here, once, since a second reading cannot replace them. The balance runs with
 # the test controls held at func, and they are freed again for the repair.
@@ -141,8 +143,16 @@ puts "leaf balance: $padded buffers"
 detailed_placement
 
 # repair after the tree, which the stock tree step skips
+# Design repair runs again here against every corner's limits, with the margins that the extracted
+# routes need, and long SRAM nets get a buffer at their driver first.
+source [file join [file dirname [info script]] long_nets.tcl]
 unset_case_analysis [get_ports {test_mode scan_en}]
+puts "post_cts: [drive_at_driver [long_sram_nets] sram_drive] SRAM nets given a buffer at their driver"
 estimate_parasitics -placement
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
