@@ -438,6 +438,71 @@ holds a value that is rewritten one slot later, before the next window
 boundary copies it. In ``capture`` only two pulses run, so no shadow load
 follows an operand load within a pattern, and the exception holds there too.
 
+Timing exceptions
+-----------------
+
+The constraints are written once (``flow/constraints/demod.sdc``) and read in
+three modes, ``func``, ``shift`` and ``capture``, each by its own file. The
+table lists every exception of those modes and the timing endpoints that it
+covers on the final layout (``eco/6_final.odb`` of ``full-3`` after ECO round
+3, judged in run ``signoff-5``) with
+the sign-off parasitics at the slow corner, as reported by
+``scripts/report_exceptions.tcl``. A path exception covers the endpoints that
+a path matching its ``-from`` and ``-to`` reaches. A case analysis or a
+disabled arc covers the endpoints whose worst setup or hold slack changes
+when it alone is undone, together with the endpoints reached from the pin it
+holds. An endpoint is a pin with a check, so a scan flop counts up to four
+times (``D``, ``SCD``, ``SCE`` and ``RESET_B``). Every bound and false path
+pairs a ``set_max_delay`` with a ``set_false_path -hold`` on the same paths,
+and the two cover the same endpoints.
+
+================================= ========= ========= ========= ====================================================================
+exception                         func      shift     capture   reason
+================================= ========= ========= ========= ====================================================================
+case ``test_mode``                3,316     6,965     3,316     Sets the mode (see `Clock controllers and test modes`_). It
+                                                                reaches every reset pin through the reset bypass, and each
+                                                                controller.
+case ``scan_en``                  3,407     7,592     7,048     Sets the mode together with ``test_mode``. It reaches the scan
+                                                                enable of every scan flop, and each controller.
+disabled arc ``A0`` to ``X`` of   n/a       0         n/a       The functional clocks must not reach the trees in ``shift``. The
+each controller's clock mux                                     timer already cuts the arc from the constant select, so it covers
+                                                                no endpoint beyond the case analysis.
+bound 40 ns from the data inputs  n/a       227       n/a       The tester holds the data pins while it shifts. 223 scan flop
+                                                                inputs and 4 antenna diodes on the port nets.
+bound 40 ns to the data outputs   n/a       43        n/a       As above, for the 43 output ports.
+bound on each crossing, the       112       0         100       Every endpoint is a synchronizer, a held-bus copy or a partner
+faster clock's period (six pairs)                               reset synchronizer (see `Crossings`_ and `Resets`_). In ``shift``
+                                                                the functional clocks reach only the controllers.
+bound from ``rst_dsp_n``,         14, 14,   2,739,    2,739,    In ``func`` the pins reach their reset synchronizer and their
+``rst_fec_n``, ``rst_ring_n``     14        382, 161  382, 161  controller. The test modes bypass the synchronizers, so each pin
+(7.518, 10 and 40 ns)                                           reaches every ``RESET_B`` of its domain and the partner
+                                                                synchronizers of the other domains.
+bound 7.518 ns from               9         9         9         Six first synchronizer flops, two in each controller, and 3
+``test_occ_sel``                                                antenna diodes on the port nets.
+multicycle setup 3, hold 2 from   80        n/a       80        The update schedule (see `Multicycle path`_). It ends at the data
+the operand register to the                                     pins of the 80 shadow weight flops.
+shadow weights
+================================= ========= ========= ========= ====================================================================
+
+The multicycle path first named the shadow weight flops as cells, which also
+took in the two scan inputs that a chain feeds from an operand register, 82
+endpoints in ``func`` and in ``capture``. The scan hop is not part of the
+update path, so the exception names the data pins and covers 80. With it the
+final layout still meets timing in every mode (own OpenSTA run with the
+sign-off parasitics, not the sign-off itself):
+
+======= ============ ============ ============ ============
+mode    setup slow   hold slow    setup fast   hold fast
+======= ============ ============ ============ ============
+func    +0.319       +0.231       +3.030       +0.064
+shift   +2.448       +0.231       +5.691       +0.066
+capture +0.319       +0.231       +3.030       +0.064
+======= ============ ============ ============ ============
+
+The proof of the multicycle path is given above. ``weight_update`` carries
+the assertions ``operand_loads_at_phase_0``, ``operand_holds_before_shadow``
+and ``shadow_loads_in_own_slot``, which check the schedule in simulation.
+
 Known hazard of the symbol phase
 --------------------------------
 

@@ -160,9 +160,11 @@ set_max_delay 7.518 -ignore_clock_latency -from [get_ports {test_occ_sel[*]}]
 set_false_path -hold -from [get_ports {test_occ_sel[*]}]
 
 # estimator update registers
+# The shadow weights are taken by their data pins only. A scan chain runs from an operand register
+# into a shadow weight's scan input, and that hop is not part of the update path.
 set weight_update u_dsp/u_estimator/u_weight_update
 set estimator_operand [get_cells $weight_update/op_*]
-set estimator_shadow [get_cells $weight_update/g_shadow*weight*]
+set estimator_shadow [get_pins $weight_update/g_shadow*weight*/D]
 
 # estimator weight update
 # The operand register loads only at phase 0 of the 4-bit update counter and shadow weight u[3:2]
