@@ -15,7 +15,7 @@ SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) $(FLOW_CONFIG) $(sort $(wildcard flo
 FLOORPLAN_INPUTS = $(addprefix flow/,size_core.tcl scan_replace.tcl macro_place.tcl pins.tcl \
 	pdn.tcl make_tracks.tcl fastroute.tcl)
 PLACE_INPUTS = flow/pins.tcl flow/scan_stitch.tcl flow/clock_domains.tcl flow/connect_supplies.tcl
-CTS_INPUTS = flow/clock_prep.tcl flow/post_cts.tcl flow/clock_domains.tcl
+CTS_INPUTS = flow/clock_prep.tcl flow/post_cts.tcl flow/clock_domains.tcl flow/long_nets.tcl
 GRT_INPUTS = flow/antennas.tcl
 
 # run command $(2) unless the hash of files $(1) and earlier stamp $(3) equals stamp $(4)
@@ -29,8 +29,8 @@ define staged
 	fi
 endef
 
-.PHONY: all synth floorplan place cts grt route final eco views ci-place early signoff check-floorplan \
-	check-flow check-clocks clean-flow
+.PHONY: all synth floorplan place cts grt route final eco test-view views final-sims ci-place early signoff \
+	check-floorplan check-flow check-clocks clean-flow
 all: place
 
 synth:
@@ -57,7 +57,7 @@ final: route
 # timing ECO on the routed database, written as a flow variant of its own and reported and
 # streamed by the stock final steps
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/hermippe_demod/eco
-ECO_INPUTS = flow/eco.tcl $(sort $(wildcard flow/constraints/*.sdc))
+ECO_INPUTS = flow/eco.tcl flow/long_nets.tcl flow/clock_domains.tcl $(sort $(wildcard flow/constraints/*.sdc))
 eco: final
 	$(call staged,$(ECO_INPUTS),mkdir -p $(ECO_RESULTS) $(WORK_HOME)/logs/ihp-sg13g2/hermippe_demod/eco \
 		&& rm -f $(ECO_RESULTS)/6_1_fill.odb \
@@ -66,16 +66,54 @@ eco: final
 		&& test -f $(ECO_RESULTS)/6_1_fill.odb \
 		&& $(ORFS) FLOW_VARIANT=eco do-6_report do-gds,$(STAMPS)/final.stamp,$(STAMPS)/eco.stamp)
 
-# hand-off views
+# hand-off views of the final layout: LEF, GDS, netlist, the test view, the sign-off extraction of
+# each corner, and for each corner the stand-alone SDC of every mode (read back and checked) and the
+# max and min Liberty views of func and shift (compared with flat timing); the SPEF comes from the
+# sign-off run. For each mode the late session runs first, since the min view starts from its file.
 VIEWS = build/views
-views: eco
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+PARASITICS ?= build/signoff_full/parasitics
+test-view: eco
 	mkdir -p $(VIEWS)
-	for view in lef slow fast; do \
-		VIEW=$$view VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_SPEF=$(ECO_RESULTS)/6_final.spef VIEW_DIR=$(VIEWS) \
-			openroad -no_init -exit scripts/write_views.tcl || exit 1; \
-	done
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(VIEWS)/
-	cp flow/constraints/*.sdc $(VIEWS)/
+	TEST_VIEW_ODB=$(ECO_RESULTS)/6_final.odb TEST_VIEW_DIR=$(VIEWS) openroad -no_init -threads 4 -exit scripts/write_test_view.tcl
+
+views: eco test-view
+	rm -rf $(VIEWS)/spef $(VIEWS)/logs $(VIEWS)/lib $(VIEWS)/sdc $(VIEWS)/work && mkdir -p $(VIEWS)/spef $(VIEWS)/logs
+	VIEW=lef VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_DIR=$(VIEWS) openroad -no_init -threads 4 -exit scripts/write_views.tcl
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/hermippe_demod.gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/hermippe_demod.v
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+		test -f $(PARASITICS)/$$corner.spef || { echo "views: $(PARASITICS)/$$corner.spef missing"; exit 1; }; \
+		cp $(PARASITICS)/$$corner.spef $(VIEWS)/spef/; \
+		for mode in func shift capture; do \
+			log=$(VIEWS)/logs/$${mode}_$$corner; \
+			export HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(VIEWS) \
+				HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_SPEF=$(VIEWS)/spef/$$corner.spef; \
+			openroad -no_init -threads 4 -exit scripts/write_handoff_sdc.tcl > $$log.handoff.log 2>&1 || { tail -3 $$log.handoff.log; exit 1; }; \
+			openroad -no_init -threads 4 -exit scripts/read_handoff_sdc.tcl > $$log.readback.log 2>&1 || status=1; \
+			HANDOFF_NETLIST=$(ECO_RESULTS)/6_final.v sta -no_init -exit scripts/read_handoff_sdc.tcl \
+				> $$log.bare.log 2>&1 || status=1; \
+			grep -h "readback: PASS\|readback: FAIL [0-9]" $$log.readback.log $$log.bare.log || status=1; \
+		done; \
+		for mode in func shift; do \
+			for side in late early; do \
+				log=$(VIEWS)/logs/view_$${mode}_$${side}_$$corner.log; \
+				VIEW=$$corner VIEW_MODE=$$mode VIEW_SIDE=$$side VIEW_DIR=$(VIEWS) VIEW_ODB=$(ECO_RESULTS)/6_final.odb \
+					VIEW_SPEF=$(VIEWS)/spef/$$corner.spef openroad -no_init -threads 4 -exit scripts/write_views.tcl \
+					> $$log 2>&1 || { tail -3 $$log; exit 1; }; \
+			done; \
+		done; \
+		for pair in func:func func:capture shift:shift; do \
+			log=$(VIEWS)/logs/compare_$${pair%:*}_$${pair#*:}_$$corner; \
+			export VIEW=$$corner VIEW_MODE=$${pair%:*} COMPARE_MODE=$${pair#*:} VIEW_DIR=$(VIEWS); \
+			COMPARE_ODB=$(ECO_RESULTS)/6_final.odb COMPARE_SPEF=$(VIEWS)/spef/$$corner.spef \
+				openroad -no_init -threads 4 -exit scripts/compare_views.tcl > $$log.flat.log 2>&1 || { tail -3 $$log.flat.log; exit 1; }; \
+			sta -no_init -exit scripts/compare_views.tcl > $$log.log 2>&1 || status=1; \
+			grep -h "compare: PASS\|compare: FAIL [0-9]" $$log.log || status=1; \
+		done; \
+	done; \
+	exit $$status
 
 # continuous integration: synthesis through placement and the placed database's checks
 ci-place: place check-flow check-floorplan
@@ -94,16 +132,31 @@ check-clocks: eco
 	done; \
 	exit $$status
 
-# full sign-off from a clean build; the own checks run even when the command fails
-# (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+# own simulations of the final layout
+final-sims: test-view
+	status=0; \
+	bash scripts/run_scan_sim.sh --odb $(ECO_RESULTS)/6_final.odb --stil $(VIEWS)/hermippe_demod.stil || status=1; \
+	bash scripts/run_fourstate_sim.sh $(RESULTS)/1_2_yosys.v || status=1; \
+	bash scripts/run_fourstate_sim.sh $(ECO_RESULTS)/6_final.odb || status=1; \
+	bash scripts/run_controller_sim.sh || status=1; \
+	exit $$status
+
+# full sign-off from a clean build: the command, and the own checks and views on the final layout,
+# which run even when the command fails (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean-flow
+	rm -rf $(VIEWS) build/owncheck build/signoff_full
 	$(MAKE) eco
 	status=0; \
-	signoff run signoff/demod.toml $(SIGNOFF_FLAGS) --out build/signoff_full || status=1; \
-	$(MAKE) check-floorplan || status=1; \
-	$(MAKE) check-clocks || status=1; \
+	signoff run signoff/demod.toml $(SIGNOFF_FLAGS) --out build/signoff_full > build/signoff_full.log 2>&1 & \
+	command=$$!; \
+	for check in check-floorplan check-clocks final-sims; do \
+		$(MAKE) $$check || { status=1; echo "signoff: $$check failed"; }; \
+	done; \
+	wait $$command || { status=1; echo "signoff: the sign-off command failed"; }; \
+	tail -40 build/signoff_full.log; \
+	$(MAKE) views || { status=1; echo "signoff: views failed"; }; \
 	exit $$status
 
 check-floorplan: place

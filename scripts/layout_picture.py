@@ -1,11 +1,40 @@
-# Small picture of a layout for the records.
-# klayout -zz -rd gds=FILE -rd png=FILE [-rd lyp=FILE] -r scripts/layout_picture.py
+# Small picture of a layout for the records: placement (active area), Metal2 and Metal3 routing and
+# the SRAMs, with the supply grid left out.
+# klayout -zz -rd gds=FILE -rd png=FILE -r scripts/layout_picture.py
 import pya
 
+layout = pya.Layout()
+layout.read(gds)
+top = layout.top_cell()
+
+# SRAM outlines on a layer of their own
+sram_layer = layout.layer(pya.LayerInfo(1000, 0, "sram"))
+for instance in top.each_inst():
+    if instance.cell.name.startswith("RM_IHPSG13"):
+        top.shapes(sram_layer).insert(instance.bbox())
+
 view = pya.LayoutView()
-view.load_layout(gds, 0)
-if "lyp" in globals() and lyp:
-    view.load_layer_props(lyp)
+index = view.create_layout(True)
+view.active_cellview().layout().assign(layout)
+view.active_cellview().cell = view.active_cellview().layout().top_cell()
+view.clear_layers()
+
+# drawn in this order, the last on top
+shown = [
+    ((1, 0), 0xd0d0d0, 0, "placement"),
+    ((10, 0), 0x5080e0, 3, "Metal2"),
+    ((30, 0), 0xe06060, 3, "Metal3"),
+    ((1000, 0), 0xf0c000, 0, "SRAM"),
+]
+for (number, datatype), colour, dither, name in shown:
+    node = pya.LayerPropertiesNode()
+    node.source = f"{number}/{datatype}@1"
+    node.fill_color = colour
+    node.frame_color = colour
+    node.dither_pattern = dither
+    node.name = name
+    view.insert_layer(view.end_layers(), node)
+
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")

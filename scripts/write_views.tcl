@@ -1,28 +1,130 @@
-# Hand-off views of the final layout: the LEF, or the Liberty of one corner.
-# openroad -exit scripts/write_views.tcl with VIEW_ODB, VIEW_SPEF, VIEW_DIR and VIEW (lef, slow or fast).
-# Each Liberty view is written in a session of its own with one corner loaded, since with both loaded
-# the fast view takes the slow corner's clock-to-output.
-set project [file dirname [file dirname [file normalize [info script]]]]
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set corner_files {
-  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
-  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
-}
+source [file dirname [info script]]/views_common.tcl
+set view_dir $::env(VIEW_DIR)
 
-read_db $::env(VIEW_ODB)
 if {$::env(VIEW) eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/hermippe_demod.lef
+  read_db $::env(VIEW_ODB)
+  write_abstract_lef -bloat_occupied_layers $view_dir/hermippe_demod.lef
   exit
 }
 
-lassign [dict get $corner_files $::env(VIEW)] cells macros
-read_liberty $platform/lib/$cells.lib
-foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
-  read_liberty $sram_lib/${macro}_$macros.lib
+# One corner is loaded in each session, since with several the fast view takes the slow corner's
+# clock-to-output. The view's constraints have no driving cell, no load and no derate.
+set corner $::env(VIEW)
+set mode $::env(VIEW_MODE)
+set side $::env(VIEW_SIDE)
+set library hermippe_demod_${mode}_$corner
+set work_dir $view_dir/work
+file mkdir $view_dir/lib $work_dir
+
+# on-chip variation
+# write_timing_model ignores set_timing_derate, so the SDC's derates are carried by the delay
+# calculation instead. Every instance gets the early cell derate as its process for the min
+# analysis and the late one for the max analysis, which the Liberty copies below turn into the
+# same factor on cell_rise and cell_fall. The extraction is read with its resistance unit scaled by
+# the net derates. The max view is written so. The min view takes its outputs from a session in
+# which both analyses are early, since write_timing_model writes the max arrival at an output only.
+set derates {}
+set in [open $view_dir/sdc/$library.sdc]
+foreach line [split [read $in] \n] {
+  if {[regexp {^set_timing_derate -(early|late) -(cell_delay|net_delay) ([\d.]+)$} $line -> edge kind factor]} {
+    dict set derates $kind,$edge $factor
+  }
 }
-set ::env(DEMOD_CONSTRAINTS) $project/flow/constraints
-set ::clock_tree_built 1
-read_sdc $project/flow/constraints/func.sdc
-read_spef $::env(VIEW_SPEF)
-write_timing_model -library_name hermippe_demod_$::env(VIEW) $::env(VIEW_DIR)/hermippe_demod_$::env(VIEW).lib
+close $in
+foreach key {cell_delay,early cell_delay,late net_delay,early net_delay,late} {
+  if {![dict exists $derates $key]} { error "the hand-off SDC sets no $key derate" }
+}
+set cell_factors [list [dict get $derates cell_delay,early] [dict get $derates cell_delay,late]]
+set net_factors [list [dict get $derates net_delay,early] [dict get $derates net_delay,late]]
+if {$side eq "early"} {
+  lset cell_factors 1 [lindex $cell_factors 0]
+  lset net_factors 1 [lindex $net_factors 0]
+}
+
+# Liberty copies with a process k-factor on cell delays only, so that slews and timing checks stay
+# nominal as they do under set_timing_derate -cell_delay
+set liberty_dir $work_dir/liberty_$corner
+file mkdir $liberty_dir
+foreach file [corner_libraries $corner] {
+  set in [open $file]
+  set text [read $in]
+  close $in
+  if {[regexp {k_process_cell_(rise|fall)} $text]} { error "$file has its own process factors" }
+  if {![regsub {(\n[ \t]*nom_process[ \t]*:[ \t]*1(\.0*)?[ \t]*;)} $text "\\1\n  k_process_cell_rise : 1.0;\n  k_process_cell_fall : 1.0;" text]} {
+    error "$file has no nominal process of 1"
+  }
+  set copy $liberty_dir/[file tail $file]
+  set out [open $copy.[pid] w]
+  puts -nonewline $out $text
+  close $out
+  file rename -force $copy.[pid] $copy
+  read_liberty $copy
+}
+
+read_final_db $::env(VIEW_ODB)
+
+foreach analysis {min max} factor $net_factors {
+  set in [open $::env(VIEW_SPEF)]
+  set text [read $in]
+  close $in
+  if {![regexp {\n\*R_UNIT ([\d.eE+-]+) } $text -> unit]} { error "no R_UNIT in $::env(VIEW_SPEF)" }
+  regsub {\n\*R_UNIT [\d.eE+-]+ } $text "\n*R_UNIT [expr {$unit * $factor}] " text
+  set scaled $work_dir/${library}_${side}_$analysis.[pid].spef
+  set out [open $scaled w]
+  puts -nonewline $out $text
+  close $out
+  unset text
+  read_corner_spef $scaled -$analysis
+  file delete $scaled
+}
+
+read_sdc $work_dir/${library}_model.sdc
+set instances [get_cells -hierarchical *]
+foreach analysis {min max} factor $cell_factors {
+  set_pvt -$analysis -process $factor $instances
+}
+puts "views: $side session, cell factors $cell_factors, net factors $net_factors, [llength $instances] instances"
+
+if {$side eq "late"} {
+  write_timing_model -library_name ${library}_max -cell_name hermippe_demod $view_dir/lib/${library}_max.lib
+  exit
+}
+write_timing_model -library_name ${library}_early -cell_name hermippe_demod $work_dir/${library}_early.lib
+
+# min view
+# The max view with the early session's output pins, each group found by counting its braces
+proc pin_groups {text} {
+  set groups {}
+  foreach {match name} [regexp -all -indices -inline {pin\("([^"]+)"\)\s*\{} $text] {
+    set position [expr {[lindex $match 1] + 1}]
+    set depth 1
+    while {$depth} {
+      if {![regexp -start $position -indices {[{}]} $text brace]} { error "unbalanced pin group" }
+      set position [expr {[lindex $brace 0] + 1}]
+      incr depth [expr {[string index $text [lindex $brace 0]] eq "\{" ? 1 : -1}]
+    }
+    dict set groups [string range $text {*}$name] [list [lindex $match 0] [expr {$position - 1}]]
+  }
+  return $groups
+}
+
+foreach kind {max early} {
+  set in [open [expr {$kind eq "max" ? "$view_dir/lib/${library}_max.lib" : "$work_dir/${library}_early.lib"}]]
+  set texts($kind) [read $in]
+  close $in
+  set groups($kind) [pin_groups $texts($kind)]
+}
+if {[lsort [dict keys $groups(max)]] ne [lsort [dict keys $groups(early)]]} { error "the max and early views have different pins" }
+set text $texts(max)
+set replaced 0
+foreach entry [lsort -integer -decreasing -index 0 [lmap {pin range} $groups(max) { concat $range [list $pin] }]] {
+  lassign $entry start end pin
+  if {![regexp {direction : output;} [string range $text $start $end]]} continue
+  set text [string replace $text $start $end [string range $texts(early) {*}[dict get $groups(early) $pin]]]
+  incr replaced
+}
+if {![regsub "library \\(${library}_max\\)" $text "library (${library}_min)" text]} { error "no library name in the max view" }
+set out [open $view_dir/lib/${library}_min.lib w]
+puts -nonewline $out $text
+close $out
+puts "views: $view_dir/lib/${library}_min.lib takes $replaced output pins from the early session"
