@@ -222,7 +222,7 @@ Delayed wrappers
 The cells have zero delay, so a flop whose clock passes more buffers and
 clock gates than another sees the same edge later in the time step and can
 take data launched on it. The script therefore renames every sequential cell
-in a copy of the netlist to a wrapper in ``tests/fourstate/owncheck_cells.v``.
+in a copy of the netlist to a wrapper in ``tests/owncheck_cells.v``.
 The wrappers of the flops and latches delay ``Q`` and ``Q_N`` by 0.1 ns. The
 wrappers of the clock gates delay ``GATE`` and ``SCE`` by 0.1 ns and leave
 ``GCLK`` undelayed, because a later gated clock would let its flops take data
@@ -437,7 +437,7 @@ each chain in order are listed in ``build/owncheck/scan/chain_flops.txt``.
 
 The netlist is simulated with the kit's cell and SRAM models
 (``-DFUNCTIONAL``) in ``tests/scan/scan_tb.sv``. Every flop is renamed in a
-copy of the netlist to a wrapper in ``tests/scan/owncheck_flops.v`` that
+copy of the netlist to a wrapper in ``tests/owncheck_cells.v`` that
 delays ``Q`` and ``Q_N`` by 0.1 ns, for the reason given for the four-state
 simulation. Without the wrappers the run on ``4_cts.odb`` failed on every
 chain, with ``scan_out`` repeating the data 3 to 42 shifts early (delay 325

@@ -75,7 +75,7 @@ if [ -z "$sequential" ]; then
   echo "no sequential cells found in the kit model"
   exit 1
 fi
-wrapped=$(grep -oE '^module owncheck_\w+' tests/fourstate/owncheck_cells.v | sed 's/^module owncheck_/sg13g2_/' | sort -u)
+wrapped=$(grep -oE '^module owncheck_\w+' tests/owncheck_cells.v | sed 's/^module owncheck_/sg13g2_/' | sort -u)
 used=$(grep -oE '^\s+sg13g2_\w+' $netlist | awk '{print $1}' | sort -u)
 others=$(comm -12 <(echo "$used") <(echo "$sequential") | comm -23 - <(echo "$wrapped"))
 if [ -n "$others" ]; then
@@ -90,7 +90,7 @@ done
 
 iverilog -g2012 -DFUNCTIONAL -o $out/fourstate.vvp \
   tests/fourstate/fourstate_tb.sv \
-  tests/fourstate/owncheck_cells.v \
+  tests/owncheck_cells.v \
   $out/netlist_sim.v \
   $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $kit/sg13g2_stdcell/verilog/sg13g2_udp.v \

@@ -91,7 +91,7 @@ python3 tests/scan/read_stil.py "$stil" $out/netlist_sim.v $out
 
 iverilog -g2012 -DFUNCTIONAL -I $out -o $out/scan.vvp \
   tests/scan/scan_tb.sv \
-  tests/scan/owncheck_flops.v \
+  tests/owncheck_cells.v \
   $out/netlist_sim.v \
   $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $kit/sg13g2_stdcell/verilog/sg13g2_udp.v \
