@@ -57,11 +57,12 @@ final: route
 # timing ECO on the routed database, written as a flow variant of its own and reported and
 # streamed by the stock final steps
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/hermippe_demod/eco
-ECO_INPUTS = flow/eco.tcl flow/long_nets.tcl flow/clock_domains.tcl $(sort $(wildcard flow/constraints/*.sdc))
+HOLD_SLACK_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' $(FLOW_CONFIG))
+ECO_INPUTS = flow/eco.tcl flow/long_nets.tcl flow/clock_domains.tcl $(FLOW_CONFIG) $(sort $(wildcard flow/constraints/*.sdc))
 eco: final
 	$(call staged,$(ECO_INPUTS),mkdir -p $(ECO_RESULTS) $(WORK_HOME)/logs/ihp-sg13g2/hermippe_demod/eco \
 		&& rm -f $(ECO_RESULTS)/6_1_fill.odb \
-		&& ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef ECO_OUT_DIR=$(ECO_RESULTS) NUM_CORES=$(NUM_CORES) \
+		&& ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef ECO_OUT_DIR=$(ECO_RESULTS) NUM_CORES=$(NUM_CORES) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
 		openroad -no_init -exit flow/eco.tcl 2>&1 | tee $(WORK_HOME)/logs/ihp-sg13g2/hermippe_demod/eco/6_0_eco.log \
 		&& test -f $(ECO_RESULTS)/6_1_fill.odb \
 		&& $(ORFS) FLOW_VARIANT=eco do-6_report do-gds,$(STAMPS)/final.stamp,$(STAMPS)/eco.stamp)

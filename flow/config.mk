@@ -62,11 +62,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# Hold repair aims 100 ps past zero after the tree and after global routing, which the routed
-# database's extraction needed (a margin of 30 ps was seen to vanish at sign-off on this kit). Design
-# repair keeps a fifth below each slew and capacitance limit, since routed nets run longer than their
-# placement and global-route estimates.
-export HOLD_SLACK_MARGIN = 0.1
+# Hold repair aims 140 ps past zero after the tree, after global routing and in the ECO. Sign-off
+# reads hold up to 50 ps lower than the flow (fast corner at minimum RC, port references), and the
+# routed database lost another 30 ps against global routing. Design repair keeps a fifth below each
+# slew and capacitance limit, since routed nets run longer than their placement and global-route
+# estimates.
+export HOLD_SLACK_MARGIN = 0.14
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 

@@ -59,11 +59,12 @@ report_worst_slack -min -digits 3
 
 # long routed nets
 # The flow's repair sees only estimated wires, and a routed net can run longer than its estimate.
-# Each net whose extracted slew or load breaks a limit (the cells' tightened here by a tenth, which
-# SDC cannot do for a macro's pins), and each SRAM net that the flow left long, gets a buffer at its
-# driver.
-set_max_transition 2.25 [current_design]
-set_max_capacitance 0.27 [current_design]
+# Each net whose extracted slew or load breaks a limit, and each SRAM net that the flow left long,
+# gets a buffer at its driver. Sign-off reads the slow corner at 1.12 times the extracted capacitance,
+# so the cells' limits are tightened here by a sixth (SDC cannot do that for a macro's pins): at a
+# tenth, a 476 um net read 320 fF at sign-off against its 300 fF limit.
+set_max_transition 2.1 [current_design]
+set_max_capacitance 0.25 [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set violators [sta::redirect_string_end]
@@ -101,11 +102,11 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $upsized balance buffers upsized"
 
-# Hold is repaired to 0.1 ns, since the nets that feed the new buffers keep the parasitics of their
-# old, longer routes until they are routed again, which makes their arrivals look late.
+# Hold is repaired to the flow's margin. Sign-off reads an input port's hold up to 0.05 ns lower than
+# this session (its fast corner at 0.88 times the capacitance), so 0.1 ns had left +0.050 there.
 repair_design
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # only new and resized cells move
 set held {}
