@@ -77,6 +77,42 @@ foreach sram [$block getInsts] {
 # 155 ps of clock slew at the typical corner once routed (limit 150), so each is the largest size.
 set balance_window 0.40
 set balance_master sg13g2_buf_8
+
+# A few leaf nets reach sinks up to a millimetre apart (reset synchronizers, ring handshakes), and
+# one buffer at the driver left 151 ps of clock slew at the far end. Sinks more than the reach from
+# each other get a buffer each, placed among them.
+set balance_reach 150
+proc centre_of_box {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc sink_groups {places reach} {
+  set groups {}
+  foreach place $places {
+    lassign $place name x y
+    set index -1
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] seed_x seed_y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+        set index $i
+        break
+      }
+    }
+    if {$index < 0} {
+      lappend groups [list $x $y {} 0 0]
+      set index end
+    }
+    lassign [lindex $groups $index] seed_x seed_y names sum_x sum_y
+    lset groups $index [list $seed_x $seed_y [linsert $names end $name] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+  }
+  set result {}
+  foreach group $groups {
+    lassign $group seed_x seed_y names sum_x sum_y
+    set count [llength $names]
+    lappend result [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $names]
+  }
+  return $result
+}
 # The port budgets count from the mean clock arrival, which exists only once the tree is built, so the
 # SDC is read again here, once, since a second reading cannot replace them. The balance runs with
 # the test controls held at func, and they are freed again for the repair.
@@ -117,8 +153,9 @@ for {set round 0} {$round < 12} {incr round} {
       if {![string is double -strict $arrival]} continue
       set latest [expr {max($latest, $arrival)}]
       set net [[$iterm getNet] getName]
+      lassign [centre_of_box [$iterm getBBox]] pin_x pin_y
       dict lappend arrivals $net $arrival
-      dict lappend pins $net $name
+      dict lappend pins $net [list $name $pin_x $pin_y]
     }
     set earliest $latest
     dict for {net times} $arrivals {
@@ -128,12 +165,16 @@ for {set round 0} {$round < 12} {incr round} {
       if {$low >= $latest - $balance_window || $high > $latest - 0.15} continue
       set driver [net_driver [$block findNet $net]]
       if {$driver eq "" || [string match occ_* [$driver getName]] || [string match *_trunk_* [$driver getName]]} continue
-      lassign [centre_of $driver] x y
-      insert_buffer -buffer_cell $balance_master -net $net -load_pins [dict get $pins $net] \
-        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-        -buffer_name clk_balance_${domain}_$padded -net_name clk_balance_net_${domain}_$padded
-      incr inserted
-      incr padded
+      set groups [sink_groups [dict get $pins $net] [expr {$balance_reach * $dbu}]]
+      foreach group $groups {
+        lassign $group x y names
+        if {[llength $groups] == 1} { lassign [centre_of $driver] x y }
+        insert_buffer -buffer_cell $balance_master -net $net -load_pins $names \
+          -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+          -buffer_name clk_balance_${domain}_$padded -net_name clk_balance_net_${domain}_$padded
+        incr inserted
+        incr padded
+      }
     }
     puts [format "leaf balance round %d %s: latest %.3f ns, spread %.3f ns" $round $domain $latest [expr {$latest - $earliest}]]
   }
