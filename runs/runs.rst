@@ -7,7 +7,10 @@ Area is the standard cells' area without fill (the SRAMs add 670,405 um2).
 Records: place_product_stage.rst and scan_chains.rst (place-5, place-6),
 clock_tree.rst (cts-1), route.rst (grt-1, route-1), signoff_base.rst
 (signoff-1), flow_mode.rst (place-7, cts-2, cts-3; eco-1 is in full_pass.rst) and full_pass.rst
-(full-1, signoff-2). Runs up to signoff-1 are on RTL commit 72d9108
+(full-1, signoff-2), closure.rst (closure-1, closure-2), views.rst
+(views-1 and the comparison of the views with flat timing), test_view.rst
+(the STIL test view) and exceptions.rst (endpoints under each exception).
+Runs up to signoff-1 are on RTL commit 72d9108
 (place-1 on 62052cc), place-7 to eco-1 on the RTL of 9603e1e, and full-1 on
 the RTL of 92eb614, full-3 on the frozen RTL of 6aae0a5 (equalizer step
 3), all with ``EQ_TAPS`` 2 and ``NUM_CORES=8`` (eco-1
@@ -32,11 +35,13 @@ full-2    make signoff, stopped in DRC   n/a     n/a     n/a          0        n
 full-3    make signoff, grt (step 3)     +0.002  0.000   +0.050       0        0   not read
 signoff-4 full-3, ECO round 2, no DRC    n/a     n/a     -0.002       0        n/a not read
 signoff-5 full-3, ECO round 3            +0.319  0.000   +0.064       0        0   653,431
+closure-1 make eco, repair at the cause  +0.442  0.000   +0.094       0        n/a 664,610
+closure-2 make eco, sink groups          +0.416  0.000   +0.050       0        n/a 659,150
 ========= ============================== ======= ======= ============ ======== === =============
 
 WNS and TNS are those of ``clk_dsp``, or from place-7 on the worst of the
 flow mode (functional and shift paths together) at the stage reached, and
-for signoff-2 the worst of every mode at the slow corner with the worst hold
+for signoff-2 and the closure runs the worst of every mode at the slow corner with the worst hold
 of all corners (fast, func). full-1's figures are those of global routing.
 Up to signoff-1, ``clk_fec`` is +1.452 at place-6,
 +1.105 at cts-1, -1.267 at grt-1 and -17.136 at route-1 (extracted), and ``clk_ring`` keeps over 14 ns

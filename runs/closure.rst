@@ -1,0 +1,89 @@
+Closure runs (closure-1, closure-2)
+===================================
+
+The ECO of ``full-3`` (commit 54edddb) buffered 302 long nets, upsized 200
+balance buffers, added 159 hold buffers and rerouted 1,341 nets over three
+rounds. Each class had its cause in an earlier stage, and these runs moved
+the repair there:
+
+* Design repair sees all three corners (``CORNERS = slow typ fast``), since
+  the typical corner has the tightest SRAM pin limits and the 150 ps
+  clock-pin slew limit, and keeps a fifth below every slew and capacitance
+  limit (``SLEW_MARGIN``, ``CAP_MARGIN`` 20) after placement, after the tree
+  and at global route.
+* SRAM nets whose driver and load stand more than 150 um apart (100 um for
+  an SRAM output) get a buffer at the driver after the tree
+  (``flow/long_nets.tcl``, shared with the ECO).
+* Leaf-balance buffers are inserted as ``sg13g2_buf_8``, the size the ECO
+  had upsized them to.
+* Hold is repaired to the ECO's margin after the tree and at global route.
+
+Both runs are ``make eco NUM_CORES=8`` in a work copy, followed by
+``signoff run --only`` on the timing, electrical, clock, antenna and layout
+checks (DRC, LVS and the function checks left out). closure-1 ran the flow of
+b160a9e before the ECO skipped strongly driven SRAM nets; closure-2 ran with
+that skip, the sink groups of the leaf balance (bb3354f) and the hold repair
+after the antenna diodes (31ef8e7), but still with a hold margin of 0.1 ns.
+
+Flow and ECO
+------------
+
+======================== ================ ================ ================
+figure                   full-3           closure-1        closure-2
+======================== ================ ================ ================
+placement buffers        707              737              737
+leaf-balance buffers     386 (buf_2)      486 (buf_8)      540 (buf_8)
+SRAM nets buffered       in the ECO       278              274
+hold buffers, tree       372              578              580
+hold buffers, grt        83               49               50 and 4
+grt setup / hold (ns)    +0.002 / +0.050  -0.055 / +0.103  -0.056 / -0.028
+ECO before (ns)          see full_pass    +0.602 / +0.076  +0.583 / +0.071
+ECO nets buffered        302              262              10
+ECO balance upsized      200              0                0
+ECO hold buffers         159              20               17
+ECO nets rerouted        1,341            570              61
+======================== ================ ================ ================
+
+The ECO slacks are its own, in the flow mode at all three corners on the
+flow's extraction. closure-2's grt hold of -0.028 ns is before the second
+hold repair, which the same stage then ran after the diodes: in a separate
+global-route run on closure-2's tree (``make do-5_1_grt``), it found 7
+endpoints, added 4 buffers and ended at +0.100 ns.
+
+closure-1's ECO did not print how its 262 nets split between the two rules.
+Its SRAM rule counted every SRAM net that the flow had already given a
+buffer, since the distance from a strong buffer at the driver to the SRAM
+pin is unchanged. From closure-2 on, the rule skips a net
+whose driver is already ``sg13g2_buf_8`` or larger: the ECO then found 4 nets
+over its tightened limits and 6 long SRAM nets.
+
+Sign-off checks
+---------------
+
+================= =============================== ===============================
+check             closure-1                       closure-2
+================= =============================== ===============================
+setup, worst      +0.442 (func, slow)             +0.416 (func and capture, slow)
+hold, worst       +0.094                          +0.050 (func and capture, fast)
+clocks            fail: 151.38 ps at typical, 1   pass, 27 of 27
+                  of 3,393 clock pins
+electrical        pass, 28 of 28                  fail: 320 fF (at most 300) at
+                                                  ``u_fec_reader/read_word[55]``
+antenna, routing  pass                            pass
+cell area (um2)   664,610                         659,150
+================= =============================== ===============================
+
+closure-1's clock slew miss was one leaf net of the ring domain whose sinks
+stood up to a millimetre apart (``u_rst_ring/u_sync/q``, synchronizers of the
+partner resets and ``u_cfg_fec/pending``); one balance buffer at the driver
+drove them all. From closure-2 on, sinks more than 150 um from each other get
+a balance buffer each, placed among them, and every clock pin met the limit.
+
+closure-2's worst hold is an input port path (``ring_in_data[1]`` into
+``u_ring_node/u_eq_radius/q[1]``), which the ECO had repaired to +0.100 ns in
+its own session. Sign-off reads the fast corner at 0.88 times the extracted
+capacitance and takes its port reference from the mode's own SDC, and read
+it 0.05 ns lower. The hold margin of the flow and the ECO was raised to
+0.14 ns (2399b9a). Its capacitance miss is a 476 um net from a flop to one
+gate, which the ECO's limits, tightened by a tenth, did not catch against
+sign-off's 1.12 capacitance factor; they are now tightened by a sixth.
