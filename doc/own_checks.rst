@@ -3,8 +3,9 @@ Own checks
 
 Three simulations check behaviour that the top-level testbench cannot reach:
 the clock controllers under the tester protocol (design review item R6), the
-reset of the synthesized block from an all-unknown start (R5, R12) and the
-shift through every scan chain of the placed block. All three run in Icarus
+reset of the synthesized and of the final netlist from an all-unknown start
+(R5, R12) and the shift through every scan chain of the final layout.
+``make signoff`` runs all three on the final layout. All three run in Icarus
 Verilog 13 (``iverilog -g2012``, ``vvp``) with the cell models of the PDK,
 taken by path from ``$PDK_ROOT/ihp-sg13g2/libs.ref``. The scripts run from
 the project root without arguments, write to
@@ -138,13 +139,13 @@ after each fall of ``scan_en``, as a tester would that changes both pins in
 one vector with a little skew between them. Every run failed and exited with
 status 1.
 
-====================== ======= ====== ======================================================
-option                 passed  failed failures
-====================== ======= ====== ======================================================
-``+violate=capture``   531,779 1,399  600 of 1,600 captures wrong
-``+violate=test_mode`` 1,020,762 374  width in every domain, 2 coverage
-``+violate=select``    533,275 3,856  44 captures in two domains, 1,103 in an unselected one
-====================== ======= ====== ======================================================
+====================== ========= ====== ======================================================
+option                 passed    failed failures
+====================== ========= ====== ======================================================
+``+violate=capture``   531,779   1,399  600 of 1,600 captures wrong
+``+violate=test_mode`` 1,020,762 374    width in every domain, 2 coverage
+``+violate=select``    533,275   3,856  44 captures in two domains, 1,103 in an unselected one
+====================== ========= ====== ======================================================
 
 The first failures of each run::
 
@@ -420,10 +421,18 @@ Scan shift simulation
 
 ``scripts/run_scan_sim.sh`` shifts data through the ten scan chains of the
 placed block and checks that each ``scan_out[c]`` returns what entered
-``scan_in[c]``, delayed by the length of the chain. It takes the newest of
-``6_final.odb``, ``5_route.odb``, ``4_cts.odb`` and ``3_place.odb`` in
-``build/flow/results/ihp-sg13g2/hermippe_demod/base``, or a database given as
-an argument ending in ``.odb``. ``scripts/write_scan_netlist.tcl``
+``scan_in[c]``, delayed by the length of the chain. ``make signoff`` gives it
+the final database of the ECO stage (``--odb``) and the test view that
+``make test-view`` wrote from it (``--stil``). Without ``--odb`` it takes the
+newest of ``eco/6_final.odb`` and the ``base`` stages, and without
+``--stil`` it writes a test view from the same database first. A named input
+that does not exist stops the run. The chains are taken from the STIL
+file's ScanStructures (``tests/scan/read_stil.py``), and the simulation
+checks the file's ports, lengths, inversions, domains and cell order against
+the netlist (51 checks on the file and 10 order checks, in a run of 12 loads
+in which every cell must read back at the chain and position the file lists).
+Two altered copies of the file, one with a wrong length and one with two
+cells swapped, made the run fail (``runs/test_view.rst``). ``scripts/write_scan_netlist.tcl``
 (``openroad -no_init -exit``) writes its netlist without the fill and decap
 cells to ``build/owncheck/scan/netlist.v`` and traces the chains in the
 database.
@@ -503,15 +512,15 @@ Running
    scripts/run_scan_sim.sh +break=3
 
 The trace is in ``build/owncheck/scan/trace.log`` and the simulation log in
-``run.log`` (``run_<plusargs>.log`` with options). A run takes 60 to 90 s,
-most of it in ``vvp``.
+``run.log`` (``run_<plusargs>.log`` with options).
 
 Results
 ~~~~~~~
 
-The run on ``5_route.odb`` passed with 61 checks and none failed. The runs
-on ``3_place.odb`` and ``4_cts.odb`` gave the same chains (lengths, domains
-and last flops) and the same result, with fewer buffers on the links.
+The table below is the run on ``5_route.odb`` of an earlier layout, before
+the test view existed, which passed with 61 checks. With the STIL checks the
+run has 122 checks and takes about 3 minutes. The figures of the final
+layout are in the README and ``runs/closure.rst``.
 
 ===== ====== ===== ======= ============== ============== ============== ==============================================
 chain domain flops buffers measured delay clocks running clocks stopped last flop
