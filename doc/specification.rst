@@ -444,9 +444,8 @@ Timing exceptions
 The constraints are written once (``flow/constraints/demod.sdc``) and read in
 three modes, ``func``, ``shift`` and ``capture``, each by its own file. The
 table lists every exception of those modes and the timing endpoints that it
-covers on the final layout (``eco/6_final.odb`` of ``full-3`` after ECO round
-3, judged in run ``signoff-5``) with
-the sign-off parasitics at the slow corner, as reported by
+covers on the final layout (``eco/6_final.odb`` of run ``full-4``) with the
+sign-off parasitics at the slow corner, as reported by
 ``scripts/report_exceptions.tcl``. A path exception covers the endpoints that
 a path matching its ``-from`` and ``-to`` reaches. A case analysis or a
 disabled arc covers the endpoints whose worst setup or hold slack changes
@@ -459,16 +458,16 @@ and the two cover the same endpoints.
 ================================= ========= ========= ========= ====================================================================
 exception                         func      shift     capture   reason
 ================================= ========= ========= ========= ====================================================================
-case ``test_mode``                3,316     6,965     3,316     Sets the mode (see `Clock controllers and test modes`_). It
+case ``test_mode``                3,316     6,960     3,316     Sets the mode (see `Clock controllers and test modes`_). It
                                                                 reaches every reset pin through the reset bypass, and each
                                                                 controller.
-case ``scan_en``                  3,407     7,592     7,048     Sets the mode together with ``test_mode``. It reaches the scan
+case ``scan_en``                  3,402     7,582     7,038     Sets the mode together with ``test_mode``. It reaches the scan
                                                                 enable of every scan flop, and each controller.
 disabled arc ``A0`` to ``X`` of   n/a       0         n/a       The functional clocks must not reach the trees in ``shift``. The
 each controller's clock mux                                     timer already cuts the arc from the constant select, so it covers
                                                                 no endpoint beyond the case analysis.
-bound 40 ns from the data inputs  n/a       227       n/a       The tester holds the data pins while it shifts. 223 scan flop
-                                                                inputs and 4 antenna diodes on the port nets.
+bound 40 ns from the data inputs  n/a       224       n/a       The tester holds the data pins while it shifts. 223 scan flop
+                                                                inputs, and an antenna diode on a port net.
 bound 40 ns to the data outputs   n/a       43        n/a       As above, for the 43 output ports.
 bound on each crossing, the       112       0         100       Every endpoint is a synchronizer, a held-bus copy or a partner
 faster clock's period (six pairs)                               reset synchronizer (see `Crossings`_ and `Resets`_). In ``shift``
@@ -477,7 +476,7 @@ bound from ``rst_dsp_n``,         14, 14,   2,739,    2,739,    In ``func`` the 
 ``rst_fec_n``, ``rst_ring_n``     14        382, 161  382, 161  controller. The test modes bypass the synchronizers, so each pin
 (7.518, 10 and 40 ns)                                           reaches every ``RESET_B`` of its domain and the partner
                                                                 synchronizers of the other domains.
-bound 7.518 ns from               9         9         9         Six first synchronizer flops, two in each controller, and 3
+bound 7.518 ns from               11        11        11        Six first synchronizer flops, two in each controller, and 5
 ``test_occ_sel``                                                antenna diodes on the port nets.
 multicycle setup 3, hold 2 from   80        n/a       80        The update schedule (see `Multicycle path`_). It ends at the data
 the operand register to the                                     pins of the 80 shadow weight flops.

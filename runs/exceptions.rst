@@ -73,3 +73,19 @@ constant select, against the SDC's comment that the mux arcs carry no
 condition. It is left in place. The report script was seen to exit 1 on a
 mode file with no exception and on one with a ``-rise_from``, which it does
 not count. The sign-off itself was not run again with the narrowed SDC.
+
+Final layout (full-4)
+---------------------
+
+The report ran again at the slow corner on ``eco/6_final.odb`` of run
+``full-4`` with the parasitics of its sign-off run, and the table in the
+specification gives these counts. They differ from the layout above only
+where antenna diodes sit on port nets (``test_occ_sel`` 11 for 9, data
+inputs in shift 224 for 227) and by 5 to 10 endpoints in the case analyses,
+whose reach follows the scan and repair buffers::
+
+  mode func corner slow_1p08V_125C: 24 exceptions, 3518 of 10671 timed endpoints excepted, 3397 more reached only without a case or disabled arc
+  mode shift corner slow_1p08V_125C: 27 exceptions, 3558 of 10091 timed endpoints excepted, 7619 more reached only without a case or disabled arc
+  mode capture corner slow_1p08V_125C: 24 exceptions, 3485 of 10638 timed endpoints excepted, 7066 more reached only without a case or disabled arc
+  demod.sdc:176    multicycle 3             setup      from u_dsp/u_estimator/u_weight_update/op_* (67), to u_dsp/u_estimator/u_weight_update/g_shadow[*].weight[*]/D (80)        80
+  demod.sdc:45     disabled arc             -          occ_* (3) -from A0 -to X                                                               0
