@@ -71,8 +71,14 @@ set violators [sta::redirect_string_end]
 set long_nets {}
 foreach line [split $violators \n] {
   if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
-  set iterm [$block findITerm $name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  # the timer's name, since the database escapes the brackets of bus bits
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    if {[get_ports -quiet $name] eq ""} { error "eco: no pin or port $name" }
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[$iterm getNet] eq "NULL"} continue
   set net [$iterm getNet]
   if {[$net getSigType] ne "SIGNAL" || [$net getName] in $long_nets} continue
   lappend long_nets [$net getName]
