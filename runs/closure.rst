@@ -87,3 +87,34 @@ it 0.05 ns lower. The hold margin of the flow and the ECO was raised to
 0.14 ns (2399b9a). Its capacitance miss is a 476 um net from a flop to one
 gate, which the ECO's limits, tightened by a tenth, did not catch against
 sign-off's 1.12 capacitance factor; they are now tightened by a sixth.
+
+Full runs (full-4, full-5, full-6)
+----------------------------------
+
+full-4 was ``make signoff NUM_CORES=8 SIGNOFF_FLAGS="--record --release"``
+on a clean checkout of bb3354f, with the hold margin of 0.14 ns. The flow
+and the ECO ran through, and so did the floorplan and clock checks and the
+own simulations on the final layout (scan shift 122 checks, four-state
+51,387 on the synthesized and 34,622 on the final netlist, controller
+538,283 and 538,278, all passed). The sign-off command stopped at once::
+
+  SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+so ``make views`` found no extraction and failed, and the run ended with
+exit 2. The release bars now take a run of their own after the recorded
+one. ``signoff run --record`` was then run by hand on full-4's layout
+(``signoff-6``). Everything passed but ``electrical``::
+
+  fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_fec_reader/read_word[55]$_DFF_PN0_/Q 314.5 fF (at most 300)
+
+This is the net that closure-2 had failed on. The ECO matched violators to
+the database by the timer's pin names, and the database escapes the brackets
+of bus bits, so every violator on a bus bit was skipped without a word. With
+the timer's own pin lookup (ac98a44) the ECO's check on full-4's layout
+found ``u_fec_reader/read_word[55]`` and ``u_dsp/u_estimator/u_correlator/x1_read[45]``
+among its violators. full-5 (a clean checkout of f331d92, the same flow as
+full-4) was stopped in detailed routing once this was known, and full-6 was
+started on ac98a44.
+
+Up to the routed database full-6 repeats full-4 exactly: its ECO read the
+same slacks before its edits (+0.540 / +0.095 ns in the flow mode).
