@@ -118,3 +118,66 @@ started on ac98a44.
 
 Up to the routed database full-6 repeats full-4 exactly: its ECO read the
 same slacks before its edits (+0.540 / +0.095 ns in the flow mode).
+
+full-6: the signed-off run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` on a clean checkout of
+ac98a44 ran uninterrupted in 114 minutes and exited 0. The sign-off command
+ended with::
+
+  SIGNOFF PASS demod: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+and every own check on the final layout passed in the same run.
+
+======================== ================================================
+stage                    figures
+======================== ================================================
+placement                737 repair buffers; floorplan check all passed,
+                         52.1% starting utilization, highest region 54.3%
+tree                     540 balance buffers, 274 SRAM nets buffered, 792
+                         hold buffers; +0.144 / +0.138 ns
+grt                      0 overflow; 23 design and 36 setup buffers, 69
+                         resized, 95 hold buffers; -0.056 / +0.141 ns
+route                    0 violations
+ECO before               +0.540 / +0.095 ns (flow mode, own extraction)
+ECO                      30 nets buffered (18 over the tightened limits,
+                         12 long SRAM nets), 1 buffer and 1 resize by
+                         ``repair_design``, 0 balance buffers upsized, 76
+                         hold buffers (97 endpoints under 0.14 ns), 215
+                         nets rerouted, 17 antenna diodes in one round
+ECO after                +0.540 / +0.140 ns
+======================== ================================================
+
+The ECO's hold buffers are for endpoints that detailed routing took below the
+0.14 ns that global routing had left, not for the ECO's own edits.
+
+======= ============ ============ ============ ============ ============ ============
+mode    setup slow   hold slow    setup typ    hold typ     setup fast   hold fast
+======= ============ ============ ============ ============ ============ ============
+func    +0.351       +0.353       +2.633       +0.210       +3.313       +0.130
+shift   +2.705       +0.353       +4.688       +0.210       +5.784       +0.128
+capture +0.351       +0.353       +2.633       +0.210       +3.313       +0.130
+======= ============ ============ ============ ============ ============ ============
+
+Other figures of the sign-off run: 43,786 placed cells (37,936 synthesized),
+664,774 um2 of cells, 60.3% utilization, die 2,279,953 um2 (goal at most
+2,285,000), 0 router and 0 DRC violations, LVS 12 of 12, IR drop 0.145%
+(1.74 mV), 80.8 mW, worst clock-pin slew 136 ps at typical, coverage 100% of
+lines and branches, mutants 29 of 30 and 18 of 20, gate-level runs 24 of 24.
+
+=================== ================================================================
+own check           result in full-6
+=================== ================================================================
+floorplan           all passed
+clocks              insertion 3.018 (dsp), 3.278 (fec), 3.118 (ring) ns in func and
+                    capture, 2.715, 2.954, 2.798 ns in shift; skew 0.352, 0.322,
+                    0.215 ns in every mode
+scan shift          122 checks passed, chains from the test view
+four-state          51,387 checks (synthesized), 34,622 (final), all passed
+controller          538,283 and 538,278 checks passed
+views               18 SDC read-backs and 9 comparisons passed (``views.rst``)
+=================== ================================================================
+
+Against ``full-3`` and its ECO (``signoff-5``), setup rose from +0.319 to
++0.351 ns and hold from +0.064 to +0.128 ns.

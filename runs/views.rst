@@ -234,3 +234,22 @@ The min view's clock-to-output arcs are the latest path to each output
 with early delays. They agree with the earliest path within 5 ps in this
 layout, but a later change that gives an output several paths of
 different depth would make the min view optimistic.
+
+Final layout (full-6)
+---------------------
+
+``make views`` ran as the last step of ``make signoff`` in run ``full-6``
+(commit ac98a44) on its final layout and on the extraction of its own
+sign-off run. All 18 read-backs of the nine hand-off SDC files passed, and
+all nine comparisons passed the 25 ps tolerance. The largest difference was
+the same kind as above::
+
+  compare: ok   ring_in_data     setup  -0.0137  ring_in_data[2]    flat   14.7336 view   14.7199
+
+============= ======================================= ============
+corner        largest difference, func and capture    shift
+============= ======================================= ============
+slow          -0.0137 (``ring_in_data[2]`` setup)     -0.0070
+typ           -0.0070 (``ring_in_data[2]`` setup)     -0.0040
+fast          +0.0045 (``ring_out_data[2]`` setup)    -0.0024
+============= ======================================= ============
