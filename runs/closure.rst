@@ -181,3 +181,17 @@ views               18 SDC read-backs and 9 comparisons passed (``views.rst``)
 
 Against ``full-3`` and its ECO (``signoff-5``), setup rose from +0.319 to
 +0.351 ns and hold from +0.064 to +0.128 ns.
+
+Release run
+~~~~~~~~~~~
+
+``signoff run signoff/demod.toml --release`` ran on full-6's build from a
+checkout of 60c6d20, which differs from ac98a44 only by the record
+``runs/signoff.csv`` of full-6 and run records. It took 15 minutes and ended
+with::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS demod: 31 passed; not applicable: frozen, rebuilt, levels
+
+Its DRC noted ``the kit's extra rules were not run: this is a release of over
+10,000 cells``.
