@@ -137,6 +137,7 @@ check-clocks: eco
 final-sims: test-view
 	status=0; \
 	bash scripts/run_scan_sim.sh --odb $(ECO_RESULTS)/6_final.odb --stil $(VIEWS)/hermippe_demod.stil || status=1; \
+	bash scripts/run_stil_sim.sh --odb $(ECO_RESULTS)/6_final.odb --stil $(VIEWS)/hermippe_demod.stil || status=1; \
 	bash scripts/run_fourstate_sim.sh $(RESULTS)/1_2_yosys.v || status=1; \
 	bash scripts/run_fourstate_sim.sh $(ECO_RESULTS)/6_final.odb || status=1; \
 	bash scripts/run_controller_sim.sh || status=1; \

@@ -584,3 +584,50 @@ the timing of the shift, which is left to the timing analysis of the shift
 mode. Capture is not exercised. The trace and the netlist come from the same
 database, and the chain order of the flow is not compared with any other
 source.
+
+STIL capture simulation
+-----------------------
+
+``scripts/run_stil_sim.sh --odb FILE --stil FILE`` drives the netlist of the
+final database from the procedures of the test view, with their waveform
+tables and guard times as written. ``make signoff`` runs it in ``final-sims``
+on ``eco/6_final.odb`` and ``build/views/hermippe_demod.stil``, and it writes
+to ``build/owncheck/stil``. ``tests/scan/stil_pattern.py`` reads the
+Signals, SignalGroups, WaveformTables, ``test_setup``, ``load_unload`` and
+the capture procedures, and stops on any statement, waveform character or
+signal it does not know. It expands one pattern per domain (``test_setup``,
+a load of pseudo-random data into every chain, ``capture_<domain>`` with
+pseudo-random data inputs, and an unload) into timed events, which
+``tests/scan/stil_tb.sv`` applies to the netlist with the cell models and
+flop wrappers of the scan shift simulation. Every signal keeps its last
+waveform character across macro and procedure calls, as a tester pin does.
+Shorter chains are padded at the start of the load, and their unload is not
+strobed past their length.
+
+The expected unload of the captured domain comes from a second run of the
+same netlist that does not use the STIL timing, the controllers or the scan
+path. Every scan flop takes its load value from a forced ``SCD`` on one
+edge forced at the three controller outputs, and the selected controller
+output is then forced high twice, one functional period apart, with the
+input values that the procedure holds after the fall of ``scan_en``. The
+other two outputs stay low. A flop state that this prediction leaves unknown
+is not strobed and is counted as excluded. On the final layout these are
+flops of the correlator and of ``fec_reader``, which read the SRAMs, and the
+SRAMs hold no data in either run.
+
+================= =====================================================================================
+check             condition
+================= =====================================================================================
+procedure         ``scan_en`` falls once in the capture procedure, and no other input moves after it.
+tree pulses       The selected controller output rises exactly twice, one functional period apart and high for half a period. The other two do not move.
+register pulses   Every scan flop of the selected domain without a functional clock gate is clocked exactly twice, the gated ones at most twice, and no scan flop of another domain is clocked.
+load              After ``load_unload`` every scan flop holds its load value.
+state             After the capture every flop of the captured domain holds its predicted value, and every other flop its load value.
+unload            Every strobed bit at ``scan_out`` equals the prediction (captured chains) or the load (other chains). An unknown observed bit fails.
+================= =====================================================================================
+
+Four altered copies of the test view are written by the script at run time
+and must each fail: ``capture_dsp`` with ``scan_en`` rising again before the
+second pulse, with a second fall of ``scan_en``, with ``test_occ_sel`` at 10,
+and with ``clk_fec`` pulsed in the ``dsp`` table. The run is recorded in
+``runs/stil_sim.rst``.
