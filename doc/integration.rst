@@ -36,13 +36,37 @@ contain no driving cell at the inputs and no load at the outputs, so the
 chip's drivers and loads apply at the ports. They carry the block's 5%
 on-chip variation in their delays, so the chip reads the ``max`` view with
 ``read_liberty -max`` and the ``min`` view with ``read_liberty -min`` and
-applies no derate of its own to the block's arcs. They are characterised for
-ideal edges at the clock pins. A slower edge at a clock pin makes the tree
-later, by up to 37 ps on the functional clocks and 63 ps on ``scan_clk`` at
-the slow corner, which the chip must add to clock-to-output and insertion
-delay unless it drives the clock pins as sharply as the block's own clock
-buffers. The comparison with flat
-timing, its tolerance and the differences found are recorded in
+applies no derate of its own to the block's arcs.
+
+The views are characterised for one transition at the clock pins, and their
+clock tree paths, clock-to-output arcs and input checks already contain the
+delay of the block's tree for that edge. The chip must therefore drive
+``clk_dsp``, ``clk_fec``, ``clk_ring`` and ``scan_clk`` with a transition
+inside the window below, measured between 20% and 80% of the supply as the
+kit's Liberty and the views define it. Every clock pin of the views carries
+the upper end as its ``max_transition`` (``scan_clk`` in the shift views
+only, since it is no clock in func).
+
+====== ================================ ======================== ===============================
+corner transition at the pin (20-80%)   characterised (10-90%)   tree earlier at the lower end
+====== ================================ ======================== ===============================
+slow   60 ps to 80 ps                   80 ps (107 ps)           at most 12 ps
+typ    38 ps to 50 ps                   50 ps (67 ps)            at most 7 ps
+fast   23 ps to 30 ps                   30 ps (40 ps)            at most 4 ps
+====== ================================ ======================== ===============================
+
+The upper end is the transition that ``sg13g2_buf_8``, the clock driver
+that the port budgets assume, gives at the heaviest clock pin (``clk_fec``,
+72 fF at slow with the block's own wire), rounded up to the next 10 ps for
+the chip's wire. The 10-90% figure assumes a linear edge. A sharper edge
+makes the block's tree earlier than the views give, by about 0.57 ps per ps
+of transition at slow, so the window ends at three quarters of the
+characterised value, where the tree is earlier by the amount in the last
+column. That stays inside the 25 ps within which the views were compared
+with flat timing. Note that ``sg13g2_buf_8`` placed right at ``clk_dsp``
+gives only 55 ps at slow (33 ps at typ, 21 ps at fast), below the window, so
+the chip's clock net to that pin must be slowed by its wire or a smaller
+driver. The comparison with flat timing, its tolerance and the differences found are recorded in
 ``runs/views.rst``, as are the outcomes of the SDC read-back and of the scan
 shift simulation against the STIL file.
 

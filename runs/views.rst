@@ -125,11 +125,13 @@ Comparison with flat timing
 
 ``scripts/compare_views.tcl`` compares each view with flat timing of the
 final layout. Both sides are timed in the same chip context, which is the
-SDC's loads on the outputs (0.020 pF) and an ideal edge at every input in
-place of the SDC's driving cells. An input transition would only reach
-the flat side, because the view's check and clock tree arcs are scalar
-and were written from ideal edges. The load does reach both, since the
-output tables are indexed by it.
+SDC's loads on the outputs (0.020 pF), the views' transition at the clock
+pins and an ideal edge at every data input in place of the SDC's driving
+cells. A data input transition would only reach the flat side, because the
+view's check and clock tree arcs are scalar. The load does reach both,
+since the output tables are indexed by it. The figures of this section are
+from views with ideal edges at the clock pins as well, and those of the
+views that the hand-off now carries are in `Clock-pin transition`_.
 
 On the flat side, OpenROAD reads the final database with the corner's
 extraction and the whole hand-off SDC with its derates. On the view side,
@@ -221,14 +223,17 @@ the SRAM pins inside the block were not checked. Output loads other than
 Open
 ----
 
-The views hold the block for ideal edges at its pins. A real clock edge at
-a clock pin makes the block's clock tree later, which the scalar arcs
-cannot show. With the SDC's driving cells the earlier comparison found
-this to be up to 37 ps on the functional clocks and 63 ps on ``scan_clk``
-(``sg13g2_buf_4``) at slow, 34 ps on ``scan_clk`` at typical and 15 ps at
-fast. A chip-level check must add that much to the clock-to-output and
-insertion delays, or drive the clock pins with edges as fast as the tree's
-own buffers.
+A clock edge sharper than the stated transition makes the block's tree
+earlier than the views give (see `Clock-pin transition`_). The integration
+notes therefore state a window for the clock-pin transition, from three
+quarters of the characterised value up to it (60 ps to 80 ps at slow, 38 ps
+to 50 ps at typ, 23 ps to 30 ps at fast). At the lower end the tree is
+earlier by at most 11.7 ps at slow, 6.8 ps at typ and 3.2 ps at fast. These
+figures were interpolated linearly between the points of the transition
+sweep of views-t1 (0, 25, 50, 100, 150, 200 and 300 ps), not timed at the
+window's ends. The views carry only the upper end (``max_transition``), so
+the lower end is a requirement in the integration notes that no chip-level
+check reads from the views.
 
 The min view's clock-to-output arcs are the latest path to each output
 with early delays. They agree with the earliest path within 5 ps in this
@@ -253,3 +258,127 @@ slow          -0.0137 (``ring_in_data[2]`` setup)     -0.0070
 typ           -0.0070 (``ring_in_data[2]`` setup)     -0.0040
 fast          +0.0045 (``ring_out_data[2]`` setup)    -0.0024
 ============= ======================================= ============
+
+Clock-pin transition
+--------------------
+
+The views were first characterised for ideal edges at the clock pins, and
+the chip had to add the delay of a real edge itself. They are now written
+with the transition that the chip must provide at ``clk_dsp``, ``clk_fec``,
+``clk_ring`` and ``scan_clk`` (``set_input_transition`` on these ports in
+both view sessions of every corner), so the clock tree paths, the
+clock-to-output arcs and the input checks contain the tree's delay for that
+edge. Each clock pin of the max and min views carries the value as its
+``max_transition``, and the view session stops unless it marks as many
+pins as the mode has clocks (``scan_clk`` is a clock in the shift view
+only). The flat side of the comparison gets the same transition on the
+same ports, and the data inputs keep their ideal edges.
+
+The kit's standard-cell Liberty, and the views written from it, measure
+slew between 20% and 80% of the supply. Every clock pin drives a single
+``sg13g2_buf_8`` trunk buffer (three for ``scan_clk``) over the block's own
+wire. The transition that the SDC's clock driver ``sg13g2_buf_8`` gives at
+these pins was measured on the full-6 layout with the sign-off extraction,
+with an ideal edge at its own input:
+
+====== ========== ========== ========== ========== ================
+corner clk_dsp    clk_fec    clk_ring   scan_clk   stated (20-80%)
+====== ========== ========== ========== ========== ================
+slow   55 ps      74 ps      68 ps      68 ps      80 ps
+typ    33 ps      44 ps      41 ps      42 ps      50 ps
+fast   21 ps      27 ps      25 ps      27 ps      30 ps
+====== ========== ========== ========== ========== ================
+
+The pin loads are 48 fF to 72 fF at slow, so one value serves all four
+clocks. It is the heaviest pin's transition rounded up to the next 10 ps,
+which leaves some room for the chip's wire to the pin. All values lie far
+below the 150 ps clock-pin slew limit at typical. A single value for every
+corner was not taken, because the real edge is 2.5 times sharper at fast
+than at slow. With 80 ps at fast as well, the fast views would place the
+tree about 20 ps later than a ``sg13g2_buf_8`` makes it, most of the 25 ps
+tolerance. ``scan_clk`` takes the same value, although the SDC models its
+driver as ``sg13g2_buf_4`` (124 ps at slow), so the chip must drive it as
+strongly as the functional clocks.
+
+The tree moves by the same amount in every domain, since each starts with
+the same trunk buffer. Against the stated transition, the earliest and
+latest clock arrival at the registers of flat timing move by the amounts
+below (the functional clocks at every corner, ``scan_clk`` at slow):
+
+====== ============ ============================ ===========================
+corner stated       half the stated transition   ideal edge
+====== ============ ============================ ===========================
+slow   80 ps        -0.021 to -0.025 ns          -0.041 to -0.049 ns
+typ    50 ps        -0.012 to -0.014 ns          -0.024 to -0.027 ns
+fast   30 ps        -0.006 ns                    -0.011 to -0.013 ns
+====== ============ ============================ ===========================
+
+The stand-alone SDC files do not carry the transition. They must time the
+block exactly as the mode's SDC does, which models each clock pin with
+``set_driving_cell`` and is part of the released constraints. In OpenSTA a
+driving cell takes precedence over ``set_input_transition`` on the same
+port, and other tools let the later command replace the earlier, so the
+line would either do nothing or move the block's timing away from sign-off.
+The transition is a property of the Liberty views, which carry it.
+
+Run views-t1 on the full-6 layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The recipe of ``make views`` ran on the final layout of ``full-6`` and the
+extraction of its sign-off run, with ``eco`` and ``test-view`` left out
+(``make -o eco -o test-view views`` with ``ECO_RESULTS`` and
+``PARASITICS`` pointing at that run). Every session loaded the four
+Liberty files of its own corner only, and the extraction of that corner::
+
+  views: late session, cell factors 0.95 1.05, net factors 0.95 1.05, 271752 instances, clock pins at 0.080 ns
+  views: libraries RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C sg13g2_stdcell_slow_1p08V_125C
+
+All 18 read-backs of the nine SDC files passed, and all nine comparisons
+passed the 25 ps tolerance. The recipe took 13.4 minutes with 4 threads.
+Largest differences, view minus flat, in ns (func and capture gave the same
+figures at every corner):
+
+====== ====== ======================= =================== =================== =================== ==================
+corner mode   input setup             input hold          output setup        output hold         insertion
+====== ====== ======================= =================== =================== =================== ==================
+slow   func   -0.0137 ring_in_data[2] -0.0050 scan_in[8]  -0.0068 scan_out[8] -0.0055 scan_out[8] +0.0069 clk_fec
+slow   shift  -0.0046 scan_in[8]      -0.0051 scan_in[8]  -0.0069 scan_out[8] -0.0055 scan_out[8] +0.0068 scan_clk
+typ    func   -0.0071 ring_in_data[2] -0.0041 scan_in[8]  +0.0039 ring_out_2  -0.0038 scan_out[8] +0.0040 clk_fec
+typ    shift  -0.0024 scan_in[6]      -0.0040 scan_in[8]  -0.0034 scan_out[8] -0.0038 scan_out[8] +0.0036 scan_clk
+fast   func   -0.0022 ring_in_data[2] -0.0023 scan_in[8]  +0.0045 ring_out_2  -0.0025 scan_out[8] +0.0022 clk_dsp
+fast   shift  -0.0014 scan_in[4]      -0.0022 scan_in[4]  -0.0021 scan_out[2] -0.0025 scan_out[2] +0.0015 scan_clk
+====== ====== ======================= =================== =================== =================== ==================
+
+``ring_out_2`` stands for ``ring_out_data[2]``. The differences are those
+of the ideal-edge views to within 0.2 ps, so the transition costs the
+views no accuracy::
+
+  compare: 8 lines left out, 0.080 ns at the clock pins
+  compare: ok   ring_in_data     setup  -0.0137  ring_in_data[2]    flat   14.7780 view   14.7643
+  compare: ok   clk_fec          max    +0.0069  insertion fall      flat    3.4372 view    3.4441
+  compare: PASS hermippe_demod_func_slow_1p08V_125C in func within 0.025 ns
+
+The latest ``clk_fec`` arrival at slow is 3.346 ns for a rising edge of
+80 ps, against 3.297 ns for an ideal edge in the same chip context.
+
+The comparison was seen to fail with the ideal-edge views of the earlier
+recipe (same layout, slow corner, func) compared with flat timing at the
+stated 80 ps. Every group failed, by 38 ps to 58 ps, and the insertion
+delays of the views were 38 ps to 47 ps short::
+
+  compare: FAIL ring_in_data     setup  -0.0581  ring_in_data[2]    flat   14.7780 view   14.7199
+  compare: FAIL scan_out         hold   -0.0499  scan_out[8]        flat    1.4001 view    1.3502
+  compare: FAIL clk_ring         max    -0.0470  insertion rise      flat    3.1772 view    3.1302
+  compare: FAIL 288 differences over 0.025 ns for hermippe_demod_func_slow_1p08V_125C in func
+
+The pin count check of the view session was seen to fail on a copy of the
+earlier shift view at slow with one ``clock : true`` line removed::
+
+  Error: marker_fail.tcl, 11 one_clock_less.lib has 3 clock pins for 4 clocks
+
+Not compared in this run: transitions other than the stated one at the
+clock pins, the views against a chip's real clock net, the pin
+capacitances and the ``max_transition`` values in a chip-level slew check,
+and the test view, which ``test-view`` writes and this run left out. The
+SDC's ``set_driving_cell`` on the data inputs is still replaced by ideal
+edges on both sides.

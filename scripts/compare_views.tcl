@@ -13,7 +13,7 @@ if {[info exists ::env(COMPARE_ODB)]} {
   read_corner_libraries $corner
   read_final_db $::env(COMPARE_ODB)
   read_corner_spef $::env(COMPARE_SPEF)
-  read_chip_sdc $sdc ""
+  read_chip_sdc $sdc "" [clock_transition $corner]
   write_port_slacks $view_dir/work/${stem}_context.slacks
 
   # clock arrival at every register and macro clock pin
@@ -37,7 +37,7 @@ if {[info exists ::env(COMPARE_ODB)]} {
   set out [open $view_dir/work/${stem}_context.clocks w]
   dict for {key time} $arrivals { puts $out "[join [split $key ,] \t]\t[format %.4f $time]" }
   close $out
-  puts "compare: flat timing of $stem written"
+  puts "compare: flat timing of $stem written, [format %.3f [clock_transition $corner]] ns at the clock pins"
   exit
 }
 
@@ -86,8 +86,8 @@ link_design hermippe_demod_wrapper
 # constraints
 # The block's own exceptions on inner pins and cells are part of the view, and so is its on-chip
 # variation. The view's arcs are taken as they are, without the SDC's derates.
-set skipped [read_chip_sdc $sdc {get_cells|get_pins|^set_timing_derate }]
-puts "compare: $skipped lines left out"
+set skipped [read_chip_sdc $sdc {get_cells|get_pins|^set_timing_derate } [clock_transition $corner]]
+puts "compare: $skipped lines left out, [format %.3f [clock_transition $corner]] ns at the clock pins"
 
 # Ports that only a path delay bound times (resets, test_occ_sel, held ports in shift) have no
 # counterpart in Liberty, whose arcs are all against a clock pin; they are listed and not compared.

@@ -31,10 +31,21 @@ proc read_corner_spef {spef args} {
   sta::set_path_divider /
 }
 
+# clock-pin transition of the views
+# The chip must drive every clock pin with at most this transition (20-80%, the kit's slew
+# thresholds). It is what sg13g2_buf_8 gives at the heaviest clock pin (clk_fec, 72 fF at slow),
+# rounded up to the next 10 ps for the chip's own wire. A single value for all corners would be
+# 2.5 times the real edge at fast, which moves the fast tree by about 20 ps.
+set clock_ports {clk_dsp clk_fec clk_ring scan_clk}
+proc clock_transition {corner} {
+  return [dict get {slow_1p08V_125C 0.080 typ_1p20V_25C 0.050 fast_1p32V_m40C 0.030} $corner]
+}
+
 # Both sides of a view comparison are timed in the same chip context: the SDC's loads on the
-# outputs, and an ideal edge at every input in place of its driving cells. The view's check and
-# clock tree arcs are scalar, so an input transition would reach only the flat side.
-proc read_chip_sdc {file_name skip} {
+# outputs, the views' transition at the clock pins, and an ideal edge at every data input in place
+# of its driving cells. The view's check and clock tree arcs are scalar, so a data input transition
+# would reach only the flat side.
+proc read_chip_sdc {file_name skip transition} {
   set in [open $file_name]
   set lines [split [read $in] \n]
   close $in
@@ -47,6 +58,7 @@ proc read_chip_sdc {file_name skip} {
     uplevel #0 $line
   }
   set_input_transition 0 [all_inputs]
+  set_input_transition $transition [get_ports $::clock_ports]
   return $skipped
 }
 

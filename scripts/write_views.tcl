@@ -8,7 +8,9 @@ if {$::env(VIEW) eq "lef"} {
 }
 
 # One corner is loaded in each session, since with several the fast view takes the slow corner's
-# clock-to-output. The view's constraints have no driving cell, no load and no derate.
+# clock-to-output. The view's constraints have no driving cell, no load and no derate. The clock
+# pins get the transition that the chip must provide, so that the clock tree paths, the
+# clock-to-output arcs and the input checks hold the tree's delay for that edge.
 set corner $::env(VIEW)
 set mode $::env(VIEW_MODE)
 set side $::env(VIEW_SIDE)
@@ -79,14 +81,28 @@ foreach analysis {min max} factor $net_factors {
 }
 
 read_sdc $work_dir/${library}_model.sdc
+set clock_transition [clock_transition $corner]
+set_input_transition $clock_transition [get_ports $clock_ports]
 set instances [get_cells -hierarchical *]
 foreach analysis {min max} factor $cell_factors {
   set_pvt -$analysis -process $factor $instances
 }
-puts "views: $side session, cell factors $cell_factors, net factors $net_factors, [llength $instances] instances"
+puts "views: $side session, cell factors $cell_factors, net factors $net_factors, [llength $instances] instances, clock pins at $clock_transition ns"
+puts "views: libraries [lsort [lmap library_file [get_libs *] { get_name $library_file }]]"
 
+# The clock pins carry the transition as their max_transition, so that the chip's slew check
+# holds the edge to what the view was characterised for.
 if {$side eq "late"} {
-  write_timing_model -library_name ${library}_max -cell_name hermippe_demod $view_dir/lib/${library}_max.lib
+  set max_lib $view_dir/lib/${library}_max.lib
+  write_timing_model -library_name ${library}_max -cell_name hermippe_demod $max_lib
+  set in [open $max_lib]
+  set text [read $in]
+  close $in
+  set marked [regsub -all {\n([ \t]*)clock : true;} $text "\n\\1clock : true;\n\\1max_transition : $clock_transition;" text]
+  if {$marked != [llength [all_clocks]]} { error "$max_lib has $marked clock pins for [llength [all_clocks]] clocks" }
+  set out [open $max_lib w]
+  puts -nonewline $out $text
+  close $out
   exit
 }
 write_timing_model -library_name ${library}_early -cell_name hermippe_demod $work_dir/${library}_early.lib
