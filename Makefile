@@ -182,3 +182,8 @@ own-sims: place
 	bash scripts/run_controller_sim.sh
 	bash scripts/run_fourstate_sim.sh
 	bash scripts/run_scan_sim.sh
+
+# the configuration resend run of the extra bench on the RTL, with the bound monitors
+.PHONY: monitor-sims
+monitor-sims:
+	bash scripts/run_monitor_sim.sh

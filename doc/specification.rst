@@ -281,6 +281,8 @@ domain, ``rd`` in the fec domain), passed across in Gray code. Buffer
 symbol. The queue is full when ``wr - rd = 4``. A codeword that starts while
 the queue is full is dropped whole, and the drop counter increments.
 
+Port A of each frame buffer is clocked by ``clk_dsp`` and port B by
+``clk_fec``, and both ports act on the rising edge of their clock.
 ``fec_reader`` reads buffer ``rd[1:0]`` on port B once ``rd`` differs from
 the synchronized ``wr``, and presents words 0 to 255 on ``dec_data`` with
 ``dec_sop`` on word 0. ``rd`` advances after word 255 is accepted. The
@@ -355,6 +357,11 @@ their values through every reset (see `Crossings`_). The copies named in the
 table take their defaults from their own reset at once, and from a partner
 reset one receiving-clock edge after it arrives. The configuration copies
 default to the reset values of the ring registers, the status copies to 0.
+With ``DEC_HOLD`` set and a codeword waiting in the queue, ``dec_valid`` rises
+on the eighth ``clk_fec`` rising edge after ``rst_ring_n`` falls, the first
+edge after the fall counted as the first. The partner reset asserts on the
+first edge, the fec copy clears ``DEC_HOLD`` on the second, and the reader
+offers word 0 six edges later.
 
 Crossings
 ---------

@@ -198,6 +198,79 @@ plusargs                                  checks
                                           for one receiving period before each capture).
 ========================================= =============================================================================
 
+The ``reset_random`` run allows one codeword that matches no expectation in
+each round that switches the feed to noise, because the codeword in progress
+at the switch is built from both. Without that, seed 4 with two rounds fails.
+
+Extra bench
+-----------
+
+A second bench of the same top (``[[extra_bench]]`` in
+``signoff/demod.toml``) compiles the testbench together with
+``tb/demod_monitors.sv``, whose monitors are bound inside the design. Its runs
+count for the coverage and mutant checks only. The ``bench`` check and a
+release do not run them. The monitors register with the testbench by upward
+reference and count their checks there, and the testbench reports the counts
+before its verdict. With ``+monitors`` a run fails unless four frame buffer
+monitors are bound, and two configuration monitors or none.
+
+========================= ====================================== ==================================================================
+monitor                   bound to                               checks
+========================= ====================================== ==================================================================
+``frame_buffer_monitor``  ``RM_IHPSG13_2P_256x32_c2_bm_bist``    Every port A write (``A_MEN`` and ``A_WEN`` high at a rising
+                          (``fbuf0`` to ``fbuf3``)               ``A_CLK``) takes place at the instant of a rising ``clk_dsp`` edge
+                                                                 of the testbench, and every port B read at a rising ``clk_fec``
+                                                                 edge. The first wrong edge of each port is reported and all are
+                                                                 counted. A run that reads a buffer at the decoder port fails if
+                                                                 the monitor of that buffer checked no write or no read.
+``config_resend_monitor`` ``cfg_sync`` (``u_cfg_dsp``,          After each release of the ring reset, and of the partner reset on
+                          ``u_cfg_fec``)                         the ring side, one ``req`` toggle within two ``clk_ring`` cycles,
+                                                                 with the held bus equal to the ring registers. The receiver must
+                                                                 take it within four cycles, and the copy must then equal it. A
+                                                                 later toggle needs a configuration that differs from the one last
+                                                                 sent. Each monitor must see at least one transfer after a reset.
+========================= ====================================== ==================================================================
+
+====================================================== ==============================================================
+plusargs                                               checks
+====================================================== ==============================================================
+``+test=reset_ring_edge +monitors``                    ``DEC_HOLD`` set and four codewords queued. ``rst_ring_n``
+                                                       pulses of 120 ns fall 0.8, 2.5, 4.2, 5.8, 7.5 and 9.2 ns after
+                                                       a ``clk_fec`` edge, and ``dec_valid`` must rise on exactly the
+                                                       edge that the Resets section of the specification gives.
+                                                       ``DEC_HOLD`` is set again after each pulse.
+``+test=config_resend +monitors``                      ``rst_ring_n`` six times, after the dsp registers alone were
+                                                       changed (the fec bus keeps its default), after ``DEC_HOLD``
+                                                       alone (the dsp bus keeps its default), after both, with the
+                                                       defaults, and with a ``CONTROL`` write three cycles after the
+                                                       release, while the first transfer can still be in flight.
+                                                       Registers read their reset values after each pulse, and a
+                                                       reader held by ``DEC_HOLD`` starts again. Codewords under
+                                                       non-default settings are not judged.
+``+test=power_up +short_power_up +monitors +seed=N``   Random register and memory start values
+with ``+verilator+rand+reset+2 +verilator+seed+N``,    (``+verilator+rand+reset+2``), all three resets low for 120 ns,
+N from 1 to 4                                          then registers and counters at their reset values, codewords 0
+                                                       to 4 as the model gives them, and ``CW_COUNT``.
+``+test=reset_random +rounds=2``                        As ``reset_random``, from random start values and a 120 ns
+with ``+short_power_up +monitors +seed=N`` and the     power-up.
+same start values, N from 1 to 4
+====================================================== ==============================================================
+
+The RTL assertions are off (``$assertoff``) from time zero until 100 ns after
+the power-up releases ``rst_dsp_n``, in every run, because from random start
+values the enable flops of the equalizer and the shared update can fire them
+before any reset has acted. The mutant check puts ``+verilator+seed+1
++verilator+rand+reset+1`` ahead of each run's plusargs. Verilator takes the
+last of repeated options, so the random-start runs keep their own start
+values there, on the flat netlist.
+
+In the flat netlists of the mutant check the frame buffer macros remain cells,
+and their monitors bind and check as in RTL runs. ``cfg_sync`` has no instance
+there, so ``config_resend`` then checks only the ports. The frame buffer
+monitor compares the times of pin edges with the testbench clocks, which holds
+only in zero-delay simulation, and it looks at the clock, enable and write
+enable pins alone. Address and data faults are left to the scoreboard.
+
 Limits of the testbench
 -----------------------
 
@@ -226,12 +299,9 @@ dsp and fec domains in capture (see Test mode) but not those of the ring
 domain, which it checks only through the byte that a ring capture forwards.
 Shift is tried only with ``scan_clk`` stopped.
 
-Two faults pass unnoticed. With ``+reset_at_zero`` (resets low from time
+One fault passes unnoticed. With ``+reset_at_zero`` (resets low from time
 zero, no falling edge) the block never leaves reset in Verilator, because
-the clock-gated registers never see their reset. With random start values
-(``+verilator+rand+reset+2``) the RTL assertions of the equalizer and the
-shared update fire before the first reset, since their enable flop starts
-at a random value.
+the clock-gated registers never see their reset.
 
 Reset mechanisms
 ----------------
@@ -245,17 +315,29 @@ the whole configuration after a partner reset, and ``config`` sees that
 through ``EST_MU`` after ``rst_dsp_n`` and ``DEC_HOLD`` after ``rst_fec_n``.
 
 The transfer after the ring node's own reset cannot be seen at the ports
-while the partner reset works. After the reset the ring registers hold the
-defaults and every copy already holds them. A transfer also starts whenever
-the held bus differs from the ring registers, so a bus left with an earlier
-value is replaced even when no transfer is pending. Every run passes with
-that transfer removed (table below), and a fault there is left to review.
+while the partner reset works, and no port sequence shows its absence. After
+the reset the ring registers hold the defaults and every copy already holds
+them from the partner reset. A transfer also starts whenever the held bus
+differs from the ring registers, so a bus left with an earlier value is
+replaced at once, before a packet written after the release can reach a
+register, and every later write starts a transfer of its own. A copy can
+therefore differ from the ring registers only while a transfer is in flight,
+with or without the resend. The twelve runs pass with the resend removed
+(table below). The ``config_resend`` run of the extra bench checks the
+transfer itself with a monitor bound to ``cfg_sync``, and ``make
+monitor-sims`` runs it on the RTL with Verilator. The fault
+``tests/faults/no_resend_after_ring_reset.patch`` removes the resend after
+the ring node's own reset and keeps the one after a partner reset. Note that
+the ring node's own reset also holds its partner reset synchronizers, so the
+resend is made twice over in the RTL and the fault must remove both.
 
 Faults tried
 ------------
 
 Each fault below was made in a copy of the RTL for a bench build of its own,
-and all twelve runs were then made on it. The RTL was not changed.
+and all twelve runs were then made on it. The RTL was not changed. The last
+four rows were also tried on the extra bench, whose runs name the failing
+check.
 
 =============================================================== ============================== ==========================================================
 fault                                                           runs that fail                 first failure
@@ -265,10 +347,11 @@ fault                                                           runs that fail  
 miss count entering ``LOCK`` set to 1                           ``syncloss``                   lock lost at frame 5, two codewords missing
 copies ignore the partner ``rst_ring_n`` (defaults not loaded)  ``config``                     queued codewords still held 2 us into ``rst_ring_n``
 no transfer after a partner reset                               ``config``                     codewords after ``rst_dsp_n`` equal the defaults' ones
-no transfer after the ring node's own reset                     none                           see Reset mechanisms
 tap updates taken on lost samples (the rule before R14)         ``gaps``                       lost_sample codeword 1 differs in 4 words; gaps fails too
-``fbuf1`` port A clock inverted                                 none                           see Surviving mutants
-``u_ring_rst_in_fec`` synchronizer output not reset             none                           see Surviving mutants
+no transfer after the ring node's own reset                     extra ``config_resend``        no configuration transfer within 2 clk_ring cycles
+``fbuf1`` port A clock inverted                                 extra ``power_up``             port A write not on a clk_dsp rising edge
+``fbuf0``, ``fbuf2`` port A and ``fbuf3`` port B clock inverted extra ``power_up``             4,096, 2,048 writes and 256 reads off their edges
+``u_ring_rst_in_fec`` synchronizer output not reset             extra ``reset_ring_edge``      dec_valid rose on clk_fec edge 9, expected edge 8
 =============================================================== ============================== ==========================================================
 
 For the tap-update fault the equalizer's ``update_en`` was taken from the
@@ -281,23 +364,24 @@ changes four words of codeword 1.
 Surviving mutants
 -----------------
 
-The mutant bars pass with 29 of 30 over all modules (one proved equivalent,
-three set aside) and 18 of 20 in control logic (one equivalent, two set
-aside). Coverage is 100% of lines (812 of 812) and of branches (276 of 276),
-since the lock_miss case reaches the ``SEARCH`` arm of the framer's
-``VERIFY`` state. These figures come from ``signoff run signoff/demod.toml
---only lock,design,bench,coverage,mutants`` with the default draw. The same
-command before the test mode, lock_miss and long ``rst_ring_n`` checks gave
-28 of 30, 17 of 20 and 275 of 276 branches. The twelve runs take 8.2 s
-together.
+With the extra bench the mutant bars pass with 30 of 30 over all modules
+(one proved equivalent, three set aside) and 19 of 20 in control logic (one
+equivalent, two set aside). The main bench alone gives 29 of 30 and 18 of 20.
+Coverage is 100% of lines and of branches with the main bench alone, since
+the lock_miss case reaches the ``SEARCH`` arm of the framer's ``VERIFY``
+state. These figures come from ``signoff run signoff/demod.toml --only
+lock,design,bench,coverage,mutants`` with the default draw. The same command
+before the test mode, lock_miss and long ``rst_ring_n`` checks gave 28 of
+30, 17 of 20 and 275 of 276 branches. The twelve runs take 8.2 s together,
+and the ten runs of the extra bench about 3.5 s.
 
 ================================================ ======== ===========================================================
 mutant                                           state    reason
 ================================================ ======== ===========================================================
 ``occ_dsp`` ``scan_en`` synchronizer stuck at 1  caught   ``ring``: the dsp capture loses its two edges
 ``occ_fec`` ``scan_en_last`` stuck at 1          caught   ``ring``: the fec gate stays open through the capture
-``fbuf1`` port A clock inverted                  survives equivalent in RTL simulation, see below
-``u_ring_rst_in_fec`` synchronizer not reset     survives one ``clk_fec`` cycle later partner reset, see below
+``fbuf1`` port A clock inverted                  caught   extra ``power_up``: port A write off the ``clk_dsp`` edge
+``u_ring_rst_in_fec`` synchronizer not reset     caught   extra ``reset_ring_edge``: ``dec_valid`` one edge late
 ``u_framer.misses`` next value, bit 0 inverted   survives equivalent, see below
 ================================================ ======== ===========================================================
 
@@ -309,7 +393,9 @@ pointer has crossed, many cycles after the last write, and a write cut
 short by ``rst_dsp_n`` lies in a codeword that is abandoned and written
 again whole. The frame buffer contents seen at the decoder port are
 therefore the same in RTL simulation, and all twelve runs pass with the
-fault. In a netlist the fault would put one SRAM clock pin of the dsp tree
+fault. The frame buffer monitor of the extra bench checks the edge itself
+and catches the mutant, and the same fault in the other buffers (table
+above). In a netlist the fault would put one SRAM clock pin of the dsp tree
 on the opposite phase, about 3.76 ns from the domain's mean arrival, which
 the sign-off ``clocks`` check (arrivals at ports near the mean) and the
 ``slack`` check on half-cycle write paths are expected to report. Neither
@@ -319,8 +405,11 @@ Without the reset on its second flop, ``u_ring_rst_in_fec`` asserts the
 partner reset in the fec domain one ``clk_fec`` edge later, since the second
 flop must first sample the cleared first flop. The release is unchanged.
 The partner reset still clears the fec copy and the handshakes, only 10 ns
-later, and the ring reset crossing is asynchronous, so the ports give no
-cycle to hold it against. All twelve runs pass with the fault. The second
+later, and all twelve runs pass with the fault. With ``DEC_HOLD`` set and a
+codeword queued, the fall of ``rst_ring_n`` fixes the ``clk_fec`` edge on
+which ``dec_valid`` rises (Resets section of the specification), and the
+``reset_ring_edge`` run of the extra bench sees it one edge late at every
+offset. The second
 flop then samples a flop that the ring reset clears asynchronously, which
 is a reset crossing without its synchronizer structure. The sign-off
 ``crossings`` check, which requires the listed reset scheme's structure in

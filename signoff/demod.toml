@@ -42,6 +42,31 @@ reason = "scan flops are swapped in after synthesis and the ten chains are stitc
 patch = "tests/faults/drop_codeword.patch"
 fails = "bench"
 
+# the ports cannot show this fault (see the verification document, Reset mechanisms)
+[[fault]]
+name = "no_resend_after_ring_reset"
+patch = "tests/faults/no_resend_after_ring_reset.patch"
+command = "make monitor-sims"
+says = "no configuration transfer within 2 clk_ring cycles after the ring reset ended"
+
+# runs with monitors bound inside the design, for the coverage and mutants checks
+[[extra_bench]]
+top = "hermippe_demod_tb"
+files = ["tb/hermippe_demod_tb.sv", "tb/demod_monitors.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=reset_ring_edge +monitors",
+  "+test=config_resend +monitors",
+  "+test=power_up +short_power_up +monitors +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+  "+test=power_up +short_power_up +monitors +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+  "+test=power_up +short_power_up +monitors +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+  "+test=power_up +short_power_up +monitors +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+  "+test=reset_random +rounds=2 +short_power_up +monitors +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+  "+test=reset_random +rounds=2 +short_power_up +monitors +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+  "+test=reset_random +rounds=2 +short_power_up +monitors +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+  "+test=reset_random +rounds=2 +short_power_up +monitors +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+]
+
 # Outside shift the tester holds scan_in and does not read scan_out. The specification's limits budget
 # these ports in shift only, so the SDC's nominal 1 ns against each chain's clock is stated here.
 [[timing.port]]

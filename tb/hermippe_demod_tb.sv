@@ -110,6 +110,25 @@ module hermippe_demod_tb;
     $display("NOTE at %0.3f ns: %s", $realtime, what);
   endfunction
 
+  // Monitors bound inside the design (tb/demod_monitors.sv, extra bench only) register here and count their
+  // checks, since the testbench itself never looks inside dut.
+  localparam int MONITOR_SLOTS = 8;
+  int fbuf_monitors = 0;
+  string fbuf_names [MONITOR_SLOTS];
+  longint fbuf_writes [MONITOR_SLOTS] = '{default: 0};
+  longint fbuf_reads [MONITOR_SLOTS] = '{default: 0};
+  longint fbuf_bad_writes [MONITOR_SLOTS] = '{default: 0};
+  longint fbuf_bad_reads [MONITOR_SLOTS] = '{default: 0};
+  int cfg_monitors = 0;
+  string cfg_names [MONITOR_SLOTS];
+  int cfg_resends [MONITOR_SLOTS] = '{default: 0};
+  int cfg_transfers [MONITOR_SLOTS] = '{default: 0};
+  int cfg_copies [MONITOR_SLOTS] = '{default: 0};
+
+  // frame buffers read at the decoder port, from rd = 0 after each pointer reset
+  bit buffer_used [4] = '{default: 1'b0};
+  int pointer_reads = 0;
+
   // vectors
   logic [67:0] samples [0:MAX_SAMPLES-1];
   logic [31:0] expected [0:MAX_CODEWORDS*WORDS-1];
@@ -128,6 +147,7 @@ module hermippe_demod_tb;
   longint dsp_edges = 0;
   longint fec_edges = 0;
   longint ring_edges = 0;
+  real dsp_rise_time = -1000.0;
   real fec_rise_time = -1000.0;
   real ring_rise_time = -1000.0;
 
@@ -225,6 +245,7 @@ module hermippe_demod_tb;
       if (!occ_passes(0))
         feed_base_edge++;
       occ_step(0);
+      dsp_rise_time = $realtime;
       clk_dsp = 1'b1;
       #1.0;
       drive_sample();
@@ -528,6 +549,7 @@ module hermippe_demod_tb;
     transfers++;
     if (dec_sop === 1'b1) begin
       sops_since_mark++;
+      buffer_used[pointer_reads % 4] = 1'b1;
       if (word_count != 0) begin
         if (abandon_ok)
           abandoned++;
@@ -547,6 +569,7 @@ module hermippe_demod_tb;
     word_count++;
     if (word_count == WORDS) begin
       completed_since_fec_reset++;
+      pointer_reads++;
       score_codeword();
       word_count = 0;
     end
@@ -714,6 +737,7 @@ module hermippe_demod_tb;
     case (which)
       RESET_DSP: begin
         rst_dsp_n = 1'b0;
+        pointer_reads = 0;
         feed_mode = FEED_ZERO;
         abandon_ok = 1'b1;
         spacing_valid = 1'b0;
@@ -725,6 +749,7 @@ module hermippe_demod_tb;
       RESET_FEC: begin
         fec_reset_fall = $realtime;
         rst_fec_n = 1'b0;
+        pointer_reads = 0;
         abandon_ok = 1'b1;
         spacing_valid = 1'b0;
         sb_skip_budget += 2;
@@ -826,14 +851,23 @@ module hermippe_demod_tb;
     rst_fec_n = 1'b0;
     rst_ring_n = 1'b0;
     model_defaults();
-    #200.0;
-    rst_ring_n = 1'b1;
-    #33.0;
-    rst_fec_n = 1'b1;
-    #31.0;
+
+    // +short_power_up releases all three after the minimum width
+    if ($test$plusargs("short_power_up")) begin
+      #(RESET_WIDTH);
+      rst_ring_n = 1'b1;
+      rst_fec_n = 1'b1;
+    end else begin
+      #200.0;
+      rst_ring_n = 1'b1;
+      #33.0;
+      rst_fec_n = 1'b1;
+      #31.0;
+    end
     release_dsp(power_up_feed);
     monitor_on = 1'b1;
     #100.0;
+    $asserton;
     edge_checks_on = 1'b1;
     ring_read_check(ADDR_ID, BLOCK_ID);
   endtask
@@ -915,7 +949,38 @@ module hermippe_demod_tb;
                    name, sample_count, codeword_count, meta[2], first_marker_end));
   endtask
 
+  function automatic int buffer_of(string name);
+    for (int i = 0; i + 4 < name.len(); i++)
+      if (name.substr(i, i + 3) == "fbuf" && name[i + 4] >= "0" && name[i + 4] <= "3")
+        return name[i + 4] - "0";
+    return -1;
+  endfunction
+
+  // every frame buffer that the decoder port shows in use must have had its writes and reads checked
+  function automatic void report_monitors();
+    if ($test$plusargs("monitors"))
+      `CHECK(fbuf_monitors == 4 && (cfg_monitors == 0 || cfg_monitors == 2),
+             ("%0d frame buffer monitors and %0d configuration monitors bound, expected 4 and 2 (or 0 in a flat netlist)",
+              fbuf_monitors, cfg_monitors))
+    for (int i = 0; i < fbuf_monitors; i++) begin
+      int buffer = buffer_of(fbuf_names[i]);
+      $display("frame buffer monitor %0s: %0d writes and %0d reads checked, %0d writes off the clk_dsp rising edge, %0d reads off the clk_fec rising edge",
+               fbuf_names[i], fbuf_writes[i], fbuf_reads[i], fbuf_bad_writes[i], fbuf_bad_reads[i]);
+      `CHECK(buffer >= 0, ("frame buffer monitor %0s is bound to no frame buffer", fbuf_names[i]))
+      if (buffer >= 0 && buffer_used[buffer])
+        `CHECK(fbuf_writes[i] > 0 && fbuf_reads[i] > 0,
+               ("frame buffer monitor %0s checked %0d writes and %0d reads, although the decoder port read fbuf%0d",
+                fbuf_names[i], fbuf_writes[i], fbuf_reads[i], buffer))
+    end
+    for (int i = 0; i < cfg_monitors; i++) begin
+      $display("configuration monitor %0s: %0d whole transfers after a reset, %0d transfers, %0d copies checked",
+               cfg_names[i], cfg_resends[i], cfg_transfers[i], cfg_copies[i]);
+      `CHECK(cfg_resends[i] > 0, ("configuration monitor %0s saw no transfer after a reset", cfg_names[i]))
+    end
+  endfunction
+
   task automatic finish_run();
+    report_monitors();
     $display("run %0s: %0d codewords received, %0d matched, %0d missing, %0d unexpected, %0d abandoned, %0d transfers",
              test, received, matched, missing, unexpected, abandoned, transfers);
     $display("run %0s: %0d checks, %0d output edge checks, %0d errors", test, checks, output_edge_checks, errors);
@@ -1233,9 +1298,11 @@ module hermippe_demod_tb;
 
       // random traffic
       ready_mode = ready_t'($urandom_range(0, 4));
+      // the codeword in progress when the noise starts is neither noise nor an expected codeword
       if (choice == 0) begin
         feed_mode = FEED_NOISE;
         frames = 1;
+        sb_mismatch_budget++;
       end
       note($sformatf("round %0d: %0s for %0d frames, ready mode %0s", round, feed_mode.name(), frames, ready_mode.name()));
       for (int i = 0; i < 6; i++) begin
@@ -1262,6 +1329,7 @@ module hermippe_demod_tb;
         note($sformatf("release %0s", which.name()));
         release_reset(which, FEED_FILE);
       end
+      sb_mismatch_budget = 0;
       ready_mode = READY_PATTERN;
       wait_ring_cycles(60);
       check_registers();
@@ -1893,6 +1961,137 @@ module hermippe_demod_tb;
     finish_run();
   endtask
 
+  // dec_valid after rst_ring_n releases DEC_HOLD, counted in clk_fec rising edges from the fall of rst_ring_n
+  localparam int RING_RELEASE_EDGE = 8;
+
+  // One rst_ring_n pulse per offset after a clk_fec edge, each with DEC_HOLD set and codewords queued. The
+  // offsets keep 0.8 ns clear of the edges on either side.
+  task automatic run_reset_ring_edge();
+    real offsets [6] = '{0.8, 2.5, 4.2, 5.8, 7.5, 9.2};
+    int rises [$];
+    load_case("workload");
+    ready_mode = READY_PATTERN;
+    spacing_mode = 0;
+    stream_restart = 1'b1;
+    sb_skip_budget = MAX_CODEWORDS;
+    power_up();
+    ring_write(ADDR_CONTROL, 16'h0007);
+    wait_until(sample_time(marker_end(3) + CODEWORD_SAMPLES + 1000));
+
+    foreach (offsets[k]) begin
+      longint fall_edge;
+      int rise_edge = -1;
+      `CHECK(dec_valid === 1'b0, ("dec_valid is high before rst_ring_n pulse %0d although DEC_HOLD is set", k))
+      wait_until(fec_rise_time + FEC_PERIOD + offsets[k]);
+      fall_edge = fec_edges;
+      note($sformatf("rst_ring_n falls %0.1f ns after a clk_fec edge", $realtime - fec_rise_time));
+      assert_reset(RESET_RING);
+      fork
+        begin
+          #(RESET_WIDTH);
+          release_reset(RESET_RING, FEED_FILE);
+        end
+        while (fec_edges - fall_edge < 20) begin
+          @(posedge clk_fec);
+          #0.5;
+          if (rise_edge < 0 && dec_valid === 1'b1)
+            rise_edge = int'(fec_edges - fall_edge);
+        end
+      join
+      rises.push_back(rise_edge);
+      `CHECK(rise_edge == RING_RELEASE_EDGE,
+             ("dec_valid rose on clk_fec edge %0d after rst_ring_n fell %0.1f ns after an edge, expected edge %0d",
+              rise_edge, offsets[k], RING_RELEASE_EDGE))
+
+      // hold the reader again; the codeword just started finishes first
+      wait_ring_cycles(4);
+      ring_write(ADDR_CONTROL, 16'h0007);
+      wait_ring_cycles(8);
+      check_registers();
+      wait_until($realtime + 0.5 * real'(FRAME_SAMPLES) * dsp_period);
+    end
+    foreach (rises[k])
+      note($sformatf("rst_ring_n %0.1f ns after a clk_fec edge: dec_valid rose on edge %0d", offsets[k], rises[k]));
+    `CHECK(unexpected == 0, ("%0d unexpected codewords", unexpected))
+    finish_run();
+  endtask
+
+  // power-up from any start state with every reset at the minimum width, then a few codewords
+  task automatic run_power_up();
+    load_case("workload");
+    ready_mode = READY_PATTERN;
+    spacing_mode = 1;
+    power_up();
+    check_registers();
+    ring_read_check(ADDR_CW_COUNT, 16'h0000);
+    ring_read_check(ADDR_DROP_COUNT, 16'h0000);
+    ring_read_check(ADDR_LOSS_COUNT, 16'h0000);
+    ring_read_check(ADDR_EVENT, 16'h0000);
+    wait_delivered(4, codeword_timeout(4));
+    for (int i = 0; i < 5; i++)
+      `CHECK(delivered[i], ("expected codeword %0d never arrived after power-up", i))
+    `CHECK(unexpected == 0 && missing == 0, ("%0d unexpected and %0d missing codewords", unexpected, missing))
+    wait_ring_cycles(30);
+    ring_read_check(ADDR_CW_COUNT, 16'(received));
+    finish_run();
+  endtask
+
+  // rst_ring_n alone after non-default configurations; the bound configuration monitors check the transfer
+  // that follows each release, the ports only what the registers and DEC_HOLD show
+  task automatic run_config_resend();
+    logic [15:0] settings [5][5] = '{
+      '{16'h0003, 16'h0004, 16'h000A, 16'h2800, 16'h0025},
+      '{16'h0007, 16'h0001, 16'h0003, 16'h4000, 16'h0033},
+      '{16'h0006, 16'h0002, 16'h0004, 16'h3800, 16'h0034},
+      '{16'h0003, 16'h0001, 16'h0003, 16'h4000, 16'h0033},
+      '{16'h0002, 16'h0003, 16'h0005, 16'h1234, 16'h0044}
+    };
+    load_case("workload");
+    ready_mode = READY_PATTERN;
+    spacing_mode = 0;
+    stream_restart = 1'b1;
+    sb_old_tolerant = 1'b1;
+    sb_skip_budget = MAX_CODEWORDS;
+    sb_mismatch_budget = MAX_CODEWORDS;
+    power_up();
+    wait_delivered(0, codeword_timeout(0));
+
+    for (int k = 0; k < 6; k++) begin
+      bit held;
+      int sops_before;
+      if (k < 5)
+        for (int a = 0; a < 5; a++)
+          if (model[ADDR_CONTROL + a] != settings[k][a])
+            ring_write(8'(ADDR_CONTROL + a), settings[k][a]);
+      wait_ring_cycles(40);
+      check_registers();
+      held = model[ADDR_CONTROL][2];
+      if (held)
+        #(real'(FRAME_SAMPLES) * dsp_period);
+      sops_before = sops_since_mark;
+      note($sformatf("rst_ring_n pulse %0d, CONTROL %04h EST_STEP %04h EQ_STEP %04h EQ_RADIUS %04h SYNC_CFG %04h", k,
+                     model[ADDR_CONTROL], model[ADDR_EST_STEP], model[ADDR_EQ_STEP], model[ADDR_EQ_RADIUS],
+                     model[ADDR_SYNC_CFG]));
+      pulse(RESET_RING, RESET_WIDTH);
+
+      // a write while the transfer after the release may still be in flight
+      if (k == 4) begin
+        wait_ring_cycles(3);
+        ring_write(ADDR_CONTROL, 16'h0006);
+      end
+      wait_ring_cycles(40);
+      check_registers();
+      if (held) begin
+        real limit = $realtime + 2.0 * real'(FRAME_SAMPLES) * dsp_period;
+        while (sops_since_mark == sops_before && $realtime < limit)
+          #200.0;
+        `CHECK(sops_since_mark > sops_before, ("no codeword started after rst_ring_n pulse %0d cleared DEC_HOLD", k))
+      end
+    end
+    note($sformatf("%0d codewords under non-default settings were not judged", tolerated));
+    finish_run();
+  endtask
+
   initial begin
     real watchdog;
     void'($value$plusargs("test=%s", test));
@@ -1906,6 +2105,10 @@ module hermippe_demod_tb;
       ring_t0 = 0.3 + real'($urandom_range(0, 39699)) / 1000.0;
     end
     model_defaults();
+
+    // From random start values the RTL assertions can fire before any reset has acted, so they are off until
+    // the power-up resets have ended.
+    $assertoff;
     $display("run %0s, seed %0d, clk_dsp %0.3f ns, first rises: dsp %0.3f fec %0.3f ring %0.3f ns",
              test, seed, dsp_period, dsp_t0, fec_t0, ring_t0);
 
@@ -1954,6 +2157,9 @@ module hermippe_demod_tb;
       "ring": run_ring();
       "config": run_config();
       "reset_transfer": run_reset_transfer();
+      "reset_ring_edge": run_reset_ring_edge();
+      "power_up": run_power_up();
+      "config_resend": run_config_resend();
       default: begin
         fail($sformatf("unknown test %0s", test));
         finish_run();

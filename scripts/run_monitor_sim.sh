@@ -1,0 +1,43 @@
+#!/bin/bash
+# the extra bench (testbench and bound monitors) on the RTL with Verilator; arguments are the plusargs of one
+# run, by default the configuration resend run
+set -eo pipefail
+cd "$(dirname "$0")/.."
+
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+out=build/owncheck/monitors
+mkdir -p $out
+
+plusargs=("$@")
+if [ ${#plusargs[@]} -eq 0 ]; then
+  plusargs=(+test=config_resend +monitors)
+fi
+
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+for file in $rtl tb/hermippe_demod_tb.sv tb/demod_monitors.sv; do
+  test -f $file || { echo "monitor sims: $file missing"; exit 1; }
+done
+
+# kit models of the clock cells and the SRAM macros, as the sign-off bench uses them
+verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
+  --Mdir $out/obj --cc --main --exe --prefix Vbench --top-module hermippe_demod_tb -o bench \
+  --output-split 20000 --output-split-cfuncs 1000 \
+  $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $kit/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $rtl tb/hermippe_demod_tb.sv tb/demod_monitors.sv \
+  > $out/build.log 2>&1 || { tail -20 $out/build.log; exit 1; }
+make -s -C $out/obj -f Vbench.mk -j 2 OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 \
+  >> $out/build.log 2>&1 || { tail -20 $out/build.log; exit 1; }
+
+log=$out/run_$(echo "${plusargs[*]}" | tr -c 'A-Za-z0-9\n' '_').log
+$out/obj/bench "${plusargs[@]}" +period_ns=7.518 > $log 2>&1 || true
+grep -E "ERROR|monitor|^run " $log | head -40
+last=$(grep -v '^- ' $log | tail -1)
+echo "$log: $last"
+test "$last" = "BENCH PASS"

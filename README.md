@@ -118,6 +118,7 @@ and pytest, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | `make eco` | the scripted ECO on the routed database (`flow/eco.tcl`), written as the flow variant `eco` |
 | `make signoff` | from a clean build: the flow to GDS, the ECO, `signoff run signoff/demod.toml` and, beside it, the floorplan and clock checks and the own simulations on the final layout, then `make views`; fails when any of them fails. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; the release bars (`signoff run signoff/demod.toml --release`) take a run of their own afterwards, since the command compares a release with the record |
 | `make views` | hand-off views in `build/views`: GDS, LEF, netlist, SPEF of each corner, max and min Liberty views of func and shift per corner compared with flat timing, stand-alone SDC per mode and corner read back in OpenSTA, and the STIL test view (`make test-view`) |
+| `make monitor-sims` | the `config_resend` run of the extra bench (testbench with the monitors of `tb/demod_monitors.sv`) on the RTL with Verilator, the check behind the fault `no_resend_after_ring_reset` |
 | `make final-sims` | scan shift through the chains of the test view, four-state runs on the synthesized and the final netlist, and the controller simulation |
 | `python3 model/make_vectors.py` | regenerates the test vectors in `tests/cases/` |
 
