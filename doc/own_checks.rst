@@ -610,24 +610,32 @@ path. Every scan flop takes its load value from a forced ``SCD`` on one
 edge forced at the three controller outputs, and the selected controller
 output is then forced high twice, one functional period apart, with the
 input values that the procedure holds after the fall of ``scan_en``. The
-other two outputs stay low. A flop state that this prediction leaves unknown
-is not strobed and is counted as excluded. On the final layout these are
-flops of the correlator and of ``fec_reader``, which read the SRAMs, and the
-SRAMs hold no data in either run.
+other two outputs stay low. Both runs fill the array and the output
+registers of every SRAM model at time 0 with the same pseudo-random data,
+through the model's own variables, so the flops that take SRAM data are
+predicted too. The output registers must be filled as well, because a macro
+changes them only on a read and the first capture pulse samples them as
+left. The STIL-driven run compares the SRAMs with the fill at the end of
+the load, and the prediction records every word it reads or writes while
+it pulses the tree. ``test_setup`` writes word 0 of ``xbank0`` on the final
+layout, which is allowed as long as the capture does not access it. A flop
+state that the prediction leaves unknown is not strobed and fails the run.
 
 ================= =====================================================================================
 check             condition
 ================= =====================================================================================
 procedure         ``scan_en`` falls once in the capture procedure, and no other input moves after it.
+SRAMs             No SRAM output register differs from the fill after ``load_unload``, no SRAM word accessed by the prediction during the capture differs from it, and no access of the prediction has an unknown enable or address.
 tree pulses       The selected controller output rises exactly twice, one functional period apart and high for half a period. The other two do not move.
 register pulses   Every scan flop of the selected domain without a functional clock gate is clocked exactly twice, the gated ones at most twice, and no scan flop of another domain is clocked.
 load              After ``load_unload`` every scan flop holds its load value.
 state             After the capture every flop of the captured domain holds its predicted value, and every other flop its load value.
-unload            Every strobed bit at ``scan_out`` equals the prediction (captured chains) or the load (other chains). An unknown observed bit fails.
+unload            Every strobed bit at ``scan_out`` equals the prediction (captured chains) or the load (other chains). An unknown observed or predicted bit fails.
 ================= =====================================================================================
 
 Four altered copies of the test view are written by the script at run time
 and must each fail: ``capture_dsp`` with ``scan_en`` rising again before the
 second pulse, with a second fall of ``scan_en``, with ``test_occ_sel`` at 10,
-and with ``clk_fec`` pulsed in the ``dsp`` table. The run is recorded in
-``runs/stil_sim.rst``.
+and with ``clk_fec`` pulsed in the ``dsp`` table. A fifth run takes the
+prediction from another SRAM fill than the STIL-driven run and must fail as
+well. The run is recorded in ``runs/stil_sim.rst``.

@@ -359,7 +359,8 @@ reset one receiving-clock edge after it arrives. The configuration copies
 default to the reset values of the ring registers, the status copies to 0.
 With ``DEC_HOLD`` set and a codeword waiting in the queue, ``dec_valid`` rises
 on the eighth ``clk_fec`` rising edge after ``rst_ring_n`` falls, the first
-edge after the fall counted as the first. The partner reset asserts on the
+edge after the fall counted as the first, unless the fall lies within the
+setup or hold window of that edge. The partner reset asserts on the
 first edge, the fec copy clears ``DEC_HOLD`` on the second, and the reader
 offers word 0 six edges later.
 

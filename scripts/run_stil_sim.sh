@@ -1,6 +1,6 @@
 #!/bin/bash
 # --odb FILE and --stil FILE (or STIL_ODB and STIL_FILE) name the final database and the STIL file whose
-# procedures drive its netlist. --seed N changes the loaded states and the capture inputs.
+# procedures drive its netlist. --seed N changes the loaded states, the capture inputs and the SRAM fill.
 set -eo pipefail
 
 database=${STIL_ODB:-}
@@ -66,7 +66,8 @@ simulate() {
   local domain status=0
   local jobs=()
   for domain in "$@"; do
-    vvp -n $dir/stil.vvp +out=$dir/$domain $(cat $dir/$domain/predict.args) +load=$dir/$domain/load.txt \
+    vvp -n $dir/stil.vvp +out=$dir/$domain +memories=${prediction_fill:-$dir} $(cat $dir/$domain/predict.args) \
+      +load=$dir/$domain/load.txt \
       +capture=$dir/$domain/capture.txt > $dir/$domain/predict.log 2>&1 &
     jobs+=($!)
   done
@@ -80,7 +81,7 @@ simulate() {
     > $dir/vectors.log 2>&1 || { cat $dir/vectors.log; return 1; }
   jobs=()
   for domain in "$@"; do
-    vvp -n $dir/stil.vvp +out=$dir/$domain +events=$dir/$domain/events.hex > $dir/$domain/run.log 2>&1 &
+    vvp -n $dir/stil.vvp +out=$dir/$domain +memories=$dir +events=$dir/$domain/events.hex > $dir/$domain/run.log 2>&1 &
     jobs+=($!)
   done
   for job in "${jobs[@]}"; do wait $job || status=1; done
@@ -126,6 +127,17 @@ for entry in "${jobs[@]}"; do
   fi
   grep -E '^(FAIL|STIL error|check error|STIL capture)' $bad/$name.log | head -8 | sed 's/^/  /'
 done
+
+# prediction from another SRAM fill than the STIL-driven run, which must fail in the SRAM-fed flops
+python3 tests/scan/stil_pattern.py prepare --stil $stil --out $bad/other_fill --netlist $out/netlist_sim.v \
+  --design design.json --seed $((seed + 1)) --domains dsp > $bad/other_fill.log 2>&1 || { cat $bad/other_fill.log; exit 1; }
+if prediction_fill=$bad/other_fill simulate $bad/other_fill_run $stil dsp > $bad/other_fill_run.log 2>&1; then
+  echo "prediction from another SRAM fill: passed, but must fail"
+  status=1
+else
+  echo "prediction from another SRAM fill: failed as it must"
+fi
+grep -E '^(FAIL|STIL error|check error)' $bad/other_fill_run.log | head -8 | sed 's/^/  /'
 
 echo "STIL-driven capture simulation: $((SECONDS - started)) s"
 exit $status

@@ -126,6 +126,11 @@ def run(arguments):
         offsets[chain["name"]] = position
         position += len(chain["cells"])
 
+    memories = lines(out / "memories.txt")
+    print(f"{len(memories)} SRAM macros filled at time 0: "
+          f"{sum(int(row[2].split('x')[0]) for row in memories)} words, "
+          f"{sum(int(row[3]) for row in memories)} output registers")
+
     failed = 0
     rows = []
     for domain in arguments.domains:
@@ -145,6 +150,28 @@ def run(arguments):
         checks.check(not info["inputs_moving_after_fall"],
                      f"inputs {info['inputs_moving_after_fall']} change after scan_en falls in capture_{domain}")
         pulses = check_pulses(checks, folder, info, domains_of_cells, gated)
+
+        # the prediction starts from the SRAM fill, so no word it reads or writes in the capture may have been
+        # changed by test_setup or the load of the STIL-driven run
+        memory_rows = lines(folder / "memories.txt")
+        changed = [row for row in memory_rows if row[0] == "word"]
+        registers = [row for row in memory_rows if row[0] == "register"]
+        totals = [row for row in memory_rows if row[0] == "changed"]
+        checks.check(len(totals) == 1 and totals[0][1:] == [str(len(changed)), str(len(registers))],
+                     f"SRAM comparison of the STIL-driven run incomplete in {folder / 'memories.txt'}")
+        checks.check(not registers, f"SRAM output registers changed before capture_{domain}: "
+                                    + ", ".join(f"{row[3]} {row[2]}" for row in registers[:3]))
+        accesses = lines(folder / "accesses.txt")
+        unknown = [int(row[1]) for row in accesses if row[0] == "unknown"]
+        accessed = {(row[1], row[2]) for row in accesses if row[0] == "word"}
+        checks.check(unknown == [0], f"{unknown} SRAM accesses with an unknown enable or address in the prediction "
+                                     f"of capture_{domain}")
+        hit = [row for row in changed if (row[1], row[2]) in accessed]
+        checks.check(not hit, f"capture_{domain} accesses SRAM words changed before the capture: "
+                              + ", ".join(f"{row[3]} word {row[2]}" for row in hit[:3]))
+        print(f"{domain}: {len(changed)} SRAM words changed before the capture ("
+              + (", ".join(f"{row[3]} word {row[2]} now {row[4]}" for row in changed[:3]) or "none")
+              + f"), {len(accessed)} words accessed in the capture, {len(hit)} of them changed")
 
         # state after the load and after the capture, read from the flops
         for chain in chains:
@@ -190,6 +217,7 @@ def run(arguments):
                 unknown = sum(1 for value in predicted[offsets[name]:offsets[name] + length] if value not in "01")
                 checks.check(excluded == unknown,
                              f"{name}: {excluded} positions not strobed, {unknown} predicted unknown")
+                checks.check(unknown == 0, f"{name}: {unknown} cells predicted unknown in capture_{domain}")
             else:
                 checks.check(excluded == 0, f"{name}: {excluded} positions of a chain that does not capture not strobed")
             checks.check(wrong[name] == 0 and compared[name] > 0,

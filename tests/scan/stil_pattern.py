@@ -479,11 +479,94 @@ def netlist_ports(netlist):
             if net not in source:
                 break
             net = source[net]
-    return ports, roots, flops, gated
+    memories = [(found.group(2), int(found.group(3)), int(found.group(4)), found.group(5)) for found in
+                re.finditer(r"^\s*(RM_IHPSG13_(1P|2P)_(\d+)x(\d+)_\w+)\s+\\?(\S+)\s+\(", text, flags=re.M)]
+    return ports, roots, flops, gated, memories
 
 
-def write_includes(stil, expander, chains, netlist, out):
-    ports, roots, flops, gated = netlist_ports(netlist)
+# array, output registers and access ports of the kit's functional SRAM models
+MEMORY_MODELS = {"1P": ("i_SRAM_1P_behavioral_bm_bist", "memory", ["dr_r"], [""]),
+                 "2P": ("i_SRAM_2P_behavioral_bm_bist", "mem_arr", ["dr_a_r", "dr_b_r"], ["A_", "B_"])}
+
+
+def write_memories(memories, seed, out):
+    if not memories:
+        raise StilError("no SRAM macro found in the netlist")
+    generator = random.Random(seed * 104729 + 11)
+    fill = ["task automatic fill_memories(input string folder);",
+            "  logic [63:0] outputs [2];"]
+    compare = ["task automatic changed_memories(input string folder, input int file, output int words, "
+               "output int registers);",
+               "  logic [63:0] contents [256];",
+               "  logic [63:0] outputs [2];",
+               "  words = 0;",
+               "  registers = 0;"]
+    monitors = ["logic capturing = 1'b0;",
+                "int   unknown_accesses = 0;"]
+    report = ["task automatic write_accesses(input int file);",
+              "  $fwrite(file, \"unknown %0d\\n\", unknown_accesses);"]
+    rows = []
+    for number, (ports, words, width, instance) in enumerate(memories):
+        core, array, registers, prefixes = MEMORY_MODELS[ports]
+        path = f"dut.\\{instance} .{core}"
+        digits = (width + 3) // 4
+
+        # fill
+        contents = [generator.getrandbits(width) for _ in range(words)]
+        Path(out, f"memory_{number}.hex").write_text("".join(f"{word:0{digits}x}\n" for word in contents))
+        fill.append(f"  $readmemh({{folder, \"/memory_{number}.hex\"}}, {path}.{array});")
+        fill.append(f"  for (int word = 0; word < {words}; word++)")
+        fill.append(f"    if ($isunknown({path}.{array}[word])) "
+                    f"$fatal(1, \"word %0d of {instance} not filled\", word);")
+        fill.append("  outputs[0] = 'x;")
+        fill.append("  outputs[1] = 'x;")
+        fill.append(f"  $readmemh({{folder, \"/memory_{number}_outputs.hex\"}}, outputs, 0, {len(registers) - 1});")
+        values = []
+        for index, register in enumerate(registers):
+            values.append(generator.getrandbits(width))
+            fill.append(f"  if ($isunknown(outputs[{index}][{width - 1}:0])) "
+                        f"$fatal(1, \"output register {register} of {instance} not read\");")
+            fill.append(f"  {path}.{register} = outputs[{index}][{width - 1}:0];")
+        Path(out, f"memory_{number}_outputs.hex").write_text("".join(f"{value:016x}\n" for value in values))
+
+        # words and output registers that differ from the fill
+        compare.append(f"  $readmemh({{folder, \"/memory_{number}.hex\"}}, contents, 0, {words - 1});")
+        compare.append(f"  for (int word = 0; word < {words}; word++)")
+        compare.append(f"    if ({path}.{array}[word] !== contents[word][{width - 1}:0]) begin")
+        compare.append(f"      if (file != 0) $fwrite(file, \"word {number} %0d {instance} %h %h\\n\", word, "
+                       f"{path}.{array}[word], contents[word][{width - 1}:0]);")
+        compare.append("      words++;")
+        compare.append("    end")
+        compare.append(f"  $readmemh({{folder, \"/memory_{number}_outputs.hex\"}}, outputs, 0, {len(registers) - 1});")
+        for index, register in enumerate(registers):
+            compare.append(f"  if ({path}.{register} !== outputs[{index}][{width - 1}:0]) begin")
+            compare.append(f"    if (file != 0) $fwrite(file, \"register {number} {register} {instance} %h %h\\n\", "
+                           f"{path}.{register}, outputs[{index}][{width - 1}:0]);")
+            compare.append("    registers++;")
+            compare.append("  end")
+
+        # words addressed while the prediction pulses the captured tree, an enabled port with an unknown
+        # address or enable counted apart
+        monitors.append(f"bit accessed_{number} [{words}];")
+        for prefix in prefixes:
+            port = f"{path}.{prefix}"
+            monitors.append(f"always @(posedge {port}CLK_MUX) if (capturing && {port}MEN_MUX !== 1'b0) begin")
+            monitors.append(f"  if ({port}MEN_MUX !== 1'b1 || $isunknown({port}ADDR_MUX)) unknown_accesses++;")
+            monitors.append(f"  else accessed_{number}[{port}ADDR_MUX] = 1'b1;")
+            monitors.append("end")
+        report.append(f"  for (int word = 0; word < {words}; word++)")
+        report.append(f"    if (accessed_{number}[word]) $fwrite(file, \"word {number} %0d\\n\", word);")
+        rows.append(f"{instance} {ports} {words}x{width} {len(registers)}")
+
+    fill.append(f"  $display(\"{len(memories)} SRAM macros filled from %s\", folder);")
+    lines = fill + ["endtask", ""] + compare + ["endtask", ""] + monitors + [""] + report + ["endtask"]
+    Path(out, "stil_memories.svh").write_text("\n".join(lines) + "\n")
+    Path(out, "memories.txt").write_text("".join(f"{row}\n" for row in rows))
+
+
+def write_includes(stil, expander, chains, netlist, seed, out):
+    ports, roots, flops, gated, memories = netlist_ports(netlist)
+    write_memories(memories, seed, out)
     connections = {}
     for group, names, vector in (("In", expander.inputs, "drive"), ("Out", expander.outputs, "sense")):
         for number, name in enumerate(names):
@@ -597,7 +680,7 @@ def prepare(arguments):
         expander, load, chains, (start, end) = build(stil, domain, arguments.seed, lambda *_: None)
         Path(out, domain).mkdir(exist_ok=True)
         if domain == arguments.domains[0]:
-            write_includes(stil, expander, chains, arguments.netlist, out)
+            write_includes(stil, expander, chains, arguments.netlist, arguments.seed, out)
         values = cell_values(chains, load)
         Path(out, domain, "load.txt").write_text("".join(f"{value}\n" for value in values))
 

@@ -16,6 +16,7 @@ module stil_tb;
 
   `include "stil_cells.svh"
   `include "stil_dut.svh"
+  `include "stil_memories.svh"
 
   // clock pulses inside the capture window
   int   root_rises [3];
@@ -54,7 +55,7 @@ module stil_tb;
   logic        observed [MAX_STROBES];
   logic [CELLS-1:0] snapshot [2];
 
-  task automatic run_events(input string events_file, input string out);
+  task automatic run_events(input string events_file, input string memories, input string out);
     longint now_fs = 0;
     longint when_fs;
     int     kind;
@@ -65,6 +66,8 @@ module stil_tb;
     int     file;
     logic [CELLS-1:0] state;
     string  line;
+    int     changed_words;
+    int     changed_registers;
 
     file = $fopen(events_file, "r");
     if (file == 0) $fatal(1, "cannot open %s", events_file);
@@ -95,6 +98,12 @@ module stil_tb;
         KIND_SNAPSHOT: begin
           read_cells(state);
           snapshot[value[0]] = state;
+          if (value[0] == 0) begin
+            file = $fopen({out, "/memories.txt"}, "w");
+            changed_memories(memories, file, changed_words, changed_registers);
+            $fwrite(file, "changed %0d %0d\n", changed_words, changed_registers);
+            $fclose(file);
+          end
         end
         default: $fatal(1, "event %0d of kind %0d", number, kind);
       endcase
@@ -136,8 +145,10 @@ module stil_tb;
   endtask
 
   task automatic predict(input int domain, input real period, input string load_file, input string capture_file,
-                         input string out);
+                         input string memories, input string out);
     int               wrong = 0;
+    int               changed_words;
+    int               changed_registers;
     int               file;
     logic [CELLS-1:0] state;
 
@@ -169,12 +180,21 @@ module stil_tb;
       end
     end
     if (wrong != 0) $fatal(1, "deposit failed in %0d of %0d cells", wrong, CELLS);
+    changed_memories(memories, 0, changed_words, changed_registers);
+    if (changed_words != 0 || changed_registers != 0)
+      $fatal(1, "deposit changed %0d SRAM words and %0d output registers", changed_words, changed_registers);
 
     drive[SCAN_EN] = level(capture_state[SCAN_EN]);
     #100.0;
+    capturing = 1'b1;
     pulse_roots(3'b001 << domain, period / 2.0, period / 2.0);
     pulse_roots(3'b001 << domain, period / 2.0, period / 2.0);
+    capturing = 1'b0;
     #(period);
+
+    file = $fopen({out, "/accesses.txt"}, "w");
+    write_accesses(file);
+    $fclose(file);
 
     read_cells(state);
     file = $fopen({out, "/predicted.txt"}, "w");
@@ -189,18 +209,24 @@ module stil_tb;
     string load_file;
     string capture_file;
     string out;
+    string memories;
     int    domain;
     real   period;
 
     drive = '0;
     if (!$value$plusargs("out=%s", out)) $fatal(1, "+out=DIR missing");
+
+    // both runs start from the same SRAM contents and output registers, so the SRAM-fed flops can be predicted
+    if (!$value$plusargs("memories=%s", memories)) $fatal(1, "+memories=DIR missing");
+    fill_memories(memories);
+
     if ($value$plusargs("events=%s", events_file)) begin
-      run_events(events_file, out);
+      run_events(events_file, memories, out);
     end else if ($value$plusargs("predict=%d", domain)) begin
       if (!$value$plusargs("period=%f", period)) $fatal(1, "+period=NS missing");
       if (!$value$plusargs("load=%s", load_file)) $fatal(1, "+load=FILE missing");
       if (!$value$plusargs("capture=%s", capture_file)) $fatal(1, "+capture=FILE missing");
-      predict(domain, period, load_file, capture_file, out);
+      predict(domain, period, load_file, capture_file, memories, out);
     end else begin
       $fatal(1, "+events=FILE or +predict=DOMAIN needed");
     end
