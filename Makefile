@@ -140,6 +140,7 @@ final-sims: test-view
 	bash scripts/run_stil_sim.sh --odb $(ECO_RESULTS)/6_final.odb --stil $(VIEWS)/hermippe_demod.stil || status=1; \
 	bash scripts/run_fourstate_sim.sh $(RESULTS)/1_2_yosys.v || status=1; \
 	bash scripts/run_fourstate_sim.sh $(ECO_RESULTS)/6_final.odb || status=1; \
+	bash scripts/run_fourstate_sim.sh $(ECO_RESULTS)/6_final.odb +reset_at_zero || status=1; \
 	bash scripts/run_controller_sim.sh || status=1; \
 	exit $$status
 

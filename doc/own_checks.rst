@@ -4,7 +4,8 @@ Own checks
 Three simulations check behaviour that the top-level testbench cannot reach:
 the clock controllers under the tester protocol (design review item R6), the
 reset of the synthesized and of the final netlist from an all-unknown start
-(R5, R12) and the shift through every scan chain of the final layout.
+(R5, R12), also with the resets low from time zero, and the shift through
+every scan chain of the final layout.
 ``make signoff`` runs all three on the final layout. All three run in Icarus
 Verilog 13 (``iverilog -g2012``, ``vvp``) with the cell models of the PDK,
 taken by path from ``$PDK_ROOT/ihp-sg13g2/libs.ref``. The scripts run from
@@ -235,12 +236,14 @@ netlist holds one without a wrapper. With the ``sg13g2_slgcp_1`` wrapper
 removed from a copy of the file, it stopped with
 ``sequential cells without a delayed wrapper: sg13g2_slgcp_1``.
 
+In the netlists of ``full-6``:
+
 =================== =========== =====
 cell                synthesized final
 =================== =========== =====
 ``sg13g2_dfrbpq_1`` 3,397       33
-``sg13g2_sdfrbp_1``             3,348
-``sg13g2_sdfrbp_2``             12
+``sg13g2_sdfrbp_1``             3,343
+``sg13g2_sdfrbp_2``             17
 ``sg13g2_slgcp_1``  18          18
 =================== =========== =====
 
@@ -264,6 +267,10 @@ Stimulus
 ``+cycles=N`` sets the run length in ``clk_dsp`` cycles after reset (16,000 by
 default, long enough for the first codewords to reach the decoder port), and
 ``+skip_reset=dsp``, ``fec`` or ``ring`` leaves one reset pin high.
+``+reset_at_zero`` holds the three resets low from time zero, through their
+initial values, so no reset pin ever falls. They are held for the 120 ns
+minimum of the specification (``+reset_length=NS`` sets another length) and
+released as in the normal run.
 ``--tie-reset=PATTERN`` ties ``RESET_B`` high on every instance whose name
 matches the extended regular expression ``PATTERN``, in a copy of the
 netlist, and the script stops when no pin matched.
@@ -281,6 +288,8 @@ ring port        ``ring_out_valid`` known at every ``clk_ring`` falling edge, an
 scan_out         Known at every ``clk_dsp`` falling edge while the netlist ties it low. Once the chains are stitched it is chain data in ``func`` and is only counted (``+scan_out_data``, which the script sets when the netlist holds scan flops).
 between samples  Any change of ``dec_valid``, ``dec_sop`` or ``ring_out_valid`` to an unknown value is a failure, and of ``scan_out`` while it is tied low.
 ring reads       Every packet returns with header 0xC5 and its address, with known data. ``ID`` and the six configuration registers return their reset values, since nothing writes them. At least one ``STATUS`` read returns.
+traffic          In a run of at least 16,000 cycles, at least one codeword is taken at the decoder port and the last ``STATUS`` read has the locked bit set. A block that never leaves reset can keep every output known, so the checks above alone would pass it.
+reset at zero    With ``+reset_at_zero``, the resets are low at 0 ns and do not change before the first release, the length is at least 120 ns and no ``+skip_reset`` is given.
 ================ ===============================================================================================
 
 Running
@@ -293,6 +302,7 @@ Running
    scripts/run_fourstate_sim.sh +skip_reset=ring +cycles=2000
    make eco
    scripts/run_fourstate_sim.sh build/flow/results/ihp-sg13g2/hermippe_demod/eco/6_final.odb
+   scripts/run_fourstate_sim.sh build/flow/results/ihp-sg13g2/hermippe_demod/eco/6_final.odb +reset_at_zero
    scripts/run_fourstate_sim.sh build/flow/results/ihp-sg13g2/hermippe_demod/eco/6_final.odb \
        --tie-reset='^u_rst_ring/u_sync/' +cycles=2000
 
@@ -322,6 +332,14 @@ unknown ``scan_out`` samples                 0                8,751
 unknown ``scan_out`` changes                 0                7,273
 checks                                       51,387 passed    34,622 passed
 ============================================ ================ ================
+
+With the traffic checks added, the normal runs of the netlists of
+``full-6`` passed 51,389 and 34,624 checks, with the same first
+``dec_valid``, codewords, ``STATUS`` reads and unknown ``scan_out`` samples
+as above. With ``+reset_at_zero`` both netlists passed as well (51,396 and
+34,629 checks). That run is the normal one moved 90 ns earlier with the earlier release, with
+the first ``dec_valid`` at 65,958 ns, the same codewords and the same
+``STATUS`` values (``runs/reset_at_zero.rst``).
 
 The last ``STATUS`` value 0x000B is LOCK with the lock bit set. No control
 output, no ``dec_data`` word from the first ``dec_valid`` on and no ring read
@@ -405,6 +423,12 @@ failed ring reads                        0         19
 The control outputs fail as they do with ``+skip_reset=ring`` on the
 synthesized netlist, with the same counts. The intact column is taken from
 the full run above.
+
+With ``+reset_at_zero``, ``--tie-reset='^u_dsp/u_estimator/u_weight_update/g_shadow\[0\]\.'``
+ties the reset of the 20 shadow weight flops of aperture 0, which sit behind
+a clock gate that is closed in reset. The full-length run on the final
+netlist failed with 3,416 passed and 25,270 failed, with ``dec_valid``
+unknown from 573 ns on, no codeword and the last ``STATUS`` read ``000x``.
 
 Limits
 ~~~~~~

@@ -1,6 +1,6 @@
 #!/bin/bash
 # arguments: a netlist (.v) or database (.odb) in place of the synthesized netlist, --tie-reset=PATTERN
-# to tie RESET_B high on matching instances in a copy, and plusargs, e.g. +skip_reset=ring
+# to tie RESET_B high on matching instances in a copy, and plusargs, e.g. +skip_reset=ring or +reset_at_zero
 set -eo pipefail
 cd "$(dirname "$0")/.."
 
@@ -32,7 +32,11 @@ if [ ! -f "$source" ]; then
 fi
 
 name=$(basename "$source")
-out=build/owncheck/fourstate/${name%.*}${tie_reset:+_tied}
+reset_at_zero=
+if [[ " ${plusargs[*]} " == *" +reset_at_zero "* ]]; then
+  reset_at_zero=_reset_at_zero
+fi
+out=build/owncheck/fourstate/${name%.*}${tie_reset:+_tied}$reset_at_zero
 mkdir -p $out
 echo "netlist $source"
 

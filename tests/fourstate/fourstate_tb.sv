@@ -6,17 +6,21 @@ module fourstate_tb;
   localparam real FEC_PERIOD = 10.0;
   localparam real RING_PERIOD = 40.0;
   localparam real RESET_LENGTH = 200.0;
+  localparam real MIN_RESET_LENGTH = 120.0;
   localparam int  MAX_SAMPLES = 65536;
   localparam int  REPORT_LIMIT = 20;
   localparam int  STATUS_INTERVAL = 100;
+  localparam int  TRAFFIC_CYCLES = 16000;
   localparam logic [7:0] NODE = 8'd5;
 
   logic        clk_dsp = 1'b0;
   logic        clk_fec = 1'b0;
   logic        clk_ring = 1'b0;
-  logic        rst_dsp_n = 1'b1;
-  logic        rst_fec_n = 1'b1;
-  logic        rst_ring_n = 1'b1;
+  // +reset_at_zero starts the resets low through their initial values, so they never rise or fall before
+  // the release and every asynchronous reset sees a level only
+  logic        rst_dsp_n = !$test$plusargs("reset_at_zero");
+  logic        rst_fec_n = !$test$plusargs("reset_at_zero");
+  logic        rst_ring_n = !$test$plusargs("reset_at_zero");
   logic [63:0] smp_data = '0;
   logic        smp_valid = 1'b0;
   logic [31:0] dec_data;
@@ -102,6 +106,7 @@ module fourstate_tb;
   int unknown_ring_valid = 0;
   int unknown_ring_data = 0;
   int bad_reads = 0;
+  int missing_traffic = 0;
 
   task automatic check(input bit ok, input string what, inout int misses);
     if (ok) begin
@@ -116,22 +121,39 @@ module fourstate_tb;
 
   // resets
   string skip_reset;
+  bit    reset_at_zero = $test$plusargs("reset_at_zero");
+  real   reset_length;
   bit    dsp_released = 0;
   bit    fec_released = 0;
   bit    ring_released = 0;
+  int    bad_resets = 0;
+  real   dsp_release;
+  real   fec_release;
+  real   ring_release;
 
   initial begin
     if (!$value$plusargs("skip_reset=%s", skip_reset))
       skip_reset = "none";
+    if (!$value$plusargs("reset_length=%f", reset_length))
+      reset_length = reset_at_zero ? MIN_RESET_LENGTH : RESET_LENGTH;
+    $display("resets at 0 ns: rst_dsp_n %b rst_fec_n %b rst_ring_n %b", rst_dsp_n, rst_fec_n, rst_ring_n);
+    $strobe("resets at the end of 0 ns: rst_dsp_n %b rst_fec_n %b rst_ring_n %b", rst_dsp_n, rst_fec_n, rst_ring_n);
 
-    #10.0;
-    if (skip_reset != "dsp")
-      rst_dsp_n = 1'b0;
-    if (skip_reset != "fec")
-      rst_fec_n = 1'b0;
-    if (skip_reset != "ring")
-      rst_ring_n = 1'b0;
-    #RESET_LENGTH;
+    if (reset_at_zero) begin
+      check(reset_length >= MIN_RESET_LENGTH && skip_reset == "none",
+            $sformatf("reset held %0.1f ns with skip_reset %0s", reset_length, skip_reset), bad_resets);
+      check({rst_dsp_n, rst_fec_n, rst_ring_n} === 3'b000, "resets not low at 0 ns", bad_resets);
+      #(reset_length);
+    end else begin
+      #10.0;
+      if (skip_reset != "dsp")
+        rst_dsp_n = 1'b0;
+      if (skip_reset != "fec")
+        rst_fec_n = 1'b0;
+      if (skip_reset != "ring")
+        rst_ring_n = 1'b0;
+      #(reset_length);
+    end
 
     // each release 1 ns after its own clock edge, well ahead of the next
     fork
@@ -140,20 +162,30 @@ module fourstate_tb;
         #1.0;
         rst_dsp_n = 1'b1;
         dsp_released = 1'b1;
+        dsp_release = $realtime;
       end
       begin
         @(posedge clk_fec);
         #1.0;
         rst_fec_n = 1'b1;
         fec_released = 1'b1;
+        fec_release = $realtime;
       end
       begin
         @(posedge clk_ring);
         #5.0;
         rst_ring_n = 1'b1;
         ring_released = 1'b1;
+        ring_release = $realtime;
       end
     join
+  end
+
+  always @(rst_dsp_n or rst_fec_n or rst_ring_n) begin
+    if (reset_at_zero && !(dsp_released || fec_released || ring_released)) begin
+      check(1'b0, $sformatf("reset changed before the release (rst_dsp_n %b rst_fec_n %b rst_ring_n %b)",
+                            rst_dsp_n, rst_fec_n, rst_ring_n), bad_resets);
+    end
   end
 
   // samples from E0 + 2 on, zero before and after the file
@@ -314,7 +346,8 @@ module fourstate_tb;
   initial begin
     if (!$value$plusargs("cycles=%d", cycles))
       cycles = 16000;
-    $display("four-state run: %0d clk_dsp cycles after reset, skipped reset %0s", cycles, skip_reset);
+    $display("four-state run: %0d clk_dsp cycles after reset, skipped reset %0s, resets %0s", cycles, skip_reset,
+             reset_at_zero ? "low from 0 ns" : "falling at 10 ns");
 
     wait (dsp_released && fec_released && ring_released);
 
@@ -337,6 +370,13 @@ module fourstate_tb;
     ring_read(8'h14, 1'b0, 16'h0000);
 
     check(status_reads > 0, "no STATUS read came back", bad_reads);
+
+    // A block that never leaves reset can keep every output known, so a full-length run must also
+    // deliver a codeword and read STATUS locked.
+    if (cycles >= TRAFFIC_CYCLES) begin
+      check(codewords > 0, "no codeword at the decoder port", missing_traffic);
+      check(last_status[0] === 1'b1, $sformatf("last STATUS read %h, not locked", last_status), missing_traffic);
+    end
     check(packets > 0 && returned_bytes == 0, $sformatf("%0d packets, %0d stray bytes", packets, returned_bytes),
           bad_reads);
 
@@ -354,6 +394,11 @@ module fourstate_tb;
              unknown_dec_valid, unknown_dec_sop, unknown_dec_data, unknown_ring_valid, unknown_ring_data,
              "scan_out", unknown_scan_out);
     $display("failed ring reads: %0d", bad_reads);
+    if (cycles >= TRAFFIC_CYCLES)
+      $display("failed traffic checks: %0d", missing_traffic);
+    if (reset_at_zero)
+      $display("resets low from 0 ns, released at dsp %0.3f fec %0.3f ring %0.3f ns, %0d failed reset checks",
+               dsp_release, fec_release, ring_release, bad_resets);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed > 0 || passed == 0)
       $fatal(1, "four-state run failed");
