@@ -171,7 +171,7 @@ clean-flow:
 
 # checks of every landing, run by .ci/run
 .PHONY: test model-test function own-sims
-test: model-test function ci-place early own-sims
+test: model-test function ci-place early own-sims monitor-sims
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py

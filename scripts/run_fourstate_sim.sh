@@ -4,7 +4,7 @@
 set -eo pipefail
 cd "$(dirname "$0")/.."
 
-kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+source scripts/kit_models.sh
 results=build/flow/results/ihp-sg13g2/hermippe_demod/base
 
 source=
@@ -96,13 +96,7 @@ iverilog -g2012 -DFUNCTIONAL -o $out/fourstate.vvp \
   tests/fourstate/fourstate_tb.sv \
   tests/owncheck_cells.v \
   $out/netlist_sim.v \
-  $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-  $kit/sg13g2_stdcell/verilog/sg13g2_udp.v \
-  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-  $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  "${kit_models[@]}" \
   > $out/build.log 2>&1 || { cat $out/build.log; exit 1; }
 
 log=$out/run.log

@@ -4,7 +4,7 @@
 set -eo pipefail
 cd "$(dirname "$0")/.."
 
-kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+source scripts/kit_models.sh
 out=build/owncheck/monitors
 mkdir -p $out
 
@@ -23,13 +23,7 @@ verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOP
   -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
   --Mdir $out/obj --cc --main --exe --prefix Vbench --top-module hermippe_demod_tb -o bench \
   --output-split 20000 --output-split-cfuncs 1000 \
-  $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-  $kit/sg13g2_stdcell/verilog/sg13g2_udp.v \
-  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-  $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  "${kit_models[@]}" \
   $rtl tb/hermippe_demod_tb.sv tb/demod_monitors.sv \
   > $out/build.log 2>&1 || { tail -20 $out/build.log; exit 1; }
 make -s -C $out/obj -f Vbench.mk -j 2 OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 \

@@ -22,7 +22,7 @@ database=$(realpath -s "$database")
 stil=$(realpath -s "$stil")
 
 cd "$(dirname "$0")/.."
-kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+source scripts/kit_models.sh
 out=build/owncheck/stil
 rm -rf $out
 mkdir -p $out
@@ -54,13 +54,7 @@ simulate() {
     tests/scan/stil_tb.sv \
     tests/owncheck_cells.v \
     $out/netlist_sim.v \
-    $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-    $kit/sg13g2_stdcell/verilog/sg13g2_udp.v \
-    $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-    $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-    $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-    $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-    $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    "${kit_models[@]}" \
     > $dir/build.log 2>&1 || { grep -v sorry $dir/build.log | head -20; return 1; }
 
   local domain status=0

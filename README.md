@@ -113,13 +113,13 @@ and pytest, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: model tests, `signoff run --only lock,design,bench,coverage,mutants`, synthesis through global placement with the flow checks, `signoff run --early` on the placed database, the floorplan check and the own simulations |
+| `make test` | the CI checks: model tests, `signoff run --only lock,design,bench,coverage,mutants`, synthesis through global placement with the flow checks, `signoff run --early` on the placed database, the floorplan check, the own simulations and `make monitor-sims` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | flow stages, each rerun only when the content of its inputs changes |
 | `make eco` | the scripted ECO on the routed database (`flow/eco.tcl`), written as the flow variant `eco` |
 | `make signoff` | from a clean build: the flow to GDS, the ECO, `signoff run signoff/demod.toml` and, beside it, the floorplan and clock checks and the own simulations on the final layout, then `make views`; fails when any of them fails. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; the release bars (`signoff run signoff/demod.toml --release`) take a run of their own afterwards, since the command compares a release with the record |
 | `make views` | hand-off views in `build/views`: GDS, LEF, netlist, SPEF of each corner, max and min Liberty views of func and shift per corner compared with flat timing, stand-alone SDC per mode and corner read back in OpenSTA, and the STIL test view (`make test-view`) |
 | `make monitor-sims` | the `config_resend` run of the extra bench (testbench with the monitors of `tb/demod_monitors.sv`) on the RTL with Verilator, the check behind the fault `no_resend_after_ring_reset` |
-| `make final-sims` | scan shift through the chains of the test view, four-state runs on the synthesized and the final netlist, and the controller simulation |
+| `make final-sims` | scan shift through the chains of the test view, the test view's procedures driving the final netlist (`scripts/run_stil_sim.sh`), four-state runs on the synthesized and the final netlist and on the final netlist with the resets held from time zero, and the controller simulation |
 | `python3 model/make_vectors.py` | regenerates the test vectors in `tests/cases/` |
 
 CI runs `.ci/run`, which installs what the tests use and calls `make test`.
