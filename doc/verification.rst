@@ -299,9 +299,16 @@ dsp and fec domains in capture (see Test mode) but not those of the ring
 domain, which it checks only through the byte that a ring capture forwards.
 Shift is tried only with ``scan_clk`` stopped.
 
-One fault passes unnoticed. With ``+reset_at_zero`` (resets low from time
-zero, no falling edge) the block never leaves reset in Verilator, because
-the clock-gated registers never see their reset.
+With ``+reset_at_zero`` (resets low from time zero, no falling edge) the
+block never leaves reset in Verilator, because the registers behind clock
+gates whose enable does not include the reset (the combiner's active
+weights, the shadow weights, the operand and correlator result registers)
+see neither a clock edge nor a reset edge. This is a property of the
+simulator's edge-driven RTL reset and not of the design. The same start on
+the synthesized and the final netlist of ``full-6`` in the four-state
+simulation, where the cell models take the reset as a level, leaves reset
+and delivers codewords (``runs/reset_at_zero.rst``), and ``make final-sims``
+repeats it on the final netlist.
 
 Reset mechanisms
 ----------------
