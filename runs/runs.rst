@@ -7,7 +7,8 @@ Area is the standard cells' area without fill (the SRAMs add 670,405 um2).
 Records: place_product_stage.rst and scan_chains.rst (place-5, place-6),
 clock_tree.rst (cts-1), route.rst (grt-1, route-1), signoff_base.rst
 (signoff-1), flow_mode.rst (place-7, cts-2, cts-3; eco-1 is in full_pass.rst) and full_pass.rst
-(full-1, signoff-2), closure.rst (closure-1, closure-2, full-4 to full-6, signoff-6), views.rst
+(full-1, signoff-2), closure.rst (closure-1, closure-2, full-4 to full-6, signoff-6), release_1_0_1.rst
+(full-7), stil_sim.rst and reset_at_zero.rst (own checks of release 1.0.1), views.rst
 (views-1 and the comparison of the views with flat timing), test_view.rst
 (the STIL test view) and exceptions.rst (endpoints under each exception).
 Runs up to signoff-1 are on RTL commit 72d9108
@@ -41,11 +42,12 @@ full-4    make signoff, command stopped  +0.540  0.000   +0.095       0        0
 signoff-6 full-4 by hand, electrical     +0.353  0.000   +0.128       0        0   664,710
 full-5    make signoff, stopped in route n/a     n/a     n/a          0        n/a not read
 full-6    make signoff, SIGNOFF PASS     +0.351  0.000   +0.128       0        0   664,774
+full-7    make signoff, release 1.0.1    +0.351  0.000   +0.128       0        0   664,774
 ========= ============================== ======= ======= ============ ======== === =============
 
 WNS and TNS are those of ``clk_dsp``, or from place-7 on the worst of the
 flow mode (functional and shift paths together) at the stage reached, and
-for signoff-2, the closure runs, signoff-6 and full-6 the worst of every mode at the slow corner with the worst hold
+for signoff-2, the closure runs, signoff-6, full-6 and full-7 the worst of every mode at the slow corner with the worst hold
 of all corners (fast, func). full-1's figures are those of global routing.
 Up to signoff-1, ``clk_fec`` is +1.452 at place-6,
 +1.105 at cts-1, -1.267 at grt-1 and -17.136 at route-1 (extracted), and ``clk_ring`` keeps over 14 ns
@@ -53,4 +55,5 @@ throughout. Hold in shift after the tree is -0.164 (``scan_clk``), which the
 flow does not repair; the ECO stage does.
 
 full-4's figures are those of its ECO before the edits, in the flow mode.
-full-4 to full-6 ran with hold margin 0.14 ns, full-6 on commit ac98a44.
+full-4 to full-7 ran with hold margin 0.14 ns, full-6 on commit ac98a44 and full-7 on 5ede6a2, with the
+same flow and the same layout.

@@ -14,41 +14,48 @@ behind its own on-chip clock controller, and is tested in three modes
 
 ![routed layout](runs/final.png)
 
-The final layout of run `full-6`: the eight SRAMs in yellow, the standard
+The final layout of runs `full-6` and `full-7`, which are identical: the eight SRAMs in yellow, the standard
 cell rows in grey, Metal2 routing in blue and Metal3 in red (the supply grid
 and the upper layers are left out).
 
-**The block is signed off at its level.** Run `full-6`, one uninterrupted
+**The block is signed off at its level.** Run `full-7`, one uninterrupted
 `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` on a clean checkout of
-commit ac98a44, ended with `SIGNOFF PASS demod: 30 passed; not applicable:
+commit 5ede6a2, ended with `SIGNOFF PASS demod: 30 passed; not applicable:
 frozen, rebuilt, levels, record` (record is not applicable in the run that
 writes `runs/signoff.csv`), and every own check and `make views` passed in
-the same run (exit 0, 114 minutes). `signoff/pending` is empty.
+the same run (exit 0, 118 minutes). `signoff/pending` is empty.
 
-**Release 1.0** is commit ac98a44: its `make signoff` gives every figure
-below, and `make views` in that run built the hand-off views. The release
-run, `signoff run signoff/demod.toml --release`, ran on that run's build
-from a checkout of 60c6d20, which adds only the record of `full-6`
-(`runs/signoff.csv`) and run records to ac98a44, and ended with
-`SIGNOFF PASS demod: 31 passed; not applicable: frozen, rebuilt, levels`.
-Its DRC note says that the kit's extra rules were not run, since the block
-has over 10,000 cells. The release bars take a run of their own, since the
-command compares a release with the record (`runs/closure.rst`).
+**Release 1.0.1** is commit 5ede6a2. It adds to release 1.0 (ac98a44) a
+test that fails on each mutant that survived there but one argued
+equivalent, a monitor of the configuration resend after a ring reset with
+its fault, power-up and reset runs from random start values, the test view
+driving the final netlist in simulation, a four-state run with the resets
+held from time zero, and Liberty views characterised at a stated clock-pin
+transition. It changes no file under `rtl/` or `flow/`, and its layout is
+that of release 1.0: the final netlist and DEF are identical to those of
+`full-6`, and so is every figure of the record (`runs/release_1_0_1.rst`).
+The release run, `signoff run signoff/demod.toml --release`, ran on
+`full-7`'s build in the same checkout (its record equals the committed one)
+and ended with `SIGNOFF PASS demod: 31 passed; not applicable: frozen,
+rebuilt, levels` in 10 minutes. At a release the mutant bars count the
+design's own bench alone, which gave 29 of 30 and 18 of 20 with survivors
+13, 105 and 106. Its DRC note says that the kit's extra rules were not run,
+since the block has over 10,000 cells. Release 1.0 is ac98a44 (`full-6`).
 
 RTL freeze: the RTL is frozen at commit 6aae0a5, and no RTL file has
 changed since.
 
 ## Targets and results
 
-Every figure comes from run `full-6` (commit ac98a44). The sign-off figures are in
-`runs/signoff.csv`, and the run is recorded in `runs/closure.rst`.
+Every figure comes from run `full-7` (commit 5ede6a2). The sign-off figures are in
+`runs/signoff.csv`, and the run is recorded in `runs/release_1_0_1.rst`.
 
-| target | limit | result in `full-6` | check |
+| target | limit | result in `full-7` | check |
 |---|---|---|---|
 | sample rate, workload | 100% | 100% (11 of 11 codewords) | `signoff` bench, goals |
 | testbench runs | 12 runs pass | 12 of 12 on RTL, on the synthesized and on the final netlist | `signoff` bench, gatesim |
 | coverage (lines, branches) | 90% | 100% of lines, 100% of branches | `signoff` coverage |
-| mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `signoff` mutants |
+| mutants (all, control) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 with the extra bench; 29 of 30, 18 of 20 by the design's bench alone, which binds at a release | `signoff` mutants |
 | equivalence, RTL against final netlist | proved | passed (equiv, rtl) | `signoff` equiv, rtl |
 | cells | about 40,000 placed (plan corrected from 32,000) | 43,786 placed (37,936 synthesized), 664,774 um2 of cells, 60.3% utilization | `signoff` size, placement |
 | outline | die at most 2,285,000 um2 | 2,279,953 um2 (1,902.72 x 1,198.26 um) | `signoff` goals |
@@ -66,11 +73,12 @@ Every figure comes from run `full-6` (commit ac98a44). The sign-off figures are 
 | starting utilization, outline, density, chains | 52%, 1.6:1, at most 70% | all passed; 52.1%, highest region 54.3% (west band) | `scripts/check_floorplan.tcl` |
 | controller simulation | two pulses per capture, no glitch, one domain per capture | 538,283 and 538,278 checks passed | `scripts/run_controller_sim.sh` |
 | scan shift through every chain | all ten chains, as the test view lists them | 122 checks passed (8 chains of 346 to 347, 397, 188 flops) | `scripts/run_scan_sim.sh` |
-| four-state simulation | no unknown control output after reset | 51,387 checks (synthesized), 34,622 (final netlist) passed | `scripts/run_fourstate_sim.sh` |
+| test view driving the final netlist | two tree pulses at the functional period in the captured domain and none elsewhere, unload equal to a separate prediction | 66, 59 and 59 checks passed (dsp, fec, ring), 10,080 unloaded bits compared, none wrong | `scripts/run_stil_sim.sh`, `runs/stil_sim.rst` |
+| four-state simulation | no unknown control output after reset, codewords delivered | 51,389 checks (synthesized), 34,624 (final netlist) and 34,629 (final netlist, resets held low from time zero) passed | `scripts/run_fourstate_sim.sh` |
 | hand-off SDC | read back with no unconstrained endpoint or unmatched object | 18 of 18 read-backs passed (9 files, bare netlist and layout) | `scripts/read_handoff_sdc.tcl` |
-| Liberty views against flat timing | within 25 ps | 9 of 9 comparisons passed, largest difference 13.7 ps | `scripts/compare_views.tcl`, `runs/views.rst` |
+| Liberty views against flat timing | within 25 ps, at the clock-pin transition of the views (80, 50, 30 ps at slow, typ, fast) | 9 of 9 comparisons passed, largest difference 13.7 ps | `scripts/compare_views.tcl`, `runs/views.rst` |
 
-The ECO stage of `full-6` buffered 30 nets, upsized no balance buffer, added
+The ECO stage of `full-7`, like that of `full-6`, buffered 30 nets, upsized no balance buffer, added
 76 hold buffers and rerouted 215 nets, where the ECO of `full-3` had
 buffered 302, upsized 200, added 159 and rerouted 1,341 (`runs/closure.rst`).
 
@@ -81,20 +89,34 @@ The block is flat, so no flat timing across levels is needed.
 Nothing is open in `signoff/pending`. These weaknesses are known and
 listed where they belong:
 
-- Two survivors of the mutant draw have no test that fails on them. `fbuf1`'s
-  port A clock inverted writes the same word half a cycle early and is not
-  visible at the ports; `u_ring_rst_in_fec`'s synchronizer without reset
-  delays the partner reset by one `clk_fec` cycle. The framer's `misses`
-  survivor is argued equivalent (doc/verification.rst). The sign-off checks
-  that are expected to catch the first two (timing and crossings on a
-  faulty netlist) were not run on one.
-- A missing configuration resend after the ring node's own reset is not
-  seen by any bench run, since the copies already hold the defaults.
-- The Liberty views are characterised for ideal clock edges at the pins; a
-  slower edge adds up to 37 ps (63 ps on `scan_clk`) at the slow corner
-  (`doc/integration.rst`).
-- No STIL reader or ATPG tool other than the project's own parser has read
-  the test view; its capture procedures were not simulated.
+- The two survivors of release 1.0 that are not equivalent are caught only
+  by the extra bench (`[[extra_bench]]`), which a release does not count:
+  `fbuf1`'s port A clock inverted by the frame buffer monitor, which is bound
+  inside the design and therefore not allowed in the design's own bench, and
+  `u_ring_rst_in_fec`'s synchronizer without reset by the `reset_ring_edge`
+  run, for which the design's bench has no thirteenth run. At a release the
+  bars are therefore met with 29 of 30 and 18 of 20. The framer's `misses`
+  survivor is argued equivalent (`doc/verification.rst`).
+- The configuration resend after the ring node's own reset cannot be seen at
+  the ports. Its monitor is bound to `cfg_sync`, which the flat netlists of
+  the mutant check do not contain, so there it checks only in RTL runs
+  (`make monitor-sims` and the faults check).
+- The frame buffer monitor compares pin edges with the testbench clocks, which
+  holds in zero-delay simulation only.
+- The views are exact for the stated clock-pin transition. A chip that drives
+  the clock pins more sharply makes the tree earlier, by up to 12 ps at slow
+  at the lower end of the stated window (interpolated from a transition
+  sweep), and only the upper end is carried in the views (`max_transition`).
+  `sg13g2_buf_8` placed right at `clk_dsp` gives a transition below the
+  window (`doc/integration.rst`).
+- The test view was simulated with the project's own STIL reader, which
+  supports only what the generator writes; no other STIL reader or ATPG tool
+  has read it. The SRAM output registers start from the fill in that
+  simulation, where a tester would find what the last read left, and only
+  one seed was run. Data outputs are not strobed during capture.
+- In Verilator the RTL never leaves a reset held from time zero, a property
+  of the simulator's edge-driven RTL reset; the four-state runs on both
+  netlists leave it (`runs/reset_at_zero.rst`).
 - The ECO's 76 hold buffers repair endpoints that detailed routing moved
   below the 0.14 ns margin, not its own edits.
 - The step study of the equalizer has no common laser phase noise case, and
