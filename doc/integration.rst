@@ -28,7 +28,7 @@ parasitics      ``spef/<corner>.spef``                                         s
 port timing     ``lib/hermippe_demod_func_<corner>_max.lib`` and ``_min.lib``  slow, typ, fast func, capture        port slacks and insertion delays compared with flat timing
 shift timing    ``lib/hermippe_demod_shift_<corner>_max.lib`` and ``_min.lib`` slow, typ, fast shift                scan ports against ``scan_clk``, compared with flat timing
 constraints     ``sdc/hermippe_demod_<mode>_<corner>.sdc``                     slow, typ, fast func, shift, capture read back in OpenSTA on the final netlist, with no unconstrained endpoint and no object that matches nothing
-test procedures ``hermippe_demod.stil``                                        n/a             shift, capture       exercised by the scan shift simulation of the final netlist
+test procedures ``hermippe_demod.stil``                                        n/a             shift, capture       drives the final netlist in the scan shift and STIL capture simulations
 =============== ============================================================== =============== ==================== ============================================================================================================
 
 The Liberty views are written without the block's environment. Their arcs

@@ -382,3 +382,12 @@ capacitances and the ``max_transition`` values in a chip-level slew check,
 and the test view, which ``test-view`` writes and this run left out. The
 SDC's ``set_driving_cell`` on the data inputs is still replaced by ideal
 edges on both sides.
+
+Release 1.0.1 (full-7)
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` ran as the last step of ``make signoff`` in run ``full-7``
+(commit 5ede6a2, the layout of full-6) with the views at the clock-pin
+transition. All 18 read-backs and all nine comparisons passed, and the
+largest difference was again ``ring_in_data[2]`` setup at slow, 13.7 ps
+(view 14.7643 ns against flat 14.7780 ns).
