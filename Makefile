@@ -30,7 +30,7 @@ define staged
 endef
 
 .PHONY: all synth floorplan place cts grt route final eco test-view views final-sims ci-place early signoff \
-	check-floorplan check-flow check-clocks clean-flow
+	check-floorplan check-flow check-clocks clean-flow aperture-off-source aperture-off-synth
 all: place
 
 synth:
@@ -115,6 +115,25 @@ views: eco test-view
 		done; \
 	done; \
 	exit $$status
+
+# functional ECO aperture_off: the patches of eco/aperture_off applied to a copy of the sources, and
+# that copy synthesized with the frozen synthesis script and settings
+APOFF = build/aperture_off
+APOFF_SRC = $(APOFF)/src
+APOFF_STAMPS = $(APOFF)/stamps
+APOFF_PATCHES = $(sort $(wildcard eco/aperture_off/*.patch))
+APOFF_SOURCES = $(shell find rtl tb model tests -type f | sort)
+APOFF_WORK = $(CURDIR)/$(APOFF)/flow
+APOFF_SYNTH = $(APOFF_WORK)/results/ihp-sg13g2/hermippe_demod/base/1_2_yosys.v
+aperture-off-source:
+	$(call staged,$(APOFF_PATCHES) $(APOFF_SOURCES),mkdir -p $(APOFF_STAMPS) && rm -rf $(APOFF_SRC) \
+		&& mkdir -p $(APOFF_SRC) && cp -r rtl tb model tests $(APOFF_SRC)/ \
+		&& for patch in $(APOFF_PATCHES); do patch -s -p1 -d $(APOFF_SRC) < $$patch || exit 1; done,,$(APOFF_STAMPS)/source.stamp)
+
+aperture-off-synth: aperture-off-source
+	$(call staged,$(FLOW_CONFIG) $(sort $(wildcard flow/constraints/*.sdc)),rm -rf $(APOFF_WORK) \
+		&& $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(APOFF_WORK) \
+		NUM_CORES=$(NUM_CORES) RTL_DIR=$(CURDIR)/$(APOFF_SRC)/rtl do-yosys-canonicalize do-yosys do-1_synth,$(APOFF_STAMPS)/source.stamp,$(APOFF_STAMPS)/synth.stamp)
 
 # continuous integration: synthesis through placement and the placed database's checks
 ci-place: place check-flow check-floorplan
