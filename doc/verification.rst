@@ -141,7 +141,12 @@ plusargs                                  checks
 ``+test=reset_ring``                      ``rst_ring_n`` alone at the four positions. Registers read their reset
                                           values, and not one codeword is lost or disturbed. A read of ``ID`` in the
                                           first cycle after each release is either answered correctly or ignored, never
-                                          misread.
+                                          misread. Then ``rst_dsp_n`` restarts the stream with ``DEC_HOLD`` set, and
+                                          once four codewords are queued, ``rst_ring_n`` pulses fall 0.8, 2.5, 4.2,
+                                          5.8, 7.5 and 9.2 ns after a ``clk_fec`` edge. ``dec_valid`` must rise on
+                                          exactly the edge that the Resets section of the specification gives.
+                                          ``DEC_HOLD`` is set again after each pulse, and codewords dropped by the full
+                                          queue are allowed in this part.
 ``+test=reset_offsets``                   Each reset 16 times for 120 ns, asserted at offsets k/16 of a ``clk_fec``
                                           period and (5k mod 16)/16 of a ``clk_dsp`` period. ``rst_ring_n`` pulses meet
                                           a codeword held by ``dec_ready`` low, which must stay offered. ``rst_fec_n``
@@ -234,11 +239,6 @@ monitor                   bound to                               checks
 ====================================================== ==============================================================
 plusargs                                               checks
 ====================================================== ==============================================================
-``+test=reset_ring_edge +monitors``                    ``DEC_HOLD`` set and four codewords queued. ``rst_ring_n``
-                                                       pulses of 120 ns fall 0.8, 2.5, 4.2, 5.8, 7.5 and 9.2 ns after
-                                                       a ``clk_fec`` edge, and ``dec_valid`` must rise on exactly the
-                                                       edge that the Resets section of the specification gives.
-                                                       ``DEC_HOLD`` is set again after each pulse.
 ``+test=config_resend +monitors``                      ``rst_ring_n`` six times, after the dsp registers alone were
                                                        changed (the fec bus keeps its default), after ``DEC_HOLD``
                                                        alone (the dsp bus keeps its default), after both, with the
@@ -343,7 +343,7 @@ Faults tried
 
 Each fault below was made in a copy of the RTL for a bench build of its own,
 and all twelve runs were then made on it. The RTL was not changed. The last
-four rows were also tried on the extra bench, whose runs name the failing
+three rows were also tried on the extra bench, whose runs name the failing
 check.
 
 =============================================================== ============================== ==========================================================
@@ -355,10 +355,10 @@ miss count entering ``LOCK`` set to 1                           ``syncloss``    
 copies ignore the partner ``rst_ring_n`` (defaults not loaded)  ``config``                     queued codewords still held 2 us into ``rst_ring_n``
 no transfer after a partner reset                               ``config``                     codewords after ``rst_dsp_n`` equal the defaults' ones
 tap updates taken on lost samples (the rule before R14)         ``gaps``                       lost_sample codeword 1 differs in 4 words; gaps fails too
+``u_ring_rst_in_fec`` synchronizer output not reset             ``reset_ring``                 dec_valid rose on clk_fec edge 9, expected edge 8
 no transfer after the ring node's own reset                     extra ``config_resend``        no configuration transfer within 2 clk_ring cycles
 ``fbuf1`` port A clock inverted                                 extra ``power_up``             port A write not on a clk_dsp rising edge
 ``fbuf0``, ``fbuf2`` port A and ``fbuf3`` port B clock inverted extra ``power_up``             4,096, 2,048 writes and 256 reads off their edges
-``u_ring_rst_in_fec`` synchronizer output not reset             extra ``reset_ring_edge``      dec_valid rose on clk_fec edge 9, expected edge 8
 =============================================================== ============================== ==========================================================
 
 For the tap-update fault the equalizer's ``update_en`` was taken from the
@@ -373,14 +373,16 @@ Surviving mutants
 
 With the extra bench the mutant bars pass with 30 of 30 over all modules
 (one proved equivalent, three set aside) and 19 of 20 in control logic (one
-equivalent, two set aside). The main bench alone gives 29 of 30 and 18 of 20.
+equivalent, two set aside). The main bench alone, which is what a release
+counts, gives 29 of 30 and 19 of 20.
 Coverage is 100% of lines and of branches with the main bench alone, since
 the lock_miss case reaches the ``SEARCH`` arm of the framer's ``VERIFY``
 state. These figures come from ``signoff run signoff/demod.toml --only
-lock,design,bench,coverage,mutants`` with the default draw. The same command
-before the test mode, lock_miss and long ``rst_ring_n`` checks gave 28 of
-30, 17 of 20 and 275 of 276 branches. The twelve runs take 8.2 s together,
-and the ten runs of the extra bench about 3.5 s.
+coverage,mutants`` with the default draw. The same checks before the test
+mode, lock_miss and long ``rst_ring_n`` checks gave 28 of 30, 17 of 20 and
+275 of 276 branches. In the ``bench`` check the twelve runs take about 8 s
+together, and the nine runs of the extra bench take about 2 s in the
+coverage build.
 
 ================================================ ======== ===========================================================
 mutant                                           state    reason
@@ -388,7 +390,7 @@ mutant                                           state    reason
 ``occ_dsp`` ``scan_en`` synchronizer stuck at 1  caught   ``ring``: the dsp capture loses its two edges
 ``occ_fec`` ``scan_en_last`` stuck at 1          caught   ``ring``: the fec gate stays open through the capture
 ``fbuf1`` port A clock inverted                  caught   extra ``power_up``: port A write off the ``clk_dsp`` edge
-``u_ring_rst_in_fec`` synchronizer not reset     caught   extra ``reset_ring_edge``: ``dec_valid`` one edge late
+``u_ring_rst_in_fec`` synchronizer not reset     caught   ``reset_ring``: ``dec_valid`` one edge late
 ``u_framer.misses`` next value, bit 0 inverted   survives equivalent, see below
 ================================================ ======== ===========================================================
 
@@ -412,16 +414,15 @@ Without the reset on its second flop, ``u_ring_rst_in_fec`` asserts the
 partner reset in the fec domain one ``clk_fec`` edge later, since the second
 flop must first sample the cleared first flop. The release is unchanged.
 The partner reset still clears the fec copy and the handshakes, only 10 ns
-later, and all twelve runs pass with the fault. With ``DEC_HOLD`` set and a
-codeword queued, the fall of ``rst_ring_n`` fixes the ``clk_fec`` edge on
-which ``dec_valid`` rises (Resets section of the specification), and the
-``reset_ring_edge`` run of the extra bench sees it one edge late at every
-offset. The second
-flop then samples a flop that the ring reset clears asynchronously, which
-is a reset crossing without its synchronizer structure. The sign-off
-``crossings`` check, which requires the listed reset scheme's structure in
-the netlist, is expected to report it. It was not run on a netlist with the
-fault.
+later, and eleven of the twelve runs pass with the fault. With ``DEC_HOLD``
+set and a codeword queued, the fall of ``rst_ring_n`` fixes the ``clk_fec``
+edge on which ``dec_valid`` rises (Resets section of the specification), and
+the last part of the ``reset_ring`` run sees it one edge late at every
+offset. The second flop then samples a flop that the ring reset clears
+asynchronously, which is a reset crossing without its synchronizer
+structure. The sign-off ``crossings`` check, which requires the listed reset
+scheme's structure in the netlist, is expected to report it. It was not run
+on a netlist with the fault.
 
 The framer mutant inverts bit 0 of the miss count's next value on every
 symbol, not only on entering ``LOCK``. Between two markers the count is

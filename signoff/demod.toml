@@ -55,7 +55,6 @@ top = "hermippe_demod_tb"
 files = ["tb/hermippe_demod_tb.sv", "tb/demod_monitors.sv"]
 timescale = "1ns/1ps"
 plusargs = [
-  "+test=reset_ring_edge +monitors",
   "+test=config_resend +monitors",
   "+test=power_up +short_power_up +monitors +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
   "+test=power_up +short_power_up +monitors +seed=2 +verilator+rand+reset+2 +verilator+seed+2",

@@ -1176,7 +1176,61 @@ module hermippe_demod_tb;
     `CHECK(unexpected == 0 && missing == 0, ("%0d unexpected and %0d missing codewords across rst_ring_n", unexpected, missing))
     note($sformatf("reads sent in the first cycle after rst_ring_n: %0d taken, %0d ignored", ring_first_cycle_taken,
                    ring_first_cycle_ignored));
+
+    // a fresh stream held by DEC_HOLD until four codewords wait, then the release edge at six offsets; the
+    // queue may overflow here, so skipped codewords and irregular spacing are allowed from now on
+    spacing_mode = 0;
+    sb_skip_budget = MAX_CODEWORDS;
+    pulse(RESET_DSP, RESET_WIDTH);
+    ring_write(ADDR_CONTROL, 16'h0007);
+    wait_until(sample_time(marker_end(3) + CODEWORD_SAMPLES + 1000));
+    ring_release_edges();
+    `CHECK(unexpected == 0, ("%0d unexpected codewords after the fresh stream", unexpected))
     finish_run();
+  endtask
+
+  // dec_valid after rst_ring_n releases DEC_HOLD, counted in clk_fec rising edges from the fall of rst_ring_n
+  localparam int RING_RELEASE_EDGE = 8;
+
+  // One rst_ring_n pulse per offset after a clk_fec edge, each with DEC_HOLD set and codewords queued. The
+  // offsets keep 0.8 ns clear of the edges on either side.
+  task automatic ring_release_edges();
+    real offsets [6] = '{0.8, 2.5, 4.2, 5.8, 7.5, 9.2};
+    int rises [$];
+    foreach (offsets[k]) begin
+      longint fall_edge;
+      int rise_edge = -1;
+      `CHECK(dec_valid === 1'b0, ("dec_valid is high before rst_ring_n pulse %0d although DEC_HOLD is set", k))
+      wait_until(fec_rise_time + FEC_PERIOD + offsets[k]);
+      fall_edge = fec_edges;
+      note($sformatf("rst_ring_n falls %0.1f ns after a clk_fec edge", $realtime - fec_rise_time));
+      assert_reset(RESET_RING);
+      fork
+        begin
+          #(RESET_WIDTH);
+          release_reset(RESET_RING, FEED_FILE);
+        end
+        while (fec_edges - fall_edge < 20) begin
+          @(posedge clk_fec);
+          #0.5;
+          if (rise_edge < 0 && dec_valid === 1'b1)
+            rise_edge = int'(fec_edges - fall_edge);
+        end
+      join
+      rises.push_back(rise_edge);
+      `CHECK(rise_edge == RING_RELEASE_EDGE,
+             ("dec_valid rose on clk_fec edge %0d after rst_ring_n fell %0.1f ns after an edge, expected edge %0d",
+              rise_edge, offsets[k], RING_RELEASE_EDGE))
+
+      // hold the reader again; the codeword just started finishes first
+      wait_ring_cycles(4);
+      ring_write(ADDR_CONTROL, 16'h0007);
+      wait_ring_cycles(8);
+      check_registers();
+      wait_until($realtime + 0.5 * real'(FRAME_SAMPLES) * dsp_period);
+    end
+    foreach (rises[k])
+      note($sformatf("rst_ring_n %0.1f ns after a clk_fec edge: dec_valid rose on edge %0d", offsets[k], rises[k]));
   endtask
 
   // the read of ID sent in the first cycle after rst_ring_n may be taken or ignored, but never misread
@@ -1961,61 +2015,6 @@ module hermippe_demod_tb;
     finish_run();
   endtask
 
-  // dec_valid after rst_ring_n releases DEC_HOLD, counted in clk_fec rising edges from the fall of rst_ring_n
-  localparam int RING_RELEASE_EDGE = 8;
-
-  // One rst_ring_n pulse per offset after a clk_fec edge, each with DEC_HOLD set and codewords queued. The
-  // offsets keep 0.8 ns clear of the edges on either side.
-  task automatic run_reset_ring_edge();
-    real offsets [6] = '{0.8, 2.5, 4.2, 5.8, 7.5, 9.2};
-    int rises [$];
-    load_case("workload");
-    ready_mode = READY_PATTERN;
-    spacing_mode = 0;
-    stream_restart = 1'b1;
-    sb_skip_budget = MAX_CODEWORDS;
-    power_up();
-    ring_write(ADDR_CONTROL, 16'h0007);
-    wait_until(sample_time(marker_end(3) + CODEWORD_SAMPLES + 1000));
-
-    foreach (offsets[k]) begin
-      longint fall_edge;
-      int rise_edge = -1;
-      `CHECK(dec_valid === 1'b0, ("dec_valid is high before rst_ring_n pulse %0d although DEC_HOLD is set", k))
-      wait_until(fec_rise_time + FEC_PERIOD + offsets[k]);
-      fall_edge = fec_edges;
-      note($sformatf("rst_ring_n falls %0.1f ns after a clk_fec edge", $realtime - fec_rise_time));
-      assert_reset(RESET_RING);
-      fork
-        begin
-          #(RESET_WIDTH);
-          release_reset(RESET_RING, FEED_FILE);
-        end
-        while (fec_edges - fall_edge < 20) begin
-          @(posedge clk_fec);
-          #0.5;
-          if (rise_edge < 0 && dec_valid === 1'b1)
-            rise_edge = int'(fec_edges - fall_edge);
-        end
-      join
-      rises.push_back(rise_edge);
-      `CHECK(rise_edge == RING_RELEASE_EDGE,
-             ("dec_valid rose on clk_fec edge %0d after rst_ring_n fell %0.1f ns after an edge, expected edge %0d",
-              rise_edge, offsets[k], RING_RELEASE_EDGE))
-
-      // hold the reader again; the codeword just started finishes first
-      wait_ring_cycles(4);
-      ring_write(ADDR_CONTROL, 16'h0007);
-      wait_ring_cycles(8);
-      check_registers();
-      wait_until($realtime + 0.5 * real'(FRAME_SAMPLES) * dsp_period);
-    end
-    foreach (rises[k])
-      note($sformatf("rst_ring_n %0.1f ns after a clk_fec edge: dec_valid rose on edge %0d", offsets[k], rises[k]));
-    `CHECK(unexpected == 0, ("%0d unexpected codewords", unexpected))
-    finish_run();
-  endtask
-
   // power-up from any start state with every reset at the minimum width, then a few codewords
   task automatic run_power_up();
     load_case("workload");
@@ -2157,7 +2156,6 @@ module hermippe_demod_tb;
       "ring": run_ring();
       "config": run_config();
       "reset_transfer": run_reset_transfer();
-      "reset_ring_edge": run_reset_ring_edge();
       "power_up": run_power_up();
       "config_resend": run_config_resend();
       default: begin

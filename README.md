@@ -89,14 +89,15 @@ The block is flat, so no flat timing across levels is needed.
 Nothing is open in `signoff/pending`. These weaknesses are known and
 listed where they belong:
 
-- The two survivors of release 1.0 that are not equivalent are caught only
-  by the extra bench (`[[extra_bench]]`), which a release does not count:
-  `fbuf1`'s port A clock inverted by the frame buffer monitor, which is bound
-  inside the design and therefore not allowed in the design's own bench, and
-  `u_ring_rst_in_fec`'s synchronizer without reset by the `reset_ring_edge`
-  run, for which the design's bench has no thirteenth run. At a release the
-  bars are therefore met with 29 of 30 and 18 of 20. The framer's `misses`
-  survivor is argued equivalent (`doc/verification.rst`).
+- Of the two survivors of release 1.0 that are not equivalent, `fbuf1`'s
+  port A clock inverted is caught only by the frame buffer monitor of the
+  extra bench (`[[extra_bench]]`), which is bound inside the design and
+  therefore not allowed in the design's own bench, and which a release does
+  not count. `u_ring_rst_in_fec`'s synchronizer without reset is caught by
+  the last part of the `reset_ring` run of the design's own bench, so the
+  design's bench alone gives 29 of 30 and 19 of 20 at the release bars
+  (`signoff run signoff/demod.toml --only coverage,mutants`). The framer's
+  `misses` survivor is argued equivalent (`doc/verification.rst`).
 - The configuration resend after the ring node's own reset cannot be seen at
   the ports. Its monitor is bound to `cfg_sync`, which the flat netlists of
   the mutant check do not contain, so there it checks only in RTL runs
