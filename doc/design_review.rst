@@ -96,3 +96,65 @@ commit that last changed this table.
      - high
      - The held words sit in registers without reset that load only with the request toggle; only the toggles and handshakes are reset.
      - RTL assertion ``held_before_capture`` (the held word is still for a receiving period before capture) in every bench run, and the ``reset_transfer`` run of 56 resets during transfers. With the earlier registers the assertion fails in five runs; with the present ones all pass.
+
+Functional ECO ``aperture_off``
+-------------------------------
+
+The ECO plan for ``aperture_off`` (release 1.1, ``AP_OFF`` in ``CONTROL``) had
+one review round, which found E1 to E5. E1 and E2 concern the function, E1 at
+a limit of the field (all four apertures removed), and E3 to E5 the ECO's
+budgets. Each was worked through a concrete failing case, and the plan, the
+patch and the specification carry the fix. The runs that cover them are still
+open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - ``AP_OFF`` = 1111 with ``smp_valid`` high: ``x_ok`` stays 1, the windows are marked clean and every correlation is 0, so each weight moves by ``(0 - w) >>> 1`` per window and settles at 0 or -1. After ``AP_OFF`` = 0000 the combined signal is within 4 of 0, rounds to 0 in the correlator, and the weights never recover without ``rst_dsp_n``.
+     - high
+     - ``x_ok`` is low while all four apertures are removed, so the update skips those windows and the weights hold. The specification states a removed aperture's weight decay and its recovery.
+     - open
+   * - E2
+     - A write that changes only ``AP_OFF``: the clock gate of the held bus is enabled by ``start``, which contains ``bus != cfg_in``. Copying only register cones into the layout leaves the gate's 31-bit compare, so the new bus bits are never clocked while ``req`` toggles, and equivalence fails on them.
+     - high
+     - Clock-gate enable pins are cone endpoints. The cones of ``req``, ``pending`` and the bus gate's enable are copied together.
+     - open
+   * - E3
+     - Every sample register's D input takes ``ap_off[k]``, so a cone copy replaces all 64 input gates and the ``smp_valid`` buffer tree (about 130 cells removed against 100). The copied gates join the port nets directly and leave the 64 port buffers from placement without loads, and the electrical check fails if those are removed.
+     - medium
+     - The 64 input gates are edited in place, and only their select pins move to four new select nets. The port buffers stay.
+     - open
+   * - E4
+     - The flow's final database without the timing ECO lacks its 30 drive buffers and 76 hold buffers (a bus net of 314.5 fF against 300 fF). With the frozen start there and the patch on the timing ECO's database, the frozen figures also count the timing ECO's 107 cells and 215 rerouted nets.
+     - medium
+     - The ECO's input and its frozen start are both the final layout of release 1.0, after the timing ECO.
+     - open
+   * - E5
+     - Added copy flops hung on the clock-gate output sit ahead of the gate's own subtree and its leaf-balance buffers, about 0.9 ns early against the latest dsp sink, beyond the 0.6 ns skew limit.
+     - medium
+     - Added flops join their siblings' leaf nets. Where no leaf has room under the fanout limit, one leaf buffer per group is added and listed under the frozen table's ``except``.
+     - open
+
+The same round checked the following and found them to hold:
+
+* ``ap_off`` as the first, most significant member of ``dsp_cfg_t`` keeps the
+  names of the existing bus and copy registers.
+* A zeroed aperture gives exactly 0 in the sum and in its correlation.
+* The reset defaults (0000 in the ring register and the dsp copy) and the
+  resend of the whole configuration after a partner reset cover the new bits.
+* The existing crossing entry of the dsp configuration covers the new bus
+  bits.
+* The ring chain grows from 188 to 196 flops (ring register and held bus)
+  and one dsp chain from 345 to 349 (dsp copy), both under the fec chain's
+  397.
+* Setup holds on the 1.2 mm path from ``ap_off`` to the input registers.
+* ``cells_added`` of at most 250 and ``nets_rerouted`` of at most 1,000 are
+  reachable.
+* The bench is limited to twelve runs, so new tests go into existing runs.

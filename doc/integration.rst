@@ -18,6 +18,14 @@ stage. The integrator rebuilds them with ``make views`` after
 and fast (1.32 V, -40 C). The SRAM timing of the fast corner is characterised
 at -55 C, the nearest corner that the PDK provides for the macros.
 
+Release 1.1 adds the field ``AP_OFF`` (bits 7:4 of ``CONTROL``), which
+removes apertures from the combination (Hermippe-DEMOD interface document,
+section Removing apertures). Releases 1.0 and 1.0.1 do not have it. Release
+1.1 is a functional ECO made on the final layout of release 1.0, after that
+release's timing ECO, and the hand-off views of release 1.1 are written from
+the ECO's layout. The ports, the pins, the clocks and the budgets are those
+of release 1.0.
+
 =============== ============================================================== =============== ==================== ============================================================================================================
 view            file                                                           corner          mode                 check
 =============== ============================================================== =============== ==================== ============================================================================================================

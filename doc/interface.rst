@@ -119,7 +119,7 @@ Registers are 16 bits. Unlisted bits read 0.
 address name            type  reset    fields
 ======= =============== ===== ======== ===================================================================
 0x00    ``ID``          ro    0xD3A4   block identifier
-0x01    ``CONTROL``     rw    0x0003   bit 0 ``EST_EN``, bit 1 ``EQ_EN``, bit 2 ``DEC_HOLD``
+0x01    ``CONTROL``     rw    0x0003   bit 0 ``EST_EN``, bit 1 ``EQ_EN``, bit 2 ``DEC_HOLD``, bits 7:4 ``AP_OFF`` (from release 1.1)
 0x02    ``EST_STEP``    rw    0x0001   bits 2:0 ``EST_MU``
 0x03    ``EQ_STEP``     rw    0x0003   bits 3:0 ``EQ_MU``
 0x04    ``EQ_RADIUS``   rw    0x4000   bits 15:0 ``EQ_RADIUS`` (unsigned)
@@ -132,9 +132,72 @@ address name            type  reset    fields
 ======= =============== ===== ======== ===================================================================
 
 ``DEC_HOLD`` stops the reader before it starts another codeword, and the
-codeword in progress is finished. The dsp domain uses ``EST_EN``,
-``EQ_EN``, ``EST_MU``, ``EQ_MU``, ``EQ_RADIUS``, ``SYNC_THR`` and
-``SYNC_LOSS``, and the fec domain uses ``DEC_HOLD``.
+codeword in progress is finished. The dsp domain uses ``AP_OFF``,
+``EST_EN``, ``EQ_EN``, ``EST_MU``, ``EQ_MU``, ``EQ_RADIUS``, ``SYNC_THR``
+and ``SYNC_LOSS``, and the fec domain uses ``DEC_HOLD``.
+
+``AP_OFF`` exists from release 1.1 on. In release 1.0, bits 7:4 of
+``CONTROL`` read 0 and writes to them have no effect. A write to ``CONTROL``
+sets all of its fields, so a write that changes ``AP_OFF`` must carry the
+current ``EST_EN``, ``EQ_EN`` and ``DEC_HOLD`` (0x0043 removes aperture 2
+and keeps the reset values of the others).
+
+Removing apertures
+~~~~~~~~~~~~~~~~~~
+
+Bit ``k`` of ``AP_OFF`` set removes aperture ``k``. Its sample register
+takes a zero sample in every cycle, whatever ``smp_data`` and ``smp_valid``
+hold, so the aperture adds exactly 0 to the combined signal and to its own
+correlation. The other apertures are taken as usual, and ``smp_valid`` keeps
+its meaning for them. While all four apertures are removed, every cycle
+counts as invalid, exactly as with ``smp_valid`` low.
+
+``AP_OFF`` reaches the datapath on the dsp configuration transfer. Counted
+from the ``clk_ring`` edge ``R0`` that takes byte 3 of the write:
+
+========================================== ======================================================================
+step                                       edge
+========================================== ======================================================================
+ring register ``AP_OFF`` loads             ``R0``, and reads back the new value from then on
+held bus loads and ``req`` toggles         ``R0 + 1`` ``clk_ring``, when no transfer is in flight
+first synchronizer flop takes ``req``      ``D1``, the first ``clk_dsp`` edge after ``R0 + 1``, or the next one when ``req`` changes inside its setup and hold window
+second synchronizer flop                   ``D1 + 1``
+dsp copy of ``AP_OFF`` loads               ``D1 + 2``
+sample register takes the first zero       ``D1 + 3``
+========================================== ======================================================================
+
+The first zero sample is therefore the one presented at the fourth ``clk_dsp``
+edge after ``R0 + 1`` (the fifth when the synchronizer resolves late), which
+is the 9th or 10th ``clk_dsp`` edge after ``R0`` (up to the 11th). In time
+this is 62.6 ns to 70.1 ns after ``R0``, and up to 77.6 ns with a late
+synchronizer (each plus the clock-to-output delay of ``req``), so always
+within two ``clk_ring`` cycles. The last sample of the aperture that is still
+taken is the one presented one edge earlier. Restoring an aperture takes the
+same path, and its first sample is the one presented at the same edge.
+
+The transfer starts on ``R0 + 1`` after every write, including a write in the
+packet right after another configuration write, because the acknowledgement of
+the earlier transfer is back in the ring within three ``clk_ring`` edges of
+its start. Only the whole configuration sent again after a reset can still be
+in flight at ``R0``. The transfer then starts on the edge after its
+acknowledgement, at most ``R0 + 4``, and the steps above follow from that
+edge.
+
+Resets follow the existing resend rules. A ``rst_ring_n`` returns
+``AP_OFF`` to 0000 in the ring and in the dsp copy, so every aperture is in
+use until ``AP_OFF`` is written again. During a ``rst_dsp_n`` the dsp copy
+holds 0000, and the ring sends the whole configuration again when the reset
+ends. The removed apertures then enter zeros again from sample 18 to 24 (a
+little later with a late synchronizer), and the samples before that take
+every aperture. A ``rst_fec_n`` does not touch ``AP_OFF``.
+
+A removed aperture's weight decays towards zero window by window from the
+third window boundary after the removal, and halves every window at the
+reset ``EST_MU`` of 1. When the aperture is restored, its correlation with
+the signal of the others brings its weight back at the estimator's normal
+rate, with no reset. With all four removed the weights hold. The update law
+is given in the Hermippe-DEMOD specification (section Estimator, removed
+apertures).
 
 Where requests meet
 -------------------
@@ -152,6 +215,9 @@ reset of one domain mid-transfer                                               T
 configuration transfer against a dsp or fec reset                              The receiving copy resets to the defaults, the ring sees the partner reset, and the whole configuration is sent again once it ends.
 ``rst_ring_n`` asserted as a dsp or fec copy is being loaded                   The copy takes the whole value on the bus, which the reset does not change, and returns to the defaults on the next edge of its clock. The whole configuration is sent again after the reset.
 two packets for this node back to back                                         Each is taken in order. There is no limit on packet rate.
+``AP_OFF`` written mid-codeword                                                The codeword goes on without a gap and the symbol stream does not move. From the sample given in `Removing apertures`_ the removed aperture adds nothing, and the rest of the codeword is combined from the apertures still in use. The write itself drops no symbol and no codeword.
+all four apertures removed                                                     Every cycle counts as invalid, so no estimator window is used and the weights and taps hold. The combined signal is 0, the framer misses the following markers and returns to SEARCH at the ``SYNC_LOSS``-th miss (``LOSS_COUNT``, ``EVENT`` bit 0), exactly as with ``smp_valid`` held low. The block resumes when an aperture is restored.
+an aperture restored                                                           Its samples are taken from the sample given in `Removing apertures`_. Its correlation with the signal of the others brings its weight back at the estimator's normal rate, with no reset. After all four were removed, the weights resume from their held values. The framer stays in LOCK if fewer than ``SYNC_LOSS`` markers were missed, and otherwise locks again from SEARCH.
 ============================================================================== ==============================================================================================
 
 Status from the dsp and fec domains crosses as a held snapshot qualified by a

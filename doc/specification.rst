@@ -51,6 +51,14 @@ that contains one, and the equalizer takes no update that depends on one. The
 detector, the framer and the symbol strobes treat it as any other sample.
 Samples of index ``n < 0`` count as valid.
 
+From release 1.1, ``AP_OFF`` (bits 7:4 of ``CONTROL``) removes apertures.
+While bit ``k`` of the dsp copy is set, ``x_k[n] = 0`` for every sample,
+whatever ``smp_valid`` holds. A sample is valid when ``smp_valid`` is high
+and at least one aperture is in use, so while all four are removed every
+sample is invalid, exactly as with ``smp_valid`` low. The cycle from which a
+write takes effect is given in ``interface.rst`` (section Removing
+apertures).
+
 Samples are numbered from the release of the ``clk_dsp`` reset. Let ``E0`` be
 the first rising edge of ``clk_dsp`` at which ``rst_dsp_n`` is sampled high by
 the reset synchronizer (the input must rise at least 1 ns before ``E0``).
@@ -76,7 +84,8 @@ Estimator
 ---------
 
 Window writer
-  Sample ``n`` (the raw 64-bit input word, zero for an invalid cycle) is
+  Sample ``n`` (the raw 64-bit input word, zero for an invalid cycle and in
+  the bits of a removed aperture) is
   written at address ``j`` of ``xbank(m mod 2)``, and ``y[n]`` at address
   ``j`` of ``ybank(m mod 2)`` as ``{6'b0, y.i, 6'b0, y.q}``. A bank's
   written flag is cleared by reset and set when all 256 addresses of a window
@@ -145,6 +154,39 @@ The operand register is the only source of the update path and loads only at
 phase 0; the shadow weight of aperture ``a`` loads only at phase 3 of slot
 ``a``, three edges later. The path from the operand register to the shadow
 registers is a multicycle path of setup 3 and hold 2 (see `Multicycle path`_).
+
+Removed apertures
+  Let the first zero sample of removed aperture ``k`` fall in window ``m0``.
+  In every later window it gives ``xr = 0``, so its correlation ``c_k`` and
+  its target ``t_k`` are exactly 0 whatever the exponent, while the other
+  apertures keep the windows valid. Each such window then updates the weight
+  by ``w_k(m+1) = w_k(m) + asr(-w_k(m), EST_MU)``. ``w_k(m0+1)`` and
+  ``w_k(m0+2)`` are the ordinary updates from ``c(m0-2)`` and ``c(m0-1)``,
+  ``w_k(m0+3)`` comes from the partial ``c(m0)``, and ``w_k(m0+3+i)`` has
+  taken ``i`` updates towards 0. At the reset ``EST_MU`` of 1 the update is
+  ``asr(w, 1)``, so after ``i`` updates each component is exactly
+  ``asr(w, i)``. It falls to a sixteenth (a negative one to within one step of it)
+  after four updates (7.7 us), and a positive component reaches 0 and a
+  negative one -1 after at most nine. At a larger step a component shrinks by
+  about the factor ``1 - 2**-EST_MU`` per update, about 10 updates to a
+  sixteenth at ``EST_MU`` 2 and about 20 at 3, and a negative one settles
+  between ``-(2**EST_MU - 1)`` and -1.
+
+  When the aperture is restored in window ``m1``, ``y`` still carries the
+  other apertures, and the restored aperture's correlation with it gives an
+  ordinary target. ``w_k(m1+3)`` takes the partial window ``m1`` and from
+  ``w_k(m1+4)`` on the weight moves by ``asr(t_k - w_k, EST_MU)`` per window
+  like every other, so at ``EST_MU`` 1 the distance to its target halves every
+  window. The remaining weight of 0 or -1 only adds a rounding term to ``y``.
+
+  While all four apertures are removed every sample is invalid, so the windows
+  from ``m0`` on give invalid results. The weights take the updates from
+  ``c(m0-2)`` and ``c(m0-1)`` and then hold, ``y`` is 0 and the equalizer
+  takes no update. After the restoration in window ``m1`` the first update is
+  ``w(m1+4)``, from the held weights. Without the invalid rule every
+  correlation would be 0 while the windows stayed valid, every weight would
+  decay to 0 or -1, and ``y`` (then within 4 of 0) would round to 0 in the
+  correlator, so the weights would never recover without ``rst_dsp_n``.
 
 Equalizer
 ---------
