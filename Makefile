@@ -30,7 +30,7 @@ define staged
 endef
 
 .PHONY: all synth floorplan place cts grt route final eco test-view views final-sims ci-place early signoff \
-	check-floorplan check-flow check-clocks clean-flow aperture-off-source aperture-off-synth
+	check-floorplan check-flow check-clocks clean-flow aperture-off-source aperture-off-synth aperture-off-dump aperture-off
 all: place
 
 synth:
@@ -67,22 +67,39 @@ eco: final
 		&& test -f $(ECO_RESULTS)/6_1_fill.odb \
 		&& $(ORFS) FLOW_VARIANT=eco do-6_report do-gds,$(STAMPS)/final.stamp,$(STAMPS)/eco.stamp)
 
+# The release whose layout the views and own checks read: 1.1 is the aperture_off ECO on 1.0's
+# layout (make views RELEASE=1.0 for the base).
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+LAYOUT = $(ECO_RESULTS)
+LAYOUT_STAGE = eco
+LAYOUT_SYNTH = $(RESULTS)/1_2_yosys.v
+VIEWS = build/views_1_0
+PARASITICS ?= build/signoff_full/parasitics
+export OWNCHECK_DIR = build/owncheck
+else
+LAYOUT = $(APOFF_RESULTS)
+LAYOUT_STAGE = aperture-off
+LAYOUT_SYNTH = $(APOFF_SYNTH)
+VIEWS = build/views
+PARASITICS ?= build/signoff_aperture_off/parasitics
+export OWNCHECK_DIR = build/owncheck_1_1
+endif
+
 # hand-off views of the final layout: LEF, GDS, netlist, the test view, the sign-off extraction of
 # each corner, and for each corner the stand-alone SDC of every mode (read back and checked) and the
 # max and min Liberty views of func and shift (compared with flat timing); the SPEF comes from the
 # sign-off run. For each mode the late session runs first, since the min view starts from its file.
-VIEWS = build/views
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-PARASITICS ?= build/signoff_full/parasitics
-test-view: eco
+test-view: $(LAYOUT_STAGE)
 	mkdir -p $(VIEWS)
-	TEST_VIEW_ODB=$(ECO_RESULTS)/6_final.odb TEST_VIEW_DIR=$(VIEWS) openroad -no_init -threads 4 -exit scripts/write_test_view.tcl
+	TEST_VIEW_ODB=$(LAYOUT)/6_final.odb TEST_VIEW_DIR=$(VIEWS) openroad -no_init -threads 4 -exit scripts/write_test_view.tcl
 
-views: eco test-view
+views: $(LAYOUT_STAGE) test-view
 	rm -rf $(VIEWS)/spef $(VIEWS)/logs $(VIEWS)/lib $(VIEWS)/sdc $(VIEWS)/work && mkdir -p $(VIEWS)/spef $(VIEWS)/logs
-	VIEW=lef VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_DIR=$(VIEWS) openroad -no_init -threads 4 -exit scripts/write_views.tcl
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/hermippe_demod.gds
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/hermippe_demod.v
+	VIEW=lef VIEW_ODB=$(LAYOUT)/6_final.odb VIEW_DIR=$(VIEWS) openroad -no_init -threads 4 -exit scripts/write_views.tcl
+	cp $(LAYOUT)/6_final.gds $(VIEWS)/hermippe_demod.gds
+	cp $(LAYOUT)/6_final.v $(VIEWS)/hermippe_demod.v
 	status=0; \
 	for corner in $(VIEW_CORNERS); do \
 		test -f $(PARASITICS)/$$corner.spef || { echo "views: $(PARASITICS)/$$corner.spef missing"; exit 1; }; \
@@ -90,17 +107,17 @@ views: eco test-view
 		for mode in func shift capture; do \
 			log=$(VIEWS)/logs/$${mode}_$$corner; \
 			export HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(VIEWS) \
-				HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_SPEF=$(VIEWS)/spef/$$corner.spef; \
+				HANDOFF_ODB=$(LAYOUT)/6_final.odb HANDOFF_SPEF=$(VIEWS)/spef/$$corner.spef; \
 			openroad -no_init -threads 4 -exit scripts/write_handoff_sdc.tcl > $$log.handoff.log 2>&1 || { tail -3 $$log.handoff.log; exit 1; }; \
 			openroad -no_init -threads 4 -exit scripts/read_handoff_sdc.tcl > $$log.readback.log 2>&1 || status=1; \
-			HANDOFF_NETLIST=$(ECO_RESULTS)/6_final.v sta -no_init -exit scripts/read_handoff_sdc.tcl \
+			HANDOFF_NETLIST=$(LAYOUT)/6_final.v sta -no_init -exit scripts/read_handoff_sdc.tcl \
 				> $$log.bare.log 2>&1 || status=1; \
 			grep -h "readback: PASS\|readback: FAIL [0-9]" $$log.readback.log $$log.bare.log || status=1; \
 		done; \
 		for mode in func shift; do \
 			for side in late early; do \
 				log=$(VIEWS)/logs/view_$${mode}_$${side}_$$corner.log; \
-				VIEW=$$corner VIEW_MODE=$$mode VIEW_SIDE=$$side VIEW_DIR=$(VIEWS) VIEW_ODB=$(ECO_RESULTS)/6_final.odb \
+				VIEW=$$corner VIEW_MODE=$$mode VIEW_SIDE=$$side VIEW_DIR=$(VIEWS) VIEW_ODB=$(LAYOUT)/6_final.odb \
 					VIEW_SPEF=$(VIEWS)/spef/$$corner.spef openroad -no_init -threads 4 -exit scripts/write_views.tcl \
 					> $$log 2>&1 || { tail -3 $$log; exit 1; }; \
 			done; \
@@ -108,7 +125,7 @@ views: eco test-view
 		for pair in func:func func:capture shift:shift; do \
 			log=$(VIEWS)/logs/compare_$${pair%:*}_$${pair#*:}_$$corner; \
 			export VIEW=$$corner VIEW_MODE=$${pair%:*} COMPARE_MODE=$${pair#*:} VIEW_DIR=$(VIEWS); \
-			COMPARE_ODB=$(ECO_RESULTS)/6_final.odb COMPARE_SPEF=$(VIEWS)/spef/$$corner.spef \
+			COMPARE_ODB=$(LAYOUT)/6_final.odb COMPARE_SPEF=$(VIEWS)/spef/$$corner.spef \
 				openroad -no_init -threads 4 -exit scripts/compare_views.tcl > $$log.flat.log 2>&1 || { tail -3 $$log.flat.log; exit 1; }; \
 			sta -no_init -exit scripts/compare_views.tcl > $$log.log 2>&1 || status=1; \
 			grep -h "compare: PASS\|compare: FAIL [0-9]" $$log.log || status=1; \
@@ -135,6 +152,27 @@ aperture-off-synth: aperture-off-source
 		&& $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(APOFF_WORK) \
 		NUM_CORES=$(NUM_CORES) RTL_DIR=$(CURDIR)/$(APOFF_SRC)/rtl do-yosys-canonicalize do-yosys do-1_synth,$(APOFF_STAMPS)/source.stamp,$(APOFF_STAMPS)/synth.stamp)
 
+# the netlist patch, placement, clocks, scan, routing and repair on release 1.0's final layout, written
+# as flow variant aperture_off and reported and streamed by the stock final steps
+APOFF_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/hermippe_demod/aperture_off
+APOFF_LOGS = $(WORK_HOME)/logs/ihp-sg13g2/hermippe_demod/aperture_off
+aperture-off-dump: aperture-off-synth synth
+	$(call staged,eco/aperture_off/dump_netlist.tcl,PATCH_NETLIST=$(APOFF_SYNTH) PATCH_DUMP=$(APOFF)/patch.dump \
+		openroad -no_init -exit eco/aperture_off/dump_netlist.tcl \
+		&& PATCH_NETLIST=$(RESULTS)/1_2_yosys.v PATCH_DUMP=$(APOFF)/base.dump \
+		openroad -no_init -exit eco/aperture_off/dump_netlist.tcl,$(APOFF_STAMPS)/synth.stamp $(STAMPS)/synth.stamp,$(APOFF_STAMPS)/dump.stamp)
+
+APOFF_INPUTS = eco/aperture_off/eco.tcl flow/clock_domains.tcl flow/fastroute.tcl $(FLOW_CONFIG) \
+	$(sort $(wildcard flow/constraints/*.sdc))
+aperture-off: eco aperture-off-dump
+	$(call staged,$(APOFF_INPUTS),mkdir -p $(APOFF_RESULTS) $(APOFF_LOGS) && rm -f $(APOFF_RESULTS)/6_1_fill.odb \
+		&& APOFF_START_ODB=$(ECO_RESULTS)/6_final.odb APOFF_START_SPEF=$(ECO_RESULTS)/6_final.spef \
+		APOFF_DUMP=$(APOFF)/patch.dump APOFF_BASE_DUMP=$(APOFF)/base.dump APOFF_OUT_DIR=$(APOFF_RESULTS) \
+		NUM_CORES=$(NUM_CORES) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
+		openroad -no_init -exit eco/aperture_off/eco.tcl 2>&1 | tee $(APOFF_LOGS)/6_0_aperture_off.log \
+		&& test -f $(APOFF_RESULTS)/6_1_fill.odb \
+		&& $(ORFS) FLOW_VARIANT=aperture_off do-6_report do-gds,$(STAMPS)/eco.stamp $(APOFF_STAMPS)/dump.stamp,$(STAMPS)/aperture_off.stamp)
+
 # continuous integration: synthesis through placement and the placed database's checks
 ci-place: place check-flow check-floorplan
 
@@ -144,10 +182,10 @@ check-flow: place
 early: place
 	signoff run signoff/demod.toml --early $(RESULTS)/3_place.odb --out build/signoff_early
 
-check-clocks: eco
+check-clocks: $(LAYOUT_STAGE)
 	status=0; \
 	for mode in func shift capture; do \
-		CHECK_MODE=$$mode CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_RESULTS)/6_final.spef \
+		CHECK_MODE=$$mode CHECK_ODB=$(LAYOUT)/6_final.odb CHECK_SPEF=$(LAYOUT)/6_final.spef \
 			openroad -no_init -exit scripts/check_clocks.tcl || status=1; \
 	done; \
 	exit $$status
@@ -155,11 +193,11 @@ check-clocks: eco
 # own simulations of the final layout
 final-sims: test-view
 	status=0; \
-	bash scripts/run_scan_sim.sh --odb $(ECO_RESULTS)/6_final.odb --stil $(VIEWS)/hermippe_demod.stil || status=1; \
-	bash scripts/run_stil_sim.sh --odb $(ECO_RESULTS)/6_final.odb --stil $(VIEWS)/hermippe_demod.stil || status=1; \
-	bash scripts/run_fourstate_sim.sh $(RESULTS)/1_2_yosys.v || status=1; \
-	bash scripts/run_fourstate_sim.sh $(ECO_RESULTS)/6_final.odb || status=1; \
-	bash scripts/run_fourstate_sim.sh $(ECO_RESULTS)/6_final.odb +reset_at_zero || status=1; \
+	bash scripts/run_scan_sim.sh --odb $(LAYOUT)/6_final.odb --stil $(VIEWS)/hermippe_demod.stil || status=1; \
+	bash scripts/run_stil_sim.sh --odb $(LAYOUT)/6_final.odb --stil $(VIEWS)/hermippe_demod.stil || status=1; \
+	bash scripts/run_fourstate_sim.sh $(LAYOUT_SYNTH) || status=1; \
+	bash scripts/run_fourstate_sim.sh $(LAYOUT)/6_final.odb || status=1; \
+	bash scripts/run_fourstate_sim.sh $(LAYOUT)/6_final.odb +reset_at_zero || status=1; \
 	bash scripts/run_controller_sim.sh || status=1; \
 	exit $$status
 

@@ -4,7 +4,7 @@ set -eo pipefail
 cd "$(dirname "$0")/.."
 
 cells=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-out=build/owncheck/controller
+out=${OWNCHECK_DIR:-build/owncheck}/controller
 mkdir -p $out
 
 # specify blocks are left off, so every cell has zero delay

@@ -36,7 +36,7 @@ reset_at_zero=
 if [[ " ${plusargs[*]} " == *" +reset_at_zero "* ]]; then
   reset_at_zero=_reset_at_zero
 fi
-out=build/owncheck/fourstate/${name%.*}${tie_reset:+_tied}$reset_at_zero
+out=${OWNCHECK_DIR:-build/owncheck}/fourstate/${name%.*}${tie_reset:+_tied}$reset_at_zero
 mkdir -p $out
 echo "netlist $source"
 

@@ -33,7 +33,7 @@ fi
 cd "$(dirname "$0")/.."
 source scripts/kit_models.sh
 results=build/flow/results/ihp-sg13g2/hermippe_demod
-out=build/owncheck/scan
+out=${OWNCHECK_DIR:-build/owncheck}/scan
 mkdir -p $out
 
 # newest stage present

@@ -23,7 +23,7 @@ stil=$(realpath -s "$stil")
 
 cd "$(dirname "$0")/.."
 source scripts/kit_models.sh
-out=build/owncheck/stil
+out=${OWNCHECK_DIR:-build/owncheck}/stil
 rm -rf $out
 mkdir -p $out
 started=$SECONDS
