@@ -30,7 +30,8 @@ define staged
 endef
 
 .PHONY: all synth floorplan place cts grt route final eco test-view views final-sims ci-place early signoff \
-	check-floorplan check-flow check-clocks clean-flow aperture-off-source aperture-off-synth aperture-off-dump aperture-off
+	check-floorplan check-flow check-clocks clean-flow aperture-off-source aperture-off-synth aperture-off-dump \
+	aperture-off aperture-off-monitor-sims check-layout-floorplan
 all: place
 
 synth:
@@ -134,7 +135,7 @@ views: $(LAYOUT_STAGE) test-view
 	exit $$status
 
 # functional ECO aperture_off: the patches of eco/aperture_off applied to a copy of the sources, and
-# that copy synthesized with the frozen synthesis script and settings
+# that copy synthesized with the frozen synthesis script and settings (again only when its RTL changed)
 APOFF = build/aperture_off
 APOFF_SRC = $(APOFF)/src
 APOFF_STAMPS = $(APOFF)/stamps
@@ -148,9 +149,9 @@ aperture-off-source:
 		&& for patch in $(APOFF_PATCHES); do patch -s -p1 -d $(APOFF_SRC) < $$patch || exit 1; done,,$(APOFF_STAMPS)/source.stamp)
 
 aperture-off-synth: aperture-off-source
-	$(call staged,$(FLOW_CONFIG) $(sort $(wildcard flow/constraints/*.sdc)),rm -rf $(APOFF_WORK) \
+	$(call staged,$(FLOW_CONFIG) $(sort $(wildcard flow/constraints/*.sdc)) $(APOFF_SRC)/rtl/*.sv,rm -rf $(APOFF_WORK) \
 		&& $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(APOFF_WORK) \
-		NUM_CORES=$(NUM_CORES) RTL_DIR=$(CURDIR)/$(APOFF_SRC)/rtl do-yosys-canonicalize do-yosys do-1_synth,$(APOFF_STAMPS)/source.stamp,$(APOFF_STAMPS)/synth.stamp)
+		NUM_CORES=$(NUM_CORES) RTL_DIR=$(CURDIR)/$(APOFF_SRC)/rtl do-yosys-canonicalize do-yosys do-1_synth,,$(APOFF_STAMPS)/synth.stamp)
 
 # the netlist patch, placement, clocks, scan, routing and repair on release 1.0's final layout, written
 # as flow variant aperture_off and reported and streamed by the stock final steps
@@ -172,6 +173,9 @@ aperture-off: eco aperture-off-dump
 		openroad -no_init -exit eco/aperture_off/eco.tcl 2>&1 | tee $(APOFF_LOGS)/6_0_aperture_off.log \
 		&& test -f $(APOFF_RESULTS)/6_1_fill.odb \
 		&& $(ORFS) FLOW_VARIANT=aperture_off do-6_report do-gds,$(STAMPS)/eco.stamp $(APOFF_STAMPS)/dump.stamp,$(STAMPS)/aperture_off.stamp)
+# the configuration resend run of the extra bench on the patched copy; it leaves the copy as it is
+aperture-off-monitor-sims:
+	DESIGN=eco/aperture_off/design.json bash scripts/run_monitor_sim.sh
 
 # continuous integration: synthesis through placement and the placed database's checks
 ci-place: place check-flow check-floorplan
@@ -201,23 +205,36 @@ final-sims: test-view
 	bash scripts/run_controller_sim.sh || status=1; \
 	exit $$status
 
-# full sign-off from a clean build: the command, and the own checks and views on the final layout,
-# which run even when the command fails (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+# full sign-off from a clean build: the base, its timing ECO and the aperture_off ECO, the command on
+# both layouts one after the other, and the own checks and views of both releases, which run even when
+# the command fails (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean-flow
-	rm -rf $(VIEWS) build/owncheck build/signoff_full
-	$(MAKE) eco
+	rm -rf build/views build/views_1_0 build/owncheck build/owncheck_1_1 build/signoff_full build/signoff_aperture_off $(APOFF)
+	$(MAKE) aperture-off
 	status=0; \
-	signoff run signoff/demod.toml $(SIGNOFF_FLAGS) --out build/signoff_full > build/signoff_full.log 2>&1 & \
+	( signoff run signoff/demod.toml $(SIGNOFF_FLAGS) --out build/signoff_full > build/signoff_full.log 2>&1; \
+		base=$$?; \
+		signoff run signoff/demod_aperture_off.toml $(SIGNOFF_FLAGS) --out build/signoff_aperture_off \
+			> build/signoff_aperture_off.log 2>&1 && exit $$base ) & \
 	command=$$!; \
-	for check in check-floorplan check-clocks final-sims; do \
-		$(MAKE) $$check || { status=1; echo "signoff: $$check failed"; }; \
+	for release in 1.0 1.1; do \
+		for check in check-floorplan check-layout-floorplan check-clocks final-sims; do \
+			$(MAKE) $$check RELEASE=$$release || { status=1; echo "signoff: $$check of release $$release failed"; }; \
+		done; \
 	done; \
 	wait $$command || { status=1; echo "signoff: the sign-off command failed"; }; \
-	tail -40 build/signoff_full.log; \
-	$(MAKE) views || { status=1; echo "signoff: views failed"; }; \
+	tail -40 build/signoff_full.log build/signoff_aperture_off.log; \
+	for release in 1.0 1.1; do \
+		$(MAKE) views RELEASE=$$release || { status=1; echo "signoff: views of release $$release failed"; }; \
+	done; \
 	exit $$status
+
+# the floorplan and scan targets held on a release's final layout
+check-layout-floorplan: $(LAYOUT_STAGE)
+	CHECK_ODB=$(LAYOUT)/6_final.odb CHECK_CONFIG=$(FLOW_CONFIG) CHECK_SYNTH_STAT=$(REPORTS)/synth_stat.txt \
+		openroad -no_init -exit scripts/check_floorplan.tcl
 
 check-floorplan: place
 	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_CONFIG=$(FLOW_CONFIG) CHECK_SYNTH_STAT=$(REPORTS)/synth_stat.txt \
