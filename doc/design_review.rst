@@ -104,8 +104,9 @@ The ECO plan for ``aperture_off`` (release 1.1, ``AP_OFF`` in ``CONTROL``) had
 one review round, which found E1 to E5. E1 and E2 concern the function, E1 at
 a limit of the field (all four apertures removed), and E3 to E5 the ECO's
 budgets. Each was worked through a concrete failing case, and the plan, the
-patch and the specification carry the fix. The runs that cover them are still
-open.
+patch and the specification carry the fix. The runs are those of the ECO's
+sign-off configuration, ``signoff/demod_aperture_off.toml``, and of the own
+checks on its layout (``runs/aperture_off.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -120,27 +121,27 @@ open.
      - ``AP_OFF`` = 1111 with ``smp_valid`` high: ``x_ok`` stays 1, the windows are marked clean and every correlation is 0, so each weight moves by ``(0 - w) >>> 1`` per window and settles at 0 or -1. After ``AP_OFF`` = 0000 the combined signal is within 4 of 0, rounds to 0 in the correlator, and the weights never recover without ``rst_dsp_n``.
      - high
      - ``x_ok`` is low while all four apertures are removed, so the update skips those windows and the weights hold. The specification states a removed aperture's weight decay and its recovery.
-     - open
+     - ``syncloss`` run of the ECO's bench: all four removed for 54 windows, then restored, and codewords match the model within 23 windows. The fault ``no_x_ok_term`` fails that run.
    * - E2
      - A write that changes only ``AP_OFF``: the clock gate of the held bus is enabled by ``start``, which contains ``bus != cfg_in``. Copying only register cones into the layout leaves the gate's 31-bit compare, so the new bus bits are never clocked while ``req`` toggles, and equivalence fails on them.
      - high
-     - Clock-gate enable pins are cone endpoints. The cones of ``req``, ``pending`` and the bus gate's enable are copied together.
-     - open
+     - Clock-gate enable pins are cone endpoints. The bus gate's enable and the next state of ``req`` take the widened compare, and ``pending`` needs no change, since the compare does not count while it is set.
+     - ``config`` run of the ECO's bench: three writes that change only ``AP_OFF``, each read back, with codewords equal to the model's under the new mask. ``equiv`` against the resynthesized patched netlist passed. The widened compare was written by hand, since the synthesized cones of ``req`` and the gate enable were 113 gates.
    * - E3
      - Every sample register's D input takes ``ap_off[k]``, so a cone copy replaces all 64 input gates and the ``smp_valid`` buffer tree (about 130 cells removed against 100). The copied gates join the port nets directly and leave the 64 port buffers from placement without loads, and the electrical check fails if those are removed.
      - medium
      - The 64 input gates are edited in place, and only their select pins move to four new select nets. The port buffers stay.
-     - open
+     - Frozen figures of run ``apoff-3``: 95 cells added, 11 removed (the ``smp_valid`` buffers and one inverter). The ``electrical`` check, port buffers included, passed.
    * - E4
      - The flow's final database without the timing ECO lacks its 30 drive buffers and 76 hold buffers (a bus net of 314.5 fF against 300 fF). With the frozen start there and the patch on the timing ECO's database, the frozen figures also count the timing ECO's 107 cells and 215 rerouted nets.
      - medium
      - The ECO's input and its frozen start are both the final layout of release 1.0, after the timing ECO.
-     - open
+     - ``[frozen]`` start is release 1.0's final layout after the timing ECO. ``electrical`` and ``slack`` passed on the ECO's layout in every mode and corner.
    * - E5
      - Added copy flops hung on the clock-gate output sit ahead of the gate's own subtree and its leaf-balance buffers, about 0.9 ns early against the latest dsp sink, beyond the 0.6 ns skew limit.
      - medium
      - Added flops join their siblings' leaf nets. Where no leaf has room under the fanout limit, one leaf buffer per group is added and listed under the frozen table's ``except``.
-     - open
+     - ``scripts/check_clocks.tcl`` on the ECO's layout in every mode: every added register found a sibling leaf under the fanout limit, no leaf buffer was needed, and ring skew is 0.230 ns (limit 0.6).
 
 The same round checked the following and found them to hold:
 
@@ -152,8 +153,8 @@ The same round checked the following and found them to hold:
 * The existing crossing entry of the dsp configuration covers the new bus
   bits.
 * The ring chain grows from 188 to 196 flops (ring register and held bus)
-  and one dsp chain from 345 to 349 (dsp copy), both under the fec chain's
-  397.
+  and the shortest dsp chain by four (dsp copy), both staying under the fec
+  chain's 397. In the layout that chain went from 346 to 350.
 * Setup holds on the 1.2 mm path from ``ap_off`` to the input registers.
 * ``cells_added`` of at most 250 and ``nets_rerouted`` of at most 1,000 are
   reachable.

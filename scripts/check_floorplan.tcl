@@ -220,7 +220,7 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] f
 proc through_buffers {net} {
   while {1} {
     set driver [net_driver $net]
-    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} { return $net }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$driver getMaster] getName]]} { return $net }
     set net [pin_net $driver A]
   }
 }
