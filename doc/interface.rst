@@ -217,7 +217,7 @@ configuration transfer against a dsp or fec reset                              T
 two packets for this node back to back                                         Each is taken in order. There is no limit on packet rate.
 ``AP_OFF`` written mid-codeword                                                The codeword goes on without a gap and the symbol stream does not move. From the sample given in `Removing apertures`_ the removed aperture adds nothing, and the rest of the codeword is combined from the apertures still in use. The write itself drops no symbol and no codeword.
 all four apertures removed                                                     Every cycle counts as invalid, so no estimator window is used and the weights and taps hold. The combined signal is 0, the framer misses the following markers and returns to SEARCH at the ``SYNC_LOSS``-th miss (``LOSS_COUNT``, ``EVENT`` bit 0), exactly as with ``smp_valid`` held low. The block resumes when an aperture is restored.
-an aperture restored                                                           Its samples are taken from the sample given in `Removing apertures`_. Its correlation with the signal of the others brings its weight back at the estimator's normal rate, with no reset. After all four were removed, the weights resume from their held values. The framer stays in LOCK if fewer than ``SYNC_LOSS`` markers were missed, and otherwise locks again from SEARCH.
+an aperture restored                                                           Its samples are taken from the sample given in `Removing apertures`_. Its correlation with the signal of the others brings its weight back at the estimator's normal rate, with no reset. After all four were removed, the weights resume from their held values. The framer stays in LOCK if fewer than ``SYNC_LOSS`` markers were missed, and otherwise locks again from SEARCH, in VERIFY at the first marker after the restore and in LOCK at the second, so codewords are correct again within two frames (about 33 windows of 256 samples).
 ============================================================================== ==============================================================================================
 
 Status from the dsp and fec domains crosses as a held snapshot qualified by a

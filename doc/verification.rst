@@ -228,7 +228,7 @@ monitor                   bound to                               checks
                                                                  edge. The first wrong edge of each port is reported and all are
                                                                  counted. A run that reads a buffer at the decoder port fails if
                                                                  the monitor of that buffer checked no write or no read.
-``config_resend_monitor`` ``cfg_sync`` (``u_cfg_dsp``,          After each release of the ring reset, and of the partner reset on
+``config_resend_monitor`` ``cfg_sync`` (``u_cfg_dsp``,           After each release of the ring reset, and of the partner reset on
                           ``u_cfg_fec``)                         the ring side, one ``req`` toggle within two ``clk_ring`` cycles,
                                                                  with the held bus equal to the ring registers. The receiver must
                                                                  take it within four cycles, and the copy must then equal it. A
@@ -442,3 +442,49 @@ reports each change of ``STATUS`` during the workload and gaps runs.
 a falling edge. ``tests/faults/drop_codeword.patch`` makes the deinterleaver
 drop one codeword start in twenty, the fifth after reset among them, and the
 workload run must then miss its figure.
+
+Release 1.1: ``AP_OFF``
+-----------------------
+
+The ECO's bench is the testbench patched by ``eco/aperture_off/tb.patch``, run
+on the patched RTL and vectors that ``make aperture-off-source`` writes to
+``build/aperture_off/src`` (``eco/aperture_off/design.json``). The model takes
+a mask per sample (``model/demod_model.py`` in the patched copy), and five
+generated cases carry removed apertures. The bench keeps its twelve runs, and
+the new checks go into existing ones:
+
+==================== ==========================================================================================
+run                  added checks
+==================== ==========================================================================================
+``gaps``             ``ap_off_noise`` (aperture 2 removed, its input full-scale random) and ``ap_off_stuck``
+                     (aperture 0 removed, its input stuck at 7F80). ``CONTROL`` is written and read back, then
+                     ``rst_dsp_n`` is pulsed so that the ring sends it again, and every codeword must equal the
+                     model's with the same mask.
+``config``           three writes that change only ``AP_OFF`` (1000, 0110, 0000), each read back. Each write's
+                     last byte lands 8 samples into a 96-sample gap of ``smp_valid`` low, which the run
+                     checks, and every later codeword must equal the model's with the new mask.
+``syncloss``         all four removed for 54 windows, then restored (``ap_off_all``). Every codeword matches,
+                     ``LOSS_COUNT`` is 1 with ``EVENT`` bit 0 set, and the first codeword whose marker ends
+                     after the restore arrives and matches within 23 windows.
+``reset_transfer``   six ``rst_ring_n`` pulses 0.3 to 35.3 ns after the request toggle of writes carrying
+                     ``AP_OFF``: ``CONTROL`` reads 0x0003 and codewords equal the model's with no aperture
+                     removed. Three ``rst_dsp_n`` pulses after the toggle of a 0x0043 write: ``CONTROL`` is
+                     kept and the restarted stream matches ``ap_off_noise``.
+``ring``             the ``CONTROL`` read mask covers bits 7:4.
+==================== ==========================================================================================
+
+The extra bench adds the run ``ap_off_latency``, with monitors on both sides
+of the transfer. They check that the ring register changes on the edge that
+takes the last byte, that the dsp mask follows within 12 ``clk_dsp`` edges,
+and that on the edge that takes a new mask the removed apertures load zero,
+the others load the port, and ``x_ok`` is correct. Across 48 writes swept over
+the ``clk_dsp`` phase the first zero sample came 9 or 10 ``clk_dsp`` edges
+after the ``clk_ring`` edge that took the last byte, as the interface states.
+
+The fault ``no_x_ok_term`` (``eco/aperture_off/faults``) drops the ``x_ok``
+term, and the ``syncloss`` run fails on it: codeword 5, the first after the
+restore at sample 32176, does not match, and only 5 of 9 expected codewords
+arrive. The base's two faults are applied to the patched copy as well. With
+the ECO's bench, coverage is 100% of lines and branches and the mutants are
+30 of 30 and 19 of 20, with the framer's ``misses`` mutant argued equivalent
+as in release 1.0. The design's own bench alone gives 29 of 30 and 19 of 20.
