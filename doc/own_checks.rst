@@ -663,3 +663,14 @@ second pulse, with a second fall of ``scan_en``, with ``test_occ_sel`` at 10,
 and with ``clk_fec`` pulsed in the ``dsp`` table. A fifth run takes the
 prediction from another SRAM fill than the STIL-driven run and must fail as
 well. The run is recorded in ``runs/stil_sim.rst``.
+
+Layouts of both releases
+------------------------
+
+``make signoff`` runs the floorplan check, the clock check and the final
+simulations on the final layout of each release: ``RELEASE=1.0`` reads the
+timing ECO's layout and writes to ``build/owncheck``, and ``RELEASE=1.1``
+(the default) reads the ``aperture_off`` ECO's layout and writes to
+``build/owncheck_1_1``. The floorplan check runs on the placed database and
+again on each final layout (``make check-layout-floorplan``), where it traces
+the chains through the hold delay cells that the flow put on them.
