@@ -110,4 +110,77 @@ of 8, so no leaf buffer was needed::
    eco: 148 nets to route
    [INFO ANT-0002] Found 0 net violations.
 
-SIGNOFF_RESULTS
+Sign-off of apoff-3
+-------------------
+
+``signoff run signoff/demod_aperture_off.toml --record`` on apoff-3's build
+gave, in 62 minutes (the DRC deck alone took 3,668 s)::
+
+   PASS  equiv        6 of 6 items passed, 106 s
+   PASS  frozen       7 of 7 items passed, 175 s
+           note: placement: frozen.except allows 11 changes
+           note: clock_tree: frozen.except allows 12 changes
+   PASS  electrical   28 of 28 items passed, 239 s
+   PASS  slack        57 of 57 items passed, 249 s
+   PASS  drc          3 of 3 items passed, 3668 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 180 s
+   SIGNOFF PASS demod_aperture_off: 31 passed; not applicable: rebuilt, levels, record
+
+============== ====== ==========
+frozen figure  target apoff-3
+============== ====== ==========
+cells_added    250    95
+cells_removed  100    11
+cells_resized         0
+cells_moved           0
+nets_rerouted  1,000  221
+============== ====== ==========
+
+The script routed 148 nets again, and the router touched 73 more of their
+neighbours, which ``nets_rerouted`` counts.
+
+Before and after, both from sign-off on the extracted layout (release 1.0
+from ``full-7``):
+
+=========================================== ===================== =====================
+figure                                      release 1.0 (full-7)  release 1.1 (apoff-3)
+=========================================== ===================== =====================
+placed cells (sign-off's count)             43,786                43,877
+cell area                                   664,774 um2           666,416 um2
+setup, func and capture, slow               +0.351 ns             +0.171 ns
+setup, shift, slow                          +2.705 ns             +3.079 ns
+hold, func and capture, fast                +0.130 ns             +0.133 ns
+hold, shift, fast                           +0.128 ns             +0.131 ns
+insertion delay dsp, fec, ring (func)       3.018, 3.278, 3.118   3.023, 3.280, 3.165
+skew dsp, fec, ring                         0.352, 0.322, 0.215   0.351, 0.322, 0.230
+static IR drop                              0.145%                0.145%
+power on the workload                       80.8 mW               80.9 mW
+wire length                                 1,823,060 um          1,844,215 um
+=========================================== ===================== =====================
+
+The worst setup path is new: ``smp_valid`` through its input buffer, the
+aperture select gate, a repair buffer and an input gate to
+``u_dsp/u_smp_in/x[3]``. Before the ECO ``smp_valid`` reached the input gates
+through a buffer tree that placement had built. The port's budget of 3.0 ns
+leaves 0.171 ns at the slow corner. Every other limit of level ``demod``
+holds in every mode at every corner.
+
+Own checks on apoff-3 (``make check-clocks``, ``make final-sims``,
+``check_floorplan.tcl`` on the final layout) all passed:
+
+================================= ===================================================================
+check                             result
+================================= ===================================================================
+floorplan and scan targets        all passed; chains of 350, 347 (six), 397 and 196 flops, 3,372 of 3,372 scan flops on a chain
+insertion delay and skew          all passed in func, shift and capture (figures above; shift 2.721, 2.956, 2.850 ns)
+scan shift                        122 checks passed
+test view capture                 66, 59 and 59 checks passed, the altered procedures and the other SRAM fill failed as they must
+four-state                        51,389 (synthesized), 34,624 (final) and 34,629 (final, resets from time zero) passed
+controller                        538,283 and 538,278 checks passed
+hand-off views (``make views``)   18 SDC read-backs passed; 9 of 9 view comparisons within 25 ps, largest 12.8 ps
+================================= ===================================================================
+
+Not run: the uninterrupted ``make signoff`` of both releases from a clean
+checkout. The release run of ``demod_aperture_off`` is recorded in
+``runs/runs.rst``.

@@ -12,11 +12,13 @@ asynchronous `clk_fec` (100 MHz) and `clk_ring` (25 MHz) domains, each
 behind its own on-chip clock controller, and is tested in three modes
 (`func`, `shift`, `capture`).
 
-![routed layout](runs/final.png)
+![routed layout](runs/aperture_off.png)
 
-The final layout of runs `full-6` and `full-7`, which are identical: the eight SRAMs in yellow, the standard
-cell rows in grey, Metal2 routing in blue and Metal3 in red (the supply grid
-and the upper layers are left out).
+The layout of release 1.1 (run `apoff-3`): the eight SRAMs in yellow, the
+standard cell rows in grey, Metal2 routing in blue and Metal3 in red (the
+supply grid and the upper layers are left out), and the 95 cells of the
+`aperture_off` ECO in green, each drawn as a 16 um square. Release 1.0's
+layout is `runs/final.png`.
 
 **The block is signed off at its level.** Run `full-7`, one uninterrupted
 `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` on a clean checkout of
@@ -42,41 +44,60 @@ design's own bench alone, which gave 29 of 30 and 18 of 20 with survivors
 13, 105 and 106. Its DRC note says that the kit's extra rules were not run,
 since the block has over 10,000 cells. Release 1.0 is ac98a44 (`full-6`).
 
+**Release 1.1 is built but not yet released.** It adds `AP_OFF`
+(`CONTROL` bits 7:4), with which the ring removes any of the four
+apertures, as a functional ECO on release 1.0's final layout
+(`runs/aperture_off.rst`). The RTL and flow scripts of release 1.0 stay
+as they are (`git diff 5ede6a2 -- rtl flow` is empty). The change is a
+set of patches in `eco/aperture_off/` that `make` applies to a copy under
+`build/`, and the ECO is `eco/aperture_off/eco.tcl` on the routed
+database, signed off by `signoff/demod_aperture_off.toml` with the same
+limits, a `[frozen]` table and its own targets. Its layout, run `apoff-3`,
+gave `SIGNOFF PASS demod_aperture_off: 31 passed; not applicable: rebuilt, levels, record` in a `--record` run of that configuration, and every own
+check and `make views` passed on it. That run used a build whose stages
+up to the timing ECO were copied from `full-7`. The uninterrupted
+`make signoff` of both releases from a clean checkout and the release runs
+are still to come, so release 1.1 stands open in `signoff/pending`.
+
 RTL freeze: the RTL is frozen at commit 6aae0a5, and no RTL file has
-changed since.
+changed since. Release 1.1 changes the RTL only through
+`eco/aperture_off/rtl.patch`.
 
 ## Targets and results
 
-Every figure comes from run `full-7` (commit 5ede6a2). The sign-off figures are in
-`runs/signoff.csv`, and the run is recorded in `runs/release_1_0_1.rst`.
+Release 1.0's figures come from run `full-7` (commit 5ede6a2) and are recorded
+in `runs/release_1_0_1.rst`. Release 1.1's come from run `apoff-3` and its
+sign-off (`runs/aperture_off.rst`). The sign-off figures of both are in
+`runs/signoff.csv`.
 
-| target | limit | result in `full-7` | check |
-|---|---|---|---|
-| sample rate, workload | 100% | 100% (11 of 11 codewords) | `signoff` bench, goals |
-| testbench runs | 12 runs pass | 12 of 12 on RTL, on the synthesized and on the final netlist | `signoff` bench, gatesim |
-| coverage (lines, branches) | 90% | 100% of lines, 100% of branches | `signoff` coverage |
-| mutants (all, control) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 with the extra bench; 29 of 30, 18 of 20 by the design's bench alone, which binds at a release | `signoff` mutants |
-| equivalence, RTL against final netlist | proved | passed (equiv, rtl) | `signoff` equiv, rtl |
-| cells | about 40,000 placed (plan corrected from 32,000) | 43,786 placed (37,936 synthesized), 664,774 um2 of cells, 60.3% utilization | `signoff` size, placement |
-| outline | die at most 2,285,000 um2 | 2,279,953 um2 (1,902.72 x 1,198.26 um) | `signoff` goals |
-| setup, every mode, slow/typical/fast | no negative slack | +0.351 ns worst (func and capture, slow); shift +2.705 ns | `signoff` slack |
-| hold, every mode and corner | no negative slack | +0.128 ns worst (shift, fast); func and capture +0.130 ns | `signoff` slack |
-| slew, capacitance, fanout, clock slew | Liberty and specification limits | passed (electrical 28 of 28, clocks 27 of 27, clock-pin slew 136 ps at typical) | `signoff` electrical, clocks |
-| global-route overflow, router violations | none | 0, 0 | flow logs, `signoff` routing |
-| antennas | none | 0 | `signoff` antenna |
-| DRC | clean | 0 violations | `signoff` drc |
-| LVS | clean | passed, 12 of 12 | `signoff` lvs |
-| static IR drop | 3% per rail | 0.145% (1.74 mV) | `signoff` ir |
-| power on the workload | none set | 80.8 mW | `signoff` power |
-| insertion delay | at most 3.5 ns | 3.018 (dsp), 3.278 (fec), 3.118 (ring) ns in func and capture; 2.715, 2.954, 2.798 ns in shift | `scripts/check_clocks.tcl` |
-| skew per domain | at most 0.6 ns | 0.352 (dsp), 0.322 (fec), 0.215 (ring) ns in every mode | `scripts/check_clocks.tcl` |
-| starting utilization, outline, density, chains | 52%, 1.6:1, at most 70% | all passed; 52.1%, highest region 54.3% (west band) | `scripts/check_floorplan.tcl` |
-| controller simulation | two pulses per capture, no glitch, one domain per capture | 538,283 and 538,278 checks passed | `scripts/run_controller_sim.sh` |
-| scan shift through every chain | all ten chains, as the test view lists them | 122 checks passed (8 chains of 346 to 347, 397, 188 flops) | `scripts/run_scan_sim.sh` |
-| test view driving the final netlist | two tree pulses at the functional period in the captured domain and none elsewhere, unload equal to a separate prediction | 66, 59 and 59 checks passed (dsp, fec, ring), 10,080 unloaded bits compared, none wrong | `scripts/run_stil_sim.sh`, `runs/stil_sim.rst` |
-| four-state simulation | no unknown control output after reset, codewords delivered | 51,389 checks (synthesized), 34,624 (final netlist) and 34,629 (final netlist, resets held low from time zero) passed | `scripts/run_fourstate_sim.sh` |
-| hand-off SDC | read back with no unconstrained endpoint or unmatched object | 18 of 18 read-backs passed (9 files, bare netlist and layout) | `scripts/read_handoff_sdc.tcl` |
-| Liberty views against flat timing | within 25 ps, at the clock-pin transition of the views (80, 50, 30 ps at slow, typ, fast) | 9 of 9 comparisons passed, largest difference 13.7 ps | `scripts/compare_views.tcl`, `runs/views.rst` |
+| target | limit | release 1.0, `full-7` | release 1.1, `apoff-3` | check |
+|---|---|---|---|---|
+| sample rate, workload | 100% | 100% (11 of 11 codewords) | 100% | `signoff` bench, goals |
+| testbench runs | 12 runs pass | 12 of 12 on RTL, on the synthesized and on the final netlist | 12 of 12 on RTL, on the synthesized and on the final netlist, with the ECO's added checks | `signoff` bench, gatesim |
+| coverage (lines, branches) | 90% | 100% of lines, 100% of branches | 100% of lines, 100% of branches | `signoff` coverage |
+| mutants (all, control) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 with the extra bench; 29 of 30, 18 of 20 by the design's bench alone, which binds at a release | 30 of 30, 19 of 20 with the extra bench; 29 of 30, 19 of 20 by the design's bench alone | `signoff` mutants |
+| equivalence, RTL against final netlist | proved | passed (equiv, rtl) | passed, against the resynthesized patched netlist and the patched RTL | `signoff` equiv, rtl |
+| cells | about 40,000 placed (plan corrected from 32,000) | 43,786 placed (37,936 synthesized), 664,774 um2 of cells, 60.3% utilization | 43,877 placed (37,901 synthesized), 666,416 um2 of cells, 60.4% utilization | `signoff` size, placement |
+| outline | die at most 2,285,000 um2 | 2,279,953 um2 (1,902.72 x 1,198.26 um) | unchanged (frozen) | `signoff` goals |
+| setup, every mode, slow/typical/fast | no negative slack | +0.351 ns worst (func and capture, slow); shift +2.705 ns | +0.171 ns worst (func and capture, slow, `smp_valid` to an input register); shift +3.079 ns | `signoff` slack |
+| hold, every mode and corner | no negative slack | +0.128 ns worst (shift, fast); func and capture +0.130 ns | +0.131 ns worst (shift, fast); func and capture +0.133 ns | `signoff` slack |
+| slew, capacitance, fanout, clock slew | Liberty and specification limits | passed (electrical 28 of 28, clocks 27 of 27, clock-pin slew 136 ps at typical) | passed (electrical 28 of 28, clocks 27 of 27) | `signoff` electrical, clocks |
+| global-route overflow, router violations | none | 0, 0 | router violations 0 (the ECO's route report is empty); the incremental global route reports no overflow figure | flow logs, `signoff` routing |
+| antennas | none | 0 | 0 | `signoff` antenna |
+| DRC | clean | 0 violations | 0 violations | `signoff` drc |
+| LVS | clean | passed, 12 of 12 | passed, 12 of 12 | `signoff` lvs |
+| static IR drop | 3% per rail | 0.145% (1.74 mV) | 0.145% (1.74 mV) | `signoff` ir |
+| power on the workload | none set | 80.8 mW | 80.9 mW | `signoff` power |
+| insertion delay | at most 3.5 ns | 3.018 (dsp), 3.278 (fec), 3.118 (ring) ns in func and capture; 2.715, 2.954, 2.798 ns in shift | 3.023 (dsp), 3.280 (fec), 3.165 (ring) ns in func and capture; 2.721, 2.956, 2.850 ns in shift | `scripts/check_clocks.tcl` |
+| skew per domain | at most 0.6 ns | 0.352 (dsp), 0.322 (fec), 0.215 (ring) ns in every mode | 0.351 (dsp), 0.322 (fec), 0.230 (ring) ns in every mode | `scripts/check_clocks.tcl` |
+| starting utilization, outline, density, chains | 52%, 1.6:1, at most 70% | all passed; 52.1%, highest region 54.3% (west band) | all passed on the final layout (chains of 350, seven of 347, 397 and 196 flops) | `scripts/check_floorplan.tcl` |
+| controller simulation | two pulses per capture, no glitch, one domain per capture | 538,283 and 538,278 checks passed | 538,283 and 538,278 checks passed | `scripts/run_controller_sim.sh` |
+| scan shift through every chain | all ten chains, as the test view lists them | 122 checks passed (8 chains of 346 to 347, 397, 188 flops) | 122 checks passed (chains of 350, seven of 347, 397 and 196 flops) | `scripts/run_scan_sim.sh` |
+| test view driving the final netlist | two tree pulses at the functional period in the captured domain and none elsewhere, unload equal to a separate prediction | 66, 59 and 59 checks passed (dsp, fec, ring), 10,080 unloaded bits compared, none wrong | 66, 59 and 59 checks passed, 10,116 unloaded bits compared, none wrong | `scripts/run_stil_sim.sh`, `runs/stil_sim.rst` |
+| four-state simulation | no unknown control output after reset, codewords delivered | 51,389 checks (synthesized), 34,624 (final netlist) and 34,629 (final netlist, resets held low from time zero) passed | 51,389, 34,624 and 34,629 checks passed | `scripts/run_fourstate_sim.sh` |
+| hand-off SDC | read back with no unconstrained endpoint or unmatched object | 18 of 18 read-backs passed (9 files, bare netlist and layout) | 18 of 18 read-backs passed | `scripts/read_handoff_sdc.tcl` |
+| Liberty views against flat timing | within 25 ps, at the clock-pin transition of the views (80, 50, 30 ps at slow, typ, fast) | 9 of 9 comparisons passed, largest difference 13.7 ps | 9 of 9 comparisons passed, largest difference 12.8 ps | `scripts/compare_views.tcl`, `runs/views.rst` |
+| ECO frozen figures | `cells_added` at most 250, `cells_removed` at most 100, `nets_rerouted` at most 1,000 | not applicable | 95, 11, 221 (no start cell moved or resized) | `signoff` frozen, goals |
 
 The ECO stage of `full-7`, like that of `full-6`, buffered 30 nets, upsized no balance buffer, added
 76 hold buffers and rerouted 215 nets, where the ECO of `full-3` had
@@ -86,8 +107,31 @@ The block is flat, so no flat timing across levels is needed.
 
 ## Open items
 
-Nothing is open in `signoff/pending`. These weaknesses are known and
-listed where they belong:
+`signoff/pending` lists release 1.1: the uninterrupted `make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--record` of both releases from a clean checkout,
+and the release runs of both configurations on its build, have not run, so
+the base's layout figures have not yet been shown equal to `full-7`'s in the
+same run as the ECO. These weaknesses are known and listed where they
+belong:
+
+- The ECO widens the held bus's compare and the `CONTROL` read by hand
+  rather than copying the synthesized cones, which were 113 and 61 gates
+  (`runs/aperture_off.rst`, apoff-1). `equiv` proves the result against the
+  resynthesized netlist.
+- The ECO's worst setup path, `smp_valid` through the new aperture select to
+  the input registers, has 0.171 ns at the slow corner, against 0.351 ns
+  before the ECO.
+- The `AP_OFF` latency was measured with no other transfer in flight and at
+  the bench's clock periods only. The late-synchronizer cases of the
+  interface's latency table are reasoned, not simulated.
+- The ECO's test vectors travel as a generated patch of 3.9 MB
+  (`eco/aperture_off/vectors.patch`), checked against the patched generator
+  by a model test.
+- The four-state and scan simulations do not write `AP_OFF`, so on the ECO's
+  netlist they check the new registers only through reset (`CONTROL` reads
+  0x0003) and the chains.
+- `eco/aperture_off/eco.tcl` repeats the net comparison and corner set-up of
+  `flow/eco.tcl`, which stays unchanged with the rest of release 1.0's flow.
 
 - Of the two survivors of release 1.0 that are not equivalent, `fbuf1`'s
   port A clock inverted is caught only by the frame buffer monitor of the
@@ -139,10 +183,12 @@ and pytest, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | `make test` | the CI checks: model tests, `signoff run --only lock,design,bench,coverage,mutants`, synthesis through global placement with the flow checks, `signoff run --early` on the placed database, the floorplan check, the own simulations and `make monitor-sims` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | flow stages, each rerun only when the content of its inputs changes |
 | `make eco` | the scripted ECO on the routed database (`flow/eco.tcl`), written as the flow variant `eco` |
-| `make signoff` | from a clean build: the flow to GDS, the ECO, `signoff run signoff/demod.toml` and, beside it, the floorplan and clock checks and the own simulations on the final layout, then `make views`; fails when any of them fails. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; the release bars (`signoff run signoff/demod.toml --release`) take a run of their own afterwards, since the command compares a release with the record |
-| `make views` | hand-off views in `build/views`: GDS, LEF, netlist, SPEF of each corner, max and min Liberty views of func and shift per corner compared with flat timing, stand-alone SDC per mode and corner read back in OpenSTA, and the STIL test view (`make test-view`) |
+| `make aperture-off` | release 1.1: the patches of `eco/aperture_off` applied to a copy under `build/aperture_off/src` (`make aperture-off-source`), that copy synthesized, and `eco/aperture_off/eco.tcl` run on the timing ECO's final layout, written as the flow variant `aperture_off` |
+| `make aperture-off-monitor-sims` | the `config_resend` run of the ECO's extra bench on the patched RTL, the check behind the ECO's fault `no_resend_after_ring_reset` |
+| `make signoff` | from a clean build: the flow to GDS, the timing ECO and the `aperture_off` ECO, `signoff run` of `signoff/demod.toml` and then `signoff/demod_aperture_off.toml`, and beside them the floorplan checks (placed and final layout), the clock checks and the own simulations on both releases' layouts, then `make views` of both releases; fails when any of them fails. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; the release bars (`signoff run ... --release`) take a run of their own afterwards, since the command compares a release with the record |
+| `make views` | hand-off views of release 1.1 in `build/views` (`RELEASE=1.0`: release 1.0's in `build/views_1_0`): GDS, LEF, netlist, SPEF of each corner, max and min Liberty views of func and shift per corner compared with flat timing, stand-alone SDC per mode and corner read back in OpenSTA, and the STIL test view (`make test-view`) |
 | `make monitor-sims` | the `config_resend` run of the extra bench (testbench with the monitors of `tb/demod_monitors.sv`) on the RTL with Verilator, the check behind the fault `no_resend_after_ring_reset` |
-| `make final-sims` | scan shift through the chains of the test view, the test view's procedures driving the final netlist (`scripts/run_stil_sim.sh`), four-state runs on the synthesized and the final netlist and on the final netlist with the resets held from time zero, and the controller simulation |
+| `make final-sims` | scan shift through the chains of the test view, the test view's procedures driving the final netlist (`scripts/run_stil_sim.sh`), four-state runs on the synthesized and the final netlist and on the final netlist with the resets held from time zero, and the controller simulation, on the layout that `RELEASE` names (1.1 by default) |
 | `python3 model/make_vectors.py` | regenerates the test vectors in `tests/cases/` |
 
 CI runs `.ci/run`, which installs what the tests use and calls `make test`.
@@ -155,7 +201,8 @@ CI runs `.ci/run`, which installs what the tests use and calls `make test`.
 | `tb/` | the top-level testbench |
 | `model/` | the bit-exact reference model, channel and vector generator |
 | `tests/` | vectors (`cases/`), planted faults, own simulations |
-| `flow/` | ORFS configuration, constraints per mode, hook scripts, the ECO |
+| `flow/` | ORFS configuration, constraints per mode, hook scripts, the timing ECO |
+| `eco/aperture_off/` | release 1.1's patches (RTL, model, testbench, vectors, faults), its design file and the ECO script on the routed database |
 | `scripts/` | own checks, hand-off views and the test view |
 | `signoff/` | sign-off configuration, limits and pending items |
 | `doc/` | specification, interface, floorplan, integration notes, review table, verification, own checks, fixed point |
