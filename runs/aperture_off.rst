@@ -181,6 +181,21 @@ controller                        538,283 and 538,278 checks passed
 hand-off views (``make views``)   18 SDC read-backs passed; 9 of 9 view comparisons within 25 ps, largest 12.8 ps
 ================================= ===================================================================
 
+The release run, ``signoff run signoff/demod_aperture_off.toml --release``,
+then ran on the same build and compared it with the record just written::
+
+   PASS  mutants      2 of 2 items passed, 485 s
+           note: survivor 13 (all): ... clk inverted at pin A_CLK of fbuf1.u_mem
+           note: survivor 107 (control): ... in the logic of u_framer.misses
+   PASS  faults       3 of 3 items passed, 186 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS demod_aperture_off: 32 passed; not applicable: rebuilt, levels
+
+At the release bars the design's bench alone counts: 29 of 30 and 19 of 20,
+with 13 caught only by the extra bench's frame buffer monitor and 107 the
+framer's ``misses`` mutant argued equivalent in release 1.0. Release 1.0's
+views were built again from the same build (``make views RELEASE=1.0``) and
+passed.
+
 Not run: the uninterrupted ``make signoff`` of both releases from a clean
-checkout. The release run of ``demod_aperture_off`` is recorded in
-``runs/runs.rst``.
+checkout, and ``demod``'s release run on such a build (``signoff/pending``).

@@ -53,11 +53,13 @@ set of patches in `eco/aperture_off/` that `make` applies to a copy under
 `build/`, and the ECO is `eco/aperture_off/eco.tcl` on the routed
 database, signed off by `signoff/demod_aperture_off.toml` with the same
 limits, a `[frozen]` table and its own targets. Its layout, run `apoff-3`,
-gave `SIGNOFF PASS demod_aperture_off: 31 passed; not applicable: rebuilt, levels, record` in a `--record` run of that configuration, and every own
-check and `make views` passed on it. That run used a build whose stages
-up to the timing ECO were copied from `full-7`. The uninterrupted
-`make signoff` of both releases from a clean checkout and the release runs
-are still to come, so release 1.1 stands open in `signoff/pending`.
+gave `SIGNOFF PASS demod_aperture_off: 31 passed; not applicable: rebuilt, levels, record` in a `--record` run of that configuration and
+`SIGNOFF PASS demod_aperture_off: 32 passed; not applicable: rebuilt,
+levels` in its release run, and every own check and `make views` passed on
+it. Both runs used a build whose stages up to the timing ECO were copied
+from `full-7`. The uninterrupted `make signoff` of both releases from a
+clean checkout, and the release runs on its build, are still to come, so
+release 1.1 stands open in `signoff/pending`.
 
 RTL freeze: the RTL is frozen at commit 6aae0a5, and no RTL file has
 changed since. Release 1.1 changes the RTL only through
@@ -130,6 +132,8 @@ belong:
 - The four-state and scan simulations do not write `AP_OFF`, so on the ECO's
   netlist they check the new registers only through reset (`CONTROL` reads
   0x0003) and the chains.
+- The ECO script is one stage of about 25 minutes that saves only its final
+  database, so a change to it reruns every step of the ECO.
 - `eco/aperture_off/eco.tcl` repeats the net comparison and corner set-up of
   `flow/eco.tcl`, which stays unchanged with the rest of release 1.0's flow.
 
