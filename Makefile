@@ -78,6 +78,7 @@ LAYOUT_SYNTH = $(RESULTS)/1_2_yosys.v
 VIEWS = build/views_1_0
 PARASITICS ?= build/signoff_full/parasitics
 export OWNCHECK_DIR = build/owncheck
+FOURSTATE_ARGS =
 else
 LAYOUT = $(APOFF_RESULTS)
 LAYOUT_STAGE = aperture-off
@@ -85,6 +86,8 @@ LAYOUT_SYNTH = $(APOFF_SYNTH)
 VIEWS = build/views
 PARASITICS ?= build/signoff_aperture_off/parasitics
 export OWNCHECK_DIR = build/owncheck_1_1
+# the four-state runs write AP_OFF, which release 1.0 does not have
+FOURSTATE_ARGS = +ap_off
 endif
 
 # hand-off views of the final layout: LEF, GDS, netlist, the test view, the sign-off extraction of
@@ -199,9 +202,9 @@ final-sims: test-view
 	status=0; \
 	bash scripts/run_scan_sim.sh --odb $(LAYOUT)/6_final.odb --stil $(VIEWS)/hermippe_demod.stil || status=1; \
 	bash scripts/run_stil_sim.sh --odb $(LAYOUT)/6_final.odb --stil $(VIEWS)/hermippe_demod.stil || status=1; \
-	bash scripts/run_fourstate_sim.sh $(LAYOUT_SYNTH) || status=1; \
-	bash scripts/run_fourstate_sim.sh $(LAYOUT)/6_final.odb || status=1; \
-	bash scripts/run_fourstate_sim.sh $(LAYOUT)/6_final.odb +reset_at_zero || status=1; \
+	bash scripts/run_fourstate_sim.sh $(LAYOUT_SYNTH) $(FOURSTATE_ARGS) || status=1; \
+	bash scripts/run_fourstate_sim.sh $(LAYOUT)/6_final.odb $(FOURSTATE_ARGS) || status=1; \
+	bash scripts/run_fourstate_sim.sh $(LAYOUT)/6_final.odb +reset_at_zero $(FOURSTATE_ARGS) || status=1; \
 	bash scripts/run_controller_sim.sh || status=1; \
 	exit $$status
 

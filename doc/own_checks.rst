@@ -271,6 +271,14 @@ default, long enough for the first codewords to reach the decoder port), and
 initial values, so no reset pin ever falls. They are held for the 120 ns
 minimum of the specification (``+reset_length=NS`` sets another length) and
 released as in the normal run.
+``+ap_off`` (release 1.1 on) adds three writes of ``CONTROL`` during the
+traffic, each at the first ``STATUS`` read after 4,000, 8,000 and 9,000
+``clk_dsp`` cycles and each read back at once: 0x0053 removes apertures 0 and
+2, 0x00F3 removes all four (for about four windows) and 0x0003 restores them,
+which is the reset value that the read of every register at the end expects.
+The ``AP_OFF`` registers, their transfer to the dsp domain, the aperture
+selects and ``x_ok`` then carry both values while the outputs are checked.
+``make final-sims`` gives it for ``RELEASE=1.1``.
 ``--tie-reset=PATTERN`` ties ``RESET_B`` high on every instance whose name
 matches the extended regular expression ``PATTERN``, in a copy of the
 netlist, and the script stops when no pin matched.
@@ -287,7 +295,7 @@ dec port         ``dec_valid`` and ``dec_sop`` known at every ``clk_fec`` fallin
 ring port        ``ring_out_valid`` known at every ``clk_ring`` falling edge, and ``ring_out_data`` whenever ``ring_out_valid`` is high.
 scan_out         Known at every ``clk_dsp`` falling edge while the netlist ties it low. Once the chains are stitched it is chain data in ``func`` and is only counted (``+scan_out_data``, which the script sets when the netlist holds scan flops).
 between samples  Any change of ``dec_valid``, ``dec_sop`` or ``ring_out_valid`` to an unknown value is a failure, and of ``scan_out`` while it is tied low.
-ring reads       Every packet returns with header 0xC5 and its address, with known data. ``ID`` and the six configuration registers return their reset values, since nothing writes them. At least one ``STATUS`` read returns.
+ring reads       Every packet returns with the done bit set in its header (0xC5 for a read, 0x45 for a write) and its address, with known data. ``ID`` and the six configuration registers return their reset values at the end. With ``+ap_off`` each ``CONTROL`` write returns its data, the read after it returns the value written, and all three writes are made. At least one ``STATUS`` read returns.
 traffic          In a run of at least 16,000 cycles, at least one codeword is taken at the decoder port and the last ``STATUS`` read has the locked bit set. A block that never leaves reset can keep every output known, so the checks above alone would pass it.
 reset at zero    With ``+reset_at_zero``, the resets are low at 0 ns and do not change before the first release, the length is at least 120 ns and no ``+skip_reset`` is given.
 ================ ===============================================================================================
@@ -674,3 +682,14 @@ timing ECO's layout and writes to ``build/owncheck``, and ``RELEASE=1.1``
 ``build/owncheck_1_1``. The floorplan check runs on the placed database and
 again on each final layout (``make check-layout-floorplan``), where it traces
 the chains through the hold delay cells that the flow put on them.
+
+For release 1.1 the four-state runs take ``+ap_off``. On the layout of run
+``apoff-3`` (``runs/aperture_off.rst``) they passed 52,422 checks
+(synthesized netlist of the patched RTL), 35,369 (final netlist) and 35,374
+(final netlist, resets low from time zero), with the three ``CONTROL`` writes
+after 4,059, 8,215 and 9,470 ``clk_dsp`` cycles (4,061, 8,216 and 9,472 with
+the resets low from time zero), every read-back as written, two codewords at
+the decoder port and the last ``STATUS`` read 0x000B. The same run on
+release 1.0's synthesized netlist, which has no ``AP_OFF``, failed as it
+must: the reads after the first two writes returned 0x0003 (2 failed, 52,420
+passed).

@@ -290,6 +290,7 @@ module fourstate_tb;
   int         returned_bytes = 0;
   int         packets = 0;
   int         status_reads = 0;
+  logic [7:0] expected_header;
   logic [7:0] expected_address;
   logic [15:0] expected_data;
   bit          check_data;
@@ -302,7 +303,7 @@ module fourstate_tb;
       if (returned_bytes == 4) begin
         returned_bytes = 0;
         packets++;
-        check(returned[0] === 8'hC5 && returned[1] === expected_address,
+        check(returned[0] === expected_header && returned[1] === expected_address,
               $sformatf("packet returned with header %h address %h", returned[0], returned[1]), bad_reads);
         check(!unknown({returned[2], returned[3]}),
               $sformatf("read of %h returned %h%h", returned[1], returned[2], returned[3]), bad_reads);
@@ -320,10 +321,14 @@ module fourstate_tb;
     end
   end
 
-  task automatic ring_read(input logic [7:0] address, input bit known_value, input logic [15:0] value);
+  // A packet to this node comes back with the done bit set: a read with the register's value, a
+  // write with the data written.
+  task automatic ring_packet(input logic [7:0] header, input logic [7:0] address, input logic [15:0] data,
+                             input bit known_value, input logic [15:0] value);
     logic [7:0] packet [4];
 
-    packet = '{8'h80 | NODE, address, 8'h00, 8'h00};
+    packet = '{header, address, data[15:8], data[7:0]};
+    expected_header = header | 8'h40;
     expected_address = address;
     expected_data = value;
     check_data = known_value;
@@ -342,6 +347,23 @@ module fourstate_tb;
     repeat (4) @(posedge clk_ring);
   endtask
 
+  task automatic ring_read(input logic [7:0] address, input bit known_value, input logic [15:0] value);
+    ring_packet(8'h80 | NODE, address, 16'h0000, known_value, value);
+  endtask
+
+  task automatic ring_write(input logic [7:0] address, input logic [15:0] data);
+    ring_packet(NODE, address, data, 1'b1, data);
+  endtask
+
+  // +ap_off (release 1.1 on): CONTROL written three times during the traffic, each write read back.
+  // Apertures 0 and 2 are removed, then all four, then all are restored, so that the AP_OFF
+  // registers, their transfer to the dsp domain and the aperture selects carry both values while
+  // the outputs are checked for unknowns. All four stay removed for about four windows.
+  bit          ap_off = $test$plusargs("ap_off");
+  int          ap_off_writes = 0;
+  int          ap_off_at [3] = '{4000, 8000, 9000};
+  logic [15:0] ap_off_control [3] = '{16'h0053, 16'h00F3, 16'h0003};
+
   // run
   initial begin
     if (!$value$plusargs("cycles=%d", cycles))
@@ -354,7 +376,16 @@ module fourstate_tb;
     while (dsp_edges < cycles) begin
       repeat (STATUS_INTERVAL) @(posedge clk_ring);
       ring_read(8'h10, 1'b0, 16'h0000);
+      if (ap_off && ap_off_writes < 3 && dsp_edges >= ap_off_at[ap_off_writes]) begin
+        $display("CONTROL written %h after %0d clk_dsp cycles", ap_off_control[ap_off_writes], dsp_edges);
+        ring_write(8'h01, ap_off_control[ap_off_writes]);
+        ring_read(8'h01, 1'b1, ap_off_control[ap_off_writes]);
+        ap_off_writes++;
+      end
     end
+    if (ap_off)
+      check(ap_off_writes == 3, $sformatf("%0d of 3 CONTROL writes made in %0d cycles", ap_off_writes, cycles),
+            bad_reads);
 
     // every register once, defaults where nothing in the run changes them
     ring_read(8'h00, 1'b1, 16'hD3A4);

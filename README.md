@@ -129,9 +129,11 @@ belong:
 - The ECO's test vectors travel as a generated patch of 3.9 MB
   (`eco/aperture_off/vectors.patch`), checked against the patched generator
   by a model test.
-- The four-state and scan simulations do not write `AP_OFF`, so on the ECO's
-  netlist they check the new registers only through reset (`CONTROL` reads
-  0x0003) and the chains.
+- The scan simulations do not write `AP_OFF`, so on the ECO's netlist they
+  check the new registers through the chains only. The four-state runs of
+  release 1.1 write it (`+ap_off`) but check only that the outputs stay
+  known and the read-backs; the effect on the codewords is checked in RTL
+  by the ECO's bench and by equivalence.
 - The ECO script is one stage of about 25 minutes that saves only its final
   database, so a change to it reruns every step of the ECO.
 - `eco/aperture_off/eco.tcl` repeats the net comparison and corner set-up of
