@@ -481,6 +481,22 @@ the others load the port, and ``x_ok`` is correct. Across 48 writes swept over
 the ``clk_dsp`` phase the first zero sample came 9 or 10 ``clk_dsp`` edges
 after the ``clk_ring`` edge that took the last byte, as the interface states.
 
+A third monitor, bound to the dsp side's ``cfg_sync``, records the
+``clk_ring`` edge on which each transfer starts. For every change, the
+transfer that carries it must start 1 to 4 ``clk_ring`` edges after the edge
+that took the last byte, and the new mask must reach the sample registers
+within 5 ``clk_dsp`` edges of that start. The 12 ``clk_dsp`` limit from the
+last byte applies where the transfer starts on the next edge. The run ends
+with 12 writes behind the whole configuration sent after a ``rst_dsp_n``:
+the first of 13 pulses finds the edge on which that resend starts, and each
+later write's last byte is taken on that edge or one or two edges later. In
+8 of the 12 the resend was still in flight; their transfers started 2 or 3
+``clk_ring`` edges after the last byte, and the first zero sample came up to
+20 ``clk_dsp`` edges after it. Every mask, in flight or not, reached the
+sample registers on the 4th ``clk_dsp`` edge after its transfer started. The
+run requires at least 6 such writes. With the limits set to 2 edges and 3
+edges in a copy of the monitors, the run failed on both checks.
+
 The fault ``no_x_ok_term`` (``eco/aperture_off/faults``) drops the ``x_ok``
 term, and the ``syncloss`` run fails on it: codeword 5, the first after the
 restore at sample 32176, does not match, and only 5 of 9 expected codewords

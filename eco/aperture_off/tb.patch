@@ -1,7 +1,7 @@
 diff -ruN a/tb/demod_monitors.sv b/tb/demod_monitors.sv
 --- a/tb/demod_monitors.sv
 +++ b/tb/demod_monitors.sv
-@@ -168,3 +168,131 @@
+@@ -168,3 +168,198 @@
    .partner_rst_n      (partner_rst_n),
    .cfg_out            (cfg_out)
  );
@@ -9,6 +9,46 @@ diff -ruN a/tb/demod_monitors.sv b/tb/demod_monitors.sv
 +// AP_OFF latency, in clk_dsp rising edges from the clk_ring edge on which the ring register changes to the edge
 +// on which the sample registers load with the new mask. The ring side records the change, the dsp side counts.
 +localparam int AP_OFF_LATENCY_LIMIT = 12;
++
++// The transfer that carries the change starts on the next clk_ring edge, or, behind a transfer still in flight,
++// on the edge after its acknowledgement and at most this many edges after the change. From the edge it starts on,
++// the mask reaches the sample registers on the fourth clk_dsp edge, the fifth with a late synchronizer.
++localparam int AP_OFF_START_LIMIT = 4;
++localparam int AP_OFF_FROM_START_LIMIT = 5;
++
++// the clk_ring edges on which the dsp configuration transfer starts
++module ap_off_transfer_monitor (
++  input logic ring_clk,
++  input logic ring_rst_n,
++  input logic start
++);
++
++  bit dsp_side = 1'b0;
++  string name;
++
++  initial begin
++    name = $sformatf("%m");
++    for (int i = 0; i + 9 <= name.len(); i++)
++      if (name.substr(i, i + 8) == "u_cfg_dsp")
++        dsp_side = 1'b1;
++    if (dsp_side)
++      hermippe_demod_tb.ap_off_transfer_monitors++;
++  end
++
++  // start is read before the edge, as req takes it
++  always @(posedge ring_clk)
++    if (dsp_side && ring_rst_n === 1'b1 && start === 1'b1) begin
++      hermippe_demod_tb.ap_off_start_edge = hermippe_demod_tb.ring_edges;
++      hermippe_demod_tb.ap_off_start_time = hermippe_demod_tb.ring_rise_time;
++    end
++
++endmodule
++
++bind cfg_sync ap_off_transfer_monitor u_ap_off_transfer_monitor (
++  .ring_clk   (ring_clk),
++  .ring_rst_n (ring_rst_n),
++  .start      (start)
++);
 +
 +module ap_off_ring_monitor (
 +  input logic       clk,
@@ -54,6 +94,8 @@ diff -ruN a/tb/demod_monitors.sv b/tb/demod_monitors.sv
 +);
 +
 +  int edges = 0;
++  longint start_delay = 0;
++  int from_start = 0;
 +  bit resend = 1'b0;
 +  bit judge = 1'b0;
 +  bit valid_then = 1'b0;
@@ -81,22 +123,47 @@ diff -ruN a/tb/demod_monitors.sv b/tb/demod_monitors.sv
 +    if (rst_n && hermippe_demod_tb.ap_off_pending) begin
 +      edges = int'(hermippe_demod_tb.dsp_edges - hermippe_demod_tb.dsp_count_at(hermippe_demod_tb.ap_off_change_time));
 +      if (ap_off === hermippe_demod_tb.ap_off_target) begin
++        start_delay = hermippe_demod_tb.ap_off_start_edge - hermippe_demod_tb.ap_off_change_edge;
++        from_start = int'(hermippe_demod_tb.dsp_edges - hermippe_demod_tb.dsp_count_at(hermippe_demod_tb.ap_off_start_time));
 +        hermippe_demod_tb.ap_off_pending = 1'b0;
-+        hermippe_demod_tb.checks++;
-+        if (edges > AP_OFF_LATENCY_LIMIT)
-+          hermippe_demod_tb.fail($sformatf("%m: AP_OFF %b reached the sample registers %0d clk_dsp edges after the ring write, more than %0d",
-+                                           ap_off, edges, AP_OFF_LATENCY_LIMIT));
-+        if (edges < hermippe_demod_tb.ap_off_latency_min)
-+          hermippe_demod_tb.ap_off_latency_min = edges;
-+        hermippe_demod_tb.ap_off_latencies++;
-+        if (edges > hermippe_demod_tb.ap_off_latency_max)
-+          hermippe_demod_tb.ap_off_latency_max = edges;
-+        if (ap_off == 4'hF && smp_valid) begin
-+          if (edges < hermippe_demod_tb.x_ok_latency_min)
-+            hermippe_demod_tb.x_ok_latency_min = edges;
-+          hermippe_demod_tb.x_ok_latencies++;
-+          if (edges > hermippe_demod_tb.x_ok_latency_max)
-+            hermippe_demod_tb.x_ok_latency_max = edges;
++        hermippe_demod_tb.checks += 2;
++        if (start_delay < 1 || start_delay > AP_OFF_START_LIMIT)
++          hermippe_demod_tb.fail($sformatf("%m: the transfer of AP_OFF %b started %0d clk_ring edges after the ring write, not 1 to %0d",
++                                           ap_off, start_delay, AP_OFF_START_LIMIT));
++        if (from_start > AP_OFF_FROM_START_LIMIT)
++          hermippe_demod_tb.fail($sformatf("%m: AP_OFF %b reached the sample registers %0d clk_dsp edges after its transfer started, more than %0d",
++                                           ap_off, from_start, AP_OFF_FROM_START_LIMIT));
++        if (start_delay == 1) begin
++          hermippe_demod_tb.checks++;
++          if (edges > AP_OFF_LATENCY_LIMIT)
++            hermippe_demod_tb.fail($sformatf("%m: AP_OFF %b reached the sample registers %0d clk_dsp edges after the ring write, more than %0d",
++                                             ap_off, edges, AP_OFF_LATENCY_LIMIT));
++        end else begin
++          // behind a transfer in flight
++          hermippe_demod_tb.ap_off_flights++;
++          if (start_delay > hermippe_demod_tb.ap_off_flight_start_max)
++            hermippe_demod_tb.ap_off_flight_start_max = int'(start_delay);
++          if (edges > hermippe_demod_tb.ap_off_flight_latency_max)
++            hermippe_demod_tb.ap_off_flight_latency_max = edges;
++        end
++        if (from_start < hermippe_demod_tb.ap_off_from_start_min)
++          hermippe_demod_tb.ap_off_from_start_min = from_start;
++        if (from_start > hermippe_demod_tb.ap_off_from_start_max)
++          hermippe_demod_tb.ap_off_from_start_max = from_start;
++        // the latency from the ring write is counted where no transfer was in flight
++        if (start_delay == 1) begin
++          if (edges < hermippe_demod_tb.ap_off_latency_min)
++            hermippe_demod_tb.ap_off_latency_min = edges;
++          hermippe_demod_tb.ap_off_latencies++;
++          if (edges > hermippe_demod_tb.ap_off_latency_max)
++            hermippe_demod_tb.ap_off_latency_max = edges;
++          if (ap_off == 4'hF && smp_valid) begin
++            if (edges < hermippe_demod_tb.x_ok_latency_min)
++              hermippe_demod_tb.x_ok_latency_min = edges;
++            hermippe_demod_tb.x_ok_latencies++;
++            if (edges > hermippe_demod_tb.x_ok_latency_max)
++              hermippe_demod_tb.x_ok_latency_max = edges;
++          end
 +        end
 +        judge = 1'b1;
 +        valid_then = smp_valid;
@@ -136,7 +203,7 @@ diff -ruN a/tb/demod_monitors.sv b/tb/demod_monitors.sv
 diff -ruN a/tb/hermippe_demod_tb.sv b/tb/hermippe_demod_tb.sv
 --- a/tb/hermippe_demod_tb.sv
 +++ b/tb/hermippe_demod_tb.sv
-@@ -137,6 +137,28 @@
+@@ -137,6 +137,36 @@
    int codeword_count = 0;
    int first_marker_end = 0;
  
@@ -161,11 +228,19 @@ diff -ruN a/tb/hermippe_demod_tb.sv b/tb/hermippe_demod_tb.sv
 +  logic [3:0] ap_off_ring = '0;
 +  int ap_off_resends = 0;
 +  int ap_off_resend_sample = -1000;
++  int ap_off_transfer_monitors = 0;
++  longint ap_off_start_edge = 0;
++  real ap_off_start_time = 0.0;
++  int ap_off_flights = 0;
++  int ap_off_flight_start_max = 0;
++  int ap_off_flight_latency_max = 0;
++  int ap_off_from_start_min = 1 << 30;
++  int ap_off_from_start_max = 0;
 +
    // clocks
    real dsp_period = 7.518;
    real dsp_t0 = 0.37;
-@@ -610,7 +632,7 @@
+@@ -610,7 +640,7 @@
  
    function automatic logic [15:0] rw_mask(logic [7:0] address);
      case (address)
@@ -174,7 +249,7 @@ diff -ruN a/tb/hermippe_demod_tb.sv b/tb/hermippe_demod_tb.sv
        ADDR_EST_STEP: return 16'h0007;
        ADDR_EQ_STEP: return 16'h000F;
        ADDR_EQ_RADIUS: return 16'hFFFF;
-@@ -945,6 +967,7 @@
+@@ -945,6 +975,7 @@
      $readmemh({dir, "/codewords.hex"}, expected, 0, codeword_count * WORDS - 1);
      for (int i = 0; i < MAX_CODEWORDS; i++)
        delivered[i] = 1'b0;
@@ -182,7 +257,7 @@ diff -ruN a/tb/hermippe_demod_tb.sv b/tb/hermippe_demod_tb.sv
      note($sformatf("case %0s: %0d samples, %0d expected codewords from frame %0d, first marker ends at sample %0d",
                     name, sample_count, codeword_count, meta[2], first_marker_end));
    endtask
-@@ -972,6 +995,7 @@
+@@ -972,6 +1003,7 @@
                 ("frame buffer monitor %0s checked %0d writes and %0d reads, although the decoder port read fbuf%0d",
                  fbuf_names[i], fbuf_writes[i], fbuf_reads[i], buffer))
      end
@@ -190,7 +265,7 @@ diff -ruN a/tb/hermippe_demod_tb.sv b/tb/hermippe_demod_tb.sv
      for (int i = 0; i < cfg_monitors; i++) begin
        $display("configuration monitor %0s: %0d whole transfers after a reset, %0d transfers, %0d copies checked",
                 cfg_names[i], cfg_resends[i], cfg_transfers[i], cfg_copies[i]);
-@@ -1020,11 +1044,14 @@
+@@ -1020,11 +1052,14 @@
      logic [15:0] value;
      load_case(name);
      ready_mode = READY_PATTERN;
@@ -206,7 +281,7 @@ diff -ruN a/tb/hermippe_demod_tb.sv b/tb/hermippe_demod_tb.sv
      if ($test$plusargs("poll"))
        poll_status(sample_time(sample_count));
      wait_delivered(codeword_count - 1, sample_time(sample_count) - $realtime + 60000.0);
-@@ -1040,11 +1067,17 @@
+@@ -1040,11 +1075,17 @@
      `CHECK(spacing_checked == codeword_count - 1, ("%0d of %0d codeword spacings checked", spacing_checked, codeword_count - 1))
      ring_read_check(ADDR_CW_COUNT, 16'(received));
      ring_read_check(ADDR_DROP_COUNT, 16'h0000);
@@ -226,7 +301,7 @@ diff -ruN a/tb/hermippe_demod_tb.sv b/tb/hermippe_demod_tb.sv
      note($sformatf("stream %0s: %0d codewords received, %0d matched, %0d missing, %0d unexpected", name, received,
                     matched, missing, unexpected));
    endtask
-@@ -1295,6 +1328,7 @@
+@@ -1349,6 +1390,7 @@
        int frames = $urandom_range(0, 3);
        int choice = $urandom_range(0, 2);
        int pulses = 0;
@@ -234,7 +309,7 @@ diff -ruN a/tb/hermippe_demod_tb.sv b/tb/hermippe_demod_tb.sv
  
        // random traffic
        ready_mode = ready_t'($urandom_range(0, 4));
-@@ -1308,9 +1342,14 @@
+@@ -1362,9 +1404,14 @@
        for (int i = 0; i < 6; i++) begin
          logic [7:0] address = 8'($urandom_range(1, 5));
          ring_write(address, 16'($urandom));
@@ -249,7 +324,7 @@ diff -ruN a/tb/hermippe_demod_tb.sv b/tb/hermippe_demod_tb.sv
        #(real'(frames) * real'(FRAME_SAMPLES) * dsp_period + real'($urandom_range(0, 20000)));
  
        // assert in random order, release in random order, every pulse at least the minimum length
-@@ -1856,6 +1895,7 @@
+@@ -1910,6 +1957,7 @@
      wait_delivered(1, codeword_timeout(1));
      `CHECK(delivered[0] && delivered[1], ("codewords 0 and 1 held or lost after rst_ring_n met a transfer"))
      `CHECK(unexpected == 0, ("%0d unexpected codewords", unexpected))
@@ -257,7 +332,7 @@ diff -ruN a/tb/hermippe_demod_tb.sv b/tb/hermippe_demod_tb.sv
      finish_run();
    endtask
  
-@@ -1958,6 +1998,8 @@
+@@ -2012,6 +2060,8 @@
      wait_valid(2.0 * real'(FRAME_SAMPLES) * dsp_period, seen);
      `CHECK(seen, ("no codeword offered after the rst_fec_n series"))
      `CHECK(unexpected == 0, ("%0d unexpected codewords", unexpected))
@@ -266,7 +341,7 @@ diff -ruN a/tb/hermippe_demod_tb.sv b/tb/hermippe_demod_tb.sv
      finish_run();
    endtask
  
-@@ -2040,11 +2082,11 @@
+@@ -2039,11 +2089,11 @@
    // that follows each release, the ports only what the registers and DEC_HOLD show
    task automatic run_config_resend();
      logic [15:0] settings [5][5] = '{
@@ -282,7 +357,7 @@ diff -ruN a/tb/hermippe_demod_tb.sv b/tb/hermippe_demod_tb.sv
      };
      load_case("workload");
      ready_mode = READY_PATTERN;
-@@ -2077,7 +2119,7 @@
+@@ -2076,7 +2126,7 @@
        // a write while the transfer after the release may still be in flight
        if (k == 4) begin
          wait_ring_cycles(3);
@@ -291,7 +366,7 @@ diff -ruN a/tb/hermippe_demod_tb.sv b/tb/hermippe_demod_tb.sv
        end
        wait_ring_cycles(40);
        check_registers();
-@@ -2092,6 +2134,267 @@
+@@ -2091,6 +2141,303 @@
      finish_run();
    endtask
  
@@ -539,7 +614,38 @@ diff -ruN a/tb/hermippe_demod_tb.sv b/tb/hermippe_demod_tb.sv
 +    ring_read_check(ADDR_CONTROL, model[ADDR_CONTROL]);
 +    `CHECK(!$test$plusargs("monitors") || ap_off_monitors == 0 || (ap_off_latencies >= 40 && x_ok_latencies >= 10),
 +           ("latency monitors measured %0d AP_OFF and %0d x_ok changes", ap_off_latencies, x_ok_latencies))
++    ap_off_in_flight();
 +    finish_run();
++  endtask
++
++  // Extra bench: AP_OFF written while the whole configuration sent after a rst_dsp_n is in flight. The last byte
++  // is taken on the clk_ring edge on which that transfer starts, or one or two edges later; the first pulse finds
++  // that edge. Each mask differs from the one before and from the reset value, so that the monitors time the
++  // write and not the resend.
++  task automatic ap_off_in_flight();
++    longint lag = -1;
++    for (int k = 0; k < 13; k++) begin
++      real release_time;
++      logic [3:0] mask = model[ADDR_CONTROL][7:4] == 4'h5 ? 4'hA : 4'h5;
++      ring_drain();
++      release_time = $realtime + RESET_WIDTH;
++      if (lag < 0) begin
++        pulse(RESET_DSP, RESET_WIDTH);
++        wait_ring_cycles(8);
++        lag = ap_off_start_edge - ring_count_at(release_time);
++        note($sformatf("the resend after rst_dsp_n starts %0d clk_ring edges after the one before the release", lag));
++        continue;
++      end
++      fork
++        pulse(RESET_DSP, RESET_WIDTH);
++        write_ap_off(mask, ring_rise(ring_count_at(release_time) + lag + (k - 1) % 3));
++      join
++      wait_ring_cycles(8);
++    end
++    ring_read_check(ADDR_CONTROL, model[ADDR_CONTROL]);
++    `CHECK(!$test$plusargs("monitors") || ap_off_monitors == 0 || (ap_off_transfer_monitors == 1 && ap_off_flights >= 6),
++           ("%0d transfer monitors bound, %0d writes measured behind a transfer in flight", ap_off_transfer_monitors,
++            ap_off_flights))
 +  endtask
 +
 +  function automatic void report_ap_off_monitors();
@@ -554,12 +660,17 @@ diff -ruN a/tb/hermippe_demod_tb.sv b/tb/hermippe_demod_tb.sv
 +    if (x_ok_latencies > 0)
 +      $display("AP_OFF latency: %0d removals of all four, x_ok low %0d to %0d clk_dsp edges after the clk_ring edge of the last byte",
 +               x_ok_latencies, x_ok_latency_min, x_ok_latency_max);
++    if (ap_off_flights > 0)
++      $display("AP_OFF behind a transfer in flight: %0d changes, transfer started up to %0d clk_ring edges after the last byte, sample register zero up to %0d clk_dsp edges after it",
++               ap_off_flights, ap_off_flight_start_max, ap_off_flight_latency_max);
++    if (ap_off_from_start_max > 0)
++      $display("AP_OFF latency from the transfer's start: %0d to %0d clk_dsp edges", ap_off_from_start_min, ap_off_from_start_max);
 +  endfunction
 +
    initial begin
      real watchdog;
      void'($value$plusargs("test=%s", test));
-@@ -2139,6 +2442,10 @@
+@@ -2138,6 +2485,10 @@
          run_stream("gaps", 1'b0);
          clear_scoreboard();
          run_stream("lost_sample", 1'b0);
@@ -570,7 +681,7 @@ diff -ruN a/tb/hermippe_demod_tb.sv b/tb/hermippe_demod_tb.sv
          finish_run();
        end
        "reset_dsp": run_reset_dsp();
-@@ -2152,6 +2459,8 @@
+@@ -2151,6 +2502,8 @@
          run_syncloss();
          clear_scoreboard();
          run_stream("lock_miss", 1'b0);
@@ -579,8 +690,8 @@ diff -ruN a/tb/hermippe_demod_tb.sv b/tb/hermippe_demod_tb.sv
          finish_run();
        end
        "ring": run_ring();
-@@ -2160,6 +2469,7 @@
-       "reset_ring_edge": run_reset_ring_edge();
+@@ -2158,6 +2511,7 @@
+       "reset_transfer": run_reset_transfer();
        "power_up": run_power_up();
        "config_resend": run_config_resend();
 +      "ap_off_latency": run_ap_off_latency();

@@ -123,9 +123,11 @@ belong:
 - The ECO's worst setup path, `smp_valid` through the new aperture select to
   the input registers, has 0.171 ns at the slow corner, against 0.351 ns
   before the ECO.
-- The `AP_OFF` latency was measured with no other transfer in flight and at
-  the bench's clock periods only. The late-synchronizer cases of the
-  interface's latency table are reasoned, not simulated.
+- The `AP_OFF` latency was measured at the bench's clock periods only, with
+  no transfer in flight and behind the resend after `rst_dsp_n`
+  (`ap_off_latency` run of the extra bench). The late-synchronizer cases of
+  the interface's latency table are reasoned, not simulated, since the RTL
+  simulation has no metastability.
 - The ECO's test vectors travel as a generated patch of 3.9 MB
   (`eco/aperture_off/vectors.patch`), checked against the patched generator
   by a model test.
