@@ -197,5 +197,7 @@ framer's ``misses`` mutant argued equivalent in release 1.0. Release 1.0's
 views were built again from the same build (``make views RELEASE=1.0``) and
 passed.
 
-Not run: the uninterrupted ``make signoff`` of both releases from a clean
-checkout, and ``demod``'s release run on such a build (``signoff/pending``).
+The uninterrupted ``make signoff`` of both releases from a clean checkout,
+and the release runs of both configurations on its build, came afterwards as
+run ``full-8`` (``runs/release_1_1.rst``), which reproduced this layout
+exactly.

@@ -11,7 +11,8 @@ clock_tree.rst (cts-1), route.rst (grt-1, route-1), signoff_base.rst
 (full-7), stil_sim.rst and reset_at_zero.rst (own checks of release 1.0.1), views.rst
 (views-1 and the comparison of the views with flat timing), test_view.rst
 (the STIL test view), exceptions.rst (endpoints under each exception) and
-aperture_off.rst (apoff-1 to apoff-3, the ECO of release 1.1).
+aperture_off.rst (apoff-1 to apoff-3, the ECO of release 1.1) and
+release_1_1.rst (full-8, release 1.1).
 Runs up to signoff-1 are on RTL commit 72d9108
 (place-1 on 62052cc), place-7 to eco-1 on the RTL of 9603e1e, and full-1 on
 the RTL of 92eb614, full-3 on the frozen RTL of 6aae0a5 (equalizer step
@@ -47,11 +48,12 @@ full-7    make signoff, release 1.0.1    +0.351  0.000   +0.128       0        0
 apoff-1   ECO cones copied, stopped      n/a     n/a     n/a          n/a      n/a not read
 apoff-2   ECO routed, two faults         n/a     n/a     n/a          n/a      0   not read
 apoff-3   ECO, SIGNOFF PASS (1.1)        +0.171  0.000   +0.131       n/a      0   666,416
+full-8    make signoff, release 1.1      +0.171  0.000   +0.131       n/a      0   666,416
 ========= ============================== ======= ======= ============ ======== === =============
 
 WNS and TNS are those of ``clk_dsp``, or from place-7 on the worst of the
 flow mode (functional and shift paths together) at the stage reached, and
-for signoff-2, the closure runs, signoff-6, full-6 and full-7 the worst of every mode at the slow corner with the worst hold
+for signoff-2, the closure runs, signoff-6, full-6, full-7, apoff-3 and full-8 the worst of every mode at the slow corner with the worst hold
 of all corners (fast, func). full-1's figures are those of global routing.
 Up to signoff-1, ``clk_fec`` is +1.452 at place-6,
 +1.105 at cts-1, -1.267 at grt-1 and -17.136 at route-1 (extracted), and ``clk_ring`` keeps over 14 ns
@@ -60,6 +62,8 @@ flow does not repair; the ECO stage does.
 
 full-4's figures are those of its ECO before the edits, in the flow mode.
 The apoff runs start from full-7's layout, apoff-3's figures are sign-off's, and its
-overflow is n/a because the incremental global route reports none.
+overflow is n/a because the incremental global route reports none. full-8 ran on
+4aeb17a from a clean clone, rebuilt full-7's layout and apoff-3's exactly, and its
+figures are those of the ECO's layout.
 full-4 to full-7 ran with hold margin 0.14 ns, full-6 on commit ac98a44 and full-7 on 5ede6a2, with the
 same flow and the same layout.

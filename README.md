@@ -20,12 +20,14 @@ supply grid and the upper layers are left out), and the 95 cells of the
 `aperture_off` ECO in green, each drawn as a 16 um square. Release 1.0's
 layout is `runs/final.png`.
 
-**The block is signed off at its level.** Run `full-7`, one uninterrupted
-`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` on a clean checkout of
-commit 5ede6a2, ended with `SIGNOFF PASS demod: 30 passed; not applicable:
-frozen, rebuilt, levels, record` (record is not applicable in the run that
-writes `runs/signoff.csv`), and every own check and `make views` passed in
-the same run (exit 0, 118 minutes). `signoff/pending` is empty.
+**The block is signed off at its level, in both releases.** Run `full-8`,
+one uninterrupted `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` on a
+clean checkout of commit 4aeb17a, ended with `SIGNOFF PASS demod: 30
+passed; not applicable: frozen, rebuilt, levels, record` and `SIGNOFF PASS
+demod_aperture_off: 31 passed; not applicable: rebuilt, levels, record`
+(record is not applicable in the run that writes `runs/signoff.csv`), and
+every own check and `make views` of both releases passed in the same run
+(exit 0, 212 minutes; `runs/release_1_1.rst`). `signoff/pending` is empty.
 
 **Release 1.0.1** is commit 5ede6a2. It adds to release 1.0 (ac98a44) a
 test that fails on each mutant that survived there but one argued
@@ -44,7 +46,7 @@ design's own bench alone, which gave 29 of 30 and 18 of 20 with survivors
 13, 105 and 106. Its DRC note says that the kit's extra rules were not run,
 since the block has over 10,000 cells. Release 1.0 is ac98a44 (`full-6`).
 
-**Release 1.1 is built but not yet released.** It adds `AP_OFF`
+**Release 1.1** is commit 4aeb17a. It adds `AP_OFF`
 (`CONTROL` bits 7:4), with which the ring removes any of the four
 apertures, as a functional ECO on release 1.0's final layout
 (`runs/aperture_off.rst`). The RTL and flow scripts of release 1.0 stay
@@ -52,14 +54,15 @@ as they are (`git diff 5ede6a2 -- rtl flow` is empty). The change is a
 set of patches in `eco/aperture_off/` that `make` applies to a copy under
 `build/`, and the ECO is `eco/aperture_off/eco.tcl` on the routed
 database, signed off by `signoff/demod_aperture_off.toml` with the same
-limits, a `[frozen]` table and its own targets. Its layout, run `apoff-3`,
-gave `SIGNOFF PASS demod_aperture_off: 31 passed; not applicable: rebuilt, levels, record` in a `--record` run of that configuration and
-`SIGNOFF PASS demod_aperture_off: 32 passed; not applicable: rebuilt,
-levels` in its release run, and every own check and `make views` passed on
-it. Both runs used a build whose stages up to the timing ECO were copied
-from `full-7`. The uninterrupted `make signoff` of both releases from a
-clean checkout, and the release runs on its build, are still to come, so
-release 1.1 stands open in `signoff/pending`.
+limits, a `[frozen]` table and its own targets. The ECO's layout was made
+in run `apoff-3`, and `full-8` rebuilt it from a clean checkout exactly
+(same final netlist and DEF), together with release 1.0's, whose netlist,
+DEF and record equal `full-7`'s. On `full-8`'s build the release runs gave
+`SIGNOFF PASS demod: 31 passed; not applicable: frozen, rebuilt, levels`
+and `SIGNOFF PASS demod_aperture_off: 32 passed; not applicable: rebuilt,
+levels`, with the design's own bench at 29 of 30 and 19 of 20 mutants in
+both. Commits after 4aeb17a change tests and records only
+(`runs/release_1_1.rst`).
 
 RTL freeze: the RTL is frozen at commit 6aae0a5, and no RTL file has
 changed since. Release 1.1 changes the RTL only through
@@ -69,8 +72,9 @@ changed since. Release 1.1 changes the RTL only through
 
 Release 1.0's figures come from run `full-7` (commit 5ede6a2) and are recorded
 in `runs/release_1_0_1.rst`. Release 1.1's come from run `apoff-3` and its
-sign-off (`runs/aperture_off.rst`). The sign-off figures of both are in
-`runs/signoff.csv`.
+sign-off (`runs/aperture_off.rst`); `full-8` reproduced both layouts and
+every figure below (`runs/release_1_1.rst`). The sign-off figures of both
+are in `runs/signoff.csv`.
 
 | target | limit | release 1.0, `full-7` | release 1.1, `apoff-3` | check |
 |---|---|---|---|---|
@@ -96,7 +100,7 @@ sign-off (`runs/aperture_off.rst`). The sign-off figures of both are in
 | controller simulation | two pulses per capture, no glitch, one domain per capture | 538,283 and 538,278 checks passed | 538,283 and 538,278 checks passed | `scripts/run_controller_sim.sh` |
 | scan shift through every chain | all ten chains, as the test view lists them | 122 checks passed (8 chains of 346 to 347, 397, 188 flops) | 122 checks passed (chains of 350, seven of 347, 397 and 196 flops) | `scripts/run_scan_sim.sh` |
 | test view driving the final netlist | two tree pulses at the functional period in the captured domain and none elsewhere, unload equal to a separate prediction | 66, 59 and 59 checks passed (dsp, fec, ring), 10,080 unloaded bits compared, none wrong | 66, 59 and 59 checks passed, 10,116 unloaded bits compared, none wrong | `scripts/run_stil_sim.sh`, `runs/stil_sim.rst` |
-| four-state simulation | no unknown control output after reset, codewords delivered | 51,389 checks (synthesized), 34,624 (final netlist) and 34,629 (final netlist, resets held low from time zero) passed | 51,389, 34,624 and 34,629 checks passed | `scripts/run_fourstate_sim.sh` |
+| four-state simulation | no unknown control output after reset, codewords delivered | 51,389 checks (synthesized), 34,624 (final netlist) and 34,629 (final netlist, resets held low from time zero) passed | 51,389, 34,624 and 34,629 checks passed; after the release, with `AP_OFF` written (`+ap_off`), 52,422, 35,369 and 35,374 | `scripts/run_fourstate_sim.sh` |
 | hand-off SDC | read back with no unconstrained endpoint or unmatched object | 18 of 18 read-backs passed (9 files, bare netlist and layout) | 18 of 18 read-backs passed | `scripts/read_handoff_sdc.tcl` |
 | Liberty views against flat timing | within 25 ps, at the clock-pin transition of the views (80, 50, 30 ps at slow, typ, fast) | 9 of 9 comparisons passed, largest difference 13.7 ps | 9 of 9 comparisons passed, largest difference 12.8 ps | `scripts/compare_views.tcl`, `runs/views.rst` |
 | ECO frozen figures | `cells_added` at most 250, `cells_removed` at most 100, `nets_rerouted` at most 1,000 | not applicable | 95, 11, 221 (no start cell moved or resized) | `signoff` frozen, goals |
@@ -109,12 +113,8 @@ The block is flat, so no flat timing across levels is needed.
 
 ## Open items
 
-`signoff/pending` lists release 1.1: the uninterrupted `make signoff
-NUM_CORES=8 SIGNOFF_FLAGS=--record` of both releases from a clean checkout,
-and the release runs of both configurations on its build, have not run, so
-the base's layout figures have not yet been shown equal to `full-7`'s in the
-same run as the ECO. These weaknesses are known and listed where they
-belong:
+`signoff/pending` is empty. These weaknesses are known and listed where
+they belong:
 
 - The ECO widens the held bus's compare and the `CONTROL` read by hand
   rather than copying the synthesized cones, which were 113 and 61 gates
