@@ -137,7 +137,11 @@ they belong:
   known and the read-backs; the effect on the codewords is checked in RTL
   by the ECO's bench and by equivalence.
 - The ECO script is one stage of about 25 minutes that saves only its final
-  database, so a change to it reruns every step of the ECO.
+  database, so a change to it reruns every step of the ECO. It opens the
+  incremental global route on the start database before the netlist edits,
+  and the router takes the changed nets from that session; split into stages
+  that restart from saved databases, it would route them differently and
+  give another layout than the one signed off, so it was left whole.
 - `eco/aperture_off/eco.tcl` repeats the net comparison and corner set-up of
   `flow/eco.tcl`, which stays unchanged with the rest of release 1.0's flow.
 
