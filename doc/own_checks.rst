@@ -14,6 +14,14 @@ the project root without arguments, write to
 ``<N> passed, <M> failed`` and exit non-zero when a check failed or none ran.
 Extra arguments are passed to ``vvp`` as plusargs.
 
+The ``clk_dsp`` period is a run-time value. Each script takes it from the
+environment variable ``DSP_PERIOD_NS`` (7.518 ns, level ``demod``, when it is
+unset) and hands it to its bench as ``+dsp_period_ns``, so the same benches
+run level ``demod_150`` with ``DSP_PERIOD_NS=6.667``. The benches place
+every ``clk_dsp`` edge from time zero rather than by half-period delays,
+because 6.667 ns halves to 3.3335 ns, which Icarus rounds to 3.334 ns, and
+half-period delays ran ``clk_dsp`` at 6.668 ns.
+
 Clock controller simulation
 ---------------------------
 
@@ -62,7 +70,10 @@ so every pattern captures once in each domain and once in none. Under the
 tester protocol ``test_occ_sel`` changes only while ``scan_en`` is high, at
 least 320 ns before its fall. The change point ``c`` steps through its window
 at a stride of 7 of 1,200 positions, so the least setup to the fall is
-exactly 320 ns and the changes reach every phase of each clock.
+exactly 320 ns and the changes reach every phase of each clock. At 6.667 ns
+stride 7 leaves two 0.1 ns bins of ``clk_dsp`` unreached, so the testbench
+takes the first stride from 7 on, prime to 1,200, whose changes land in
+every bin of each clock: 7 at 7.518 ns and 13 at 6.667 ns. The log names it.
 
 Pattern ``i`` starts at ``1,000 + 4,640.1 i`` ns. Because 4,640 ns is a whole
 number of ``clk_ring`` and ``clk_fec`` periods, every ``test_mode`` and
@@ -78,7 +89,7 @@ Checks
 
 The tolerance is 10 ps throughout. The minimum width is the smaller of the
 clock's own half period and the ``scan_clk`` half period (20 ns), less the
-tolerance: 3.749 ns for ``clk_dsp``, 4.99 ns for ``clk_fec`` and 19.99 ns
+tolerance: 3.749 ns for ``clk_dsp`` (3.324 ns at 6.667 ns), 4.99 ns for ``clk_fec`` and 19.99 ns
 for ``clk_ring``.
 
 ============== ===========================================================================================
@@ -108,6 +119,15 @@ Running
 The log is ``build/owncheck/controller/run.log`` (``run_<plusargs>.log``
 with options). The sweep of 400 patterns (1.41 ms simulated) takes about 3 s.
 ``+patterns=N`` shortens it, but then the coverage checks fail.
+
+The monitors check the capture spacing, the widths and the windows against
+``+dsp_period_ns``. ``+dsp_clock_ns`` runs ``clk_dsp`` at another period than
+the one checked, which must fail:
+
+::
+
+   DSP_PERIOD_NS=6.667 scripts/run_controller_sim.sh +dsp_clock_ns=7.518
+   scripts/run_controller_sim.sh +dsp_clock_ns=6.667
 
 Results
 ~~~~~~~
@@ -672,6 +692,13 @@ and with ``clk_fec`` pulsed in the ``dsp`` table. A fifth run takes the
 prediction from another SRAM fill than the STIL-driven run and must fail as
 well. The run is recorded in ``runs/stil_sim.rst``.
 
+The functional period of the ``dsp`` capture is ``DSP_PERIOD_NS`` (given to
+``stil_pattern.py`` as ``--dsp-period``), not the one in ``design.json``, and
+the tree pulses must be that far apart whatever the test view's waveform
+table says. The test view of release 1.1 (7.518 ns table) therefore fails at
+``DSP_PERIOD_NS=6.667``. The altered copies match the wait after the fall of
+``scan_en`` whatever its cycle count, which follows the period.
+
 Layouts of both releases
 ------------------------
 
@@ -693,3 +720,110 @@ the decoder port and the last ``STATUS`` read 0x000B. The same run on
 release 1.0's synthesized netlist, which has no ``AP_OFF``, failed as it
 must: the reads after the first two writes returned 0x0003 (2 failed, 52,420
 passed).
+
+``AP_OFF`` timing across clocks
+-------------------------------
+
+The figures of ``AP_OFF`` that count ``clk_dsp`` edges against ``clk_ring``
+edges move with the ``clk_dsp`` period, and the ECO's bench bounds the
+resend after ``rst_dsp_n`` only loosely (sample below 64).
+``scripts/run_ap_off_timing_sim.sh`` runs ``tests/ap_off_timing/ap_off_timing_tb.sv``
+on the patched RTL of the design file that ``DESIGN`` names (release 1.1's,
+``eco/aperture_off/design.json``, by default) in Verilator with one thread,
+at the period of ``DSP_PERIOD_NS``, and writes to
+``build/owncheck/ap_off_timing``. ``make ap-off-timing-sims`` runs it at
+7.518 ns on release 1.1's copy and at 6.667 ns on level ``demod_150``'s. A
+run takes about 10 s with its build.
+
+Every sample carries ``{1, k, n}`` in aperture ``k``, with ``n`` its index
+counted as in the top-level testbench (line ``n`` presented at ``E0 + 2 +
+n``), so no sample is zero. The bench reads the sample register
+(``u_dsp.u_smp_in.x``) after every ``clk_dsp`` edge: a zero is a removed
+aperture, and any other value must be the sample presented on that edge.
+
+Limits
+~~~~~~
+
+The limits come from the period by the steps of the interface (section
+Removing apertures), with ``T`` the ``clk_ring`` period and ``P`` the
+``clk_dsp`` period:
+
+* After ``rst_dsp_n`` the internal reset leaves on ``E0 + 1``, the ring
+  takes it on the next ``clk_ring`` edge, the partner reset ends two edges
+  later and the resend toggles ``req`` on the third. The first ``clk_dsp``
+  edge after that, ``D1``, lies more than ``3T`` and at most ``4T + P``
+  after ``E0 + 1``, and the first zero is the sample presented at ``D1 +
+  3``, so its index runs from ``floor(3T/P) + 3`` to ``floor(4T/P) + 3``:
+  18 to 24 at 7.518 ns and 20 to 26 at 6.667 ns.
+* After a write, ``req`` toggles on ``R0 + 1`` and the first changed sample
+  is presented more than ``T + 3P`` and at most ``T + 4P`` after ``R0``:
+  62.6 to 70.1 ns at 7.518 ns and 60.0 to 66.7 ns at 6.667 ns.
+
+Both upper limits take one more ``clk_dsp`` edge for a late synchronizer
+(``+late_edges=N``, 1 by default). The simulation has zero delay, so it
+measures without the clock-to-output of ``req``, and a synchronizer resolves
+late only when the edges coincide, which the sweep avoids. Each run reports
+how many events needed the late allowance. ``+narrow_samples=N`` and
+``+narrow_ns=X`` move both ends of the nominal ranges inwards, for the
+failing runs.
+
+Stimulus and checks
+~~~~~~~~~~~~~~~~~~~
+
+After a power-up as in the top-level testbench the bench makes 48 writes of
+``CONTROL`` (``+writes``), with ``AP_OFF`` cycling through 0101, 1010, 0011
+and 1100 so that every write removes and restores apertures. It then pulses
+``rst_dsp_n`` 48 times (``+resets``) with 1100 in the ring register, each
+120 ns long and released 1.5 ns ahead of ``E0``. Before each event the bench
+stretches one low phase of ``clk_ring`` while the ring is idle, so that the
+``clk_ring`` edge after the last byte steps through the ``clk_dsp`` period
+and the first ``clk_ring`` edge after ``E0 + 1`` through the ``clk_ring``
+period. At 6.667 ns six ``clk_dsp`` periods are within 2 ps of a ``clk_ring``
+period, and without the stretch the phase would hardly move.
+
+============ ==========================================================================================
+check        condition
+============ ==========================================================================================
+write        The packet is seen at the ring port with its mask, on the ``clk_ring`` edge it was sent for.
+samples      Every sample register value is zero or the sample presented on that edge, and no aperture switches back within the event.
+same edge    After a write every changed aperture switches on one edge and no other aperture switches. After a release every removed aperture enters zeros from one sample and every other aperture never does.
+range        The first changed sample after a write, and the first zero after a release, lie within the limits above.
+E0           The release is followed by ``clk_dsp`` edge ``E0`` as planned.
+coverage     The measured phases of the ``clk_ring`` edges leave no gap wider than 0.5 ns of the ``clk_dsp`` period (writes) and 1 ns of the ``clk_ring`` period (releases), and the measured write times come within 0.5 ns of both ends of the nominal range.
+============ ==========================================================================================
+
+Results
+~~~~~~~
+
+Both periods passed with 675 checks and none failed:
+
+============================= ========================= =========================
+quantity                      7.518 ns                  6.667 ns
+============================= ========================= =========================
+writes checked                48                        48
+first changed sample          62.653 to 70.014 ns       60.089 to 66.617 ns
+limits with late allowance    62.6 to 77.6 ns           60.0 to 73.3 ns
+releases checked              48                        48
+first zero                    sample 18 to 24           sample 21 to 26
+limits with late allowance    18 to 25                  20 to 27
+events in the late allowance  0                         0
+============================= ========================= =========================
+
+At 6.667 ns sample 20 needs the ``clk_ring`` edge within 6 ps after ``E0 +
+1`` (``18P`` exceeds ``3T`` by 6 ps), so the 1 ns sweep does not reach it;
+at 7.518 ns sample 18 has a window of 0.288 ns and was reached once.
+
+With ``+late_edges=0 +narrow_samples=1`` the run at 6.667 ns failed on the
+eight releases whose first zero was sample 26 (667 passed, 8 failed), and
+with ``+late_edges=0 +narrow_ns=1`` on 14 writes at both ends (661 passed,
+14 failed). With ``+resets=8 +writes=8`` the coverage checks failed (widest
+gaps 0.834 ns and 5.000 ns, writes 60.526 to 66.360 ns). Two faults in a copy
+of ``smp_in.sv`` failed as well: aperture 3 taking its ``AP_OFF`` bit one
+edge late (144 failed, on the same-edge checks; its range stayed within the
+late allowance) and aperture 1 loading the data of aperture 0 (84 failed, on
+the sample checks).
+
+::
+
+   FAIL at 50217.214 ns: reset at 49881.364 ns, ring edge 33.542 ns after E0 + 1: first zero at sample 26, allowed 21 to 25
+   FAIL at 1493.827 ns: write 0000 to 0101 at 1333.823 ns: first changed sample 66.617 ns after the clk_ring edge of the last byte, allowed 61.0 to 65.7 ns

@@ -1,6 +1,7 @@
 #!/bin/bash
 # arguments: a netlist (.v) or database (.odb) in place of the synthesized netlist, --tie-reset=PATTERN
-# to tie RESET_B high on matching instances in a copy, and plusargs, e.g. +skip_reset=ring or +reset_at_zero
+# to tie RESET_B high on matching instances in a copy, and plusargs, e.g. +skip_reset=ring or +reset_at_zero;
+# DSP_PERIOD_NS sets the clk_dsp period of the level (7.518 ns by default)
 set -eo pipefail
 cd "$(dirname "$0")/.."
 
@@ -107,4 +108,4 @@ fi
 if grep -qE '^\s+owncheck_s(df|dl)' $out/netlist_sim.v; then
   plusargs+=(+scan_out_data)
 fi
-vvp -n $out/fourstate.vvp "${plusargs[@]}" | tee $log
+vvp -n $out/fourstate.vvp +dsp_period_ns=${DSP_PERIOD_NS:-7.518} "${plusargs[@]}" | tee $log

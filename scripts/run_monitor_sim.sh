@@ -1,6 +1,7 @@
 #!/bin/bash
 # the extra bench (testbench and bound monitors) on the RTL with Verilator; arguments are the plusargs of one
-# run, by default the configuration resend run. DESIGN names another design file, such as an ECO's.
+# run, by default the configuration resend run. DESIGN names another design file, such as an ECO's, and
+# DSP_PERIOD_NS the clk_dsp period of the level (7.518 ns by default).
 set -eo pipefail
 cd "$(dirname "$0")/.."
 
@@ -34,7 +35,7 @@ make -s -C $out/obj -f Vbench.mk -j 2 OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 \
   >> $out/build.log 2>&1 || { tail -20 $out/build.log; exit 1; }
 
 log=$out/run_$(echo "${plusargs[*]}" | tr -c 'A-Za-z0-9\n' '_').log
-$out/obj/bench "${plusargs[@]}" +cases=$cases +period_ns=7.518 > $log 2>&1 || true
+$out/obj/bench "${plusargs[@]}" +cases=$cases +period_ns=${DSP_PERIOD_NS:-7.518} > $log 2>&1 || true
 grep -E "ERROR|monitor|^run " $log | head -40
 last=$(grep -v '^- ' $log | tail -1)
 echo "$log: $last"

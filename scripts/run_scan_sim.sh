@@ -2,7 +2,7 @@
 # --odb FILE (or SCAN_ODB) names the database, else the newest stage present is taken. --stil FILE (or
 # SCAN_STIL) names the STIL file whose chains are checked, else one is written from the same database.
 # Other arguments go to the simulation, e.g. +swap=0,8 (+break=C also opens one scan link of chain C
-# in a copy of the netlist).
+# in a copy of the netlist). DSP_PERIOD_NS sets the clk_dsp period of the level (7.518 ns by default).
 set -eo pipefail
 
 database=${SCAN_ODB:-}
@@ -100,4 +100,5 @@ log=$out/run.log
 if [ ${#plusargs[@]} -gt 0 ]; then
   log=$out/run_$(echo "${plusargs[*]}" | tr -c 'A-Za-z0-9\n' '_').log
 fi
-vvp -n $out/scan.vvp +chains=$out/chains.txt +stil_chains=$out/stil_chains.txt "${plusargs[@]}" | tee $log
+vvp -n $out/scan.vvp +chains=$out/chains.txt +stil_chains=$out/stil_chains.txt +dsp_period_ns=${DSP_PERIOD_NS:-7.518} \
+  "${plusargs[@]}" | tee $log

@@ -1,11 +1,14 @@
 #!/bin/bash
 # --odb FILE and --stil FILE (or STIL_ODB and STIL_FILE) name the final database and the STIL file whose
 # procedures drive its netlist. --seed N changes the loaded states, the capture inputs and the SRAM fill.
+# DSP_PERIOD_NS sets the clk_dsp period of the level (7.518 ns by default), which the dsp capture pulses
+# must follow.
 set -eo pipefail
 
 database=${STIL_ODB:-}
 stil=${STIL_FILE:-}
 seed=1
+dsp_period=${DSP_PERIOD_NS:-7.518}
 while [ $# -gt 0 ]; do
   case $1 in
     --odb) database=$2; shift ;;
@@ -42,6 +45,7 @@ fi
 sed -E "s/^(\s+)$wrapped(\s)/\1owncheck_\2\3/" $out/netlist.v > $out/netlist_sim.v
 echo "database $database"
 echo "STIL file $stil"
+echo "clk_dsp period $dsp_period ns"
 
 # one STIL file: prediction by deposit, then the STIL-driven run of each domain, then the checks
 simulate() {
@@ -49,7 +53,7 @@ simulate() {
   shift 2
   mkdir -p $dir
   python3 tests/scan/stil_pattern.py prepare --stil $file --out $dir --netlist $out/netlist_sim.v \
-    --design design.json --seed $seed --domains "$@" > $dir/prepare.log 2>&1 || { cat $dir/prepare.log; return 1; }
+    --design design.json --dsp-period $dsp_period --seed $seed --domains "$@" > $dir/prepare.log 2>&1 || { cat $dir/prepare.log; return 1; }
   iverilog -g2012 -DFUNCTIONAL -I $dir -o $dir/stil.vvp \
     tests/scan/stil_tb.sv \
     tests/owncheck_cells.v \
@@ -91,12 +95,13 @@ simulate $out/final $stil dsp fec ring > $out/final.log 2>&1 || status=1
 cat $out/final.log
 echo "final: $((SECONDS - started)) s"
 
-# wrong capture_dsp procedures, each of which must fail
+# wrong capture_dsp procedures, each of which must fail; the wait after the fall of scan_en takes its
+# cycle count from the dsp period, so it is matched whatever the count
 bad=$out/bad
 mkdir -p $bad
 dsp='/"capture_dsp" {/,/^  }/'
-sed -e "$dsp s/Loop 42 { V { } }/Loop 3 { V { } }/" $stil > $bad/scan_en_early.stil
-sed -e "$dsp s/Loop 42 { V { } }/Loop 10 { V { } } V { \"scan_en\" = 1; } Loop 10 { V { } } V { \"scan_en\" = 0; } Loop 20 { V { } }/" \
+sed -e "$dsp s/Loop [0-9]* { V { } }/Loop 3 { V { } }/" $stil > $bad/scan_en_early.stil
+sed -e "$dsp s/Loop [0-9]* { V { } }/Loop 10 { V { } } V { \"scan_en\" = 1; } Loop 10 { V { } } V { \"scan_en\" = 0; } Loop 20 { V { } }/" \
   $stil > $bad/scan_en_twice.stil
 sed -e "$dsp s/\"test_occ_sel\" = 01;/\"test_occ_sel\" = 10;/" $stil > $bad/select_fec.stil
 sed -e "$dsp s/\"functional_clocks\" = P00;/\"functional_clocks\" = PP0;/" $stil > $bad/fec_clock_in_dsp_table.stil
@@ -124,7 +129,7 @@ done
 
 # prediction from another SRAM fill than the STIL-driven run, which must fail in the SRAM-fed flops
 python3 tests/scan/stil_pattern.py prepare --stil $stil --out $bad/other_fill --netlist $out/netlist_sim.v \
-  --design design.json --seed $((seed + 1)) --domains dsp > $bad/other_fill.log 2>&1 || { cat $bad/other_fill.log; exit 1; }
+  --design design.json --dsp-period $dsp_period --seed $((seed + 1)) --domains dsp > $bad/other_fill.log 2>&1 || { cat $bad/other_fill.log; exit 1; }
 if prediction_fill=$bad/other_fill simulate $bad/other_fill_run $stil dsp > $bad/other_fill_run.log 2>&1; then
   echo "prediction from another SRAM fill: passed, but must fail"
   status=1

@@ -2,7 +2,6 @@
 
 module controller_tb;
 
-  localparam real DSP_PERIOD = 7.518;
   localparam real FEC_PERIOD = 10.0;
   localparam real RING_PERIOD = 40.0;
   localparam real SCAN_PERIOD = 40.0;
@@ -23,13 +22,26 @@ module controller_tb;
   // at a stride through that window that walks the change across the phases of every clock
   localparam real SELECT_SETUP = 320.0;
   localparam int  SELECT_OFFSETS = 1200;
-  localparam int  SELECT_STRIDE = 7;
   localparam real SELECT_SKEW = 0.5;
 
   localparam int CLOCKS = 3;
   localparam int EDGE_KINDS = 5;
   localparam int MAX_BINS = 400;
   localparam int SCAN_OFFSETS = 199;
+
+  function automatic real period_arg(input string name, input real fallback);
+    real value;
+
+    if (!$value$plusargs({name, "=%f"}, value))
+      value = fallback;
+    return value;
+  endfunction
+
+  // clk_dsp period of the level; +dsp_clock_ns runs the clock at another period than the checks expect,
+  // which the capture and width checks must catch
+  real dsp_period = period_arg("dsp_period_ns", 7.518);
+  real dsp_clock = period_arg("dsp_clock_ns", dsp_period);
+  real first_rises [CLOCKS] = '{0.370, 3.050, 11.700};
 
   logic       clk_dsp = 1'b0;
   logic       clk_fec = 1'b0;
@@ -44,17 +56,18 @@ module controller_tb;
 
   // free-running clocks with unrelated first edges
   initial begin
-    #0.370;
-    forever begin
+    // Each edge is placed from time zero: a half period such as 3.3335 ns is rounded to the picosecond,
+    // and relative delays would add that error up cycle by cycle.
+    for (longint cycle = 0; ; cycle++) begin
+      #(first_rises[0] + cycle * dsp_clock - $realtime);
       clk_dsp = 1'b1;
-      #(DSP_PERIOD / 2.0);
+      #(first_rises[0] + (cycle + 0.5) * dsp_clock - $realtime);
       clk_dsp = 1'b0;
-      #(DSP_PERIOD / 2.0);
     end
   end
 
   initial begin
-    #3.050;
+    #(first_rises[1]);
     forever begin
       clk_fec = 1'b1;
       #(FEC_PERIOD / 2.0);
@@ -64,7 +77,7 @@ module controller_tb;
   end
 
   initial begin
-    #11.700;
+    #(first_rises[2]);
     forever begin
       clk_ring = 1'b1;
       #(RING_PERIOD / 2.0);
@@ -105,7 +118,8 @@ module controller_tb;
   );
 
   // monitors
-  occ_monitor #(.DOMAIN(2'b01), .PERIOD(DSP_PERIOD), .SCAN_PERIOD(SCAN_PERIOD), .TOLERANCE(TOLERANCE)) monitor_dsp (
+  occ_monitor #(.DOMAIN(2'b01), .SCAN_PERIOD(SCAN_PERIOD), .TOLERANCE(TOLERANCE)) monitor_dsp (
+    .period       (dsp_period),
     .armed        (armed),
     .clk          (clk_dsp),
     .clk_out      (clk_out[0]),
@@ -115,7 +129,8 @@ module controller_tb;
     .test_occ_sel (test_occ_sel)
   );
 
-  occ_monitor #(.DOMAIN(2'b10), .PERIOD(FEC_PERIOD), .SCAN_PERIOD(SCAN_PERIOD), .TOLERANCE(TOLERANCE)) monitor_fec (
+  occ_monitor #(.DOMAIN(2'b10), .SCAN_PERIOD(SCAN_PERIOD), .TOLERANCE(TOLERANCE)) monitor_fec (
+    .period       (FEC_PERIOD),
     .armed        (armed),
     .clk          (clk_fec),
     .clk_out      (clk_out[1]),
@@ -125,7 +140,8 @@ module controller_tb;
     .test_occ_sel (test_occ_sel)
   );
 
-  occ_monitor #(.DOMAIN(2'b11), .PERIOD(RING_PERIOD), .SCAN_PERIOD(SCAN_PERIOD), .TOLERANCE(TOLERANCE)) monitor_ring (
+  occ_monitor #(.DOMAIN(2'b11), .SCAN_PERIOD(SCAN_PERIOD), .TOLERANCE(TOLERANCE)) monitor_ring (
+    .period       (RING_PERIOD),
     .armed        (armed),
     .clk          (clk_ring),
     .clk_out      (clk_out[2]),
@@ -136,7 +152,7 @@ module controller_tb;
   );
 
   // phase coverage of the test pin edges
-  real periods [CLOCKS] = '{DSP_PERIOD, FEC_PERIOD, RING_PERIOD};
+  real periods [CLOCKS] = '{dsp_period, FEC_PERIOD, RING_PERIOD};
   real last_rise [CLOCKS] = '{-1.0, -1.0, -1.0};
   bit  phase_hit [EDGE_KINDS][CLOCKS][MAX_BINS];
   bit  capture_hit [CLOCKS][MAX_BINS];
@@ -290,7 +306,45 @@ module controller_tb;
     return missed;
   endfunction
 
+  // Stride 7 reaches every phase bin of the clocks at 7.518 ns but misses two bins of clk_dsp at 6.667 ns,
+  // so the stride is the first from 7 on, prime to the window, whose changes land in every bin of each clock.
+  function automatic int select_stride(input int pattern_count);
+    bit hit [MAX_BINS];
+    real when;
+    real phase;
+    int bin_count;
+    int slot;
+    int missed;
+
+    for (int stride = 7; stride < SELECT_OFFSETS; stride += 2) begin
+      if (stride % 3 == 0 || stride % 5 == 0)
+        continue;
+      missed = 0;
+      for (int clock = 0; clock < CLOCKS; clock++) begin
+        bin_count = $rtoi(periods[clock] / STEP + 0.001);
+        for (int slot = 0; slot < bin_count; slot++)
+          hit[slot] = 1'b0;
+        for (int index = 0; index < pattern_count; index++)
+          for (int capture = 0; capture < CAPTURES; capture++) begin
+            when = FIRST_PATTERN + index * (PATTERN + STEP) + SHIFT_START + capture * (SHIFT_LENGTH + CAPTURE_LENGTH)
+                   + STEP * (1 + (index * CAPTURES + capture) * stride % SELECT_OFFSETS);
+            phase = when - first_rises[clock] - periods[clock] * $floor((when - first_rises[clock]) / periods[clock]);
+            if (phase > periods[clock] - 0.0005)
+              phase = 0.0;
+            slot = $rtoi(phase / STEP + 0.001);
+            hit[slot < bin_count ? slot : bin_count - 1] = 1'b1;
+          end
+        for (int slot = 0; slot < bin_count; slot++)
+          missed += !hit[slot];
+      end
+      if (missed == 0)
+        return stride;
+    end
+    return 7;
+  endfunction
+
   // tester
+  int    stride;
   string violation;
   int    patterns;
   real   base;
@@ -332,6 +386,8 @@ module controller_tb;
     if (!$value$plusargs("patterns=%d", patterns))
       patterns = 400;
     $display("controller sweep: %0d patterns, %0.1f ns step, violation %0s", patterns, STEP, violation);
+    stride = select_stride(patterns);
+    $display("clk_dsp period %0.3f ns, clock run at %0.3f ns, test_occ_sel stride %0d", dsp_period, dsp_clock, stride);
 
     #203.3;
     rst_n = 1'b1;
@@ -360,7 +416,7 @@ module controller_tb;
         if (violation == "select")
           select_time = capture_start + SELECT_SKEW;
         else
-          select_time = shift_start + STEP * (1 + (index * CAPTURES + capture) * SELECT_STRIDE % SELECT_OFFSETS);
+          select_time = shift_start + STEP * (1 + (index * CAPTURES + capture) * stride % SELECT_OFFSETS);
         -> select_change;
         if (violation == "test_mode" && capture == CAPTURES - 1) begin
           wait_until(shift_start + 90.0);

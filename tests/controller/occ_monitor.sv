@@ -2,11 +2,11 @@
 
 module occ_monitor #(
   parameter logic [1:0] DOMAIN = 2'b01,
-  parameter real        PERIOD = 10.0,
   parameter real        SCAN_PERIOD = 40.0,
   parameter real        TOLERANCE = 0.01,
   parameter int         REPORT_LIMIT = 10
 ) (
+  input real        period,
   input logic       armed,
   input logic       clk,
   input logic       clk_out,
@@ -31,7 +31,6 @@ module occ_monitor #(
   int  func_failed = 0;
   int  edge_failed = 0;
 
-  real min_width;
   real last_out_rise = -1.0;
   real last_out_fall = -1.0;
   real last_clk_rise = -1.0;
@@ -53,7 +52,9 @@ module occ_monitor #(
   real capture_start;
   logic [1:0] capture_sel;
 
-  initial min_width = ((PERIOD < SCAN_PERIOD) ? PERIOD : SCAN_PERIOD) / 2.0 - TOLERANCE;
+  function automatic real min_width();
+    return ((period < SCAN_PERIOD) ? period : SCAN_PERIOD) / 2.0 - TOLERANCE;
+  endfunction
 
   function automatic real gap(real a, real b);
     return (a > b) ? a - b : b - a;
@@ -76,10 +77,10 @@ module occ_monitor #(
       if (capture_sel == DOMAIN) begin
         check(capture_rises == 2, $sformatf("%0d capture pulses, expected 2", capture_rises), capture_failed);
         if (capture_rises == 2) begin
-          check(gap(capture_second - capture_first, PERIOD) <= TOLERANCE,
+          check(gap(capture_second - capture_first, period) <= TOLERANCE,
                 $sformatf("capture pulses %0.3f ns apart", capture_second - capture_first), capture_failed);
-          if (capture_second + PERIOD / 2.0 - capture_start > latest_capture_end)
-            latest_capture_end = capture_second + PERIOD / 2.0 - capture_start;
+          if (capture_second + period / 2.0 - capture_start > latest_capture_end)
+            latest_capture_end = capture_second + period / 2.0 - capture_start;
         end
       end else begin
         check(capture_rises == 0,
@@ -108,12 +109,12 @@ module occ_monitor #(
 
   // window bookkeeping from the pins
   always @(posedge armed) begin
-    func_start = $realtime + 2.0 * PERIOD;
+    func_start = $realtime + 2.0 * period;
     func_end = NEVER;
   end
 
   always @(posedge test_mode) if (armed) begin
-    func_end = $realtime + 2.0 * PERIOD;
+    func_end = $realtime + 2.0 * period;
     idle_start = $realtime;
     idle_open = 1;
   end
@@ -122,7 +123,7 @@ module occ_monitor #(
     idle_open = 0;
     close_shift();
     close_capture();
-    func_start = $realtime + 4.0 * PERIOD;
+    func_start = $realtime + 4.0 * period;
     func_end = NEVER;
   end
 
@@ -172,7 +173,7 @@ module occ_monitor #(
   always @(posedge clk_out) begin
     if (armed && last_out_fall >= 0.0) begin
       width_checks++;
-      check($realtime - last_out_fall >= min_width,
+      check($realtime - last_out_fall >= min_width(),
             $sformatf("low time %0.3f ns", $realtime - last_out_fall), width_failed);
     end
     last_out_rise = $realtime;
@@ -197,7 +198,7 @@ module occ_monitor #(
 
       // the gate is closed three clock edges after test_mode rises
       if (idle_open)
-        check($realtime <= idle_start + 3.0 * PERIOD + TOLERANCE,
+        check($realtime <= idle_start + 3.0 * period + TOLERANCE,
               $sformatf("output edge %0.3f ns after test_mode rose", $realtime - idle_start), edge_failed);
     end
   end
@@ -205,7 +206,7 @@ module occ_monitor #(
   always @(negedge clk_out) begin
     if (armed && last_out_rise >= 0.0) begin
       width_checks++;
-      check($realtime - last_out_rise >= min_width,
+      check($realtime - last_out_rise >= min_width(),
             $sformatf("high time %0.3f ns", $realtime - last_out_rise), width_failed);
     end
     last_out_fall = $realtime;

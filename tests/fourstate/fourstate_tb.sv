@@ -2,7 +2,6 @@
 
 module fourstate_tb;
 
-  localparam real DSP_PERIOD = 7.518;
   localparam real FEC_PERIOD = 10.0;
   localparam real RING_PERIOD = 40.0;
   localparam real RESET_LENGTH = 200.0;
@@ -12,6 +11,17 @@ module fourstate_tb;
   localparam int  STATUS_INTERVAL = 100;
   localparam int  TRAFFIC_CYCLES = 16000;
   localparam logic [7:0] NODE = 8'd5;
+
+  function automatic real period_arg(input real fallback);
+    real value;
+
+    if (!$value$plusargs("dsp_period_ns=%f", value))
+      value = fallback;
+    return value;
+  endfunction
+
+  // clk_dsp period of the level
+  real dsp_period = period_arg(7.518);
 
   logic        clk_dsp = 1'b0;
   logic        clk_fec = 1'b0;
@@ -60,12 +70,13 @@ module fourstate_tb;
 
   // clocks
   initial begin
-    #0.370;
-    forever begin
+    // Each edge is placed from time zero: a half period such as 3.3335 ns is rounded to the picosecond,
+    // and relative delays would add that error up cycle by cycle.
+    for (longint cycle = 0; ; cycle++) begin
+      #(0.370 + cycle * dsp_period - $realtime);
       clk_dsp = 1'b1;
-      #(DSP_PERIOD / 2.0);
+      #(0.370 + (cycle + 0.5) * dsp_period - $realtime);
       clk_dsp = 1'b0;
-      #(DSP_PERIOD / 2.0);
     end
   end
 
@@ -370,6 +381,7 @@ module fourstate_tb;
       cycles = 16000;
     $display("four-state run: %0d clk_dsp cycles after reset, skipped reset %0s, resets %0s", cycles, skip_reset,
              reset_at_zero ? "low from 0 ns" : "falling at 10 ns");
+    $display("clk_dsp period %0.3f ns", dsp_period);
 
     wait (dsp_released && fec_released && ring_released);
 

@@ -3,7 +3,6 @@
 module scan_tb;
 
   localparam int  CHAINS = 10;
-  localparam real DSP_PERIOD = 7.518;
   localparam real FEC_PERIOD = 10.0;
   localparam real RING_PERIOD = 40.0;
   localparam int  REPORT_LIMIT = 5;
@@ -12,6 +11,17 @@ module scan_tb;
   localparam int  MIN_COMPARED = 64;
   localparam int  MAX_CYCLES = 32768;
   localparam int  CODE_BITS = 16;
+
+  function automatic real period_arg(input real fallback);
+    real value;
+
+    if (!$value$plusargs("dsp_period_ns=%f", value))
+      value = fallback;
+    return value;
+  endfunction
+
+  // clk_dsp period of the level
+  real dsp_period = period_arg(7.518);
 
   logic        clk_dsp = 1'b0;
   logic        clk_fec = 1'b0;
@@ -59,12 +69,13 @@ module scan_tb;
 
   // functional clocks, stopped low while clocks_on is clear
   initial begin
-    #0.370;
-    forever begin
+    // Each edge is placed from time zero: a half period such as 3.3335 ns is rounded to the picosecond,
+    // and relative delays would add that error up cycle by cycle.
+    for (longint cycle = 0; ; cycle++) begin
+      #(0.370 + cycle * dsp_period - $realtime);
       clk_dsp = clocks_on;
-      #(DSP_PERIOD / 2.0);
+      #(0.370 + (cycle + 0.5) * dsp_period - $realtime);
       clk_dsp = 1'b0;
-      #(DSP_PERIOD / 2.0);
     end
   end
 
@@ -407,6 +418,7 @@ module scan_tb;
       void'($sscanf(swap, "%d,%d", swap_a, swap_b));
       $display("scan_in[%0d] and scan_in[%0d] swapped", swap_a, swap_b);
     end
+    $display("clk_dsp period %0.3f ns", dsp_period);
     read_chains(chains_file);
     read_stil_chains(stil_file);
 

@@ -698,7 +698,10 @@ def prepare(arguments):
             value = 0 if name in clocks or name == "scan_clk" else settled.get(name, 3)
             state.append(value)
         Path(out, domain, "capture.txt").write_text("".join(f"{value:x}\n" for value in state))
-        period = domain_root_period(arguments.design, domain)
+        if domain == "dsp" and arguments.dsp_period is not None:
+            period = round(arguments.dsp_period * FS_PER_NS)
+        else:
+            period = domain_root_period(arguments.design, domain)
         info = {"domain": domain, "period_fs": period, "window": [start, end], "scan_en_falls": falls,
                 "inputs_moving_after_fall": moved, "cells": len(values),
                 "capture_inputs": {name: value for name, value in zip(expander.inputs, state)}}
@@ -755,6 +758,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--netlist")
     parser.add_argument("--design")
+    parser.add_argument("--dsp-period", type=float, help="clk_dsp period in ns in place of the design file's")
     parser.add_argument("--domains", nargs="+", default=DOMAINS)
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
