@@ -3,18 +3,47 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+
+# clk_dsp period of level demod_150, from its constraints
+GRADE_150_PERIOD := $(shell sed -n 's/^set dsp_period \([0-9.]*\)$$/\1/p' grade_150/constraints/demod.sdc)
+
+# level demod_150, the 150 MHz clk_dsp grade (make ... LEVEL=demod_150), runs the same stages on
+# release 1.1's RTL with settings and constraints of its own, in a work folder of its own
+LEVEL ?= demod
+ifeq ($(LEVEL),demod_150)
+WORK_HOME ?= $(CURDIR)/build/grade_150/flow
+FLOW_CONFIG ?= $(CURDIR)/grade_150/config.mk
+CONSTRAINTS = grade_150/constraints
+LEVEL_RTL = $(sort $(wildcard build/grade_150/src/rtl/*.sv grade_150/rtl/*.sv)) flow/config.mk
+LEVEL_PLACE = $(addprefix grade_150/,pin_places.tcl place_inputs.tcl release_inputs.tcl)
+RELEASE ?= 1.2
+# flow/eco.tcl finds the constraints beside itself, so the grade runs it from a tree of links in which
+# flow/constraints is the grade's folder
+ECO_SCRIPT = build/grade_150/tree/flow/eco.tcl
+export LEVEL_CONSTRAINTS = $(CURDIR)/grade_150/constraints
+# the own simulations run at the grade's period, read from its constraints
+export DSP_PERIOD_NS = $(GRADE_150_PERIOD)
+LEVEL_SIM_ENV = DESIGN=grade_150/design.json
+export LEVEL_DESIGN = $(CURDIR)/grade_150/design.json
+else
 WORK_HOME ?= $(CURDIR)/build/flow
 FLOW_CONFIG ?= $(CURDIR)/flow/config.mk
+CONSTRAINTS = flow/constraints
+LEVEL_RTL = $(sort $(wildcard rtl/*.sv))
+LEVEL_PLACE =
+ECO_SCRIPT = flow/eco.tcl
+LEVEL_SIM_ENV =
+endif
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/hermippe_demod/base
 REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/hermippe_demod/base
 STAMPS = $(WORK_HOME)/stamps
 
-SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) $(FLOW_CONFIG) $(sort $(wildcard flow/constraints/*.sdc))
+SYNTH_INPUTS = $(LEVEL_RTL) $(FLOW_CONFIG) $(sort $(wildcard $(CONSTRAINTS)/*.sdc))
 FLOORPLAN_INPUTS = $(addprefix flow/,size_core.tcl scan_replace.tcl macro_place.tcl pins.tcl \
 	pdn.tcl make_tracks.tcl fastroute.tcl)
-PLACE_INPUTS = flow/pins.tcl flow/scan_stitch.tcl flow/clock_domains.tcl flow/connect_supplies.tcl
+PLACE_INPUTS = flow/pins.tcl flow/scan_stitch.tcl flow/clock_domains.tcl flow/connect_supplies.tcl $(LEVEL_PLACE)
 CTS_INPUTS = flow/clock_prep.tcl flow/post_cts.tcl flow/clock_domains.tcl flow/long_nets.tcl
 GRT_INPUTS = flow/antennas.tcl
 
@@ -58,20 +87,29 @@ final: route
 # timing ECO on the routed database, written as a flow variant of its own and reported and
 # streamed by the stock final steps
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/hermippe_demod/eco
-HOLD_SLACK_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' $(FLOW_CONFIG))
-ECO_INPUTS = flow/eco.tcl flow/long_nets.tcl flow/clock_domains.tcl $(FLOW_CONFIG) $(sort $(wildcard flow/constraints/*.sdc))
-eco: final
+# the grade's settings file includes level demod's, where the margin is set
+HOLD_SLACK_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' $(FLOW_CONFIG) flow/config.mk | head -1)
+ECO_INPUTS = flow/eco.tcl flow/long_nets.tcl flow/clock_domains.tcl $(FLOW_CONFIG) $(sort $(wildcard $(CONSTRAINTS)/*.sdc))
+eco: final $(ECO_SCRIPT)
 	$(call staged,$(ECO_INPUTS),mkdir -p $(ECO_RESULTS) $(WORK_HOME)/logs/ihp-sg13g2/hermippe_demod/eco \
 		&& rm -f $(ECO_RESULTS)/6_1_fill.odb \
 		&& ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef ECO_OUT_DIR=$(ECO_RESULTS) NUM_CORES=$(NUM_CORES) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
-		openroad -no_init -exit flow/eco.tcl 2>&1 | tee $(WORK_HOME)/logs/ihp-sg13g2/hermippe_demod/eco/6_0_eco.log \
+		openroad -no_init -exit $(ECO_SCRIPT) 2>&1 | tee $(WORK_HOME)/logs/ihp-sg13g2/hermippe_demod/eco/6_0_eco.log \
 		&& test -f $(ECO_RESULTS)/6_1_fill.odb \
 		&& $(ORFS) FLOW_VARIANT=eco do-6_report do-gds,$(STAMPS)/final.stamp,$(STAMPS)/eco.stamp)
 
 # The release whose layout the views and own checks read: 1.1 is the aperture_off ECO on 1.0's
 # layout (make views RELEASE=1.0 for the base).
 RELEASE ?= 1.1
-ifeq ($(RELEASE),1.0)
+ifeq ($(RELEASE),1.2)
+LAYOUT = $(ECO_RESULTS)
+LAYOUT_STAGE = eco
+LAYOUT_SYNTH = $(RESULTS)/1_2_yosys.v
+VIEWS = build/views_1_2
+PARASITICS ?= build/signoff_150/parasitics
+export OWNCHECK_DIR = build/owncheck_1_2
+FOURSTATE_ARGS = +ap_off
+else ifeq ($(RELEASE),1.0)
 LAYOUT = $(ECO_RESULTS)
 LAYOUT_STAGE = eco
 LAYOUT_SYNTH = $(RESULTS)/1_2_yosys.v
@@ -180,6 +218,17 @@ aperture-off: eco aperture-off-dump
 aperture-off-monitor-sims:
 	DESIGN=eco/aperture_off/design.json bash scripts/run_monitor_sim.sh
 
+build/grade_150/tree/flow/eco.tcl: $(wildcard flow/*.tcl)
+	rm -rf build/grade_150/tree && mkdir -p build/grade_150/tree/flow
+	ln -s $(CURDIR)/flow/*.tcl build/grade_150/tree/flow/
+	ln -s $(CURDIR)/grade_150/constraints build/grade_150/tree/flow/constraints
+
+# any target of level demod_150, e.g. make grade-150-place; the grade's RTL is a patched copy of its
+# own, since the sign-off runs of both levels patch their copies with faults
+grade-150-%:
+	$(MAKE) aperture-off-source APOFF=build/grade_150
+	$(MAKE) $* LEVEL=demod_150
+
 # continuous integration: synthesis through placement and the placed database's checks
 ci-place: place check-flow check-floorplan
 
@@ -248,7 +297,7 @@ clean-flow:
 
 # checks of every landing, run by .ci/run
 .PHONY: test model-test function own-sims
-test: model-test function ci-place early own-sims monitor-sims
+test: model-test function ci-place early own-sims monitor-sims ap-off-timing-sims
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
@@ -261,7 +310,15 @@ own-sims: place
 	bash scripts/run_fourstate_sim.sh
 	bash scripts/run_scan_sim.sh
 
+# AP_OFF timing across the clocks on the patched RTL at both levels' periods
+.PHONY: ap-off-timing-sims
+ap-off-timing-sims: aperture-off-source
+	DSP_PERIOD_NS=7.518 bash scripts/run_ap_off_timing_sim.sh
+	$(MAKE) aperture-off-source APOFF=build/grade_150
+	DESIGN=grade_150/design.json DSP_PERIOD_NS=$(GRADE_150_PERIOD) \
+		OWNCHECK_DIR=build/owncheck_1_2 bash scripts/run_ap_off_timing_sim.sh
+
 # the configuration resend run of the extra bench on the RTL, with the bound monitors
 .PHONY: monitor-sims
 monitor-sims:
-	bash scripts/run_monitor_sim.sh
+	$(LEVEL_SIM_ENV) bash scripts/run_monitor_sim.sh

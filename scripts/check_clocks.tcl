@@ -6,6 +6,8 @@
 set insertion_limit 3.5
 set skew_limit 0.6
 set project [file dirname [file dirname [file normalize [info script]]]]
+# a level other than demod names its constraints folder in LEVEL_CONSTRAINTS
+set constraints [expr {[info exists ::env(LEVEL_CONSTRAINTS)] ? [file normalize $::env(LEVEL_CONSTRAINTS)] : "$project/flow/constraints"}]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
@@ -41,10 +43,10 @@ foreach inst [$block getInsts] {
 }
 
 set failures 0
-set ::env(DEMOD_CONSTRAINTS) $project/flow/constraints
+set ::env(DEMOD_CONSTRAINTS) $constraints
 set ::clock_tree_built 1
 set mode $::env(CHECK_MODE)
-read_sdc $project/flow/constraints/$mode.sdc
+read_sdc $constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 if {[info exists ::env(CHECK_SPEF)]} {
   read_spef $::env(CHECK_SPEF)

@@ -3,6 +3,8 @@
 # openroad -exit scripts/check_flow.tcl with CHECK_ODB set; exits 1 when any item fails.
 
 set project [file dirname [file dirname [file normalize [info script]]]]
+# a level other than demod names its constraints folder in LEVEL_CONSTRAINTS
+set constraints [expr {[info exists ::env(LEVEL_CONSTRAINTS)] ? [file normalize $::env(LEVEL_CONSTRAINTS)] : "$project/flow/constraints"}]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
@@ -22,8 +24,8 @@ set block [ord::get_db_block]
 
 # one session a mode: the constraints of that mode and its endpoints that no path times
 if {[info exists ::env(CHECK_MODE)]} {
-  set ::env(DEMOD_CONSTRAINTS) $project/flow/constraints
-  tee -variable sdc_messages -quiet [list read_sdc $project/flow/constraints/$::env(CHECK_MODE).sdc]
+  set ::env(DEMOD_CONSTRAINTS) $constraints
+  tee -variable sdc_messages -quiet [list read_sdc $constraints/$::env(CHECK_MODE).sdc]
   foreach line [split $sdc_messages "\n"] {
     if {[regexp {not found|matched no} $line]} { puts "UNMATCHED $line" }
   }

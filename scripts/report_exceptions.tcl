@@ -1,6 +1,8 @@
 # One session reads one mode, since the port delays taken from a reference pin cannot be read twice.
 
 set project [file dirname [file dirname [file normalize [info script]]]]
+# a level other than demod names its constraints folder in LEVEL_CONSTRAINTS
+set constraints [expr {[info exists ::env(LEVEL_CONSTRAINTS)] ? [file normalize $::env(LEVEL_CONSTRAINTS)] : "$project/flow/constraints"}]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set corner slow_1p08V_125C
@@ -57,7 +59,7 @@ proc ::exceptions::record {command arguments} {
     for {set level [info frame]} {$level > 0} {incr level -1} {
       set frame [info frame $level]
       if {[dict get $frame type] eq "eval" && [dict exists $frame proc] && [dict get $frame proc] eq "::sta::include_file"} {
-        set file $::project/flow/constraints/$::mode.sdc
+        set file $::constraints/$::mode.sdc
         set source [open $file]
         set lines [split [read $source] \n]
         close $source
@@ -75,9 +77,9 @@ proc ::exceptions::record {command arguments} {
   return $arguments
 }
 
-set ::env(DEMOD_CONSTRAINTS) $project/flow/constraints
+set ::env(DEMOD_CONSTRAINTS) $constraints
 set ::clock_tree_built 1
-read_sdc $project/flow/constraints/$mode.sdc
+read_sdc $constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 if {[info exists ::env(EXCEPTIONS_SPEF)]} {
   read_spef $::env(EXCEPTIONS_SPEF)

@@ -1,5 +1,7 @@
 source [file dirname [info script]]/views_common.tcl
 set project [file dirname [file dirname [file normalize [info script]]]]
+# a level other than demod names its constraints folder in LEVEL_CONSTRAINTS
+set constraints [expr {[info exists ::env(LEVEL_CONSTRAINTS)] ? [file normalize $::env(LEVEL_CONSTRAINTS)] : "$project/flow/constraints"}]
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set out_dir $::env(HANDOFF_DIR)
@@ -72,8 +74,8 @@ foreach command {create_generated_clock set_clock_latency set_clock_transition s
 }
 
 set ::clock_tree_built 1
-set ::env(DEMOD_CONSTRAINTS) $project/flow/constraints
-set mode_sdc $project/flow/constraints/$mode.sdc
+set ::env(DEMOD_CONSTRAINTS) $constraints
+set mode_sdc $constraints/$mode.sdc
 if {[catch {source $mode_sdc} error]} { puts $::errorInfo; exit 1 }
 
 # reasons

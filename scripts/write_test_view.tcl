@@ -19,7 +19,8 @@ set shift_period 40.0
 set domains {dsp fec ring}
 set selects {dsp 01 fec 10 ring 11}
 set periods {}
-set design [open $project/design.json]
+# a level other than demod names its design file in LEVEL_DESIGN
+set design [open [expr {[info exists ::env(LEVEL_DESIGN)] ? $::env(LEVEL_DESIGN) : "$project/design.json"}]]
 set text [read $design]
 close $design
 foreach domain $domains {

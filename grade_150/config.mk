@@ -1,0 +1,45 @@
+# Flow settings of level demod_150, the 150 MHz clk_dsp grade: level demod's settings
+# (flow/config.mk), with the differences below. The hook scripts are level demod's, unchanged.
+GRADE_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+GRADE_PROJECT := $(patsubst %/,%,$(dir $(GRADE_DIR)))
+
+# release 1.1's RTL: the sources with the aperture_off patch, copied by make grade-150-...
+GRADE_RTL_DIR ?= $(GRADE_PROJECT)/build/grade_150/src/rtl
+RTL_DIR = $(GRADE_RTL_DIR)
+include $(GRADE_PROJECT)/flow/config.mk
+# grade-only RTL files replace the files of the same name
+GRADE_RTL = $(sort $(wildcard $(GRADE_DIR)/rtl/*.sv))
+export VERILOG_FILES = $(GRADE_RTL_DIR)/demod_pkg.sv \
+	$(filter-out $(addprefix $(GRADE_RTL_DIR)/,demod_pkg.sv $(notdir $(GRADE_RTL))),$(sort $(wildcard $(GRADE_RTL_DIR)/*.sv))) \
+	$(GRADE_RTL)
+
+# constraints of the grade; clk_dsp's period is read from its one line there
+export SDC_FILE = $(GRADE_DIR)/constraints/flow.sdc
+export DEMOD_CONSTRAINTS = $(GRADE_DIR)/constraints
+export DEMOD_SDC = $(SDC_FILE)
+DSP_PERIOD_NS := $(shell sed -n 's/^set dsp_period \([0-9.]*\)$$/\1/p' $(GRADE_DIR)/constraints/demod.sdc)
+ifeq ($(DSP_PERIOD_NS),)
+$(error grade_150/constraints/demod.sdc has no dsp_period line)
+endif
+# synthesis keeps level demod's area settings (ABC_AREA); only its clock follows the period
+export ABC_CLOCK_PERIOD_IN_PS = $(shell awk 'BEGIN { printf "%d", $(DSP_PERIOD_NS) * 1000 + 0.5 }')
+
+# fixed outline: level demod's die and core (run full-8, 2_1_floorplan.log: core 1882.56 x 1175.58 um
+# at margins of 21 sites and 3 rows), not sized again from this netlist
+export CORE_UTILIZATION =
+export PRE_FLOORPLAN_TCL =
+export DIE_AREA = 0 0 1902.720 1198.260
+export CORE_AREA = 10.080 11.340 1892.640 1186.920
+
+# placement
+# The pins go back to level demod's places (written from its placed database by
+# grade_150/write_pin_places.tcl) before global placement, after the flow's pin placer has run, and
+# the input registers are held beside them through global placement.
+export PRE_GLOBAL_PLACE_TCL = $(GRADE_DIR)/place_inputs.tcl
+export POST_GLOBAL_PLACE_TCL = $(GRADE_DIR)/release_inputs.tcl
+
+# hold repair
+# Hold is repaired with the smallest delay cell. In release 1.1's layout dlygate4sd3_1 overshot the
+# 0.14 ns margin on the sample inputs (+0.237 ns at the fast corner) and cost 0.93 ns of setup at the
+# slow one, on a path that has 3.467 ns at 6.667 ns.
+export DONT_USE_CELLS = sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1

@@ -1,0 +1,7 @@
+set sdc_mode capture
+
+if {[info exists ::env(DEMOD_CONSTRAINTS)]} {
+  source $::env(DEMOD_CONSTRAINTS)/demod.sdc
+} else {
+  source grade_150/constraints/demod.sdc
+}

@@ -1,0 +1,36 @@
+"""Writes grade_150/design.json, the design file of level demod_150, from release 1.1's
+(eco/aperture_off/design.json): the grade's source copy, clk_dsp at the period of the grade's
+constraints, every bench run at that period, and the grade's flow settings.
+
+    python3 grade_150/write_design.py [OUTPUT]
+"""
+import json
+import re
+import sys
+from pathlib import Path
+
+project = Path(__file__).resolve().parent.parent
+sdc = (project / "grade_150/constraints/demod.sdc").read_text()
+match = re.search(r"^set dsp_period ([0-9.]+)$", sdc, re.M)
+if not match:
+    sys.exit("write_design: no dsp_period line in grade_150/constraints/demod.sdc")
+period = float(match.group(1))
+
+text = (project / "eco/aperture_off/design.json").read_text()
+text = text.replace("build/aperture_off/src/", "build/grade_150/src/")
+design = json.loads(text)
+
+for clock in design["clocks"]:
+    if clock["port"] == "clk_dsp":
+        clock["period_ns"] = period
+        clock["target_ns"] = period
+runs = design["bench"]["plusargs"]
+design["bench"]["plusargs"] = {name: f"{args} +period_ns={period}" for name, args in runs.items()}
+design["flow"] = {"config": "grade_150/config.mk", "sdc": ["grade_150/constraints/func.sdc"]}
+design["files"] += sorted(str(path.relative_to(project)) for path in (project / "grade_150/rtl").glob("*.sv"))
+replaced = {Path(name).name for name in design["files"] if name.startswith("grade_150/rtl/")}
+design["files"] = [name for name in design["files"]
+                   if name.startswith("grade_150/") or Path(name).name not in replaced]
+
+output = Path(sys.argv[1]) if len(sys.argv) > 1 else project / "grade_150/design.json"
+output.write_text(json.dumps(design, indent=2) + "\n")
