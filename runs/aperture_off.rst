@@ -110,6 +110,14 @@ of 8, so no leaf buffer was needed::
    eco: 148 nets to route
    [INFO ANT-0002] Found 0 net violations.
 
+The script is one stage of about 25 minutes and saves only its final
+database, so a change to it reruns every step of the ECO. It opens the
+incremental global route on the start database before the netlist edits
+(``global_route -start_incremental``), and the router takes the changed nets
+from that session. Split into stages that restart from saved databases, the
+script would route them differently and give another layout than the one
+signed off, and it is therefore kept whole.
+
 Sign-off of apoff-3
 -------------------
 
@@ -138,7 +146,9 @@ nets_rerouted  1,000  221
 ============== ====== ==========
 
 The script routed 148 nets again, and the router touched 73 more of their
-neighbours, which ``nets_rerouted`` counts.
+neighbours, which ``nets_rerouted`` counts. The ECO's route report is empty
+(0 router violations). The incremental global route reports no overflow
+figure.
 
 Before and after, both from sign-off on the extracted layout (release 1.0
 from ``full-7``):
@@ -172,7 +182,7 @@ Own checks on apoff-3 (``make check-clocks``, ``make final-sims``,
 ================================= ===================================================================
 check                             result
 ================================= ===================================================================
-floorplan and scan targets        all passed; chains of 350, 347 (six), 397 and 196 flops, 3,372 of 3,372 scan flops on a chain
+floorplan and scan targets        all passed; chains of 350, 347 (seven), 397 and 196 flops, 3,372 of 3,372 scan flops on a chain
 insertion delay and skew          all passed in func, shift and capture (figures above; shift 2.721, 2.956, 2.850 ns)
 scan shift                        122 checks passed
 test view capture                 66, 59 and 59 checks passed, the altered procedures and the other SRAM fill failed as they must

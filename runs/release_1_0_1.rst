@@ -1,8 +1,28 @@
 Release 1.0.1 (full-7)
 ======================
 
-Release 1.0.1 adds tests, own checks and views to release 1.0 and leaves
-the design as it was: ``git diff ac98a44 5ede6a2 -- rtl flow`` is empty.
+Release 1.0.1 is commit 5ede6a2. It leaves the design of release 1.0
+(commit ac98a44, run ``full-6``, ``closure.rst``) as it was, and
+``git diff ac98a44 5ede6a2 -- rtl flow`` is empty. It adds these tests, own
+checks and views:
+
+* the extra bench (fa5257b), whose frame buffer monitor and
+  ``reset_ring_edge`` run fail on mutants 13 and 105, the survivors of
+  release 1.0 other than the framer's ``misses`` mutant (106), which is
+  argued equivalent
+* a monitor of the configuration resend after a ring reset, with its fault
+  ``no_resend_after_ring_reset`` and ``make monitor-sims`` (fa5257b)
+* the ``power_up`` and ``reset_random`` runs from random start values over
+  four seeds (fa5257b)
+* the test view driving the final netlist in simulation (7ff563b, 468edc9,
+  ``stil_sim.rst``)
+* a four-state run with the resets held from time zero (dc4e12a,
+  ``reset_at_zero.rst``)
+* Liberty views characterised at a stated clock-pin transition (1ab8d1a,
+  ``views.rst``)
+* the kit models of the own simulations listed once in
+  ``scripts/kit_models.sh`` (5ede6a2)
+
 Run ``full-7`` is one uninterrupted ``make signoff NUM_CORES=8
 SIGNOFF_FLAGS=--record`` on a clean checkout of 5ede6a2. It exited 0 after
 118 minutes, and the sign-off command ended with::
@@ -24,19 +44,32 @@ attributes. The record that the run wrote, ``runs/signoff.csv``, is equal to
 full-6's in all 15 figures. Of the 114 figures in the command's report, three
 differ:
 
-========================= ========== ==========
-figure                    full-6     full-7
-========================= ========== ==========
-``mutants_percent``       96.7       100
-``control_mutants_percent`` 90       95
-``rtl_simulation_s``      9.867      8.922
-========================= ========== ==========
+=============================== ========== ==========
+figure                          full-6     full-7
+=============================== ========== ==========
+``mutants_percent``             96.7       100
+``control_mutants_percent``     90         95
+``rtl_simulation_s``            9.867      8.922
+=============================== ========== ==========
 
 The mutant figures count the extra bench's runs. The command notes that the
 design's own bench alone, which binds at a release, still gives 96.7% and
 90%. The ECO read the same slacks as full-6's (+0.540 / +0.095 ns before,
-+0.540 / +0.140 ns after) and added the same 76 hold buffers. The layout
-picture ``final.png`` of full-6 therefore stands for this run as well.
++0.540 / +0.140 ns after) and did the same work. The ECO of ``full-3``
+(commit 54edddb), before the repairs moved to their stages in the closure
+runs (``closure.rst``), had done far more:
+
+======================= ================ ================ ================
+ECO stage               full-3 (54edddb) full-6 (ac98a44) full-7 (5ede6a2)
+======================= ================ ================ ================
+nets buffered           302              30               30
+balance buffers upsized 200              0                0
+hold buffers added      159              76               76
+nets rerouted           1,341            215              215
+======================= ================ ================ ================
+
+As the layout is full-6's, the layout picture ``final.png`` stands for this
+run as well.
 
 Sign-off figures
 ----------------

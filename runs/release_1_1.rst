@@ -1,9 +1,20 @@
 Release 1.1 (full-8)
 ====================
 
-Release 1.1 is commit 4aeb17a: release 1.0's layout with the functional ECO
-``aperture_off`` (``runs/aperture_off.rst``). ``git diff 5ede6a2 4aeb17a --
-rtl flow`` is empty. Run ``full-8`` is one uninterrupted ``make signoff
+Release 1.1 is commit 4aeb17a. It adds ``AP_OFF`` (``CONTROL`` bits 7:4),
+with which the ring removes any of the four apertures, as the functional ECO
+``aperture_off`` on release 1.0's final layout (``runs/aperture_off.rst``).
+The RTL and flow scripts of release 1.0 are left as they are, and ``git diff
+5ede6a2 4aeb17a -- rtl flow`` is empty. The RTL has been frozen since commit
+6aae0a5 and changes in release 1.1 only through ``eco/aperture_off/rtl.patch``.
+The ECO consists of the patches in ``eco/aperture_off/``, which ``make``
+applies to a copy under ``build/``, and of ``eco/aperture_off/eco.tcl``,
+which edits the routed database. It is signed off by
+``signoff/demod_aperture_off.toml``, which includes level ``demod``'s limits
+and adds a ``[frozen]`` table and its own goals. The layout was made in
+run ``apoff-3``.
+
+Run ``full-8`` is one uninterrupted ``make signoff
 NUM_CORES=8 SIGNOFF_FLAGS=--record`` on a clean clone of 4aeb17a, with its
 own empty ``build/``. It built the base flow, the timing ECO and the
 ``aperture_off`` ECO, ran ``signoff/demod.toml`` and then
@@ -106,8 +117,8 @@ of full-8 ran them and passed.
 After the release
 -----------------
 
-Two later commits change tests only, and no file that the layout is built
-from:
+The commits after 4aeb17a change no file that either layout is built from.
+Two of them change tests:
 
 * 1eed891: the four-state runs of release 1.1 write ``AP_OFF``
   (``+ap_off``). On apoff-3's layout, which full-8 reproduced, they passed
