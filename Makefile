@@ -11,6 +11,8 @@ GRADE_150_PERIOD := $(shell sed -n 's/^set dsp_period \([0-9.]*\)$$/\1/p' grade_
 # release 1.1's RTL with settings and constraints of its own, in a work folder of its own
 LEVEL ?= demod
 ifeq ($(LEVEL),demod_150)
+# the grade's flow runs at a pinned count, like level demod's
+override NUM_CORES = 8
 WORK_HOME ?= $(CURDIR)/build/grade_150/flow
 FLOW_CONFIG ?= $(CURDIR)/grade_150/config.mk
 CONSTRAINTS = grade_150/constraints
@@ -24,6 +26,12 @@ export LEVEL_CONSTRAINTS = $(CURDIR)/grade_150/constraints
 # the own simulations run at the grade's period, read from its constraints
 export DSP_PERIOD_NS = $(GRADE_150_PERIOD)
 LEVEL_SIM_ENV = DESIGN=grade_150/design.json
+# the floorplan check: settings inherited from level demod's file, the fixed outline, and the planned
+# size of the specification (section Speed grade 150)
+LEVEL_TOML = signoff/demod_150.toml
+LEVEL_OUT = build/signoff_150
+LEVEL_CHECK = CHECK_CONFIG=flow/config.mk CHECK_PLANNED_CELLS=44000 CHECK_PINS=grade_150/pin_places.tcl \
+	CHECK_OUTLINE="{$(shell sed -n 's/^export DIE_AREA = //p' $(FLOW_CONFIG))} {$(shell sed -n 's/^export CORE_AREA = //p' $(FLOW_CONFIG))}"
 export LEVEL_DESIGN = $(CURDIR)/grade_150/design.json
 else
 WORK_HOME ?= $(CURDIR)/build/flow
@@ -33,6 +41,9 @@ LEVEL_RTL = $(sort $(wildcard rtl/*.sv))
 LEVEL_PLACE =
 ECO_SCRIPT = flow/eco.tcl
 LEVEL_SIM_ENV =
+LEVEL_CHECK = CHECK_CONFIG=$(FLOW_CONFIG)
+LEVEL_TOML = signoff/demod.toml
+LEVEL_OUT = build/signoff
 endif
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
@@ -236,7 +247,7 @@ check-flow: place
 	CHECK_ODB=$(RESULTS)/3_place.odb openroad -no_init -exit scripts/check_flow.tcl
 
 early: place
-	signoff run signoff/demod.toml --early $(RESULTS)/3_place.odb --out build/signoff_early
+	signoff run $(LEVEL_TOML) --early $(RESULTS)/3_place.odb --out $(LEVEL_OUT)_early
 
 check-clocks: $(LAYOUT_STAGE)
 	status=0; \
@@ -257,13 +268,15 @@ final-sims: test-view
 	bash scripts/run_controller_sim.sh || status=1; \
 	exit $$status
 
-# full sign-off from a clean build: the base, its timing ECO and the aperture_off ECO, the command on
-# both layouts one after the other, and the own checks and views of both releases, which run even when
-# the command fails (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+# full sign-off from a clean build: the base, its timing ECO and the aperture_off ECO, then the flow of
+# level demod_150 beside the command on the first two layouts (8 threads for each flow), the own checks
+# of the three releases, the command on the grade's layout, and the views of the three releases; the
+# checks and views run even when the command fails (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean-flow
-	rm -rf build/views build/views_1_0 build/owncheck build/owncheck_1_1 build/signoff_full build/signoff_aperture_off $(APOFF)
+	rm -rf build/views build/views_1_0 build/views_1_2 build/owncheck build/owncheck_1_1 build/owncheck_1_2 \
+		build/signoff_full build/signoff_aperture_off build/signoff_150 $(APOFF) build/grade_150
 	$(MAKE) aperture-off
 	status=0; \
 	( signoff run signoff/demod.toml $(SIGNOFF_FLAGS) --out build/signoff_full > build/signoff_full.log 2>&1; \
@@ -271,25 +284,33 @@ signoff:
 		signoff run signoff/demod_aperture_off.toml $(SIGNOFF_FLAGS) --out build/signoff_aperture_off \
 			> build/signoff_aperture_off.log 2>&1 && exit $$base ) & \
 	command=$$!; \
+	$(MAKE) grade-150-eco > build/grade_150_flow.log 2>&1 || { status=1; tail -30 build/grade_150_flow.log; \
+		echo "signoff: the flow of level demod_150 failed"; }; \
 	for release in 1.0 1.1; do \
 		for check in check-floorplan check-layout-floorplan check-clocks final-sims; do \
 			$(MAKE) $$check RELEASE=$$release || { status=1; echo "signoff: $$check of release $$release failed"; }; \
 		done; \
 	done; \
+	for check in check-floorplan check-layout-floorplan check-clocks final-sims fine-bench; do \
+		$(MAKE) grade-150-$$check || { status=1; echo "signoff: $$check of release 1.2 failed"; }; \
+	done; \
 	wait $$command || { status=1; echo "signoff: the sign-off command failed"; }; \
-	tail -40 build/signoff_full.log build/signoff_aperture_off.log; \
+	signoff run signoff/demod_150.toml $(SIGNOFF_FLAGS) --out build/signoff_150 > build/signoff_150.log 2>&1 \
+		|| { status=1; echo "signoff: the sign-off command failed on demod_150"; }; \
+	tail -40 build/signoff_full.log build/signoff_aperture_off.log build/signoff_150.log; \
 	for release in 1.0 1.1; do \
 		$(MAKE) views RELEASE=$$release || { status=1; echo "signoff: views of release $$release failed"; }; \
 	done; \
+	$(MAKE) grade-150-views || { status=1; echo "signoff: views of release 1.2 failed"; }; \
 	exit $$status
 
 # the floorplan and scan targets held on a release's final layout
 check-layout-floorplan: $(LAYOUT_STAGE)
-	CHECK_ODB=$(LAYOUT)/6_final.odb CHECK_CONFIG=$(FLOW_CONFIG) CHECK_SYNTH_STAT=$(REPORTS)/synth_stat.txt \
+	CHECK_ODB=$(LAYOUT)/6_final.odb $(LEVEL_CHECK) CHECK_SYNTH_STAT=$(REPORTS)/synth_stat.txt \
 		openroad -no_init -exit scripts/check_floorplan.tcl
 
 check-floorplan: place
-	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_CONFIG=$(FLOW_CONFIG) CHECK_SYNTH_STAT=$(REPORTS)/synth_stat.txt \
+	CHECK_ODB=$(RESULTS)/3_place.odb $(LEVEL_CHECK) CHECK_SYNTH_STAT=$(REPORTS)/synth_stat.txt \
 		openroad -no_init -exit scripts/check_floorplan.tcl
 
 clean-flow:
@@ -297,7 +318,20 @@ clean-flow:
 
 # checks of every landing, run by .ci/run
 .PHONY: test model-test function own-sims
-test: model-test function ci-place early own-sims monitor-sims ap-off-timing-sims
+test: model-test function ci-place early own-sims monitor-sims ap-off-timing-sims grade-150-ci
+
+# level demod_150 in CI: its lock and design file, synthesis through placement with the flow and
+# floorplan checks, and the early sign-off of its placed database
+.PHONY: grade-150-ci
+grade-150-ci: pin-places-check
+	signoff run signoff/demod_150.toml --only lock,design --out build/signoff_150_design
+	$(MAKE) grade-150-ci-place grade-150-early
+
+# the grade's committed pin places against those written again from level demod's placed database
+.PHONY: pin-places-check
+pin-places-check: place
+	PINS_ODB=$(RESULTS)/3_place.odb PINS_OUT=$(CURDIR)/build/pin_places.tcl openroad -no_init -exit grade_150/write_pin_places.tcl
+	diff grade_150/pin_places.tcl build/pin_places.tcl
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
@@ -309,6 +343,11 @@ own-sims: place
 	bash scripts/run_controller_sim.sh
 	bash scripts/run_fourstate_sim.sh
 	bash scripts/run_scan_sim.sh
+
+# the design's own bench at a time precision of 100 fs, which runs clk_dsp at exactly 6.667 ns
+.PHONY: fine-bench
+fine-bench:
+	$(LEVEL_SIM_ENV) bash scripts/run_fine_bench.sh
 
 # AP_OFF timing across the clocks on the patched RTL at both levels' periods
 .PHONY: ap-off-timing-sims

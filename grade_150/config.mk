@@ -43,3 +43,4 @@ export POST_GLOBAL_PLACE_TCL = $(GRADE_DIR)/release_inputs.tcl
 # 0.14 ns margin on the sample inputs (+0.237 ns at the fast corner) and cost 0.93 ns of setup at the
 # slow one, on a path that has 3.467 ns at 6.667 ns.
 export DONT_USE_CELLS = sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+

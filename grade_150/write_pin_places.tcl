@@ -1,9 +1,9 @@
-# Writes grade_150/pin_places.tcl, the pin places of level demod, from its placed database:
+# Writes grade_150/pin_places.tcl (or PINS_OUT), the pin places of level demod, from its placed database:
 #   PINS_ODB=build/flow/results/ihp-sg13g2/hermippe_demod/base/3_place.odb \
 #     openroad -no_init -exit grade_150/write_pin_places.tcl
 # The base's pins are frozen, so the file is written once and committed with this generator.
 read_db $::env(PINS_ODB)
-set out [file join [file dirname [file normalize [info script]]] pin_places.tcl]
+set out [expr {[info exists ::env(PINS_OUT)] ? $::env(PINS_OUT) : [file join [file dirname [file normalize [info script]]] pin_places.tcl]}]
 write_pin_placement $out.tmp
 set in [open $out.tmp]
 set lines [split [string trim [read $in]] \n]

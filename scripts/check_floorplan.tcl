@@ -22,8 +22,13 @@ proc setting {key} {
   return ""
 }
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
-verdict "setting CORE_UTILIZATION" [expr {[setting CORE_UTILIZATION] eq "52"}] [setting CORE_UTILIZATION]
-verdict "setting CORE_ASPECT_RATIO" [expr {[setting CORE_ASPECT_RATIO] eq "0.625"}] [setting CORE_ASPECT_RATIO]
+# A level with a fixed outline (CHECK_OUTLINE, the die and core boxes in um) takes level demod's die and
+# core instead of sizing the core from its netlist.
+set fixed_outline [expr {[info exists ::env(CHECK_OUTLINE)] ? $::env(CHECK_OUTLINE) : ""}]
+if {$fixed_outline eq ""} {
+  verdict "setting CORE_UTILIZATION" [expr {[setting CORE_UTILIZATION] eq "52"}] [setting CORE_UTILIZATION]
+  verdict "setting CORE_ASPECT_RATIO" [expr {[setting CORE_ASPECT_RATIO] eq "0.625"}] [setting CORE_ASPECT_RATIO]
+}
 verdict "setting MAX_ROUTING_LAYER" [expr {[setting MAX_ROUTING_LAYER] eq "Metal5"}] [setting MAX_ROUTING_LAYER]
 verdict "setting MIN_ROUTING_LAYER" [expr {[setting MIN_ROUTING_LAYER] in $signal_layers}] [setting MIN_ROUTING_LAYER]
 verdict "setting SCAN_FLOP" [expr {[setting SCAN_FLOP] eq "sg13g2_sdfrbp_1"}] [setting SCAN_FLOP]
@@ -36,6 +41,14 @@ proc um {value} { return [expr {$value / $::dbu}] }
 # outline
 set core [$block getCoreArea]
 set die [$block getDieArea]
+if {$fixed_outline ne ""} {
+  set boxes {}
+  foreach box [list $die $core] {
+    lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.3f [um $value]}]
+  }
+  set expected [lmap box $fixed_outline {lmap value $box {format %.3f $value}}]
+  verdict "die and core as level demod's" [expr {$boxes eq $expected}] $boxes
+}
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set core_ratio [expr {$core_width / $core_height}]
@@ -185,6 +198,26 @@ foreach bterm [$block getBTerms] {
   if {!$good} { lappend misplaced $name }
 }
 verdict "pin sides" [expr {[llength $misplaced] == 0}] [lrange $misplaced 0 5]
+
+# pin places of another level (CHECK_PINS, place_pin lines), each to the nanometre
+if {[info exists ::env(CHECK_PINS)]} {
+  set moved {}
+  set listed 0
+  set file [open $::env(CHECK_PINS)]
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^place_pin -pin_name (\S+) -layer (\S+) -location \{([0-9.]+) ([0-9.]+)\}} $line -> name layer x y]} continue
+    incr listed
+    set bterm [$block findBTerm $name]
+    set box [expr {$bterm eq "NULL" ? "" : [pin_box $bterm]}]
+    if {$box eq "" || [[$box getTechLayer] getName] ne $layer
+        || ([$box xMin] + [$box xMax]) / 2 != round($x * $dbu) || ([$box yMin] + [$box yMax]) / 2 != round($y * $dbu)} {
+      lappend moved $name
+    }
+  }
+  close $file
+  verdict "pins at the places of $::env(CHECK_PINS)" [expr {$listed > 0 && [llength $moved] == 0}] \
+    "[expr {$listed - [llength $moved]}] of $listed [lrange $moved 0 5]"
+}
 verdict "signal pins on Metal2/Metal3" [expr {[llength [lsearch -all -inline -not -regexp [dict keys $pin_layers] {^Metal[23]$}]] == 0}] [dict keys $pin_layers]
 
 # grid layers: nothing on TopMetal2
@@ -210,8 +243,9 @@ foreach inst $cells {
 }
 verdict "registers replaced by scan flops" [expr {$plain == 0 && $scan > 0}] "$scan scan, $plain plain"
 
-# placed cells against the planned size, corrected from 32,000 to 40,000 after the first synthesis
-set planned_cells 40000
+# placed cells against the planned size of the level: level demod's was corrected from 32,000 to 40,000
+# after the first synthesis
+set planned_cells [expr {[info exists ::env(CHECK_PLANNED_CELLS)] ? $::env(CHECK_PLANNED_CELLS) : 40000}]
 verdict "placed cells within 10% of plan" [expr {abs([llength $cells] - $planned_cells) <= 0.1 * $planned_cells}] \
   "[llength $cells] against $planned_cells"
 
