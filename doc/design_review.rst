@@ -159,3 +159,46 @@ The same round checked the following and found them to hold:
 * ``cells_added`` of at most 250 and ``nets_rerouted`` of at most 1,000 are
   reachable.
 * The bench is limited to twelve runs, so new tests go into existing runs.
+
+Speed grade 150
+---------------
+
+The plan of level ``demod_150`` (``clk_dsp`` at 6.667 ns, release 1.1's
+function) had one review round, which found S1 to S5. Each was worked through
+a concrete failing case, and the grade's settings and this specification
+carry the fix. The runs are in ``runs/grade_150.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - A fallback for the equalizer path that split the tap sum moved the accumulate to edge 11 and the tap read to edge 12. The model's update delay is fixed at 9, so once a tap changes the codewords differ from the model and the ``lms_loop`` assertions fire.
+     - high
+     - No stage is added. The grade is release 1.1's RTL, and timing is closed by placement, repair, clock work and the timing ECO.
+     - The grade has no RTL of its own: its netlist is release 1.1's synthesis but for two delay cells. ``equiv`` and ``rtl`` passed on g150-1 (final netlist against the patched RTL). The locked bench cannot run 6.667 ns exactly (``signoff/pending``); built at 100 fs it passed 11 of 12 runs, and the twelfth fails only on a ``STATUS`` read that counts one clock against another. Setup at the slow corner after the ECO: +0.0127 ns, the worst paths in the correlator and the equalizer's update products.
+   * - S2
+     - Sizing the core again from the grade's netlist moves it by a row past the outline goal and shifts every pin, and the floorplan check held placed cells to 40,000 +-10%, which the grade misses.
+     - high
+     - Level ``demod``'s die and core are fixed areas and its pin places are read back from its placed database. The starting utilization is checked against that core, and the floorplan check takes the planned size per level (44,000 for the grade, derived in the specification).
+     - ``scripts/check_floorplan.tcl`` on g150-3's placed and final layouts: all passed, die and core equal to level ``demod``'s, 149 of 149 pins at its places, starting utilization 52.1%, 41,437 and 45,906 cells. ``goals`` passed (``die_area_um2`` 2,279,953). CI writes the pin places again from level ``demod``'s placed database and compares them.
+   * - S3
+     - The first zero sample after ``rst_dsp_n`` moves from 18-24 to 20-26, the ``AP_OFF`` write-to-zero time from 62.6-70.1 ns to 60.0-66.7 ns and the frame from 3,127 to 2,773 ``clk_fec`` cycles, and the locked bench bounds the resend only loosely.
+     - high
+     - Edge counts in one clock stay. The interface restates every figure that depends on the period, and an own simulation covers the ``AP_OFF`` ranges over the clock phases.
+     - ``make ap-off-timing-sims``: at 6.667 ns 48 writes (60.089 to 66.617 ns) and 48 releases (samples 21 to 26) passed, 675 checks; with the ranges narrowed by one sample or 1 ns it failed. Interface, section Speed grade 150.
+   * - S4
+     - 7.518 is written out in level ``demod``'s SDC, settings, design file and own simulations, so the controller simulation would pass pulses 7.518 ns apart and the bench would run the grade at 133 MHz.
+     - high
+     - The grade's constraints, settings and design file are its own, with every ``clk_dsp`` figure from the ``dsp_period`` line. The own simulations take the period from the level, and every bench run of the grade gets ``+period_ns=6.667``.
+     - Controller simulation at 6.667 ns (554,650 and 554,645 checks), failing with the clock at 7.518 ns; STIL simulation of the grade's test view at 6.667 ns (66, 59 and 59 checks, pulses 6.667 ns apart); ``sdc`` and ``constrained`` passed on g150-1. Releases 1.0 and 1.1 rebuilt identical to ``full-8``: open until the release run of 1.2.
+   * - S5
+     - The threshold below which release 1.x paths fail was given as about 0.88 ns; it is (7.518 - 0.226) - (6.667 - 0.200) = 0.825 ns.
+     - low
+     - Corrected in the specification.
+     - None needed.

@@ -232,3 +232,31 @@ with the block fed at its TopMetal1 stripes. This is the block's share only.
 The drop in the chip's grid and the package comes on top and must be covered
 by the chip's budget. The IR drop and the power of the sign-off run are given
 in the results table of the README and in ``runs/signoff.csv``.
+
+Speed grade 150
+---------------
+
+Level ``demod_150`` (release 1.2) is the same block for the 75 MBd part of
+the family, with ``clk_dsp`` at 6.667 ns (150 MHz). It is a separate layout
+in the same outline, with the pins, SRAM places, supply stripes, clock
+structure, scan chains and tester protocol of level ``demod``, so it drops
+into the same place of the chip. These items differ for the integrator:
+
+* ``clk_dsp`` and the ADC capture block's sample port run at 6.667 ns. The
+  sample port keeps its 3.0 ns budget outside the block, and the other port
+  budgets are unchanged in ns. The setup uncertainty of ``clk_dsp`` is
+  0.200 ns.
+* The views are written by ``make grade-150-views`` into
+  ``build/views_1_2``, from the grade's final layout after its timing ECO,
+  with the same files, corners and checks as above. The clock-pin transition
+  window is the one above.
+* The capture procedure of the ``dsp`` domain in the STIL file pulses
+  ``clk_dsp`` at 6.667 ns, and the tester's ``dsp`` waveform table has that
+  period.
+* Figures that count ``clk_dsp`` against another clock move: the first
+  sample that a removed aperture zeroes after a write or after
+  ``rst_dsp_n``, and the frame length in ``clk_fec`` cycles (interface,
+  section Speed grade 150). Software that waits for ``AP_OFF`` to take
+  effect waits the same two ``clk_ring`` cycles.
+* The layouts of the two levels are not interchangeable at the cell level,
+  so an ECO made on one does not apply to the other.

@@ -237,3 +237,36 @@ domain and chain 9 those of the ``clk_ring`` domain. In ``shift``,
 ``scan_clk`` clocks every scan flop. The chain lengths are those of the STIL
 view, and the tester protocol is given in the Hermippe-DEMOD integration
 notes (section Tester protocol).
+
+Speed grade 150
+---------------
+
+Level ``demod_150`` is the same block for a 75 MBd uplink, with ``clk_dsp``
+at 6.667 ns (150 MHz). Its ports, pin places, registers, scan chains and
+port budgets in ns are those above, and every latency counted in edges of
+one clock is unchanged. Figures that count one clock against another, or
+that are given in ns, move with the period:
+
+================================================================= ==================== ====================
+figure                                                            ``clk_dsp`` 7.518 ns ``clk_dsp`` 6.667 ns
+================================================================= ==================== ====================
+sample rate per aperture                                          133 Msample/s        150 Msample/s
+``AP_OFF`` write to the first changed sample, from ``R0``         62.6 to 70.1 ns      60.0 to 66.7 ns
+the same with a late synchronizer                                 up to 77.6 ns        up to 73.3 ns
+first zero sample after ``rst_dsp_n`` for a removed aperture      sample 18 to 24      sample 20 to 26
+frame of 4,160 samples in ``clk_fec`` cycles                      3,127                2,773
+first ``dec_sop`` after its marker ends (about 4,126 ``clk_dsp``) about 31.0 us        about 27.5 us
+================================================================= ==================== ====================
+
+The ``AP_OFF`` figures follow from the steps of `Removing apertures`_: the
+first changed sample is presented more than ``T + 3P`` and at most ``T +
+4P`` after ``R0``, with ``T`` the ``clk_ring`` and ``P`` the ``clk_dsp``
+period, each plus the clock-to-output delay of ``req``. After ``rst_dsp_n``
+the first zero is sample ``floor(3T/P) + 3`` to ``floor(4T/P) + 3``, one
+later with a late synchronizer. At 6.667 ns six ``clk_dsp`` periods are
+within 2 ps of one ``clk_ring`` period, so sample 20 needs the two clocks'
+edges within 6 ps of each other, and the simulation over the clock phases
+(``make ap-off-timing-sims``) saw samples 21 to 26. A codeword needs 293
+``clk_fec`` cycles against 2,773 per frame, so the decoder port still keeps
+up with the block by a wide margin. Snapshot ages and
+configuration transfers are counted in ``clk_ring`` cycles and do not move.

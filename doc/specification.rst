@@ -626,3 +626,80 @@ The outline is a 1.6:1 rectangle, long side east-west, at 52% starting
 utilization. SRAMs form facing pairs along the north and south edges, with a
 band across the die between them in data-flow order. The region table,
 derivation, pin sides and power grid are given in ``floorplan.rst``.
+
+Speed grade 150
+---------------
+
+Level ``demod_150`` runs this function with ``clk_dsp`` at 6.667 ns
+(150 MHz), setup uncertainty 0.200 ns (3%) and hold uncertainty 0.050 ns.
+It is release 1.1's RTL (``rtl/`` with ``eco/aperture_off/rtl.patch``),
+cycle-equal at every port, so every edge count in one clock, the pipeline
+table of `Equalizer`_ and the LMS loop of 11 cycles hold as given. The
+outline, pins, SRAM places, power grid, clock structure, scan chains and
+modes are those of level ``demod``. Figures that count one clock against
+another move with the period: the first zero sample after ``rst_dsp_n`` for a
+removed aperture is sample 20 to 26 (18 to 24 at 7.518 ns), the first
+changed sample after an ``AP_OFF`` write comes 60.0 to 66.7 ns after
+``R0`` (62.6 to 70.1 ns), up to 73.3 ns with a late synchronizer, and a
+frame of 4,160 samples lasts 2,773 ``clk_fec`` cycles (3,127). The
+interface document gives their derivation (section Speed grade 150).
+
+Budgets at 6.667 ns
+~~~~~~~~~~~~~~~~~~~
+
+A register-to-register path has 6.667 - 0.200 = 6.467 ns, less the
+variation of the clock paths' divergent part. Release 1.x's worst ``func``
+path had +0.351 ns at 7.518 ns, so every path with less than (7.518 - 0.226)
+- (6.667 - 0.200) = 0.825 ns of slack there fails at 6.667 ns before repair.
+
+============================ ============================================================
+item                         budget
+============================ ============================================================
+register to register         6.467 ns less clock variation
+sample input                 3.0 ns outside, 3.467 ns to the ``smp_in`` registers, which stay at the pins
+SRAM read                    5.67 clock to ``DOUT`` with variation, 0.38 scan-flop setup, 0.20 uncertainty, 0.12 clock variation, leaving 0.30 ns for skew and wire, so the read registers sit at the SRAM pins
+crossing bounds              6.667 ns for each pair with ``clk_dsp``, 10 ns between ``clk_fec`` and ``clk_ring``
+reset and test pin bounds    ``rst_dsp_n`` and ``test_occ_sel`` 6.667 ns, ``rst_fec_n`` 10 ns, ``rst_ring_n`` 40 ns
+decoder, ring and scan ports 4.5, 20 and 22 ns outside, as at level ``demod``
+insertion delay and skew     at most 3.5 ns and 0.6 ns per domain, as at level ``demod``
+============================ ============================================================
+
+The estimator's multicycle path (`Multicycle path`_) is counted in
+``clk_dsp`` cycles of the update counter, so its proof holds at any period,
+and in ``capture`` as well.
+
+Settings that differ from level ``demod``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's settings are ``grade_150/config.mk``, which includes
+``flow/config.mk``, and ``grade_150/constraints``, whose ``dsp_period`` line
+is the one period value: the constraints derive the clock, its uncertainty,
+the crossing, reset and test pin bounds from it, the settings file the
+synthesis clock, and the Makefile the period of the own simulations.
+Level ``demod``'s hook scripts are used unchanged. The report lines are
+from the runs in ``runs/grade_150.rst``.
+
+================== ========================================================= =============================================================================================================================================================================
+setting            grade 150                                                 report line that calls for it
+================== ========================================================= =============================================================================================================================================================================
+``clk_dsp`` period 6.667 ns, 0.200 ns setup uncertainty, synthesis at 6667   the specification's limits of level ``demod_150``
+outline            level ``demod``'s die and core, fixed                     ``core sizing: cells 481491 um2, SRAMs 670405 um2, core 1882.56 x 1175.58 um`` (``full-8``); sizing again from the grade's netlist could move the core by a row and every pin
+pins               level ``demod``'s places (``grade_150/pin_places.tcl``)   as above
+input registers    held beside the sample pins through global placement    ` `0.883 4.735 ^ u_dsp/u_smp_in/_138_/Y (sg13g2_nor2b_1)`` into 82 fF, to ``x[51]`` 600 um away (g150-p1)
+hold delay cells   ``dlygate4sd2_1`` and ``dlygate4sd3_1`` not used          ``0.925 7.193 ^ hold10954/X (sg13g2_dlygate4sd3_1)`` on ``smp_valid``, with +0.237 ns of hold at the fast corner (release 1.1's layout)
+thread count       8, pinned                                                 g150-2 at 7 threads gave another layout; g150-3 repeats g150-1 at 8
+planned size       44,000 placed cells                                       41,437 placed and 45,906 final cells (g150-3)
+================== ========================================================= =============================================================================================================================================================================
+
+Synthesis keeps level ``demod``'s area settings (``ABC_AREA``), and the
+netlist equals release 1.1's but for two delay cells that ABC took as
+buffers, now ``dlygate4sd1_1``. The outline goal, ``die_area_um2`` at most
+2,285,000 um2, is met by level ``demod``'s die of 2,279,953 um2, on which the
+grade's synthesized netlist starts at 52.1% utilization.
+
+The planned size follows from the synthesized 37,901 cells: without the
+synthesis buffers, with scan flops, tie cells and placement repair, the
+placed database holds about 41,000, and the tree with its balance buffers
+and the hold repair with ``dlygate4sd1_1`` add about 4,500 more. 44,000 lies
+within 10% of both, and ``scripts/check_floorplan.tcl`` holds the grade to
+it. The limit of 92,000 cells is twice the first estimate of 46,000.

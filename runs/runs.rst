@@ -12,7 +12,8 @@ clock_tree.rst (cts-1), route.rst (grt-1, route-1), signoff_base.rst
 (views-1 and the comparison of the views with flat timing), test_view.rst
 (the STIL test view), exceptions.rst (endpoints under each exception) and
 aperture_off.rst (apoff-1 to apoff-3, the ECO of release 1.1) and
-release_1_1.rst (full-8, release 1.1).
+release_1_1.rst (full-8, release 1.1), and grade_150.rst (g150-p1 to g150-3, level
+``demod_150`` at 6.667 ns).
 Runs up to signoff-1 are on RTL commit 72d9108
 (place-1 on 62052cc), place-7 to eco-1 on the RTL of 9603e1e, and full-1 on
 the RTL of 92eb614, full-3 on the frozen RTL of 6aae0a5 (equalizer step
@@ -49,6 +50,11 @@ apoff-1   ECO cones copied, stopped      n/a     n/a     n/a          n/a      n
 apoff-2   ECO routed, two faults         n/a     n/a     n/a          n/a      0   not read
 apoff-3   ECO, SIGNOFF PASS (1.1)        +0.171  0.000   +0.131       n/a      0   666,416
 full-8    make signoff, release 1.1      +0.171  0.000   +0.131       n/a      0   666,416
+g150-p1   150 MHz grade, placement       -0.196  -1.680  not read     n/a      n/a not read
+g150-p2   inputs at the pins, sd1 hold   -0.449  -3.420  not read     n/a      n/a not read
+g150-1    150 MHz grade, ECO, sign-off   +0.013  0.000   +0.100       0        0   686,734
+g150-2    operand registers kept         -0.433  n/a     n/a          0        n/a not read
+g150-3    rebuild of g150-1, clean       +0.013  0.000   +0.100       0        0   686,734
 ========= ============================== ======= ======= ============ ======== === =============
 
 WNS and TNS are those of ``clk_dsp``, or from place-7 on the worst of the
@@ -67,3 +73,9 @@ overflow is n/a because the incremental global route reports none. full-8 ran on
 figures are those of the ECO's layout.
 full-4 to full-7 ran with hold margin 0.14 ns, full-6 on commit ac98a44 and full-7 on 5ede6a2, with the
 same flow and the same layout.
+
+The g150 runs are at 6.667 ns in ``func``: g150-p1 and g150-p2 with ideal
+clocks at placement, g150-2 from the routed database before its ECO in the
+flow's extraction, and g150-1 and g150-3 sign-off's worst of every mode
+with the worst hold (fast, func). g150-1's sign-off ran on its own build;
+g150-3 rebuilt it in an empty work folder with the same netlist and DEF.

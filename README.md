@@ -10,7 +10,8 @@ hands each deinterleaved 2,048-symbol codeword to the LDPC decoder through
 four two-port frame buffers. It runs on `clk_dsp` at 133 MHz with
 asynchronous `clk_fec` (100 MHz) and `clk_ring` (25 MHz) domains, each
 behind an on-chip clock controller, and is tested in three modes (`func`,
-`shift`, `capture`).
+`shift`, `capture`). Level `demod_150` is the same block with `clk_dsp` at
+150 MHz for a 75 MBd uplink, laid out again in the same outline.
 
 ![routed layout](runs/aperture_off.png)
 
@@ -18,6 +19,11 @@ Layout of release 1.1 (run `apoff-3`). The eight SRAMs are yellow, the
 standard cell rows grey, Metal2 blue and Metal3 red (supply grid and upper
 layers not drawn), and the 95 cells of the `aperture_off` ECO green, each
 drawn as a 16 um square. Release 1.0's layout is `runs/final.png`.
+
+![routed layout of level demod_150](runs/grade_150.png)
+
+Layout of level `demod_150` (run `g150-3`), drawn the same way, with its 67
+input registers green beside the sample pins.
 
 ## Releases
 
@@ -33,44 +39,71 @@ build gave 31 and 32 passed (`runs/release_1_1.rst`). The RTL is frozen at
 commit 6aae0a5, and release 1.1 changes it only by
 `eco/aperture_off/rtl.patch`.
 
+Release 1.2 is to add level `demod_150`, release 1.1's RTL at `clk_dsp`
+6.667 ns, with its own constraints and settings (`grade_150/`,
+`signoff/demod_150.toml`). It is not signed off. Its layout (`g150-3`,
+`runs/grade_150.rst`) passes every physical check of the sign-off run
+(timing in every mode and corner, electrical, clocks, DRC, LVS, IR drop,
+equivalence), its own checks and its views, but the locked testbench cannot
+run a 6.667 ns clock exactly, so `bench`, `gatesim`, `coverage`, `mutants`
+and one fault stay open in `signoff/pending`, with the bench built at a finer
+time precision standing in. The one `make signoff` of all three levels has
+not run.
+
 ## Targets and results
 
-Both layouts and every figure below were reproduced by `full-8`, and the
-sign-off figures are kept in `runs/signoff.csv`. A check is an item of
+The layouts of releases 1.0 and 1.1 and their figures were reproduced by
+`full-8`, and the sign-off figures are kept in `runs/signoff.csv`. Level
+`demod_150`'s limits differ only in `clk_dsp` (6.667 ns, 0.200 ns
+uncertainty) and the planned size (44,000 placed cells, at most 92,000). A check is an item of
 `signoff run` or a script under `scripts/`.
 
-| target | limit | release 1.0, `full-7` | release 1.1, `apoff-3` | check |
-|---|---|---|---|---|
-| sample rate on the workload | 100% | 100% (11 of 11 codewords) | 100% | bench, goals |
-| testbench runs (RTL, synthesized, final netlist) | 12 of 12 | 12 of 12 | 12 of 12, with the ECO's checks | bench, gatesim |
-| coverage (lines, branches) | 90% | 100%, 100% | 100%, 100% | coverage |
-| mutants (all, control), design's bench at a release | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | mutants |
-| mutants (all, control), with the extra bench | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | mutants |
-| equivalence, RTL against final netlist | proved | passed | passed, against the patched RTL | equiv, rtl |
-| placed cells (synthesized), cell area, utilization | about 40,000 placed | 43,786 (37,936), 664,774 um2, 60.3% | 43,877 (37,901), 666,416 um2, 60.4% | size, placement |
-| die area | at most 2,285,000 um2 | 2,279,953 um2 (1,902.72 x 1,198.26 um) | unchanged | goals |
-| setup, every mode and corner | no negative slack | +0.351 ns (func, capture, slow), shift +2.705 ns | +0.171 ns (func, capture, slow), shift +3.079 ns | slack |
-| hold, every mode and corner | no negative slack | +0.128 ns (shift, fast), func +0.130 ns | +0.131 ns (shift, fast), func +0.133 ns | slack |
-| slew, capacitance, fanout, clock slew | Liberty and specification limits | 28 of 28, clocks 27 of 27, clock pins 136 ps (typ) | 28 of 28, clocks 27 of 27 | electrical, clocks |
-| global-route overflow, router violations | none | 0, 0 | not reported, 0 | flow logs, routing |
-| antennas, DRC, LVS | none, clean, clean | 0, 0, 12 of 12 | 0, 0, 12 of 12 | antenna, drc, lvs |
-| static IR drop | 3% per rail | 0.145% (1.74 mV) | 0.145% (1.74 mV) | ir |
-| power on the workload | none set | 80.8 mW | 80.9 mW | power |
-| insertion delay dsp, fec, ring, func and capture | at most 3.5 ns | 3.018, 3.278, 3.118 ns | 3.023, 3.280, 3.165 ns | `check_clocks.tcl` |
-| insertion delay dsp, fec, ring, shift | at most 3.5 ns | 2.715, 2.954, 2.798 ns | 2.721, 2.956, 2.850 ns | `check_clocks.tcl` |
-| skew dsp, fec, ring, every mode | at most 0.6 ns | 0.352, 0.322, 0.215 ns | 0.351, 0.322, 0.230 ns | `check_clocks.tcl` |
-| starting utilization, outline, region density | 52%, 1.6:1, at most 70% | passed, 52.1%, highest region 54.3% (west band) | passed | `check_floorplan.tcl` |
-| scan shift through all ten chains | chains as the test view lists them | 122 checks (chains of 346 or 347 (eight), 397, 188 flops) | 122 checks (chains of 350, 347 (seven), 397, 196 flops) | `run_scan_sim.sh` |
-| controller simulation | two pulses per capture, no glitch, one domain per capture | 538,283 and 538,278 checks | 538,283 and 538,278 checks | `run_controller_sim.sh` |
-| test view driving the final netlist | two pulses at the functional period in the captured domain only, unload equal to a separate prediction | 66, 59, 59 checks (dsp, fec, ring), 10,080 bits unloaded, none wrong | 66, 59, 59 checks, 10,116 bits unloaded, none wrong | `run_stil_sim.sh` |
-| four-state runs (synthesized, final, final with resets low from time zero) | no unknown control output after reset, codewords delivered | 51,389, 34,624, 34,629 checks | 51,389, 34,624, 34,629 checks (52,422, 35,369, 35,374 with `+ap_off`, 1eed891) | `run_fourstate_sim.sh` |
-| hand-off SDC read back | no unconstrained endpoint or unmatched object | 18 of 18 | 18 of 18 | `read_handoff_sdc.tcl` |
-| Liberty views against flat timing | within 25 ps at the views' clock-pin transition (80, 50, 30 ps at slow, typ, fast) | 9 of 9, largest 13.7 ps | 9 of 9, largest 12.8 ps | `compare_views.tcl` |
-| ECO cells added, removed, nets rerouted | at most 250, 100, 1,000 | not applicable | 95, 11, 221, no start cell moved or resized | frozen, goals |
+| target | limit | release 1.0, `full-7` | release 1.1, `apoff-3` | release 1.2 (`demod_150`), `g150-3` | check |
+|---|---|---|---|---|---|
+| sample rate on the workload | 100% | 100% (11 of 11 codewords) | 100% | 100% (workload run) | bench, goals |
+| testbench runs (RTL, synthesized, final netlist) | 12 of 12 | 12 of 12 | 12 of 12, with the ECO's checks | 3 of 12 at 1 ps precision (pending); 11 of 12 on RTL at 100 fs | bench, gatesim |
+| coverage (lines, branches) | 90% | 100%, 100% | 100%, 100% | not measured (pending) | coverage |
+| mutants (all, control), design's bench at a release | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | not measured (pending) | mutants |
+| mutants (all, control), with the extra bench | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | not measured (pending) | mutants |
+| equivalence, RTL against final netlist | proved | passed | passed, against the patched RTL | passed, against the patched RTL | equiv, rtl |
+| placed cells (synthesized), cell area, utilization | about 40,000 placed | 43,786 (37,936), 664,774 um2, 60.3% | 43,877 (37,901), 666,416 um2, 60.4% | 45,906 (37,901), 686,734 um2, 61.3% | size, placement |
+| die area | at most 2,285,000 um2 | 2,279,953 um2 (1,902.72 x 1,198.26 um) | unchanged | level `demod`'s, fixed | goals |
+| setup, every mode and corner | no negative slack | +0.351 ns (func, capture, slow), shift +2.705 ns | +0.171 ns (func, capture, slow), shift +3.079 ns | +0.013 ns (func, capture, slow), shift +2.304 ns | slack |
+| hold, every mode and corner | no negative slack | +0.128 ns (shift, fast), func +0.130 ns | +0.131 ns (shift, fast), func +0.133 ns | +0.100 ns (func, capture, fast), shift +0.134 ns | slack |
+| slew, capacitance, fanout, clock slew | Liberty and specification limits | 28 of 28, clocks 27 of 27, clock pins 136 ps (typ) | 28 of 28, clocks 27 of 27 | 28 of 28, clocks 27 of 27 | electrical, clocks |
+| global-route overflow, router violations | none | 0, 0 | not reported, 0 | 0, 0 | flow logs, routing |
+| antennas, DRC, LVS | none, clean, clean | 0, 0, 12 of 12 | 0, 0, 12 of 12 | 0, 0, 12 of 12 | antenna, drc, lvs |
+| static IR drop | 3% per rail | 0.145% (1.74 mV) | 0.145% (1.74 mV) | 0.187% (2.25 mV) | ir |
+| power on the workload | none set | 80.8 mW | 80.9 mW | 91.3 mW | power |
+| insertion delay dsp, fec, ring, func and capture | at most 3.5 ns | 3.018, 3.278, 3.118 ns | 3.023, 3.280, 3.165 ns | 3.082, 3.115, 2.918 ns | `check_clocks.tcl` |
+| insertion delay dsp, fec, ring, shift | at most 3.5 ns | 2.715, 2.954, 2.798 ns | 2.721, 2.956, 2.850 ns | 2.773, 2.770, 2.599 ns | `check_clocks.tcl` |
+| skew dsp, fec, ring, every mode | at most 0.6 ns | 0.352, 0.322, 0.215 ns | 0.351, 0.322, 0.230 ns | 0.415, 0.221, 0.114 ns | `check_clocks.tcl` |
+| starting utilization, outline, region density | 52%, 1.6:1, at most 70% | passed, 52.1%, highest region 54.3% (west band) | passed | passed, 52.1% on the fixed core, pins at level `demod`'s places | `check_floorplan.tcl` |
+| scan shift through all ten chains | chains as the test view lists them | 122 checks (chains of 346 or 347 (eight), 397, 188 flops) | 122 checks (chains of 350, 347 (seven), 397, 196 flops) | 122 checks | `run_scan_sim.sh` |
+| controller simulation | two pulses per capture, no glitch, one domain per capture | 538,283 and 538,278 checks | 538,283 and 538,278 checks | 554,650 and 554,645 checks at 6.667 ns | `run_controller_sim.sh` |
+| test view driving the final netlist | two pulses at the functional period in the captured domain only, unload equal to a separate prediction | 66, 59, 59 checks (dsp, fec, ring), 10,080 bits unloaded, none wrong | 66, 59, 59 checks, 10,116 bits unloaded, none wrong | 66, 59, 59 checks, pulses 6.667 ns apart | `run_stil_sim.sh` |
+| four-state runs (synthesized, final, final with resets low from time zero) | no unknown control output after reset, codewords delivered | 51,389, 34,624, 34,629 checks | 51,389, 34,624, 34,629 checks (52,422, 35,369, 35,374 with `+ap_off`, 1eed891) | 47,034, 30,421, 30,426 checks with `+ap_off` | `run_fourstate_sim.sh` |
+| hand-off SDC read back | no unconstrained endpoint or unmatched object | 18 of 18 | 18 of 18 | 18 of 18 | `read_handoff_sdc.tcl` |
+| Liberty views against flat timing | within 25 ps at the views' clock-pin transition (80, 50, 30 ps at slow, typ, fast) | 9 of 9, largest 13.7 ps | 9 of 9, largest 12.8 ps | 9 of 9, largest 14.0 ps | `compare_views.tcl` |
+| ECO cells added, removed, nets rerouted | at most 250, 100, 1,000 | not applicable | 95, 11, 221, no start cell moved or resized | not applicable | frozen, goals |
 
 ## Open items
 
-`signoff/pending` is empty. These weaknesses are known:
+`signoff/pending` lists the items of level `demod_150` that rest on the
+locked testbench (`runs/grade_150.rst`). These weaknesses are known:
+
+- The locked testbench makes `clk_dsp` from half-period delays at 1 ps
+  precision, so at 6.667 ns it runs 6.668 ns against its own edge
+  arithmetic, and 9 of its 12 runs fail. Built at 100 fs by
+  `scripts/run_fine_bench.sh` it passes 11 runs; `reset_transfer` expects
+  `STATUS` 0000 40 `clk_ring` cycles after `rst_dsp_n`, which fails below
+  about 6.95 ns. Coverage, mutants and gate-level runs of the grade have not
+  been measured.
+- The grade's worst setup path, the correlator's `op_c` to `term_q`, has
+  +0.013 ns at slow. Keeping the four apertures' operand registers apart
+  (`g150-2`) made it worse.
+- The grade's constraints repeat level `demod`'s file with the period as a
+  variable, since the frozen file carries 7.518 as literals.
 
 - The held bus's compare and the `CONTROL` read are widened by hand instead
   of being copied from the synthesized cones of 113 and 61 gates (`apoff-1`), and
@@ -126,13 +159,15 @@ KLayout, Python 3 with NumPy and pytest, and the IHP SG13G2 PDK under
 
 | command | what it does |
 |---|---|
-| `make test` | CI checks: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow to global placement with its checks, `signoff run --early`, the floorplan check, the own simulations, `make monitor-sims` |
+| `make test` | CI checks: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow to global placement with its checks, `signoff run --early`, the floorplan check, the own simulations, `make monitor-sims` and `make ap-off-timing-sims`, and for level `demod_150` its lock and design file, the flow to placement with the same checks and `signoff run --early`, and its pin places against level `demod`'s |
 | `make synth` to `make final` | flow stages (`floorplan`, `place`, `cts`, `grt`, `route` between), rerun when their inputs change |
 | `make eco` | timing ECO on the routed database (`flow/eco.tcl`), flow variant `eco` |
 | `make aperture-off` | release 1.1: the patched copy under `build/aperture_off/src` (`make aperture-off-source`) synthesized and `eco/aperture_off/eco.tcl` run on the timing ECO's layout, flow variant `aperture_off` |
-| `make signoff` | from a clean build, both releases to GDS, `signoff run` of both configurations, the own checks and `make views` of both, failing when any fails (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and a `--release` run follows separately) |
+| `make signoff` | from a clean build, the three releases to GDS, `signoff run` of the three configurations, the own checks and `make views` of each, failing when any fails (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and a `--release` run follows separately) |
 | `make views` | hand-off views of release 1.1 in `build/views` (`RELEASE=1.0` in `build/views_1_0`): GDS, LEF, netlist, SPEF and Liberty per corner, SDC read back, STIL test view |
 | `make monitor-sims`, `make aperture-off-monitor-sims` | `config_resend` run of the extra bench on the RTL or the patched RTL, behind the fault `no_resend_after_ring_reset` |
+| `make grade-150-<target>` | any target above for level `demod_150`, in `build/grade_150` (for example `grade-150-eco`, `grade-150-final-sims`, `grade-150-views` into `build/views_1_2`) |
+| `make fine-bench`, `make ap-off-timing-sims` | the design's bench at 100 fs precision; the `AP_OFF` timing across clocks at 7.518 and 6.667 ns |
 | `make final-sims` | scan, test view, four-state and controller simulations on the layout of `RELEASE` (1.1 by default) |
 | `python3 model/make_vectors.py` | regenerates the vectors in `tests/cases/` |
 
@@ -148,6 +183,7 @@ CI runs `.ci/run`, which installs what the tests use and calls `make test`.
 | `tests/` | vectors (`cases/`), planted faults, own simulations |
 | `flow/` | ORFS configuration, constraints per mode, hook scripts, timing ECO |
 | `eco/aperture_off/` | release 1.1's patches, design file and ECO script |
+| `grade_150/` | level `demod_150`: settings, constraints, design file, pin places and placement hooks |
 | `scripts/` | own checks, hand-off views and the test view |
 | `signoff/` | sign-off configuration, limits and pending items |
 | `doc/` | specification, interface, floorplan, integration, review, verification, own checks, fixed point |
