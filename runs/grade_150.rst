@@ -171,6 +171,11 @@ is shorter than the phase choice. The run passes at 7.0 ns and above, fails
 as specified; the expectation counts one clock against another. Both causes
 are listed in ``signoff/pending``, since the bench is locked.
 
+The fault ``no_x_ok_term``, which the sign-off command could not judge, was
+applied to a copy of the grade's RTL and the ``syncloss`` run of the bench
+at 100 fs failed on it (5 of 9 expected codewords complete and in order,
+expected codeword 8 missing), where it passes on the unchanged RTL.
+
 Sign-off
 --------
 
@@ -211,3 +216,11 @@ The multicycle path covers the data pins of the 80 shadow weight flops, as
 at level ``demod``, and its proof counts cycles of the update counter, so it
 stands at 6.667 ns and in ``capture``. Worst slack in this session: setup
 +0.013 ns in ``func`` and ``capture``, +2.304 ns in ``shift``.
+
+The recorded run, ``signoff run signoff/demod_150.toml --record`` on the
+same layout after the pending rows were written, ended with::
+
+   SIGNOFF OPEN demod_150 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, faults; not applicable: frozen, rebuilt, levels, record
+
+and wrote the 15 figures of ``demod_150`` to ``runs/signoff.csv``. Its
+power check also notes that the workload run applies ``clk_dsp`` at 6.668 ns.
