@@ -224,3 +224,15 @@ same layout after the pending rows were written, ended with::
 
 and wrote the 15 figures of ``demod_150`` to ``runs/signoff.csv``. Its
 power check also notes that the workload run applies ``clk_dsp`` at 6.668 ns.
+
+Releases 1.0 and 1.1 under the grade's Makefile
+-----------------------------------------------
+
+On a clean clone of a2485d4, whose Makefile builds all three levels,
+``make test`` passed in 19 minutes (the CI run, with the grade's placement,
+early sign-off and pin place comparison), and ``make aperture-off
+NUM_CORES=8`` then built release 1.0's flow and timing ECO and release 1.1's
+ECO in 48 minutes. The final netlists and DEFs of the flow variants
+``base``, ``eco`` and ``aperture_off`` are identical to ``full-8``'s
+(``cmp``). The own checks, views and sign-off of those two layouts were not
+run again on that build.
