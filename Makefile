@@ -268,10 +268,12 @@ final-sims: test-view
 	bash scripts/run_controller_sim.sh || status=1; \
 	exit $$status
 
-# full sign-off from a clean build: the base, its timing ECO and the aperture_off ECO, then the flow of
-# level demod_150 beside the command on the first two layouts (8 threads for each flow), the own checks
-# of the three releases, the command on the grade's layout, and the views of the three releases; the
-# checks and views run even when the command fails (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+# full sign-off from a clean build: the base, its timing ECO and the aperture_off ECO (8 threads); then
+# the command on those two layouts in the background while the flow of level demod_150 runs (8 threads);
+# then the command on the grade's layout in the background while the own checks of the three releases
+# run one after another; the views of each release once its command has written the parasitics they
+# take. The checks and views run even when the command fails, and the target fails when any part
+# failed (SIGNOFF_FLAGS=--record renews runs/signoff.csv).
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean-flow
@@ -286,22 +288,23 @@ signoff:
 	command=$$!; \
 	$(MAKE) grade-150-eco > build/grade_150_flow.log 2>&1 || { status=1; tail -30 build/grade_150_flow.log; \
 		echo "signoff: the flow of level demod_150 failed"; }; \
+	signoff run signoff/demod_150.toml $(SIGNOFF_FLAGS) --out build/signoff_150 > build/signoff_150.log 2>&1 & \
+	grade=$$!; \
 	for release in 1.0 1.1; do \
 		for check in check-floorplan check-layout-floorplan check-clocks final-sims; do \
 			$(MAKE) $$check RELEASE=$$release || { status=1; echo "signoff: $$check of release $$release failed"; }; \
 		done; \
 	done; \
-	for check in check-floorplan check-layout-floorplan check-clocks final-sims fine-bench; do \
+	for check in check-floorplan check-layout-floorplan check-clocks final-sims; do \
 		$(MAKE) grade-150-$$check || { status=1; echo "signoff: $$check of release 1.2 failed"; }; \
 	done; \
-	wait $$command || { status=1; echo "signoff: the sign-off command failed"; }; \
-	signoff run signoff/demod_150.toml $(SIGNOFF_FLAGS) --out build/signoff_150 > build/signoff_150.log 2>&1 \
-		|| { status=1; echo "signoff: the sign-off command failed on demod_150"; }; \
-	tail -40 build/signoff_full.log build/signoff_aperture_off.log build/signoff_150.log; \
+	wait $$command || { status=1; echo "signoff: the sign-off command failed on demod or demod_aperture_off"; }; \
 	for release in 1.0 1.1; do \
 		$(MAKE) views RELEASE=$$release || { status=1; echo "signoff: views of release $$release failed"; }; \
 	done; \
+	wait $$grade || { status=1; echo "signoff: the sign-off command failed on demod_150"; }; \
 	$(MAKE) grade-150-views || { status=1; echo "signoff: views of release 1.2 failed"; }; \
+	tail -40 build/signoff_full.log build/signoff_aperture_off.log build/signoff_150.log; \
 	exit $$status
 
 # the floorplan and scan targets held on a release's final layout
@@ -343,11 +346,6 @@ own-sims: place
 	bash scripts/run_controller_sim.sh
 	bash scripts/run_fourstate_sim.sh
 	bash scripts/run_scan_sim.sh
-
-# the design's own bench at a time precision of 100 fs, which runs clk_dsp at exactly 6.667 ns
-.PHONY: fine-bench
-fine-bench:
-	$(LEVEL_SIM_ENV) bash scripts/run_fine_bench.sh
 
 # AP_OFF timing across the clocks on the patched RTL at both levels' periods
 .PHONY: ap-off-timing-sims

@@ -827,24 +827,3 @@ the sample checks).
 
    FAIL at 50217.214 ns: reset at 49881.364 ns, ring edge 33.542 ns after E0 + 1: first zero at sample 26, allowed 21 to 25
    FAIL at 1493.827 ns: write 0000 to 0101 at 1333.823 ns: first changed sample 66.617 ns after the clk_ring edge of the last byte, allowed 61.0 to 65.7 ns
-
-Design bench at 100 fs
-----------------------
-
-``scripts/run_fine_bench.sh`` builds the design's own bench and RTL, as the
-design file that ``DESIGN`` names lists them, in Verilator with
-``--timescale-override 1ns/100fs``, and runs each of the design file's runs
-at the ``clk_dsp`` period of that file. The bench's ``timescale 1ns / 1ps``
-rounds each half period of 6.667 ns to whole picoseconds, so under the
-sign-off command it runs ``clk_dsp`` at 6.668 ns. At 100 fs the half period
-is exact. A run passes when its last line is ``BENCH PASS`` and no ``BENCH
-FAIL`` was printed. ``make grade-150-fine-bench`` runs it for level
-``demod_150`` and writes to ``build/owncheck_1_2/fine_bench``. It stands in
-for the sign-off command's ``bench`` check of that level, which
-``signoff/pending`` holds open.
-
-On the grade's RTL 11 of the 12 runs passed. ``reset_transfer`` failed on its
-16 reads of ``STATUS`` 40 ``clk_ring`` cycles after ``rst_dsp_n``, which
-return the detector's symbol phase (0002) at 6.667 ns
-(``runs/grade_150.rst``). This failure is kept, so the check shows that it
-can fail.

@@ -80,7 +80,7 @@
       "build/grade_150/src/tests/cases"
     ],
     "seconds": 40,
-    "timescale": "1ns/1ps",
+    "timescale": "1ns/100fs",
     "plusargs": {
       "test=workload": "+test=workload +cases=build/grade_150/src/tests/cases +period_ns=6.667",
       "test=gaps": "+test=gaps +cases=build/grade_150/src/tests/cases +period_ns=6.667",

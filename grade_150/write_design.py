@@ -2,6 +2,10 @@
 (eco/aperture_off/design.json): the grade's source copy, clk_dsp at the period of the grade's
 constraints, every bench run at that period, and the grade's flow settings.
 
+The bench is built at a time precision of 100 fs (the design file's bench timescale). Its clock
+is made of half-period delays, and at the default 1 ps a half period of 3.3335 ns rounds to
+3.334, so clk_dsp would run at 6.668 ns while the bench's own edge arithmetic counts 6.667.
+
     python3 grade_150/write_design.py [OUTPUT]
 """
 import json
@@ -26,6 +30,7 @@ for clock in design["clocks"]:
         clock["target_ns"] = period
 runs = design["bench"]["plusargs"]
 design["bench"]["plusargs"] = {name: f"{args} +period_ns={period}" for name, args in runs.items()}
+design["bench"]["timescale"] = "1ns/100fs"
 design["flow"] = {"config": "grade_150/config.mk", "sdc": ["grade_150/constraints/func.sdc"]}
 design["files"] += sorted(str(path.relative_to(project)) for path in (project / "grade_150/rtl").glob("*.sv"))
 replaced = {Path(name).name for name in design["files"] if name.startswith("grade_150/rtl/")}

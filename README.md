@@ -44,11 +44,12 @@ Release 1.2 is to add level `demod_150`, release 1.1's RTL at `clk_dsp`
 `signoff/demod_150.toml`). It is not signed off. Its layout (`g150-3`,
 `runs/grade_150.rst`) passes every physical check of the sign-off run
 (timing in every mode and corner, electrical, clocks, DRC, LVS, IR drop,
-equivalence), its own checks and its views, but the locked testbench cannot
-run a 6.667 ns clock exactly, so `bench`, `gatesim`, `coverage`, `mutants`
-and one fault stay open in `signoff/pending`, with the bench built at a finer
-time precision standing in. The one `make signoff` of all three levels has
-not run.
+equivalence), its own checks and its views. The locked testbench, built at
+a time precision of 100 fs (the design file's bench timescale) so that its
+clock runs exactly 6.667 ns, passes 11 of its 12 runs: `reset_transfer`
+reads `STATUS` a fixed number of `clk_ring` cycles after `rst_dsp_n` and
+expects a value that holds only above about 6.95 ns. `bench`, `gatesim`,
+`coverage` and `mutants` stay open in `signoff/pending` for that run.
 
 ## Targets and results
 
@@ -61,7 +62,7 @@ uncertainty) and the planned size (44,000 placed cells, at most 92,000). A check
 | target | limit | release 1.0, `full-7` | release 1.1, `apoff-3` | release 1.2 (`demod_150`), `g150-3` | check |
 |---|---|---|---|---|---|
 | sample rate on the workload | 100% | 100% (11 of 11 codewords) | 100% | 100% (workload run) | bench, goals |
-| testbench runs (RTL, synthesized, final netlist) | 12 of 12 | 12 of 12 | 12 of 12, with the ECO's checks | 3 of 12 at 1 ps precision (pending); 11 of 12 on RTL at 100 fs | bench, gatesim |
+| testbench runs (RTL, synthesized, final netlist) | 12 of 12 | 12 of 12 | 12 of 12, with the ECO's checks | 11 of 12 on RTL, 22 of 24 on the netlists, at 100 fs (pending) | bench, gatesim |
 | coverage (lines, branches) | 90% | 100%, 100% | 100%, 100% | not measured (pending) | coverage |
 | mutants (all, control), design's bench at a release | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | not measured (pending) | mutants |
 | mutants (all, control), with the extra bench | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | not measured (pending) | mutants |
@@ -92,13 +93,12 @@ uncertainty) and the planned size (44,000 placed cells, at most 92,000). A check
 `signoff/pending` lists the items of level `demod_150` that rest on the
 locked testbench (`runs/grade_150.rst`). These weaknesses are known:
 
-- The locked testbench makes `clk_dsp` from half-period delays at 1 ps
-  precision, so at 6.667 ns it runs 6.668 ns against its own edge
-  arithmetic, and 9 of its 12 runs fail. Built at 100 fs by
-  `scripts/run_fine_bench.sh` it passes 11 runs; `reset_transfer` expects
-  `STATUS` 0000 40 `clk_ring` cycles after `rst_dsp_n`, which fails below
-  about 6.95 ns. Coverage, mutants and gate-level runs of the grade have not
-  been measured.
+- The locked testbench's `reset_transfer` run expects `STATUS` 0000 40
+  `clk_ring` cycles after `rst_dsp_n`; the detector chooses its symbol phase
+  at the end of the first 256-cycle window, which at 6.667 ns comes first.
+  The run fails 16, 15 and 4 of its 16 reads at 6.667, 6.8 and 6.9 ns and
+  passes from 6.95 ns up. Coverage and mutants of the grade are not
+  measured, since the command needs every run to pass first.
 - The grade's worst setup path, the correlator's `op_c` to `term_q`, has
   +0.013 ns at slow. Keeping the four apertures' operand registers apart
   (`g150-2`) made it worse.
@@ -167,7 +167,7 @@ KLayout, Python 3 with NumPy and pytest, and the IHP SG13G2 PDK under
 | `make views` | hand-off views of release 1.1 in `build/views` (`RELEASE=1.0` in `build/views_1_0`): GDS, LEF, netlist, SPEF and Liberty per corner, SDC read back, STIL test view |
 | `make monitor-sims`, `make aperture-off-monitor-sims` | `config_resend` run of the extra bench on the RTL or the patched RTL, behind the fault `no_resend_after_ring_reset` |
 | `make grade-150-<target>` | any target above for level `demod_150`, in `build/grade_150` (for example `grade-150-eco`, `grade-150-final-sims`, `grade-150-views` into `build/views_1_2`) |
-| `make fine-bench`, `make ap-off-timing-sims` | the design's bench at 100 fs precision; the `AP_OFF` timing across clocks at 7.518 and 6.667 ns |
+| `make ap-off-timing-sims` | the `AP_OFF` timing across clocks at 7.518 and 6.667 ns |
 | `make final-sims` | scan, test view, four-state and controller simulations on the layout of `RELEASE` (1.1 by default) |
 | `python3 model/make_vectors.py` | regenerates the vectors in `tests/cases/` |
 
