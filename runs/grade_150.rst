@@ -131,16 +131,16 @@ STIL capture at 6.667 ns         66, 59 and 59 passed; two tree pulses per captu
 The locked bench at 6.667 ns
 ----------------------------
 
-The locked bench fails 9 of its 12 runs on the grade's RTL at
-``+period_ns=6.667``, and so do ``gatesim``, ``coverage``, ``mutants`` and
-the fault ``no_x_ok_term``, which the ``syncloss`` run catches at 7.518 ns.
-Two causes were found, and both lie in the bench.
+With the design file's default bench timescale of ``1ns/1ps``, the locked
+bench failed 9 of its 12 runs on the grade's RTL at ``+period_ns=6.667``,
+and so did ``gatesim``, ``coverage``, ``mutants`` and the fault
+``no_x_ok_term``, which the ``syncloss`` run catches at 7.518 ns.
 
-The bench makes ``clk_dsp`` from two half-period delays under ``timescale
-1ns / 1ps``. At 6.667 ns each half period (3.3335 ns) is rounded to whole
-picoseconds, so the clock runs at 6.668 ns, while the bench places samples
-and reset releases by edge times counted at 6.667 ns. A Verilator run of
-the same clock process printed:
+The bench makes ``clk_dsp`` from two half-period delays. At 1 ps precision
+each half period of 6.667 ns (3.3335 ns) is rounded to whole picoseconds, so
+the clock runs at 6.668 ns, while the bench places samples and reset
+releases by edge times counted at 6.667 ns. A Verilator run of the same
+clock process printed:
 
 ::
 
@@ -154,27 +154,40 @@ runs with a reset or a second case then compare the wrong samples. The
 6.675 and at every odd picosecond from 7.511 to 7.521 ns, and passed at the
 even ones, 7.518 ns included.
 
-Built with a time precision of 100 fs (``scripts/run_fine_bench.sh``, the
-same bench and RTL, ``make grade-150-fine-bench``), the bench runs
-``clk_dsp`` at exactly 6.667 ns and 11 of its 12 runs pass. ``reset_transfer``
-fails on 16 checks, all of one kind:
+The grade's design file (``grade_150/write_design.py``) now sets the bench
+timescale to ``1ns/100fs``, a key of the design file that the sign-off
+command passes to Verilator. The bench files are unchanged, and the half
+period is exact. ``signoff run signoff/demod_150.toml --only
+bench,coverage,mutants,gatesim,faults`` on g150-3 (93048d8's settings)
+gave:
+
+================ ============================================================
+check            result
+================ ============================================================
+bench            11 of 12 runs passed; ``reset_transfer`` failed on 16 checks
+gatesim          22 of 24 passed; ``reset_transfer`` failed on both netlists
+                 from all four starts, on the same 16 checks and no other
+faults           3 of 3 (``no_x_ok_term`` now caught by the bench)
+coverage         not judged: the command needs every run to pass
+mutants          not judged, for the same reason
+================ ============================================================
+
+Every failing check is of one kind:
 
 ::
 
    ERROR at 916052.700 ns: STATUS reads 0002 40 clk_ring cycles after rst_dsp_n pulse 0
 
-Bit 1 of ``STATUS`` is the detector's symbol phase, which is chosen after
-256 live samples. The run expects ``STATUS`` to read 0000 40 ``clk_ring``
-cycles (1.6 us) after each ``rst_dsp_n``, which holds only while that wait
-is shorter than the phase choice. The run passes at 7.0 ns and above, fails
-4 of 16 reads at 6.9 ns and all 16 at 6.7 ns and below. The block behaves
-as specified; the expectation counts one clock against another. Both causes
-are listed in ``signoff/pending``, since the bench is locked.
-
-The fault ``no_x_ok_term``, which the sign-off command could not judge, was
-applied to a copy of the grade's RTL and the ``syncloss`` run of the bench
-at 100 fs failed on it (5 of 9 expected codewords complete and in order,
-expected codeword 8 missing), where it passes on the unchanged RTL.
+Bit 1 of ``STATUS`` is the detector's symbol phase, which is chosen at the
+end of the first window of 256 samples after the reset (specification,
+Detector). The run expects ``STATUS`` to read 0000 40 ``clk_ring`` cycles
+(1.6 us) after each ``rst_dsp_n``, which holds only while that wait ends
+before the window does. The sign-off command's build of the bench and RTL,
+run alone with other periods, failed 15 of the 16 reads at 6.8 ns and 4 at
+6.9 ns, and passed at 6.95, 7.0 and 7.1 ns. The block behaves as
+specified and stays cycle-equal to release 1.1 (S1); the expectation
+counts one clock against another. ``bench``, ``gatesim``, ``coverage`` and
+``mutants`` stay in ``signoff/pending``, since the bench is locked.
 
 Sign-off
 --------
