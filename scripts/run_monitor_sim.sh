@@ -18,13 +18,16 @@ fi
 rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $design)
 bench=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["files"][0])' $design)
 cases=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["data"][0])' $design)
+# the design file's bench time precision (1 ps by default; 100 fs for level demod_150, whose half period
+# of 3.3335 ns would round to 3.334 ns at 1 ps)
+timescale=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"].get("timescale") or "1ns/1ps")' $design)
 monitors=$(dirname $bench)/demod_monitors.sv
 for file in $rtl $bench $monitors; do
   test -f $file || { echo "monitor sims: $file missing"; exit 1; }
 done
 
 # kit models of the clock cells and the SRAM macros, as the sign-off bench uses them
-verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+verilator --timing --timescale $timescale -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
   -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
   --Mdir $out/obj --cc --main --exe --prefix Vbench --top-module hermippe_demod_tb -o bench \
   --output-split 20000 --output-split-cfuncs 1000 \

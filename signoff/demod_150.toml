@@ -58,11 +58,12 @@ name = "no_x_ok_term"
 build = "patch -s -p1 -d build/grade_150/src < eco/aperture_off/faults/no_x_ok_term.patch"
 fails = "bench"
 
-# runs with monitors bound inside the design, for the coverage and mutants checks
+# runs with monitors bound inside the design, for the coverage and mutants checks; at 100 fs, as the
+# design file's bench (grade_150/write_design.py), so that clk_dsp runs exactly 6.667 ns
 [[extra_bench]]
 top = "hermippe_demod_tb"
 files = ["build/grade_150/src/tb/hermippe_demod_tb.sv", "build/grade_150/src/tb/demod_monitors.sv"]
-timescale = "1ns/1ps"
+timescale = "1ns/100fs"
 plusargs = [
   "+test=config_resend +monitors +cases=build/grade_150/src/tests/cases +period_ns=6.667",
   "+test=ap_off_latency +monitors +cases=build/grade_150/src/tests/cases +period_ns=6.667",
