@@ -332,7 +332,8 @@ therefore differ from the ring registers only while a transfer is in flight,
 with or without the resend. The twelve runs pass with the resend removed
 (table below). The ``config_resend`` run of the extra bench checks the
 transfer itself with a monitor bound to ``cfg_sync``, and ``make
-monitor-sims`` runs it on the RTL with Verilator. The fault
+monitor-sims`` runs it on the RTL with Verilator, at the time precision of
+the design file's bench (100 fs for level ``demod_150``). The fault
 ``tests/faults/no_resend_after_ring_reset.patch`` removes the resend after
 the ring node's own reset and keeps the one after a partner reset. Note that
 the ring node's own reset also holds its partner reset synchronizers, so the

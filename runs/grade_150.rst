@@ -189,6 +189,18 @@ specified and stays cycle-equal to release 1.1 (S1); the expectation
 counts one clock against another. ``bench``, ``gatesim``, ``coverage`` and
 ``mutants`` stay in ``signoff/pending``, since the bench is locked.
 
+The extra bench of ``signoff/demod_150.toml`` (the runs with bound
+monitors) and ``make grade-150-monitor-sims`` take 100 fs as well (c7f4935);
+at 1 ps the extra bench's ``reset_random`` runs failed at 6.667 ns. To see
+what the two checks that the command could not judge would find, a scratch
+configuration under ``build/`` (not committed) left out the one run
+``reset_transfer``, and ``signoff run --only coverage,mutants`` on it gave:
+coverage 100% of lines and 100% of branches by the design's bench alone;
+mutants 29 of 30 and 19 of 20 by the design's bench alone, five set aside
+by rule and redrawn, the survivor 107 (``framer.sv`` line 83, bit 0 of the
+misses count after ``at_marker``). These figures stand for 11 of the 12
+runs only and are not a sign-off.
+
 Sign-off
 --------
 
