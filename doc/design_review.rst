@@ -195,8 +195,8 @@ carry the fix. The runs are in ``runs/grade_150.rst``.
    * - S4
      - 7.518 is written out in level ``demod``'s SDC, settings, design file and own simulations, so the controller simulation would pass pulses 7.518 ns apart and the bench would run the grade at 133 MHz.
      - high
-     - The grade's constraints, settings and design file are its own, with every ``clk_dsp`` figure from the ``dsp_period`` line. The own simulations take the period from the level, and every bench run of the grade gets ``+period_ns=6.667``.
-     - Controller simulation at 6.667 ns (554,650 and 554,645 checks), failing with the clock at 7.518 ns; STIL simulation of the grade's test view at 6.667 ns (66, 59 and 59 checks, pulses 6.667 ns apart); ``sdc`` and ``constrained`` passed on g150-1. Releases 1.0 and 1.1 rebuilt by ``make aperture-off`` on a clean clone of a2485d4: final netlists and DEFs of ``base``, ``eco`` and ``aperture_off`` identical to ``full-8``'s. The one ``make signoff`` of the three levels has not run.
+     - The grade's constraints, settings and design file are its own, with every ``clk_dsp`` figure from the ``dsp_period`` line. The own simulations take the period from the level, and every bench run of the grade gets ``+period_ns=6.667``, with the bench built at 100 fs so that the clock runs that period exactly.
+     - Controller simulation at 6.667 ns (554,650 and 554,645 checks), failing with the clock at 7.518 ns; STIL simulation of the grade's test view at 6.667 ns (66, 59 and 59 checks, pulses 6.667 ns apart); ``sdc`` and ``constrained`` passed on g150-1. Releases 1.0 and 1.1 rebuilt by ``make aperture-off`` on a clean clone of a2485d4: final netlists and DEFs of ``base``, ``eco`` and ``aperture_off`` identical to ``full-8``'s. Run ``full-9``, one ``make signoff`` of the three levels on a clean clone of c7f4935, rebuilt them byte for byte again, with the grade's layout equal to g150-3's; ``sdc`` and ``constrained`` passed there on all three (``runs/release_1_2.rst``).
    * - S5
      - The threshold below which release 1.x paths fail was given as about 0.88 ns; it is (7.518 - 0.226) - (6.667 - 0.200) = 0.825 ns.
      - low

@@ -159,7 +159,7 @@ figure                                      release 1.0 (full-7)  release 1.1 (a
 placed cells (sign-off's count)             43,786                43,877
 cell area                                   664,774 um2           666,416 um2
 setup, func and capture, slow               +0.351 ns             +0.171 ns
-setup, shift, slow                          +2.705 ns             +3.079 ns
+setup, shift, slow                          +2.705 ns             +2.701 ns
 hold, func and capture, fast                +0.130 ns             +0.133 ns
 hold, shift, fast                           +0.128 ns             +0.131 ns
 insertion delay dsp, fec, ring (func)       3.018, 3.278, 3.118   3.023, 3.280, 3.165

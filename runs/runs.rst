@@ -12,8 +12,8 @@ clock_tree.rst (cts-1), route.rst (grt-1, route-1), signoff_base.rst
 (views-1 and the comparison of the views with flat timing), test_view.rst
 (the STIL test view), exceptions.rst (endpoints under each exception) and
 aperture_off.rst (apoff-1 to apoff-3, the ECO of release 1.1) and
-release_1_1.rst (full-8, release 1.1), and grade_150.rst (g150-p1 to g150-3, level
-``demod_150`` at 6.667 ns).
+release_1_1.rst (full-8, release 1.1), grade_150.rst (g150-p1 to g150-3, level
+``demod_150`` at 6.667 ns) and release_1_2.rst (full-9, release 1.2).
 Runs up to signoff-1 are on RTL commit 72d9108
 (place-1 on 62052cc), place-7 to eco-1 on the RTL of 9603e1e, and full-1 on
 the RTL of 92eb614, full-3 on the frozen RTL of 6aae0a5 (equalizer step
@@ -55,6 +55,7 @@ g150-p2   inputs at the pins, sd1 hold   -0.449  -3.420  not read     n/a      n
 g150-1    150 MHz grade, ECO, sign-off   +0.013  0.000   +0.100       0        0   686,734
 g150-2    operand registers kept         -0.433  n/a     n/a          0        n/a not read
 g150-3    rebuild of g150-1, clean       +0.013  0.000   +0.100       0        0   686,734
+full-9    make signoff, release 1.2      +0.013  0.000   +0.100       0        0   686,734
 ========= ============================== ======= ======= ============ ======== === =============
 
 WNS and TNS are those of ``clk_dsp``, or from place-7 on the worst of the
@@ -79,3 +80,11 @@ clocks at placement, g150-2 from the routed database before its ECO in the
 flow's extraction, and g150-1 and g150-3 sign-off's worst of every mode
 with the worst hold (fast, func). g150-1's sign-off ran on its own build;
 g150-3 rebuilt it in an empty work folder with the same netlist and DEF.
+
+full-9 ran on c7f4935 from a clean clone: one ``make signoff
+SIGNOFF_FLAGS=--record`` of all three levels in 3 hours 35 minutes, exit 0.
+It rebuilt full-8's layouts of releases 1.0 and 1.1 and g150-3's layout of
+the grade byte for byte, and its figures are those of the grade's layout
+(sign-off's worst of every mode, hold at fast in func). ``demod`` and
+``demod_aperture_off`` passed and ``demod_150`` is open on the pending
+bench items (release_1_2.rst).

@@ -24,7 +24,7 @@ demod_150,hold_slack_ns,0.100312
 demod_150,max_delays_ns,56.667
 demod_150,multicycles,5
 demod_150,period_ns,6.667
-demod_150,power_mw,91.3263
+demod_150,power_mw,91.334
 demod_150,setup_slack_ns,0.012715
 demod_150,synth_cells,37901
 demod_150,timed_endpoints,31510

@@ -39,17 +39,24 @@ build gave 31 and 32 passed (`runs/release_1_1.rst`). The RTL is frozen at
 commit 6aae0a5, and release 1.1 changes it only by
 `eco/aperture_off/rtl.patch`.
 
-Release 1.2 is to add level `demod_150`, release 1.1's RTL at `clk_dsp`
+Release 1.2 adds level `demod_150`, release 1.1's RTL at `clk_dsp`
 6.667 ns, with its own constraints and settings (`grade_150/`,
-`signoff/demod_150.toml`). It is not signed off. Its layout (`g150-3`,
-`runs/grade_150.rst`) passes every physical check of the sign-off run
-(timing in every mode and corner, electrical, clocks, DRC, LVS, IR drop,
-equivalence), its own checks and its views. The locked testbench, built at
-a time precision of 100 fs (the design file's bench timescale) so that its
-clock runs exactly 6.667 ns, passes 11 of its 12 runs: `reset_transfer`
-reads `STATUS` a fixed number of `clk_ring` cycles after `rst_dsp_n` and
-expects a value that holds only above about 6.95 ns. `bench`, `gatesim`,
-`coverage` and `mutants` stay open in `signoff/pending` for that run.
+`signoff/demod_150.toml`). Run `full-9`, one `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of c7f4935 (3 hours 35
+minutes), rebuilt releases 1.0 and 1.1 byte for byte and gave `SIGNOFF PASS
+demod: 30 passed`, `SIGNOFF PASS demod_aperture_off: 31 passed` and
+`SIGNOFF OPEN demod_150: 26 passed`; the release runs gave 31 and 32 passed
+and, for the grade, `SIGNOFF FAIL` on the open items
+(`runs/release_1_2.rst`). **Level `demod_150` is not signed off.** Its
+layout (`g150-3`, repeated by `full-9`, `runs/grade_150.rst`) passes every
+physical check (timing in every mode and corner, electrical, clocks, DRC,
+LVS, IR drop, equivalence), its own checks and its views. The locked
+testbench, built at a time precision of 100 fs (the design file's bench
+timescale) so that its clock runs exactly 6.667 ns, passes 11 of its 12
+runs: `reset_transfer` reads `STATUS` a fixed number of `clk_ring` cycles
+after `rst_dsp_n` and expects a value that holds only above about 6.95 ns.
+`bench`, `gatesim`, `coverage` and `mutants` stay open in `signoff/pending`
+for that run.
 
 ## Targets and results
 
@@ -59,7 +66,7 @@ The layouts of releases 1.0 and 1.1 and their figures were reproduced by
 uncertainty) and the planned size (44,000 placed cells, at most 92,000). A check is an item of
 `signoff run` or a script under `scripts/`.
 
-| target | limit | release 1.0, `full-7` | release 1.1, `apoff-3` | release 1.2 (`demod_150`), `g150-3` | check |
+| target | limit | release 1.0, `full-7` | release 1.1, `apoff-3` | release 1.2 (`demod_150`), `g150-3` and `full-9` | check |
 |---|---|---|---|---|---|
 | sample rate on the workload | 100% | 100% (11 of 11 codewords) | 100% | 100% (workload run) | bench, goals |
 | testbench runs (RTL, synthesized, final netlist) | 12 of 12 | 12 of 12 | 12 of 12, with the ECO's checks | 11 of 12 on RTL, 22 of 24 on the netlists, at 100 fs (pending) | bench, gatesim |
@@ -69,7 +76,7 @@ uncertainty) and the planned size (44,000 placed cells, at most 92,000). A check
 | equivalence, RTL against final netlist | proved | passed | passed, against the patched RTL | passed, against the patched RTL | equiv, rtl |
 | placed cells (synthesized), cell area, utilization | about 40,000 placed | 43,786 (37,936), 664,774 um2, 60.3% | 43,877 (37,901), 666,416 um2, 60.4% | 45,906 (37,901), 686,734 um2, 61.3% | size, placement |
 | die area | at most 2,285,000 um2 | 2,279,953 um2 (1,902.72 x 1,198.26 um) | unchanged | level `demod`'s, fixed | goals |
-| setup, every mode and corner | no negative slack | +0.351 ns (func, capture, slow), shift +2.705 ns | +0.171 ns (func, capture, slow), shift +3.079 ns | +0.013 ns (func, capture, slow), shift +2.304 ns | slack |
+| setup, every mode and corner | no negative slack | +0.351 ns (func, capture, slow), shift +2.705 ns | +0.171 ns (func, capture, slow), shift +2.701 ns | +0.013 ns (func, capture, slow), shift +2.304 ns | slack |
 | hold, every mode and corner | no negative slack | +0.128 ns (shift, fast), func +0.130 ns | +0.131 ns (shift, fast), func +0.133 ns | +0.100 ns (func, capture, fast), shift +0.134 ns | slack |
 | slew, capacitance, fanout, clock slew | Liberty and specification limits | 28 of 28, clocks 27 of 27, clock pins 136 ps (typ) | 28 of 28, clocks 27 of 27 | 28 of 28, clocks 27 of 27 | electrical, clocks |
 | global-route overflow, router violations | none | 0, 0 | not reported, 0 | 0, 0 | flow logs, routing |
