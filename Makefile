@@ -323,11 +323,12 @@ clean-flow:
 .PHONY: test model-test function own-sims
 test: model-test function ci-place early own-sims monitor-sims ap-off-timing-sims grade-150-ci
 
-# level demod_150 in CI: its lock and design file, synthesis through placement with the flow and
-# floorplan checks, and the early sign-off of its placed database
+# level demod_150 in CI: its lock, design file and bench on the patched copy, synthesis through
+# placement with the flow and floorplan checks, and the early sign-off of its placed database
 .PHONY: grade-150-ci
 grade-150-ci: pin-places-check
-	signoff run signoff/demod_150.toml --only lock,design --out build/signoff_150_design
+	$(MAKE) aperture-off-source APOFF=build/grade_150
+	signoff run signoff/demod_150.toml --only lock,design,bench --out build/signoff_150_design
 	$(MAKE) grade-150-ci-place grade-150-early
 
 # the grade's committed pin places against those written again from level demod's placed database

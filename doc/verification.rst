@@ -196,9 +196,13 @@ plusargs                                  checks
                                           ``STATUS`` is no longer 0000, and ``rst_fec_n`` 16 times once a codeword has
                                           been counted, at offsets k/16 of a ``clk_ring`` period while the status
                                           snapshots cross. A read of ``STATUS`` or ``CW_COUNT`` in the first cycle
-                                          after each release returns the value read before the pulse or 0000. Forty
-                                          cycles later ``STATUS``, ``DROP_COUNT`` and ``LOSS_COUNT`` read 0000 and
-                                          ``CW_COUNT`` the codewords completed since the pulse. The pulses are placed
+                                          after each release returns the value read before the pulse or 0000. After
+                                          ``rst_dsp_n``, a read of ``STATUS`` issued when sample 173 of the restarted
+                                          stream is presented returns 0000 in all 16 bits, since its snapshot is taken
+                                          inside the first window after the reset at every ``clk_dsp`` period from
+                                          6.667 to 7.518 ns (see Reset mechanisms), and ``DROP_COUNT`` and
+                                          ``LOSS_COUNT`` then read 0000. Forty cycles after ``rst_fec_n``,
+                                          ``CW_COUNT`` reads the codewords completed since the pulse. The pulses are placed
                                           to stress the RTL assertion ``held_before_capture`` (the held word is stable
                                           for one receiving period before each capture).
 ========================================= =============================================================================
@@ -338,6 +342,81 @@ the design file's bench (100 fs for level ``demod_150``). The fault
 the ring node's own reset and keeps the one after a partner reset. Note that
 the ring node's own reset also holds its partner reset synchronizers, so the
 resend is made twice over in the RTL and the fault must remove both.
+
+``STATUS`` after ``rst_dsp_n``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``reset_transfer`` run reads ``STATUS`` once after each ``rst_dsp_n``
+at a time that is counted in ``clk_dsp`` cycles from the release, and all
+16 bits must read 0000. The read must return a snapshot that was taken
+inside the first window after the reset at every ``clk_dsp`` period from
+6.667 ns (level ``demod_150``) to 7.518 ns (level ``demod``). The time
+follows from these figures alone:
+
+* Specification, Sample stream and indices: ``E0`` is the first ``clk_dsp``
+  edge at which the synchronizer samples ``rst_dsp_n`` high, and sample 0 is
+  presented at the third edge, ``E0`` counted as the first. The bench
+  releases the reset at least 1 ns before an edge and presents sample ``n``
+  at edge ``E0 + 2 + n`` (``sample_time(n)``). The dsp domain leaves reset
+  at ``E0 + 1`` through its two-flop synchronizer (specification, Resets),
+  one period before sample 0.
+* Specification, Detector: the symbol phase ``p`` is 0 after reset and
+  changes only at the end of a window, and window 0 holds samples 0 to
+  255. ``z[n]`` is registered edges after sample ``n`` is presented, so
+  ``p`` cannot change before ``sample_time(256)``. The framer returns to
+  ``SEARCH`` and the drop and loss counters to 0 with the reset, and the
+  workload case's first marker ends at sample 4,631, so no other bit of
+  ``STATUS`` can be set in window 0.
+* Specification, Crossings: the snapshot is loaded on a ``clk_dsp`` edge
+  and reaches the ring copy through a two-flop synchronizer, on a later
+  ``clk_ring`` edge. The partner reset clears the ring copy to 0.
+* Interface, Register ring: a read returns the register's value at the time
+  byte 1 arrives. The bench drives a ring byte 5 ns after a ``clk_ring``
+  rise, so a read issued at ``t`` has its header sampled 35 to 75 ns after
+  ``t`` and byte 1 75 to 115 ns after ``t``, within 3 ``clk_ring`` cycles
+  (120 ns).
+* Interface, Where requests meet: a snapshot is at most 20 ``clk_ring``
+  cycles (800 ns) old.
+
+With the read issued at ``sample_time(N)`` and a ``clk_dsp`` period ``P``:
+
+* The snapshot is taken before the phase can change when byte 1 arrives by
+  ``sample_time(256)``: ``N * P + 120 <= 256 * P``, so ``N <= 256 - 120 / P``,
+  which is 238 at 6.667 ns and 240 at 7.518 ns.
+* The snapshot is taken after the dsp domain left reset, so that a value
+  kept through the reset shows, when byte 1 arrives at least 800 ns after
+  ``E0 + 1``: ``N * P + 75 - 800 >= -P``, so ``N >= 725 / P - 1``, which is
+  108 at 6.667 ns and 96 at 7.518 ns.
+
+Every ``N`` from 108 to 238 serves the whole range of periods. The bench
+uses 173, the middle, which leaves 433 ns before the earliest end of
+window 0 and 435 ns after the oldest snapshot that could still date from
+the reset at 6.667 ns (504 and 583 ns at 7.518 ns). The bench fails the run
+if its first read after the release has not ended by ``sample_time(173)``.
+The read is timed from the sample feed, which the bench anchors at the
+release, so the wait moves with the period, while the ``rst_fec_n`` series
+keeps its 40 ``clk_ring`` cycles, since ``CW_COUNT`` depends on no
+``clk_dsp`` window. The earlier form of the check, a read 40 ``clk_ring``
+cycles after the pulse, came after the end of window 0 below about
+6.95 ns and failed at level ``demod_150`` (``runs/grade_150.rst``).
+
+Two planted faults (``tests/faults``) are listed in all three sign-off
+configurations with ``fails`` naming ``bench:run/test=reset_transfer``:
+
+* ``phase_kept_in_reset``: ``rst_dsp_n`` leaves the detector's symbol phase
+  as it was. The equalizer then adapts on the wrong samples of window 0
+  after every reset, from power-up on, and 7 of the 12 runs fail on
+  codewords at 6.667 and at 7.518 ns (``config``, ``gaps``, ``reset_dsp``,
+  ``reset_offsets``, ``reset_random``, ``reset_ring``, ``reset_transfer``).
+  In ``reset_transfer`` the 60 errors that the bench prints (of 129) are
+  codeword errors of the ``rst_ring_n`` series, from the ``rst_dsp_n`` of
+  its first sample-stream restart on, and the run ends at its 4 ms
+  watchdog, so this fault is not seen to reach the ``STATUS`` check.
+* ``status_phase_kept_in_reset``: only the phase that ``STATUS`` shows is
+  kept through the reset, while the detector's choice and the equalizer use
+  phase 0 in window 0 as specified. Only ``reset_transfer`` fails, on all 16
+  ``STATUS`` reads at sample 173, at 6.667 and at 7.518 ns; the other 11 runs
+  pass.
 
 Faults tried
 ------------
@@ -505,3 +584,55 @@ arrive. The base's two faults are applied to the patched copy as well. With
 the ECO's bench, coverage is 100% of lines and branches and the mutants are
 30 of 30 and 19 of 20, with the framer's ``misses`` mutant argued equivalent
 as in release 1.0. The design's own bench alone gives 29 of 30 and 19 of 20.
+
+Known weaknesses
+----------------
+
+These weaknesses bear neither on sign-off nor on the hand-off views. The
+README lists those that do.
+
+* The testbench needs a time precision that represents half the ``clk_dsp``
+  period exactly. It makes the clock from half-period delays, so under
+  ``1ns/1ps`` a 6.667 ns clock runs at 6.668 ns while the bench's edge
+  arithmetic counts 6.667 ns, and after about 10,000 cycles the two are
+  whole edges apart. At release 1.2 the ``reset_dsp`` run failed so at
+  6.665, 6.667 and 6.669 ns and at every odd picosecond from 7.511 to
+  7.521 ns (``runs/grade_150.rst``). Level ``demod_150`` sets the bench
+  timescale to ``1ns/100fs`` in its design file; level ``demod`` runs at
+  7.518 ns, which 1 ps represents.
+* The fault ``phase_kept_in_reset`` fails ``reset_transfer`` on codewords
+  before its ``rst_dsp_n`` series, so it is not seen to reach the ``STATUS``
+  check after ``rst_dsp_n``. The fault ``status_phase_kept_in_reset`` is
+  caught by that check alone (Reset mechanisms).
+* The configuration resend after a ring reset cannot be seen at the ports.
+  Its monitor is bound to ``cfg_sync``, which the flat netlists of the
+  mutant check lack, and checks in RTL runs only.
+* The frame buffer monitor compares pin edges with the testbench clocks,
+  which holds in zero-delay simulation only.
+* In Verilator the RTL never leaves a reset held from time zero, while both
+  netlists do in the four-state runs (``runs/reset_at_zero.rst``).
+* The ``AP_OFF`` latency was simulated at the bench's clock periods only
+  (``ap_off_latency``), and its late-synchronizer cases are reasoned.
+* The scan simulations do not write ``AP_OFF``, and the four-state runs with
+  ``+ap_off`` check only known outputs and read-backs. The effect on the
+  codewords is checked in RTL and by equivalence.
+* The ECO's vectors are a generated patch of 3.9 MB
+  (``eco/aperture_off/vectors.patch``), checked against the patched
+  generator by a model test.
+* The ECO's held-bus compare and ``CONTROL`` read are widened by hand
+  instead of being copied from the synthesized cones of 113 and 61 gates
+  (``apoff-1``); ``equiv`` proves them against the resynthesized netlist.
+* The ECO script is one stage of about 25 minutes that saves only its final
+  database, so a change to it reruns every step. Stages restarting from
+  saved databases would route the changed nets differently from the
+  signed-off layout (``runs/aperture_off.rst``).
+* ``eco/aperture_off/eco.tcl`` repeats the net comparison and corner set-up
+  of the unchanged ``flow/eco.tcl``, and the grade's constraints repeat
+  level ``demod``'s file with the period as a variable, since the frozen
+  file carries 7.518 as literals. The own simulations' benches repeat their
+  clock helpers and port lists.
+* The timing ECO's 76 hold buffers repair endpoints that detailed routing
+  moved below the 0.14 ns margin, not its own edits.
+* The equalizer's step study has no common laser phase noise case, and why
+  floating point is worse than fixed point on the strong echo is not
+  analysed (``doc/fixed_point.rst``).

@@ -201,6 +201,52 @@ by rule and redrawn, the survivor 107 (``framer.sv`` line 83, bit 0 of the
 misses count after ``at_marker``). These figures stand for 11 of the 12
 runs only and are not a sign-off.
 
+The corrected ``STATUS`` check (release 1.2.1)
+----------------------------------------------
+
+The runs above stay as they were recorded. For release 1.2.1 the
+``rst_dsp_n`` series of ``reset_transfer`` reads ``STATUS`` when sample 173
+of the restarted stream is presented, a wait counted in ``clk_dsp`` cycles
+from the release that the verification document derives from the
+specification's figures (Reset mechanisms). No other run, check or
+tolerance of the bench changed.
+
+``signoff run signoff/demod_150.toml --only bench`` on the new bench
+passed all 12 runs at 6.667 ns, and the same build (the grade's patched
+copy, bench timescale 1 ns / 100 fs) ran ``reset_transfer`` alone with
+``+period_ns``, each with 3,415 to 3,436 checks and no error:
+
+=============== ===================================== ====================
+``clk_dsp`` ns  release 1.2 (read 40 ``clk_ring``     release 1.2.1 (read
+                cycles after the pulse)                at sample 173)
+=============== ===================================== ====================
+6.667           failed 16 of 16 reads                 passed
+6.8             failed 15 of 16                       passed
+6.9             failed 4 of 16                        passed
+6.95            passed                                passed
+7.0             passed                                passed
+7.1             passed                                passed
+7.518           passed (level ``demod_aperture_off``) passed
+=============== ===================================== ====================
+
+``signoff run --only bench`` of ``signoff/demod.toml`` and
+``signoff/demod_aperture_off.toml`` passed 12 of 12 runs at 7.518 ns.
+
+Two faults were built into copies of the grade's sources and all 12 runs
+were made on each at 6.667 and 7.518 ns. ``phase_kept_in_reset``
+(``rst_dsp_n`` leaves the detector's phase as it was) failed 7 runs at
+both periods, ``reset_transfer`` among them, on codewords from the first
+sample-stream restart on; the ``STATUS`` check is not seen in its printed
+errors. ``status_phase_kept_in_reset`` (only the phase that ``STATUS``
+shows is kept) failed ``reset_transfer`` alone, on all 16 reads at sample
+173, at both periods::
+
+   ERROR at 915292.700 ns: STATUS reads 0002 at sample 173 after rst_dsp_n pulse 0
+   ERROR at 1030212.700 ns: STATUS reads 0002 at sample 173 after rst_dsp_n pulse 0
+
+The first line is from 6.667 ns, the second from 7.518 ns. Both faults are
+listed in the three sign-off configurations.
+
 Sign-off
 --------
 

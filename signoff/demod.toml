@@ -42,6 +42,19 @@ reason = "scan flops are swapped in after synthesis and the ten chains are stitc
 patch = "tests/faults/drop_codeword.patch"
 fails = "bench"
 
+# the symbol phase must be 0 through the first window after rst_dsp_n (see the verification document,
+# Reset mechanisms)
+[[fault]]
+name = "phase_kept_in_reset"
+patch = "tests/faults/phase_kept_in_reset.patch"
+fails = "bench:run/test=reset_transfer"
+
+# only a STATUS read inside the first window after rst_dsp_n can show this one
+[[fault]]
+name = "status_phase_kept_in_reset"
+patch = "tests/faults/status_phase_kept_in_reset.patch"
+fails = "bench:run/test=reset_transfer"
+
 # the ports cannot show this fault (see the verification document, Reset mechanisms)
 [[fault]]
 name = "no_resend_after_ring_reset"

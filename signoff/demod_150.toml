@@ -45,6 +45,19 @@ name = "drop_codeword"
 build = "patch -s -p1 -d build/grade_150/src < eco/aperture_off/faults/drop_codeword.patch"
 fails = "bench"
 
+# the symbol phase must be 0 through the first window after rst_dsp_n (see the verification document,
+# Reset mechanisms); the patch is level demod's, since the aperture_off patches leave the detector as it is
+[[fault]]
+name = "phase_kept_in_reset"
+build = "patch -s -p1 -d build/grade_150/src < tests/faults/phase_kept_in_reset.patch"
+fails = "bench:run/test=reset_transfer"
+
+# only a STATUS read inside the first window after rst_dsp_n can show this one
+[[fault]]
+name = "status_phase_kept_in_reset"
+build = "patch -s -p1 -d build/grade_150/src < tests/faults/status_phase_kept_in_reset.patch"
+fails = "bench:run/test=reset_transfer"
+
 # the ports cannot show this fault (see the verification document, Reset mechanisms)
 [[fault]]
 name = "no_resend_after_ring_reset"

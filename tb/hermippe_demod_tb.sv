@@ -1946,6 +1946,34 @@ module hermippe_demod_tb;
     end
   endtask
 
+  // rst_dsp_n with a STATUS read in the first ring cycle after the release, which gives the value before
+  // the reset or 0000, and another read issued when sample STATUS_READ_SAMPLE of the restarted stream is
+  // presented. That read returns a snapshot taken inside the first detector window after the reset at
+  // every clk_dsp period from 6.667 to 7.518 ns; the verification document (Reset mechanisms) derives
+  // the sample from the specification's figures.
+  localparam int STATUS_READ_SAMPLE = 173;
+
+  task automatic status_in_first_window(int k, real offset, output logic [15:0] after);
+    logic [7:0] response [$];
+    logic [15:0] held;
+    logic [15:0] first;
+    bit complete;
+    longint next_edge;
+    ring_read(ADDR_STATUS, held);
+    next_edge = ring_count_at($realtime) + 1;
+    wait_until(ring_rise(next_edge + (k % 3)) + offset);
+    pulse_reset(RESET_DSP, RESET_WIDTH, '{NODE_READ, ADDR_STATUS, 8'h00, 8'h00}, response, complete);
+    first = {response[2], response[3]};
+    `CHECK(complete && response[0] == (NODE_READ | DONE_BIT) && response[1] == ADDR_STATUS
+           && (first === held || first === 16'h0000),
+           ("STATUS read right after rst_dsp_n pulse %0d gives %0s, expected %04h or 0000", k,
+            bytes_text(response, complete), held))
+    `CHECK($realtime < sample_time(STATUS_READ_SAMPLE),
+           ("the first STATUS read after rst_dsp_n pulse %0d ends after sample %0d", k, STATUS_READ_SAMPLE))
+    wait_until(sample_time(STATUS_READ_SAMPLE));
+    ring_read(ADDR_STATUS, after);
+  endtask
+
   task automatic run_reset_transfer();
     logic [15:0] value;
     bit seen;
@@ -1989,8 +2017,9 @@ module hermippe_demod_tb;
         ring_read(ADDR_STATUS, value);
       end while (value == 16'h0000 && $realtime < limit);
       `CHECK(value != 16'h0000, ("STATUS stayed 0000 before rst_dsp_n pulse %0d", k))
-      status_across_reset(RESET_DSP, ADDR_STATUS, k, 0.3 + real'(k) * RING_PERIOD / 16.0, value);
-      `CHECK(value == 16'h0000, ("STATUS reads %04h 40 clk_ring cycles after rst_dsp_n pulse %0d", value, k))
+      status_in_first_window(k, 0.3 + real'(k) * RING_PERIOD / 16.0, value);
+      `CHECK(value === 16'h0000, ("STATUS reads %04h at sample %0d after rst_dsp_n pulse %0d", value,
+                                  STATUS_READ_SAMPLE, k))
       ring_read_check(ADDR_DROP_COUNT, 16'h0000);
       ring_read_check(ADDR_LOSS_COUNT, 16'h0000);
     end
