@@ -181,7 +181,7 @@ carry the fix. The runs are in ``runs/grade_150.rst``.
      - A fallback for the equalizer path that split the tap sum moved the accumulate to edge 11 and the tap read to edge 12. The model's update delay is fixed at 9, so once a tap changes the codewords differ from the model and the ``lms_loop`` assertions fire.
      - high
      - No stage is added. The grade is release 1.1's RTL, and timing is closed by placement, repair, clock work and the timing ECO.
-     - The grade has no RTL of its own: its netlist is release 1.1's synthesis but for two delay cells. ``equiv`` and ``rtl`` passed on g150-1 (final netlist against the patched RTL). The locked bench, built at 100 fs by the grade's design file, passed 11 of 12 runs on the RTL and 22 of 24 on the netlists; ``reset_transfer`` fails only on ``STATUS`` reads that count one clock against another (``signoff/pending``). Setup at the slow corner after the ECO: +0.0127 ns, the worst paths in the correlator and the equalizer's update products.
+     - The grade has no RTL of its own: its netlist is release 1.1's synthesis but for two delay cells. ``equiv`` and ``rtl`` passed on g150-1 (final netlist against the patched RTL). At release 1.2 the bench, built at 100 fs by the grade's design file, passed 11 of 12 runs on the RTL and 22 of 24 on the netlists; ``reset_transfer`` failed only on ``STATUS`` reads that counted one clock against another. With that read timed in ``clk_dsp`` cycles (release 1.2.1, ``doc/verification.rst``, Reset mechanisms) ``signoff run signoff/demod_150.toml --only bench,coverage,mutants,gatesim`` passed 12 of 12 runs, 100% of lines and branches, 29 of 30 and 19 of 20 mutants and 24 of 24 gate runs. Setup at the slow corner after the ECO: +0.0127 ns, the worst paths in the correlator and the equalizer's update products.
    * - S2
      - Sizing the core again from the grade's netlist moves it by a row past the outline goal and shifts every pin, and the floorplan check held placed cells to 40,000 +-10%, which the grade misses.
      - high

@@ -604,6 +604,11 @@ README lists those that do.
   before its ``rst_dsp_n`` series, so it is not seen to reach the ``STATUS``
   check after ``rst_dsp_n``. The fault ``status_phase_kept_in_reset`` is
   caught by that check alone (Reset mechanisms).
+* The bench's ``status_in_first_window`` repeats the first twelve lines of
+  ``status_across_reset`` (the read before the pulse, the pulse with its
+  read and that read's check), since release 1.2.1 changed only the
+  ``rst_dsp_n`` series of ``reset_transfer`` and left the helper that the
+  ``rst_fec_n`` series calls as it was.
 * The configuration resend after a ring reset cannot be seen at the ports.
   Its monitor is bound to ``cfg_sync``, which the flat netlists of the
   mutant check lack, and checks in RTL runs only.
