@@ -591,15 +591,6 @@ Known weaknesses
 These weaknesses bear neither on sign-off nor on the hand-off views. The
 README lists those that do.
 
-* The testbench needs a time precision that represents half the ``clk_dsp``
-  period exactly. It makes the clock from half-period delays, so under
-  ``1ns/1ps`` a 6.667 ns clock runs at 6.668 ns while the bench's edge
-  arithmetic counts 6.667 ns, and after about 10,000 cycles the two are
-  whole edges apart. At release 1.2 the ``reset_dsp`` run failed so at
-  6.665, 6.667 and 6.669 ns and at every odd picosecond from 7.511 to
-  7.521 ns (``runs/grade_150.rst``). Level ``demod_150`` sets the bench
-  timescale to ``1ns/100fs`` in its design file; level ``demod`` runs at
-  7.518 ns, which 1 ps represents.
 * The fault ``phase_kept_in_reset`` fails ``reset_transfer`` on codewords
   before its ``rst_dsp_n`` series, so it is not seen to reach the ``STATUS``
   check after ``rst_dsp_n``. The fault ``status_phase_kept_in_reset`` is

@@ -247,6 +247,10 @@ shows is kept) failed ``reset_transfer`` alone, on all 16 reads at sample
 The first line is from 6.667 ns, the second from 7.518 ns. Both faults are
 listed in the three sign-off configurations.
 
+Run ``full-10`` (``runs/release_1_2_1.rst``), a clean ``make signoff`` of
+that commit, then gave ``SIGNOFF PASS demod_150: 30 passed`` on the same
+layout, and ``--release`` 31 passed.
+
 Sign-off
 --------
 

@@ -13,7 +13,8 @@ clock_tree.rst (cts-1), route.rst (grt-1, route-1), signoff_base.rst
 (the STIL test view), exceptions.rst (endpoints under each exception) and
 aperture_off.rst (apoff-1 to apoff-3, the ECO of release 1.1) and
 release_1_1.rst (full-8, release 1.1), grade_150.rst (g150-p1 to g150-3, level
-``demod_150`` at 6.667 ns) and release_1_2.rst (full-9, release 1.2).
+``demod_150`` at 6.667 ns), release_1_2.rst (full-9, release 1.2) and
+release_1_2_1.rst (full-10, release 1.2.1).
 Runs up to signoff-1 are on RTL commit 72d9108
 (place-1 on 62052cc), place-7 to eco-1 on the RTL of 9603e1e, and full-1 on
 the RTL of 92eb614, full-3 on the frozen RTL of 6aae0a5 (equalizer step
@@ -56,6 +57,7 @@ g150-1    150 MHz grade, ECO, sign-off   +0.013  0.000   +0.100       0        0
 g150-2    operand registers kept         -0.433  n/a     n/a          0        n/a not read
 g150-3    rebuild of g150-1, clean       +0.013  0.000   +0.100       0        0   686,734
 full-9    make signoff, release 1.2      +0.013  0.000   +0.100       0        0   686,734
+full-10   make signoff, release 1.2.1    +0.013  0.000   +0.100       0        0   686,734
 ========= ============================== ======= ======= ============ ======== === =============
 
 WNS and TNS are those of ``clk_dsp``, or from place-7 on the worst of the
@@ -88,3 +90,8 @@ the grade byte for byte, and its figures are those of the grade's layout
 (sign-off's worst of every mode, hold at fast in func). ``demod`` and
 ``demod_aperture_off`` passed and ``demod_150`` is open on the pending
 bench items (release_1_2.rst).
+
+full-10 ran on 03b8ed4 from a clean clone, the same target, in 3 hours 6
+minutes, exit 0. It rebuilt full-9's ten final netlists and DEFs byte for
+byte, and ``demod``, ``demod_aperture_off`` and ``demod_150`` passed, the
+grade on the corrected bench (release_1_2_1.rst).
