@@ -598,7 +598,7 @@ README lists those that do.
 * The bench's ``status_in_first_window`` repeats the first twelve lines of
   ``status_across_reset`` (the read before the pulse, the pulse with its
   read and that read's check), since release 1.2.1 changed only the
-  ``rst_dsp_n`` series of ``reset_transfer`` and left the helper that the
+  ``rst_dsp_n`` series of ``reset_transfer`` and left the task that the
   ``rst_fec_n`` series calls as it was.
 * The configuration resend after a ring reset cannot be seen at the ports.
   Its monitor is bound to ``cfg_sync``, which the flat netlists of the
