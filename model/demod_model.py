@@ -7,6 +7,7 @@ CODEWORD_LEN = 2048
 FRAME_LEN = MARKER_LEN + CODEWORD_LEN
 WINDOW_LEN = 256
 APERTURES = 4
+ALL_OFF = (1 << APERTURES) - 1
 EQ_TAPS = 2
 EQ_UPDATE_DELAY = 9
 
@@ -65,6 +66,7 @@ def csub(a, b):
 
 @dataclasses.dataclass
 class Config:
+    ap_off: int = 0
     est_en: int = 1
     eq_en: int = 1
     est_mu: int = 1
@@ -113,6 +115,22 @@ def unpack_sample(word):
         q = field & 0xFF
         apertures.append((i - 256 if i >= 128 else i, q - 256 if q >= 128 else q))
     return apertures
+
+
+# A removed aperture enters zero, and with every aperture removed the sample
+# counts as invalid, so the windows are not clean and the weights hold.
+def sample_in(valid, word, ap_off=0):
+    apertures = unpack_sample(word)
+    x = [(0, 0) if not valid or (ap_off >> k) & 1 else apertures[k] for k in range(APERTURES)]
+    return x, bool(valid) and (ap_off & ALL_OFF) != ALL_OFF
+
+
+def mask_at(segments, n):
+    mask = 0
+    for first, value in segments:
+        if first <= n:
+            mask = value
+    return mask
 
 
 def pack_sample(apertures):
@@ -386,13 +404,13 @@ class Demodulator:
         self.n = 0
         self.trace = {"y": [], "z": [], "soft": []}
 
-    def step(self, valid, word):
+    def step(self, valid, word, ap_off=None):
         n = self.n
-        x = unpack_sample(word) if valid else [(0, 0)] * APERTURES
+        x, ok = sample_in(valid, word, self.config.ap_off if ap_off is None else ap_off)
 
         y = self.estimator.combine(x)
-        self.estimator.write(x, y, valid)
-        self.equalize(n, y, valid)
+        self.estimator.write(x, y, ok)
+        self.equalize(n, y, ok)
 
         # new weights take effect with sample 256(m + 1)
         if n % WINDOW_LEN == WINDOW_LEN - 1:
@@ -413,7 +431,9 @@ class Demodulator:
             self.trace["soft"].append(soft)
         return z
 
-    def run(self, samples):
+    # segments are (first sample, AP_OFF) pairs in order; without them
+    # config.ap_off holds throughout
+    def run(self, samples, segments=None):
         for valid, word in samples:
-            self.step(valid, word)
+            self.step(valid, word, mask_at(segments, self.n) if segments else None)
         return self.framer.codewords

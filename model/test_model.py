@@ -7,10 +7,12 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import pytest
 
 from channel import marker_bits, run_channel
+import demod_model
 from demod_model import (CODEWORD_LEN, EQ_TAPS, EQ_UPDATE_DELAY, FRAME_LEN, LOCK, SEARCH,
                          VERIFY, WINDOW_LEN, Config, Demodulator, Equalizer, Framer, asr,
                          pack_codeword, pack_sample, rnd, sat, unpack_sample)
-from make_vectors import CASES, CONFIGS, frame_of, sync_cfg
+from make_vectors import (APERTURE_CASES, CASES, CONFIGS, frame_of, replace_aperture, switch_at,
+                          sync_cfg)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -419,3 +421,147 @@ def test_vectors_match_model(name, request):
     for codeword in codewords:
         expected += pack_codeword(codeword.symbols)
     assert words == expected
+
+
+# aperture removal
+
+def with_aperture(samples, k, value):
+    result = []
+    for valid, word in samples:
+        fields = unpack_sample(word)
+        fields[k] = value(len(result))
+        result.append((valid, pack_sample(fields)))
+    return result
+
+
+def test_removed_aperture_input_is_ignored():
+    rng = random.Random(5)
+    samples = run_channel(CASES["workload"]).samples[:8 * FRAME_LEN]
+    inputs = [
+        with_aperture(samples, 2, lambda n: (rng.randint(-128, 127), rng.randint(-128, 127))),
+        with_aperture(samples, 2, lambda n: (127, -128)),
+        with_aperture(samples, 2, lambda n: (0, 0)),
+    ]
+    runs = []
+    for stream in inputs:
+        demod = Demodulator(Config(ap_off=0b0100))
+        codewords = demod.run(stream)
+        runs.append((demod.trace["y"], [c.symbols for c in codewords]))
+    assert runs[0] == runs[1] == runs[2]
+    assert runs[0][1]
+    unmasked = []
+    for stream in inputs[:2]:
+        demod = Demodulator()
+        demod.run(stream[:2 * WINDOW_LEN])
+        unmasked.append(demod.trace["y"])
+    assert unmasked[0] != unmasked[1]
+
+
+def weights_with(segments, windows):
+    samples = run_channel(CASES["workload"]).samples[:windows * WINDOW_LEN]
+    demod = Demodulator()
+    demod.run(samples, segments)
+    return demod.estimator.weight_history
+
+
+def test_removed_aperture_weight_decays():
+    history = weights_with(((0, 0), (8 * WINDOW_LEN, 0b1000)), 40)
+    before = max(abs(history[8][3][0]), abs(history[8][3][1]))
+    after = max(abs(history[40][3][0]), abs(history[40][3][1]))
+    assert before > 16
+    assert after <= 1
+    assert all(max(abs(w[0]), abs(w[1])) > 16 for w in history[40][:3])
+
+
+def test_restored_aperture_weight_recovers():
+    reference = weights_with(None, 40)
+    history = weights_with(((0, 0), (8 * WINDOW_LEN, 0b1000), (30 * WINDOW_LEN, 0)), 40)
+
+    def size(w):
+        return max(abs(w[0]), abs(w[1]))
+
+    assert size(reference[30][3]) > 64
+    assert size(history[30][3]) <= 1
+    assert size(history[32][3]) <= 1
+    assert all(size(h[3]) >= 3 * size(r[3]) // 4 for h, r in zip(history[36:], reference[36:]))
+
+
+def test_all_removed_holds_weights():
+    first, last = 8 * WINDOW_LEN + 100, 24 * WINDOW_LEN + 100
+    history = weights_with(((0, 0), (first, 0b1111), (last, 0)), 32)
+    # window 8 was clean up to the removal and its result is discarded, window 7's lands at the end of window 9
+    assert history[10] != history[9]
+    assert all(h == history[10] for h in history[10:27])
+    assert history[28] != history[27]
+
+
+def test_all_removed_is_an_invalid_sample():
+    samples = run_channel(CASES["workload"]).samples[:3 * FRAME_LEN]
+    removed = Demodulator()
+    removed.run(samples, ((0, 0), (1000, 0b1111), (1300, 0)))
+    lost = Demodulator()
+    lost.run([(0 if 1000 <= n < 1300 else valid, word) for n, (valid, word) in enumerate(samples)])
+    assert removed.trace == lost.trace
+    assert removed.estimator.weight_history == lost.estimator.weight_history
+
+
+# E1: an x_ok that ignores AP_OFF lets windows of all-zero samples count, so
+# the weights decay to 0 or -1 and the receiver never recovers
+def test_all_removed_without_invalid_never_recovers(monkeypatch):
+    channel = run_channel(CASES["ap_off_all"])
+    segments = APERTURE_CASES["ap_off_all"].segments
+    restore = segments[-1][0]
+    good = Demodulator()
+    codewords = good.run(channel.samples, segments)
+    assert any(2 * c.marker_end + 1 > restore for c in codewords)
+
+    real = demod_model.sample_in
+    monkeypatch.setattr(demod_model, "sample_in", lambda valid, word, ap_off=0: (real(valid, word, ap_off)[0], bool(valid)))
+    bad = Demodulator()
+    broken = bad.run(channel.samples, segments)
+    assert all(2 * c.marker_end + 1 < restore for c in broken)
+    assert all(w in ((0, 0), (-1, 0), (0, -1), (-1, -1)) for w in bad.estimator.weights)
+
+
+def test_mask_change_inside_gap_is_free():
+    channel = run_channel(CASES["ap_off_switch"])
+    segments = list(APERTURE_CASES["ap_off_switch"].segments)
+    reference = [c.symbols for c in Demodulator().run(channel.samples, segments)]
+    start = switch_at(3, 400) - 48
+    for first, differs in ((start, False), (start + 95, False), (start - 4, True)):
+        moved = list(segments)
+        moved[1] = (first, moved[1][1])
+        codewords = [c.symbols for c in Demodulator().run(channel.samples, moved)]
+        assert (codewords != reference) == differs
+
+
+@pytest.mark.parametrize("name", sorted(APERTURE_CASES))
+def test_aperture_vectors_match_model(name):
+    params = CASES[name]
+    apertures = APERTURE_CASES[name]
+    channel = run_channel(params)
+    samples = channel.samples
+    if apertures.replaced >= 0:
+        samples = replace_aperture(samples, apertures, params.seed)
+    demod = Demodulator()
+    codewords = demod.run(samples, apertures.segments)
+    folder = os.path.join(ROOT, "tests", "cases", name)
+    meta = [int(line, 16) for line in read_hex(os.path.join(folder, "meta.hex"))]
+    segments = [int(line, 16) for line in read_hex(os.path.join(folder, "segments.hex"))]
+    markers = [int(line, 16) for line in read_hex(os.path.join(folder, "markers.hex"))]
+    words = [int(line, 16) for line in read_hex(os.path.join(folder, "codewords.hex"))]
+    lines = read_hex(os.path.join(folder, "samples.hex"))
+    assert meta[:2] == [len(samples), len(codewords)]
+    assert meta[6:] == [apertures.control, demod.framer.loss_count]
+    assert segments == [len(apertures.segments)] + [v for segment in apertures.segments for v in segment]
+    assert markers == [2 * c.marker_end + 1 for c in codewords]
+    assert [int(line, 16) for line in lines[::997]] == [(v << 64) | w for v, w in samples[::997]]
+    expected = []
+    for codeword in codewords:
+        expected += pack_codeword(codeword.symbols)
+    assert words == expected
+    for first, _ in apertures.segments[1:]:
+        assert samples[first][0] == 0
+    if apertures.control:
+        assert (apertures.control >> 4) == apertures.segments[0][1]
+        assert all(valid == 0 for valid, _ in samples[:64])

@@ -12,6 +12,7 @@ package demod_pkg;
 
   // configuration used in the dsp domain
   typedef struct packed {
+    logic [3:0]  ap_off;
     logic        est_en;
     logic        eq_en;
     logic [2:0]  est_mu;
@@ -27,6 +28,7 @@ package demod_pkg;
   } fec_cfg_t;
 
   localparam dsp_cfg_t DSP_CFG_DEFAULT = '{
+    ap_off:    4'b0000,
     est_en:    1'b1,
     eq_en:     1'b1,
     est_mu:    3'd1,

@@ -58,6 +58,7 @@ module dsp_path #(
     .rst_n(rst_n),
     .smp_data(smp_data),
     .smp_valid(smp_valid),
+    .ap_off(cfg.ap_off),
     .x(x),
     .x_live(x_live),
     .x_ok(x_ok),

@@ -42,6 +42,7 @@ module ring_node
   logic [1:0]  event_bits;
   logic [1:0]  event_clear;
   logic        radius_write;
+  logic [3:0]  ap_off;
   logic        est_en;
   logic        eq_en;
   logic        dec_hold;
@@ -90,7 +91,7 @@ module ring_node
   always_comb begin
     case (ring_in_data)
       ADDR_ID: register_value = BLOCK_ID;
-      ADDR_CONTROL: register_value = {13'd0, dec_hold, eq_en, est_en};
+      ADDR_CONTROL: register_value = {8'd0, ap_off, 1'b0, dec_hold, eq_en, est_en};
       ADDR_EST_STEP: register_value = {13'd0, est_mu};
       ADDR_EQ_STEP: register_value = {12'd0, eq_mu};
       ADDR_EQ_RADIUS: register_value = eq_radius;
@@ -135,6 +136,7 @@ module ring_node
   // configuration registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      ap_off <= DSP_CFG_DEFAULT.ap_off;
       est_en <= DSP_CFG_DEFAULT.est_en;
       eq_en <= DSP_CFG_DEFAULT.eq_en;
       dec_hold <= FEC_CFG_DEFAULT.dec_hold;
@@ -148,6 +150,7 @@ module ring_node
           est_en <= write_data[0];
           eq_en <= write_data[1];
           dec_hold <= write_data[2];
+          ap_off <= write_data[7:4];
         end
         ADDR_EST_STEP: est_mu <= write_data[2:0];
         ADDR_EQ_STEP: eq_mu <= write_data[3:0];
@@ -172,6 +175,7 @@ module ring_node
   );
 
   assign dsp_cfg = '{
+    ap_off:    ap_off,
     est_en:    est_en,
     eq_en:     eq_en,
     est_mu:    est_mu,
