@@ -23,9 +23,9 @@ tap accumulator ``acc``      16 bits per component                              
 tap ``c_i``                  ``asr(acc, 6)``, 10 bits                                      256 is 1.0
 equalizer output ``z``       10 bits per component
 error ``err``                ``sat(rnd(EQ_RADIUS - |z|^2, 6), 12)``
-``g``                        ``sat(rnd(z * err, 12), 10)``
-update operand ``yr``        ``y`` to 6 bits (``rnd 4``)
-update ``u``                 ``rnd(g * conj(yr), EQ_MU)``, on the detector's sample only   accumulator units
+``g``                        ``sat(rnz(z * err, 12), 10)``
+update operand ``yr``        ``y`` to 6 bits (``rnz 4``)
+update ``u``                 ``rnz(g * conj(yr), EQ_MU)``, on the detector's sample only   accumulator units
 detector operand ``zr``      ``z`` to 6 bits (``rnd 4``)
 soft value                   ``sat(asr(d, 4), 4)``
 ============================ ============================================================= ==========================

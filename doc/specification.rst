@@ -26,6 +26,7 @@ operator       meaning
 ============== =============================================================
 ``asr(v, s)``  arithmetic shift right, ``floor(v / 2**s)``
 ``rnd(v, s)``  round half up, ``asr(v + 2**(s-1), s)``; ``rnd(v, 0) = v``
+``rnz(v, s)``  ``rnd(v, s)``, except that a nonzero ``v`` that rounds to 0 gives its sign (1 or -1)
 ``sat(v, w)``  clamp to ``[-2**(w-1), 2**(w-1) - 1]``
 ``conj(a)``    ``(a.i, -a.q)``
 ``a * b``      exact complex product ``(a.i*b.i - a.q*b.q, a.i*b.q + a.q*b.i)``
@@ -98,7 +99,7 @@ Correlator
   one address per cycle in address order, and computes for each aperture::
 
       xr = sat(rnd(x_k[n], 2), 6)
-      yr = sat(rnd(y[n], 4), 6)
+      yr = sat(rnz(y[n], 4), 6)
       c_k(m) = sum over the window of xr * conj(yr)        (21 bits exact)
 
   The window's valid flag is the AND of the written and clean flags of the
@@ -116,16 +117,19 @@ Normalization
   With the result registers, a common exponent is formed::
 
       v  = OR over k and components of (c < 0 ? ~c : c)     (20 bits)
-      e  = max(0, bitlength(v) - 8)
-      t_k = sat(asr(conj(c_k), e), 10)
+      e  = bitlength(v) - 8
+      t_k = sat(asr(conj(c_k), e), 10)        e >= 0
+      t_k = sat(conj(c_k) * 2**(-e), 10)     e < 0
 
-  so the largest component of ``t`` lies in ``[-256, 256]``.
+  so the largest component of ``t`` lies in ``[-256, 256]`` and its magnitude
+  is at least 128, whatever the signal level. A result with ``v = 0`` (every
+  correlation 0) gives no target and is treated as invalid.
 
 Shared update
   A free-running 4-bit counter ``u`` counts every cycle from zero at reset.
   Its low two bits are the phase and its high two bits the aperture
   ``a = u[3:2]``. At phase 0 the operand register loads ``c_a``, ``e``, the
-  valid flag and the active weight ``w_a``. At phase 3, if the operand is
+  valid flag (cleared when ``v = 0``) and the active weight ``w_a``. At phase 3, if the operand is
   valid and ``EST_EN`` is set, only shadow weight ``a`` loads::
 
       shadow_a = sat(w_a + asr(t_a - w_a, EST_MU), 10)
@@ -183,16 +187,23 @@ Removed apertures
   from ``m0`` on give invalid results. The weights take the updates from
   ``c(m0-2)`` and ``c(m0-1)`` and then hold, ``y`` is 0 and the equalizer
   takes no update. After the restoration in window ``m1`` the first update is
-  ``w(m1+4)``, from the held weights. Without the invalid rule every
-  correlation would be 0 while the windows stayed valid, every weight would
-  decay to 0 or -1, and ``y`` (then within 4 of 0) would round to 0 in the
-  correlator, so the weights would never recover without ``rst_dsp_n``.
+  ``w(m1+4)``, from the held weights.
+
+Signal level
+  The weights never decay towards 0 because the signal is weak. A window in
+  which every ``xr`` rounds to 0 (a fade below about 2 LSB) gives ``v = 0``
+  and no update, so the weights hold through it. ``yr`` is never 0 for a
+  nonzero ``y``, so a combined signal of any size still correlates, and the
+  scaling of ``t`` gives full-size targets from small correlations. Apertures
+  whose signals cancel in ``y`` (for example four equal apertures in
+  quadrature at the reset weights) therefore reach their combining weights
+  within a few windows.
 
 Equalizer
 ---------
 
 The equalizer is a complex T/2-spaced feed-forward filter of ``EQ_TAPS``
-taps (``T``), adapted by the constant-modulus algorithm. Each tap ``i`` keeps
+taps (``T``, 2 or 3), adapted by the constant-modulus algorithm. Each tap ``i`` keeps
 a 16-bit accumulator ``acc_i`` per component; the filter uses
 ``c_i = asr(acc_i, 6)`` (10 bits, ``256`` for 1.0). At reset the centre tap
 ``i = T/2`` (rounded down) is ``(16384, 0)`` and the others are zero.
@@ -202,9 +213,9 @@ For output sample ``n``::
     z[n]   = sat(rnd(sum_i c_i[n] * y[n-i], 8), 10)
     mod[n] = z.i**2 + z.q**2                                 (20 bits, unsigned)
     err[n] = sat(rnd(EQ_RADIUS - mod[n], 6), 12)             (real)
-    g[n]   = sat(rnd(z[n] * err[n], 12), 10)                 (complex times real)
-    yr     = sat(rnd(y[n-i], 4), 6)
-    u_i[n] = rnd(g[n] * conj(yr), EQ_MU)                     (if enabled, else 0)
+    g[n]   = sat(rnz(z[n] * err[n], 12), 10)                 (complex times real)
+    yr     = sat(rnz(y[n-i], 4), 6)
+    u_i[n] = rnz(g[n] * conj(yr), EQ_MU)                     (if enabled, else 0)
 
 The update of sample ``n`` is enabled when all of the following hold:
 
@@ -220,14 +231,20 @@ sample between the two symbols of a phase reversal the centre tap sees nearly
 zero, the modulus error is close to its maximum, and the update drives a side
 tap further from zero. In the reference model, on a clean channel with three
 reversals in four symbols and ``EQ_MU`` of 2, a side tap that starts at
-``(0, 32)`` grows to ``(-61, 240)`` when both samples of a slot adapt, and
-the noise gain of the filter (the sum of ``|c_i|**2``) rises to 1.88, a loss
-of 2.7 dB. With the rule above the side tap ends at ``(0, 35)`` and the noise
+``(0, 32)`` grows to ``(-105, 233)`` when both samples of a slot adapt, and
+the noise gain of the filter (the sum of ``|c_i|**2``) rises to 2.00, a loss
+of 3.0 dB. With the rule above the side tap ends at ``(-2, 34)`` and the noise
 gain at 1.02.
 
 The update is rounded, not truncated, because a truncated update pulls every
 tap towards negative values and the taps then drift by hundreds of steps over
-a few dozen frames. The accumulators take one update per cycle, in sample order, saturating in
+a few dozen frames. ``g``, ``yr`` and ``u`` use ``rnz`` because with ``rnd``
+the update is 0 whenever ``|z|`` and ``|y|`` are small, so after a surge has
+driven the gain down the taps could not rise again at a weak signal. With
+``rnz`` every nonzero gradient moves the tap by at least one step. Four or
+more T/2 taps leave the delay of the filter free, and on a clean channel the
+taps drift along it until the symbol phase changes, so the RTL refuses
+``EQ_TAPS`` other than 2 and 3 at elaboration. The accumulators take one update per cycle, in sample order, saturating in
 one cycle::
 
     acc_i[t] = sat(acc_i[t-1] + u_i[t-9], 16)

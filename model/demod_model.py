@@ -28,6 +28,14 @@ def rnd(value, shift):
     return asr(value + (1 << (shift - 1)), shift)
 
 
+# a nonzero value that rounds to 0 gives its sign instead
+def rnz(value, shift):
+    result = rnd(value, shift)
+    if result == 0 and value != 0:
+        return 1 if value > 0 else -1
+    return result
+
+
 def sat(value, width):
     low = -(1 << (width - 1))
     high = (1 << (width - 1)) - 1
@@ -40,6 +48,10 @@ def casr(a, shift):
 
 def crnd(a, shift):
     return (rnd(a[0], shift), rnd(a[1], shift))
+
+
+def crnz(a, shift):
+    return (rnz(a[0], shift), rnz(a[1], shift))
 
 
 def csat(a, width):
@@ -172,7 +184,7 @@ class Estimator:
             total = (0, 0)
             for x, y in zip(self.window_x, self.window_y):
                 xr = csat(crnd(x[k], f.corr_x_shift), f.corr_width)
-                yr = csat(crnd(y, f.corr_y_shift), f.corr_width)
+                yr = csat(crnz(y, f.corr_y_shift), f.corr_width)
                 total = cadd(total, cmul(xr, conj(yr)))
             result.append(total)
         return result
@@ -183,8 +195,14 @@ class Estimator:
         for c in result:
             for component in c:
                 v |= ~component if component < 0 else component
-        e = max(0, v.bit_length() - f.norm_bits)
-        targets = [csat(casr(conj(c), e), f.weight_width) for c in result]
+        # all-zero results give no target, smaller ones are scaled up
+        if v == 0:
+            return None, 0
+        e = v.bit_length() - f.norm_bits
+        if e >= 0:
+            targets = [csat(casr(conj(c), e), f.weight_width) for c in result]
+        else:
+            targets = [csat((conj(c)[0] << -e, conj(c)[1] << -e), f.weight_width) for c in result]
         return targets, e
 
     def end_of_window(self, m):
@@ -199,6 +217,7 @@ class Estimator:
         source = self.results.pop(m - 2, None)
         if source is not None and self.config.est_en:
             targets, _ = self.normalize(source)
+        if source is not None and self.config.est_en and targets is not None:
             mu = self.config.est_mu
             self.weights = [
                 csat(cadd(w, casr(csub(t, w), mu)), self.formats.weight_width)
@@ -242,13 +261,13 @@ class Equalizer:
             return [(0, 0)] * self.taps
         modulus = z[0] * z[0] + z[1] * z[1]
         err = sat(rnd(self.config.eq_radius - modulus, f.err_shift), f.err_width)
-        g = csat(crnd((z[0] * err, z[1] * err), f.g_shift), f.g_width)
+        g = csat(crnz((z[0] * err, z[1] * err), f.g_shift), f.g_width)
         result = []
         for i in range(self.taps):
-            yr = csat(crnd(self.line[i], f.eq_y_shift), f.eq_y_width)
+            yr = csat(crnz(self.line[i], f.eq_y_shift), f.eq_y_width)
             product = cmul(g, conj(yr))
             if self.update_shift >= 0:
-                result.append(crnd(product, self.update_shift))
+                result.append(crnz(product, self.update_shift))
             else:
                 result.append((product[0] << -self.update_shift, product[1] << -self.update_shift))
         return result

@@ -9,8 +9,8 @@ import pytest
 from channel import marker_bits, run_channel
 import demod_model
 from demod_model import (CODEWORD_LEN, EQ_TAPS, EQ_UPDATE_DELAY, FRAME_LEN, LOCK, SEARCH,
-                         VERIFY, WINDOW_LEN, Config, Demodulator, Equalizer, Framer, asr,
-                         pack_codeword, pack_sample, rnd, sat, unpack_sample)
+                         VERIFY, WINDOW_LEN, Config, Demodulator, Equalizer, Estimator, Framer, asr,
+                         pack_codeword, pack_sample, rnd, rnz, sat, unpack_sample)
 from make_vectors import (APERTURE_CASES, CASES, CONFIGS, frame_of, replace_aperture, switch_at,
                           sync_cfg)
 
@@ -505,22 +505,42 @@ def test_all_removed_is_an_invalid_sample():
     assert removed.estimator.weight_history == lost.estimator.weight_history
 
 
-# E1: an x_ok that ignores AP_OFF lets windows of all-zero samples count, so
-# the weights decay to 0 or -1 and the receiver never recovers
-def test_all_removed_without_invalid_never_recovers(monkeypatch):
+# an x_ok that ignores AP_OFF lets windows of all-zero samples count; their
+# correlations are all 0 and give no update, so the weights hold and the
+# receiver recovers after the restore as with the invalid rule
+def test_all_removed_without_invalid_holds_weights(monkeypatch):
     channel = run_channel(CASES["ap_off_all"])
     segments = APERTURE_CASES["ap_off_all"].segments
     restore = segments[-1][0]
-    good = Demodulator()
-    codewords = good.run(channel.samples, segments)
-    assert any(2 * c.marker_end + 1 > restore for c in codewords)
 
     real = demod_model.sample_in
     monkeypatch.setattr(demod_model, "sample_in", lambda valid, word, ap_off=0: (real(valid, word, ap_off)[0], bool(valid)))
-    bad = Demodulator()
-    broken = bad.run(channel.samples, segments)
-    assert all(2 * c.marker_end + 1 < restore for c in broken)
-    assert all(w in ((0, 0), (-1, 0), (0, -1), (-1, -1)) for w in bad.estimator.weights)
+    loose = Demodulator()
+    codewords = loose.run(channel.samples, segments)
+    assert any(2 * c.marker_end + 1 > restore for c in codewords)
+    assert all(w not in ((0, 0), (-1, 0), (0, -1), (-1, -1)) for w in loose.estimator.weights)
+
+
+def test_rnz_keeps_sign_of_small_values():
+    assert [rnz(v, 4) for v in (-9, -8, -1, 0, 1, 7, 8, 24)] == [-1, -1, -1, 0, 1, 1, 1, 2]
+    assert rnz(5, 0) == 5
+
+
+def test_normalize_scales_small_results_up():
+    estimator = Estimator(Config())
+    targets, e = estimator.normalize([(3, -2), (0, 1), (0, 0), (-1, 0)])
+    assert e == -6
+    assert targets == [(192, 128), (0, -64), (0, 0), (-64, 0)]
+    assert estimator.normalize([(0, 0)] * 4) == (None, 0)
+
+
+def test_zero_correlation_window_keeps_weights():
+    estimator = Estimator(Config())
+    for m in range(4):
+        for _ in range(WINDOW_LEN):
+            estimator.write([(0, 0)] * 4, (0, 0))
+        estimator.end_of_window(m)
+    assert all(h == [(64, 0)] * 4 for h in estimator.weight_history)
 
 
 def test_mask_change_inside_gap_is_free():

@@ -77,8 +77,8 @@ module correlator (
 
   assign x_word = bank[3] ? x1_read : x0_read;
   assign y_word = bank[6] ? y1_read : y0_read;
-  assign yr_i = 6'(sat((32'($signed(y_word[19:10])) + 32'sd8) >>> 4, 6));
-  assign yr_q = 6'(sat((32'($signed(y_word[9:0])) + 32'sd8) >>> 4, 6));
+  assign yr_i = 6'(sat(demod_pkg::rnz(32'($signed(y_word[19:10])), 4), 6));
+  assign yr_q = 6'(sat(demod_pkg::rnz(32'($signed(y_word[9:0])), 4), 6));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -14,6 +14,11 @@ module equalizer #(
   output logic        z_live
 );
 
+  // with four or more T/2 taps the delay is left free and the taps drift on a clean channel
+  if (EQ_TAPS < 2 || EQ_TAPS > 3) begin : g_taps_check
+    $error("equalizer: EQ_TAPS is %0d, only 2 and 3 are supported", EQ_TAPS);
+  end
+
   localparam int CENTRE = EQ_TAPS / 2;
   localparam int SUM_W = 22 + $clog2(EQ_TAPS);
 
@@ -47,17 +52,27 @@ module equalizer #(
     zq = int'($signed(z_word[9:0]));
     modulus = zi * zi + zq * zq;
     err = sat((int'(radius) - modulus + 32) >>> 6, 12);
-    gi = sat((zi * err + 2048) >>> 12, 10);
-    gq = sat((zq * err + 2048) >>> 12, 10);
-    ri = sat((int'($signed(y_word[19:10])) + 8) >>> 4, 6);
-    rq = sat((int'($signed(y_word[9:0])) + 8) >>> 4, 6);
+    gi = sat(demod_pkg::rnz(zi * err, 12), 10);
+    gq = sat(demod_pkg::rnz(zq * err, 12), 10);
+    ri = sat(demod_pkg::rnz(int'($signed(y_word[19:10])), 4), 6);
+    rq = sat(demod_pkg::rnz(int'($signed(y_word[9:0])), 4), 6);
     v = imag ? gq * ri - gi * rq : gi * ri + gq * rq;
     if (!enable) begin
       return 0;
     end else if (mu == 4'd0) begin
       return v;
     end
-    return (v + (1 <<< (int'(mu) - 1))) >>> mu;
+    return demod_pkg::rnz(v, int'(mu));
+  endfunction
+
+  function automatic logic signed [16:0] shifted_step(input logic signed [17:0] full, input logic signed [17:0] raw,
+                                                     input logic [3:0] mu);
+    logic signed [16:0] step;
+    step = 17'(full >>> mu);
+    if (step == 17'sd0 && raw != 18'sd0) begin
+      return raw < 0 ? -17'sd1 : 17'sd1;
+    end
+    return step;
   endfunction
 
   // delay line, one entry per tap plus one for the product stage
@@ -116,8 +131,8 @@ module equalizer #(
         round_q[p] <= '0;
       end
     end else begin
-      round_i[0] <= 6'(sat((32'(line_i[EQ_TAPS]) + 32'sd8) >>> 4, 6));
-      round_q[0] <= 6'(sat((32'(line_q[EQ_TAPS]) + 32'sd8) >>> 4, 6));
+      round_i[0] <= 6'(sat(demod_pkg::rnz(32'(line_i[EQ_TAPS]), 4), 6));
+      round_q[0] <= 6'(sat(demod_pkg::rnz(32'(line_q[EQ_TAPS]), 4), 6));
       for (int p = 1; p < 5; p++) begin
         round_i[p] <= round_i[p-1];
         round_q[p] <= round_q[p-1];
@@ -203,8 +218,8 @@ module equalizer #(
   assign radius_error = $signed({5'd0, eq_radius}) - $signed({2'd0, square_i}) - $signed({2'd0, square_q});
   assign grad_prod_i = grad_z_i * err_a;
   assign grad_prod_q = grad_z_q * err_b;
-  assign grad_i = 10'(sat((32'(grad_prod_i) + 32'sd2048) >>> 12, 10));
-  assign grad_q = 10'(sat((32'(grad_prod_q) + 32'sd2048) >>> 12, 10));
+  assign grad_i = 10'(sat(demod_pkg::rnz(32'(grad_prod_i), 12), 10));
+  assign grad_q = 10'(sat(demod_pkg::rnz(32'(grad_prod_q), 12), 10));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -264,15 +279,25 @@ module equalizer #(
     logic signed [6:0]  r_sum;
     logic signed [6:0]  r_diff;
     logic signed [17:0] half_step;
+    logic signed [17:0] raw_i;
+    logic signed [17:0] raw_q;
     logic signed [17:0] full_i;
     logic signed [17:0] full_q;
+    logic signed [16:0] shifted_i;
+    logic signed [16:0] shifted_q;
 
     assign g_sum = 11'(g_i) + 11'(g_q);
     assign r_sum = 7'(round_i[P]) + 7'(round_q[P]);
     assign r_diff = 7'(round_i[P]) - 7'(round_q[P]);
     assign half_step = eq_mu == 4'd0 ? 18'sd0 : 18'sd1 <<< (eq_mu - 4'd1);
-    assign full_i = 18'(upd_prod_1) - 18'(upd_prod_3) + half_step;
-    assign full_q = 18'(upd_prod_1) - 18'(upd_prod_2) + half_step;
+    assign raw_i = 18'(upd_prod_1) - 18'(upd_prod_3);
+    assign raw_q = 18'(upd_prod_1) - 18'(upd_prod_2);
+    assign full_i = raw_i + half_step;
+    assign full_q = raw_q + half_step;
+
+    // a step that rounds to 0 keeps the sign of its product, so small gradients still move the tap
+    assign shifted_i = shifted_step(full_i, raw_i, eq_mu);
+    assign shifted_q = shifted_step(full_q, raw_q, eq_mu);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -291,8 +316,8 @@ module equalizer #(
         upd_prod_1 <= round_i[P] * g_sum;
         upd_prod_2 <= g_i * r_sum;
         upd_prod_3 <= g_q * r_diff;
-        step_i <= eq_en && update_en ? 17'(full_i >>> eq_mu) : 17'sd0;
-        step_q <= eq_en && update_en ? 17'(full_q >>> eq_mu) : 17'sd0;
+        step_i <= eq_en && update_en ? shifted_i : 17'sd0;
+        step_q <= eq_en && update_en ? shifted_q : 17'sd0;
         acc_i[i] <= 16'(sat(32'(acc_i[i]) + 32'(step_i), 16));
         acc_q[i] <= 16'(sat(32'(acc_q[i]) + 32'(step_q), 16));
       end

@@ -42,6 +42,7 @@ module weight_update (
   // common exponent of the four results
   logic [19:0] magnitude;
   logic [3:0]  exponent;
+  logic [2:0]  scale_up;
 
   always_comb begin
     magnitude = '0;
@@ -55,6 +56,14 @@ module weight_update (
         exponent = 4'(b - 7);
       end
     end
+    scale_up = '0;
+    if (magnitude[19:8] == '0) begin
+      for (int b = 0; b < 8; b++) begin
+        if (magnitude[b]) begin
+          scale_up = 3'(7 - b);
+        end
+      end
+    end
   end
 
   // operand register, the only source of the update path
@@ -62,6 +71,7 @@ module weight_update (
   logic signed [20:0] op_corr_i;
   logic signed [20:0] op_corr_q;
   logic [3:0]         op_exponent;
+  logic [2:0]         op_scale_up;
   logic               op_valid;
   logic signed [9:0]  op_weight_i;
   logic signed [9:0]  op_weight_q;
@@ -78,6 +88,7 @@ module weight_update (
       op_corr_i <= '0;
       op_corr_q <= '0;
       op_exponent <= '0;
+      op_scale_up <= '0;
       op_valid <= 1'b0;
       op_weight_i <= '0;
       op_weight_q <= '0;
@@ -85,7 +96,8 @@ module weight_update (
       op_corr_i <= corr[aperture][41:21];
       op_corr_q <= corr[aperture][20:0];
       op_exponent <= exponent;
-      op_valid <= corr_valid;
+      op_scale_up <= scale_up;
+      op_valid <= corr_valid && magnitude != '0;
       op_weight_i <= active[aperture][19:10];
       op_weight_q <= active[aperture][9:0];
     end
@@ -101,8 +113,8 @@ module weight_update (
   logic signed [9:0]  new_q;
 
   assign conj_q = -22'(op_corr_q);
-  assign target_i = 10'(sat(32'(op_corr_i >>> op_exponent), 10));
-  assign target_q = 10'(sat(32'(conj_q >>> op_exponent), 10));
+  assign target_i = 10'(sat(32'(op_corr_i >>> op_exponent) <<< op_scale_up, 10));
+  assign target_q = 10'(sat(32'(conj_q >>> op_exponent) <<< op_scale_up, 10));
   assign delta_i = 11'(target_i) - 11'(op_weight_i);
   assign delta_q = 11'(target_q) - 11'(op_weight_q);
   assign new_i = 10'(sat(32'(op_weight_i) + 32'(delta_i >>> est_mu), 10));
@@ -143,12 +155,12 @@ module weight_update (
   end
 
   operand_loads_at_phase_0 : assert property (@(posedge clk) disable iff (!checking)
-    {op_corr_i, op_corr_q, op_exponent, op_valid, op_weight_i, op_weight_q}
-      != $past({op_corr_i, op_corr_q, op_exponent, op_valid, op_weight_i, op_weight_q}) |-> $past(u[1:0]) == 2'd0);
+    {op_corr_i, op_corr_q, op_exponent, op_scale_up, op_valid, op_weight_i, op_weight_q}
+      != $past({op_corr_i, op_corr_q, op_exponent, op_scale_up, op_valid, op_weight_i, op_weight_q}) |-> $past(u[1:0]) == 2'd0);
 
   operand_holds_before_shadow : assert property (@(posedge clk) disable iff (!checking)
-    u[1:0] == 2'd3 |-> $stable({op_corr_i, op_corr_q, op_exponent, op_valid, op_weight_i, op_weight_q})
-      && $past($stable({op_corr_i, op_corr_q, op_exponent, op_valid, op_weight_i, op_weight_q})));
+    u[1:0] == 2'd3 |-> $stable({op_corr_i, op_corr_q, op_exponent, op_scale_up, op_valid, op_weight_i, op_weight_q})
+      && $past($stable({op_corr_i, op_corr_q, op_exponent, op_scale_up, op_valid, op_weight_i, op_weight_q})));
 
   for (genvar k = 0; k < 4; k++) begin : g_shadow_check
     shadow_loads_in_own_slot : assert property (@(posedge clk) disable iff (!checking)
