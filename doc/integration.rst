@@ -247,7 +247,7 @@ into the same place of the chip. These items differ for the integrator:
   budgets are unchanged in ns. The setup uncertainty of ``clk_dsp`` is
   0.200 ns.
 * The views are written by ``make grade-150-views`` into
-  ``build/views_1_2``, from the grade's final layout after its timing ECO,
+  ``build/views_150``, from the grade's final layout after its timing ECO,
   with the same files, corners and checks as above. The clock-pin transition
   window is the one above.
 * The capture procedure of the ``dsp`` domain in the STIL file pulses

@@ -78,11 +78,16 @@ codeword is 256 words in address order of its frame buffer, word 0 with
 change in any cycle and may be high without ``dec_valid``. Words of
 consecutive codewords may follow without a gap.
 
-While ``rst_fec_n`` or the partner ``rst_dsp_n`` is asserted (as seen in the
-fec domain), ``dec_valid`` is low and the codeword being read is abandoned.
-Its remaining words are not sent, and the next codeword sent begins with
-``dec_sop``. ``dec_data`` is cleared by ``rst_fec_n`` and keeps its last word
-during a ``rst_dsp_n`` reset.
+While ``rst_fec_n`` is asserted, ``dec_valid`` is low. A ``rst_dsp_n`` reaches
+the reader as a partner reset, which is registered on the first ``clk_fec``
+edge after ``rst_dsp_n`` falls (or on the second, when the fall lies within
+the setup or hold window of the first). ``dec_valid`` falls on the next edge
+and stays low until the reset ends. A word offered before that edge can still
+be transferred on it, and a codeword whose last word is transferred there is
+complete and counted in ``CW_COUNT``. Otherwise the codeword being read is
+abandoned. Its remaining words are not sent, and the next codeword sent
+begins with ``dec_sop``. ``dec_data`` is cleared by ``rst_fec_n``. During a
+``rst_dsp_n`` reset it keeps the last word offered before ``dec_valid`` fell.
 
 Register ring
 -------------
@@ -107,8 +112,18 @@ a read replaces bytes 2 and 3 with the register's value at the time byte 1
 arrived. Other packets pass unchanged. A write to a read-only or unused
 address changes nothing, and a read of an unused address returns 0. Both set
 the done bit. A packet cut short by ``ring_in_valid`` falling is forwarded as
-received and has no effect. During ``rst_ring_n``, ``ring_out_valid`` is low
-and input bytes are ignored.
+received and has no effect.
+
+During ``rst_ring_n``, ``ring_out_valid`` is low and input bytes are ignored.
+The node leaves its reset on the second ``clk_ring`` edge after
+``rst_ring_n`` rises (counted from the first edge whose setup window the rise
+clears), so the bytes on those two edges are ignored as well. The byte
+counter has no reset and counts through ``rst_ring_n``. A packet whose first
+byte arrives during the reset or on one of those two edges is therefore
+neither taken nor forwarded, in any of its bytes, and must be sent again. The
+next packet is framed, taken and forwarded as usual, whether or not an idle
+cycle comes before it, so the ring master need not wait after the release.
+After power-up the byte counter is valid from the first idle cycle.
 
 Registers
 ---------

@@ -298,7 +298,7 @@ traffic, each at the first ``STATUS`` read after 4,000, 8,000 and 9,000
 which is the reset value that the read of every register at the end expects.
 The ``AP_OFF`` registers, their transfer to the dsp domain, the aperture
 selects and ``x_ok`` then carry both values while the outputs are checked.
-``make final-sims`` gives it for ``RELEASE=1.1``.
+``make final-sims`` gives it on both levels.
 ``--tie-reset=PATTERN`` ties ``RESET_B`` high on every instance whose name
 matches the extended regular expression ``PATTERN``, in a copy of the
 netlist, and the script stops when no pin matched.
@@ -699,16 +699,35 @@ table says. The test view of release 1.1 (7.518 ns table) therefore fails at
 ``DSP_PERIOD_NS=6.667``. The altered copies match the wait after the fall of
 ``scan_en`` whatever its cycle count, which follows the period.
 
-Layouts of both releases
-------------------------
+Layouts of both levels
+----------------------
 
-``make signoff`` runs the floorplan check, the clock check and the final
-simulations on the final layout of each release: ``RELEASE=1.0`` reads the
-timing ECO's layout and writes to ``build/owncheck``, and ``RELEASE=1.1``
-(the default) reads the ``aperture_off`` ECO's layout and writes to
-``build/owncheck_1_1``. The floorplan check runs on the placed database and
-again on each final layout (``make check-layout-floorplan``), where it traces
-the chains through the hold delay cells that the flow put on them.
+``make signoff`` runs the floorplan check, the don't-use check, the clock
+check and the final simulations on the final layout of each level, the
+timing ECO's result. Level ``demod`` writes to ``build/owncheck`` and level
+``demod_150`` (``make grade-150-...``) to ``build/owncheck_150``.
+
+The floorplan check (``scripts/check_floorplan.tcl``) runs on the placed
+database and again on each final layout (``make check-layout-floorplan``),
+where it traces the chains through the hold delay cells that the flow put on
+them. It holds the placed cells within 10% of the project's cell plan, 40,000
+for ``demod`` and 44,000 for ``demod_150`` (``CHECK_CELL_PLAN``). The plan is
+the project's own figure, set after the first synthesis. The requirement
+asks for about 32,000 placed cells, which this check does not judge.
+
+The clock check (``scripts/check_clocks.tcl``, ``make check-clocks``) reads
+the slow library and the sign-off run's slow-corner extraction
+(``parasitics/slow_1p08V_125C.spef`` of the level's run, ``build/signoff_demod``
+or ``build/signoff_150``), so it runs after that run. In each of ``func``,
+``shift`` and ``capture`` it holds every domain to an insertion delay of at
+most 3.5 ns from the port to a flop or SRAM clock pin and a skew of at most
+0.6 ns. It fails when the extraction is missing.
+
+The don't-use check (``scripts/check_dont_use.sh``, ``make check-dont-use``)
+fails when the final netlist (``eco/6_final.v``) instantiates a cell of the
+level's ``DONT_USE_CELLS``. Only ``demod_150`` sets that list
+(``sg13g2_dlygate4sd2_1`` and ``sg13g2_dlygate4sd3_1``), and the timing ECO
+takes it in addition to the platform's own.
 
 For release 1.1 the four-state runs take ``+ap_off``. On the layout of run
 ``apoff-3`` (``runs/aperture_off.rst``) they passed 52,422 checks

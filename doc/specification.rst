@@ -567,7 +567,8 @@ capture +0.319       +0.231       +3.030       +0.064
 
 The proof of the multicycle path is given above. ``weight_update`` carries
 the assertions ``operand_loads_at_phase_0``, ``operand_holds_before_shadow``
-and ``shadow_loads_in_own_slot``, which check the schedule in simulation.
+and ``shadow_loads_in_own_slot``, which check the schedule in simulation
+while ``test_mode`` is low.
 
 Known hazard of the symbol phase
 --------------------------------

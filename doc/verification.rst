@@ -123,6 +123,11 @@ plusargs                                  checks
                                           the marker of frame 5, its first in ``LOCK``. Every codeword from frame 4 on
                                           must arrive, with ``LOSS_COUNT`` and ``EVENT`` at 0, so the miss count must
                                           start from 0 in ``LOCK``.
+``+test=recovery``                        The fade, antiphase and restore cases (see Recovery cases) as streams after
+                                          a full power-up each, with the scoreboard cleared between them. Each is
+                                          checked as workload, and the expected list must hold a delivered codeword
+                                          for every frame from the one that ``meta.hex`` names to the last.
+``+test=surge``                           As recovery, with the surge and surge_clipped cases.
 ``+test=backpressure``                    ``dec_ready`` held low until the queue is full and all but the last two
                                           codewords have met it. The four queued codewords arrive intact and in order,
                                           ``DROP_COUNT`` equals the codewords missing at the port, ``EVENT`` bit 1 is
@@ -206,6 +211,42 @@ plusargs                                  checks
                                           to stress the RTL assertion ``held_before_capture`` (the held word is stable
                                           for one receiving period before each capture).
 ========================================= =============================================================================
+
+Recovery cases
+--------------
+
+These cases upset the estimator or the equalizer and check that the block
+delivers codewords again without ``rst_dsp_n``. They run the reset
+configuration with a timing offset of 0.1 sample and no scintillation. An
+amplitude step scales the signal of all four apertures and leaves the noise
+unchanged. The generator fails unless the model delivers every frame from the
+given one to the last without a bit error, counting frames from the first
+whose marker begins after the input is whole again.
+
+=============== ===== ========= ====== ============================================ ======== ===========
+case            seed  amplitude SNR    input                                        frames   clean from
+=============== ===== ========= ====== ============================================ ======== ===========
+fade            61    60        30 dB  gains 1, phases 0.3, 1.1, 2.0, 4.0 rad. The  15       4th frame
+                                       signal falls to 0.01 for samples 30,000 to
+                                       35,399
+antiphase       62    68        30 dB  gains 1, phases 0, pi + 0.05, pi/2 - 0.03,   6        3rd frame
+                                       3pi/2 + 0.02 rad, from reset
+restore         63    70        30 dB  gains 1, 0.08, 0.08, 0.08. Aperture 0        13       4th frame
+                                       removed (``CONTROL`` 0x0013) in a gap in
+                                       frame 3 and restored in a gap in frame 6
+surge           71    11        13 dB  gains 1, phases 0, 0.3, 0.6, 0.9 rad. The    21       6th frame
+                                       amplitude is 127 for 20,000 samples from
+                                       the start of frame 8
+surge_clipped   72    10        30 dB  as surge, with an amplitude of 250 (the      21       6th frame
+                                       quantizer clips)
+=============== ===== ========= ====== ============================================ ======== ===========
+
+Note that a symbol amplitude of 127 still puts about a fifth of the
+components of the surge at the quantizer limits, because of the pulse
+overshoot and the echo. The surge cases allow two frames more than the
+others, because the centre tap must climb back from about a sixth of its
+level before the surge. ``meta.hex`` holds the first clean frame as its ninth
+value, which the bench checks against the frames delivered.
 
 The ``reset_random`` run allows one codeword that matches no expectation in
 each round that switches the feed to noise, because the codeword in progress

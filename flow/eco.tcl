@@ -47,7 +47,12 @@ set ::env(MAX_ROUTING_LAYER) Metal5
 source $project/flow/fastroute.tcl
 global_route -start_incremental
 
+# the platform's don't-use cells, and the level's own from its flow settings (ECO_DONT_USE)
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+if {[info exists ::env(ECO_DONT_USE)] && [string trim $::env(ECO_DONT_USE)] ne ""} {
+  set_dont_use $::env(ECO_DONT_USE)
+}
+
 # The port budgets are taken from a reference pin, which OpenSTA cannot unset, so one session reads
 # one mode only: the flow mode, which holds the functional and the shift paths together.
 read_sdc $::env(DEMOD_CONSTRAINTS)/flow.sdc

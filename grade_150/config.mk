@@ -3,15 +3,7 @@
 GRADE_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 GRADE_PROJECT := $(patsubst %/,%,$(dir $(GRADE_DIR)))
 
-# release 1.1's RTL: the sources with the aperture_off patch, copied by make grade-150-...
-GRADE_RTL_DIR ?= $(GRADE_PROJECT)/build/grade_150/src/rtl
-RTL_DIR = $(GRADE_RTL_DIR)
 include $(GRADE_PROJECT)/flow/config.mk
-# grade-only RTL files replace the files of the same name
-GRADE_RTL = $(sort $(wildcard $(GRADE_DIR)/rtl/*.sv))
-export VERILOG_FILES = $(GRADE_RTL_DIR)/demod_pkg.sv \
-	$(filter-out $(addprefix $(GRADE_RTL_DIR)/,demod_pkg.sv $(notdir $(GRADE_RTL))),$(sort $(wildcard $(GRADE_RTL_DIR)/*.sv))) \
-	$(GRADE_RTL)
 
 # constraints of the grade; clk_dsp's period is read from its one line there
 export SDC_FILE = $(GRADE_DIR)/constraints/flow.sdc
@@ -39,8 +31,8 @@ export PRE_GLOBAL_PLACE_TCL = $(GRADE_DIR)/place_inputs.tcl
 export POST_GLOBAL_PLACE_TCL = $(GRADE_DIR)/release_inputs.tcl
 
 # hold repair
-# Hold is repaired with the smallest delay cell. In release 1.1's layout dlygate4sd3_1 overshot the
-# 0.14 ns margin on the sample inputs (+0.237 ns at the fast corner) and cost 0.93 ns of setup at the
-# slow one, on a path that has 3.467 ns at 6.667 ns.
+# Hold is repaired with the smallest delay cell, in the flow and in the timing ECO. With dlygate4sd3_1
+# the sample inputs overshot the 0.14 ns margin (+0.237 ns at the fast corner) and lost 0.93 ns of
+# setup at the slow one, on a path that has 3.467 ns at 6.667 ns.
 export DONT_USE_CELLS = sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 

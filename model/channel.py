@@ -30,6 +30,7 @@ class ChannelParams:
     gap_rate: float = 0.0
     gap_length: int = 3
     lost: tuple = ()
+    steps: tuple = ()
 
 
 @dataclasses.dataclass
@@ -105,6 +106,11 @@ def run_channel(params):
     delayed = np.concatenate(([0.0], shaped[:-1]))
     signal = shaped + params.echo * delayed
 
+    # amplitude steps scale the signal of every aperture, not the noise
+    envelope = np.ones(length)
+    for first, count, factor in params.steps:
+        envelope[first:first + count] = factor
+
     # apertures with scintillation and noise
     sigma = params.amplitude / np.sqrt(2.0 * 10 ** (params.snr_db / 10.0))
     received = []
@@ -114,7 +120,7 @@ def run_channel(params):
         gain = params.amplitude * params.gains[k] * np.exp(log_gain)
         rotation = np.exp(1j * (params.phases[k] + drift))
         noise = sigma * (rng.standard_normal(length) + 1j * rng.standard_normal(length))
-        received.append(gain * rotation * signal + noise)
+        received.append(gain * rotation * envelope * signal + noise)
 
     # 8-bit quantization
     quantized = []

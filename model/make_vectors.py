@@ -170,6 +170,51 @@ CASES.update({
                                   lost=tuple((codeword_sample(frame, 1000), 128) for frame in range(1, 12))),
 })
 
+# Recovery from estimator and equalizer upsets, at the reset configuration,
+# without scintillation and with a timing offset of 0.1 sample. The amplitude
+# steps scale the signal of all four apertures and leave the noise as it is.
+FADE_START = 30000
+FADE_END = FADE_START + 5400
+SURGE_START = 2 * (LEAD_SYMBOLS + 8 * FRAME_LEN)
+SURGE_END = SURGE_START + 20000
+RESTORE = (6, 1000)
+
+
+def recovery_params(seed, frames, amplitude, snr_db, **rest):
+    return ChannelParams(seed=seed, frames=frames, amplitude=amplitude, scint_gain=0.0, scint_phase=0.0,
+                         snr_db=snr_db, timing=0.1, **rest)
+
+
+CASES.update({
+    # the signal falls to 1 % for 40 us after lock
+    "fade": recovery_params(61, 15, 60.0, 30.0, gains=(1.0, 1.0, 1.0, 1.0), phases=(0.3, 1.1, 2.0, 4.0),
+                            steps=((FADE_START, FADE_END - FADE_START, 0.01),)),
+    # the four apertures cancel with the reset weights
+    "antiphase": recovery_params(62, 6, 68.0, 30.0, gains=(1.0, 1.0, 1.0, 1.0),
+                                 phases=(0.0, np.pi + 0.05, np.pi / 2 - 0.03, 3 * np.pi / 2 + 0.02)),
+    # the strong aperture removed for three frames from frame 3, the others at 0.08 of it
+    "restore": recovery_params(63, 13, 70.0, 30.0, gains=(1.0, 0.08, 0.08, 0.08), phases=(0.3, 1.1, 2.0, 4.0),
+                               lost=(gap_at(3, 1000), gap_at(*RESTORE))),
+    # the signal rises from 11 to 127 for 150 us after eight frames
+    "surge": recovery_params(71, 21, 11.0, 13.0, gains=(1.0, 1.0, 1.0, 1.0), phases=(0.0, 0.3, 0.6, 0.9),
+                             steps=((SURGE_START, SURGE_END - SURGE_START, 127.0 / 11.0),)),
+    # a clipped surge from 10 to 250 at 30 dB, since from 11 the equalizer of this realization recovers
+    "surge_clipped": recovery_params(72, 21, 10.0, 30.0, gains=(1.0, 1.0, 1.0, 1.0), phases=(0.0, 0.3, 0.6, 0.9),
+                                     steps=((SURGE_START, SURGE_END - SURGE_START, 25.0),)),
+})
+
+# Sample at which the input is whole again, and the frame, counted from the
+# first whose marker begins at or after it, from which every codeword must be
+# delivered without a bit error. The surge allows two frames more, because the
+# centre tap climbs from about a sixth of its level at the CMA step.
+RECOVERY = {
+    "fade": (FADE_END, 4),
+    "antiphase": (0, 3),
+    "restore": (switch_at(*RESTORE), 4),
+    "surge": (SURGE_END, 6),
+    "surge_clipped": (SURGE_END, 6),
+}
+
 APERTURE_CASES = {
     "ap_off_noise": Apertures(segments=((0, 0b0100),), control=0x0043, replaced=2, fill="noise"),
     "ap_off_stuck": Apertures(segments=((0, 0b0001),), control=0x0013, replaced=0, fill="stuck"),
@@ -178,6 +223,11 @@ APERTURE_CASES = {
     "ap_off_all": Apertures(segments=((0, 0), (switch_at(*ALL_OFF_START), 0b1111),
                                       (ALL_OFF_END + APERTURE_GAP // 2, 0))),
     "ap_off_reset": Apertures(),
+    "restore": Apertures(segments=((0, 0), (switch_at(3, 1000), 0b0001), (switch_at(*RESTORE), 0))),
+    "fade": Apertures(),
+    "antiphase": Apertures(),
+    "surge": Apertures(),
+    "surge_clipped": Apertures(),
 }
 
 
@@ -214,6 +264,12 @@ def bit_errors(channel, codeword):
     return sum(int(soft < 0) != int(bit) for soft, bit in zip(codeword.symbols, sent))
 
 
+def recovery_frame(name):
+    sample, count = RECOVERY[name]
+    first = max(0, -(-(sample - 2 * LEAD_SYMBOLS) // (2 * FRAME_LEN)))
+    return first + count - 1
+
+
 def write_lines(path, values, digits):
     with open(path, "w") as handle:
         handle.write(HEADER + "\n")
@@ -243,6 +299,8 @@ def make_case(name, params):
     ]
     if apertures:
         meta += [apertures.control, demod.framer.loss_count]
+    if name in RECOVERY:
+        meta.append(recovery_frame(name))
 
     folder = os.path.join(CASES_DIR, name)
     os.makedirs(folder, exist_ok=True)
@@ -267,6 +325,13 @@ def make_case(name, params):
           f"clipped {100 * channel.clipped:.3f}%, bit errors {errors}")
     print(f"  wrote {os.path.relpath(folder, ROOT)}/samples.hex, codewords.hex ({len(words)} words), meta.hex"
           + (", segments.hex, markers.hex" if apertures else ""))
+    if name in RECOVERY:
+        clean = recovery_frame(name)
+        by_frame = dict(zip(frames, errors))
+        wanted = range(clean, params.frames)
+        print(f"  frames {clean} to {params.frames - 1} must be delivered without a bit error, "
+              f"bit errors {[by_frame.get(frame, 'none') for frame in wanted]}")
+        return [0 if by_frame.get(frame) == 0 else 1 for frame in wanted]
     return errors
 
 
@@ -276,6 +341,8 @@ def main():
         errors = make_case(name, CASES[name])
         if name == "workload" and any(errors):
             raise SystemExit("workload: delivered hard decisions differ from the sent codewords")
+        if name in RECOVERY and any(errors):
+            raise SystemExit(f"{name}: codewords missing or wrong after the input recovered")
 
 
 if __name__ == "__main__":

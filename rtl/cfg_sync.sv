@@ -3,6 +3,7 @@ module cfg_sync #(
   parameter logic [WIDTH-1:0] DEFAULT = '0
 ) (
   input  logic             scan_en,
+  input  logic             test_mode,
   input  logic             ring_clk,
   input  logic             ring_rst_n,
   input  logic             ring_partner_rst_n,
@@ -92,8 +93,9 @@ module cfg_sync #(
     .q       (cfg_out)
   );
 
-  // the held word is still for a whole receiving period before it is taken
-  held_before_capture : assert property (@(posedge clk) disable iff (!rst_n)
+  // the held word is still for a whole receiving period before it is taken, in func only
+  // because scan loads the bus and the handshake flops
+  held_before_capture : assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     capture |-> $stable(bus));
 
 endmodule

@@ -4,6 +4,7 @@ module dsp_path #(
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
+  input  logic                test_mode,
   input  logic [63:0]         smp_data,
   input  logic                smp_valid,
   input  demod_pkg::dsp_cfg_t cfg,
@@ -84,6 +85,7 @@ module dsp_path #(
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
+    .test_mode(test_mode),
     .est_en(cfg.est_en),
     .est_mu(cfg.est_mu),
     .x(x),
@@ -125,6 +127,7 @@ module dsp_path #(
   ) u_equalizer (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .y(y),
     .y_live(y_live),
     .y_ok(y_ok),

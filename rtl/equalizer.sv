@@ -3,6 +3,7 @@ module equalizer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic [19:0] y,
   input  logic        y_live,
   input  logic        y_ok,
@@ -251,7 +252,8 @@ module equalizer #(
 
   assign z = {z_i, z_q};
 
-  // assertions run from the first edge after reset
+  // assertions run in func from the first edge after reset, because scan loads the taps and
+  // the delay line and capture gives too few edges for the loop
   logic checking;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -324,12 +326,12 @@ module equalizer #(
     end
 
     // the update from z[n] reaches the tap ten edges after y[n] enters the delay line
-    lms_loop_i : assert property (@(posedge clk) disable iff (!checking)
+    lms_loop_i : assert property (@(posedge clk) disable iff (!checking || test_mode)
       acc_i[i] == 16'(sat(32'($past(acc_i[i])) + lms_update($past(z, 6), {$past(line_i[i], 9), $past(line_q[i], 9)},
                                                             $past(eq_radius, 5), $past(eq_mu, 2),
                                                             $past(eq_en, 2) && $past(selected, 3) && &$past(line_ok, 9),
                                                             1'b0), 16)));
-    lms_loop_q : assert property (@(posedge clk) disable iff (!checking)
+    lms_loop_q : assert property (@(posedge clk) disable iff (!checking || test_mode)
       acc_q[i] == 16'(sat(32'($past(acc_q[i])) + lms_update($past(z, 6), {$past(line_i[i], 9), $past(line_q[i], 9)},
                                                             $past(eq_radius, 5), $past(eq_mu, 2),
                                                             $past(eq_en, 2) && $past(selected, 3) && &$past(line_ok, 9),

@@ -71,6 +71,11 @@ module fec_reader (
       address <= '0;
       rd <= '0;
       rd_gray <= '0;
+
+      // dec_valid is still high on the first edge of the partner reset, so a codeword can finish there
+      if (done) begin
+        cw_count <= cw_count + 16'd1;
+      end
     end else begin
       case (state)
         IDLE: begin

@@ -207,6 +207,7 @@ module hermippe_demod
     .clk       (dsp_clk),
     .rst_n     (dsp_rst_n),
     .scan_en   (scan_en),
+    .test_mode (test_mode),
     .smp_data  (smp_data),
     .smp_valid (smp_valid),
     .cfg       (dsp_cfg),
@@ -431,6 +432,7 @@ module hermippe_demod
   // configuration out
   cfg_sync #(.WIDTH($bits(dsp_cfg_t)), .DEFAULT(DSP_CFG_DEFAULT)) u_cfg_dsp (
     .scan_en            (scan_en),
+    .test_mode          (test_mode),
     .ring_clk           (ring_clk),
     .ring_rst_n         (ring_rst_n),
     .ring_partner_rst_n (dsp_rst_in_ring_n),
@@ -443,6 +445,7 @@ module hermippe_demod
 
   cfg_sync #(.WIDTH($bits(fec_cfg_t)), .DEFAULT(FEC_CFG_DEFAULT)) u_cfg_fec (
     .scan_en            (scan_en),
+    .test_mode          (test_mode),
     .ring_clk           (ring_clk),
     .ring_rst_n         (ring_rst_n),
     .ring_partner_rst_n (fec_rst_in_ring_n),
@@ -466,6 +469,7 @@ module hermippe_demod
 
   status_sync #(.WIDTH($bits(dsp_status_t)), .EVENTS(2)) u_status_dsp (
     .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .src_clk           (dsp_clk),
     .src_rst_n         (dsp_rst_n),
     .src_partner_rst_n (ring_rst_in_dsp_n),
@@ -480,6 +484,7 @@ module hermippe_demod
 
   status_sync #(.WIDTH($bits(fec_status_t)), .EVENTS(1)) u_status_fec (
     .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .src_clk           (fec_clk),
     .src_rst_n         (fec_rst_n),
     .src_partner_rst_n (ring_rst_in_fec_n),

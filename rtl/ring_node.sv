@@ -29,6 +29,7 @@ module ring_node
   localparam logic [7:0] ADDR_EVENT = 8'h14;
 
   logic [1:0]  byte_index;
+  logic        framed;
   logic        taken;
   logic        read;
   logic [7:0]  address;
@@ -52,14 +53,22 @@ module ring_node
   logic [2:0]  sync_thr;
   logic [2:0]  sync_loss;
 
-  // packet position, restarted by every gap
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      byte_index <= '0;
-    end else if (!ring_in_valid) begin
+  // Packet position, restarted by every gap. It has no reset and counts through rst_ring_n, so
+  // the node knows where a packet that began during the reset ends.
+  always_ff @(posedge clk) begin
+    if (!ring_in_valid) begin
       byte_index <= '0;
     end else begin
       byte_index <= byte_index + 2'd1;
+    end
+  end
+
+  // a packet is handled only from a first byte seen out of reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      framed <= 1'b0;
+    end else if (ring_in_valid && byte_index == 2'd0) begin
+      framed <= 1'b1;
     end
   end
 
@@ -120,7 +129,7 @@ module ring_node
       ring_out_valid <= 1'b0;
       ring_out_data <= '0;
     end else begin
-      ring_out_valid <= ring_in_valid;
+      ring_out_valid <= ring_in_valid && (framed || byte_index == 2'd0);
       ring_out_data <= ring_in_data;
       if (ring_in_valid) begin
         case (byte_index)

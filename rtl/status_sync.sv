@@ -3,6 +3,7 @@ module status_sync #(
   parameter int EVENTS = 1
 ) (
   input  logic              scan_en,
+  input  logic              test_mode,
   input  logic              src_clk,
   input  logic              src_rst_n,
   input  logic              src_partner_rst_n,
@@ -104,8 +105,9 @@ module status_sync #(
   assign dst_data = copy[WIDTH-1:0];
   assign dst_event = update ? copy[EVENTS+WIDTH-1:WIDTH] : '0;
 
-  // the held word is still for a whole receiving period before it is taken
-  held_before_capture : assert property (@(posedge dst_clk) disable iff (!dst_rst_n)
+  // the held word is still for a whole receiving period before it is taken, in func only
+  // because scan loads the snapshot and the handshake flops
+  held_before_capture : assert property (@(posedge dst_clk) disable iff (!dst_rst_n || test_mode)
     capture |-> $stable(snapshot));
 
 endmodule

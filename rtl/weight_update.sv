@@ -2,6 +2,7 @@ module weight_update (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             test_mode,
   input  logic             est_en,
   input  logic [2:0]       est_mu,
   input  logic [3:0][41:0] corr,
@@ -143,7 +144,8 @@ module weight_update (
     assign shadow[k] = weight;
   end
 
-  // assertions run from the first edge after reset
+  // assertions run in func from the first edge after reset, because scan loads the
+  // operand and shadow registers on every scan_clk edge and capture starts from those values
   logic checking;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -154,16 +156,16 @@ module weight_update (
     end
   end
 
-  operand_loads_at_phase_0 : assert property (@(posedge clk) disable iff (!checking)
+  operand_loads_at_phase_0 : assert property (@(posedge clk) disable iff (!checking || test_mode)
     {op_corr_i, op_corr_q, op_exponent, op_scale_up, op_valid, op_weight_i, op_weight_q}
       != $past({op_corr_i, op_corr_q, op_exponent, op_scale_up, op_valid, op_weight_i, op_weight_q}) |-> $past(u[1:0]) == 2'd0);
 
-  operand_holds_before_shadow : assert property (@(posedge clk) disable iff (!checking)
+  operand_holds_before_shadow : assert property (@(posedge clk) disable iff (!checking || test_mode)
     u[1:0] == 2'd3 |-> $stable({op_corr_i, op_corr_q, op_exponent, op_scale_up, op_valid, op_weight_i, op_weight_q})
       && $past($stable({op_corr_i, op_corr_q, op_exponent, op_scale_up, op_valid, op_weight_i, op_weight_q})));
 
   for (genvar k = 0; k < 4; k++) begin : g_shadow_check
-    shadow_loads_in_own_slot : assert property (@(posedge clk) disable iff (!checking)
+    shadow_loads_in_own_slot : assert property (@(posedge clk) disable iff (!checking || test_mode)
       shadow[k] != $past(shadow[k]) |-> $past(u) == {2'(k), 2'd3});
   end
 

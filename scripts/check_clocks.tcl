@@ -1,10 +1,15 @@
 # Insertion delay and skew of each domain tree at the slow corner in one mode.
-# openroad -exit scripts/check_clocks.tcl with CHECK_ODB and CHECK_MODE set (and CHECK_SPEF for
-# extracted parasitics); exits 1 when a figure is over its limit. One session reads one mode, since
-# the port delays taken from a reference pin cannot be read twice.
+# openroad -exit scripts/check_clocks.tcl with CHECK_ODB, CHECK_MODE and CHECK_SPEF (the sign-off
+# run's slow-corner extraction) set; exits 1 when a figure is over its limit or the extraction is
+# missing. One session reads one mode, since the port delays taken from a reference pin cannot be
+# read twice.
 
 set insertion_limit 3.5
 set skew_limit 0.6
+if {![info exists ::env(CHECK_SPEF)] || ![file isfile $::env(CHECK_SPEF)]} {
+  puts "check_clocks: FAIL no slow-corner extraction [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : {(CHECK_SPEF unset)}}]"
+  exit 1
+}
 set project [file dirname [file dirname [file normalize [info script]]]]
 # a level other than demod names its constraints folder in LEVEL_CONSTRAINTS
 set constraints [expr {[info exists ::env(LEVEL_CONSTRAINTS)] ? [file normalize $::env(LEVEL_CONSTRAINTS)] : "$project/flow/constraints"}]
@@ -48,11 +53,7 @@ set ::clock_tree_built 1
 set mode $::env(CHECK_MODE)
 read_sdc $constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-if {[info exists ::env(CHECK_SPEF)]} {
-  read_spef $::env(CHECK_SPEF)
-} else {
-  estimate_parasitics -placement
-}
+read_spef $::env(CHECK_SPEF)
 sta::worst_slack_cmd max
 dict for {domain names} $sinks {
   set low ""

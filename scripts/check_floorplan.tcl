@@ -243,11 +243,11 @@ foreach inst $cells {
 }
 verdict "registers replaced by scan flops" [expr {$plain == 0 && $scan > 0}] "$scan scan, $plain plain"
 
-# placed cells against the planned size of the level: level demod's was corrected from 32,000 to 40,000
-# after the first synthesis
-set planned_cells [expr {[info exists ::env(CHECK_PLANNED_CELLS)] ? $::env(CHECK_PLANNED_CELLS) : 40000}]
-verdict "placed cells within 10% of plan" [expr {abs([llength $cells] - $planned_cells) <= 0.1 * $planned_cells}] \
-  "[llength $cells] against $planned_cells"
+# Placed cells are held to the project's own cell plan of the level (CHECK_CELL_PLAN), which was set
+# after the first synthesis. The requirement's figure is about 32,000 placed cells and is not this one.
+set cell_plan [expr {[info exists ::env(CHECK_CELL_PLAN)] ? $::env(CHECK_CELL_PLAN) : 40000}]
+verdict "placed cells within 10% of cell plan" [expr {abs([llength $cells] - $cell_plan) <= 0.1 * $cell_plan}] \
+  "[llength $cells] against the project's plan of $cell_plan"
 
 # scan chains, traced from each scan_out back to its scan_in
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow clock_domains.tcl]

@@ -1,19 +1,19 @@
 #!/bin/bash
-# the AP_OFF timing across clocks on the patched RTL (make aperture-off-source) with Verilator; DSP_PERIOD_NS
-# sets the clk_dsp period of the level (7.518 ns by default), and arguments are plusargs of the run, e.g.
-# +resets=N, +writes=N, +late_edges=N, +narrow_samples=N or +narrow_ns=X
+# the AP_OFF timing across clocks on the RTL of a design file (DESIGN, design.json by default) with
+# Verilator; DSP_PERIOD_NS sets the clk_dsp period of the level (7.518 ns by default), and arguments are
+# plusargs of the run, e.g. +resets=N, +writes=N, +late_edges=N, +narrow_samples=N or +narrow_ns=X
 set -eo pipefail
 cd "$(dirname "$0")/.."
 
 source scripts/kit_models.sh
-design=${DESIGN:-eco/aperture_off/design.json}
+design=${DESIGN:-design.json}
 out=${OWNCHECK_DIR:-build/owncheck}/ap_off_timing
 period=${DSP_PERIOD_NS:-7.518}
 mkdir -p $out
 
 rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $design)
 for file in $rtl; do
-  test -f $file || { echo "ap_off timing: $file missing, run make aperture-off-source"; exit 1; }
+  test -f $file || { echo "ap_off timing: $file missing"; exit 1; }
 done
 
 verilator --timing --timescale 1ns/1ps --threads 1 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \

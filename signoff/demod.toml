@@ -62,6 +62,12 @@ patch = "tests/faults/no_resend_after_ring_reset.patch"
 command = "make monitor-sims"
 says = "no configuration transfer within 2 clk_ring cycles after the ring reset ended"
 
+# finding E1: the weights decay while every aperture is removed and never come back
+[[fault]]
+name = "no_x_ok_term"
+patch = "tests/faults/no_x_ok_term.patch"
+fails = "bench"
+
 # runs with monitors bound inside the design, for the coverage and mutants checks
 [[extra_bench]]
 top = "hermippe_demod_tb"
@@ -69,6 +75,7 @@ files = ["tb/hermippe_demod_tb.sv", "tb/demod_monitors.sv"]
 timescale = "1ns/1ps"
 plusargs = [
   "+test=config_resend +monitors",
+  "+test=ap_off_latency +monitors",
   "+test=power_up +short_power_up +monitors +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
   "+test=power_up +short_power_up +monitors +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
   "+test=power_up +short_power_up +monitors +seed=3 +verilator+rand+reset+2 +verilator+seed+3",

@@ -38,56 +38,54 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the ten chains are stitched at placement"
 
-# The faults act on the grade's patched copy, which make grade-150-... leaves in build/grade_150/src.
-# Each is applied there by its build step, since patch will not follow the build link.
 [[fault]]
 name = "drop_codeword"
-build = "patch -s -p1 -d build/grade_150/src < eco/aperture_off/faults/drop_codeword.patch"
+patch = "tests/faults/drop_codeword.patch"
 fails = "bench"
 
 # the symbol phase must be 0 through the first window after rst_dsp_n (see the verification document,
-# Reset mechanisms); the patch is level demod's, since the aperture_off patches leave the detector as it is
+# Reset mechanisms)
 [[fault]]
 name = "phase_kept_in_reset"
-build = "patch -s -p1 -d build/grade_150/src < tests/faults/phase_kept_in_reset.patch"
+patch = "tests/faults/phase_kept_in_reset.patch"
 fails = "bench:run/test=reset_transfer"
 
 # only a STATUS read inside the first window after rst_dsp_n can show this one
 [[fault]]
 name = "status_phase_kept_in_reset"
-build = "patch -s -p1 -d build/grade_150/src < tests/faults/status_phase_kept_in_reset.patch"
+patch = "tests/faults/status_phase_kept_in_reset.patch"
 fails = "bench:run/test=reset_transfer"
 
 # the ports cannot show this fault (see the verification document, Reset mechanisms)
 [[fault]]
 name = "no_resend_after_ring_reset"
-build = "patch -s -p1 -d build/grade_150/src < eco/aperture_off/faults/no_resend_after_ring_reset.patch"
+patch = "tests/faults/no_resend_after_ring_reset.patch"
 command = "make grade-150-monitor-sims"
 says = "no configuration transfer within 2 clk_ring cycles after the ring reset ended"
 
 # finding E1: the weights decay while every aperture is removed and never come back
 [[fault]]
 name = "no_x_ok_term"
-build = "patch -s -p1 -d build/grade_150/src < eco/aperture_off/faults/no_x_ok_term.patch"
+patch = "tests/faults/no_x_ok_term.patch"
 fails = "bench"
 
 # runs with monitors bound inside the design, for the coverage and mutants checks; at 100 fs, as the
 # design file's bench (grade_150/write_design.py), so that clk_dsp runs exactly 6.667 ns
 [[extra_bench]]
 top = "hermippe_demod_tb"
-files = ["build/grade_150/src/tb/hermippe_demod_tb.sv", "build/grade_150/src/tb/demod_monitors.sv"]
+files = ["tb/hermippe_demod_tb.sv", "tb/demod_monitors.sv"]
 timescale = "1ns/100fs"
 plusargs = [
-  "+test=config_resend +monitors +cases=build/grade_150/src/tests/cases +period_ns=6.667",
-  "+test=ap_off_latency +monitors +cases=build/grade_150/src/tests/cases +period_ns=6.667",
-  "+test=power_up +short_power_up +monitors +seed=1 +verilator+rand+reset+2 +verilator+seed+1 +cases=build/grade_150/src/tests/cases +period_ns=6.667",
-  "+test=power_up +short_power_up +monitors +seed=2 +verilator+rand+reset+2 +verilator+seed+2 +cases=build/grade_150/src/tests/cases +period_ns=6.667",
-  "+test=power_up +short_power_up +monitors +seed=3 +verilator+rand+reset+2 +verilator+seed+3 +cases=build/grade_150/src/tests/cases +period_ns=6.667",
-  "+test=power_up +short_power_up +monitors +seed=4 +verilator+rand+reset+2 +verilator+seed+4 +cases=build/grade_150/src/tests/cases +period_ns=6.667",
-  "+test=reset_random +rounds=2 +short_power_up +monitors +seed=1 +verilator+rand+reset+2 +verilator+seed+1 +cases=build/grade_150/src/tests/cases +period_ns=6.667",
-  "+test=reset_random +rounds=2 +short_power_up +monitors +seed=2 +verilator+rand+reset+2 +verilator+seed+2 +cases=build/grade_150/src/tests/cases +period_ns=6.667",
-  "+test=reset_random +rounds=2 +short_power_up +monitors +seed=3 +verilator+rand+reset+2 +verilator+seed+3 +cases=build/grade_150/src/tests/cases +period_ns=6.667",
-  "+test=reset_random +rounds=2 +short_power_up +monitors +seed=4 +verilator+rand+reset+2 +verilator+seed+4 +cases=build/grade_150/src/tests/cases +period_ns=6.667",
+  "+test=config_resend +monitors +period_ns=6.667",
+  "+test=ap_off_latency +monitors +period_ns=6.667",
+  "+test=power_up +short_power_up +monitors +seed=1 +verilator+rand+reset+2 +verilator+seed+1 +period_ns=6.667",
+  "+test=power_up +short_power_up +monitors +seed=2 +verilator+rand+reset+2 +verilator+seed+2 +period_ns=6.667",
+  "+test=power_up +short_power_up +monitors +seed=3 +verilator+rand+reset+2 +verilator+seed+3 +period_ns=6.667",
+  "+test=power_up +short_power_up +monitors +seed=4 +verilator+rand+reset+2 +verilator+seed+4 +period_ns=6.667",
+  "+test=reset_random +rounds=2 +short_power_up +monitors +seed=1 +verilator+rand+reset+2 +verilator+seed+1 +period_ns=6.667",
+  "+test=reset_random +rounds=2 +short_power_up +monitors +seed=2 +verilator+rand+reset+2 +verilator+seed+2 +period_ns=6.667",
+  "+test=reset_random +rounds=2 +short_power_up +monitors +seed=3 +verilator+rand+reset+2 +verilator+seed+3 +period_ns=6.667",
+  "+test=reset_random +rounds=2 +short_power_up +monitors +seed=4 +verilator+rand+reset+2 +verilator+seed+4 +period_ns=6.667",
 ]
 
 # Outside shift the tester holds scan_in and does not read scan_out. The specification's limits budget

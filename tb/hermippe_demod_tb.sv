@@ -132,7 +132,7 @@ module hermippe_demod_tb;
   // vectors
   logic [67:0] samples [0:MAX_SAMPLES-1];
   logic [31:0] expected [0:MAX_CODEWORDS*WORDS-1];
-  logic [31:0] meta [0:7];
+  logic [31:0] meta [0:8];
   int sample_count = 0;
   int codeword_count = 0;
   int first_marker_end = 0;
@@ -959,7 +959,7 @@ module hermippe_demod_tb;
       finish_run();
     end
     $fclose(fd);
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < 9; i++)
       meta[i] = '0;
     $readmemh({dir, "/meta.hex"}, meta);
     sample_count = meta[0];
@@ -1084,6 +1084,8 @@ module hermippe_demod_tb;
       `CHECK(spacing_gaps == int'(meta[7]), ("%0d gaps between delivered codewords, %0d sync losses expected",
                                              spacing_gaps, meta[7]))
     check_recovery();
+    if (meta[8] != 0)
+      check_clean_frames();
     if (meta[6] != 0)
       check_resend();
     note($sformatf("stream %0s: %0d codewords received, %0d matched, %0d missing, %0d unexpected", name, received,
@@ -2296,6 +2298,18 @@ module hermippe_demod_tb;
       end
   endtask
 
+  // The expected list of a recovery case must hold a codeword for every frame from meta[8] to the last, so
+  // that vectors from a model that stops delivering fail here and not only in the generator.
+  task automatic check_clean_frames();
+    int count = 0;
+    for (int c = 0; c < codeword_count; c++)
+      if (int'(meta[2]) + (int'(marker_ends[c]) - int'(marker_ends[0]) + FRAME_SAMPLES / 2) / FRAME_SAMPLES >= int'(meta[8])
+          && delivered[c])
+        count++;
+    `CHECK(count == int'(meta[4]) - int'(meta[8]), ("%0d codewords delivered from frame %0d on, %0d frames sent",
+                                                   count, meta[8], meta[4]))
+  endtask
+
   // AP_OFF changed alone in mid-traffic, each change inside a gap
   task automatic ap_off_in_traffic();
     clear_scoreboard();
@@ -2488,7 +2502,7 @@ module hermippe_demod_tb;
              test, seed, dsp_period, dsp_t0, fec_t0, ring_t0);
 
     case (test)
-      "workload", "gaps", "reset_ring", "syncloss": watchdog = 2.0e6;
+      "workload", "reset_ring": watchdog = 2.0e6;
       default: watchdog = 4.0e6;
     endcase
 
@@ -2518,6 +2532,14 @@ module hermippe_demod_tb;
         run_stream("ap_off_noise", 1'b0);
         clear_scoreboard();
         run_stream("ap_off_stuck", 1'b0);
+        // estimator upsets: a 40 us fade after lock, apertures that cancel from reset, the strong aperture
+        // removed for three frames
+        clear_scoreboard();
+        run_stream("fade", 1'b0);
+        clear_scoreboard();
+        run_stream("antiphase", 1'b0);
+        clear_scoreboard();
+        run_stream("restore", 1'b0);
         finish_run();
       end
       "reset_dsp": run_reset_dsp();
@@ -2533,6 +2555,11 @@ module hermippe_demod_tb;
         run_stream("lock_miss", 1'b0);
         clear_scoreboard();
         run_stream("ap_off_all", 1'b0);
+        // equalizer gain after a 150 us surge, within full scale and clipped
+        clear_scoreboard();
+        run_stream("surge", 1'b0);
+        clear_scoreboard();
+        run_stream("surge_clipped", 1'b0);
         finish_run();
       end
       "ring": run_ring();

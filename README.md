@@ -106,10 +106,10 @@ NumPy and pytest, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 |---|---|
 | `make test` | CI: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow to placement with its checks and `signoff run --early`, the own, monitor and `AP_OFF` timing simulations, and for `demod_150` its lock, design, bench, placement, early sign-off and pin places |
 | `make synth` ... `make final`, `make eco` | flow stages and the timing ECO, rerun when their inputs change |
-| `make aperture-off` | release 1.1's ECO on the timing ECO's layout |
 | `make grade-150-<target>` | any target for level `demod_150`, in `build/grade_150` |
-| `make signoff` | from a clean build, the three levels to GDS, `signoff run` of each, own checks and views (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make views`, `make final-sims` | hand-off views; scan, test view, four-state and controller simulations (`RELEASE=1.0` or `1.1`) |
+| `make signoff` | from a clean build, both levels to GDS and their timing ECOs, `signoff run` of each, own checks and views (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make views`, `make final-sims` | hand-off views; scan, test view, four-state and controller simulations of the timing ECO's layout |
+| `make check-floorplan`, `check-layout-floorplan`, `check-clocks`, `check-dont-use` | floorplan and scan targets, clock trees on the sign-off run's slow extraction, the level's don't-use cells in the final netlist |
 | `python3 model/make_vectors.py` | regenerates `tests/cases/` |
 
 CI runs `.ci/run`, which installs what the tests use and calls `make test`.
