@@ -24,8 +24,9 @@ die                              1907.04 x 1202.04 um
 ================================ ==================
 
 The core width and height are rounded to the 0.48 um site and the 3.78 um
-row, and the margin of 17.5 um to the die edge is rounded up to them. The
-figures are from the placement run at ``EQ_TAPS`` 2 (``runs/``).
+row. The margin to the die edge (``CORE_MARGIN``, 10 um) is rounded up to
+whole sites and rows, 10.08 um east and west and 11.34 um north and south.
+The figures are from the placement run at ``EQ_TAPS`` 2 (``runs/``).
 
 SRAM placement
 --------------

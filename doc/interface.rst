@@ -61,10 +61,12 @@ the data inputs and does not read the data outputs. Static ports hold their
 value through a mode and change only as the tester protocol allows.
 
 Every output is driven by a register. Data inputs are registered at the pins,
-except ``dec_ready``, which enters the reader's skid buffer control. The
-resets and ``test_occ_sel`` enter two-flop synchronizers. ``test_mode`` and
-``scan_en`` enter synchronizers in the clock controllers as well, and also
-select the clocks and the scan path directly.
+except ``dec_ready``, which enters the reader's skid buffer control,
+and ``ring_in_data`` and ``ring_in_valid``, which the ring node decodes in
+the cycle they arrive. The resets and ``test_occ_sel`` enter two-flop
+synchronizers. ``test_mode`` and ``scan_en`` enter synchronizers in the
+clock controllers as well, and also select the clocks and the scan path
+directly.
 
 Decoder port
 ------------
@@ -111,8 +113,9 @@ sets the done bit, and a write stores data into the addressed register while
 a read replaces bytes 2 and 3 with the register's value at the time byte 1
 arrived. Other packets pass unchanged. A write to a read-only or unused
 address changes nothing, and a read of an unused address returns 0. Both set
-the done bit. A packet cut short by ``ring_in_valid`` falling is forwarded as
-received and has no effect.
+the done bit. A packet cut short by ``ring_in_valid`` falling has no effect,
+and its bytes leave as they would in a whole packet up to the cut (a header
+for this node with the done bit set, byte 2 of a read replaced).
 
 During ``rst_ring_n``, ``ring_out_valid`` is low and input bytes are ignored.
 The node leaves its reset on the second ``clk_ring`` edge after
@@ -168,7 +171,8 @@ its meaning for them. While all four apertures are removed, every cycle
 counts as invalid, exactly as with ``smp_valid`` low.
 
 ``AP_OFF`` reaches the datapath on the dsp configuration transfer. Counted
-from the ``clk_ring`` edge ``R0`` that takes byte 3 of the write:
+from ``R0``, the ``clk_ring`` edge at which byte 3 of the write is on
+``ring_in_data``:
 
 ========================================== ======================================================================
 step                                       edge
@@ -189,6 +193,19 @@ synchronizer (each plus the clock-to-output delay of ``req``), so always
 within two ``clk_ring`` cycles. The last sample of the aperture that is still
 taken is the one presented one edge earlier. Restoring an aperture takes the
 same path, and its first sample is the one presented at the same edge.
+
+Every dsp field loads with this dsp copy at ``D1 + 2`` and acts at its
+pipeline stage from then on. The first sample that uses the new value is:
+
+=========================== ==========================================================================================
+field                       first sample that uses the new value
+=========================== ==========================================================================================
+``AP_OFF``                  the one presented at ``D1 + 3``
+``EQ_RADIUS``               the one presented at ``D1 - 6``, in its modulus error
+``EQ_EN``, ``EQ_MU``        the one presented at ``D1 - 9``, in its tap update
+``SYNC_THR``, ``SYNC_LOSS`` the framer's decision on the first symbol slot ``s`` whose sample ``2s + 1`` is presented at ``D1 - 10`` or later
+``EST_EN``, ``EST_MU``      sample ``256m``, where window ``m`` is the first whose boundary follows a shadow weight load of the aperture at ``D1 + 3`` or later (the last load of aperture ``k`` before that boundary is at the edge that presents sample ``256m - 13 + 4k``)
+=========================== ==========================================================================================
 
 The transfer starts on ``R0 + 1`` after every write, including a write in the
 packet right after another configuration write, because the acknowledgement of
@@ -229,6 +246,7 @@ decoder back-pressure                                                          `
 reset of one domain mid-transfer                                               The codeword being written or read is abandoned, pointers clear on both sides, and the configuration is sent again (Resets section of the Hermippe-DEMOD specification).
 configuration transfer against a dsp or fec reset                              The receiving copy resets to the defaults, the ring sees the partner reset, and the whole configuration is sent again once it ends.
 ``rst_ring_n`` asserted as a dsp or fec copy is being loaded                   The copy takes the whole value on the bus, which the reset does not change, and returns to the defaults on the next edge of its clock. The whole configuration is sent again after the reset.
+sync loss or drop against ``rst_ring_n``                                       An event that occurs while ``rst_ring_n`` is asserted, as seen in its domain, or whose snapshot has not reached the ring node when it is asserted, is not shown in ``EVENT``. The counters keep it.
 two packets for this node back to back                                         Each is taken in order. There is no limit on packet rate.
 ``AP_OFF`` written mid-codeword                                                The codeword goes on without a gap and the symbol stream does not move. From the sample given in `Removing apertures`_ the removed aperture adds nothing, and the rest of the codeword is combined from the apertures still in use. The write itself drops no symbol and no codeword.
 all four apertures removed                                                     Every cycle counts as invalid, so no estimator window is used and the weights and taps hold. The combined signal is 0, the framer misses the following markers and returns to SEARCH at the ``SYNC_LOSS``-th miss (``LOSS_COUNT``, ``EVENT`` bit 0), exactly as with ``smp_valid`` held low. The block resumes when an aperture is restored.
@@ -262,16 +280,16 @@ port budgets in ns are those above, and every latency counted in edges of
 one clock is unchanged. Figures that count one clock against another, or
 that are given in ns, move with the period:
 
-================================================================= ==================== ====================
-figure                                                            ``clk_dsp`` 7.518 ns ``clk_dsp`` 6.667 ns
-================================================================= ==================== ====================
-sample rate per aperture                                          133 Msample/s        150 Msample/s
-``AP_OFF`` write to the first changed sample, from ``R0``         62.6 to 70.1 ns      60.0 to 66.7 ns
-the same with a late synchronizer                                 up to 77.6 ns        up to 73.3 ns
-first zero sample after ``rst_dsp_n`` for a removed aperture      sample 18 to 24      sample 20 to 26
-frame of 4,160 samples in ``clk_fec`` cycles                      3,127                2,773
-first ``dec_sop`` after its marker ends (about 4,126 ``clk_dsp``) about 31.0 us        about 27.5 us
-================================================================= ==================== ====================
+======================================================================== ==================== ====================
+figure                                                                   ``clk_dsp`` 7.518 ns ``clk_dsp`` 6.667 ns
+======================================================================== ==================== ====================
+sample rate per aperture                                                 133 Msample/s        150 Msample/s
+``AP_OFF`` write to the first changed sample, from ``R0``                62.6 to 70.1 ns      60.0 to 66.7 ns
+the same with a late synchronizer                                        up to 77.6 ns        up to 73.3 ns
+first zero sample after ``rst_dsp_n`` for a removed aperture             sample 18 to 24      sample 20 to 26
+frame of 4,160 samples in ``clk_fec`` cycles                             3,127                2,773
+marker's last sample to the first ``dec_sop``, in ``clk_dsp`` cycles     4,121.6 to 4,123.0   4,123.0 to 4,124.5
+======================================================================== ==================== ====================
 
 The ``AP_OFF`` figures follow from the steps of `Removing apertures`_: the
 first changed sample is presented more than ``T + 3P`` and at most ``T +
@@ -281,7 +299,16 @@ the first zero is sample ``floor(3T/P) + 3`` to ``floor(4T/P) + 3``, one
 later with a late synchronizer. At 6.667 ns six ``clk_dsp`` periods are
 within 2 ps of one ``clk_ring`` period, so sample 20 needs the two clocks'
 edges within 6 ps of each other, and the simulation over the clock phases
-(``make ap-off-timing-sims``) saw samples 21 to 26. A codeword needs 293
-``clk_fec`` cycles against 2,773 per frame, so the decoder port still keeps
-up with the block by a wide margin. Snapshot ages and
-configuration transfers are counted in ``clk_ring`` cycles and do not move.
+(``make ap-off-timing-sims``) saw samples 21 to 26.
+
+The ``dec_sop`` figures hold when the reader is free. The write pointer
+advances 4,111 ``clk_dsp`` edges after the last sample of the marker is
+presented, and the reader offers word 0 on the ninth ``clk_fec`` edge after
+that advance, 80 to 90 ns later (30.99 to 31.00 us after the marker at 7.518
+ns, 27.49 to 27.50 us at 6.667 ns). When the pointer changes inside the
+synchronizer's setup and hold window, word 0 comes one ``clk_fec`` edge
+later than the table gives. With ``dec_ready`` high, word 255 is transferred
+on the 265th ``clk_fec`` edge after the pointer advance, against 2,773
+cycles per frame, so the decoder port still keeps up with the block by a
+wide margin. Snapshot ages and configuration transfers are counted in
+``clk_ring`` cycles and do not move.

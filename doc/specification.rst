@@ -311,15 +311,17 @@ Framer
 The hard decision of a soft value is 1 when it is negative. The sync marker
 is ``0x1ACFFC1D``, sent most significant bit first. At each symbol the last
 32 hard decisions (the oldest against bit 31) are compared with the marker,
-and the marker matches when at most ``SYNC_THR`` bits differ. A frame is the
-marker and a codeword of 2,048 symbols, 2,080 symbols in all.
+and the marker matches when at most ``SYNC_THR`` bits differ. The framer
+decides on symbol slot ``s`` 13 ``clk_dsp`` cycles after sample ``2s + 1`` is
+presented. A frame is the marker and a codeword of 2,048 symbols, 2,080
+symbols in all.
 
 ========= ======================================================================
 state     behaviour
 ========= ======================================================================
 SEARCH    A match at symbol ``s`` moves to VERIFY, expecting the next marker to end at ``s + 2080``. No codeword is delivered.
 VERIFY    Only the expected symbol is checked. A match there moves to LOCK; a miss returns to SEARCH, which resumes at the next symbol.
-LOCK      The 2,048 symbols after each expected marker end are a codeword and are delivered. At each expected end a match clears the miss count; a miss increments it, and when it reaches ``SYNC_LOSS`` the framer returns to SEARCH without delivering that codeword and the sync-loss counter increments.
+LOCK      The 2,048 symbols after each expected marker end are a codeword and are delivered. At each expected end a match clears the miss count; a miss increments it, and when it reaches or passes ``SYNC_LOSS`` the framer returns to SEARCH without delivering that codeword and the sync-loss counter increments.
 ========= ======================================================================
 
 ``SYNC_LOSS`` of 0 acts as 1. The framer's outputs are the soft value, a
