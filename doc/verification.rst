@@ -20,13 +20,13 @@ clock      period    first rising edge      notes
 clk_dsp    7.518 ns  0.370 ns
 clk_fec    10 ns     3.050 ns               random in ``reset_random``
 clk_ring   40 ns     11.700 ns              random in ``reset_random``
-scan_clk   40 ns     25.3 ns                toggles in the ``ring`` run only
+scan_clk   40 ns     25.3 ns                runs in ``ring`` and ``scan_shift``
 ========== ========= ====================== =====================================
 
 Inputs change 1 ns after a ``clk_dsp`` or ``clk_fec`` rising edge and 5 ns
 after a ``clk_ring`` rising edge. Outputs are sampled 0.1 ns (``clk_fec``) or
 0.2 ns (``clk_ring``) before the edge at which they are taken. The test pins
-stay at ``func`` except in the ``ring`` run.
+stay at ``func`` except in the ``ring`` and ``scan_shift`` runs.
 
 At power-up the three resets fall 20 ns after time zero, so that
 asynchronous resets see an edge as they would when leaving X, and rise at
@@ -210,6 +210,25 @@ plusargs                                  checks
                                           ``CW_COUNT`` reads the codewords completed since the pulse. The pulses are placed
                                           to stress the RTL assertion ``held_before_capture`` (the held word is stable
                                           for one receiving period before each capture).
+``+test=ring_release``                    A burst across the release of ``rst_ring_n`` (130 ns low, released 2.5, 10.5
+                                          and 17.5 ns into the ``clk_ring`` high phase before edge ``E``), in two
+                                          forms: a write of ``EQ_RADIUS`` at ``E`` followed by a read of ``CONTROL``,
+                                          and a write begun at ``E - 1`` followed by a write for node 1. The forwarded
+                                          bytes must form whole packets, each passed unchanged or taken, or be absent.
+                                          Only a write that left as taken may change its register. A write and
+                                          read-back after an idle cycle must be taken.
+``+test=count_at_reset``                  The workload case with ``dec_ready`` high. ``rst_dsp_n`` falls 1, 5 and 9 ns
+                                          before the ``clk_fec`` edge that takes word 254, the edge that takes word 0,
+                                          and the edge that first offers word 0. Every release lies a multiple of 5,000
+                                          ``clk_dsp`` periods after the power-up release, so codeword 0 is first
+                                          offered on a predicted edge, which the run checks. Across each pulse
+                                          ``CW_COUNT`` must rise by the codewords completed at the port.
+``+test=scan_shift``                      The RTL assertions stay on. ``test_mode`` rises, ``scan_en`` 400 ns later,
+                                          and 400 ns after that 200 ``scan_clk`` cycles follow, then captures of 01,
+                                          10, 11 and 00 with 20 shift cycles between them. A valid byte held at the
+                                          ring input from before shift must reach the ring outputs in shift, since the
+                                          RTL flops take their functional inputs there. Then ``func``, all three
+                                          resets, a write and read-back, and codewords 0 and 1 after ``rst_dsp_n``.
 ========================================= =============================================================================
 
 Recovery cases

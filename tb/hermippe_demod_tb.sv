@@ -174,6 +174,7 @@ module hermippe_demod_tb;
   real ring_t0 = 11.7;
   real scan_t0 = 25.3;
   bit scan_running = 1'b0;
+  longint scan_pulses = 0;
   longint dsp_edges = 0;
   longint fec_edges = 0;
   longint ring_edges = 0;
@@ -363,6 +364,8 @@ module hermippe_demod_tb;
     #(scan_t0);
     forever begin
       scan_clk = scan_running;
+      if (scan_running)
+        scan_pulses++;
       #(SCAN_PERIOD / 2.0);
       scan_clk = 1'b0;
       #(SCAN_PERIOD / 2.0);
@@ -581,7 +584,7 @@ module hermippe_demod_tb;
       sops_since_mark++;
       buffer_used[pointer_reads % 4] = 1'b1;
       if (word_count != 0) begin
-        if (abandon_ok)
+        if (abandon_ok || codeword_dead)
           abandoned++;
         else
           fail($sformatf("codeword begun at %0.3f ns cut short after %0d words by a new dec_sop", codeword_sop_time, word_count));
@@ -1023,6 +1026,18 @@ module hermippe_demod_tb;
     $finish;
   endtask
 
+  // a run of several parts: each part but the last clears the scoreboard for the next
+  bit more_parts = 1'b0;
+
+  task automatic end_part();
+    if (more_parts) begin
+      more_parts = 1'b0;
+      clear_scoreboard();
+    end else begin
+      finish_run();
+    end
+  endtask
+
   task automatic wait_feed_end(real margin);
     wait_until(sample_time(sample_count) + margin);
   endtask
@@ -1151,6 +1166,102 @@ module hermippe_demod_tb;
     end
     if (codeword_count > 2)
       wait_delivered(2, codeword_timeout(2));
+    `CHECK(unexpected == 0, ("%0d unexpected codewords", unexpected))
+    end_part();
+  endtask
+
+  // CW_COUNT against the codewords completed at the port, with rst_dsp_n falling just before the clk_fec
+  // edge F1 that takes word 254 or word 0, or that first offers word 0. Every release is placed a whole
+  // number of 5,000 clk_dsp periods (37.59 us, also 3,759 clk_fec periods) after the power-up release, so
+  // codeword 0 of each restarted stream is first offered on the same clk_fec edge relative to its release.
+  localparam longint ALIGN_EDGES = 5000;
+  longint offer_base = 0;
+  real offer_time = 0.0;
+
+  function automatic real predicted_offer();
+    return offer_time + dsp_rise(feed_base_edge) - dsp_rise(offer_base);
+  endfunction
+
+  // polls after every clk_fec edge until word is offered for the next edge, and returns that edge
+  task automatic wait_offered(int word, output real edge_time);
+    real limit = $realtime + codeword_timeout(0);
+    bit found = 1'b0;
+    while (!found && $realtime < limit) begin
+      @(posedge clk_fec);
+      #0.5;
+      found = dec_valid === 1'b1 && (word == 0 ? dec_sop === 1'b1 : dec_sop === 1'b0 && word_count == word);
+    end
+    `CHECK(found, ("word %0d of codeword 0 was not offered after the restart", word))
+    edge_time = fec_rise_time + FEC_PERIOD;
+  endtask
+
+  task automatic release_aligned(real earliest);
+    longint count = offer_base - 3;
+    while (dsp_rise(count) + 0.5 < earliest)
+      count += ALIGN_EDGES;
+    wait_until(dsp_rise(count) + 0.5);
+    release_reset(RESET_DSP, FEED_FILE);
+    `CHECK((feed_base_edge - offer_base) % ALIGN_EDGES == 0,
+           ("stream restarted at clk_dsp edge %0d, not aligned with edge %0d", feed_base_edge, offer_base))
+  endtask
+
+  int count_read = 0;
+  int count_completed = 0;
+
+  // CW_COUNT must rise across the pulse by the codewords that the port completed across it
+  task automatic count_across_dsp_reset(string what, real edge_time, real lead);
+    logic [15:0] value;
+    wait_until(edge_time - lead);
+    assert_reset(RESET_DSP);
+    release_aligned($realtime + RESET_WIDTH);
+    wait_ring_cycles(40);
+    ring_read(ADDR_CW_COUNT, value);
+    note($sformatf("%0s, rst_dsp_n %0.0f ns before F1: codeword %0s, CW_COUNT %04h", what, lead,
+                   completed_since_fec_reset > count_completed ? "completed" : $sformatf("cut after %0d words", word_count),
+                   value));
+    `CHECK(16'(value - count_read) == 16'(completed_since_fec_reset - count_completed),
+           ("%0s, rst_dsp_n %0.0f ns before F1: CW_COUNT rose by %0d, the port completed %0d codewords", what, lead,
+            16'(value - count_read), completed_since_fec_reset - count_completed))
+    count_read = value;
+    count_completed = completed_since_fec_reset;
+  endtask
+
+  task automatic run_count_at_reset();
+    real leads [3] = '{1.0, 5.0, 9.0};
+    real edge_time;
+    real offer;
+    load_case("workload");
+    ready_mode = READY_HIGH;
+    spacing_mode = 0;
+    sb_skip_budget = MAX_CODEWORDS;
+    power_up();
+    offer_base = feed_base_edge;
+    ring_read_check(ADDR_CW_COUNT, 16'h0000);
+    foreach (leads[k]) begin
+      wait_offered(254, edge_time);
+      offer = codeword_sop_time - FEC_PERIOD + 0.1;
+      if (k == 0)
+        offer_time = offer;
+      else
+        `CHECK(offer - predicted_offer() < 0.01 && predicted_offer() - offer < 0.01,
+               ("codeword 0 first offered at %0.3f ns, predicted %0.3f ns", offer, predicted_offer()))
+      count_across_dsp_reset("word 254 taken on F1", edge_time, leads[k]);
+
+      wait_offered(0, edge_time);
+      offer = edge_time - FEC_PERIOD;
+      `CHECK(offer - predicted_offer() < 0.01 && predicted_offer() - offer < 0.01,
+             ("codeword 0 first offered at %0.3f ns, predicted %0.3f ns", offer, predicted_offer()))
+      count_across_dsp_reset("word 0 taken on F1", edge_time, leads[k]);
+
+      edge_time = predicted_offer();
+      wait_until(edge_time - FEC_PERIOD + 0.5);
+      `CHECK(dec_valid === 1'b0, ("codeword 0 offered before the predicted edge %0.3f ns", edge_time))
+      count_across_dsp_reset("word 0 first offered on F1", edge_time, leads[k]);
+      `CHECK(codeword_sop_time < edge_time || codeword_sop_time - edge_time - FEC_PERIOD + 0.1 < 0.01,
+             ("word 0 first offered at %0.3f ns, after the predicted edge %0.3f ns", codeword_sop_time - FEC_PERIOD + 0.1,
+              edge_time))
+    end
+    ring_read_check(ADDR_CW_COUNT, 16'(completed_since_fec_reset));
     `CHECK(unexpected == 0, ("%0d unexpected codewords", unexpected))
     finish_run();
   endtask
@@ -1297,6 +1408,103 @@ module hermippe_demod_tb;
     else
       checks++;
   endfunction
+
+  // packet p of a burst as forwarded, either passed unchanged or taken by this node
+  function automatic bit packet_forwarded(logic [7:0] seen [$], int at, logic [7:0] sent [$], int p, output bit taken);
+    logic [7:0] header = sent[4 * p];
+    logic [7:0] address = sent[4 * p + 1];
+    logic [7:0] answer [4];
+    bit passed = 1'b1;
+    answer = '{header | DONE_BIT, address, header[7] ? model[address][15:8] : sent[4 * p + 2],
+               header[7] ? model[address][7:0] : sent[4 * p + 3]};
+    taken = header[5:0] == NODE_WRITE[5:0] && !header[6];
+    for (int i = 0; i < 4; i++) begin
+      if (seen[at + i] !== sent[4 * p + i])
+        passed = 1'b0;
+      if (seen[at + i] !== answer[i])
+        taken = 1'b0;
+    end
+    return passed || taken;
+  endfunction
+
+  // A burst whose first byte is sampled lead edges before E, with rst_ring_n low for 130 ns and released
+  // phase ns after the rise of edge E - 1. Packets begun before or within the first two edges after the
+  // release may be dropped, but each must leave whole or not at all, and only a packet that left as taken
+  // may change a register.
+  task automatic burst_across_ring_release(string name, int lead, real phase, logic [7:0] sent [$]);
+    longint target = ring_edges + 8;
+    real release_time = ring_rise(target - 1) + phase;
+    longint first = target - lead;
+    logic [7:0] seen [$];
+    longint seen_edge = -1;
+    int runs = 0;
+    int start;
+    int tag;
+    bit whole;
+    logic [15:0] value;
+    wait_until(release_time - 130.0);
+    assert_reset(RESET_RING);
+    wait_until(ring_rise(first - 1) + 1.0);
+    ring_push(sent, tag);
+    wait_until(release_time);
+    release_reset(RESET_RING, FEED_ZERO);
+    ring_drain();
+    while (ring_edges < first + sent.size() + 6)
+      @(posedge clk_ring);
+    #1;
+    `CHECK(ring_tag_edge[tag] == first && ring_latency != 0,
+           ("%0s: burst sampled from target %0d, meant for %0d, forwarding latency %0d", name, ring_tag_edge[tag], first,
+            ring_latency))
+
+    // forwarded bytes, one run of valid bytes at most
+    for (longint k = first - 2; k <= first + sent.size() + 5; k++) begin
+      logic [8:0] entry = ring_log[k % LOG_SIZE];
+      logic [8:0] previous = ring_log[(k - 1) % LOG_SIZE];
+      if (entry[8] && (!previous[8] || k == first - 2)) begin
+        runs++;
+        seen_edge = k;
+      end
+      if (entry[8])
+        seen.push_back(entry[7:0]);
+    end
+    start = int'(seen_edge - ring_latency - first);
+    whole = runs == 0 || (runs == 1 && start >= 0 && start % 4 == 0 && seen.size() % 4 == 0
+                          && start + seen.size() <= sent.size());
+    for (int p = 0; whole && p < seen.size() / 4; p++) begin
+      bit taken;
+      whole = packet_forwarded(seen, 4 * p, sent, start / 4 + p, taken);
+      if (whole && taken && !sent[start + 4 * p][7] && is_rw(sent[start + 4 * p + 1]))
+        model[sent[start + 4 * p + 1]] = {sent[start + 4 * p + 2], sent[start + 4 * p + 3]}
+                                         & rw_mask(sent[start + 4 * p + 1]);
+    end
+    `CHECK(whole, ("%0s, release %0.1f ns after a clk_ring rise: the node forwarded %0s(%0d runs) from byte %0d of the burst",
+                   name, phase, bytes_text(seen, 1'b1), runs, start))
+    note($sformatf("%0s, release %0.1f ns after a clk_ring rise: forwarded %0s", name, phase,
+                   seen.size() == 0 ? "nothing" : bytes_text(seen, 1'b1)));
+
+    // no other effect, and a packet after an idle cycle is taken
+    ring_read_check(ADDR_CONTROL, model[ADDR_CONTROL]);
+    ring_read_check(ADDR_EQ_RADIUS, model[ADDR_EQ_RADIUS]);
+    ring_write(ADDR_EST_STEP, 16'h0006);
+    ring_read_check(ADDR_EST_STEP, 16'h0006);
+    check_registers();
+    wait_ring_cycles(4);
+  endtask
+
+  task automatic run_ring_release();
+    real phases [3] = '{2.5, 10.5, 17.5};
+    load_case("workload");
+    ready_mode = READY_HIGH;
+    power_up_feed = FEED_ZERO;
+    power_up();
+    foreach (phases[k]) begin
+      burst_across_ring_release("write at E, read at E+4", 0, phases[k],
+                                '{NODE_WRITE, ADDR_EQ_RADIUS, 8'h05, 8'h01, NODE_READ, ADDR_CONTROL, 8'h5A, 8'hA5});
+      burst_across_ring_release("write at E-1, node 1 write at E+3", 1, phases[k],
+                                '{NODE_WRITE, ADDR_EQ_RADIUS, 8'h00, 8'h05, 8'h01, 8'h00, 8'hF3, 8'h00});
+    end
+    finish_run();
+  endtask
 
   // R8: every reset at 16 offsets within a clk_fec and a clk_dsp period
   function automatic real offset_time(real from, real fec_offset, real dsp_offset);
@@ -1748,7 +1956,7 @@ module hermippe_demod_tb;
     test_mode = 1'b0;
     wait_ring_cycles(10);
     test_mode_in_stream();
-    finish_run();
+    end_part();
   endtask
 
   // test pins change 2 ns after a clk_fec edge and at least 0.5 ns from a clk_dsp edge
@@ -1822,6 +2030,95 @@ module hermippe_demod_tb;
     ring_read_check(ADDR_LOSS_COUNT, 16'h0000);
     ring_read(ADDR_STATUS, value);
     `CHECK(value[0] == 1'b1 && value[3:2] == 2'd2, ("STATUS reads %04h after test mode, expected LOCK", value))
+  endtask
+
+  // Shift and capture with the RTL assertions on, by the tester protocol, then func again. The ring input
+  // holds a valid byte from before shift, so the ring output register shows that scan_clk clocks the ring
+  // domain (in the RTL its flops take their functional inputs in shift).
+  localparam int SHIFT_CYCLES = 200;
+  localparam int RELOAD_CYCLES = 20;
+
+  task automatic shift_cycles(int count);
+    scan_running = 1'b1;
+    repeat (count) @(posedge scan_clk);
+    scan_running = 1'b0;
+    @(negedge scan_clk);
+    #5.0;
+  endtask
+
+  task automatic run_scan_shift();
+    logic [1:0] selects [4] = '{2'b01, 2'b10, 2'b11, 2'b00};
+    longint pulses_before;
+    load_case("workload");
+    ready_mode = READY_HIGH;
+    power_up_feed = FEED_ZERO;
+    power_up();
+
+    // test_mode, then the ring byte once the ring gate has closed
+    set_test_pins(1'b1, 1'b0, 2'b00);
+    edge_checks_on = 1'b0;
+    wait_ring_cycles(5);
+    for (int k = 0; k < 1000; k++) begin
+      ring_tx.push_back(9'h15C);
+      ring_tx_tag.push_back(-1);
+    end
+    #200.0;
+    `CHECK(ring_out_valid === 1'b0, ("ring outputs moved in test mode before shift (valid %b data %02h)", ring_out_valid,
+                                     ring_out_data))
+
+    // shift
+    set_test_pins(1'b1, 1'b1, 2'b00);
+    #400.0;
+    `CHECK(ring_out_valid === 1'b0, ("ring outputs moved with scan_en high and scan_clk stopped (valid %b data %02h)",
+                                     ring_out_valid, ring_out_data))
+    pulses_before = scan_pulses;
+    shift_cycles(SHIFT_CYCLES);
+    `CHECK(scan_pulses - pulses_before == SHIFT_CYCLES, ("%0d scan_clk pulses in shift, expected %0d",
+                                                        scan_pulses - pulses_before, SHIFT_CYCLES))
+    `CHECK(ring_out_valid === 1'b1 && ring_out_data === 8'h5C,
+           ("ring outputs valid %b data %02h after %0d scan_clk cycles, expected the held byte 5C", ring_out_valid,
+            ring_out_data, SHIFT_CYCLES))
+
+    // a capture of each domain, and of none, each followed by a short reload
+    foreach (selects[i]) begin
+      set_test_pins(1'b1, 1'b1, selects[i]);
+      #400.0;
+      set_test_pins(1'b1, 1'b0, selects[i]);
+      #400.0;
+      if (i < 3) begin
+        set_test_pins(1'b1, 1'b1, selects[i]);
+        #400.0;
+        shift_cycles(RELOAD_CYCLES);
+      end
+    end
+    note($sformatf("%0d scan_clk pulses in test mode", scan_pulses - pulses_before));
+
+    // func again, with all three resets
+    set_test_pins(1'b0, 1'b0, 2'b00);
+    ring_tx.delete();
+    ring_tx_tag.delete();
+    #400.0;
+    assert_reset(RESET_RING);
+    assert_reset(RESET_FEC);
+    assert_reset(RESET_DSP);
+    #(RESET_WIDTH);
+    release_reset(RESET_RING, FEED_ZERO);
+    release_reset(RESET_FEC, FEED_ZERO);
+    release_reset(RESET_DSP, FEED_ZERO);
+    wait_ring_cycles(4);
+    edge_checks_on = 1'b1;
+    check_registers();
+    ring_write(ADDR_EST_STEP, 16'h0005);
+    ring_read_check(ADDR_EST_STEP, 16'h0005);
+    ring_write(ADDR_EST_STEP, 16'h0001);
+    check_registers();
+    pulse(RESET_DSP, RESET_WIDTH);
+    wait_delivered(1, codeword_timeout(1));
+    wait_ring_cycles(30);
+    ring_read_check(ADDR_CW_COUNT, 16'(completed_since_fec_reset));
+    `CHECK(unexpected == 0 && missing == 0, ("%0d unexpected and %0d missing codewords after test mode", unexpected,
+                                             missing))
+    finish_run();
   endtask
 
   // one byte offered for a number of ring cycles; returns while it is still offered
@@ -1960,7 +2257,7 @@ module hermippe_demod_tb;
     `CHECK(delivered[0] && delivered[1], ("codewords 0 and 1 held or lost after rst_ring_n met a transfer"))
     `CHECK(unexpected == 0, ("%0d unexpected codewords", unexpected))
     ap_off_in_traffic();
-    finish_run();
+    end_part();
   endtask
 
   // resets during configuration and status transfers; the req toggle of a configuration write comes on
@@ -2542,7 +2839,11 @@ module hermippe_demod_tb;
         run_stream("restore", 1'b0);
         finish_run();
       end
-      "reset_dsp": run_reset_dsp();
+      "reset_dsp": begin
+        more_parts = 1'b1;
+        run_reset_dsp();
+        run_count_at_reset();
+      end
       "reset_fec": run_reset_fec();
       "reset_ring": run_reset_ring();
       "reset_offsets": run_reset_offsets();
@@ -2562,8 +2863,16 @@ module hermippe_demod_tb;
         run_stream("surge_clipped", 1'b0);
         finish_run();
       end
-      "ring": run_ring();
-      "config": run_config();
+      "ring": begin
+        more_parts = 1'b1;
+        run_ring();
+        run_ring_release();
+      end
+      "config": begin
+        more_parts = 1'b1;
+        run_config();
+        run_scan_shift();
+      end
       "reset_transfer": run_reset_transfer();
       "power_up": run_power_up();
       "config_resend": run_config_resend();
