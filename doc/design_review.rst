@@ -105,8 +105,11 @@ one review round, which found E1 to E5. E1 and E2 concern the function, E1 at
 a limit of the field (all four apertures removed), and E3 to E5 the ECO's
 budgets. Each was worked through a concrete failing case, and the plan, the
 patch and the specification carry the fix. The runs are those of the ECO's
-sign-off configuration, ``signoff/demod_aperture_off.toml``, and of the own
-checks on its layout (``runs/aperture_off.rst``).
+sign-off configuration, ``eco/aperture_off/signoff.toml``, and of the own
+checks on its layout (``runs/aperture_off.rst``). The ECO's files in
+``eco/aperture_off/`` are outside the build and run at commit 03b8ed4, and
+the tree carries ``AP_OFF`` in ``rtl/``, ``tb/``, ``model/`` and
+``tests/cases/``.
 
 .. list-table::
    :header-rows: 1
@@ -121,12 +124,12 @@ checks on its layout (``runs/aperture_off.rst``).
      - ``AP_OFF`` = 1111 with ``smp_valid`` high: ``x_ok`` stays 1, the windows are marked clean and every correlation is 0, so each weight moves by ``(0 - w) >>> 1`` per window and settles at 0 or -1. After ``AP_OFF`` = 0000 the combined signal is within 4 of 0, rounds to 0 in the correlator, and the weights never recover without ``rst_dsp_n``.
      - high
      - ``x_ok`` is low while all four apertures are removed, so the update skips those windows and the weights hold. The specification states a removed aperture's weight decay and its recovery.
-     - ``syncloss`` run of the ECO's bench: all four removed for 54 windows, then restored, and codewords match the model within 23 windows. The fault ``no_x_ok_term`` fails that run.
+     - ``syncloss`` run: all four removed for 54 windows, then restored, and codewords match the model within 23 windows. The fault ``no_x_ok_term`` fails that run.
    * - E2
      - A write that changes only ``AP_OFF``: the clock gate of the held bus is enabled by ``start``, which contains ``bus != cfg_in``. Copying only register cones into the layout leaves the gate's 31-bit compare, so the new bus bits are never clocked while ``req`` toggles, and equivalence fails on them.
      - high
      - Clock-gate enable pins are cone endpoints. The bus gate's enable and the next state of ``req`` take the widened compare, and ``pending`` needs no change, since the compare does not count while it is set.
-     - ``config`` run of the ECO's bench: three writes that change only ``AP_OFF``, each read back, with codewords equal to the model's under the new mask. ``equiv`` against the resynthesized patched netlist passed. The widened compare was written by hand, since the synthesized cones of ``req`` and the gate enable were 113 gates.
+     - ``config`` run: three writes that change only ``AP_OFF``, each read back, with codewords equal to the model's under the new mask. ``equiv`` against the resynthesized patched netlist passed. The widened compare was written by hand, since the synthesized cones of ``req`` and the gate enable were 113 gates.
    * - E3
      - Every sample register's D input takes ``ap_off[k]``, so a cone copy replaces all 64 input gates and the ``smp_valid`` buffer tree (about 130 cells removed against 100). The copied gates join the port nets directly and leave the 64 port buffers from placement without loads, and the electrical check fails if those are removed.
      - medium
@@ -180,12 +183,12 @@ carry the fix. The runs are in ``runs/grade_150.rst``.
    * - S1
      - A fallback for the equalizer path that split the tap sum moved the accumulate to edge 11 and the tap read to edge 12. The model's update delay is fixed at 9, so once a tap changes the codewords differ from the model and the ``lms_loop`` assertions fire.
      - high
-     - No stage is added. The grade is release 1.1's RTL, and timing is closed by placement, repair, clock work and the timing ECO.
-     - The grade has no RTL of its own: its netlist is release 1.1's synthesis but for two delay cells. ``equiv`` and ``rtl`` passed on g150-1 (final netlist against the patched RTL). At release 1.2 the bench, built at 100 fs by the grade's design file, passed 11 of 12 runs on the RTL and 22 of 24 on the netlists; ``reset_transfer`` failed only on ``STATUS`` reads that counted one clock against another. With that read timed in ``clk_dsp`` cycles (release 1.2.1, ``doc/verification.rst``, Reset mechanisms) ``signoff run signoff/demod_150.toml --only bench,coverage,mutants,gatesim`` passed 12 of 12 runs, 100% of lines and branches, 29 of 30 and 19 of 20 mutants and 24 of 24 gate runs. Setup at the slow corner after the ECO: +0.0127 ns, the worst paths in the correlator and the equalizer's update products.
+     - No stage is added. The grade is built from level ``demod``'s RTL, and timing is closed by placement, repair, clock work and the timing ECO.
+     - The grade has no RTL of its own. On g150-1 its netlist was release 1.1's synthesis but for two delay cells, and ``equiv`` and ``rtl`` passed (final netlist against release 1.1's RTL). At release 1.2 the bench, built at 100 fs by the grade's design file, passed 11 of 12 runs on the RTL and 22 of 24 on the netlists; ``reset_transfer`` failed only on ``STATUS`` reads that counted one clock against another. With that read timed in ``clk_dsp`` cycles (release 1.2.1, ``doc/verification.rst``, Reset mechanisms) ``signoff run signoff/demod_150.toml --only bench,coverage,mutants,gatesim`` passed 12 of 12 runs, 100% of lines and branches, 29 of 30 and 19 of 20 mutants and 24 of 24 gate runs. Setup at the slow corner after the ECO: +0.0127 ns, the worst paths in the correlator and the equalizer's update products.
    * - S2
      - Sizing the core again from the grade's netlist moves it by a row past the outline goal and shifts every pin, and the floorplan check held placed cells to 40,000 +-10%, which the grade misses.
      - high
-     - Level ``demod``'s die and core are fixed areas and its pin places are read back from its placed database. The starting utilization is checked against that core, and the floorplan check takes the planned size per level (44,000 for the grade, derived in the specification).
+     - Level ``demod``'s die and core are fixed areas and its pin places are read back from its placed database. The starting utilization is checked against that core, and the floorplan check takes the project's cell plan per level (44,000 for the grade, derived in the specification).
      - ``scripts/check_floorplan.tcl`` on g150-3's placed and final layouts: all passed, die and core equal to level ``demod``'s, 149 of 149 pins at its places, starting utilization 52.1%, 41,437 and 45,906 cells. ``goals`` passed (``die_area_um2`` 2,279,953). CI writes the pin places again from level ``demod``'s placed database and compares them.
    * - S3
      - The first zero sample after ``rst_dsp_n`` moves from 18-24 to 20-26, the ``AP_OFF`` write-to-zero time from 62.6-70.1 ns to 60.0-66.7 ns and the frame from 3,127 to 2,773 ``clk_fec`` cycles, and the locked bench bounds the resend only loosely.

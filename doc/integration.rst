@@ -12,19 +12,17 @@ document.
 Hand-off views
 --------------
 
-The views are written to ``build/views`` from the final database of the ECO
-stage. The integrator rebuilds them with ``make views`` after
-``make signoff``. The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C)
-and fast (1.32 V, -40 C). The SRAM timing of the fast corner is characterised
-at -55 C, the nearest corner that the PDK provides for the macros.
+The views of level ``demod`` are written to ``build/views`` from the final
+database of its timing ECO. The integrator rebuilds them with ``make views``
+after ``make signoff``. The corners are slow (1.08 V, 125 C), typ (1.20 V,
+25 C) and fast (1.32 V, -40 C). The SRAM timing of the fast corner is
+characterised at -55 C, the nearest corner that the PDK provides for the
+macros.
 
-Release 1.1 adds the field ``AP_OFF`` (bits 7:4 of ``CONTROL``), which
-removes apertures from the combination (Hermippe-DEMOD interface document,
-section Removing apertures). Releases 1.0 and 1.0.1 do not have it. Release
-1.1 is a functional ECO made on the final layout of release 1.0, after that
-release's timing ECO, and the hand-off views of release 1.1 are written from
-the ECO's layout. The ports, the pins, the clocks and the budgets are those
-of release 1.0.
+The field ``AP_OFF`` (bits 7:4 of ``CONTROL``) removes apertures from the
+combination (Hermippe-DEMOD interface document, section Removing apertures).
+Releases 1.0 and 1.0.1 do not have it. It changes no port, pin, clock or
+budget.
 
 =============== ============================================================== =============== ==================== ============================================================================================================
 view            file                                                           corner          mode                 check
@@ -236,8 +234,8 @@ in the results table of the README and in ``runs/signoff.csv``.
 Speed grade 150
 ---------------
 
-Level ``demod_150`` (release 1.2) is the same block for the 75 MBd part of
-the family, with ``clk_dsp`` at 6.667 ns (150 MHz). It is a separate layout
+Level ``demod_150`` is the same block for the 75 MBd part of the family,
+with ``clk_dsp`` at 6.667 ns (150 MHz). It is a separate layout
 in the same outline, with the pins, SRAM places, supply stripes, clock
 structure, scan chains and tester protocol of level ``demod``, so it drops
 into the same place of the chip. These items differ for the integrator:

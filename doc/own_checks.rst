@@ -9,8 +9,8 @@ every scan chain of the final layout.
 ``make signoff`` runs all three on the final layout. All three run in Icarus
 Verilog 13 (``iverilog -g2012``, ``vvp``) with the cell models of the PDK,
 taken by path from ``$PDK_ROOT/ihp-sg13g2/libs.ref``. The scripts run from
-the project root without arguments, write to
-``build/owncheck/``, count their checks, end with the line
+the project root without arguments, write under ``OWNCHECK_DIR``
+(``build/owncheck`` by default), count their checks, end with the line
 ``<N> passed, <M> failed`` and exit non-zero when a check failed or none ran.
 Extra arguments are passed to ``vvp`` as plusargs.
 
@@ -291,7 +291,7 @@ default, long enough for the first codewords to reach the decoder port), and
 initial values, so no reset pin ever falls. They are held for the 120 ns
 minimum of the specification (``+reset_length=NS`` sets another length) and
 released as in the normal run.
-``+ap_off`` (release 1.1 on) adds three writes of ``CONTROL`` during the
+``+ap_off`` adds three writes of ``CONTROL`` during the
 traffic, each at the first ``STATUS`` read after 4,000, 8,000 and 9,000
 ``clk_dsp`` cycles and each read back at once: 0x0053 removes apertures 0 and
 2, 0x00F3 removes all four (for about four windows) and 0x0003 restores them,
@@ -695,7 +695,7 @@ well. The run is recorded in ``runs/stil_sim.rst``.
 The functional period of the ``dsp`` capture is ``DSP_PERIOD_NS`` (given to
 ``stil_pattern.py`` as ``--dsp-period``), not the one in ``design.json``, and
 the tree pulses must be that far apart whatever the test view's waveform
-table says. The test view of release 1.1 (7.518 ns table) therefore fails at
+table says. Level ``demod``'s test view (7.518 ns table) therefore fails at
 ``DSP_PERIOD_NS=6.667``. The altered copies match the wait after the fall of
 ``scan_en`` whatever its cycle count, which follows the period.
 
@@ -729,10 +729,10 @@ level's ``DONT_USE_CELLS``. Only ``demod_150`` sets that list
 (``sg13g2_dlygate4sd2_1`` and ``sg13g2_dlygate4sd3_1``), and the timing ECO
 takes it in addition to the platform's own.
 
-For release 1.1 the four-state runs take ``+ap_off``. On the layout of run
-``apoff-3`` (``runs/aperture_off.rst``) they passed 52,422 checks
-(synthesized netlist of the patched RTL), 35,369 (final netlist) and 35,374
-(final netlist, resets low from time zero), with the three ``CONTROL`` writes
+On the layout of release 1.1's ``aperture_off`` ECO, run ``apoff-3``
+(``runs/aperture_off.rst``), the four-state runs with ``+ap_off`` passed
+52,422 checks (synthesized netlist of release 1.1's RTL), 35,369 (final
+netlist) and 35,374 (final netlist, resets low from time zero), with the three ``CONTROL`` writes
 after 4,059, 8,215 and 9,470 ``clk_dsp`` cycles (4,061, 8,216 and 9,472 with
 the resets low from time zero), every read-back as written, two codewords at
 the decoder port and the last ``STATUS`` read 0x000B. The same run on
@@ -744,15 +744,15 @@ passed).
 -------------------------------
 
 The figures of ``AP_OFF`` that count ``clk_dsp`` edges against ``clk_ring``
-edges move with the ``clk_dsp`` period, and the ECO's bench bounds the
-resend after ``rst_dsp_n`` only loosely (sample below 64).
+edges move with the ``clk_dsp`` period, and the top-level testbench bounds
+the resend after ``rst_dsp_n`` only loosely (sample below 64).
 ``scripts/run_ap_off_timing_sim.sh`` runs ``tests/ap_off_timing/ap_off_timing_tb.sv``
-on the patched RTL of the design file that ``DESIGN`` names (release 1.1's,
-``eco/aperture_off/design.json``, by default) in Verilator with one thread,
-at the period of ``DSP_PERIOD_NS``, and writes to
-``build/owncheck/ap_off_timing``. ``make ap-off-timing-sims`` runs it at
-7.518 ns on release 1.1's copy and at 6.667 ns on level ``demod_150``'s. A
-run takes about 10 s with its build.
+on the RTL of the design file that ``DESIGN`` names (``design.json`` by
+default) in Verilator with one thread, at the period of ``DSP_PERIOD_NS``,
+and writes to ``ap_off_timing`` under ``OWNCHECK_DIR``. ``make
+ap-off-timing-sims`` runs it at 7.518 ns with ``design.json`` and at
+6.667 ns with ``grade_150/design.json``, each into its level's folder. A run
+takes about 10 s with its build.
 
 Every sample carries ``{1, k, n}`` in aperture ``k``, with ``n`` its index
 counted as in the top-level testbench (line ``n`` presented at ``E0 + 2 +

@@ -8,7 +8,8 @@ signal, detects DPSK symbols, finds the frame marker and hands each
 deinterleaved codeword to the LDPC decoder on ``clk_fec``. Control and status
 travel on a daisy-chained register ring on ``clk_ring``. The block is one
 flat level (``demod``, top module ``hermippe_demod``) in IHP SG13G2 with
-eight SRAMs and about 32,000 placed cells.
+eight SRAMs. It misses the requirement of about 32,000 placed cells (section
+Size).
 
 Ports, registers and the ring protocol are specified in ``interface.rst``.
 This document fixes the arithmetic, the pipelines, the framing, the clocking
@@ -607,13 +608,12 @@ whole block, placed (scan, repair)                              42,974     32,00
 =============================================================== ========== ==========
 
 With three taps the equalizer was 19,881 cells and the block 44,627 cells
-synthesized. Two taps is the setting nearest the planned 32,000 placed
-cells, and even that misses it. The first placement (``place-1``) held
+synthesized. Two taps is the setting nearest the 32,000 placed cells that
+the requirement asks for, and even that misses it. The first placement (``place-1``) held
 42,974 cells; with the correlator's product stage and the synthesis buffers
 removed before sizing, the placement with ten scan chains (``place-6``) holds
-39,635. The planned size is therefore corrected to about 40,000 placed
-cells, and ``scripts/check_floorplan.tcl`` holds placement to within 10% of
-that. The formats were not narrowed below those that the fixed-point study
+39,635. The project's cell plan is therefore about 40,000 placed cells,
+which ``scripts/check_floorplan.tcl`` holds placement to. The formats were not narrowed below those that the fixed-point study
 justifies (``fixed_point.rst``), and no function was cut. The larger units
 are the complex products: the combiner's four weight products, the
 equalizer's filter and update products and the correlator's four
@@ -652,9 +652,9 @@ Speed grade 150
 
 Level ``demod_150`` runs this function with ``clk_dsp`` at 6.667 ns
 (150 MHz), setup uncertainty 0.200 ns (3%) and hold uncertainty 0.050 ns.
-It is release 1.1's RTL (``rtl/`` with ``eco/aperture_off/rtl.patch``),
-cycle-equal at every port, so every edge count in one clock, the pipeline
-table of `Equalizer`_ and the LMS loop of 11 cycles hold as given. The
+It is built from the same RTL (``rtl/``) as level ``demod``, so every edge
+count in one clock, the pipeline table of `Equalizer`_ and the LMS loop of 11
+cycles hold as given. The
 outline, pins, SRAM places, power grid, clock structure, scan chains and
 modes are those of level ``demod``. Figures that count one clock against
 another move with the period: the first zero sample after ``rst_dsp_n`` for a
@@ -695,7 +695,10 @@ The grade's settings are ``grade_150/config.mk``, which includes
 ``flow/config.mk``, and ``grade_150/constraints``, whose ``dsp_period`` line
 is the one period value: the constraints derive the clock, its uncertainty,
 the crossing, reset and test pin bounds from it, the settings file the
-synthesis clock, and the Makefile the period of the own simulations.
+synthesis clock, and the Makefile the period of the own simulations. The
+design file ``grade_150/design.json`` is written from ``design.json`` by
+``grade_150/write_design.py``, with that period for ``clk_dsp`` and for every
+bench run and the bench built at 100 fs.
 Level ``demod``'s hook scripts are used unchanged. The report lines are
 from the runs in ``runs/grade_150.rst``.
 
@@ -708,18 +711,19 @@ pins               level ``demod``'s places (``grade_150/pin_places.tcl``)   as 
 input registers    held beside the sample pins through global placement    ` `0.883 4.735 ^ u_dsp/u_smp_in/_138_/Y (sg13g2_nor2b_1)`` into 82 fF, to ``x[51]`` 600 um away (g150-p1)
 hold delay cells   ``dlygate4sd2_1`` and ``dlygate4sd3_1`` not used          ``0.925 7.193 ^ hold10954/X (sg13g2_dlygate4sd3_1)`` on ``smp_valid``, with +0.237 ns of hold at the fast corner (release 1.1's layout)
 thread count       8, pinned                                                 g150-2 at 7 threads gave another layout; g150-3 repeats g150-1 at 8
-planned size       44,000 placed cells                                       41,437 placed and 45,906 final cells (g150-3)
+cell plan          44,000 placed cells                                       41,437 placed and 45,906 final cells (g150-3)
 ================== ========================================================= =============================================================================================================================================================================
 
-Synthesis keeps level ``demod``'s area settings (``ABC_AREA``), and the
-netlist equals release 1.1's but for two delay cells that ABC took as
-buffers, now ``dlygate4sd1_1``. The outline goal, ``die_area_um2`` at most
-2,285,000 um2, is met by level ``demod``'s die of 2,279,953 um2, on which the
-grade's synthesized netlist starts at 52.1% utilization.
+Synthesis keeps level ``demod``'s area settings (``ABC_AREA``). On release
+1.1's RTL the grade's netlist equalled that release's but for two delay cells
+that ABC took as buffers, ``dlygate4sd1_1`` at the grade
+(``runs/grade_150.rst``). The outline goal, ``die_area_um2`` at most
+2,285,000 um2, is met by level ``demod``'s die of 2,279,953 um2, on which
+that netlist started at 52.1% utilization.
 
-The planned size follows from the synthesized 37,901 cells: without the
-synthesis buffers, with scan flops, tie cells and placement repair, the
-placed database holds about 41,000, and the tree with its balance buffers
+The cell plan follows from the 37,901 cells that synthesis gave there:
+without the synthesis buffers, with scan flops, tie cells and placement
+repair, the placed database holds about 41,000, and the tree with its balance buffers
 and the hold repair with ``dlygate4sd1_1`` add about 4,500 more. 44,000 lies
 within 10% of both, and ``scripts/check_floorplan.tcl`` holds the grade to
 it. The limit of 92,000 cells is twice the first estimate of 46,000.

@@ -20,13 +20,13 @@ clock      period    first rising edge      notes
 clk_dsp    7.518 ns  0.370 ns
 clk_fec    10 ns     3.050 ns               random in ``reset_random``
 clk_ring   40 ns     11.700 ns              random in ``reset_random``
-scan_clk   40 ns     25.3 ns                runs in ``ring`` and ``scan_shift``
+scan_clk   40 ns     25.3 ns                runs in ``ring`` and ``config``
 ========== ========= ====================== =====================================
 
 Inputs change 1 ns after a ``clk_dsp`` or ``clk_fec`` rising edge and 5 ns
 after a ``clk_ring`` rising edge. Outputs are sampled 0.1 ns (``clk_fec``) or
 0.2 ns (``clk_ring``) before the edge at which they are taken. The test pins
-stay at ``func`` except in the ``ring`` and ``scan_shift`` runs.
+stay at ``func`` except in the ``ring`` and ``config`` runs.
 
 At power-up the three resets fall 20 ns after time zero, so that
 asynchronous resets see an edge as they would when leaving X, and rise at
@@ -107,12 +107,13 @@ plusargs                                  checks
                                           the first that the model delivers, that arrived complete, matching and in
                                           order). Frame spacing, then ``CW_COUNT``, ``DROP_COUNT``, ``LOSS_COUNT``,
                                           ``STATUS`` and ``EVENT``.
-``+test=gaps``                            As workload, with the gaps case (``smp_valid`` low on some cycles). Then all
-                                          three resets as at power-up and the lost_sample case, whose single lost
-                                          samples (at even and odd indices) fall in three codewords and a run of 24
-                                          lost samples in a fourth, all after lock. The scoreboard is cleared between
-                                          the two streams, and each stream is checked against its own expected
-                                          codewords and counters.
+``+test=gaps``                            As workload, with the gaps case (``smp_valid`` low on some cycles). Then the
+                                          lost_sample case, whose single lost samples (at even and odd indices) fall
+                                          in three codewords and a run of 24 lost samples in a fourth, all after lock,
+                                          the cases ap_off_noise and ap_off_stuck (see Removing apertures) and the
+                                          recovery cases fade, antiphase and restore. Each stream follows all three
+                                          resets as at power-up, with the scoreboard cleared, and is checked against
+                                          its own expected codewords and counters.
 ``+test=syncloss``                        Sync loss and reacquisition: every expected codeword, spacing in whole
                                           frames, ``STATUS`` polled every 3 us with consistent fields, ``LOSS_COUNT``
                                           equal to the number of gaps and to the losses seen in ``STATUS``, ``EVENT``
@@ -122,12 +123,9 @@ plusargs                                  checks
                                           to ``SEARCH`` at the corrupted marker of frame 2, locks at frame 4 and misses
                                           the marker of frame 5, its first in ``LOCK``. Every codeword from frame 4 on
                                           must arrive, with ``LOSS_COUNT`` and ``EVENT`` at 0, so the miss count must
-                                          start from 0 in ``LOCK``.
-``+test=recovery``                        The fade, antiphase and restore cases (see Recovery cases) as streams after
-                                          a full power-up each, with the scoreboard cleared between them. Each is
-                                          checked as workload, and the expected list must hold a delivered codeword
-                                          for every frame from the one that ``meta.hex`` names to the last.
-``+test=surge``                           As recovery, with the surge and surge_clipped cases.
+                                          start from 0 in ``LOCK``. Then the case ap_off_all (see Removing apertures)
+                                          and the recovery cases surge and surge_clipped, each as a stream of the
+                                          gaps run.
 ``+test=backpressure``                    ``dec_ready`` held low until the queue is full and all but the last two
                                           codewords have met it. The four queued codewords arrive intact and in order,
                                           ``DROP_COUNT`` equals the codewords missing at the port, ``EVENT`` bit 1 is
@@ -137,7 +135,13 @@ plusargs                                  checks
                                           codeword being written and at its pointer advance. A ring read of ``CONTROL``
                                           in the first ``clk_ring`` cycle after each release, and a new sample stream
                                           from the first edge. ``STATUS``, ``DROP_COUNT`` and ``LOSS_COUNT`` cleared,
-                                          the first two expected codewords after every restart.
+                                          the first two expected codewords after every restart. Then the workload
+                                          case with ``dec_ready`` high, and ``rst_dsp_n`` falling 1, 5 and 9 ns
+                                          before the ``clk_fec`` edge that takes word 254, the edge that takes word 0,
+                                          and the edge that first offers word 0. Every release lies a multiple of
+                                          5,000 ``clk_dsp`` periods after the power-up release, so codeword 0 is first
+                                          offered on a predicted edge, which the run checks. Across each pulse
+                                          ``CW_COUNT`` must rise by the codewords completed at the port.
 ``+test=reset_fec``                       ``rst_fec_n`` alone in one stream, in codewords 1, 3 and 5 (first, middle and
                                           last nibble) and at the pointer advance of codeword 7, with a ring write in
                                           the first cycle after each release. The framer stays locked, ``CW_COUNT``
@@ -175,7 +179,14 @@ plusargs                                  checks
                                           alternates with captures of 01, 10, 00, 11 and 00, 400 ns each (see Test
                                           mode). The fec capture takes exactly two words and the others none. All
                                           11 expected codewords must then arrive in order and complete, with
-                                          ``LOSS_COUNT`` 0 and the framer in ``LOCK``.
+                                          ``LOSS_COUNT`` 0 and the framer in ``LOCK``. Then a burst across the release
+                                          of ``rst_ring_n`` (130 ns low, released 2.5, 10.5 and 17.5 ns into the
+                                          ``clk_ring`` high phase before edge ``E``), in two forms: a write of
+                                          ``EQ_RADIUS`` at ``E`` followed by a read of ``CONTROL``, and a write begun
+                                          at ``E - 1`` followed by a write for node 1. The forwarded bytes must form
+                                          whole packets, each passed unchanged or taken, or be absent. Only a write
+                                          that left as taken may change its register. A write and read-back after an
+                                          idle cycle must be taken.
 ``+test=config``                          ``EST_MU`` written after the first transfer, with no reset, must change the
                                           delivered codewords. Non-default values in every rw register, then each reset
                                           alone. After ``rst_dsp_n`` the registers keep their values, ``DEC_HOLD``
@@ -186,7 +197,13 @@ plusargs                                  checks
                                           while it is still low. The copies must therefore take the defaults from the
                                           partner reset, since the ring node cannot resend anything before the
                                           release. Then ``rst_ring_n`` in each of ten cycles after a write of
-                                          ``DEC_HOLD``, after which the reader must not hold.
+                                          ``DEC_HOLD``, after which the reader must not hold. Then shift and capture
+                                          with the RTL assertions on: ``test_mode`` rises, ``scan_en`` 400 ns later,
+                                          and 400 ns after that 200 ``scan_clk`` cycles follow, then captures of 01,
+                                          10, 11 and 00 with 20 shift cycles between them. A valid byte held at the
+                                          ring input from before shift must reach the ring outputs in shift, since
+                                          the RTL flops take their functional inputs there. Then ``func``, all three
+                                          resets, a write and read-back, and codewords 0 and 1 after ``rst_dsp_n``.
 ``+test=reset_transfer``                  The workload case. ``rst_ring_n`` 24 times, from 0.3 ns to 39.4 ns in steps
                                           of 1.7 ns after the ``clk_ring`` edge that toggles ``req`` for a ``CONTROL``
                                           write of 0x0006 (``EST_EN`` clear, ``DEC_HOLD`` set), which changes both
@@ -210,25 +227,6 @@ plusargs                                  checks
                                           ``CW_COUNT`` reads the codewords completed since the pulse. The pulses are placed
                                           to stress the RTL assertion ``held_before_capture`` (the held word is stable
                                           for one receiving period before each capture).
-``+test=ring_release``                    A burst across the release of ``rst_ring_n`` (130 ns low, released 2.5, 10.5
-                                          and 17.5 ns into the ``clk_ring`` high phase before edge ``E``), in two
-                                          forms: a write of ``EQ_RADIUS`` at ``E`` followed by a read of ``CONTROL``,
-                                          and a write begun at ``E - 1`` followed by a write for node 1. The forwarded
-                                          bytes must form whole packets, each passed unchanged or taken, or be absent.
-                                          Only a write that left as taken may change its register. A write and
-                                          read-back after an idle cycle must be taken.
-``+test=count_at_reset``                  The workload case with ``dec_ready`` high. ``rst_dsp_n`` falls 1, 5 and 9 ns
-                                          before the ``clk_fec`` edge that takes word 254, the edge that takes word 0,
-                                          and the edge that first offers word 0. Every release lies a multiple of 5,000
-                                          ``clk_dsp`` periods after the power-up release, so codeword 0 is first
-                                          offered on a predicted edge, which the run checks. Across each pulse
-                                          ``CW_COUNT`` must rise by the codewords completed at the port.
-``+test=scan_shift``                      The RTL assertions stay on. ``test_mode`` rises, ``scan_en`` 400 ns later,
-                                          and 400 ns after that 200 ``scan_clk`` cycles follow, then captures of 01,
-                                          10, 11 and 00 with 20 shift cycles between them. A valid byte held at the
-                                          ring input from before shift must reach the ring outputs in shift, since the
-                                          RTL flops take their functional inputs there. Then ``func``, all three
-                                          resets, a write and read-back, and codewords 0 and 1 after ``rst_dsp_n``.
 ========================================= =============================================================================
 
 Recovery cases
@@ -265,7 +263,8 @@ components of the surge at the quantizer limits, because of the pulse
 overshoot and the echo. The surge cases allow two frames more than the
 others, because the centre tap must climb back from about a sixth of its
 level before the surge. ``meta.hex`` holds the first clean frame as its ninth
-value, which the bench checks against the frames delivered.
+value, and the bench requires a delivered codeword for every frame from that
+one to the last.
 
 The ``reset_random`` run allows one codeword that matches no expectation in
 each round that switches the feed to noise, because the codeword in progress
@@ -460,7 +459,7 @@ keeps its 40 ``clk_ring`` cycles, since ``CW_COUNT`` depends on no
 cycles after the pulse, came after the end of window 0 below about
 6.95 ns and failed at level ``demod_150`` (``runs/grade_150.rst``).
 
-Two planted faults (``tests/faults``) are listed in all three sign-off
+Two planted faults (``tests/faults``) are listed in both sign-off
 configurations with ``fails`` naming ``bench:run/test=reset_transfer``:
 
 * ``phase_kept_in_reset``: ``rst_dsp_n`` leaves the detector's symbol phase
@@ -520,9 +519,8 @@ the lock_miss case reaches the ``SEARCH`` arm of the framer's ``VERIFY``
 state. These figures come from ``signoff run signoff/demod.toml --only
 coverage,mutants`` with the default draw. The same checks before the test
 mode, lock_miss and long ``rst_ring_n`` checks gave 28 of 30, 17 of 20 and
-275 of 276 branches. In the ``bench`` check the twelve runs take about 8 s
-together, and the nine runs of the extra bench take about 2 s in the
-coverage build.
+275 of 276 branches. In the ``bench`` check the twelve runs take about 11 s
+together.
 
 ================================================ ======== ===========================================================
 mutant                                           state    reason
@@ -583,18 +581,15 @@ a falling edge. ``tests/faults/drop_codeword.patch`` makes the deinterleaver
 drop one codeword start in twenty, the fifth after reset among them, and the
 workload run must then miss its figure.
 
-Release 1.1: ``AP_OFF``
------------------------
+Removing apertures
+------------------
 
-The ECO's bench is the testbench patched by ``eco/aperture_off/tb.patch``, run
-on the patched RTL and vectors that ``make aperture-off-source`` writes to
-``build/aperture_off/src`` (``eco/aperture_off/design.json``). The model takes
-a mask per sample (``model/demod_model.py`` in the patched copy), and five
-generated cases carry removed apertures. The bench keeps its twelve runs, and
-the new checks go into existing ones:
+The model takes an ``AP_OFF`` mask per sample, and five generated cases carry
+removed apertures (ap_off_noise, ap_off_stuck, ap_off_all, ap_off_switch and
+ap_off_reset). Their checks are part of these runs:
 
 ==================== ==========================================================================================
-run                  added checks
+run                  ``AP_OFF`` checks
 ==================== ==========================================================================================
 ``gaps``             ``ap_off_noise`` (aperture 2 removed, its input full-scale random) and ``ap_off_stuck``
                      (aperture 0 removed, its input stuck at 7F80). ``CONTROL`` is written and read back, then
@@ -613,8 +608,8 @@ run                  added checks
 ``ring``             the ``CONTROL`` read mask covers bits 7:4.
 ==================== ==========================================================================================
 
-The extra bench adds the run ``ap_off_latency``, with monitors on both sides
-of the transfer. They check that the ring register changes on the edge that
+The run ``ap_off_latency`` of the extra bench has monitors on both sides of
+the transfer. They check that the ring register changes on the edge that
 takes the last byte, that the dsp mask follows within 12 ``clk_dsp`` edges,
 and that on the edge that takes a new mask the removed apertures load zero,
 the others load the port, and ``x_ok`` is correct. Across 48 writes swept over
@@ -637,13 +632,10 @@ sample registers on the 4th ``clk_dsp`` edge after its transfer started. The
 run requires at least 6 such writes. With the limits set to 2 edges and 3
 edges in a copy of the monitors, the run failed on both checks.
 
-The fault ``no_x_ok_term`` (``eco/aperture_off/faults``) drops the ``x_ok``
-term, and the ``syncloss`` run fails on it: codeword 5, the first after the
-restore at sample 32176, does not match, and only 5 of 9 expected codewords
-arrive. The base's two faults are applied to the patched copy as well. With
-the ECO's bench, coverage is 100% of lines and branches and the mutants are
-30 of 30 and 19 of 20, with the framer's ``misses`` mutant argued equivalent
-as in release 1.0. The design's own bench alone gives 29 of 30 and 19 of 20.
+The planted fault ``tests/faults/no_x_ok_term.patch`` drops the ``x_ok``
+term, and the ``syncloss`` run fails on it: codeword 5 of ap_off_all, the
+first after the restore at sample 32176, does not match, and only 5 of 9
+expected codewords arrive.
 
 Known weaknesses
 ----------------
@@ -672,23 +664,11 @@ README lists those that do.
 * The scan simulations do not write ``AP_OFF``, and the four-state runs with
   ``+ap_off`` check only known outputs and read-backs. The effect on the
   codewords is checked in RTL and by equivalence.
-* The ECO's vectors are a generated patch of 3.9 MB
-  (``eco/aperture_off/vectors.patch``), checked against the patched
-  generator by a model test.
-* The ECO's held-bus compare and ``CONTROL`` read are widened by hand
-  instead of being copied from the synthesized cones of 113 and 61 gates
-  (``apoff-1``); ``equiv`` proves them against the resynthesized netlist.
-* The ECO script is one stage of about 25 minutes that saves only its final
-  database, so a change to it reruns every step. Stages restarting from
-  saved databases would route the changed nets differently from the
-  signed-off layout (``runs/aperture_off.rst``).
-* ``eco/aperture_off/eco.tcl`` repeats the net comparison and corner set-up
-  of the unchanged ``flow/eco.tcl``, and the grade's constraints repeat
-  level ``demod``'s file with the period as a variable, since the frozen
-  file carries 7.518 as literals. The own simulations' benches repeat their
-  clock helpers and port lists.
-* The timing ECO's 76 hold buffers repair endpoints that detailed routing
-  moved below the 0.14 ns margin, not its own edits.
+* The grade's constraints repeat level ``demod``'s file with the period as a
+  variable, since that file carries 7.518 as literals. The own simulations'
+  benches repeat their clock helpers and port lists.
+* The timing ECO's hold buffers repair endpoints that detailed routing moved
+  below the 0.14 ns margin, not its own edits.
 * The equalizer's step study has no common laser phase noise case, and why
   floating point is worse than fixed point on the strong echo is not
   analysed (``doc/fixed_point.rst``).
