@@ -4,8 +4,11 @@ Fixed-point formats
 The datapath formats of the specification were checked on the reference
 model (``model/demod_model.py``) against a floating-point version of the same
 receiver. The floating-point receiver keeps every stage, delay and decision
-rule of the fixed-point one, in the same units, and drops only the rounding
-and saturation. Both run the register reset values.
+rule of the fixed-point one, in the same units, and drops the rounding and
+saturation. Its estimator never takes a negative exponent and still updates
+the weights on a window whose correlations are all 0, so it differs only
+where every correlation of a window is below 128. Both receivers run the
+register reset values.
 
 Formats
 -------
@@ -16,9 +19,9 @@ quantity                     format                                             
 input sample ``x``           8 bits per component                                          ADC units
 weight ``w``                 10 bits per component                                         256 is 1.0
 combiner output ``y``        ``sat(rnd(sum, 8), 10)``                                      ADC units
-correlator operands          ``x`` to 6 bits (``rnd 2``), ``y`` to 6 bits (``rnd 4``)
+correlator operands          ``x`` to 6 bits (``rnd 2``), ``y`` to 6 bits (``rnz 4``)
 correlator result ``c``      21 bits, exact over 256 samples
-target ``t``                 10 bits, common exponent from 8 significant bits
+target ``t``                 10 bits, signed common exponent from 8 significant bits
 tap accumulator ``acc``      16 bits per component                                         16384 is 1.0
 tap ``c_i``                  ``asr(acc, 6)``, 10 bits                                      256 is 1.0
 equalizer output ``z``       10 bits per component
@@ -51,29 +54,26 @@ The table was made with::
 format                                     13 dB              7 dB
 ========================================== ================== ==================
 floating point                             11 / 0             10 / 0
-specification                              10 / 0             10 / 4.88e-05
-tap accumulator 14 bits (``c = acc >> 4``) 10 / 0             10 / 9.77e-05
-tap accumulator 18 bits (``c = acc >> 8``) 10 / 0             10 / 9.77e-05
-correlator operands 5 bits                 10 / 0             10 / 0
-correlator operands 7 bits                 10 / 0             10 / 4.88e-05
+specification                              10 / 0             10 / 0
+tap accumulator 14 bits (``c = acc >> 4``) 10 / 0             10 / 4.88e-05
+tap accumulator 18 bits (``c = acc >> 8``) 10 / 0             10 / 4.88e-05
+correlator operands 5 bits                 10 / 0             10 / 4.88e-05
+correlator operands 7 bits                 10 / 0             10 / 0
 detector ``zr`` 5 bits (soft shift 1)      10 / 0             10 / 1.95e-04
 detector ``zr`` 7 bits (soft shift 5)      10 / 0             10 / 0
-soft shift 3                               10 / 0             10 / 4.88e-05
-soft shift 5                               10 / 0             10 / 4.88e-05
+soft shift 3                               10 / 0             10 / 0
+soft shift 5                               10 / 0             10 / 0
 ========================================== ================== ==================
 
-At the workload level the formats of the specification deliver every
-codeword after lock without a bit error. The floating-point receiver locks
-one frame earlier, with or without the equalizer. At 7 dB the specification
-makes one bit error in ten codewords where floating point makes none; one
-error is 4.9e-05 here, so the formats cannot be told apart at this length.
+At the workload level every format delivers every codeword after lock
+without a bit error, and the floating-point receiver locks one frame earlier.
+At 7 dB the specification makes no error in ten codewords either. One error
+is 4.9e-05 here, so only the 5-bit ``zr`` (four errors) is clearly worse at
+this length.
 
-The equalizer update is rounded. An earlier form that truncated it
-(``asr`` in place of ``rnd``) pulled every tap toward negative values: on
-the workload case 59% of the update terms were 0 and 34% were -1, and over
-12 frames the taps moved from ``(0, 0), (256, 0), (0, 0)`` to
-``(-276, -186), (166, -215), (-176, -68)`` without settling. That was
-measured with three taps and with every sample adapting.
+The equalizer update is rounded because a truncated update (``asr``) is on
+average half a step low in every term, which pulls every tap towards negative
+values.
 
 Step size
 ~~~~~~~~~
@@ -87,31 +87,57 @@ receiver with the equalizer off, on the workload channel with seeds 101 to
     python3 model/format_study.py --eq-mu 2 3 4 5 6 --snr 5 --seeds 101 102 103 104 --frames 30
     python3 model/format_study.py --eq-mu 2 3 4 5 6 --snr 10 --seeds 101 --frames 120
 
-Each cell gives the codewords delivered and the bit error rate over all
-four seeds (one error is 4.4e-06).
+The first two commands make the table below. Each cell gives the codewords
+delivered and the bit error rate over all four seeds (one error in 112
+codewords is 4.4e-06). At 13 and 10 dB the floating-point receiver delivers
+115 and 113 codewords without a bit error at every step. The last column gives the share of the fixed-point
+update terms (per component) that are 0 at 10 dB.
 
-============= ======= ============= ============= ============= =================
-receiver      13 dB   10 dB         7 dB          5 dB          zero terms, 10 dB
-============= ======= ============= ============= ============= =================
-step 2        112 / 0 112 / 0       112 / 8.7e-06 112 / 7.0e-05 35%
-step 3        112 / 0 112 / 0       112 / 4.4e-06 112 / 1.3e-04 53%
-step 4        112 / 0 112 / 0       112 / 4.4e-06 112 / 3.1e-04 68%
-step 5        112 / 0 112 / 0       112 / 3.5e-05 112 / 8.0e-04 91%
-step 6        112 / 0 112 / 1.4e-04 112 / 9.2e-03 112 / 2.7e-02 99.6%
-floating, 3   115 / 0 113 / 0       113 / 4.3e-06 113 / 9.1e-05
-equalizer off 112 / 0 112 / 1.4e-04 112 / 6.7e-03 112 / 2.2e-02
-============= ======= ============= ============= ============= =================
+============= ============= ============= ============= ============= ============= ============= ==========
+receiver      13 dB         10 dB         7 dB          5 dB          floating 7 dB floating 5 dB zero terms
+============= ============= ============= ============= ============= ============= ============= ==========
+step 2        112 / 0       112 / 0       112 / 4.4e-06 112 / 1.1e-04 113 / 4.3e-06 113 / 7.3e-05 8.1%
+step 3        112 / 0       112 / 0       112 / 4.4e-06 112 / 1.2e-04 113 / 4.3e-06 113 / 9.1e-05 6.2%
+step 4        112 / 0       112 / 0       112 / 8.7e-06 112 / 2.1e-04 113 / 8.6e-06 113 / 1.3e-04 6.0%
+step 5        112 / 0       112 / 0       112 / 8.7e-06 112 / 2.7e-04 113 / 1.7e-05 113 / 4.5e-04 6.7%
+step 6        112 / 0       112 / 0       112 / 4.4e-06 112 / 3.5e-04 113 / 5.2e-05 113 / 1.1e-03 7.5%
+equalizer off 112 / 4.4e-06 112 / 1.3e-04 112 / 5.2e-03 112 / 2.2e-02
+============= ============= ============= ============= ============= ============= ============= ==========
 
-At step 6 nearly every update term rounds to zero, and the few that do not
-are mostly -1 on the centre tap's real part, so the centre tap shrinks (256
-to 218 over 120 frames at 10 dB) and the receiver does worse than with the
-equalizer off. Steps 2 to 5 track the channel: over 120 frames at 10 dB the
-taps neither diverge nor saturate (largest component 405 at step 2, 391 at
-step 3, 353 at step 4, against the limit of 511), and keep following the
-scintillation as the floating-point taps do. Step 3 matches floating point
-from 7 to 13 dB and stays within a factor of 1.8 of step 2 at 5 dB. An
-earlier run with every sample adapting diverged at steps 3 and 4; taking
-only the detector's sample is what makes the smaller steps stable.
+With ``rnz`` an update term is 0 only when its exact product is 0, so the
+equalizer has no dead zone. In every run of the study 3.9% to 12.3% of the
+terms are 0, with no trend in the step, and 0.27% to 0.45% of the updates
+have every term 0. Every step delivers as many codewords as the others, and
+step 3 stays within a factor of 1.3 of floating point at 5 dB.
+
+The smallest nonzero term is one accumulator step whatever ``EQ_MU``, so at
+large steps this floor sets the rate of adaptation. Up to the end of the
+first frame the taps of steps 4, 5 and 6 are identical
+(``(28, -11), (287, -2)`` for seed 101 at 10 dB), and steps 5 and 6 keep the
+taps moving about as much as step 4. At 5 dB the fixed-point receiver at
+steps 5 and 6 does better than floating point at the same step, and worse
+than at step 3.
+
+The third command runs 120 frames at 10 dB with seed 101. Every step delivers
+118 codewords without a bit error, against 92 errors with the equalizer off,
+and the taps neither diverge nor saturate:
+
+==== ================= ================= ================= ================= ========== ==========
+step largest component                   range, last 10 frames               noise gain at the end
+---- ----------------------------------- ----------------------------------- ---------------------
+\    fixed             floating          fixed             floating          fixed      floating
+==== ================= ================= ================= ================= ========== ==========
+2    432               419               95                123               1.63       1.53
+3    403               388               64                97                1.44       1.62
+4    394               333               58                73                1.56       1.63
+5    394               318               61                52                2.04       1.50
+6    394               315               61                33                2.19       1.31
+==== ================= ================= ================= ================= ========== ==========
+
+The largest component is taken over every tap and frame against the limit
+of 511. The range is the largest difference between the highest and lowest value
+of one tap component over the last 10 frames, and the noise gain is the sum
+of ``|c_i / 256|**2``.
 
 The specification gives no operating range for the channel, so the step was
 also checked on six channels around the workload channel. Each changes one
@@ -146,66 +172,65 @@ Each cell gives the bit error rate over all four seeds. One error is about
 ==================== ====== ======= ======= ======= ======= ======= =============
 condition            SNR    step 2  step 3  step 4  step 5  step 6  equalizer off
 ==================== ====== ======= ======= ======= ======= ======= =============
-workload             10 dB  0       0       0       0       1.4e-04 1.4e-04
-\                    7 dB   8.7e-06 4.4e-06 4.4e-06 3.5e-05 9.2e-03 6.7e-03
-\                    5 dB   7.0e-05 1.3e-04 3.1e-04 8.0e-04 2.7e-02 2.2e-02
-no echo              10 dB  0       0       0       0       1.3e-05 1.3e-05
-\                    7 dB   0       4.4e-06 4.4e-06 1.7e-05 6.4e-04 6.6e-04
-\                    5 dB   1.7e-04 1.7e-04 2.5e-04 5.1e-04 4.4e-03 4.5e-03
-strong echo          10 dB  4.4e-06 4.4e-06 0       8.8e-03 2.2e-05 8.7e-04
-\                    7 dB   2.5e-04 2.3e-04 1.6e-03 2.0e-02 1.2e-03 7.9e-03
-\                    5 dB   2.3e-03 2.5e-03 2.9e-03 5.1e-02 7.1e-03 2.2e-02
-narrow roll-off      10 dB  0       0       0       0       1.7e-03 1.6e-03
-\                    7 dB   8.7e-06 0       4.4e-06 1.6e-04 1.0e-02 1.5e-02
-\                    5 dB   4.8e-05 4.8e-05 2.9e-04 9.7e-04 3.8e-02 3.8e-02
-deep scintillation   10 dB  0       0       0       8.6e-06 5.2e-03 1.1e-03
-\                    7 dB   3.0e-05 1.3e-05 3.0e-05 1.8e-04 1.3e-02 5.9e-03
-\                    5 dB   2.9e-04 2.6e-04 4.1e-04 1.2e-03 3.3e-02 1.9e-02
-fast scintillation   10 dB  0       0       0       0       4.8e-04 4.6e-04
-\                    7 dB   8.7e-06 0       2.2e-05 2.2e-04 9.4e-03 6.9e-03
-\                    5 dB   3.4e-04 4.2e-04 8.7e-04 1.9e-03 3.1e-02 2.4e-02
-phase drift          10 dB  0       0       0       0       2.7e-03 1.8e-03
-\                    7 dB   4.4e-06 4.4e-06 1.3e-05 1.3e-04 8.8e-03 8.9e-03
-\                    5 dB   1.4e-04 2.1e-04 5.5e-04 1.4e-03 3.1e-02 2.6e-02
+workload             10 dB  0       0       0       0       0       1.3e-04
+\                    7 dB   4.4e-06 4.4e-06 8.7e-06 8.7e-06 4.4e-06 5.2e-03
+\                    5 dB   1.1e-04 1.2e-04 2.1e-04 2.7e-04 3.5e-04 2.2e-02
+no echo              10 dB  0       0       0       0       0       1.7e-05
+\                    7 dB   4.4e-06 4.4e-06 8.7e-06 4.4e-06 4.4e-06 7.4e-04
+\                    5 dB   1.4e-04 1.6e-04 2.0e-04 2.2e-04 2.4e-04 4.3e-03
+strong echo          10 dB  8.8e-06 2.5e-04 2.2e-03 4.1e-04 1.0e-04 1.5e-03
+\                    7 dB   3.4e-04 3.1e-03 8.6e-03 3.2e-03 1.0e-03 6.7e-03
+\                    5 dB   3.6e-03 1.1e-02 1.9e-02 1.0e-02 5.3e-03 2.3e-02
+narrow roll-off      10 dB  0       0       0       0       0       1.5e-03
+\                    7 dB   4.4e-06 4.4e-06 8.7e-06 2.2e-05 2.2e-05 1.3e-02
+\                    5 dB   1.2e-04 6.5e-05 1.5e-04 3.0e-04 4.3e-04 4.0e-02
+deep scintillation   10 dB  0       0       0       0       4.3e-06 1.4e-03
+\                    7 dB   3.0e-05 2.2e-05 2.6e-05 3.0e-05 6.5e-05 5.8e-03
+\                    5 dB   3.3e-04 3.0e-04 3.4e-04 4.5e-04 5.8e-04 2.0e-02
+fast scintillation   10 dB  0       0       0       0       0       2.2e-04
+\                    7 dB   1.7e-05 4.4e-06 4.4e-05 4.4e-05 3.5e-05 6.7e-03
+\                    5 dB   3.5e-04 4.4e-04 5.7e-04 6.6e-04 7.8e-04 2.4e-02
+phase drift          10 dB  0       0       0       0       0       1.0e-03
+\                    7 dB   8.7e-06 1.7e-05 1.3e-05 2.2e-05 2.2e-05 8.3e-03
+\                    5 dB   2.2e-04 1.9e-04 3.4e-04 4.7e-04 6.1e-04 2.6e-02
 ==================== ====== ======= ======= ======= ======= ======= =============
 
-At each condition and level every receiver delivered the same number of
-codewords (112 to 114 over the four seeds), with two exceptions. With the
-strong echo, steps 2 and 3 delivered 111 codewords where step 6 delivered
-112, and step 5 delivered only 24 or 25 of the 28 codewords of seed 101 at
-every level. With fast scintillation at 5 dB, step 6
-delivered 109. The errors come in bursts (at step 3 and 5 dB the four seeds
-give 9, 4, 10 and 6 errors on the workload channel), so a factor of two
-between cells with a few tens of errors is within the spread of the seeds.
+At each condition and level every fixed-point receiver delivered the same
+number of codewords (112 to 114 over the four seeds), except with the strong
+echo, where steps 2 to 6 delivered 111 or 112. With the equalizer off, 109 or
+110 were delivered at 5 dB with the strong echo, the narrow roll-off and fast
+scintillation, and at 7 dB with the strong echo. The errors come in bursts
+(at step 3 and 5 dB the four seeds give 7, 3, 11 and 6 errors on the
+workload channel), so a factor of two between cells with a few tens of
+errors is within the spread of the seeds.
 
-Steps 2 and 3 give the lowest error rates on every channel, apart from
-single errors at 10 dB. They differ by less than the spread of the seeds.
-Step 2 is slightly ahead at 5 dB on four channels and step 3 at 7 dB on
-five. Step 4 costs a factor of 1.2 to 6 against step 3 at 5 dB. Step 5 is
-worse again and fails with the strong echo. There the side tap walks to
-``(99, 2)`` and the centre tap falls to ``(175, -1)`` over 30 frames at
-10 dB, and the other seeds make 222 to 1,176 errors at 7 dB. Step 6
-gives error rates of the order of the equalizer off, except with the strong
-echo. Step 2 leaves the taps closer to the limit of 511 (largest component
-441 with the strong echo at 10 dB, against 413 at step 3) and with a higher
-noise gain (2.40 against 2.11). The reset value of 3 is therefore kept.
+Apart from the strong echo, steps 2 and 3 give the lowest error rates on
+every channel and differ by less than the spread of the seeds, and steps 4
+to 6 cost up to a factor of 2.3 (step 4) and 6.6 (step 6) against step 3 at
+5 dB. With the strong echo step 2 makes 3 to 29 times fewer errors than step
+3, and step 4 is the worst. There the fixed-point receiver at step 2 makes
+fewer errors than floating point at the same step (3.4e-04 against 1.8e-03
+at 7 dB), and at steps 3 to 5 it makes more (3.1e-03 against 8.8e-04 at
+step 3). The cause was not analysed. The channel model has no laser phase
+noise common to all apertures, so that case is not covered.
 
-With the strong echo, the fixed-point receiver at steps 2 and 3 makes fewer
-errors than the floating-point receiver at the same step (2.3e-04 against
-8.7e-04 at step 3 and 7 dB). The cause was not analysed. The channel model has
-no laser phase noise common to all apertures, so that case is not covered.
+On these figures the reset value of 3 is no longer the best choice. Step 2
+does as well on every channel and makes 3 to 29 times fewer errors with the
+strong echo, and its larger taps (up to 445 of 511) and noise gain (2.58
+against 1.99 at step 3, both with the strong echo at 10 dB) show in no error
+rate.
 
-The accumulator variants keep the step: their update shift moves against
-the fraction bits (``EQ_MU + 6 - f`` for ``c = acc >> f``). An earlier
-version of the study moved it the wrong way, so its 14-bit variant ran at a
-step 16 times larger; the table above is from the corrected script. Neither
-a 14-bit nor an 18-bit accumulator gains over 16 bits.
+The accumulator variants keep the step, because their update shift moves
+against the fraction bits (``EQ_MU + 6 - f`` for ``c = acc >> f``). The
+floor of ``rnz`` stays one accumulator step, which is four times coarser in
+tap units at 14 bits and four times finer at 18 bits. Neither gains over 16
+bits.
 
-The correlator operands are not critical: 5 and 7 bits give the same error
-rates as 6 bits within the statistics of one run. A narrower ``zr`` costs a
-factor of about 7 at 7 dB, and a wider one gains little. The soft value
-truncates, so its sign is the sign of ``d`` and the hard decision has no
-offset for any shift. The shift of 4 places the wanted ``|d|`` of about 64
-(at the default radius) near the middle of the soft range, which leaves the
-decoder graded values, and the hard-decision error rate does not depend on
-it.
+The correlator operands are not critical, since 5 and 7 bits differ from 6
+bits by at most one error. A narrower ``zr`` makes four errors at 7 dB where
+the specification makes none, and a wider one gains nothing at this length.
+The soft value truncates, so its sign is the sign of ``d`` and the hard
+decision has no offset for any shift. The shift of 4 places the wanted
+``|d|`` of about 64 (at the default radius) near the middle of the soft
+range, which leaves the decoder graded values, and the hard-decision error
+rate does not depend on it.

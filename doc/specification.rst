@@ -237,9 +237,9 @@ the noise gain of the filter (the sum of ``|c_i|**2``) rises to 2.00, a loss
 of 3.0 dB. With the rule above the side tap ends at ``(-2, 34)`` and the noise
 gain at 1.02.
 
-The update is rounded, not truncated, because a truncated update pulls every
-tap towards negative values and the taps then drift by hundreds of steps over
-a few dozen frames. ``g``, ``yr`` and ``u`` use ``rnz`` because with ``rnd``
+The update is rounded, not truncated, because a truncated update is on
+average half a step low in every term and pulls every tap towards negative
+values. ``g``, ``yr`` and ``u`` use ``rnz`` because with ``rnd``
 the update is 0 whenever ``|z|`` and ``|y|`` are small, so after a surge has
 driven the gain down the taps could not rise again at a weak signal. With
 ``rnz`` every nonzero gradient moves the tap by at least one step. Four or

@@ -670,5 +670,7 @@ README lists those that do.
 * The timing ECO's hold buffers repair endpoints that detailed routing moved
   below the 0.14 ns margin, not its own edits.
 * The equalizer's step study has no common laser phase noise case, and why
-  floating point is worse than fixed point on the strong echo is not
-  analysed (``doc/fixed_point.rst``).
+  fixed and floating point differ on the strong echo (fixed point better at
+  step 2, worse at steps 3 to 5) is not analysed (``doc/fixed_point.rst``).
+  The study now favours an ``EQ_MU`` of 2 on that channel, and the reset
+  value stays 3.
