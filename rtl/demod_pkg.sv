@@ -56,14 +56,15 @@ package demod_pkg;
     logic [15:0] cw_count;
   } fec_status_t;
 
-  // round half up, except that a nonzero value never rounds to 0 but to its sign
+  // Round half up, except that a nonzero value never rounds to 0 but to its sign. The range
+  // test is made on the input, beside the rounding adder, to keep it off the adder's path.
   function automatic logic signed [31:0] rnz(input logic signed [31:0] v, input int shift);
-    logic signed [31:0] r;
-    r = (v + (32'sd1 <<< (shift - 1))) >>> shift;
-    if (r == 0 && v != 0) begin
+    logic signed [31:0] half;
+    half = 32'sd1 <<< (shift - 1);
+    if (v != 0 && v >= -half && v < half) begin
       return v < 0 ? -32'sd1 : 32'sd1;
     end
-    return r;
+    return (v + half) >>> shift;
   endfunction
 
 endpackage

@@ -66,14 +66,18 @@ module equalizer #(
     return demod_pkg::rnz(v, int'(mu));
   endfunction
 
+  // A step that rounds to 0 keeps the sign of its product. The product rounds to 0 exactly when
+  // its bits from EQ_MU - 1 up are all equal, which is tested on the product beside the adder.
   function automatic logic signed [16:0] shifted_step(input logic signed [17:0] full, input logic signed [17:0] raw,
                                                      input logic [3:0] mu);
-    logic signed [16:0] step;
-    step = 17'(full >>> mu);
-    if (step == 17'sd0 && raw != 18'sd0) begin
+    logic [17:0] upper;
+    logic        vanishes;
+    upper = mu == 4'd0 ? 18'h3FFFF : 18'h3FFFF << (mu - 4'd1);
+    vanishes = (raw & upper) == 18'd0 || (raw & upper) == upper;
+    if (mu != 4'd0 && vanishes && raw != 18'sd0) begin
       return raw < 0 ? -17'sd1 : 17'sd1;
     end
-    return step;
+    return 17'(full >>> mu);
   endfunction
 
   // delay line, one entry per tap plus one for the product stage
@@ -297,7 +301,6 @@ module equalizer #(
     assign full_i = raw_i + half_step;
     assign full_q = raw_q + half_step;
 
-    // a step that rounds to 0 keeps the sign of its product, so small gradients still move the tap
     assign shifted_i = shifted_step(full_i, raw_i, eq_mu);
     assign shifted_q = shifted_step(full_q, raw_q, eq_mu);
 
