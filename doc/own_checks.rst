@@ -718,7 +718,8 @@ asks for about 32,000 placed cells, which this check does not judge.
 The clock check (``scripts/check_clocks.tcl``, ``make check-clocks``) reads
 the slow library and the sign-off run's slow-corner extraction
 (``parasitics/slow_1p08V_125C.spef`` of the level's run, ``build/signoff_demod``
-or ``build/signoff_150``), so it runs after that run. In each of ``func``,
+or ``build/signoff_150``), so it runs after that run. Every clock path
+takes the 5% late derate of the sign-off's OCV. In each of ``func``,
 ``shift`` and ``capture`` it holds every domain to an insertion delay of at
 most 3.5 ns from the port to a flop or SRAM clock pin and a skew of at most
 0.6 ns. It fails when the extraction is missing.

@@ -1,4 +1,4 @@
-# Insertion delay and skew of each domain tree at the slow corner in one mode.
+# Insertion delay and skew of each domain tree at the slow corner with 5% late OCV in one mode.
 # openroad -exit scripts/check_clocks.tcl with CHECK_ODB, CHECK_MODE and CHECK_SPEF (the sign-off
 # run's slow-corner extraction) set; exits 1 when a figure is over its limit or the extraction is
 # missing. One session reads one mode, since the port delays taken from a reference pin cannot be
@@ -54,6 +54,9 @@ set mode $::env(CHECK_MODE)
 read_sdc $constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(CHECK_SPEF)
+
+# the requirement's figures hold with OCV, so every clock path takes the 5% late derate
+set_timing_derate -late 1.05
 sta::worst_slack_cmd max
 dict for {domain names} $sinks {
   set low ""
