@@ -69,16 +69,21 @@ module correlator (
 
   // rounded samples, delayed to meet the combined samples read three cycles later
   logic [63:0] x_word;
-  logic [19:0] y_word;
+  logic [11:0] y0_round;
+  logic [11:0] y1_round;
   logic signed [5:0] xr_i [3][4];
   logic signed [5:0] xr_q [3][4];
   logic signed [5:0] yr_i;
   logic signed [5:0] yr_q;
 
   assign x_word = bank[3] ? x1_read : x0_read;
-  assign y_word = bank[6] ? y1_read : y0_read;
-  assign yr_i = 6'(sat(demod_pkg::rnz(32'($signed(y_word[19:10])), 4), 6));
-  assign yr_q = 6'(sat(demod_pkg::rnz(32'($signed(y_word[9:0])), 4), 6));
+
+  // both banks are rounded and the bank select comes last, since it fans out to every bit
+  assign y0_round = {6'(sat(demod_pkg::rnz(32'($signed(y0_read[19:10])), 4), 6)),
+                     6'(sat(demod_pkg::rnz(32'($signed(y0_read[9:0])), 4), 6))};
+  assign y1_round = {6'(sat(demod_pkg::rnz(32'($signed(y1_read[19:10])), 4), 6)),
+                     6'(sat(demod_pkg::rnz(32'($signed(y1_read[9:0])), 4), 6))};
+  assign {yr_i, yr_q} = bank[6] ? y1_round : y0_round;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
