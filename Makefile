@@ -7,6 +7,9 @@ NUM_CORES ?= 8
 # clk_dsp period of level demod_150, from its constraints
 GRADE_150_PERIOD := $(shell sed -n 's/^set dsp_period \([0-9.]*\)$$/\1/p' grade_150/constraints/demod.sdc)
 
+# the frozen outline of both levels, die and core boxes in um
+OUTLINE = "{$(shell sed -n 's/^export DIE_AREA = //p' flow/config.mk)} {$(shell sed -n 's/^export CORE_AREA = //p' flow/config.mk)}"
+
 # level demod_150, the 150 MHz clk_dsp grade (make ... LEVEL=demod_150 or make grade-150-...), runs the
 # same stages on the same RTL with settings and constraints of its own, in a work folder of its own
 LEVEL ?= demod
@@ -31,8 +34,7 @@ LEVEL_TOML = signoff/demod_150.toml
 LEVEL_OUT = build/signoff_150
 VIEWS = build/views_150
 export OWNCHECK_DIR = build/owncheck_150
-LEVEL_CHECK = CHECK_CONFIG=flow/config.mk CHECK_CELL_PLAN=44000 CHECK_PINS=grade_150/pin_places.tcl \
-	CHECK_OUTLINE="{$(shell sed -n 's/^export DIE_AREA = //p' $(FLOW_CONFIG))} {$(shell sed -n 's/^export CORE_AREA = //p' $(FLOW_CONFIG))}"
+LEVEL_CHECK = CHECK_CONFIG=flow/config.mk CHECK_CELL_PLAN=44000 CHECK_PINS=grade_150/pin_places.tcl CHECK_OUTLINE=$(OUTLINE)
 export LEVEL_DESIGN = $(CURDIR)/grade_150/design.json
 else
 WORK_HOME ?= $(CURDIR)/build/flow
@@ -42,7 +44,7 @@ LEVEL_RTL = $(sort $(wildcard rtl/*.sv))
 LEVEL_PLACE =
 ECO_SCRIPT = flow/eco.tcl
 LEVEL_SIM_ENV =
-LEVEL_CHECK = CHECK_CONFIG=$(FLOW_CONFIG)
+LEVEL_CHECK = CHECK_CONFIG=$(FLOW_CONFIG) CHECK_OUTLINE=$(OUTLINE)
 LEVEL_TOML = signoff/demod.toml
 LEVEL_OUT = build/signoff_demod
 VIEWS = build/views
@@ -62,7 +64,7 @@ REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/hermippe_demod/base
 STAMPS = $(WORK_HOME)/stamps
 
 SYNTH_INPUTS = $(LEVEL_RTL) $(FLOW_CONFIG) $(sort $(wildcard $(CONSTRAINTS)/*.sdc))
-FLOORPLAN_INPUTS = $(addprefix flow/,size_core.tcl scan_replace.tcl macro_place.tcl pins.tcl \
+FLOORPLAN_INPUTS = $(addprefix flow/,scan_replace.tcl macro_place.tcl pins.tcl \
 	pdn.tcl make_tracks.tcl fastroute.tcl)
 PLACE_INPUTS = flow/pins.tcl flow/scan_stitch.tcl flow/clock_domains.tcl flow/connect_supplies.tcl $(LEVEL_PLACE)
 CTS_INPUTS = flow/clock_prep.tcl flow/post_cts.tcl flow/clock_domains.tcl flow/long_nets.tcl

@@ -9,24 +9,25 @@ pins on the west edge to the decoder pins on the east edge.
 Outline
 -------
 
-The core is sized from the synthesized netlist at 52% starting utilization,
-standard cells and SRAMs over the core, as the flow's floorplan counts it
-(``flow/size_core.tcl``, after the synthesis buffers are removed).
+The outline is frozen at release 1.0's. Its core was sized from the
+synthesized netlist at 52% starting utilization, standard cells and SRAMs
+over the core as the flow's floorplan counts them, with the synthesis
+buffers removed, and the ``die_area_um2`` limit holds that die. Both levels
+set it in ``flow/config.mk`` (``DIE_AREA``, ``CORE_AREA``), and the own
+floorplan check holds the starting utilization of the present netlist within
+one point of 52%.
 
 ================================ ==================
 item                             value
 ================================ ==================
 SRAM area (eight macros)         670,405 um2
-standard-cell area, synthesized  486,424 um2
-core area at 52%                 2,225,000 um2
-core                             1886.88 x 1179.36 um
-die                              1907.04 x 1202.04 um
+core                             1882.56 x 1175.58 um
+die                              1902.72 x 1198.26 um, 2,279,953 um2
+margin to the die edge           10.08 um east and west, 11.34 um north and south
 ================================ ==================
 
-The core width and height are rounded to the 0.48 um site and the 3.78 um
-row. The margin to the die edge (``CORE_MARGIN``, 10 um) is rounded up to
-whole sites and rows, 10.08 um east and west and 11.34 um north and south.
-The figures are from the placement run at ``EQ_TAPS`` 2 (``runs/``).
+The core width and height are whole 0.48 um sites and 3.78 um rows, and
+the margins are 10 um rounded up to whole sites and rows.
 
 SRAM placement
 --------------

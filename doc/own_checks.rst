@@ -713,7 +713,10 @@ where it traces the chains through the hold delay cells that the flow put on
 them. It holds the placed cells within 10% of the project's cell plan, 40,000
 for ``demod`` and 44,000 for ``demod_150`` (``CHECK_CELL_PLAN``). The plan is
 the project's own figure, set after the first synthesis. The requirement
-asks for about 32,000 placed cells, which this check does not judge.
+asks for about 32,000 placed cells, which this check does not judge. Both
+levels take the frozen outline of ``flow/config.mk``, so the check compares
+the die and core with it and holds the starting utilization within one point
+of 52%.
 
 The clock check (``scripts/check_clocks.tcl``, ``make check-clocks``) reads
 the slow library and the sign-off run's slow-corner extraction

@@ -38,11 +38,12 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7518
 
 # floorplan
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN = 10
+# The outline is frozen at release 1.0's, whose core was sized at 52% starting utilization of its netlist
+# (run full-8: core 1882.56 x 1175.58 um at margins of 21 sites and 3 rows, die 2,279,953 um2 under the
+# die_area_um2 limit). The present netlist starts at about 52.4% in it.
+export DIE_AREA = 0 0 1902.720 1198.260
+export CORE_AREA = 10.080 11.340 1892.640 1186.920
 export REMOVE_ABC_BUFFERS = 1
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/size_core.tcl
 export PRE_MACRO_PLACE_TCL = $(FLOW_DIR)/scan_replace.tcl
 export SCAN_FLOP = sg13g2_sdfrbp_1
 export SCAN_EXCLUDE = occ_*

@@ -16,12 +16,6 @@ endif
 # synthesis keeps level demod's area settings (ABC_AREA); only its clock follows the period
 export ABC_CLOCK_PERIOD_IN_PS = $(shell awk 'BEGIN { printf "%d", $(DSP_PERIOD_NS) * 1000 + 0.5 }')
 
-# fixed outline: level demod's die and core (run full-8, 2_1_floorplan.log: core 1882.56 x 1175.58 um
-# at margins of 21 sites and 3 rows), not sized again from this netlist
-export CORE_UTILIZATION =
-export PRE_FLOORPLAN_TCL =
-export DIE_AREA = 0 0 1902.720 1198.260
-export CORE_AREA = 10.080 11.340 1892.640 1186.920
 
 # placement
 # The pins go back to level demod's places (written from its placed database by

@@ -22,8 +22,7 @@ proc setting {key} {
   return ""
 }
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
-# A level with a fixed outline (CHECK_OUTLINE, the die and core boxes in um) takes level demod's die and
-# core instead of sizing the core from its netlist.
+# With a frozen outline (CHECK_OUTLINE, the die and core boxes in um) the core is not sized from the netlist.
 set fixed_outline [expr {[info exists ::env(CHECK_OUTLINE)] ? $::env(CHECK_OUTLINE) : ""}]
 if {$fixed_outline eq ""} {
   verdict "setting CORE_UTILIZATION" [expr {[setting CORE_UTILIZATION] eq "52"}] [setting CORE_UTILIZATION]
@@ -47,7 +46,7 @@ if {$fixed_outline ne ""} {
     lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.3f [um $value]}]
   }
   set expected [lmap box $fixed_outline {lmap value $box {format %.3f $value}}]
-  verdict "die and core as level demod's" [expr {$boxes eq $expected}] $boxes
+  verdict "die and core as frozen" [expr {$boxes eq $expected}] $boxes
 }
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
