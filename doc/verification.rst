@@ -669,6 +669,19 @@ README lists those that do.
   benches repeat their clock helpers and port lists.
 * The timing ECO's hold buffers repair endpoints that detailed routing moved
   below the 0.14 ns margin, not its own edits.
+* The ring node's byte counter has no reset. After power-up it is valid from
+  the first idle cycle of ``ring_in_valid``, and the four-state runs start
+  with the ring idle.
+* A word 0 offered on the edge that registers the partner reset of
+  ``rst_dsp_n`` is still transferred on the next edge, so the decoder sees a
+  codeword of one word, abandoned and followed by one that begins with
+  ``dec_sop`` (``count_at_reset``).
+* ``scan_shift`` reaches the RTL assertions through shift and capture, but
+  with the assertions of ``weight_update`` switched off it was not seen to
+  fire ``held_before_capture`` on the release that lacked the mend.
+* The recovery cases cover a fade below 1 LSB, apertures that cancel, a
+  restore and a surge, one channel realization each. The equalizer recovers
+  from the surge in two frames in the model, and the cases allow six.
 * The equalizer's step study has no common laser phase noise case, and why
   fixed and floating point differ on the strong echo (fixed point better at
   step 2, worse at steps 3 to 5) is not analysed (``doc/fixed_point.rst``).

@@ -1,0 +1,75 @@
+Repairs of release 1.3 (t-demod-1, t-g150-1, t-g150-2)
+=======================================================
+
+Release 1.3 repairs six RTL faults and the don't-use list of the grade's
+timing ECO, and lays out both levels afresh from one RTL tree. The faults,
+the mends and the tests that fail on cc38e25 (release 1.2.1's RTL with
+``AP_OFF`` merged) and pass now are listed in ``runs/release_1_3.rst``.
+Three trial flows decided the last RTL and flow changes. Each ran from an
+empty work folder at 8 threads: t-g150-1 on the RTL of fbafbe7, t-demod-1 on
+that of 82b9139 (the ring node, reader and assertion mends added), and
+t-g150-2 on 97df6b7.
+
+Level demod on the first rounding (t-demod-1)
+---------------------------------------------
+
+The first form of ``rnz`` tested for 0 on the rounded value, after the
+rounding adder. The flow of level ``demod`` sized its core from the merged
+netlist at 52% starting utilization, as ``flow/size_core.tcl`` did then::
+
+    core sizing: cells 489736 um2, SRAMs 670405 um2, core 1889.28 x 1179.36 um
+    [INFO IFP-0100] Die BBox:  (  0.000  0.000 ) ( 1909.440 1202.040 ) um
+
+That die is 2,295,223 um2, over the ``die_area_um2`` limit of 2,285,000. The
+flow reached the timing ECO (tree +0.026 ns, global route -0.103 ns, routed
++0.180 ns on the flow's extraction). The sign-off command's ``parasitics``,
+``slack``, ``clocks`` and ``electrical`` checks on the ECO's database, run
+from a copy of ``signoff/demod.toml`` that pointed at the trial's folder,
+gave::
+
+    FAIL  slack        55 of 57 items passed, 59 s
+            fail setup/func/slow_1p08V_125C: -0.28275 ns (at least 0), u_dsp/u_estimator/u_correlator/bank[6]$_DFF_PN0_/Q to u_dsp/u_estimator/u_correlator/g_aperture[3].op_cd_diff[6]$_DFF_PN0_/D; 6 of 7370 endpoints miss, by 1.073 ns in all
+    PASS  clocks       27 of 27 items passed, 129 s
+    PASS  electrical   28 of 28 items passed, 59 s
+
+The bank select ``bank[6]`` fans out to all 20 bits of the combined sample
+and now also to the zero test of ``rnz``. The placer's chain of
+``buf_1`` repeaters left 0.8 to 1.4 ns transitions on it. The correlator
+now rounds both banks' samples and selects last (42a0cb2), so the select
+drives 12 bits of a mux only.
+
+Grade on the first rounding (t-g150-1)
+--------------------------------------
+
+Level ``demod_150`` on the same RTL placed and built its tree at -0.198 ns
+and reached -0.564 ns after global routing and repair, worst into the
+equalizer's gradient register ``g_update[1].g_i[4]``, whose ``rnz`` waited
+for the 22-bit rounding adder. Release 1.2.1 had reached -0.405 ns at the
+same stage (``runs/grade_150.rst``, g150-1). ``rnz`` and the step of the
+update now test the range of the operand beside the adder (97df6b7). The
+function is the same, and the bench passed 12 of 12 runs on it.
+
+The trial's routed database read +0.090 ns on the flow's extraction, and
+its timing ECO ran with the Makefile of fbafbe7, which passed no don't-use
+list to ``flow/eco.tcl``. The ECO's hold repair inserted 82 buffers, all of
+them ``sg13g2_dlygate4sd3_1``, a cell that the level bans. The routed
+database before the ECO had none (1,438 ``dlygate4sd1_1``). The netlist
+written from the ECO's database fails the don't-use check::
+
+    FAIL sg13g2_dlygate4sd3_1 used 82 times
+    check_dont_use: 1 failed
+
+The ECO now takes the level's list (82b9139).
+
+Grade with the range test (t-g150-2)
+------------------------------------
+
+The grade took its pin places from level ``demod``'s placed database, and
+those of t-demod-1 lay on its larger die. Global routing stopped::
+
+    [ERROR GRT-0209] Pin ring_in_data[5] is completely outside the die area and cannot bet routed.
+
+Both levels now take release 1.0's frozen outline from ``flow/config.mk``
+(die 1902.72 x 1198.26 um). The merged netlist starts at 52.4% in it, within
+the own floorplan check's point of 52%, and the pin places written again
+from level ``demod``'s placement equal those of cc38e25 (af04862).
