@@ -11,8 +11,8 @@ import demod_model
 from demod_model import (CODEWORD_LEN, EQ_TAPS, EQ_UPDATE_DELAY, FRAME_LEN, LOCK, SEARCH,
                          VERIFY, WINDOW_LEN, Config, Demodulator, Equalizer, Estimator, Framer, asr,
                          pack_codeword, pack_sample, rnd, rnz, sat, unpack_sample)
-from make_vectors import (APERTURE_CASES, CASES, CONFIGS, frame_of, replace_aperture, switch_at,
-                          sync_cfg)
+from make_vectors import (APERTURE_CASES, CASES, CONFIGS, RECOVERY, bit_errors, frame_of,
+                          recovery_frame, replace_aperture, switch_at, sync_cfg)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -572,7 +572,8 @@ def test_aperture_vectors_match_model(name):
     words = [int(line, 16) for line in read_hex(os.path.join(folder, "codewords.hex"))]
     lines = read_hex(os.path.join(folder, "samples.hex"))
     assert meta[:2] == [len(samples), len(codewords)]
-    assert meta[6:] == [apertures.control, demod.framer.loss_count]
+    assert meta[6:8] == [apertures.control, demod.framer.loss_count]
+    assert meta[8:] == ([recovery_frame(name)] if name in RECOVERY else [])
     assert segments == [len(apertures.segments)] + [v for segment in apertures.segments for v in segment]
     assert markers == [2 * c.marker_end + 1 for c in codewords]
     assert [int(line, 16) for line in lines[::997]] == [(v << 64) | w for v, w in samples[::997]]
@@ -585,3 +586,15 @@ def test_aperture_vectors_match_model(name):
     if apertures.control:
         assert (apertures.control >> 4) == apertures.segments[0][1]
         assert all(valid == 0 for valid, _ in samples[:64])
+
+
+# every frame from the case's clean frame on arrives without a bit error
+@pytest.mark.parametrize("name", sorted(RECOVERY))
+def test_recovery_cases_deliver_clean_frames(name):
+    params = CASES[name]
+    channel = run_channel(params)
+    apertures = APERTURE_CASES[name]
+    codewords = Demodulator().run(channel.samples, apertures.segments)
+    errors = {frame_of(channel, c.first_symbol): bit_errors(channel, c) for c in codewords}
+    wanted = range(recovery_frame(name), params.frames)
+    assert [errors.get(frame) for frame in wanted] == [0] * len(wanted)
