@@ -28,9 +28,9 @@ module correlator (
   endfunction
 
   // control follows the read data; index k is the stage after read issue k
-  logic [8:2] start;
+  logic [9:2] start;
   logic [6:2] bank;
-  logic [8:2] valid;
+  logic [9:2] valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -38,9 +38,9 @@ module correlator (
       bank <= '0;
       valid <= '0;
     end else begin
-      start <= {start[7:2], read_start};
+      start <= {start[8:2], read_start};
       bank <= {bank[5:2], read_bank};
-      valid <= {valid[7:2], read_valid};
+      valid <= {valid[8:2], read_valid};
     end
   end
 
@@ -105,21 +105,21 @@ module correlator (
     end
   end
 
-  // per aperture: operands, three products, the product terms and the accumulators
+  // per aperture: operands, three registered products, the product terms and the accumulators
   logic       acc_valid;
   logic       result_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_valid <= 1'b0;
-    end else if (start[8]) begin
-      acc_valid <= valid[8];
+    end else if (start[9]) begin
+      acc_valid <= valid[9];
     end
   end
 
   clock_gate u_result_gate (
     .clk(clk),
-    .enable(start[8] && acc_valid),
+    .enable(start[9] && acc_valid),
     .test_enable(scan_en),
     .gated_clk(result_clk)
   );
@@ -144,6 +144,9 @@ module correlator (
     logic signed [12:0] prod_1;
     logic signed [12:0] prod_2;
     logic signed [12:0] prod_3;
+    logic signed [12:0] held_1;
+    logic signed [12:0] held_2;
+    logic signed [12:0] held_3;
     logic signed [13:0] term_i;
     logic signed [13:0] term_q;
     logic signed [20:0] acc_i;
@@ -154,8 +157,8 @@ module correlator (
     assign prod_1 = op_c * op_ab;
     assign prod_2 = op_a * op_cd_sum;
     assign prod_3 = op_b * op_cd_diff;
-    assign base_i = start[8] ? 21'sd0 : acc_i;
-    assign base_q = start[8] ? 21'sd0 : acc_q;
+    assign base_i = start[9] ? 21'sd0 : acc_i;
+    assign base_q = start[9] ? 21'sd0 : acc_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -165,6 +168,9 @@ module correlator (
         op_c <= '0;
         op_cd_sum <= '0;
         op_cd_diff <= '0;
+        held_1 <= '0;
+        held_2 <= '0;
+        held_3 <= '0;
         term_i <= '0;
         term_q <= '0;
         acc_i <= '0;
@@ -176,8 +182,11 @@ module correlator (
         op_c <= yr_i;
         op_cd_sum <= 7'(yr_i) + 7'(yr_q);
         op_cd_diff <= 7'(yr_i) - 7'(yr_q);
-        term_i <= 14'(prod_1) - 14'(prod_3);
-        term_q <= 14'(prod_1) - 14'(prod_2);
+        held_1 <= prod_1;
+        held_2 <= prod_2;
+        held_3 <= prod_3;
+        term_i <= 14'(held_1) - 14'(held_3);
+        term_q <= 14'(held_1) - 14'(held_2);
         acc_i <= base_i + 21'(term_i);
         acc_q <= base_q + 21'(term_q);
       end
