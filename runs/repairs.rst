@@ -73,3 +73,19 @@ Both levels now take release 1.0's frozen outline from ``flow/config.mk``
 (die 1902.72 x 1198.26 um). The merged netlist starts at 52.4% in it, within
 the own floorplan check's point of 52%, and the pin places written again
 from level ``demod``'s placement equal those of cc38e25 (af04862).
+
+First release run (full-11a, stopped)
+-------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` started on a clean clone of af04862.
+Level ``demod`` built its tree at -0.068 ns and reached -0.128 ns after
+global routing. The grade built its tree at -0.096 ns and stood at
+-0.719 ns after global routing and repair (release 1.2.1: -0.405 ns, which
+closed at +0.013 ns after routing and the timing ECO). Its worst endpoint was
+the correlator's ``term_q`` in 705 of the repair's iterations, the equalizer's
+filter products (``prod_2``, ``prod_3``) in 88 and its gradient registers in
+7. The run was stopped in the grade's detailed routing. The correlator now
+registers its three products before it forms the terms (6ab03f9), one stage
+more before the accumulators, and still loads its result in the first 32
+cycles of the window. The bench passed 12 of 12 runs on it with the same
+codewords.
