@@ -248,9 +248,9 @@ taps drift along it until the symbol phase changes, so the RTL refuses
 ``EQ_TAPS`` other than 2 and 3 at elaboration. The accumulators take one update per cycle, in sample order, saturating in
 one cycle::
 
-    acc_i[t] = sat(acc_i[t-1] + u_i[t-9], 16)
+    acc_i[t] = sat(acc_i[t-1] + u_i[t-10], 16)
 
-so ``c_i[n]`` contains every update from samples up to ``n - 9``. The
+so ``c_i[n]`` contains every update from samples up to ``n - 10``. The
 pipeline, counted in ``clk_dsp`` edges after the sample enters the
 equalizer's input register at edge 1:
 
@@ -263,20 +263,23 @@ edge  registered at that edge
 4     tap sum, rounding: ``z[n]``
 5     squares of ``z``
 6     ``err[n]``
-7     ``g[n]``
-8     update product stage 1, update enable from the detector's choice and the valid flags
-9     update product stage 2 with the step shift: ``u_i[n]``
-10    saturating accumulate into ``acc_i``
-11    product stage 1 of sample ``n + 9`` reads the new tap
+7     ``z[n] * err[n]``
+8     ``g[n]``
+9     update product stage 1, update enable from the detector's choice and the valid flags
+10    update product stage 2 with the step shift: ``u_i[n]``
+11    saturating accumulate into ``acc_i``
+12    product stage 1 of sample ``n + 10`` reads the new tap
 ===== ===========================================================
 
 The loop from the equalizer's input register to the tap register in use is
-therefore 11 cycles, within the limit of 12. The testbench measures it.
+therefore 12 cycles, the limit. The RTL assertions ``lms_loop_i`` and
+``lms_loop_q`` check every tap update against these formulas and delays in
+every bench run.
 
 The detector's choice for ``z[n]`` is known after edge 7, when ``d[n]``
 reaches its symbol choice, and the valid flags travel with the samples. Both are
-registered into the update enable at edge 8, which gates the step register at
-edge 9, so the enable adds no logic to the update products.
+registered into the update enable at edge 9, which gates the step register at
+edge 10, so the enable adds no logic to the update products.
 
 Detector
 --------
@@ -653,7 +656,7 @@ Speed grade 150
 Level ``demod_150`` runs this function with ``clk_dsp`` at 6.667 ns
 (150 MHz), setup uncertainty 0.200 ns (3%) and hold uncertainty 0.050 ns.
 It is built from the same RTL (``rtl/``) as level ``demod``, so every edge
-count in one clock, the pipeline table of `Equalizer`_ and the LMS loop of 11
+count in one clock, the pipeline table of `Equalizer`_ and the LMS loop of 12
 cycles hold as given. The
 outline, pins, SRAM places, power grid, clock structure, scan chains and
 modes are those of level ``demod``. Figures that count one clock against

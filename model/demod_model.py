@@ -9,7 +9,7 @@ WINDOW_LEN = 256
 APERTURES = 4
 ALL_OFF = (1 << APERTURES) - 1
 EQ_TAPS = 2
-EQ_UPDATE_DELAY = 9
+EQ_UPDATE_DELAY = 10
 
 SEARCH = 0
 VERIFY = 1
@@ -273,7 +273,7 @@ class Equalizer:
         return result
 
     def step(self, y, valid=True, selected=True):
-        # acc takes u[n - 9] before the filter of sample n reads it
+        # acc takes u[n - 10] before the filter of sample n reads it
         self.accumulate(self.pending.popleft())
         self.line.appendleft(y)
         self.line_valid.appendleft(bool(valid))

@@ -80,7 +80,7 @@ class ImpulseEqualizer(Equalizer):
         return [value] * self.taps
 
 
-def test_equalizer_update_takes_nine_samples():
+def test_equalizer_update_takes_ten_samples():
     equalizer = ImpulseEqualizer(Config(), impulse_at=5)
     initial = list(equalizer.acc)
     seen = []
@@ -94,14 +94,14 @@ def test_equalizer_update_takes_nine_samples():
     assert seen[-1] == seen[first_change]
 
 
-def test_equalizer_update_reaches_filter_at_sample_plus_nine():
+def test_equalizer_update_reaches_filter_at_sample_plus_ten():
     reference = ImpulseEqualizer(Config(), impulse_at=-1)
     probe = ImpulseEqualizer(Config(), impulse_at=5)
     outputs = []
     for n in range(20):
         outputs.append((reference.step((200, 50)), probe.step((200, 50))))
     differing = [n for n, (a, b) in enumerate(outputs) if a != b]
-    assert differing[0] == 14
+    assert differing[0] == 15
 
 
 # equalizer adaptation on the detector's sample

@@ -102,7 +102,8 @@ module equalizer #(
 
   // valid flags of the delay line
   logic [EQ_TAPS-1:0] line_ok;
-  logic [5:0]         clean;
+  logic [6:0]         clean;
+  logic               selected_held;
   logic               update_en;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -111,34 +112,36 @@ module equalizer #(
       clean <= '1;
     end else begin
       line_ok <= {line_ok[EQ_TAPS-2:0], y_ok};
-      clean <= {clean[4:0], &line_ok};
+      clean <= {clean[5:0], &line_ok};
     end
   end
 
   // update enable of z[n]
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      selected_held <= 1'b0;
       update_en <= 1'b0;
     end else begin
-      update_en <= clean[5] && selected;
+      selected_held <= selected;
+      update_en <= clean[6] && selected_held;
     end
   end
 
   // rounded samples for the update, taken from the end of the delay line
-  // entry 5 - EQ_TAPS + i holds y[n-i] when g[n] is registered
-  logic signed [5:0] round_i [5];
-  logic signed [5:0] round_q [5];
+  // entry 6 - EQ_TAPS + i holds y[n-i] when g[n] is registered
+  logic signed [5:0] round_i [6];
+  logic signed [5:0] round_q [6];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int p = 0; p < 5; p++) begin
+      for (int p = 0; p < 6; p++) begin
         round_i[p] <= '0;
         round_q[p] <= '0;
       end
     end else begin
       round_i[0] <= 6'(sat(demod_pkg::rnz(32'(line_i[EQ_TAPS]), 4), 6));
       round_q[0] <= 6'(sat(demod_pkg::rnz(32'(line_q[EQ_TAPS]), 4), 6));
-      for (int p = 1; p < 5; p++) begin
+      for (int p = 1; p < 6; p++) begin
         round_i[p] <= round_i[p-1];
         round_q[p] <= round_q[p-1];
       end
@@ -214,6 +217,8 @@ module equalizer #(
   logic signed [20:0] radius_error;
   logic signed [21:0] grad_prod_i;
   logic signed [21:0] grad_prod_q;
+  logic signed [21:0] grad_held_i;
+  logic signed [21:0] grad_held_q;
   logic signed [9:0]  grad_i;
   logic signed [9:0]  grad_q;
   logic [3:0]         live;
@@ -223,8 +228,8 @@ module equalizer #(
   assign radius_error = $signed({5'd0, eq_radius}) - $signed({2'd0, square_i}) - $signed({2'd0, square_q});
   assign grad_prod_i = grad_z_i * err_a;
   assign grad_prod_q = grad_z_q * err_b;
-  assign grad_i = 10'(sat(demod_pkg::rnz(32'(grad_prod_i), 12), 10));
-  assign grad_q = 10'(sat(demod_pkg::rnz(32'(grad_prod_q), 12), 10));
+  assign grad_i = 10'(sat(demod_pkg::rnz(32'(grad_held_i), 12), 10));
+  assign grad_q = 10'(sat(demod_pkg::rnz(32'(grad_held_q), 12), 10));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -238,6 +243,8 @@ module equalizer #(
       err_b <= '0;
       grad_z_i <= '0;
       grad_z_q <= '0;
+      grad_held_i <= '0;
+      grad_held_q <= '0;
       live <= '0;
     end else begin
       z_i <= 10'(sat(32'(sum_i >>> 8), 10));
@@ -250,6 +257,8 @@ module equalizer #(
       err_b <= 12'(sat((32'(radius_error) + 32'sd32) >>> 6, 12));
       grad_z_i <= err_z_i;
       grad_z_q <= err_z_q;
+      grad_held_i <= grad_prod_i;
+      grad_held_q <= grad_prod_q;
       live <= {live[2:0], y_live};
     end
   end
@@ -271,7 +280,7 @@ module equalizer #(
 
   // update products, step and saturating accumulate
   for (genvar i = 0; i < EQ_TAPS; i++) begin : g_update
-    localparam int P = 5 - EQ_TAPS + i;
+    localparam int P = 6 - EQ_TAPS + i;
     localparam logic signed [15:0] ACC_RESET = (i == CENTRE) ? 16'sd16384 : 16'sd0;
 
     logic signed [9:0]  g_i;
@@ -293,8 +302,6 @@ module equalizer #(
     logic signed [16:0] shifted_q;
 
     assign g_sum = 11'(g_i) + 11'(g_q);
-    assign r_sum = 7'(round_i[P]) + 7'(round_q[P]);
-    assign r_diff = 7'(round_i[P]) - 7'(round_q[P]);
     assign half_step = eq_mu == 4'd0 ? 18'sd0 : 18'sd1 <<< (eq_mu - 4'd1);
     assign raw_i = 18'(upd_prod_1) - 18'(upd_prod_3);
     assign raw_q = 18'(upd_prod_1) - 18'(upd_prod_2);
@@ -308,6 +315,8 @@ module equalizer #(
       if (!rst_n) begin
         g_i <= '0;
         g_q <= '0;
+        r_sum <= '0;
+        r_diff <= '0;
         upd_prod_1 <= '0;
         upd_prod_2 <= '0;
         upd_prod_3 <= '0;
@@ -318,6 +327,10 @@ module equalizer #(
       end else begin
         g_i <= grad_i;
         g_q <= grad_q;
+
+        // sum and difference of y[n-i] formed a stage early, beside the gradient
+        r_sum <= 7'(round_i[P-1]) + 7'(round_q[P-1]);
+        r_diff <= 7'(round_i[P-1]) - 7'(round_q[P-1]);
         upd_prod_1 <= round_i[P] * g_sum;
         upd_prod_2 <= g_i * r_sum;
         upd_prod_3 <= g_q * r_diff;
@@ -328,16 +341,16 @@ module equalizer #(
       end
     end
 
-    // the update from z[n] reaches the tap ten edges after y[n] enters the delay line
+    // the update from z[n] reaches the tap eleven edges after y[n] enters the delay line
     lms_loop_i : assert property (@(posedge clk) disable iff (!checking || test_mode)
-      acc_i[i] == 16'(sat(32'($past(acc_i[i])) + lms_update($past(z, 6), {$past(line_i[i], 9), $past(line_q[i], 9)},
-                                                            $past(eq_radius, 5), $past(eq_mu, 2),
-                                                            $past(eq_en, 2) && $past(selected, 3) && &$past(line_ok, 9),
+      acc_i[i] == 16'(sat(32'($past(acc_i[i])) + lms_update($past(z, 7), {$past(line_i[i], 10), $past(line_q[i], 10)},
+                                                            $past(eq_radius, 6), $past(eq_mu, 2),
+                                                            $past(eq_en, 2) && $past(selected, 4) && &$past(line_ok, 10),
                                                             1'b0), 16)));
     lms_loop_q : assert property (@(posedge clk) disable iff (!checking || test_mode)
-      acc_q[i] == 16'(sat(32'($past(acc_q[i])) + lms_update($past(z, 6), {$past(line_i[i], 9), $past(line_q[i], 9)},
-                                                            $past(eq_radius, 5), $past(eq_mu, 2),
-                                                            $past(eq_en, 2) && $past(selected, 3) && &$past(line_ok, 9),
+      acc_q[i] == 16'(sat(32'($past(acc_q[i])) + lms_update($past(z, 7), {$past(line_i[i], 10), $past(line_q[i], 10)},
+                                                            $past(eq_radius, 6), $past(eq_mu, 2),
+                                                            $past(eq_en, 2) && $past(selected, 4) && &$past(line_ok, 10),
                                                             1'b1), 16)));
   end
 
