@@ -80,7 +80,7 @@ commit that last changed this table.
      - With the constant-modulus update taken on both samples of a symbol, a mid-symbol sample at a reversal has no constant modulus and feeds noise into the side tap, which grows until the detector's sample loses about 3 dB on a clean channel.
      - high
      - The taps adapt only on the sample that the detector uses (``n mod 2 = p``), with the detector's phase passed to the update pipeline; the loop stays at 11 cycles.
-     - Model tests ``test_equalizer_on_every_sample_drifts`` (old rule: side tap (-105, 233), noise gain 2.00, 3.0 dB; new rule: (-2, 34), 1.02) and ``test_equalizer_adapts_on_detector_sample_only``; the ``lms_loop`` assertions in every bench run. Passes.
+     - Model tests ``test_equalizer_on_every_sample_drifts`` (old rule: side tap (-105, 234), noise gain 2.01, 3.0 dB; new rule: (-2, 34), 1.02) and ``test_equalizer_adapts_on_detector_sample_only``; the ``lms_loop`` assertions in every bench run. Passes.
    * - R14
      - A low ``smp_valid`` had no stated effect. Read as a skipped word it moves the stream against the symbol strobe; and with no stall, the taps and estimator windows adapt on whatever the input holds before data starts.
      - medium

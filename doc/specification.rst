@@ -232,8 +232,8 @@ sample between the two symbols of a phase reversal the centre tap sees nearly
 zero, the modulus error is close to its maximum, and the update drives a side
 tap further from zero. In the reference model, on a clean channel with three
 reversals in four symbols and ``EQ_MU`` of 2, a side tap that starts at
-``(0, 32)`` grows to ``(-105, 233)`` when both samples of a slot adapt, and
-the noise gain of the filter (the sum of ``|c_i|**2``) rises to 2.00, a loss
+``(0, 32)`` grows to ``(-105, 234)`` when both samples of a slot adapt, and
+the noise gain of the filter (the sum of ``|c_i|**2``) rises to 2.01, a loss
 of 3.0 dB. With the rule above the side tap ends at ``(-2, 34)`` and the noise
 gain at 1.02.
 
