@@ -89,3 +89,25 @@ registers its three products before it forms the terms (6ab03f9), one stage
 more before the accumulators, and still loads its result in the first 32
 cycles of the window. The bench passed 12 of 12 runs on it with the same
 codewords.
+
+Second release run (full-11b, stopped)
+--------------------------------------
+
+The same target on a clean clone of 6ab03f9. Level ``demod`` built its tree
+at +0.019 ns, reached -0.098 ns after global routing and read +0.374 ns on
+its routed database (flow extraction). The grade built its tree at
+-0.260 ns, reached -0.602 ns after global routing and read -0.002 ns on its
+routed database, where release 1.2.1 had read +0.125 ns and then signed off
+at +0.013 ns. Its global routing repair now ended on the equalizer's
+gradient register ``g_update[1].g_i`` (328 iterations) and tap accumulator
+``acc_q`` (228). On the placement estimate the worst ``g_i`` path ran
+5.5 ns through the 10 by 12 bit product of ``z`` and ``err``, ``rnz`` and
+the saturation, with the capture clock 0.45 ns earlier than the launch
+clock. The run was stopped in the grade's timing ECO.
+
+The gradient's product is now registered before its rounding, and the sum
+and difference of the update operands are formed one stage early. The LMS
+loop is then 12 cycles, the limit that the specification sets, and the
+model's update delay is 10 samples (599b24e). Of the fifteen vector cases
+only ``surge_clipped`` changed its codewords, and the bench passed 12 of 12
+runs with the ``lms_loop`` assertions at the new delays.
