@@ -301,7 +301,6 @@ module equalizer #(
     logic signed [16:0] shifted_i;
     logic signed [16:0] shifted_q;
 
-    assign g_sum = 11'(g_i) + 11'(g_q);
     assign half_step = eq_mu == 4'd0 ? 18'sd0 : 18'sd1 <<< (eq_mu - 4'd1);
     assign raw_i = 18'(upd_prod_1) - 18'(upd_prod_3);
     assign raw_q = 18'(upd_prod_1) - 18'(upd_prod_2);
@@ -315,6 +314,7 @@ module equalizer #(
       if (!rst_n) begin
         g_i <= '0;
         g_q <= '0;
+        g_sum <= '0;
         r_sum <= '0;
         r_diff <= '0;
         upd_prod_1 <= '0;
@@ -327,8 +327,9 @@ module equalizer #(
       end else begin
         g_i <= grad_i;
         g_q <= grad_q;
+        g_sum <= 11'(grad_i) + 11'(grad_q);
 
-        // sum and difference of y[n-i] formed a stage early, beside the gradient
+        // the operand sums are formed a stage early, so each update product is a multiply alone
         r_sum <= 7'(round_i[P-1]) + 7'(round_q[P-1]);
         r_diff <= 7'(round_i[P-1]) - 7'(round_q[P-1]);
         upd_prod_1 <= round_i[P] * g_sum;
