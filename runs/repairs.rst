@@ -1,11 +1,12 @@
-Repairs of release 1.3 (t-demod-1, t-g150-1, t-g150-2)
-=======================================================
+Repairs of release 1.3 (t-demod-1, t-g150-1, t-g150-2, full-11a to full-11c)
+=============================================================================
 
 Release 1.3 repairs six RTL faults and the don't-use list of the grade's
 timing ECO, and lays out both levels afresh from one RTL tree. The faults,
 the mends and the tests that fail on cc38e25 (release 1.2.1's RTL with
 ``AP_OFF`` merged) and pass now are listed in ``runs/release_1_3.rst``.
-Three trial flows decided the last RTL and flow changes. Each ran from an
+Three trial flows and three stopped release runs decided the last RTL and
+flow changes. Each ran from an
 empty work folder at 8 threads: t-g150-1 on the RTL of fbafbe7, t-demod-1 on
 that of 82b9139 (the ring node, reader and assertion mends added), and
 t-g150-2 on 97df6b7.
@@ -111,3 +112,15 @@ loop is then 12 cycles, the limit that the specification sets, and the
 model's update delay is 10 samples (599b24e). Of the fifteen vector cases
 only ``surge_clipped`` changed its codewords, and the bench passed 12 of 12
 runs with the ``lms_loop`` assertions at the new delays.
+
+Third release run (full-11c, stopped)
+-------------------------------------
+
+The same target on a clean clone of 599b24e. Level ``demod`` built its tree
+at +0.179 ns and reached +0.002 ns after global routing. The grade built its
+tree at +0.034 ns and stood at -0.854 ns after global routing and repair,
+with 30 failing endpoints (-10.4 ns in all) and one class only, the
+equalizer's ``upd_prod_1``, whose operand is the sum of the gradient's two
+components, an 11-bit adder ahead of the multiply. The run was stopped in
+global routing. That sum is now registered with the gradient (b5e2ff4), so
+each update product is a multiply alone. The bench passed 12 of 12 runs.
