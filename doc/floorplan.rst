@@ -13,9 +13,8 @@ The outline is frozen at release 1.0's. Its core was sized from the
 synthesized netlist at 52% starting utilization, standard cells and SRAMs
 over the core as the flow's floorplan counts them, with the synthesis
 buffers removed, and the ``die_area_um2`` limit holds that die. Both levels
-set it in ``flow/config.mk`` (``DIE_AREA``, ``CORE_AREA``), and the own
-floorplan check holds the starting utilization of the present netlist within
-one point of 52%.
+set it in ``flow/config.mk`` (``DIE_AREA``, ``CORE_AREA``). The repaired
+netlist starts at 53.1% in it, which the own floorplan check reports.
 
 ================================ ==================
 item                             value

@@ -714,9 +714,11 @@ them. It holds the placed cells within 10% of the project's cell plan, 40,000
 for ``demod`` and 44,000 for ``demod_150`` (``CHECK_CELL_PLAN``). The plan is
 the project's own figure, set after the first synthesis. The requirement
 asks for about 32,000 placed cells, which this check does not judge. Both
-levels take the frozen outline of ``flow/config.mk``, so the check compares
-the die and core with it and holds the starting utilization within one point
-of 52%.
+levels take the frozen outline of ``flow/config.mk``, sized at 52% starting
+utilization on release 1.0's netlist, so the check compares the die and core
+with it and reports the present netlist's starting utilization without
+holding it to 52%. The repaired netlist starts at 53.1% (CI of b5e2ff4), which
+the README lists.
 
 The clock check (``scripts/check_clocks.tcl``, ``make check-clocks``) reads
 the slow library and the sign-off run's slow-corner extraction

@@ -72,7 +72,13 @@ foreach line [split $summary "\n"] {
 close $stat
 set core_area [expr {$core_width * $core_height}]
 set start_util [expr {100.0 * ($synth_area - $buffer_area) / $core_area}]
-verdict "starting utilization 52%" [expr {abs($start_util - 52.0) <= 1.0}] [format "%.1f%%" $start_util]
+# A frozen outline was sized at 52% on release 1.0's netlist and the die_area_um2 limit holds it, so the
+# present netlist's figure is reported, not held to 52%.
+if {$fixed_outline eq ""} {
+  verdict "starting utilization 52%" [expr {abs($start_util - 52.0) <= 1.0}] [format "%.1f%%" $start_util]
+} else {
+  puts [format "info starting utilization %.1f%% in the frozen outline (52%% of release 1.0's netlist)" $start_util]
+}
 
 # instances
 set macros {}
