@@ -98,14 +98,54 @@ proc output_buffer {bterm driver_net} {
 set scan_enable [input_buffer [$block findBTerm scan_en]]
 input_buffer [$block findBTerm test_mode]
 
+# Flops by x, each synchronizer first stage right before its second stage, so that the cut between two
+# chains can keep them together.
+proc order_by_x {members} {
+  set names {}
+  foreach member $members {
+    dict set names [[lindex $member 0] getName] $member
+  }
+  set firsts {}
+  set others {}
+  foreach member $members {
+    set name [[lindex $member 0] getName]
+    set partner [regsub {/meta(\\\[[0-9]+\\\])?\$} $name {/q\1$}]
+    if {$partner ne $name && [dict exists $names $partner]} {
+      lappend firsts [list $member $partner]
+    } else {
+      lappend others $member
+    }
+  }
+  set by_x [lsort -integer -index 1 $others]
+  foreach first $firsts {
+    lassign $first member partner
+    set at [lsearch -exact -index 0 $by_x [lindex [dict get $names $partner] 0]]
+    set by_x [linsert $by_x $at $member]
+  }
+  return $by_x
+}
+
+# the cut before index cut, moved past a first stage and its second stage
+proc chain_cut {by_x cut} {
+  set total [llength $by_x]
+  while {$cut > 0 && $cut < $total} {
+    set before [[lindex $by_x $cut-1 0] getName]
+    set after [[lindex $by_x $cut 0] getName]
+    if {[regsub {/meta(\\\[[0-9]+\\\])?\$} $before {/q\1$}] ne $after &&
+        [regsub {/meta(\\\[[0-9]+\\\])?\$} $after {/q\1$}] ne $before} break
+    incr cut
+  }
+  return $cut
+}
+
 dict for {domain members} $flops {
   set count [dict get $chains_per_domain $domain]
   set port [dict get $first_port $domain]
-  set by_x [lsort -integer -index 1 $members]
+  set by_x [order_by_x $members]
   set total [llength $by_x]
   for {set chain 0} {$chain < $count} {incr chain} {
-    set from [expr {$chain * $total / $count}]
-    set to [expr {($chain + 1) * $total / $count - 1}]
+    set from [chain_cut $by_x [expr {$chain * $total / $count}]]
+    set to [expr {[chain_cut $by_x [expr {($chain + 1) * $total / $count}]] - 1}]
     set order [keep_synchronizers [snake_order [lrange $by_x $from $to] $dbu] $block]
 
     # scan in
