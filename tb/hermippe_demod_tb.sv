@@ -2167,7 +2167,7 @@ module hermippe_demod_tb;
     // non-default values everywhere; DEC_HOLD set
     ring_write(ADDR_CONTROL, 16'h0006);
     ring_write(ADDR_EST_STEP, 16'h0004);
-    ring_write(ADDR_EQ_STEP, 16'h000A);
+    ring_write(ADDR_EQ_STEP, 16'h000F);
     ring_write(ADDR_EQ_RADIUS, 16'h2800);
     ring_write(ADDR_SYNC_CFG, 16'h0025);
     check_registers();
