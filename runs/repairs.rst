@@ -124,3 +124,37 @@ equalizer's ``upd_prod_1``, whose operand is the sum of the gradient's two
 components, an 11-bit adder ahead of the multiply. The run was stopped in
 global routing. That sum is now registered with the gradient (b5e2ff4), so
 each update product is a multiply alone. The bench passed 12 of 12 runs.
+
+Fourth release run (full-11d, stopped)
+--------------------------------------
+
+The same target on a clean clone of b5e2ff4. Level ``demod`` built its tree
+at +0.283 ns, reached +0.009 ns after global routing and +0.448 ns on its
+routed database; the grade built its tree at +0.088 ns, reached -0.148 ns
+after global routing and +0.404 ns on its routed database. The sign-off
+command passed ``slack`` (57 of 57), ``electrical``, ``clocks``, ``lvs``,
+``antenna``, ``ir``, ``power``, ``equiv``, ``crossings``, ``coverage`` and
+``bench`` on both levels, and ``mutants`` at 29 of 30 (survivor 29, a bit of
+the equalizer step's rounding mask stuck at 1, which only an ``EQ_MU`` of 14
+or 15 shows) and 19 of 20 (survivor 107, as before). The own checks failed
+in three places:
+
+* the floorplan check held the starting utilization to 52% within a point,
+  and the merged netlist starts at 53.1% in the frozen outline;
+* level ``demod``'s final layout holds 45,137 cells, over the project's cell
+  plan of 40,000 and its 10%;
+* the test view and the scan simulation found the first stage
+  ``u_status_dsp/u_ack_sync/meta`` at the start of chain 5 and its second
+  stage at the end of chain 6 at both levels::
+
+      FAIL at 0.000 ns: chain 5: 1 synchronizer first stages not followed by their second stage
+
+The scan stitch kept a first stage next to its second stage only inside
+one chain's share of the flops, and the cut between chains 5 and 6 fell
+between them. It now orders every first stage right before its second stage
+before the cut and moves no cut between them (dc944e2). The floorplan check
+reports the starting utilization in the frozen outline instead of holding it
+(0a1d93d), and the README and ``signoff/pending`` list both sizes as misses.
+The config run's ``EQ_MU`` of 15 now exposes survivor 29 to the ``lms_loop``
+assertions (0995c6d). The run was stopped in its last checks (DRC, gate-level
+simulation, faults) by the stop of full-11e's first start.
