@@ -156,5 +156,5 @@ before the cut and moves no cut between them (dc944e2). The floorplan check
 reports the starting utilization in the frozen outline instead of holding it
 (0a1d93d), and the README and ``signoff/pending`` list both sizes as misses.
 The config run's ``EQ_MU`` of 15 now exposes survivor 29 to the ``lms_loop``
-assertions (0995c6d). The run was stopped in its last checks (DRC, gate-level
-simulation, faults) by the stop of full-11e's first start.
+assertions (0995c6d). The run was stopped before its DRC, gate-level
+simulation and faults checks had ended.
