@@ -155,6 +155,8 @@ between them. It now orders every first stage right before its second stage
 before the cut and moves no cut between them (dc944e2). The floorplan check
 reports the starting utilization in the frozen outline instead of holding it
 (0a1d93d), and the README and ``signoff/pending`` list both sizes as misses.
-The config run's ``EQ_MU`` of 15 now exposes survivor 29 to the ``lms_loop``
-assertions (0995c6d). The run was stopped before its DRC, gate-level
+The config run's ``EQ_MU`` of 15 puts the step's rounding at a shift of 14
+or more under the ``lms_loop`` assertions of the RTL runs (0995c6d). It does
+not kill survivor 29, since the mutant simulations run without the RTL
+assertions and that part of the run compares its codewords with no model. The run was stopped before its DRC, gate-level
 simulation and faults checks had ended.
