@@ -133,10 +133,22 @@ mean clock arrival at the block's registers, not from the clock pin. A chip
 register that exchanges data with the block must therefore be balanced
 against the block's clock pin plus the block's insertion delay. The chip
 should balance against the measured insertion of each domain, since 3.5 ns
-is only an upper bound. The measured values of the final layout are in the
-results table of the README and in ``runs/closure.rst``, and the values
-that the Liberty views carry are compared with flat timing in
-``runs/views.rst``.
+is only an upper bound. Release 1.3's final layouts give, at the slow corner
+with the sign-off extraction and a 5% late derate (``make check-clocks``,
+run ``full-11``), in ns:
+
+================ ============== ============== ============== =============
+level            ``clk_dsp``    ``clk_fec``    ``clk_ring``   mode
+================ ============== ============== ============== =============
+``demod``        3.132, 0.401   3.201, 0.264   2.967, 0.135   func, capture
+``demod``        2.832, 0.401   2.938, 0.264   2.678, 0.135   shift
+``demod_150``    3.160, 0.310   3.234, 0.221   2.919, 0.092   func, capture
+``demod_150``    2.911, 0.310   3.021, 0.221   2.625, 0.092   shift
+================ ============== ============== ============== =============
+
+Each cell gives the largest insertion delay and the skew of that domain's
+tree. The values that the Liberty views carry are compared with flat timing
+in each level's views (``make views``).
 
 Resets
 ------

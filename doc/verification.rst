@@ -679,6 +679,11 @@ README lists those that do.
 * ``scan_shift`` reaches the RTL assertions through shift and capture, but
   with the assertions of ``weight_update`` switched off it was not seen to
   fire ``held_before_capture`` on the release that lacked the mend.
+* Mutant 29 (a bit of the equalizer step's rounding mask stuck at 1)
+  survives. It changes the step only at an ``EQ_MU`` of 14 or 15, which the
+  ``config`` run writes but checks by the RTL's ``lms_loop`` assertions
+  alone, and the mutant simulations run without them. A vector case at that
+  step would kill it.
 * The recovery cases cover a fade below 1 LSB, apertures that cancel, a
   restore and a surge, one channel realization each. The equalizer recovers
   from the surge in two frames in the model, and the cases allow six.
