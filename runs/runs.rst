@@ -14,7 +14,9 @@ clock_tree.rst (cts-1), route.rst (grt-1, route-1), signoff_base.rst
 aperture_off.rst (apoff-1 to apoff-3, the ECO of release 1.1) and
 release_1_1.rst (full-8, release 1.1), grade_150.rst (g150-p1 to g150-3, level
 ``demod_150`` at 6.667 ns), release_1_2.rst (full-9, release 1.2) and
-release_1_2_1.rst (full-10, release 1.2.1).
+release_1_2_1.rst (full-10, release 1.2.1), repairs.rst (t-demod-1,
+t-g150-1, t-g150-2, full-11a to full-11d) and release_1_3.rst (full-11e,
+release 1.3).
 Runs up to signoff-1 are on RTL commit 72d9108
 (place-1 on 62052cc), place-7 to eco-1 on the RTL of 9603e1e, and full-1 on
 the RTL of 92eb614, full-3 on the frozen RTL of 6aae0a5 (equalizer step
@@ -58,6 +60,15 @@ g150-2    operand registers kept         -0.433  n/a     n/a          0        n
 g150-3    rebuild of g150-1, clean       +0.013  0.000   +0.100       0        0   686,734
 full-9    make signoff, release 1.2      +0.013  0.000   +0.100       0        0   686,734
 full-10   make signoff, release 1.2.1    +0.013  0.000   +0.100       0        0   686,734
+t-g150-1  grade, global route            -0.564  n/a     +0.140       not read n/a not read
+t-demod-1 sign-off slack after the ECO   -0.283  -1.073  +0.134       not read n/a not read
+t-g150-2  grade, stopped in global route n/a     n/a     n/a          n/a      n/a n/a
+full-11a  grade, global route, stopped   -0.719  n/a     +0.140       not read n/a not read
+full-11b  grade, routed, stopped         -0.002  n/a     not read     not read n/a not read
+full-11c  grade, global route, stopped   -0.854  -10.4   +0.140       not read n/a not read
+full-11d  sign-off, stopped              passed  0.000   passed       not read n/a not read
+full-11e  make signoff, demod, stopped   -0.005  -0.005  +0.124       not read n/a 692,019
+full-11e  make signoff, grade, stopped   +0.255  0.000   +0.112       not read n/a 708,380
 ========= ============================== ======= ======= ============ ======== === =============
 
 WNS and TNS are those of ``clk_dsp``, or from place-7 on the worst of the
@@ -95,3 +106,12 @@ full-10 ran on 03b8ed4 from a clean clone, the same target, in 3 hours 6
 minutes, exit 0. It rebuilt full-9's ten final netlists and DEFs byte for
 byte, and ``demod``, ``demod_aperture_off`` and ``demod_150`` passed, the
 grade on the corrected bench (release_1_2_1.rst).
+
+The runs of release 1.3 (repairs.rst and release_1_3.rst) are on one RTL
+for both levels. t-demod-1's figures are sign-off's ``slack`` at the slow
+corner in func, t-g150-1's, full-11a's and full-11c's those of the grade's
+global route after repair and hold buffers, full-11b's the grade's routed
+database in the flow's extraction, and full-11d's sign-off's verdicts on
+both levels. full-11e ran on 0995c6d from a clean clone, and its rows are
+sign-off's worst of every mode with the worst hold. It was stopped before
+its DRC had ended.

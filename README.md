@@ -1,11 +1,10 @@
 # Hermippe-DEMOD
 
-![routed layout of level demod_150](runs/grade_150.png)
+![routed layout of level demod_150](runs/release_1_3_150.png)
 
-Release 1.2.1's newest layout, level `demod_150` (run `g150-3`, rebuilt
-byte for byte by `full-10`): SRAMs yellow, standard cell rows grey, Metal2
-blue, Metal3 red, the 67 input registers green beside the sample pins.
-Other pictures are in `runs/`.
+Level `demod_150`'s layout of run `full-11e` (release 1.3, not signed off):
+SRAMs yellow, standard cell rows grey, Metal2 blue, Metal3 red. Level
+`demod`'s picture and older ones are in `runs/`.
 
 Hermippe-DEMOD is the four-aperture DPSK uplink demodulator of a LEO optical
 terminal's modem ASIC, one flat hard block (top module `hermippe_demod`) in
@@ -15,8 +14,7 @@ finds the frame marker and hands deinterleaved 2,048-symbol codewords to the
 LDPC decoder. It runs on `clk_dsp` with asynchronous `clk_fec` (100 MHz) and
 `clk_ring` (25 MHz) domains and is tested in three modes (`func`, `shift`,
 `capture`). Level `demod` runs `clk_dsp` at 133 MHz (7.518 ns); level
-`demod_150` is release 1.1's function at 150 MHz (6.667 ns) in the same
-outline.
+`demod_150` runs the same RTL at 150 MHz (6.667 ns) in the same outline.
 
 ## Releases
 
@@ -27,71 +25,87 @@ outline.
 | 1.1 | 4aeb17a | `AP_OFF` (`CONTROL` bits 7:4), functional ECO `aperture_off` | `full-8`, `runs/release_1_1.rst` |
 | 1.2 | c7f4935 | level `demod_150`, not signed off (testbench) | `full-9`, `runs/release_1_2.rst` |
 | 1.2.1 | 03b8ed4 | testbench's `STATUS` check after `rst_dsp_n` corrected | `full-10`, `runs/release_1_2_1.rst` |
+| 1.3 | 0995c6d | six RTL repairs, the grade ECO's don't-use list, both levels laid out afresh from one RTL; not signed off | `full-11e`, `runs/release_1_3.rst` |
 
-Release 1.2.1 (03b8ed4) changes only the testbench's `STATUS` read after
-`rst_dsp_n` in the `reset_transfer` run, now timed in `clk_dsp` cycles from
-the release (`doc/verification.rst`, Reset mechanisms), and adds two planted
-faults; no RTL, flow or layout file changed. Run `full-10`, one `make
-signoff SIGNOFF_FLAGS=--record` on a clean clone of 03b8ed4 (3 hours 6
-minutes, exit 0), rebuilt all three layouts byte for byte and gave
-`SIGNOFF PASS demod: 30 passed`, `SIGNOFF PASS demod_aperture_off: 31
-passed` and `SIGNOFF PASS demod_150: 30 passed`, with every own check and
-view passing. The `--release` runs on its build gave `SIGNOFF PASS` with 31,
-32 and 31 passed (`runs/release_1_2_1.rst`). Level `demod_150` is signed
-off from this release on.
+Release 1.3 (0995c6d) repairs the estimator's weight collapse, the
+equalizer's dead zone after a surge, the ring node's framing after
+`rst_ring_n`, the codeword count at a `rst_dsp_n` on the last word, the RTL
+assertions in scan, and the drift of four or five equalizer taps (the RTL
+now accepts 2 or 3). The grade's timing ECO takes the level's don't-use
+list. `AP_OFF` is part of `rtl/`, and both levels are laid out afresh from
+it in release 1.0's frozen outline; the LMS loop is now 12 cycles.
+Run `full-11e`, one `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
+0995c6d, does not sign either level off. It was stopped at landing before
+`drc`, `faults`, `goals`, `record` and `levels` had ended. The checks that
+ended failed here:
+
+- `demod`: `slack` (-0.005 ns at slow in func and capture, one endpoint, the
+  correlator's `y1_read` to `op_cd_sum`), `electrical` (five `fbuf1` data
+  inputs at 0.833 ns transition against 0.595), `gatesim` (the `config`
+  run on the final netlist, whose scan part expects the RTL's flops in
+  shift);
+- `demod_150`: `routing`, `lvs` and `parasitics` (the `clk_fec` net open
+  between its pin and the first trunk buffer), `electrical` (one `ybank1`
+  data input at 0.617 ns), `gatesim` (as at `demod`);
+- own checks: the cell plan at `demod`'s final layout and the STIL capture
+  simulation (captured dsp bits differ from the prediction).
+
+The other checks of both levels passed, `slack` of `demod_150` at +0.255 ns.
+These items stand in `signoff/pending`. The faults, tests and runs are in
+`runs/release_1_3.rst` and `runs/repairs.rst`.
+
+The scripts and patches of the `aperture_off` ECO (`eco/aperture_off/`,
+with its sign-off configuration `eco/aperture_off/signoff.toml`) stay in the
+tree but are outside the build and CI. They run at commit 03b8ed4.
 
 ## Targets and results
 
-Figures of `full-10` for release 1.1's layout (level `demod` with the ECO,
-configuration `demod_aperture_off`) and for level `demod_150`. The layouts'
-figures equal full-9's (`runs/release_1_2.rst`); `demod_150`'s coverage and
-mutants are measured for the first time. Release 1.0's figures are in
-`runs/release_1_1.rst` and `runs/release_1_2.rst`. A check is an item of
-`signoff run` or a script under `scripts/`.
+Figures of `full-11e` for both levels (`runs/release_1_3.rst`), which signs
+neither off. A check is an item of `signoff run` or a script under
+`scripts/`.
 
-| target | limit | release 1.1, 7.518 ns | `demod_150`, 6.667 ns | check |
+| target | limit | `demod`, 7.518 ns | `demod_150`, 6.667 ns | check |
 |---|---|---|---|---|
 | sample rate, workload | 100% | 100% | 100% | bench, goals |
-| bench runs on RTL, both netlists | 12, 24 of 24 | 12, 24 | 12, 24 | bench, gatesim |
+| bench runs on RTL, both netlists | 12, 24 of 24 | 12, 23 of 24 (missed) | 12, 23 of 24 (missed) | bench, gatesim |
 | coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | coverage |
-| mutants (all, control), design's bench | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | mutants |
+| mutants (all, control), design's bench | 26 of 30, 14 of 20 | 93.3%, 95.0% | 93.3%, 95.0% | mutants |
 | equivalence, RTL to final netlist | proved | passed | passed | equiv, rtl |
-| placed cells, cell area, utilization | about 40,000 / 44,000 | 43,877, 666,416 um2, 60.4% | 45,906, 686,734 um2, 61.3% | size, placement |
-| setup, every mode and corner | no negative slack | +0.171 ns, shift +2.701 ns | +0.013 ns, shift +2.304 ns | slack |
-| hold, every mode and corner | no negative slack | +0.131 ns | +0.100 ns | slack |
-| electrical, clocks | Liberty and specification | 28 of 28, 27 of 27 | 28 of 28, 27 of 27 | electrical, clocks |
-| antennas, DRC, LVS | none, clean, clean | 0, 0, 12 of 12 | 0, 0, 12 of 12 | antenna, drc, lvs |
-| static IR drop | 3% per rail | 0.145% | 0.187% | ir |
-| power, workload | none set | 80.9 mW | 91.3 mW | power |
-| insertion delay dsp, fec, ring | at most 3.5 ns | 3.023, 3.280, 3.165 ns | 3.082, 3.115, 2.918 ns | `check_clocks.tcl` |
-| skew dsp, fec, ring | at most 0.6 ns | 0.351, 0.322, 0.230 ns | 0.415, 0.221, 0.114 ns | `check_clocks.tcl` |
-| floorplan: utilization, outline, density | 52%, 1.6:1, 70% | passed | passed, pins at `demod`'s places | `check_floorplan.tcl` |
-| scan shift, STIL capture | chains as listed, two pulses per capture | 122; 66, 59, 59 | 122; 66, 59, 59 | `run_scan_sim.sh`, `run_stil_sim.sh` |
-| four-state runs (`+ap_off`), controller | no unknown control output; no glitch | 52,422, 35,369, 35,374; 538,283, 538,278 | 47,034, 30,421, 30,426; 554,650, 554,645 | `run_fourstate_sim.sh`, `run_controller_sim.sh` |
-| hand-off SDC read back, Liberty views | 18 of 18, within 25 ps | 18, 9 of 9, 12.8 ps | 18, 9 of 9, 14.0 ps | `read_handoff_sdc.tcl`, `compare_views.tcl` |
-| ECO cells added, removed, nets rerouted | 250, 100, 1,000 | 95, 11, 221 | not applicable | frozen, goals |
+| placed cells (requirement) | about 32,000 | 45,139, missed | 46,348, missed | `check_floorplan.tcl` |
+| placed cells (project's cell plan) | 40,000 / 44,000, within 10% | 45,139, missed | 46,348 | `check_floorplan.tcl` |
+| starting utilization | 52% | 53.1%, missed | 53.1%, missed | `check_floorplan.tcl` |
+| setup, every mode and corner | no negative slack | -0.005 ns, missed; shift +2.042 ns | +0.255 ns, shift +2.043 ns | slack |
+| hold, every mode and corner | no negative slack | +0.124 ns | +0.112 ns | slack |
+| electrical, clocks | Liberty and specification | 22 of 28 (missed), 27 of 27 | 25 of 28 (missed), 27 of 27 | electrical, clocks |
+| antennas, LVS, routing | none, clean, no open | 0, 12 of 12, passed | 0, 11 of 12, `clk_fec` open (missed) | antenna, lvs, routing |
+| DRC | clean | not ended | not ended | drc |
+| static IR drop | 3% per rail | passed | passed | ir |
+| insertion delay dsp, fec, ring (slow, OCV) | at most 3.5 ns | 3.101, 3.149, 2.931 ns | 3.126, 3.230, 3.020 ns | `check_clocks.tcl` |
+| skew dsp, fec, ring (slow, OCV) | at most 0.6 ns | 0.357, 0.141, 0.093 ns | 0.376, 0.273, 0.100 ns | `check_clocks.tcl` |
+| STIL capture | two pulses per capture, bits as predicted | missed | not ended | `run_stil_sim.sh` |
 
 ## Open items
 
-`signoff/pending` is empty. These weaknesses bear on sign-off or hand-off;
-the others are listed in `doc/verification.rst` (Known weaknesses):
+`signoff/pending` lists the failed items of `full-11e` and the size misses.
+Besides those:
 
-- `demod_150`'s worst setup path, the correlator's `op_c` to `term_q`, has
-  +0.013 ns at slow.
-- Mutant 13 (`fbuf1` port A clock inverted) is caught only by the extra
-  bench, which a release does not count, and the framer's `misses` survivor
-  is argued equivalent.
-- The views carry only the upper end of the stated clock-pin transition;
-  at the lower end the tree is up to 12 ps earlier at slow
-  (`doc/integration.rst`).
-- Only the project's STIL reader has read the test view, and its simulation
-  ran one seed and strobes no data output during capture.
-- The testbench needs a time precision that represents half the `clk_dsp`
-  period exactly. It makes the clock from half-period delays, so under
-  `1ns/1ps` a 6.667 ns clock runs at 6.668 ns while its edge arithmetic
-  counts 6.667 ns, and runs drift by whole edges after about 10,000 cycles
-  (release 1.2's failures at odd picoseconds, `runs/grade_150.rst`). Level
-  `demod_150`'s design file sets `1ns/100fs`.
+- The requirement of about 32,000 placed cells is missed at both levels,
+  and the repaired netlist starts at 53.1% in the outline that release
+  1.0's netlist sized at 52%. The `die_area_um2` limit keeps that outline.
+- The grade's `clk_fec` open, the SRAM input slews and level `demod`'s
+  5 ps need a repair of the routed layouts, which this release did not
+  reach. The `config` run's scan part checks the ring outputs in shift, which
+  only the RTL passes, so the gate-level runs fail it.
+- The STIL capture simulation of `demod`'s layout differs from the
+  prediction in the dsp chains, not analysed.
+- Mutant 29 (a bit of the equalizer step's rounding mask) survives, since
+  only an `EQ_MU` of 14 or 15 shows it and no vector case runs at that step.
+- The fixed-point study now favours an `EQ_MU` of 2 on the strong echo; the
+  reset value stays 3 (`doc/fixed_point.rst`).
+- The views carry only the upper end of the stated clock-pin transition,
+  only the project's STIL reader has read the test view, and the testbench
+  needs a time precision that represents half the `clk_dsp` period exactly
+  (`doc/verification.rst`, Known weaknesses).
 
 ## Tools
 
@@ -104,12 +118,12 @@ NumPy and pytest, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make test` | CI: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow to placement with its checks and `signoff run --early`, the own, monitor and `AP_OFF` timing simulations, and for `demod_150` its lock, design, bench, placement, early sign-off and pin places |
+| `make test` | CI: model tests, the `EQ_TAPS` check, `signoff run --only lock,design,bench,coverage,mutants`, the flow to placement with its checks and `signoff run --early`, the own, monitor and `AP_OFF` timing simulations, and for `demod_150` its lock, design, bench, placement, early sign-off and pin places |
 | `make synth` ... `make final`, `make eco` | flow stages and the timing ECO, rerun when their inputs change |
 | `make grade-150-<target>` | any target for level `demod_150`, in `build/grade_150` |
 | `make signoff` | from a clean build, both levels to GDS and their timing ECOs, `signoff run` of each, own checks and views (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make views`, `make final-sims` | hand-off views; scan, test view, four-state and controller simulations of the timing ECO's layout |
-| `make check-floorplan`, `check-layout-floorplan`, `check-clocks`, `check-dont-use` | floorplan and scan targets, clock trees on the sign-off run's slow extraction, the level's don't-use cells in the final netlist |
+| `make check-floorplan`, `check-layout-floorplan`, `check-clocks`, `check-dont-use` | floorplan and scan targets, clock trees on the sign-off run's slow extraction with OCV, the level's don't-use cells in the final netlist |
 | `python3 model/make_vectors.py` | regenerates `tests/cases/` |
 
 CI runs `.ci/run`, which installs what the tests use and calls `make test`.
@@ -118,8 +132,8 @@ CI runs `.ci/run`, which installs what the tests use and calls `make test`.
 
 `rtl/` SystemVerilog; `tb/` testbench; `model/` bit-exact model and vector
 generator; `tests/` vectors, planted faults, own simulations; `flow/` ORFS
-configuration, constraints and hooks; `eco/aperture_off/` release 1.1;
-`grade_150/` level `demod_150`; `scripts/` own checks and views; `signoff/`
-configurations, limits and pending items; `doc/` specification, interface,
-floorplan, integration, review, verification, own checks, fixed point;
-`runs/` run table, records and pictures.
+configuration, constraints and hooks; `grade_150/` level `demod_150`;
+`eco/aperture_off/` release 1.1's ECO (not built); `scripts/` own checks
+and views; `signoff/` configurations, limits and pending items; `doc/`
+specification, interface, floorplan, integration, review, verification, own
+checks, fixed point; `runs/` run table, records and pictures.
