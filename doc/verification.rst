@@ -123,9 +123,9 @@ plusargs                                  checks
                                           to ``SEARCH`` at the corrupted marker of frame 2, locks at frame 4 and misses
                                           the marker of frame 5, its first in ``LOCK``. Every codeword from frame 4 on
                                           must arrive, with ``LOSS_COUNT`` and ``EVENT`` at 0, so the miss count must
-                                          start from 0 in ``LOCK``. Then the case ap_off_all (see Removing apertures)
-                                          and the recovery cases surge and surge_clipped, each as a stream of the
-                                          gaps run.
+                                          start from 0 in ``LOCK``. Then the case ap_off_all (see Removing apertures),
+                                          the recovery cases surge and surge_clipped and the case surge_slow (see
+                                          Step rounding case), each as a stream of the gaps run.
 ``+test=backpressure``                    ``dec_ready`` held low until the queue is full and all but the last two
                                           codewords have met it. The four queued codewords arrive intact and in order,
                                           ``DROP_COUNT`` equals the codewords missing at the port, ``EVENT`` bit 1 is
@@ -199,10 +199,13 @@ plusargs                                  checks
                                           release. Then ``rst_ring_n`` in each of ten cycles after a write of
                                           ``DEC_HOLD``, after which the reader must not hold. Then shift and capture
                                           with the RTL assertions on: ``test_mode`` rises, ``scan_en`` 400 ns later,
-                                          and 400 ns after that 200 ``scan_clk`` cycles follow, then captures of 01,
-                                          10, 11 and 00 with 20 shift cycles between them. A valid byte held at the
-                                          ring input from before shift must reach the ring outputs in shift, since
-                                          the RTL flops take their functional inputs there. Then ``func``, all three
+                                          and 400 ns after that 450 ``scan_clk`` cycles follow with ``scan_in`` high,
+                                          then captures of 01, 10, 11 and 00 with 20 shift cycles between them. A
+                                          valid byte held at the ring input from before shift must reach the ring
+                                          outputs in shift where ``scan_out`` stays low (RTL and synthesis netlist,
+                                          whose flops take their functional inputs there). Where the chains are
+                                          stitched, the shift is longer than every chain, so ``scan_out`` and the
+                                          ring outputs must read all ones. Then ``func``, all three
                                           resets, a write and read-back, and codewords 0 and 1 after ``rst_dsp_n``.
 ``+test=reset_transfer``                  The workload case. ``rst_ring_n`` 24 times, from 0.3 ns to 39.4 ns in steps
                                           of 1.7 ns after the ``clk_ring`` edge that toggles ``req`` for a ``CONTROL``
@@ -269,6 +272,26 @@ one to the last.
 The ``reset_random`` run allows one codeword that matches no expectation in
 each round that switches the feed to noise, because the codeword in progress
 at the switch is built from both. Without that, seed 4 with two rounds fails.
+
+Step rounding case
+------------------
+
+The surge_slow case runs the equalizer at ``EQ_MU`` 14, where a nonzero update
+product that rounds to 0 steps the tap by 1 with the product's sign. It has the
+seed 76, 12 frames, an amplitude of 12 at 30 dB, gains 1, phases 0, 0.3, 0.6
+and 0.9 rad, a timing offset of 0.4 sample, no scintillation and an echo of
+0.5 at 1.7 rad. The amplitude is 240 for 10,000 samples from the start of
+frame 4. The centre tap enters the surge at about 1.5 times its reset value,
+so ``z`` clips and lies well off the sample, and the Q product of the centre
+tap then reaches magnitudes of 4,096 to 8,191. A step of 0 in place of 1
+there changes codewords 4 to 9, which the model tests check. The case begins
+with 64 invalid samples. The testbench writes ``EQ_STEP`` from the tenth
+value of ``meta.hex`` (0x000E) and restarts the stream with ``rst_dsp_n``, so
+the resent step is in place before the first valid sample. All ten codewords
+must arrive and match. With bit 12 of the step's rounding mask stuck at 1 in
+the centre tap's Q step (mutant 29) and the RTL assertions removed, the
+``syncloss`` run fails at codeword 4 of the case, which matches no expected
+codeword.
 
 Extra bench
 -----------
@@ -680,10 +703,10 @@ README lists those that do.
   with the assertions of ``weight_update`` switched off it was not seen to
   fire ``held_before_capture`` on the release that lacked the mend.
 * Mutant 29 (a bit of the equalizer step's rounding mask stuck at 1)
-  survives. It changes the step only at an ``EQ_MU`` of 14 or 15, which the
-  ``config`` run writes but checks by the RTL's ``lms_loop`` assertions
-  alone, and the mutant simulations run without them. A vector case at that
-  step would kill it.
+  changes the step only at an ``EQ_MU`` of 14 or 15. The surge_slow case
+  catches it at the ports (see Step rounding case), but the mutant figures
+  of Surviving mutants were taken without that case, with mutant 29
+  surviving.
 * The recovery cases cover a fade below 1 LSB, apertures that cancel, a
   restore and a surge, one channel realization each. The equalizer recovers
   from the surge in two frames in the model, and the cases allow six.

@@ -203,6 +203,19 @@ CASES.update({
                                      steps=((SURGE_START, SURGE_END - SURGE_START, 25.0),)),
 })
 
+# EQ_MU 14 through a surge from 12 to 240 for 10,000 samples after four frames,
+# with a strong echo in quadrature. The clipped z then lies well off y, so the
+# Q product of the centre tap reaches 4,096 to 8,191, where its step still
+# rounds to a nonzero value. The testbench writes EQ_STEP from meta.hex and
+# restarts the stream with rst_dsp_n, and the lead gap covers the resend.
+SLOW_SURGE_START = 2 * (LEAD_SYMBOLS + 4 * FRAME_LEN)
+
+CASES["surge_slow"] = ChannelParams(seed=76, frames=12, amplitude=12.0, gains=(1.0, 1.0, 1.0, 1.0),
+                                    phases=(0.0, 0.3, 0.6, 0.9), scint_gain=0.0, scint_phase=0.0, snr_db=30.0,
+                                    echo=0.5 * np.exp(1.7j), timing=0.4, lost=((0, LEAD_GAP),),
+                                    steps=((SLOW_SURGE_START, 10000, 20.0),))
+CONFIGS["surge_slow"] = Config(eq_mu=14)
+
 # Sample at which the input is whole again, and the frame, counted from the
 # first whose marker begins at or after it, from which every codeword must be
 # delivered without a bit error. The surge allows two frames more, because the
@@ -301,6 +314,8 @@ def make_case(name, params):
         meta += [apertures.control, demod.framer.loss_count]
     if name in RECOVERY:
         meta.append(recovery_frame(name))
+    if config and config.eq_mu != Config().eq_mu:
+        meta += [0] * (9 - len(meta)) + [config.eq_mu]
 
     folder = os.path.join(CASES_DIR, name)
     os.makedirs(folder, exist_ok=True)

@@ -387,6 +387,14 @@ def lock_miss():
     return channel, demod, codewords
 
 
+@pytest.fixture(scope="module")
+def surge_slow():
+    channel = run_channel(CASES["surge_slow"])
+    demod = Demodulator(CONFIGS["surge_slow"])
+    codewords = demod.run(channel.samples)
+    return channel, demod, codewords
+
+
 # one miss right after VERIFY, with SYNC_LOSS 2, keeps the lock only if the
 # miss count starts from 0 in LOCK
 def test_lock_miss_reaches_every_framer_branch(lock_miss):
@@ -402,7 +410,7 @@ def read_hex(path):
         return [line.strip() for line in handle if line.strip() and not line.startswith("//")]
 
 
-@pytest.mark.parametrize("name", ["workload", "lost_sample", "lock_miss"])
+@pytest.mark.parametrize("name", ["workload", "lost_sample", "lock_miss", "surge_slow"])
 def test_vectors_match_model(name, request):
     channel, _, codewords = request.getfixturevalue(name)
     folder = os.path.join(ROOT, "tests", "cases", name)
@@ -414,6 +422,8 @@ def test_vectors_match_model(name, request):
     assert meta[2] == frame_of(channel, codewords[0].first_symbol)
     assert meta[4] == CASES[name].frames
     assert meta[5] == (sync_cfg(CONFIGS[name]) if name in CONFIGS else 0)
+    step = CONFIGS[name].eq_mu if name in CONFIGS else Config().eq_mu
+    assert meta[6:] == ([0, 0, 0, step] if step != Config().eq_mu else [])
     assert all(len(line) == 17 for line in lines)
     for n in (1000, *(start for start, _ in CASES[name].lost)):
         assert int(lines[n], 16) == (channel.samples[n][0] << 64) | channel.samples[n][1]
@@ -421,6 +431,32 @@ def test_vectors_match_model(name, request):
     for codeword in codewords:
         expected += pack_codeword(codeword.symbols)
     assert words == expected
+
+
+# At EQ_MU 14 the centre tap's Q product reaches 4,096 to 8,191 in magnitude,
+# where its step still rounds to +-1. A step of 0 there must change the
+# delivered codewords, or the case cannot tell the two apart.
+def test_surge_slow_centre_step_rounding(surge_slow, monkeypatch):
+    channel, _, codewords = surge_slow
+    shift = CONFIGS["surge_slow"].eq_mu
+    rounding = demod_model.crnz
+    products = []
+
+    def truncated(a, bits):
+        result = rounding(a, bits)
+        if bits != shift:
+            return result
+        products.append(a)
+        if (len(products) - 1) % EQ_TAPS == EQ_TAPS // 2 and (4096 <= a[1] < 8192 or -8192 <= a[1] < -4096):
+            return (result[0], 0)
+        return result
+
+    monkeypatch.setattr(demod_model, "crnz", truncated)
+    changed = Demodulator(CONFIGS["surge_slow"]).run(channel.samples)
+    centre = products[EQ_TAPS // 2::EQ_TAPS]
+    assert any(4096 <= abs(q) < 8192 for _, q in centre)
+    assert all(rounding((0, q), shift)[1] != 0 for _, q in centre if 4096 <= abs(q) < 8192)
+    assert [c.symbols for c in changed] != [c.symbols for c in codewords]
 
 
 # aperture removal

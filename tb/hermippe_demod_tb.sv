@@ -132,7 +132,7 @@ module hermippe_demod_tb;
   // vectors
   logic [67:0] samples [0:MAX_SAMPLES-1];
   logic [31:0] expected [0:MAX_CODEWORDS*WORDS-1];
-  logic [31:0] meta [0:8];
+  logic [31:0] meta [0:9];
   int sample_count = 0;
   int codeword_count = 0;
   int first_marker_end = 0;
@@ -962,7 +962,7 @@ module hermippe_demod_tb;
       finish_run();
     end
     $fclose(fd);
-    for (int i = 0; i < 9; i++)
+    for (int i = 0; i < 10; i++)
       meta[i] = '0;
     $readmemh({dir, "/meta.hex"}, meta);
     sample_count = meta[0];
@@ -970,6 +970,8 @@ module hermippe_demod_tb;
     first_marker_end = meta[3];
     if (meta[5] != 0)
       note($sformatf("case %0s runs with SYNC_CFG %04h", name, meta[5]));
+    if (meta[9] != 0)
+      note($sformatf("case %0s runs with EQ_STEP %04h", name, meta[9]));
     if (sample_count > MAX_SAMPLES || codeword_count > MAX_CODEWORDS || codeword_count == 0) begin
       fail($sformatf("case %0s: %0d samples and %0d codewords do not fit the bench", name, sample_count, codeword_count));
       finish_run();
@@ -1072,8 +1074,8 @@ module hermippe_demod_tb;
     ring_read_check(ADDR_ID, BLOCK_ID);
     if (meta[5] != 0)
       ring_write(ADDR_SYNC_CFG, 16'(meta[5]));
-    if (meta[6] != 0)
-      apertures_from_reset();
+    if (meta[6] != 0 || meta[9] != 0)
+      config_from_reset();
     follow_segments();
     if ($test$plusargs("poll"))
       poll_status(sample_time(sample_count));
@@ -2033,9 +2035,11 @@ module hermippe_demod_tb;
   endtask
 
   // Shift and capture with the RTL assertions on, by the tester protocol, then func again. The ring input
-  // holds a valid byte from before shift, so the ring output register shows that scan_clk clocks the ring
-  // domain (in the RTL its flops take their functional inputs in shift).
-  localparam int SHIFT_CYCLES = 200;
+  // holds a valid byte from before shift and scan_in is held high, so the ring output register shows that
+  // scan_clk clocks the ring domain: without chains (RTL, synthesis netlist) its flops take their functional
+  // inputs and scan_out stays low, and with the chains stitched a shift longer than every chain fills them
+  // with ones, scan_out included.
+  localparam int SHIFT_CYCLES = 450;
   localparam int RELOAD_CYCLES = 20;
 
   task automatic shift_cycles(int count);
@@ -2068,6 +2072,7 @@ module hermippe_demod_tb;
 
     // shift
     set_test_pins(1'b1, 1'b1, 2'b00);
+    scan_in = '1;
     #400.0;
     `CHECK(ring_out_valid === 1'b0, ("ring outputs moved with scan_en high and scan_clk stopped (valid %b data %02h)",
                                      ring_out_valid, ring_out_data))
@@ -2075,9 +2080,14 @@ module hermippe_demod_tb;
     shift_cycles(SHIFT_CYCLES);
     `CHECK(scan_pulses - pulses_before == SHIFT_CYCLES, ("%0d scan_clk pulses in shift, expected %0d",
                                                         scan_pulses - pulses_before, SHIFT_CYCLES))
-    `CHECK(ring_out_valid === 1'b1 && ring_out_data === 8'h5C,
-           ("ring outputs valid %b data %02h after %0d scan_clk cycles, expected the held byte 5C", ring_out_valid,
-            ring_out_data, SHIFT_CYCLES))
+    if (scan_out === '1)
+      `CHECK(ring_out_valid === 1'b1 && ring_out_data === 8'hFF,
+             ("ring outputs valid %b data %02h after %0d scan_clk cycles with the chains filled, expected ones",
+              ring_out_valid, ring_out_data, SHIFT_CYCLES))
+    else
+      `CHECK(scan_out === '0 && ring_out_valid === 1'b1 && ring_out_data === 8'h5C,
+             ("scan_out %03h, ring outputs valid %b data %02h after %0d scan_clk cycles, expected no chain and the held byte 5C",
+              scan_out, ring_out_valid, ring_out_data, SHIFT_CYCLES))
 
     // a capture of each domain, and of none, each followed by a short reload
     foreach (selects[i]) begin
@@ -2095,6 +2105,7 @@ module hermippe_demod_tb;
 
     // func again, with all three resets
     set_test_pins(1'b0, 1'b0, 2'b00);
+    scan_in = '0;
     ring_tx.delete();
     ring_tx_tag.delete();
     #400.0;
@@ -2537,12 +2548,16 @@ module hermippe_demod_tb;
     model[ADDR_CONTROL] = data & rw_mask(ADDR_CONTROL);
   endtask
 
-  // The ring node keeps CONTROL through rst_dsp_n and resends it, so the stream restarts with the apertures
-  // of the case removed. Its first samples are invalid and cover the resend.
-  task automatic apertures_from_reset();
-    ring_write(ADDR_CONTROL, 16'(meta[6]));
+  // The ring node keeps CONTROL and EQ_STEP through rst_dsp_n and resends them, so the stream restarts with
+  // the apertures of the case removed and its step size. Its first samples are invalid and cover the resend.
+  task automatic config_from_reset();
+    if (meta[6] != 0)
+      ring_write(ADDR_CONTROL, 16'(meta[6]));
+    if (meta[9] != 0)
+      ring_write(ADDR_EQ_STEP, 16'(meta[9]));
     ring_read_check(ADDR_CONTROL, model[ADDR_CONTROL]);
-    note($sformatf("rst_dsp_n with CONTROL %04h", model[ADDR_CONTROL]));
+    ring_read_check(ADDR_EQ_STEP, model[ADDR_EQ_STEP]);
+    note($sformatf("rst_dsp_n with CONTROL %04h and EQ_STEP %04h", model[ADDR_CONTROL], model[ADDR_EQ_STEP]));
     pulse(RESET_DSP, RESET_WIDTH);
   endtask
 
@@ -2861,6 +2876,9 @@ module hermippe_demod_tb;
         run_stream("surge", 1'b0);
         clear_scoreboard();
         run_stream("surge_clipped", 1'b0);
+        // step rounding of the centre tap at EQ_MU 14 through a surge
+        clear_scoreboard();
+        run_stream("surge_slow", 1'b0);
         finish_run();
       end
       "ring": begin
