@@ -199,13 +199,14 @@ plusargs                                  checks
                                           release. Then ``rst_ring_n`` in each of ten cycles after a write of
                                           ``DEC_HOLD``, after which the reader must not hold. Then shift and capture
                                           with the RTL assertions on: ``test_mode`` rises, ``scan_en`` 400 ns later,
-                                          and 400 ns after that 450 ``scan_clk`` cycles follow with ``scan_in`` high,
-                                          then captures of 01, 10, 11 and 00 with 20 shift cycles between them. A
-                                          valid byte held at the ring input from before shift must reach the ring
-                                          outputs in shift where ``scan_out`` stays low (RTL and synthesis netlist,
-                                          whose flops take their functional inputs there). Where the chains are
-                                          stitched, the shift is longer than every chain, so ``scan_out`` and the
-                                          ring outputs must read all ones. Then ``func``, all three
+                                          and 400 ns after that 450 ``scan_clk`` cycles follow with ``scan_in[9]``
+                                          high and the other chains' inputs low, then captures of 01, 10, 11 and 00
+                                          with 20 shift cycles between them. A valid byte held at the ring input
+                                          from before shift must reach the ring outputs in shift where ``scan_out``
+                                          stays low (RTL and synthesis netlist, whose flops take their functional
+                                          inputs there). Where the chains are stitched, the shift is longer than
+                                          every chain, so ``scan_out`` must read 0x200 and the ring outputs all
+                                          ones. Then ``func``, all three
                                           resets, a write and read-back, and codewords 0 and 1 after ``rst_dsp_n``.
 ``+test=reset_transfer``                  The workload case. ``rst_ring_n`` 24 times, from 0.3 ns to 39.4 ns in steps
                                           of 1.7 ns after the ``clk_ring`` edge that toggles ``req`` for a ``CONTROL``

@@ -2035,11 +2035,12 @@ module hermippe_demod_tb;
   endtask
 
   // Shift and capture with the RTL assertions on, by the tester protocol, then func again. The ring input
-  // holds a valid byte from before shift and scan_in is held high, so the ring output register shows that
-  // scan_clk clocks the ring domain: without chains (RTL, synthesis netlist) its flops take their functional
-  // inputs and scan_out stays low, and with the chains stitched a shift longer than every chain fills them
-  // with ones, scan_out included.
+  // holds a valid byte from before shift and the ring chain's scan_in is held high, so the ring output
+  // register shows that scan_clk clocks the ring domain: without chains (RTL, synthesis netlist) its flops
+  // take their functional inputs and scan_out stays low, and with the chains stitched a shift longer than
+  // every chain fills the ring chain with ones and the others with zeros, which keeps dec_valid low.
   localparam int SHIFT_CYCLES = 450;
+  localparam logic [9:0] RING_CHAIN = 10'h200;
   localparam int RELOAD_CYCLES = 20;
 
   task automatic shift_cycles(int count);
@@ -2072,7 +2073,7 @@ module hermippe_demod_tb;
 
     // shift
     set_test_pins(1'b1, 1'b1, 2'b00);
-    scan_in = '1;
+    scan_in = RING_CHAIN;
     #400.0;
     `CHECK(ring_out_valid === 1'b0, ("ring outputs moved with scan_en high and scan_clk stopped (valid %b data %02h)",
                                      ring_out_valid, ring_out_data))
@@ -2080,9 +2081,9 @@ module hermippe_demod_tb;
     shift_cycles(SHIFT_CYCLES);
     `CHECK(scan_pulses - pulses_before == SHIFT_CYCLES, ("%0d scan_clk pulses in shift, expected %0d",
                                                         scan_pulses - pulses_before, SHIFT_CYCLES))
-    if (scan_out === '1)
+    if (scan_out === RING_CHAIN)
       `CHECK(ring_out_valid === 1'b1 && ring_out_data === 8'hFF,
-             ("ring outputs valid %b data %02h after %0d scan_clk cycles with the chains filled, expected ones",
+             ("ring outputs valid %b data %02h after %0d scan_clk cycles with the ring chain filled, expected ones",
               ring_out_valid, ring_out_data, SHIFT_CYCLES))
     else
       `CHECK(scan_out === '0 && ring_out_valid === 1'b1 && ring_out_data === 8'h5C,
