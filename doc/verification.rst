@@ -691,8 +691,9 @@ README lists those that do.
 * The grade's constraints repeat level ``demod``'s file with the period as a
   variable, since that file carries 7.518 as literals. The own simulations'
   benches repeat their clock helpers and port lists.
-* The timing ECO's hold buffers repair endpoints that detailed routing moved
-  below the 0.14 ns margin, not its own edits.
+* The timing ECO judges its first round of buffers on a second extraction
+  and repairs once more, but the second round's own buffers are judged
+  without their wires.
 * The ring node's byte counter has no reset. After power-up it is valid from
   the first idle cycle of ``ring_in_valid``, and the four-state runs start
   with the ring idle.

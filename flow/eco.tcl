@@ -9,7 +9,8 @@ set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_I
 
 # The typical corner is loaded for its Liberty limits, which are tighter than the slow corner's at
 # the SRAM pins.
-set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+set_thread_count $threads
 define_corners slow typ fast
 foreach {corner cells sram} {slow slow_1p08V_125C slow_1p08V_125C typ typ_1p20V_25C typ_1p20V_25C
                              fast fast_1p32V_m40C fast_1p32V_m55C} {
@@ -24,7 +25,25 @@ source $project/flow/long_nets.tcl
 set ::env(DEMOD_CONSTRAINTS) $project/flow/constraints
 set ::clock_tree_built 1
 
-# connections before the edits
+# The sign-off's slow and fast corners read the kit's extraction at 1.12 and 0.88 times its
+# capacitance, so each corner here reads a copy of the extraction with its capacitance unit scaled
+# alike. Read once for all three, the slow corner had shown +0.48 ns where sign-off read -0.005.
+proc read_parasitics {spef} {
+  set in [open $spef]
+  set text [read $in]
+  close $in
+  foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} { error "eco: $spef has no C_UNIT of 1 PF" }
+    set path $::env(ECO_OUT_DIR)/eco_$corner.spef
+    set out [open $path w]
+    puts -nonewline $out $scaled
+    close $out
+    read_spef -corner $corner $path
+  }
+}
+
+
+# connections and masters, to find what an edit touched
 proc net_shapes {} {
   set shapes {}
   foreach net [[ord::get_db_block] getNets] {
@@ -37,15 +56,123 @@ proc net_shapes {} {
   }
   return $shapes
 }
-set before [net_shapes]
-set old_cells {}
-foreach inst [$block getInsts] { dict set old_cells [$inst getName] [[$inst getMaster] getName] }
+
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  return $masters
+}
+
+# Nets whose extracted slew or load breaks a limit, and SRAM nets that run long, each get a strong buffer
+# at the driver. Sign-off reads the slow corner at 1.12 times the extracted capacitance, which the corners
+# here read too, and the cells' own limits are tightened by a sixth on top (SDC cannot do that for a
+# macro's pins): at a tenth, a 476 um net read 320 fF at sign-off against its 300 fF limit.
+proc drive_long_nets {prefix} {
+  set_max_transition 2.1 [current_design]
+  set_max_capacitance 0.25 [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set violators [sta::redirect_string_end]
+  set long_nets {}
+  foreach line [split $violators \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    # the timer's name, since the database escapes the brackets of bus bits
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      if {[get_ports -quiet $name] eq ""} { error "eco: no pin or port $name" }
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [$net getName] in $long_nets} continue
+    lappend long_nets [$net getName]
+  }
+  set slew_nets [llength $long_nets]
+  foreach name [long_sram_nets] {
+    if {$name ni $long_nets} { lappend long_nets $name }
+  }
+  puts "eco: $slew_nets nets over the tightened limits, [expr {[llength $long_nets] - $slew_nets}] more long SRAM nets"
+  set driven [drive_at_driver $long_nets $prefix]
+  puts "eco: $driven long nets given a buffer at their driver"
+}
+
+# Timing repair. New nets have no wires in this session (EST-0027), so repair_design, which would
+# split a fanout with the smallest buffer, gets only the strong ones: a buf_1 that it had put ahead of
+# five SRAM pins 200 um away gave them 0.83 ns of slew.
+proc repair {} {
+  set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+  repair_design
+  unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
+
+# Only new and resized cells move, and only nets whose pins changed are routed again, then antennas.
+proc place_and_route {before old_cells} {
+  set block [ord::get_db_block]
+  set held {}
+  dict for {name master} $old_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+
+  set after [net_shapes]
+  set rerouted 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rerouted
+  }
+  puts "eco: $rerouted nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(ECO_OUT_DIR)/eco_route_drc.rpt -verbose 0
+
+  for {set round 0} {$round < 3} {incr round} {
+    if {![repair_antennas]} break
+    detailed_route -output_drc $::env(ECO_OUT_DIR)/eco_route_drc.rpt -verbose 0
+  }
+}
+
+# The routed wires are extracted as the flow's final report does, in a session of its own, since
+# extraction puts every wire of the database in order and drops the router's patches on the way (9,156
+# Metal2 area faults at sign-off when this session had extracted its own database).
+proc extract_routed {tag} {
+  set base $::env(ECO_OUT_DIR)/eco_$tag
+  write_db $base.odb
+  set script [open $base.tcl w]
+  puts $script "read_db $base.odb"
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script "extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules"
+  puts $script "write_spef $base.spef"
+  close $script
+  exec openroad -no_init -threads $::threads -exit $base.tcl >& $base.log
+  file delete $base.odb
+  read_parasitics $base.spef
+  puts "eco: $tag"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
 
 remove_fillers
+
+# The tree's non-default rules come off before any routing here. Under its rule the router took clk_fec
+# up again next to the new cells and wrote it back without its Metal5 segment, an open at sign-off.
+# Routed wires keep the widths they were drawn with.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
 source $project/flow/fastroute.tcl
-global_route -start_incremental
 
 # the platform's don't-use cells, and the level's own from its flow settings (ECO_DONT_USE)
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -57,44 +184,16 @@ if {[info exists ::env(ECO_DONT_USE)] && [string trim $::env(ECO_DONT_USE)] ne "
 # one mode only: the flow mode, which holds the functional and the shift paths together.
 read_sdc $::env(DEMOD_CONSTRAINTS)/flow.sdc
 set_propagated_clock [all_clocks]
-foreach corner {slow typ fast} { read_spef -corner $corner $::env(ECO_SPEF) }
+read_parasitics $::env(ECO_SPEF)
 puts "eco: before"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# long routed nets
-# The flow's repair sees only estimated wires, and a routed net can run longer than its estimate.
-# Each net whose extracted slew or load breaks a limit, and each SRAM net that the flow left long,
-# gets a buffer at its driver. Sign-off reads the slow corner at 1.12 times the extracted capacitance,
-# so the cells' limits are tightened here by a sixth (SDC cannot do that for a macro's pins): at a
-# tenth, a 476 um net read 320 fF at sign-off against its 300 fF limit.
-set_max_transition 2.1 [current_design]
-set_max_capacitance 0.25 [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators
-set violators [sta::redirect_string_end]
-set long_nets {}
-foreach line [split $violators \n] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
-  # the timer's name, since the database escapes the brackets of bus bits
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    if {[get_ports -quiet $name] eq ""} { error "eco: no pin or port $name" }
-    continue
-  }
-  set iterm [sta::sta_to_db_pin $pin]
-  if {[$iterm getNet] eq "NULL"} continue
-  set net [$iterm getNet]
-  if {[$net getSigType] ne "SIGNAL" || [$net getName] in $long_nets} continue
-  lappend long_nets [$net getName]
-}
-set slew_nets [llength $long_nets]
-foreach name [long_sram_nets] {
-  if {$name ni $long_nets} { lappend long_nets $name }
-}
-puts "eco: $slew_nets nets over the tightened limits, [expr {[llength $long_nets] - $slew_nets}] more long SRAM nets"
-set driven [drive_at_driver $long_nets eco_drive]
-puts "eco: $driven long nets given a buffer at their driver"
+# first round, on the flow's extraction
+set before [net_shapes]
+set old_cells [cell_masters]
+global_route -start_incremental
+drive_long_nets eco_drive
 
 # clock pins behind the leaf balance
 # A balance buffer that drives registers spread over a few hundred um gave 155 ps of clock slew at the
@@ -113,52 +212,24 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $upsized balance buffers upsized"
 
-# Hold is repaired to the flow's margin. Sign-off reads an input port's hold up to 0.05 ns lower than
-# this session (its fast corner at 0.88 times the capacitance), so 0.1 ns had left +0.050 there.
-repair_design
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair
+place_and_route $before $old_cells
 
-# only new and resized cells move
-set held {}
-dict for {name master} $old_cells {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held { $inst setPlacementStatus PLACED }
-
-# reroute what changed
-set after [net_shapes]
-set rerouted 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr rerouted
-}
-puts "eco: $rerouted nets to route again"
-global_route -end_incremental
-detailed_route -output_drc $::env(ECO_OUT_DIR)/eco_route_drc.rpt -verbose 0
-
-# antennas on the new routes
-for {set round 0} {$round < 3} {incr round} {
-  if {![repair_antennas]} break
-  detailed_route -output_drc $::env(ECO_OUT_DIR)/eco_route_drc.rpt -verbose 0
-}
+# Second round, on the extraction of the first round's wires, since the buffers that the first round
+# added had no wires when it judged them. A hold buffer 130 um from its SRAM pin gave 0.62 ns of slew.
+extract_routed routed
+set before [net_shapes]
+set old_cells [cell_masters]
+global_route -start_incremental
+drive_long_nets eco_redrive
+repair
+place_and_route $before $old_cells
 check_antennas -report_file $::env(ECO_OUT_DIR)/eco_antenna.rpt
+extract_routed after
 
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 check_placement
 
-puts "eco: after, with the nets that changed counted without their wires"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
 write_db $::env(ECO_OUT_DIR)/6_1_fill.odb
 write_sdc $::env(ECO_OUT_DIR)/6_1_fill.sdc
