@@ -379,20 +379,21 @@ def lost_sample():
     return channel, demod, codewords
 
 
-@pytest.fixture(scope="module")
-def lock_miss():
-    channel = run_channel(CASES["lock_miss"])
-    demod = Demodulator(CONFIGS["lock_miss"])
+def run_configured(name):
+    channel = run_channel(CASES[name])
+    demod = Demodulator(CONFIGS[name])
     codewords = demod.run(channel.samples)
     return channel, demod, codewords
+
+
+@pytest.fixture(scope="module")
+def lock_miss():
+    return run_configured("lock_miss")
 
 
 @pytest.fixture(scope="module")
 def surge_slow():
-    channel = run_channel(CASES["surge_slow"])
-    demod = Demodulator(CONFIGS["surge_slow"])
-    codewords = demod.run(channel.samples)
-    return channel, demod, codewords
+    return run_configured("surge_slow")
 
 
 # one miss right after VERIFY, with SYNC_LOSS 2, keeps the lock only if the
