@@ -133,23 +133,21 @@ mean clock arrival at the block's registers, not from the clock pin. A chip
 register that exchanges data with the block must therefore be balanced
 against the block's clock pin plus the block's insertion delay. The chip
 should balance against the measured insertion of each domain, since 3.5 ns
-is only an upper bound. The layouts of run ``full-11e`` (release 1.3, not
-signed off) give, at the slow corner with the sign-off extraction and a 5%
-late derate (``make check-clocks``), in ns:
+is only an upper bound. The layouts of run ``full-12`` (release 1.3.1) give,
+at the slow corner with the sign-off extraction and a 5% late derate
+(``make check-clocks``), in ns:
 
 ================ ============== ============== ============== =============
 level            ``clk_dsp``    ``clk_fec``    ``clk_ring``   mode
 ================ ============== ============== ============== =============
-``demod``        3.101, 0.357   3.149, 0.141   2.931, 0.093   func, capture
-``demod``        2.774, 0.357   2.866, 0.141   2.610, 0.093   shift
-``demod_150``    3.126, 0.376   3.230, 0.273   3.020, 0.100   func, capture
-``demod_150``    2.862, 0.376   3.008, 0.273   2.683, 0.100   shift
+``demod``        3.103, 0.354   3.154, 0.144   2.917, 0.093   func, capture
+``demod``        2.778, 0.354   2.871, 0.144   2.606, 0.093   shift
+``demod_150``    3.118, 0.358   3.208, 0.246   3.022, 0.098   func, capture
+``demod_150``    2.827, 0.358   2.956, 0.246   2.666, 0.098   shift
 ================ ============== ============== ============== =============
 
 Each cell gives the largest insertion delay and the skew of that domain's
-tree. In ``demod_150``'s layout the ``clk_fec`` net from the pin to its first
-trunk buffer is open, so that net has no extracted wire and its figures lack
-it. The values that the Liberty views carry are compared with flat timing
+tree. The values that the Liberty views carry are compared with flat timing
 in each level's views (``make views``).
 
 Resets

@@ -536,12 +536,13 @@ Surviving mutants
 
 With the extra bench the mutant bars pass with 30 of 30 over all modules
 (one proved equivalent, three set aside) and 19 of 20 in control logic (one
-equivalent, two set aside). The main bench alone, which is what a release
-counts, gives 29 of 30 and 19 of 20.
+equivalent, one set aside). The main bench alone, which is what a release
+counts, gives 29 of 30 and 19 of 20. Mutant 29 is caught by the
+``syncloss`` run (surge_slow).
 Coverage is 100% of lines and of branches with the main bench alone, since
 the lock_miss case reaches the ``SEARCH`` arm of the framer's ``VERIFY``
-state. These figures come from ``signoff run signoff/demod.toml --only
-coverage,mutants`` with the default draw. The same checks before the test
+state. These figures are those of run ``full-12`` at both levels, with the
+default draw. The same checks before the test
 mode, lock_miss and long ``rst_ring_n`` checks gave 28 of 30, 17 of 20 and
 275 of 276 branches. In the ``bench`` check the twelve runs take about 11 s
 together.
@@ -705,10 +706,9 @@ README lists those that do.
   with the assertions of ``weight_update`` switched off it was not seen to
   fire ``held_before_capture`` on the release that lacked the mend.
 * Mutant 29 (a bit of the equalizer step's rounding mask stuck at 1)
-  changes the step only at an ``EQ_MU`` of 14 or 15. The surge_slow case
-  catches it at the ports (see Step rounding case), but the mutant figures
-  of Surviving mutants were taken without that case, with mutant 29
-  surviving.
+  changes the step only at an ``EQ_MU`` of 14 or 15, and only the
+  surge_slow case, one channel realization, shows it at the ports (see Step
+  rounding case).
 * The recovery cases cover a fade below 1 LSB, apertures that cancel, a
   restore and a surge, one channel realization each. The equalizer recovers
   from the surge in two frames in the model, and the cases allow six.

@@ -98,3 +98,7 @@ chain raised ``dec_valid`` and ``dec_sop`` in shift::
 
 With only ``scan_in[9]`` high (6d00b2a), the run passed from seed 1 and
 from all ones, and the RTL's ``config`` run passed at both periods.
+
+The release run of 1a1e2ef (``full-12``, ``release_1_3_1.rst``) wrote the
+same final netlists as t-eco-2 at both levels, byte for byte, and signed
+both levels off.

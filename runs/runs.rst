@@ -16,7 +16,8 @@ release_1_1.rst (full-8, release 1.1), grade_150.rst (g150-p1 to g150-3, level
 ``demod_150`` at 6.667 ns), release_1_2.rst (full-9, release 1.2) and
 release_1_2_1.rst (full-10, release 1.2.1), repairs.rst (t-demod-1,
 t-g150-1, t-g150-2, full-11a to full-11d), release_1_3.rst (full-11e,
-release 1.3) and layout_repair.rst (t-eco-1, t-eco-2).
+release 1.3), layout_repair.rst (t-eco-1, t-eco-2) and release_1_3_1.rst
+(full-12, release 1.3.1).
 Runs up to signoff-1 are on RTL commit 72d9108
 (place-1 on 62052cc), place-7 to eco-1 on the RTL of 9603e1e, and full-1 on
 the RTL of 92eb614, full-3 on the frozen RTL of 6aae0a5 (equalizer step
@@ -73,6 +74,8 @@ t-eco-1   ECO on full-11e, demod         +0.276  0.000   +0.140       n/a      n
 t-eco-1   ECO on full-11e, grade         +0.256  0.000   +0.132       n/a      n/a not read
 t-eco-2   ECO on full-11e, demod         +0.276  0.000   +0.140       n/a      n/a not read
 t-eco-2   ECO on full-11e, grade         +0.256  0.000   +0.131       n/a      n/a not read
+full-12   make signoff, 1.3.1, demod     +0.276  0.000   +0.140       n/a      0   693,671
+full-12   make signoff, 1.3.1, grade     +0.256  0.000   +0.131       n/a      0   709,967
 ========= ============================== ======= ======= ============ ======== === =============
 
 WNS and TNS are those of ``clk_dsp``, or from place-7 on the worst of the
@@ -120,3 +123,6 @@ both levels. full-11e ran on 0995c6d from a clean clone, and its rows are
 sign-off's worst of every mode with the worst hold. It was stopped before
 its DRC had ended. t-eco-1 and t-eco-2 ran the changed timing ECO on copies
 of full-11e's routed databases, and their rows are sign-off's ``slack``.
+full-12 ran on 1a1e2ef from a clean clone, rebuilt full-11e's netlists
+before the ECO byte for byte, and its rows are sign-off's worst of every
+mode with the worst hold.

@@ -1,10 +1,10 @@
 # Hermippe-DEMOD
 
-![routed layout of level demod_150](runs/release_1_3_150.png)
+![routed layout of level demod_150](runs/release_1_3_1_150.png)
 
-Level `demod_150`'s layout of run `full-11e` (release 1.3, not signed off):
-SRAMs yellow, standard cell rows grey, Metal2 blue, Metal3 red. Level
-`demod`'s picture and older ones are in `runs/`.
+Level `demod_150`'s layout of run `full-12` (release 1.3.1): SRAMs yellow,
+standard cell rows grey, Metal2 blue, Metal3 red. Level `demod`'s picture
+and older ones are in `runs/`.
 
 Hermippe-DEMOD is the four-aperture DPSK uplink demodulator of a LEO optical
 terminal's modem ASIC, one flat hard block (top module `hermippe_demod`) in
@@ -26,33 +26,25 @@ LDPC decoder. It runs on `clk_dsp` with asynchronous `clk_fec` (100 MHz) and
 | 1.2 | c7f4935 | level `demod_150`, not signed off (testbench) | `full-9`, `runs/release_1_2.rst` |
 | 1.2.1 | 03b8ed4 | testbench's `STATUS` check after `rst_dsp_n` corrected | `full-10`, `runs/release_1_2_1.rst` |
 | 1.3 | 0995c6d | six RTL repairs, the grade ECO's don't-use list, both levels laid out afresh from one RTL; not signed off | `full-11e`, `runs/release_1_3.rst` |
+| 1.3.1 | 1a1e2ef | release 1.3 with the routed layouts repaired by the timing ECO; both levels signed off | `full-12`, `runs/release_1_3_1.rst` |
 
-Release 1.3 (0995c6d) repairs the estimator's weight collapse, the
-equalizer's dead zone after a surge, the ring node's framing after
-`rst_ring_n`, the codeword count at a `rst_dsp_n` on the last word, the RTL
-assertions in scan, and the drift of four or five equalizer taps (the RTL
-now accepts 2 or 3). The grade's timing ECO takes the level's don't-use
-list. `AP_OFF` is part of `rtl/`, and both levels are laid out afresh from
-it in release 1.0's frozen outline; the LMS loop is now 12 cycles.
-Run `full-11e`, one `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
-0995c6d, does not sign either level off. It was stopped at landing before
-`drc`, `faults`, `goals`, `record` and `levels` had ended. The checks that
-ended failed here:
+Release 1.3 repairs the estimator's weight collapse, the equalizer's dead
+zone after a surge, the ring node's framing after `rst_ring_n`, the codeword
+count at a `rst_dsp_n` on the last word, the RTL assertions in scan, and the
+drift of four or five equalizer taps (the RTL now accepts 2 or 3). The
+grade's timing ECO takes the level's don't-use list. `AP_OFF` is part of
+`rtl/`, and both levels are laid out afresh from it in release 1.0's frozen
+outline; the LMS loop is now 12 cycles. Its run `full-11e` left a setup
+miss, SRAM input slews and an open clock net in the routed layouts.
 
-- `demod`: `slack` (-0.005 ns at slow in func and capture, one endpoint, the
-  correlator's `y1_read` to `op_cd_sum`), `electrical` (five `fbuf1` data
-  inputs at 0.833 ns transition against 0.595), `gatesim` (the `config`
-  run on the final netlist, whose scan part expects the RTL's flops in
-  shift);
-- `demod_150`: `routing`, `lvs` and `parasitics` (the `clk_fec` net open
-  between its pin and the first trunk buffer), `electrical` (one `ybank1`
-  data input at 0.617 ns), `gatesim` (as at `demod`);
-- own checks: the cell plan at `demod`'s final layout and the STIL capture
-  simulation (captured dsp bits differ from the prediction).
-
-The other checks of both levels passed, `slack` of `demod_150` at +0.255 ns.
-These items stand in `signoff/pending`. The faults, tests and runs are in
-`runs/release_1_3.rst` and `runs/repairs.rst`.
+Release 1.3.1 repairs those in the timing ECO, which now reads each corner
+at sign-off's capacitance spread, judges its own buffers on a second
+extraction and routes without the tree's non-default rules
+(`runs/layout_repair.rst`). The `config` run's scan part now holds on scan
+netlists, and the vector case surge_slow catches mutant 29. Run `full-12`,
+one `make signoff SIGNOFF_FLAGS=--record` on a clean clone of 1a1e2ef, gives
+SIGNOFF PASS at both levels. Later commits change only documents, run
+records and the model tests' fixtures.
 
 The scripts and patches of the `aperture_off` ECO (`eco/aperture_off/`,
 with its sign-off configuration `eco/aperture_off/signoff.toml`) stay in the
@@ -60,46 +52,44 @@ tree but are outside the build and CI. They run at commit 03b8ed4.
 
 ## Targets and results
 
-Figures of `full-11e` for both levels (`runs/release_1_3.rst`), which signs
-neither off. A check is an item of `signoff run` or a script under
-`scripts/`.
+Figures of `full-12` for both levels (`runs/release_1_3_1.rst`). A check is
+an item of `signoff run` or a script under `scripts/`.
 
 | target | limit | `demod`, 7.518 ns | `demod_150`, 6.667 ns | check |
 |---|---|---|---|---|
 | sample rate, workload | 100% | 100% | 100% | bench, goals |
-| bench runs on RTL, both netlists | 12, 24 of 24 | 12, 23 of 24 (missed) | 12, 23 of 24 (missed) | bench, gatesim |
+| bench runs on RTL, both netlists | 12, 24 of 24 | 12, 24 of 24 | 12, 24 of 24 | bench, gatesim |
 | coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | coverage |
-| mutants (all, control), design's bench | 26 of 30, 14 of 20 | 93.3%, 95.0% | 93.3%, 95.0% | mutants |
+| mutants (all, control), design's bench | 26 of 30, 14 of 20 | 96.7%, 95.0% | 96.7%, 95.0% | mutants |
 | equivalence, RTL to final netlist | proved | passed | passed | equiv, rtl |
-| placed cells (requirement) | about 32,000 | 45,139, missed | 46,348, missed | `check_floorplan.tcl` |
-| placed cells (project's cell plan) | 40,000 / 44,000, within 10% | 45,139, missed | 46,348 | `check_floorplan.tcl` |
+| placed cells (requirement) | about 32,000 | 45,244, missed | 46,452, missed | `check_floorplan.tcl` |
+| placed cells (project's cell plan) | 40,000 / 44,000, within 10% | 45,244, missed | 46,452 | `check_floorplan.tcl` |
 | starting utilization | 52% | 53.1%, missed | 53.1%, missed | `check_floorplan.tcl` |
-| setup, every mode and corner | no negative slack | -0.005 ns, missed; shift +2.042 ns | +0.255 ns, shift +2.043 ns | slack |
-| hold, every mode and corner | no negative slack | +0.124 ns | +0.112 ns | slack |
-| electrical, clocks | Liberty and specification | 22 of 28 (missed), 27 of 27 | 25 of 28 (missed), 27 of 27 | electrical, clocks |
-| antennas, LVS, routing | none, clean, no open | 0, 12 of 12, passed | 0, 11 of 12, `clk_fec` open (missed) | antenna, lvs, routing |
-| DRC | clean | not ended | not ended | drc |
-| static IR drop | 3% per rail | passed | passed | ir |
-| insertion delay dsp, fec, ring (slow, OCV) | at most 3.5 ns | 3.101, 3.149, 2.931 ns | 3.126, 3.230, 3.020 ns | `check_clocks.tcl` |
-| skew dsp, fec, ring (slow, OCV) | at most 0.6 ns | 0.357, 0.141, 0.093 ns | 0.376, 0.273, 0.100 ns | `check_clocks.tcl` |
-| STIL capture | two pulses per capture, bits as predicted | missed | not ended | `run_stil_sim.sh` |
+| setup, every mode and corner | no negative slack | +0.276 ns; shift +0.423 ns | +0.256 ns; shift +2.097 ns | slack |
+| hold, every mode and corner | no negative slack | +0.140 ns | +0.131 ns | slack |
+| electrical, clocks | Liberty and specification | 28 of 28, 27 of 27 | 28 of 28, 27 of 27 | electrical, clocks |
+| antennas, LVS, routing | none, clean, no open | 0, 12 of 12, passed | 0, 12 of 12, passed | antenna, lvs, routing |
+| DRC | clean | passed | passed | drc |
+| static IR drop | 3% per rail | 0.148% | 0.197% | ir |
+| insertion delay dsp, fec, ring (slow, OCV) | at most 3.5 ns | 3.103, 3.154, 2.917 ns | 3.118, 3.208, 3.022 ns | `check_clocks.tcl` |
+| skew dsp, fec, ring (slow, OCV) | at most 0.6 ns | 0.354, 0.144, 0.093 ns | 0.358, 0.246, 0.098 ns | `check_clocks.tcl` |
+| STIL capture | two pulses per capture, bits as predicted | passed | passed | `run_stil_sim.sh` |
 
 ## Open items
 
-`signoff/pending` lists the failed items of `full-11e` and the size misses.
-Besides those:
+`signoff/pending` lists the project's own misses, which the sign-off
+command does not judge:
 
 - The requirement of about 32,000 placed cells is missed at both levels,
   and the repaired netlist starts at 53.1% in the outline that release
   1.0's netlist sized at 52%. The `die_area_um2` limit keeps that outline.
-- The grade's `clk_fec` open, the SRAM input slews and level `demod`'s
-  5 ps need a repair of the routed layouts, which this release did not
-  reach. The `config` run's scan part checks the ring outputs in shift, which
-  only the RTL passes, so the gate-level runs fail it.
-- The STIL capture simulation of `demod`'s layout differs from the
-  prediction in the dsp chains, not analysed.
-- Mutant 29 (a bit of the equalizer step's rounding mask) survives, since
-  only an `EQ_MU` of 14 or 15 shows it and no vector case runs at that step.
+  Level `demod`'s final layout also exceeds the project's cell plan, so the
+  own floorplan check fails there and `make signoff` ends with an error
+  after every part has run.
+- The timing ECO's `repair_design` put two `dlygate4sd3_1` cells on
+  `rst_dsp_n`'s tree at level `demod`, which leaves the shift recovery path
+  at +0.423 ns. The ECO should keep delay cells out of that repair.
+- Survivor 107 (the framer's miss count after a marker) remains.
 - The fixed-point study now favours an `EQ_MU` of 2 on the strong echo; the
   reset value stays 3 (`doc/fixed_point.rst`).
 - The views carry only the upper end of the stated clock-pin transition,
