@@ -44,7 +44,7 @@ extraction and routes without the tree's non-default rules
 netlists, and the vector case surge_slow catches mutant 29. Run `full-12`,
 one `make signoff SIGNOFF_FLAGS=--record` on a clean clone of 1a1e2ef, gives
 SIGNOFF PASS at both levels. Later commits change only documents, run
-records and the model tests' fixtures.
+records, the own rows of `signoff/pending` and the model tests' fixtures.
 
 The scripts and patches of the `aperture_off` ECO (`eco/aperture_off/`,
 with its sign-off configuration `eco/aperture_off/signoff.toml`) stay in the
