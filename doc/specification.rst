@@ -125,7 +125,8 @@ Normalization
 
   so the largest component of ``t`` lies in ``[-256, 256]`` and its magnitude
   is at least 128, whatever the signal level. A result with ``v = 0`` (every
-  correlation 0) gives no target and is treated as invalid.
+  correlation 0 or -1) gives no target and is treated as invalid from its
+  load on.
 
 Shared update
   A free-running 4-bit counter ``u`` counts every cycle from zero at reset.
@@ -140,7 +141,11 @@ Shared update
   ``t_a`` and ``w_a`` are constant between result loads and window
   boundaries. Shadows loaded before the result load of a window are loaded
   again after it. In a window whose result is invalid no shadow loads, and the
-  shadows keep the active weights.
+  shadows keep the active weights. A valid result with ``v = 0`` stops the
+  shadow loads from its load on. The operands of apertures 1 and 2 load before
+  that in its window, so ``w_1`` and ``w_2`` take once more the update of the
+  result held before it, if that result's ``v`` is not 0, and ``w_0`` and
+  ``w_3`` hold.
 
 Window boundary
   At the boundary between windows ``m`` and ``m + 1`` every shadow weight is
@@ -149,8 +154,12 @@ Window boundary
   cycles of a window, so the shadows copied at the end of window ``m`` are
   the update of ``c(m-2)`` (if valid) applied to ``w(m)``::
 
-      w_k(m+1) = sat(w_k(m) + asr(t_k(m-2) - w_k(m), EST_MU), 10)   if c(m-2) is valid
+      w_k(m+1) = sat(w_k(m) + asr(t_k(m-2) - w_k(m), EST_MU), 10)   if c(m-2) is valid, v != 0
       w_k(m+1) = w_k(m)                                             otherwise
+
+  The exception is a valid ``c(m-2)`` with ``v = 0``. There ``w_1(m+1)`` and
+  ``w_2(m+1)`` take the update of the result held before ``c(m-2)`` once more
+  if that result's ``v`` is not 0 (see `Shared update`_).
 
   A window lost to an invalid sample thus skips exactly one update, and the
   windows around it are used as usual. With ``EST_EN`` clear the shadows keep
@@ -193,8 +202,9 @@ Removed apertures
 
 Signal level
   The weights never decay towards 0 because the signal is weak. A window in
-  which every ``xr`` rounds to 0 (a fade below about 2 LSB) gives ``v = 0``
-  and no update, so the weights hold through it. ``yr`` is never 0 for a
+  which every ``xr`` rounds to 0 (a fade below about 2 LSB) gives ``v = 0``,
+  and the weights hold through it. Only in the first such window do ``w_1``
+  and ``w_2`` take the update before it once more (see `Shared update`_). ``yr`` is never 0 for a
   nonzero ``y``, so a combined signal of any size still correlates, and the
   scaling of ``t`` gives full-size targets from small correlations. Apertures
   whose signals cancel in ``y`` (for example four equal apertures in
@@ -215,9 +225,10 @@ For output sample ``n``::
     z[n]   = sat(rnd(sum_i c_i[n] * y[n-i], 8), 10)
     mod[n] = z.i**2 + z.q**2                                 (20 bits, unsigned)
     err[n] = sat(rnd(EQ_RADIUS - mod[n], 6), 12)             (real)
-    g[n]   = sat(rnz(z[n] * err[n], 12), 10)                 (complex times real)
-    yr     = sat(rnz(y[n-i], 4), 6)
-    u_i[n] = rnz(g[n] * conj(yr), EQ_MU)                     (if enabled, else 0)
+    g[n]   = sat(rnd(z[n] * err[n], 12), 10)                 (complex times real)
+    yr     = sat(rnd(y[n-i], 4), 6)
+    u_i[n] = rnz(g[n] * conj(yr), EQ_MU)     if |err[n]| >= EQ_RADIUS[15:8]
+    u_i[n] = rnd(g[n] * conj(yr), EQ_MU)     otherwise       (if enabled, else 0)
 
 The update of sample ``n`` is enabled when all of the following hold:
 
@@ -240,13 +251,18 @@ gain at 1.02.
 
 The update is rounded, not truncated, because a truncated update is on
 average half a step low in every term and pulls every tap towards negative
-values. ``g``, ``yr`` and ``u`` use ``rnz`` because with ``rnd``
-the update is 0 whenever ``|z|`` and ``|y|`` are small, so after a surge has
-driven the gain down the taps could not rise again at a weak signal. With
-``rnz`` every nonzero gradient moves the tap by at least one step. Four or
-more T/2 taps leave the delay of the filter free, and on a clean channel the
-taps drift along it until the symbol phase changes, so the RTL refuses
-``EQ_TAPS`` other than 2 and 3 at elaboration. The accumulators take one update per cycle, in sample order, saturating in
+values. Near the radius the products are mostly noise, and ``rnd`` lets the
+small ones round to 0, so they leave the taps where they are. Far from it,
+with the modulus off the radius by a quarter of ``EQ_RADIUS`` or more, the
+step keeps the sign of a nonzero product. After a surge has driven the gain
+down, ``|z|`` and ``|y|`` are small at a weak signal and every rounded step
+would be 0, so without that rule the taps could not rise again. A step of at
+least one everywhere would turn the noise products of a clean channel into
+full steps, and the side taps would walk away from their optimum until the
+codewords carry bit errors. Four or more T/2 taps leave the delay of the
+filter free, and on a clean channel the taps drift along it until the symbol
+phase changes, so the RTL refuses ``EQ_TAPS`` other than 2 and 3 at
+elaboration. The accumulators take one update per cycle, in sample order, saturating in
 one cycle::
 
     acc_i[t] = sat(acc_i[t-1] + u_i[t-10], 16)
@@ -264,7 +280,7 @@ edge  registered at that edge
 4     tap sum, rounding: ``z[n]``
 5     squares of ``z``
 6     ``err[n]``
-7     ``z[n] * err[n]``
+7     ``z[n] * err[n]``, and whether ``|err[n]|`` reaches ``EQ_RADIUS[15:8]``
 8     ``g[n]``
 9     update product stage 1, update enable from the detector's choice and the valid flags
 10    update product stage 2 with the step shift: ``u_i[n]``

@@ -16,6 +16,7 @@
     "rtl/estimator.sv",
     "rtl/fec_reader.sv",
     "rtl/framer.sv",
+    "rtl/func_history.sv",
     "rtl/gated_reg.sv",
     "rtl/hermippe_demod.sv",
     "rtl/partner_rst_sync.sv",

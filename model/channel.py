@@ -24,6 +24,7 @@ class ChannelParams:
     snr_db: float = 8.0
     echo: complex = 0.25 * np.exp(0.9j)
     timing: float = 0.3
+    pulse: str = "raised_cosine"
     rolloff: float = 0.5
     corrupt_frames: tuple = ()
     corrupt_bits: int = 8
@@ -57,6 +58,19 @@ def raised_cosine(t, rolloff):
     value = np.sinc(t) * np.cos(np.pi * rolloff * t) / safe
     limit = np.pi / 4.0 * np.sinc(1.0 / (2.0 * rolloff))
     return np.where(singular, limit, value)
+
+
+# Symbol k is centred `timing` sample after sample 2k and flat within half a sample of its centre; the
+# change to symbol k + 1 is linear over the sample centred between the two centres.
+def trapezoid(symbols, timing):
+    if not 0.0 <= timing <= 0.5:
+        raise ValueError("trapezoid: the timing offset must lie in 0 to 0.5 sample")
+    following = np.concatenate((symbols[1:], symbols[-1:]))
+    share = 0.5 - timing
+    shaped = np.empty(2 * len(symbols), dtype=complex)
+    shaped[0::2] = symbols
+    shaped[1::2] = (1.0 - share) * symbols + share * following
+    return shaped
 
 
 def smooth_process(rng, length, time_constant):
@@ -98,11 +112,14 @@ def run_channel(params):
 
     # two samples per symbol, raised-cosine pulse with a timing offset, one echo
     length = 2 * len(symbols)
-    upsampled = np.zeros(length, dtype=complex)
-    upsampled[::2] = symbols
-    offsets = np.arange(2 * PULSE_CENTRE + 1) - PULSE_CENTRE - params.timing
-    pulse = raised_cosine(offsets / 2.0, params.rolloff)
-    shaped = np.convolve(upsampled, pulse)[:length]
+    if params.pulse == "trapezoid":
+        shaped = trapezoid(symbols, params.timing)
+    else:
+        upsampled = np.zeros(length, dtype=complex)
+        upsampled[::2] = symbols
+        offsets = np.arange(2 * PULSE_CENTRE + 1) - PULSE_CENTRE - params.timing
+        pulse = raised_cosine(offsets / 2.0, params.rolloff)
+        shaped = np.convolve(upsampled, pulse)[:length]
     delayed = np.concatenate(([0.0], shaped[:-1]))
     signal = shaped + params.echo * delayed
 

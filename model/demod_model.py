@@ -261,13 +261,15 @@ class Equalizer:
             return [(0, 0)] * self.taps
         modulus = z[0] * z[0] + z[1] * z[1]
         err = sat(rnd(self.config.eq_radius - modulus, f.err_shift), f.err_width)
-        g = csat(crnz((z[0] * err, z[1] * err), f.g_shift), f.g_width)
+        g = csat(crnd((z[0] * err, z[1] * err), f.g_shift), f.g_width)
+        # a step keeps its sign only while the modulus is off the radius by a quarter of it or more
+        step_round = crnz if abs(err) >= self.config.eq_radius >> 8 else crnd
         result = []
         for i in range(self.taps):
-            yr = csat(crnz(self.line[i], f.eq_y_shift), f.eq_y_width)
+            yr = csat(crnd(self.line[i], f.eq_y_shift), f.eq_y_width)
             product = cmul(g, conj(yr))
             if self.update_shift >= 0:
-                result.append(crnz(product, self.update_shift))
+                result.append(step_round(product, self.update_shift))
             else:
                 result.append((product[0] << -self.update_shift, product[1] << -self.update_shift))
         return result

@@ -203,6 +203,13 @@ CASES.update({
                                      steps=((SURGE_START, SURGE_END - SURGE_START, 25.0),)),
 })
 
+# A clean channel at the reset configuration: no scintillation, no echo, 30 dB, symbols flat within half a
+# sample of a centre 0.1212 sample after an even sample. The taps must stay near where the first frames
+# put them and every codeword must arrive without a bit error.
+CASES["clean"] = ChannelParams(seed=101, frames=40, amplitude=61.0, gains=(0.7125, 0.9793, 0.9693, 0.6965),
+                               phases=(0.6839, 0.7679, 1.0230, 0.4941), scint_gain=0.0, scint_phase=0.0,
+                               snr_db=30.0, echo=0.0, timing=0.1212, pulse="trapezoid")
+
 # EQ_MU 14 through a surge from 12 to 240 for 10,000 samples after four frames,
 # with a strong echo in quadrature. The clipped z then lies well off y, so the
 # Q product of the centre tap reaches 4,096 to 8,191, where its step still
@@ -226,6 +233,7 @@ RECOVERY = {
     "restore": (switch_at(*RESTORE), 4),
     "surge": (SURGE_END, 6),
     "surge_clipped": (SURGE_END, 6),
+    "clean": (0, 2),
 }
 
 APERTURE_CASES = {
@@ -241,6 +249,7 @@ APERTURE_CASES = {
     "antiphase": Apertures(),
     "surge": Apertures(),
     "surge_clipped": Apertures(),
+    "clean": Apertures(),
 }
 
 

@@ -6,7 +6,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import pytest
 
-from channel import marker_bits, run_channel
+from channel import ChannelParams, marker_bits, run_channel
 import demod_model
 from demod_model import (CODEWORD_LEN, EQ_TAPS, EQ_UPDATE_DELAY, FRAME_LEN, LOCK, SEARCH,
                          VERIFY, WINDOW_LEN, Config, Demodulator, Equalizer, Estimator, Framer, asr,
@@ -635,3 +635,39 @@ def test_recovery_cases_deliver_clean_frames(name):
     errors = {frame_of(channel, c.first_symbol): bit_errors(channel, c) for c in codewords}
     wanted = range(recovery_frame(name), params.frames)
     assert [errors.get(frame) for frame in wanted] == [0] * len(wanted)
+
+
+def tap_history(params, taps):
+    channel = run_channel(params)
+    demod = Demodulator(taps=taps)
+    history = []
+    for n, (valid, word) in enumerate(channel.samples):
+        demod.step(valid, word)
+        if n % (2 * FRAME_LEN) == 0:
+            history.append(list(demod.equalizer.acc))
+    errors = {frame_of(channel, c.first_symbol): bit_errors(channel, c) for c in demod.framer.codewords}
+    return history, errors
+
+
+def largest_side_tap(history, taps):
+    return max(max(abs(a[0]), abs(a[1])) for acc in history for i, a in enumerate(acc) if i != taps // 2)
+
+
+# On a clean channel small products of noise must not move the taps: the side tap stays within an eighth
+# of unity for the whole case, and every frame after the first arrives without a bit error
+def test_clean_channel_keeps_side_tap_small():
+    params = CASES["clean"]
+    history, errors = tap_history(params, 2)
+    assert largest_side_tap(history, 2) < 2048
+    assert [errors.get(frame) for frame in range(1, params.frames)] == [0] * (params.frames - 1)
+
+
+# Three taps on a clean channel with the symbol centres 0.12 sample after an even sample: no bit error and
+# no saturated side tap in 100 frames
+def test_three_taps_stay_bounded_on_clean_channel():
+    params = ChannelParams(seed=3, frames=100, amplitude=53.0, gains=(0.93, 0.75, 0.89, 0.79),
+                           phases=(4.49, 3.96, 5.93, 3.47), scint_gain=0.0, scint_phase=0.0, snr_db=30.0,
+                           echo=0.0, timing=0.12, pulse="trapezoid")
+    history, errors = tap_history(params, 3)
+    assert largest_side_tap(history, 3) < 16384
+    assert [errors.get(frame) for frame in range(1, params.frames)] == [0] * (params.frames - 1)

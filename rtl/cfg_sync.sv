@@ -93,9 +93,18 @@ module cfg_sync #(
     .q       (cfg_out)
   );
 
-  // the held word is still for a whole receiving period before it is taken, in func only
-  // because scan loads the bus and the handshake flops
-  held_before_capture : assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+  // the held word is still for a whole receiving period before it is taken; the check waits for
+  // sixteen edges in func after reset or test mode, because scan loads the bus and the handshake flops
+  logic checking;
+
+  func_history #(.EDGES(16)) u_history (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .in_func   (checking)
+  );
+
+  held_before_capture : assert property (@(posedge clk) disable iff (!checking || test_mode)
     capture |-> $stable(bus));
 
 endmodule

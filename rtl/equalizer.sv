@@ -36,10 +36,11 @@ module equalizer #(
     return v;
   endfunction
 
-  // lms update of one sample, straight from the formulas, for the loop check
+  // lms update of one sample, straight from the formulas, for the loop check; the sign rule of the
+  // step reads EQ_RADIUS one edge after the error does
   function automatic logic signed [31:0] lms_update(input logic [19:0] z_word, input logic [19:0] y_word,
-                                                    input logic [15:0] radius, input logic [3:0] mu,
-                                                    input logic enable, input logic imag);
+                                                    input logic [15:0] radius, input logic [15:0] far_radius,
+                                                    input logic [3:0] mu, input logic enable, input logic imag);
     int zi;
     int zq;
     int modulus;
@@ -53,28 +54,31 @@ module equalizer #(
     zq = int'($signed(z_word[9:0]));
     modulus = zi * zi + zq * zq;
     err = sat((int'(radius) - modulus + 32) >>> 6, 12);
-    gi = sat(demod_pkg::rnz(zi * err, 12), 10);
-    gq = sat(demod_pkg::rnz(zq * err, 12), 10);
-    ri = sat(demod_pkg::rnz(int'($signed(y_word[19:10])), 4), 6);
-    rq = sat(demod_pkg::rnz(int'($signed(y_word[9:0])), 4), 6);
+    gi = sat((zi * err + 2048) >>> 12, 10);
+    gq = sat((zq * err + 2048) >>> 12, 10);
+    ri = sat((int'($signed(y_word[19:10])) + 8) >>> 4, 6);
+    rq = sat((int'($signed(y_word[9:0])) + 8) >>> 4, 6);
     v = imag ? gq * ri - gi * rq : gi * ri + gq * rq;
     if (!enable) begin
       return 0;
     end else if (mu == 4'd0) begin
       return v;
+    end else if (err >= int'(far_radius[15:8]) || -err >= int'(far_radius[15:8])) begin
+      return demod_pkg::rnz(v, int'(mu));
     end
-    return demod_pkg::rnz(v, int'(mu));
+    return (v + (1 <<< (int'(mu) - 1))) >>> mu;
   endfunction
 
-  // A step that rounds to 0 keeps the sign of its product. The product rounds to 0 exactly when
-  // its bits from EQ_MU - 1 up are all equal, which is tested on the product beside the adder.
+  // while the output modulus is far from the radius, a step that rounds to 0 keeps the sign of its
+  // product; the product rounds to 0 exactly when its bits from EQ_MU - 1 up are all equal, which is
+  // tested on the product beside the adder
   function automatic logic signed [16:0] shifted_step(input logic signed [17:0] full, input logic signed [17:0] raw,
-                                                     input logic [3:0] mu);
+                                                     input logic [3:0] mu, input logic far);
     logic [17:0] upper;
     logic        vanishes;
     upper = mu == 4'd0 ? 18'h3FFFF : 18'h3FFFF << (mu - 4'd1);
     vanishes = (raw & upper) == 18'd0 || (raw & upper) == upper;
-    if (mu != 4'd0 && vanishes && raw != 18'sd0) begin
+    if (far && mu != 4'd0 && vanishes && raw != 18'sd0) begin
       return raw < 0 ? -17'sd1 : 17'sd1;
     end
     return 17'(full >>> mu);
@@ -139,8 +143,8 @@ module equalizer #(
         round_q[p] <= '0;
       end
     end else begin
-      round_i[0] <= 6'(sat(demod_pkg::rnz(32'(line_i[EQ_TAPS]), 4), 6));
-      round_q[0] <= 6'(sat(demod_pkg::rnz(32'(line_q[EQ_TAPS]), 4), 6));
+      round_i[0] <= 6'(sat((32'(line_i[EQ_TAPS]) + 32'sd8) >>> 4, 6));
+      round_q[0] <= 6'(sat((32'(line_q[EQ_TAPS]) + 32'sd8) >>> 4, 6));
       for (int p = 1; p < 6; p++) begin
         round_i[p] <= round_i[p-1];
         round_q[p] <= round_q[p-1];
@@ -228,8 +232,16 @@ module equalizer #(
   assign radius_error = $signed({5'd0, eq_radius}) - $signed({2'd0, square_i}) - $signed({2'd0, square_q});
   assign grad_prod_i = grad_z_i * err_a;
   assign grad_prod_q = grad_z_q * err_b;
-  assign grad_i = 10'(sat(demod_pkg::rnz(32'(grad_held_i), 12), 10));
-  assign grad_q = 10'(sat(demod_pkg::rnz(32'(grad_held_q), 12), 10));
+  assign grad_i = 10'(sat((32'(grad_held_i) + 32'sd2048) >>> 12, 10));
+  assign grad_q = 10'(sat((32'(grad_held_q) + 32'sd2048) >>> 12, 10));
+
+  // the error is far from 0 when the output modulus is off the radius by a quarter of it or more
+  logic [11:0] far_limit;
+  logic        far_grad;
+  logic        far_g;
+  logic        far_prod;
+
+  assign far_limit = {4'd0, eq_radius[15:8]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -245,6 +257,9 @@ module equalizer #(
       grad_z_q <= '0;
       grad_held_i <= '0;
       grad_held_q <= '0;
+      far_grad <= 1'b0;
+      far_g <= 1'b0;
+      far_prod <= 1'b0;
       live <= '0;
     end else begin
       z_i <= 10'(sat(32'(sum_i >>> 8), 10));
@@ -259,23 +274,26 @@ module equalizer #(
       grad_z_q <= err_z_q;
       grad_held_i <= grad_prod_i;
       grad_held_q <= grad_prod_q;
+      far_grad <= err_a >= $signed(far_limit) || err_a <= -$signed(far_limit);
+      far_g <= far_grad;
+      far_prod <= far_g;
       live <= {live[2:0], y_live};
     end
   end
 
   assign z = {z_i, z_q};
 
-  // assertions run in func from the first edge after reset, because scan loads the taps and
-  // the delay line and capture gives too few edges for the loop
+  // the loop check looks back ten edges, to an update that takes eleven, so it waits for sixteen
+  // edges in func after reset or test mode, because scan loads the taps and the pipeline
   logic checking;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      checking <= 1'b0;
-    end else begin
-      checking <= 1'b1;
-    end
-  end
+  func_history #(.EDGES(16)) u_history (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .in_func   (checking)
+  );
+
   assign z_live = live[3];
 
   // update products, step and saturating accumulate
@@ -307,8 +325,8 @@ module equalizer #(
     assign full_i = raw_i + half_step;
     assign full_q = raw_q + half_step;
 
-    assign shifted_i = shifted_step(full_i, raw_i, eq_mu);
-    assign shifted_q = shifted_step(full_q, raw_q, eq_mu);
+    assign shifted_i = shifted_step(full_i, raw_i, eq_mu, far_prod);
+    assign shifted_q = shifted_step(full_q, raw_q, eq_mu, far_prod);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -345,12 +363,12 @@ module equalizer #(
     // the update from z[n] reaches the tap eleven edges after y[n] enters the delay line
     lms_loop_i : assert property (@(posedge clk) disable iff (!checking || test_mode)
       acc_i[i] == 16'(sat(32'($past(acc_i[i])) + lms_update($past(z, 7), {$past(line_i[i], 10), $past(line_q[i], 10)},
-                                                            $past(eq_radius, 6), $past(eq_mu, 2),
+                                                            $past(eq_radius, 6), $past(eq_radius, 5), $past(eq_mu, 2),
                                                             $past(eq_en, 2) && $past(selected, 4) && &$past(line_ok, 10),
                                                             1'b0), 16)));
     lms_loop_q : assert property (@(posedge clk) disable iff (!checking || test_mode)
       acc_q[i] == 16'(sat(32'($past(acc_q[i])) + lms_update($past(z, 7), {$past(line_i[i], 10), $past(line_q[i], 10)},
-                                                            $past(eq_radius, 6), $past(eq_mu, 2),
+                                                            $past(eq_radius, 6), $past(eq_radius, 5), $past(eq_mu, 2),
                                                             $past(eq_en, 2) && $past(selected, 4) && &$past(line_ok, 10),
                                                             1'b1), 16)));
   end

@@ -105,9 +105,18 @@ module status_sync #(
   assign dst_data = copy[WIDTH-1:0];
   assign dst_event = update ? copy[EVENTS+WIDTH-1:WIDTH] : '0;
 
-  // the held word is still for a whole receiving period before it is taken, in func only
-  // because scan loads the snapshot and the handshake flops
-  held_before_capture : assert property (@(posedge dst_clk) disable iff (!dst_rst_n || test_mode)
+  // the held word is still for a whole receiving period before it is taken; the check waits for
+  // sixteen edges in func after reset or test mode, because scan loads the snapshot and the handshake flops
+  logic checking;
+
+  func_history #(.EDGES(16)) u_history (
+    .clk       (dst_clk),
+    .rst_n     (dst_rst_n),
+    .test_mode (test_mode),
+    .in_func   (checking)
+  );
+
+  held_before_capture : assert property (@(posedge dst_clk) disable iff (!checking || test_mode)
     capture |-> $stable(snapshot));
 
 endmodule

@@ -144,17 +144,16 @@ module weight_update (
     assign shadow[k] = weight;
   end
 
-  // assertions run in func from the first edge after reset, because scan loads the
-  // operand and shadow registers on every scan_clk edge and capture starts from those values
+  // the checks wait for sixteen edges in func after reset or test mode, because scan loads the
+  // operand and shadow registers and the counter
   logic checking;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      checking <= 1'b0;
-    end else begin
-      checking <= 1'b1;
-    end
-  end
+  func_history #(.EDGES(16)) u_history (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .in_func   (checking)
+  );
 
   operand_loads_at_phase_0 : assert property (@(posedge clk) disable iff (!checking || test_mode)
     {op_corr_i, op_corr_q, op_exponent, op_scale_up, op_valid, op_weight_i, op_weight_q}
