@@ -124,8 +124,9 @@ plusargs                                  checks
                                           the marker of frame 5, its first in ``LOCK``. Every codeword from frame 4 on
                                           must arrive, with ``LOSS_COUNT`` and ``EVENT`` at 0, so the miss count must
                                           start from 0 in ``LOCK``. Then the case ap_off_all (see Removing apertures),
-                                          the recovery cases surge and surge_clipped and the case surge_slow (see
-                                          Step rounding case), each as a stream of the gaps run.
+                                          the recovery cases surge and surge_clipped, the clean case (see Recovery
+                                          cases) and the case surge_slow (see Step rounding case), each as a further
+                                          stream of this run.
 ``+test=backpressure``                    ``dec_ready`` held low until the queue is full and all but the last two
                                           codewords have met it. The four queued codewords arrive intact and in order,
                                           ``DROP_COUNT`` equals the codewords missing at the port, ``EVENT`` bit 1 is
@@ -197,17 +198,28 @@ plusargs                                  checks
                                           while it is still low. The copies must therefore take the defaults from the
                                           partner reset, since the ring node cannot resend anything before the
                                           release. Then ``rst_ring_n`` in each of ten cycles after a write of
-                                          ``DEC_HOLD``, after which the reader must not hold. Then shift and capture
-                                          with the RTL assertions on: ``test_mode`` rises, ``scan_en`` 400 ns later,
-                                          and 400 ns after that 450 ``scan_clk`` cycles follow with ``scan_in[9]``
-                                          high and the other chains' inputs low, then captures of 01, 10, 11 and 00
-                                          with 20 shift cycles between them. A valid byte held at the ring input
-                                          from before shift must reach the ring outputs in shift where ``scan_out``
-                                          stays low (RTL and synthesis netlist, whose flops take their functional
-                                          inputs there). Where the chains are stitched, the shift is longer than
-                                          every chain, so ``scan_out`` must read 0x200 and the ring outputs all
-                                          ones. Then ``func``, all three
-                                          resets, a write and read-back, and codewords 0 and 1 after ``rst_dsp_n``.
+                                          ``DEC_HOLD``, after which the reader must not hold. Then eight rounds of the
+                                          tester's return to ``func`` (part ``test_mode_return``), after a power-up
+                                          with ``smp_valid`` low and with no reset between them. ``test_mode`` rises,
+                                          ``scan_en`` 400 ns later with ``scan_clk`` low, and 400 ns after that 16
+                                          ``scan_clk`` cycles shift random ``scan_in`` with ``test_occ_sel`` 00.
+                                          ``scan_en`` falls 20 ns after the last pulse and ``test_mode`` 60 ns after
+                                          that. Each round starts on a ``scan_clk`` rise and keeps every pin change
+                                          0.5 ns or more from a ``clk_dsp`` edge. The block then runs 20 us in ``func``
+                                          with a write of a random ``EQ_RADIUS`` 5 us in, while the RTL assertions are
+                                          on and no output is judged, since scan leaves every domain in an arbitrary
+                                          state. An assertion that fires fails the run. After all three resets the
+                                          registers read their reset values, a write reads back, and codeword 0 arrives
+                                          after ``rst_dsp_n``. Then shift and capture with the RTL assertions on:
+                                          ``test_mode`` rises, ``scan_en`` 400 ns later, and 400 ns after that 450
+                                          ``scan_clk`` cycles follow with ``scan_in[9]`` high and the other chains'
+                                          inputs low, then captures of 01, 10, 11 and 00 with 20 shift cycles between
+                                          them. A valid byte held at the ring input from before shift must reach the
+                                          ring outputs in shift where ``scan_out`` stays low (RTL and synthesis
+                                          netlist, whose flops take their functional inputs there). Where the chains
+                                          are stitched, the shift is longer than every chain, so ``scan_out`` must read
+                                          0x200 and the ring outputs all ones. Then ``func``, all three resets, a write
+                                          and read-back, and codewords 0 and 1 after ``rst_dsp_n``.
 ``+test=reset_transfer``                  The workload case. ``rst_ring_n`` 24 times, from 0.3 ns to 39.4 ns in steps
                                           of 1.7 ns after the ``clk_ring`` edge that toggles ``req`` for a ``CONTROL``
                                           write of 0x0006 (``EST_EN`` clear, ``DEC_HOLD`` set), which changes both
@@ -269,6 +281,26 @@ others, because the centre tap must climb back from about a sixth of its
 level before the surge. ``meta.hex`` holds the first clean frame as its ninth
 value, and the bench requires a delivered codeword for every frame from that
 one to the last.
+
+The clean case has no upset. It has the seed 101, 40 frames, an amplitude of
+61 at 30 dB, gains 0.71, 0.98, 0.97 and 0.70, phases 0.68, 0.77, 1.02 and
+0.49 rad, trapezoid pulses, symbol centres 0.1212 sample after an even
+sample, and neither echo nor scintillation. Every codeword from frame 1 on
+must arrive and match the model. In the model the delivered decisions of
+those frames equal the sent bits, and the side tap stays within 2048 (an
+eighth of unity) through the whole case
+(``test_clean_channel_keeps_side_tap_small``).
+
+The case clean_taps3 holds three taps to the same standard. Its channel has
+the seed 3, 60 frames, an amplitude of 53 at 30 dB, gains 0.93, 0.75, 0.89
+and 0.79, phases 4.49, 3.96, 5.93 and 3.47 rad and symbol centres 0.12 sample
+after an even sample, and its vectors come from the model with three taps.
+``make taps3-sim`` (``scripts/run_taps3_sim.sh``) runs it on the RTL with the
+top level's ``EQ_TAPS`` set to 3, where the ``lms_loop`` assertions check
+every tap, and all 59 codewords from frame 1 on must match. The model test
+``test_three_taps_stay_bounded_on_clean_channel`` runs the same channel for
+100 frames and requires every frame from frame 1 on without a bit error and
+every side tap below 16384.
 
 The ``reset_random`` run allows one codeword that matches no expectation in
 each round that switches the feed to noise, because the codeword in progress
@@ -704,7 +736,12 @@ README lists those that do.
   ``dec_sop`` (``count_at_reset``).
 * ``scan_shift`` reaches the RTL assertions through shift and capture, but
   with the assertions of ``weight_update`` switched off it was not seen to
-  fire ``held_before_capture`` on the release that lacked the mend.
+  fire ``held_before_capture`` on the release that lacked the mend. On the
+  RTL of 1a1e2ef, whose assertions looked back across scan edges,
+  ``test_mode_return`` fails 24 ns after ``test_mode`` falls in round 0,
+  with ``shadow_loads_in_own_slot`` of ``weight_update``. The simulation
+  stops there, so ``held_before_capture`` is not reached on that RTL
+  either.
 * Mutant 29 (a bit of the equalizer step's rounding mask stuck at 1)
   changes the step only at an ``EQ_MU`` of 14 or 15, and only the
   surge_slow case, one channel realization, shows it at the ports (see Step

@@ -8,7 +8,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from channel import ChannelParams, run_channel
-from demod_model import (FRAME_LEN, MARKER_LEN, WINDOW_LEN, Config, Demodulator, pack_codeword,
+from demod_model import (EQ_TAPS, FRAME_LEN, MARKER_LEN, WINDOW_LEN, Config, Demodulator, pack_codeword,
                          pack_sample, unpack_sample)
 
 LEAD_SYMBOLS = 200
@@ -210,6 +210,13 @@ CASES["clean"] = ChannelParams(seed=101, frames=40, amplitude=61.0, gains=(0.712
                                phases=(0.6839, 0.7679, 1.0230, 0.4941), scint_gain=0.0, scint_phase=0.0,
                                snr_db=30.0, echo=0.0, timing=0.1212, pulse="trapezoid")
 
+# The clean channel of the three-tap run, symbol centres 0.12 sample after an even sample. Its vectors
+# come from the model with three taps and are run only on the RTL elaborated with EQ_TAPS 3.
+CASES["clean_taps3"] = ChannelParams(seed=3, frames=60, amplitude=53.0, gains=(0.93, 0.75, 0.89, 0.79),
+                                     phases=(4.49, 3.96, 5.93, 3.47), scint_gain=0.0, scint_phase=0.0,
+                                     snr_db=30.0, echo=0.0, timing=0.12, pulse="trapezoid")
+TAPS = {"clean_taps3": 3}
+
 # EQ_MU 14 through a surge from 12 to 240 for 10,000 samples after four frames,
 # with a strong echo in quadrature. The clipped z then lies well off y, so the
 # Q product of the centre tap reaches 4,096 to 8,191, where its step still
@@ -234,6 +241,7 @@ RECOVERY = {
     "surge": (SURGE_END, 6),
     "surge_clipped": (SURGE_END, 6),
     "clean": (0, 2),
+    "clean_taps3": (0, 2),
 }
 
 APERTURE_CASES = {
@@ -250,6 +258,7 @@ APERTURE_CASES = {
     "surge": Apertures(),
     "surge_clipped": Apertures(),
     "clean": Apertures(),
+    "clean_taps3": Apertures(),
 }
 
 
@@ -305,7 +314,7 @@ def make_case(name, params):
     apertures = APERTURE_CASES.get(name)
     if apertures and apertures.replaced >= 0:
         channel.samples = replace_aperture(channel.samples, apertures, params.seed)
-    demod = Demodulator(config)
+    demod = Demodulator(config, taps=TAPS.get(name, EQ_TAPS))
     codewords = demod.run(channel.samples, apertures.segments if apertures else None)
     if not codewords:
         raise SystemExit(f"{name}: no codeword delivered")

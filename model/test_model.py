@@ -1,3 +1,4 @@
+import dataclasses
 import os
 import random
 import sys
@@ -6,12 +7,12 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import pytest
 
-from channel import ChannelParams, marker_bits, run_channel
+from channel import marker_bits, run_channel
 import demod_model
 from demod_model import (CODEWORD_LEN, EQ_TAPS, EQ_UPDATE_DELAY, FRAME_LEN, LOCK, SEARCH,
                          VERIFY, WINDOW_LEN, Config, Demodulator, Equalizer, Estimator, Framer, asr,
                          pack_codeword, pack_sample, rnd, rnz, sat, unpack_sample)
-from make_vectors import (APERTURE_CASES, CASES, CONFIGS, RECOVERY, bit_errors, frame_of,
+from make_vectors import (APERTURE_CASES, CASES, CONFIGS, RECOVERY, TAPS, bit_errors, frame_of,
                           recovery_frame, replace_aperture, switch_at, sync_cfg)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -600,7 +601,7 @@ def test_aperture_vectors_match_model(name):
     samples = channel.samples
     if apertures.replaced >= 0:
         samples = replace_aperture(samples, apertures, params.seed)
-    demod = Demodulator()
+    demod = Demodulator(taps=TAPS.get(name, EQ_TAPS))
     codewords = demod.run(samples, apertures.segments)
     folder = os.path.join(ROOT, "tests", "cases", name)
     meta = [int(line, 16) for line in read_hex(os.path.join(folder, "meta.hex"))]
@@ -631,7 +632,7 @@ def test_recovery_cases_deliver_clean_frames(name):
     params = CASES[name]
     channel = run_channel(params)
     apertures = APERTURE_CASES[name]
-    codewords = Demodulator().run(channel.samples, apertures.segments)
+    codewords = Demodulator(taps=TAPS.get(name, EQ_TAPS)).run(channel.samples, apertures.segments)
     errors = {frame_of(channel, c.first_symbol): bit_errors(channel, c) for c in codewords}
     wanted = range(recovery_frame(name), params.frames)
     assert [errors.get(frame) for frame in wanted] == [0] * len(wanted)
@@ -665,9 +666,7 @@ def test_clean_channel_keeps_side_tap_small():
 # Three taps on a clean channel with the symbol centres 0.12 sample after an even sample: no bit error and
 # no saturated side tap in 100 frames
 def test_three_taps_stay_bounded_on_clean_channel():
-    params = ChannelParams(seed=3, frames=100, amplitude=53.0, gains=(0.93, 0.75, 0.89, 0.79),
-                           phases=(4.49, 3.96, 5.93, 3.47), scint_gain=0.0, scint_phase=0.0, snr_db=30.0,
-                           echo=0.0, timing=0.12, pulse="trapezoid")
+    params = dataclasses.replace(CASES["clean_taps3"], frames=100)
     history, errors = tap_history(params, 3)
     assert largest_side_tap(history, 3) < 16384
     assert [errors.get(frame) for frame in range(1, params.frames)] == [0] * (params.frames - 1)

@@ -7,7 +7,7 @@ module hermippe_demod_tb;
   localparam int WORDS = 256;
   localparam int FRAME_SAMPLES = 4160;
   localparam int CODEWORD_SAMPLES = 4096;
-  localparam int MAX_SAMPLES = 1 << 17;
+  localparam int MAX_SAMPLES = 1 << 18;
   localparam int MAX_CODEWORDS = 64;
   localparam int LOG_SIZE = 4096;
 
@@ -2133,6 +2133,103 @@ module hermippe_demod_tb;
     finish_run();
   endtask
 
+  // Short shifts of random scan_in by the tester protocol, each followed by func with no reset while the RTL
+  // assertions are on. Scan leaves every domain in an arbitrary state, so nothing at the outputs is judged
+  // until all three resets have acted again.
+  localparam int RETURN_ROUNDS = 8;
+  localparam int RETURN_SHIFT_CYCLES = 16;
+  localparam real RETURN_FUNC_TIME = 20000.0;
+
+  function automatic bit clear_of_dsp_edge(real t);
+    real phase = t - dsp_t0 - $floor((t - dsp_t0) / dsp_period) * dsp_period;
+    return phase >= 0.5 && dsp_period - phase >= 0.5;
+  endfunction
+
+  task automatic run_test_mode_return();
+    longint pulses_before;
+    logic [15:0] radius;
+    real start;
+    int tag;
+    load_case("workload");
+    ready_mode = READY_PATTERN;
+    spacing_mode = 1;
+    stream_restart = 1'b1;
+    sb_old_tolerant = 1'b0;
+    sb_skip_budget = 0;
+    sb_mismatch_budget = 0;
+    power_up_feed = FEED_ZERO;
+    power_up();
+    monitor_on = 1'b0;
+    edge_checks_on = 1'b0;
+
+    for (int round = 0; round < RETURN_ROUNDS; round++) begin
+      // round start on a scan_clk rise, with every pin change at least 0.5 ns from a clk_dsp edge
+      start = scan_t0 + SCAN_PERIOD * $ceil(($realtime + 5.0 - scan_t0) / SCAN_PERIOD);
+      while (!(clear_of_dsp_edge(start) && clear_of_dsp_edge(start + 400.0) && clear_of_dsp_edge(start + 1440.0)
+               && clear_of_dsp_edge(start + 1500.0)))
+        start += SCAN_PERIOD;
+
+      // test_mode, scan_en, then shift with random scan_in
+      wait_until(start);
+      test_mode = 1'b1;
+      wait_until(start + 400.0);
+      scan_en = 1'b1;
+      wait_until(start + 790.0);
+      pulses_before = scan_pulses;
+      scan_running = 1'b1;
+      for (int k = 0; k < RETURN_SHIFT_CYCLES; k++) begin
+        scan_in = 10'($urandom);
+        @(posedge scan_clk);
+        if (k == RETURN_SHIFT_CYCLES - 1)
+          scan_running = 1'b0;
+        @(negedge scan_clk);
+      end
+      `CHECK(scan_pulses - pulses_before == RETURN_SHIFT_CYCLES,
+             ("%0d scan_clk pulses in shift of round %0d, expected %0d", scan_pulses - pulses_before, round,
+              RETURN_SHIFT_CYCLES))
+
+      // func again, with no reset
+      wait_until(start + 1440.0);
+      scan_en = 1'b0;
+      wait_until(start + 1500.0);
+      test_mode = 1'b0;
+      note($sformatf("round %0d: test_mode low, %0.0f ns in func follow", round, RETURN_FUNC_TIME));
+
+      // a configuration transfer inside the window, its answer not judged
+      wait_until(start + 1500.0 + RETURN_FUNC_TIME / 4.0);
+      radius = 16'($urandom);
+      ring_push('{NODE_WRITE, ADDR_EQ_RADIUS, radius[15:8], radius[7:0]}, tag);
+      wait_until(start + 1500.0 + RETURN_FUNC_TIME);
+    end
+
+    // all three resets, then the ring and one codeword
+    scan_in = '0;
+    ring_drain();
+    assert_reset(RESET_RING);
+    assert_reset(RESET_FEC);
+    assert_reset(RESET_DSP);
+    #(RESET_WIDTH);
+    release_reset(RESET_RING, FEED_ZERO);
+    release_reset(RESET_FEC, FEED_ZERO);
+    release_reset(RESET_DSP, FEED_ZERO);
+    wait_ring_cycles(4);
+    clear_scoreboard();
+    monitor_on = 1'b1;
+    edge_checks_on = 1'b1;
+    check_registers();
+    ring_write(ADDR_EST_STEP, 16'h0005);
+    ring_read_check(ADDR_EST_STEP, 16'h0005);
+    ring_write(ADDR_EST_STEP, 16'h0001);
+    check_registers();
+    pulse(RESET_DSP, RESET_WIDTH);
+    wait_delivered(0, codeword_timeout(0));
+    wait_ring_cycles(30);
+    ring_read_check(ADDR_CW_COUNT, 16'(completed_since_fec_reset));
+    `CHECK(unexpected == 0 && missing == 0, ("%0d unexpected and %0d missing codewords after the return from test mode",
+                                             unexpected, missing))
+    end_part();
+  endtask
+
   // one byte offered for a number of ring cycles; returns while it is still offered
   task automatic ring_hold_byte(logic [8:0] entry, int cycles);
     for (int k = 0; k < cycles; k++) begin
@@ -2816,6 +2913,7 @@ module hermippe_demod_tb;
 
     case (test)
       "workload", "reset_ring": watchdog = 2.0e6;
+      "syncloss": watchdog = 6.0e6;
       default: watchdog = 4.0e6;
     endcase
 
@@ -2877,9 +2975,17 @@ module hermippe_demod_tb;
         run_stream("surge", 1'b0);
         clear_scoreboard();
         run_stream("surge_clipped", 1'b0);
+        // clean channel
+        clear_scoreboard();
+        run_stream("clean", 1'b0);
         // step rounding of the centre tap at EQ_MU 14 through a surge
         clear_scoreboard();
         run_stream("surge_slow", 1'b0);
+        finish_run();
+      end
+      // the clean channel on the RTL elaborated with EQ_TAPS 3 (scripts/run_taps3_sim.sh)
+      "clean_taps3": begin
+        run_stream("clean_taps3", 1'b0);
         finish_run();
       end
       "ring": begin
@@ -2890,6 +2996,8 @@ module hermippe_demod_tb;
       "config": begin
         more_parts = 1'b1;
         run_config();
+        more_parts = 1'b1;
+        run_test_mode_return();
         run_scan_shift();
       end
       "reset_transfer": run_reset_transfer();
