@@ -2110,6 +2110,12 @@ module hermippe_demod_tb;
     ring_tx.delete();
     ring_tx_tag.delete();
     #400.0;
+    restart_after_test_mode(1, "test mode");
+    finish_run();
+  endtask
+
+  // all three resets, then the registers, a write and read-back, and codewords 0 to last after rst_dsp_n
+  task automatic restart_after_test_mode(int last, string part);
     assert_reset(RESET_RING);
     assert_reset(RESET_FEC);
     assert_reset(RESET_DSP);
@@ -2118,6 +2124,10 @@ module hermippe_demod_tb;
     release_reset(RESET_FEC, FEED_ZERO);
     release_reset(RESET_DSP, FEED_ZERO);
     wait_ring_cycles(4);
+    if (!monitor_on) begin
+      clear_scoreboard();
+      monitor_on = 1'b1;
+    end
     edge_checks_on = 1'b1;
     check_registers();
     ring_write(ADDR_EST_STEP, 16'h0005);
@@ -2125,12 +2135,11 @@ module hermippe_demod_tb;
     ring_write(ADDR_EST_STEP, 16'h0001);
     check_registers();
     pulse(RESET_DSP, RESET_WIDTH);
-    wait_delivered(1, codeword_timeout(1));
+    wait_delivered(last, codeword_timeout(last));
     wait_ring_cycles(30);
     ring_read_check(ADDR_CW_COUNT, 16'(completed_since_fec_reset));
-    `CHECK(unexpected == 0 && missing == 0, ("%0d unexpected and %0d missing codewords after test mode", unexpected,
-                                             missing))
-    finish_run();
+    `CHECK(unexpected == 0 && missing == 0, ("%0d unexpected and %0d missing codewords after %0s", unexpected, missing,
+                                             part))
   endtask
 
   // Short shifts of random scan_in by the tester protocol, each followed by func with no reset while the RTL
@@ -2205,28 +2214,7 @@ module hermippe_demod_tb;
     // all three resets, then the ring and one codeword
     scan_in = '0;
     ring_drain();
-    assert_reset(RESET_RING);
-    assert_reset(RESET_FEC);
-    assert_reset(RESET_DSP);
-    #(RESET_WIDTH);
-    release_reset(RESET_RING, FEED_ZERO);
-    release_reset(RESET_FEC, FEED_ZERO);
-    release_reset(RESET_DSP, FEED_ZERO);
-    wait_ring_cycles(4);
-    clear_scoreboard();
-    monitor_on = 1'b1;
-    edge_checks_on = 1'b1;
-    check_registers();
-    ring_write(ADDR_EST_STEP, 16'h0005);
-    ring_read_check(ADDR_EST_STEP, 16'h0005);
-    ring_write(ADDR_EST_STEP, 16'h0001);
-    check_registers();
-    pulse(RESET_DSP, RESET_WIDTH);
-    wait_delivered(0, codeword_timeout(0));
-    wait_ring_cycles(30);
-    ring_read_check(ADDR_CW_COUNT, 16'(completed_since_fec_reset));
-    `CHECK(unexpected == 0 && missing == 0, ("%0d unexpected and %0d missing codewords after the return from test mode",
-                                             unexpected, missing))
+    restart_after_test_mode(0, "the return from test mode");
     end_part();
   endtask
 
