@@ -145,6 +145,8 @@ proc place_and_route {before old_cells} {
 # The routed wires are extracted as the flow's final report does, in a session of its own, since
 # extraction puts every wire of the database in order and drops the router's patches on the way (9,156
 # Metal2 area faults at sign-off when this session had extracted its own database).
+# The same session lists the register clock pins whose slew at the typical corner alone exceeds the
+# 150 ps that sign-off allows there; this session holds three corners and would give the slow one.
 proc extract_routed {tag} {
   set base $::env(ECO_OUT_DIR)/eco_$tag
   write_db $base.odb
@@ -153,13 +155,54 @@ proc extract_routed {tag} {
   puts $script "define_process_corner -ext_model_index 0 X"
   puts $script "extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules"
   puts $script "write_spef $base.spef"
+  puts $script "read_liberty $::platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+  foreach macro $::macros { puts $script "read_liberty $::sram_lib/${macro}_typ_1p20V_25C.lib" }
+  puts $script "set ::clock_tree_built 1"
+  puts $script "read_sdc $::env(DEMOD_CONSTRAINTS)/flow.sdc"
+  puts $script "set_propagated_clock \[all_clocks\]"
+  puts $script "read_spef $base.spef"
+  puts $script "set out \[open $base.clock_pins w\]"
+  puts $script "foreach pin \[get_pins -hierarchical */CLK\] {"
+  puts $script "  if {\[get_property \$pin slew_max_rise\] > 0.150 || \[get_property \$pin slew_max_fall\] > 0.150} {"
+  puts $script "    puts \$out \[get_full_name \$pin\]"
+  puts $script "  }"
+  puts $script "}"
+  puts $script "close \$out"
   close $script
   exec openroad -no_init -threads $::threads -exit $base.tcl >& $base.log
   file delete $base.odb
   read_parasitics $base.spef
+  set in [open $base.clock_pins]
+  set ::slow_clock_pins [split [string trim [read $in]] \n]
+  close $in
   puts "eco: $tag"
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
+  puts "eco: [llength $::slow_clock_pins] register clock pins over 150 ps at the typical corner"
+}
+
+# A register that the tree step left on a trunk net gets the trunk's slow edge (191 ps at the typical
+# corner on a 0.14 pF net at level demod), so each such pin gets a buffer of its own beside it.
+proc buffer_clock_pins {pins} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set count 0
+  foreach name $pins {
+    set iterm [lindex [sta::sta_to_db_pin [get_pins [string map {[ {\[} ] {\]}} $name]]] 0]
+    set trunk [$iterm getNet]
+    set sink [$iterm getInst]
+    set buffer [odb::dbInst_create $block $master clk_sink_buf_$count]
+    set net [odb::dbNet_create $block clk_sink_net_$count]
+    $net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm A] connect $trunk
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}[$sink getLocation]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  puts "eco: $count register clock pins given a buffer"
 }
 
 remove_fillers
@@ -222,6 +265,7 @@ set before [net_shapes]
 set old_cells [cell_masters]
 global_route -start_incremental
 drive_long_nets eco_redrive
+buffer_clock_pins $slow_clock_pins
 repair
 place_and_route $before $old_cells
 check_antennas -report_file $::env(ECO_OUT_DIR)/eco_antenna.rpt
