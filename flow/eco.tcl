@@ -151,12 +151,12 @@ proc extract_routed {tag} {
   set base $::env(ECO_OUT_DIR)/eco_$tag
   write_db $base.odb
   set script [open $base.tcl w]
+  puts $script "read_liberty $::platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+  foreach macro $::macros { puts $script "read_liberty $::sram_lib/${macro}_typ_1p20V_25C.lib" }
   puts $script "read_db $base.odb"
   puts $script "define_process_corner -ext_model_index 0 X"
   puts $script "extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules"
   puts $script "write_spef $base.spef"
-  puts $script "read_liberty $::platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
-  foreach macro $::macros { puts $script "read_liberty $::sram_lib/${macro}_typ_1p20V_25C.lib" }
   puts $script "set ::clock_tree_built 1"
   puts $script "read_sdc $::env(DEMOD_CONSTRAINTS)/flow.sdc"
   puts $script "set_propagated_clock \[all_clocks\]"
@@ -181,28 +181,39 @@ proc extract_routed {tag} {
   puts "eco: [llength $::slow_clock_pins] register clock pins over 150 ps at the typical corner"
 }
 
-# A register that the tree step left on a trunk net gets the trunk's slow edge (191 ps at the typical
-# corner on a 0.14 pF net at level demod), so each such pin gets a buffer of its own beside it.
-proc buffer_clock_pins {pins} {
+# a buffer beside each load pin, so that the pin sees a short stub and the buffer takes the long wire
+proc buffer_at_pins {pins cell prefix} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set dbu [$block getDbUnitsPerMicron]
   set count 0
   foreach name $pins {
-    set iterm [lindex [sta::sta_to_db_pin [get_pins [string map {[ {\[} ] {\]}} $name]]] 0]
-    set trunk [$iterm getNet]
-    set sink [$iterm getInst]
-    set buffer [odb::dbInst_create $block $master clk_sink_buf_$count]
-    set net [odb::dbNet_create $block clk_sink_net_$count]
-    $net setSigType CLOCK
-    $iterm disconnect
-    $iterm connect $net
-    [$buffer findITerm A] connect $trunk
-    [$buffer findITerm X] connect $net
-    $buffer setLocation {*}[$sink getLocation]
-    $buffer setPlacementStatus PLACED
+    set iterm [lindex [sta::sta_to_db_pin [get_pins $name]] 0]
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
+      -location [list $x $y] -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+    [$iterm getNet] setSigType [$net getSigType]
     incr count
   }
-  puts "eco: $count register clock pins given a buffer"
+  return $count
+}
+
+# SRAM input pins over their Liberty slew limit at some corner
+proc slow_sram_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set violators [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $violators \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    if {[[[$iterm getInst] getMaster] isBlock] && $name ni $pins} { lappend pins $name }
+  }
+  return $pins
 }
 
 remove_fillers
@@ -265,11 +276,28 @@ set before [net_shapes]
 set old_cells [cell_masters]
 global_route -start_incremental
 drive_long_nets eco_redrive
-buffer_clock_pins $slow_clock_pins
+
+# A register that the tree step left on a trunk net gets the trunk's slow edge (191 ps at the typical
+# corner on a 0.14 pF net at level demod), so each pin over the limit gets a buffer beside it.
+puts "eco: [buffer_at_pins $slow_clock_pins sg13g2_buf_8 eco_clock] register clock pins given a buffer"
 repair
 place_and_route $before $old_cells
-check_antennas -report_file $::env(ECO_OUT_DIR)/eco_antenna.rpt
 extract_routed after
+
+# A buffer at the driver of a 550 um SRAM net still left 0.388 ns at the fast corner (limit 0.38), so
+# an SRAM input that the second round's wires leave over its limit gets a buffer beside it, in a third
+# round that runs only then.
+set sram_pins [slow_sram_pins]
+puts "eco: [llength $sram_pins] SRAM inputs over their slew limit"
+if {[llength $sram_pins]} {
+  set before [net_shapes]
+  set old_cells [cell_masters]
+  global_route -start_incremental
+  buffer_at_pins $sram_pins sg13g2_buf_4 eco_sram
+  place_and_route $before $old_cells
+  extract_routed final
+}
+check_antennas -report_file $::env(ECO_OUT_DIR)/eco_antenna.rpt
 
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
