@@ -8,8 +8,8 @@ signal, detects DPSK symbols, finds the frame marker and hands each
 deinterleaved codeword to the LDPC decoder on ``clk_fec``. Control and status
 travel on a daisy-chained register ring on ``clk_ring``. The block is one
 flat level (``demod``, top module ``hermippe_demod``) in IHP SG13G2 with
-eight SRAMs and 45,244 placed cells in its final layout (46,452 at level
-``demod_150``, run ``full-12``), against the requirement of about 32,000
+eight SRAMs and 45,302 placed cells in its final layout (46,633 at level
+``demod_150``, run ``full-13b``), against the requirement of about 32,000
 (section Size).
 
 Ports, registers and the ring protocol are specified in ``interface.rst``.
@@ -159,7 +159,7 @@ Window boundary
 
   The exception is a valid ``c(m-2)`` with ``v = 0``. There ``w_1(m+1)`` and
   ``w_2(m+1)`` take the update of the result held before ``c(m-2)`` once more
-  if that result's ``v`` is not 0 (see `Shared update`_).
+  if that result's ``v`` is not 0 (see Shared update).
 
   A window lost to an invalid sample thus skips exactly one update, and the
   windows around it are used as usual. With ``EST_EN`` clear the shadows keep
@@ -204,7 +204,7 @@ Signal level
   The weights never decay towards 0 because the signal is weak. A window in
   which every ``xr`` rounds to 0 (a fade below about 2 LSB) gives ``v = 0``,
   and the weights hold through it. Only in the first such window do ``w_1``
-  and ``w_2`` take the update before it once more (see `Shared update`_). ``yr`` is never 0 for a
+  and ``w_2`` take the update before it once more (see Shared update). ``yr`` is never 0 for a
   nonzero ``y``, so a combined signal of any size still correlates, and the
   scaling of ``t`` gives full-size targets from small correlations. Apertures
   whose signals cancel in ``y`` (for example four equal apertures in
@@ -638,8 +638,8 @@ justifies (``fixed_point.rst``), and no function was cut. The larger units
 are the complex products: the combiner's four weight products, the
 equalizer's filter and update products and the correlator's four
 multiply-accumulates each come to about twice the plan's estimate of their
-cells. The final layouts of run ``full-12`` hold 45,244 cells at level ``demod`` and
-46,452 at level ``demod_150``, with ``AP_OFF``, the
+cells. The final layouts of run ``full-13b`` hold 45,302 cells at level ``demod`` and
+46,633 at level ``demod_150``, with ``AP_OFF``, the
 pipeline registers of the correlator and the equalizer's update, and the
 hold buffers of the routed layouts.
 

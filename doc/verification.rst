@@ -573,7 +573,7 @@ counts, gives 29 of 30 and 19 of 20. Mutant 29 is caught by the
 ``syncloss`` run (surge_slow).
 Coverage is 100% of lines and of branches with the main bench alone, since
 the lock_miss case reaches the ``SEARCH`` arm of the framer's ``VERIFY``
-state. These figures are those of run ``full-12`` at both levels, with the
+state. These figures are those of run ``full-13b`` at both levels, with the
 default draw. The same checks before the test
 mode, lock_miss and long ``rst_ring_n`` checks gave 28 of 30, 17 of 20 and
 275 of 276 branches. In the ``bench`` check the twelve runs take about 11 s
@@ -725,8 +725,13 @@ README lists those that do.
   variable, since that file carries 7.518 as literals. The own simulations'
   benches repeat their clock helpers and port lists.
 * The timing ECO judges its first round of buffers on a second extraction
-  and repairs once more, but the second round's own buffers are judged
-  without their wires.
+  and repairs once more. The wires of the second round are read again only
+  for SRAM input slews, which a third round mends, and for register clock
+  pins at the typical corner, which are only reported. Everything else about
+  the second round's buffers is judged at sign-off.
+* The RTL assertions of a unit are off for 16 edges of its clock after
+  reset and after test mode, so a fault that shows only in those edges
+  escapes them.
 * The ring node's byte counter has no reset. After power-up it is valid from
   the first idle cycle of ``ring_in_valid``, and the four-state runs start
   with the ring idle.

@@ -16,8 +16,9 @@ release_1_1.rst (full-8, release 1.1), grade_150.rst (g150-p1 to g150-3, level
 ``demod_150`` at 6.667 ns), release_1_2.rst (full-9, release 1.2) and
 release_1_2_1.rst (full-10, release 1.2.1), repairs.rst (t-demod-1,
 t-g150-1, t-g150-2, full-11a to full-11d), release_1_3.rst (full-11e,
-release 1.3), layout_repair.rst (t-eco-1, t-eco-2) and release_1_3_1.rst
-(full-12, release 1.3.1).
+release 1.3), layout_repair.rst (t-eco-1, t-eco-2), release_1_3_1.rst
+(full-12, release 1.3.1) and release_1_3_2.rst (t-g150-3, full-13, full-13b,
+release 1.3.2).
 Runs up to signoff-1 are on RTL commit 72d9108
 (place-1 on 62052cc), place-7 to eco-1 on the RTL of 9603e1e, and full-1 on
 the RTL of 92eb614, full-3 on the frozen RTL of 6aae0a5 (equalizer step
@@ -76,6 +77,11 @@ t-eco-2   ECO on full-11e, demod         +0.276  0.000   +0.140       n/a      n
 t-eco-2   ECO on full-11e, grade         +0.256  0.000   +0.131       n/a      n/a not read
 full-12   make signoff, 1.3.1, demod     +0.276  0.000   +0.140       n/a      0   693,671
 full-12   make signoff, 1.3.1, grade     +0.256  0.000   +0.131       n/a      0   709,967
+t-g150-3  grade, ECO on b763f3a          +0.075  n/a     +0.140       n/a      n/a not read
+full-13   make signoff, demod, stopped   passed  0.000   passed       n/a      n/a not read
+full-13   make signoff, grade, stopped   passed  0.000   passed       n/a      n/a not read
+full-13b  ECO and sign-off, 1.3.2, demod +0.204  0.000   +0.141       n/a      0   692,760
+full-13b  ECO and sign-off, 1.3.2, grade +0.075  0.000   +0.117       n/a      0   709,951
 ========= ============================== ======= ======= ============ ======== === =============
 
 WNS and TNS are those of ``clk_dsp``, or from place-7 on the worst of the

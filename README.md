@@ -1,8 +1,8 @@
 # Hermippe-DEMOD
 
-![routed layout of level demod_150](runs/release_1_3_1_150.png)
+![routed layout of level demod_150](runs/release_1_3_2_150.png)
 
-Level `demod_150`'s layout of run `full-12` (release 1.3.1): SRAMs yellow,
+Level `demod_150`'s layout of run `full-13b` (release 1.3.2): SRAMs yellow,
 standard cell rows grey, Metal2 blue, Metal3 red. Level `demod`'s picture
 and older ones are in `runs/`.
 
@@ -27,6 +27,7 @@ LDPC decoder. It runs on `clk_dsp` with asynchronous `clk_fec` (100 MHz) and
 | 1.2.1 | 03b8ed4 | testbench's `STATUS` check after `rst_dsp_n` corrected | `full-10`, `runs/release_1_2_1.rst` |
 | 1.3 | 0995c6d | six RTL repairs, the grade ECO's don't-use list, both levels laid out afresh from one RTL; not signed off | `full-11e`, `runs/release_1_3.rst` |
 | 1.3.1 | 1a1e2ef | release 1.3 with the routed layouts repaired by the timing ECO; both levels signed off | `full-12`, `runs/release_1_3_1.rst` |
+| 1.3.2 | d069940 | equalizer rounding, assertions after test mode, a third ECO round; both levels signed off | `full-13b`, `runs/release_1_3_2.rst` |
 
 Release 1.3 repairs the estimator's weight collapse, the equalizer's dead
 zone after a surge, the ring node's framing after `rst_ring_n`, the codeword
@@ -40,11 +41,23 @@ miss, SRAM input slews and an open clock net in the routed layouts.
 Release 1.3.1 repairs those in the timing ECO, which now reads each corner
 at sign-off's capacitance spread, judges its own buffers on a second
 extraction and routes without the tree's non-default rules
-(`runs/layout_repair.rst`). The `config` run's scan part now holds on scan
-netlists, and the vector case surge_slow catches mutant 29. Run `full-12`,
-one `make signoff SIGNOFF_FLAGS=--record` on a clean clone of 1a1e2ef, gives
-SIGNOFF PASS at both levels. Later commits change only documents, run
-records, the own rows of `signoff/pending` and the model tests' fixtures.
+(`runs/layout_repair.rst`). The `config` run's scan part holds on scan
+netlists, and the vector case surge_slow catches mutant 29.
+
+Release 1.3.2 rounds the equalizer's gradient and update operand half up
+again, so that noise on a clean channel no longer walks the side taps; a
+step keeps its sign only while the output modulus is off the radius by a
+quarter of `EQ_RADIUS` or more, which the recovery after a surge needs.
+Three taps are checked on the RTL against the three-tap model. The RTL
+assertions wait for 16 edges in `func` after reset or test mode. The timing
+ECO buffers register clock pins over 150 ps at the typical corner and, in a
+third round, SRAM inputs still over their slew limit. Run `full-13`, a
+`make signoff` on a clean clone of f590ce9, found one of each at level
+`demod` and was stopped during sign-off. Run `full-13b` reran the ECO of
+that clone at d069940 (every flow stage up to date) and then the sign-off
+command, own checks and views of each level, with SIGNOFF PASS at both
+levels. Later commits change only documents, run records and the own rows
+of `signoff/pending`.
 
 The scripts and patches of the `aperture_off` ECO (`eco/aperture_off/`,
 with its sign-off configuration `eco/aperture_off/signoff.toml`) stay in the
@@ -52,7 +65,7 @@ tree but are outside the build and CI. They run at commit 03b8ed4.
 
 ## Targets and results
 
-Figures of `full-12` for both levels (`runs/release_1_3_1.rst`). A check is
+Figures of `full-13b` for both levels (`runs/release_1_3_2.rst`). A check is
 an item of `signoff run` or a script under `scripts/`.
 
 | target | limit | `demod`, 7.518 ns | `demod_150`, 6.667 ns | check |
@@ -62,17 +75,17 @@ an item of `signoff run` or a script under `scripts/`.
 | coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | coverage |
 | mutants (all, control), design's bench | 26 of 30, 14 of 20 | 96.7%, 95.0% | 96.7%, 95.0% | mutants |
 | equivalence, RTL to final netlist | proved | passed | passed | equiv, rtl |
-| placed cells (requirement) | about 32,000 | 45,244, missed | 46,452, missed | `check_floorplan.tcl` |
-| placed cells (project's cell plan) | 40,000 / 44,000, within 10% | 45,244, missed | 46,452 | `check_floorplan.tcl` |
+| placed cells (requirement) | about 32,000 | 45,302, missed | 46,633, missed | `check_floorplan.tcl` |
+| placed cells (project's cell plan) | 40,000 / 44,000, within 10% | 45,302, missed | 46,633 | `check_floorplan.tcl` |
 | starting utilization | 52% | 53.1%, missed | 53.1%, missed | `check_floorplan.tcl` |
-| setup, every mode and corner | no negative slack | +0.276 ns; shift +0.423 ns | +0.256 ns; shift +2.097 ns | slack |
-| hold, every mode and corner | no negative slack | +0.140 ns | +0.131 ns | slack |
+| setup, every mode and corner | no negative slack | +0.204 ns; shift +2.950 ns | +0.075 ns; shift +1.955 ns | slack |
+| hold, every mode and corner | no negative slack | +0.141 ns | +0.117 ns | slack |
 | electrical, clocks | Liberty and specification | 28 of 28, 27 of 27 | 28 of 28, 27 of 27 | electrical, clocks |
 | antennas, LVS, routing | none, clean, no open | 0, 12 of 12, passed | 0, 12 of 12, passed | antenna, lvs, routing |
 | DRC | clean | passed | passed | drc |
-| static IR drop | 3% per rail | 0.148% | 0.197% | ir |
-| insertion delay dsp, fec, ring (slow, OCV) | at most 3.5 ns | 3.103, 3.154, 2.917 ns | 3.118, 3.208, 3.022 ns | `check_clocks.tcl` |
-| skew dsp, fec, ring (slow, OCV) | at most 0.6 ns | 0.354, 0.144, 0.093 ns | 0.358, 0.246, 0.098 ns | `check_clocks.tcl` |
+| static IR drop | 3% per rail | 0.153% | 0.170% | ir |
+| insertion delay dsp, fec, ring (slow, OCV) | at most 3.5 ns | 3.152, 3.117, 2.866 ns | 3.157, 3.012, 3.114 ns | `check_clocks.tcl` |
+| skew dsp, fec, ring (slow, OCV) | at most 0.6 ns | 0.403, 0.254, 0.116 ns | 0.354, 0.213, 0.191 ns | `check_clocks.tcl` |
 | STIL capture | two pulses per capture, bits as predicted | passed | passed | `run_stil_sim.sh` |
 
 ## Open items
@@ -86,9 +99,10 @@ command does not judge:
   Level `demod`'s final layout also exceeds the project's cell plan, so the
   own floorplan check fails there and `make signoff` ends with an error
   after every part has run.
-- The timing ECO's `repair_design` put two `dlygate4sd3_1` cells on
-  `rst_dsp_n`'s tree at level `demod`, which leaves the shift recovery path
-  at +0.423 ns. The ECO should keep delay cells out of that repair.
+- The timing ECO's `repair_design` still splits fanouts with
+  `dlygate4sd3_1` at level `demod` (three cells), which that level allows.
+  The ECO should keep delay cells out of that repair.
+- The grade's setup margin is +0.075 ns (+0.256 ns in release 1.3.1).
 - Survivor 107 (the framer's miss count after a marker) remains.
 - The fixed-point study now favours an `EQ_MU` of 2 on the strong echo; the
   reset value stays 3 (`doc/fixed_point.rst`).
@@ -108,7 +122,7 @@ NumPy and pytest, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make test` | CI: model tests, the `EQ_TAPS` check, `signoff run --only lock,design,bench,coverage,mutants`, the flow to placement with its checks and `signoff run --early`, the own, monitor and `AP_OFF` timing simulations, and for `demod_150` its lock, design, bench, placement, early sign-off and pin places |
+| `make test` | CI: model tests, the `EQ_TAPS` check and the three-tap RTL run, `signoff run --only lock,design,bench,coverage,mutants`, the flow to placement with its checks and `signoff run --early`, the own, monitor and `AP_OFF` timing simulations, and for `demod_150` its lock, design, bench, placement, early sign-off and pin places |
 | `make synth` ... `make final`, `make eco` | flow stages and the timing ECO, rerun when their inputs change |
 | `make grade-150-<target>` | any target for level `demod_150`, in `build/grade_150` |
 | `make signoff` | from a clean build, both levels to GDS and their timing ECOs, `signoff run` of each, own checks and views (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
