@@ -215,7 +215,7 @@ Equalizer
 ---------
 
 The equalizer is a complex T/2-spaced feed-forward filter of ``EQ_TAPS``
-taps (``T``, 2 or 3), adapted by the constant-modulus algorithm. Each tap ``i`` keeps
+taps (``T``, which must be 2), adapted by the constant-modulus algorithm. Each tap ``i`` keeps
 a 16-bit accumulator ``acc_i`` per component; the filter uses
 ``c_i = asr(acc_i, 6)`` (10 bits, ``256`` for 1.0). At reset the centre tap
 ``i = T/2`` (rounded down) is ``(16384, 0)`` and the others are zero.
@@ -259,10 +259,15 @@ down, ``|z|`` and ``|y|`` are small at a weak signal and every rounded step
 would be 0, so without that rule the taps could not rise again. A step of at
 least one everywhere would turn the noise products of a clean channel into
 full steps, and the side taps would walk away from their optimum until the
-codewords carry bit errors. Four or more T/2 taps leave the delay of the
-filter free, and on a clean channel the taps drift along it until the symbol
-phase changes, so the RTL refuses ``EQ_TAPS`` other than 2 and 3 at
-elaboration. The accumulators take one update per cycle, in sample order, saturating in
+codewords carry bit errors.
+
+Only the chosen sample of each slot adapts, so each tap is corrected through
+half of the samples it sees. With three or more taps the first and last taps
+can drift in opposite directions in quadrature, and on some clean channels
+they walk until the codewords carry bit errors. The RTL therefore refuses
+``EQ_TAPS`` other than 2 at elaboration.
+
+The accumulators take one update per cycle, in sample order, saturating in
 one cycle::
 
     acc_i[t] = sat(acc_i[t-1] + u_i[t-10], 16)
@@ -629,7 +634,8 @@ whole block, placed (scan, repair)                              42,974     32,00
 
 With three taps the equalizer was 19,881 cells and the block 44,627 cells
 synthesized. Two taps is the setting nearest the 32,000 placed cells that
-the requirement asks for, and even that misses it. The first placement (``place-1``) held
+the requirement asks for, and even that misses it. Two taps is also the only
+length that adapts stably (see `Equalizer`_). The first placement (``place-1``) held
 42,974 cells; with the correlator's product stage and the synthesis buffers
 removed before sizing, the placement with ten scan chains (``place-6``) holds
 39,635. The project's cell plan is therefore about 40,000 placed cells,

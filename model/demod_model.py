@@ -230,6 +230,8 @@ class Estimator:
 
 class Equalizer:
     def __init__(self, config, formats=SPEC_FORMATS, taps=EQ_TAPS):
+        if taps != EQ_TAPS:
+            raise ValueError(f"equalizer: {taps} taps, only {EQ_TAPS} are specified")
         self.config = config
         self.formats = formats
         self.taps = taps

@@ -1,5 +1,5 @@
 module dsp_path #(
-  parameter int EQ_TAPS = 3
+  parameter int EQ_TAPS = 2
 ) (
   input  logic                clk,
   input  logic                rst_n,

@@ -1,5 +1,5 @@
 module equalizer #(
-  parameter int EQ_TAPS = 3
+  parameter int EQ_TAPS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -15,9 +15,10 @@ module equalizer #(
   output logic        z_live
 );
 
-  // with four or more T/2 taps the delay is left free and the taps drift on a clean channel
-  if (EQ_TAPS < 2 || EQ_TAPS > 3) begin : g_taps_check
-    $error("equalizer: EQ_TAPS is %0d, only 2 and 3 are supported", EQ_TAPS);
+  // the taps update only on the selected samples, so with three or more T/2 taps the outer taps are
+  // held by half of the samples and walk on a clean channel; two taps are supported
+  if (EQ_TAPS != 2) begin : g_taps_check
+    $error("equalizer: EQ_TAPS is %0d, only 2 is supported", EQ_TAPS);
   end
 
   localparam int CENTRE = EQ_TAPS / 2;
