@@ -201,7 +201,7 @@ pipeline stage from then on. The first sample that uses the new value is:
 field                       first sample that uses the new value
 =========================== ==========================================================================================
 ``AP_OFF``                  the one presented at ``D1 + 3``
-``EQ_RADIUS``               the one presented at ``D1 - 6`` in its modulus error, and at ``D1 - 7`` in the sign rule of its step
+``EQ_RADIUS``               the one presented at ``D1 - 6`` in its modulus error, and at ``D1 - 7`` in the sign rule of its gradient and step
 ``EQ_EN``, ``EQ_MU``        the one presented at ``D1 - 10``, in its tap update
 ``SYNC_THR``, ``SYNC_LOSS`` the framer's decision on the first symbol slot ``s`` whose sample ``2s + 1`` is presented at ``D1 - 10`` or later
 ``EST_EN``, ``EST_MU``      sample ``256m``, where window ``m`` is the first whose boundary follows a shadow weight load of the aperture at ``D1 + 3`` or later (the last load of aperture ``k`` before that boundary is at the edge that presents sample ``256m - 13 + 4k``)

@@ -225,7 +225,8 @@ For output sample ``n``::
     z[n]   = sat(rnd(sum_i c_i[n] * y[n-i], 8), 10)
     mod[n] = z.i**2 + z.q**2                                 (20 bits, unsigned)
     err[n] = sat(rnd(EQ_RADIUS - mod[n], 6), 12)             (real)
-    g[n]   = sat(rnd(z[n] * err[n], 12), 10)                 (complex times real)
+    g[n]   = sat(rnz(z[n] * err[n], 12), 10)    if err[n] >= EQ_RADIUS[15:8]
+    g[n]   = sat(rnd(z[n] * err[n], 12), 10)    otherwise    (complex times real)
     yr     = sat(rnd(y[n-i], 4), 6)
     u_i[n] = rnz(g[n] * conj(yr), EQ_MU)     if |err[n]| >= EQ_RADIUS[15:8]
     u_i[n] = rnd(g[n] * conj(yr), EQ_MU)     otherwise       (if enabled, else 0)
@@ -254,12 +255,16 @@ average half a step low in every term and pulls every tap towards negative
 values. Near the radius the products are mostly noise, and ``rnd`` lets the
 small ones round to 0, so they leave the taps where they are. Far from it,
 with the modulus off the radius by a quarter of ``EQ_RADIUS`` or more, the
-step keeps the sign of a nonzero product. After a surge has driven the gain
-down, ``|z|`` and ``|y|`` are small at a weak signal and every rounded step
-would be 0, so without that rule the taps could not rise again. A step of at
-least one everywhere would turn the noise products of a clean channel into
-full steps, and the side taps would walk away from their optimum until the
-codewords carry bit errors.
+step keeps the sign of a nonzero product, and so does the gradient while the
+modulus lies below the radius by that much. After a surge has driven the gain
+down, ``|z|`` is small at a weak signal. With the reset radius ``err`` is then
+at most 256, so a gradient rounded half up is 0 for every ``z`` component
+below 8, and without the rule the taps could not rise again. A gradient and a
+step of at least one everywhere would turn the noise products of a clean
+channel into full steps, and the side taps would walk away from their optimum
+until the codewords carry bit errors. A gradient that keeps its sign above the
+radius as well makes the side tap wander further on a clean channel, and it
+is not needed there, because a large ``|z|`` gives a large gradient.
 
 Only the chosen sample of each slot adapts, so each tap is corrected through
 half of the samples it sees. With three or more taps the first and last taps

@@ -263,8 +263,10 @@ class Equalizer:
             return [(0, 0)] * self.taps
         modulus = z[0] * z[0] + z[1] * z[1]
         err = sat(rnd(self.config.eq_radius - modulus, f.err_shift), f.err_width)
-        g = csat(crnd((z[0] * err, z[1] * err), f.g_shift), f.g_width)
-        # a step keeps its sign only while the modulus is off the radius by a quarter of it or more
+        # the gradient keeps its sign only while the modulus is below the radius by a quarter of it or more,
+        # and the step while it is off the radius by that much
+        grad_round = crnz if err >= self.config.eq_radius >> 8 else crnd
+        g = csat(grad_round((z[0] * err, z[1] * err), f.g_shift), f.g_width)
         step_round = crnz if abs(err) >= self.config.eq_radius >> 8 else crnd
         result = []
         for i in range(self.taps):

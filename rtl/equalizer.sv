@@ -38,7 +38,7 @@ module equalizer #(
   endfunction
 
   // lms update of one sample, straight from the formulas, for the loop check; the sign rule of the
-  // step reads EQ_RADIUS one edge after the error does
+  // gradient and the step reads EQ_RADIUS one edge after the error does
   function automatic logic signed [31:0] lms_update(input logic [19:0] z_word, input logic [19:0] y_word,
                                                     input logic [15:0] radius, input logic [15:0] far_radius,
                                                     input logic [3:0] mu, input logic enable, input logic imag);
@@ -51,12 +51,16 @@ module equalizer #(
     int ri;
     int rq;
     int v;
+    logic far;
+    logic low;
     zi = int'($signed(z_word[19:10]));
     zq = int'($signed(z_word[9:0]));
     modulus = zi * zi + zq * zq;
     err = sat((int'(radius) - modulus + 32) >>> 6, 12);
-    gi = sat((zi * err + 2048) >>> 12, 10);
-    gq = sat((zq * err + 2048) >>> 12, 10);
+    low = err >= int'(far_radius[15:8]);
+    far = low || -err >= int'(far_radius[15:8]);
+    gi = low ? sat(demod_pkg::rnz(zi * err, 12), 10) : sat((zi * err + 2048) >>> 12, 10);
+    gq = low ? sat(demod_pkg::rnz(zq * err, 12), 10) : sat((zq * err + 2048) >>> 12, 10);
     ri = sat((int'($signed(y_word[19:10])) + 8) >>> 4, 6);
     rq = sat((int'($signed(y_word[9:0])) + 8) >>> 4, 6);
     v = imag ? gq * ri - gi * rq : gi * ri + gq * rq;
@@ -64,7 +68,7 @@ module equalizer #(
       return 0;
     end else if (mu == 4'd0) begin
       return v;
-    end else if (err >= int'(far_radius[15:8]) || -err >= int'(far_radius[15:8])) begin
+    end else if (far) begin
       return demod_pkg::rnz(v, int'(mu));
     end
     return (v + (1 <<< (int'(mu) - 1))) >>> mu;
@@ -83,6 +87,17 @@ module equalizer #(
       return raw < 0 ? -17'sd1 : 17'sd1;
     end
     return 17'(full >>> mu);
+  endfunction
+
+  // while the output modulus is below the radius by a quarter of it or more, a gradient that rounds to
+  // 0 keeps the sign of its product; it rounds to 0 exactly when bits 21 to 11 are all equal
+  function automatic logic signed [9:0] gradient(input logic signed [21:0] held, input logic low);
+    logic vanishes;
+    vanishes = held[21:11] == '0 || held[21:11] == '1;
+    if (low && vanishes && held != '0) begin
+      return held < 0 ? -10'sd1 : 10'sd1;
+    end
+    return 10'(sat((32'(held) + 32'sd2048) >>> 12, 10));
   endfunction
 
   // delay line, one entry per tap plus one for the product stage
@@ -233,16 +248,17 @@ module equalizer #(
   assign radius_error = $signed({5'd0, eq_radius}) - $signed({2'd0, square_i}) - $signed({2'd0, square_q});
   assign grad_prod_i = grad_z_i * err_a;
   assign grad_prod_q = grad_z_q * err_b;
-  assign grad_i = 10'(sat((32'(grad_held_i) + 32'sd2048) >>> 12, 10));
-  assign grad_q = 10'(sat((32'(grad_held_q) + 32'sd2048) >>> 12, 10));
 
   // the error is far from 0 when the output modulus is off the radius by a quarter of it or more
   logic [11:0] far_limit;
   logic        far_grad;
+  logic        low_grad;
   logic        far_g;
   logic        far_prod;
 
   assign far_limit = {4'd0, eq_radius[15:8]};
+  assign grad_i = gradient(grad_held_i, low_grad);
+  assign grad_q = gradient(grad_held_q, low_grad);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -259,6 +275,7 @@ module equalizer #(
       grad_held_i <= '0;
       grad_held_q <= '0;
       far_grad <= 1'b0;
+      low_grad <= 1'b0;
       far_g <= 1'b0;
       far_prod <= 1'b0;
       live <= '0;
@@ -276,6 +293,7 @@ module equalizer #(
       grad_held_i <= grad_prod_i;
       grad_held_q <= grad_prod_q;
       far_grad <= err_a >= $signed(far_limit) || err_a <= -$signed(far_limit);
+      low_grad <= err_a >= $signed(far_limit);
       far_g <= far_grad;
       far_prod <= far_g;
       live <= {live[2:0], y_live};
