@@ -272,16 +272,16 @@ clean-flow:
 
 # checks of every landing, run by .ci/run
 .PHONY: test model-test function own-sims
-test: model-test taps-check taps3-sim function ci-place early own-sims monitor-sims ap-off-timing-sims grade-150-ci
+test: model-test taps-check channel-sim function ci-place early own-sims monitor-sims ap-off-timing-sims grade-150-ci
 
-# EQ_TAPS other than 2 or 3 must stop elaboration
-.PHONY: taps-check taps3-sim
+# EQ_TAPS other than 2 must stop elaboration
+.PHONY: taps-check channel-sim
 taps-check:
 	bash scripts/check_taps.sh
 
-# the RTL at EQ_TAPS 3 against the three-tap model on a clean channel
-taps3-sim:
-	bash scripts/run_taps3_sim.sh
+# the RTL on the clean channels clean_a and clean_b and on the weak link through a clipped surge
+channel-sim:
+	bash scripts/run_channel_sim.sh
 
 # level demod_150 in CI: its lock, design file and bench, synthesis through placement with the flow
 # and floorplan checks, and the early sign-off of its placed database

@@ -8,7 +8,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from channel import ChannelParams, run_channel
-from demod_model import (EQ_TAPS, FRAME_LEN, MARKER_LEN, WINDOW_LEN, Config, Demodulator, pack_codeword,
+from demod_model import (FRAME_LEN, MARKER_LEN, WINDOW_LEN, Config, Demodulator, pack_codeword,
                          pack_sample, unpack_sample)
 
 LEAD_SYMBOLS = 200
@@ -203,6 +203,12 @@ CASES.update({
                                      steps=((SURGE_START, SURGE_END - SURGE_START, 25.0),)),
 })
 
+# weak link whose gradient rounded to 0 after a clipped surge, so the taps froze and the framer lost sync
+CASES["weak_surge"] = ChannelParams(seed=85, frames=30, amplitude=11.0, gains=(1.0, 1.0, 1.0, 1.0),
+                                    phases=(0.0, 0.3, 0.6, 0.9), scint_gain=0.0, scint_phase=0.0, snr_db=30.0,
+                                    echo=0.0, timing=0.1067, pulse="trapezoid",
+                                    steps=((SURGE_START, SURGE_END - SURGE_START, 250.0 / 11.0),))
+
 # A clean channel at the reset configuration: no scintillation, no echo, 30 dB, symbols flat within half a
 # sample of a centre 0.1212 sample after an even sample. The taps must stay near where the first frames
 # put them and every codeword must arrive without a bit error.
@@ -210,12 +216,14 @@ CASES["clean"] = ChannelParams(seed=101, frames=40, amplitude=61.0, gains=(0.712
                                phases=(0.6839, 0.7679, 1.0230, 0.4941), scint_gain=0.0, scint_phase=0.0,
                                snr_db=30.0, echo=0.0, timing=0.1212, pulse="trapezoid")
 
-# The clean channel of the three-tap run, symbol centres 0.12 sample after an even sample. Its vectors
-# come from the model with three taps and are run only on the RTL elaborated with EQ_TAPS 3.
-CASES["clean_taps3"] = ChannelParams(seed=3, frames=60, amplitude=53.0, gains=(0.93, 0.75, 0.89, 0.79),
-                                     phases=(4.49, 3.96, 5.93, 3.47), scint_gain=0.0, scint_phase=0.0,
-                                     snr_db=30.0, echo=0.0, timing=0.12, pulse="trapezoid")
-TAPS = {"clean_taps3": 3}
+# clean channels on which three T/2 taps walked until codewords carried bit errors, and on which two
+# taps must deliver every codeword from frame 1 on
+CASES["clean_a"] = ChannelParams(seed=104, frames=60, amplitude=69.0, gains=(0.8387, 0.8718, 0.9467, 0.8507),
+                                 phases=(3.8782, 3.4059, 0.9266, 1.0165), scint_gain=0.0, scint_phase=0.0,
+                                 snr_db=25.0, echo=0.0, timing=0.1603, pulse="trapezoid")
+CASES["clean_b"] = ChannelParams(seed=103, frames=60, amplitude=56.0, gains=(0.6807, 0.8780, 0.9134, 0.9142),
+                                 phases=(4.8500, 0.3471, 5.6915, 1.3870), scint_gain=0.0, scint_phase=0.0,
+                                 snr_db=25.0, echo=0.0, timing=0.2219, pulse="trapezoid")
 
 # EQ_MU 14 through a surge from 12 to 240 for 10,000 samples after four frames,
 # with a strong echo in quadrature. The clipped z then lies well off y, so the
@@ -240,8 +248,10 @@ RECOVERY = {
     "restore": (switch_at(*RESTORE), 4),
     "surge": (SURGE_END, 6),
     "surge_clipped": (SURGE_END, 6),
+    "weak_surge": (SURGE_END, 6),
     "clean": (0, 2),
-    "clean_taps3": (0, 2),
+    "clean_a": (0, 2),
+    "clean_b": (0, 2),
 }
 
 APERTURE_CASES = {
@@ -257,8 +267,10 @@ APERTURE_CASES = {
     "antiphase": Apertures(),
     "surge": Apertures(),
     "surge_clipped": Apertures(),
+    "weak_surge": Apertures(),
     "clean": Apertures(),
-    "clean_taps3": Apertures(),
+    "clean_a": Apertures(),
+    "clean_b": Apertures(),
 }
 
 
@@ -314,7 +326,7 @@ def make_case(name, params):
     apertures = APERTURE_CASES.get(name)
     if apertures and apertures.replaced >= 0:
         channel.samples = replace_aperture(channel.samples, apertures, params.seed)
-    demod = Demodulator(config, taps=TAPS.get(name, EQ_TAPS))
+    demod = Demodulator(config)
     codewords = demod.run(channel.samples, apertures.segments if apertures else None)
     if not codewords:
         raise SystemExit(f"{name}: no codeword delivered")

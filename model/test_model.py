@@ -1,4 +1,3 @@
-import dataclasses
 import os
 import random
 import sys
@@ -7,13 +6,13 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import pytest
 
-from channel import marker_bits, run_channel
+from channel import ChannelParams, marker_bits, run_channel
 import demod_model
 from demod_model import (CODEWORD_LEN, EQ_TAPS, EQ_UPDATE_DELAY, FRAME_LEN, LOCK, SEARCH,
                          VERIFY, WINDOW_LEN, Config, Demodulator, Equalizer, Estimator, Framer, asr,
                          pack_codeword, pack_sample, rnd, rnz, sat, unpack_sample)
-from make_vectors import (APERTURE_CASES, CASES, CONFIGS, RECOVERY, TAPS, bit_errors, frame_of,
-                          recovery_frame, replace_aperture, switch_at, sync_cfg)
+from make_vectors import (APERTURE_CASES, CASES, CONFIGS, LEAD_SYMBOLS, RECOVERY, SURGE_END, SURGE_START,
+                          bit_errors, frame_of, recovery_frame, replace_aperture, switch_at, sync_cfg)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -65,6 +64,18 @@ def test_sample_word_layout():
     assert (word >> 32) & 0xFFFF == 0x1234
     assert (word >> 48) & 0xFFFF == 0xFE00
     assert unpack_sample(word) == apertures
+
+
+# equalizer length
+
+def test_equalizer_accepts_two_taps_only():
+    assert Equalizer(Config(), taps=2).taps == 2
+    assert Demodulator(taps=2).equalizer.taps == 2
+    for taps in (1, 3, 4, 5):
+        with pytest.raises(ValueError):
+            Equalizer(Config(), taps=taps)
+        with pytest.raises(ValueError):
+            Demodulator(taps=taps)
 
 
 # equalizer update delay
@@ -601,7 +612,7 @@ def test_aperture_vectors_match_model(name):
     samples = channel.samples
     if apertures.replaced >= 0:
         samples = replace_aperture(samples, apertures, params.seed)
-    demod = Demodulator(taps=TAPS.get(name, EQ_TAPS))
+    demod = Demodulator()
     codewords = demod.run(samples, apertures.segments)
     folder = os.path.join(ROOT, "tests", "cases", name)
     meta = [int(line, 16) for line in read_hex(os.path.join(folder, "meta.hex"))]
@@ -632,7 +643,7 @@ def test_recovery_cases_deliver_clean_frames(name):
     params = CASES[name]
     channel = run_channel(params)
     apertures = APERTURE_CASES[name]
-    codewords = Demodulator(taps=TAPS.get(name, EQ_TAPS)).run(channel.samples, apertures.segments)
+    codewords = Demodulator().run(channel.samples, apertures.segments)
     errors = {frame_of(channel, c.first_symbol): bit_errors(channel, c) for c in codewords}
     wanted = range(recovery_frame(name), params.frames)
     assert [errors.get(frame) for frame in wanted] == [0] * len(wanted)
@@ -663,10 +674,45 @@ def test_clean_channel_keeps_side_tap_small():
     assert [errors.get(frame) for frame in range(1, params.frames)] == [0] * (params.frames - 1)
 
 
-# Three taps on a clean channel with the symbol centres 0.12 sample after an even sample: no bit error and
-# no saturated side tap in 100 frames
-def test_three_taps_stay_bounded_on_clean_channel():
-    params = dataclasses.replace(CASES["clean_taps3"], frames=100)
-    history, errors = tap_history(params, 3)
-    assert largest_side_tap(history, 3) < 16384
+# the side tap still wanders on these channels, to about 0.45 of unity on clean_a in 60 frames, so the
+# bound is half of unity rather than the eighth of the clean case
+@pytest.mark.parametrize("name", ["clean_a", "clean_b"])
+def test_two_taps_stay_bounded_on_clean_channels(name):
+    params = CASES[name]
+    history, errors = tap_history(params, 2)
+    assert largest_side_tap(history, 2) < 8192
     assert [errors.get(frame) for frame in range(1, params.frames)] == [0] * (params.frames - 1)
+
+
+# weak link through a clipped surge
+
+def surge_frames():
+    return [(sample // 2 - LEAD_SYMBOLS) // FRAME_LEN for sample in (SURGE_START, SURGE_END)]
+
+
+# the clipped surge pulls the centre tap down to about a sixth of its level, and it takes up to two frames
+# after the surge to climb back, so those frames and the surge's own may carry bit errors
+@pytest.mark.parametrize("seed", [81, 82, 83, 84, 85])
+def test_weak_link_keeps_lock_through_clipped_surge(seed):
+    params = ChannelParams(seed=seed, frames=30, amplitude=11.0, gains=(1.0, 1.0, 1.0, 1.0),
+                           phases=(0.0, 0.3, 0.6, 0.9), scint_gain=0.0, scint_phase=0.0, snr_db=30.0, echo=0.0,
+                           timing=0.1067, pulse="trapezoid",
+                           steps=((SURGE_START, SURGE_END - SURGE_START, 250.0 / 11.0),))
+    channel = run_channel(params)
+    demod = Demodulator()
+    codewords = demod.run(channel.samples)
+    assert channel.clipped > 0
+
+    states = [state for _, state in demod.framer.transitions]
+    assert LOCK in states
+    assert SEARCH not in states[states.index(LOCK):]
+    assert demod.framer.loss_count == 0
+
+    frames = [frame_of(channel, c.first_symbol) for c in codewords]
+    assert frames[0] <= 2
+    assert frames == list(range(frames[0], params.frames))
+
+    first, last = surge_frames()
+    errors = {frame_of(channel, c.first_symbol): bit_errors(channel, c) for c in codewords}
+    kept = [frame for frame in frames if frame < first or frame > last + 2]
+    assert [errors[frame] for frame in kept] == [0] * len(kept)

@@ -1,6 +1,6 @@
 #!/bin/bash
-# elaborates hermippe_demod with each EQ_TAPS from 1 to 6 in Verilator; 2 and 3 must
-# elaborate and every other length must stop with the equalizer's message
+# elaborates hermippe_demod with each EQ_TAPS from 1 to 6 in Verilator; 2 must elaborate
+# and every other length must stop with the equalizer's message
 set -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -15,8 +15,8 @@ for taps in 1 2 3 4 5 6; do
   verilator --lint-only --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Werror-USERERROR -DFUNCTIONAL -GEQ_TAPS=$taps \
     --top-module hermippe_demod "${kit_models[@]}" $rtl > $log 2>&1
   result=$?
-  refused=$(grep -c "EQ_TAPS is $taps, only 2 and 3 are supported" $log)
-  if [ $taps -eq 2 ] || [ $taps -eq 3 ]; then
+  refused=$(grep -c "EQ_TAPS is $taps, only 2 is supported" $log)
+  if [ $taps -eq 2 ]; then
     expected="elaborates"
     [ $result -eq 0 ] && [ $refused -eq 0 ] && verdict=pass || verdict=FAIL
   else

@@ -2901,7 +2901,7 @@ module hermippe_demod_tb;
 
     case (test)
       "workload", "reset_ring": watchdog = 2.0e6;
-      "syncloss": watchdog = 6.0e6;
+      "syncloss", "clean_channels": watchdog = 6.0e6;
       default: watchdog = 4.0e6;
     endcase
 
@@ -2971,9 +2971,16 @@ module hermippe_demod_tb;
         run_stream("surge_slow", 1'b0);
         finish_run();
       end
-      // the clean channel on the RTL elaborated with EQ_TAPS 3 (scripts/run_taps3_sim.sh)
-      "clean_taps3": begin
-        run_stream("clean_taps3", 1'b0);
+      // two clean channels of 60 frames (scripts/run_channel_sim.sh)
+      "clean_channels": begin
+        run_stream("clean_a", 1'b0);
+        clear_scoreboard();
+        run_stream("clean_b", 1'b0);
+        finish_run();
+      end
+      // weak link through a clipped surge (scripts/run_channel_sim.sh)
+      "weak_surge": begin
+        run_stream("weak_surge", 1'b0);
         finish_run();
       end
       "ring": begin
