@@ -272,6 +272,9 @@ surge           71    11        13 dB  gains 1, phases 0, 0.3, 0.6, 0.9 rad. The
                                        the start of frame 8
 surge_clipped   72    10        30 dB  as surge, with an amplitude of 250 (the      21       6th frame
                                        quantizer clips)
+weak_surge      85    11        30 dB  as surge_clipped with an amplitude of 250    30       6th frame
+                                       over 11, trapezoid symbols centred 0.1067
+                                       sample after an even sample, no echo
 =============== ===== ========= ====== ============================================ ======== ===========
 
 Note that a symbol amplitude of 127 still puts about a fifth of the
@@ -291,16 +294,36 @@ those frames equal the sent bits, and the side tap stays within 2048 (an
 eighth of unity) through the whole case
 (``test_clean_channel_keeps_side_tap_small``).
 
-The case clean_taps3 holds three taps to the same standard. Its channel has
-the seed 3, 60 frames, an amplitude of 53 at 30 dB, gains 0.93, 0.75, 0.89
-and 0.79, phases 4.49, 3.96, 5.93 and 3.47 rad and symbol centres 0.12 sample
-after an even sample, and its vectors come from the model with three taps.
-``make taps3-sim`` (``scripts/run_taps3_sim.sh``) runs it on the RTL with the
-top level's ``EQ_TAPS`` set to 3, where the ``lms_loop`` assertions check
-every tap, and all 59 codewords from frame 1 on must match. The model test
-``test_three_taps_stay_bounded_on_clean_channel`` runs the same channel for
-100 frames and requires every frame from frame 1 on without a bit error and
-every side tap below 16384.
+The case weak_surge ends its surge with the centre tap near a quarter of
+unity, where most components of ``z`` are below 8. A gradient rounded half up
+is then 0 on nearly every sample, the taps freeze and the framer loses sync
+for good, so the case holds the gradient's sign rule. After it the centre
+tap climbs until it saturates, because the link is too weak to reach the
+radius. The model test
+``test_weak_link_keeps_lock_through_clipped_surge`` runs the same link with
+seeds 81 to 85 and requires lock throughout, a codeword in every frame and no
+bit error from the third frame after the surge on.
+
+The cases clean_a and clean_b are clean channels at 25 dB with trapezoid
+symbols, 60 frames each, on which three taps walked until the codewords
+carried bit errors:
+
+======== ===== ========= ==================================== ======================== ===============
+case     seed  amplitude gains                                phases (rad)             symbol centres
+======== ===== ========= ==================================== ======================== ===============
+clean_a  104   69        0.8387, 0.8718, 0.9467, 0.8507       3.8782, 3.4059, 0.9266,  0.1603 sample
+                                                              1.0165
+clean_b  103   56        0.6807, 0.8780, 0.9134, 0.9142       4.8500, 0.3471, 5.6915,  0.2219 sample
+                                                              1.3870
+======== ===== ========= ==================================== ======================== ===============
+
+Two taps must deliver every codeword from frame 1 on. The side tap still
+wanders on these channels, and
+``test_two_taps_stay_bounded_on_clean_channels`` bounds it by half of unity
+(8192). ``make channel-sim`` (``scripts/run_channel_sim.sh``) runs the bench
+tests ``clean_channels`` (both cases) and ``weak_surge`` on the RTL, and
+``make taps-check`` (``scripts/check_taps.sh``) requires that every
+``EQ_TAPS`` other than 2 stops elaboration.
 
 The ``reset_random`` run allows one codeword that matches no expectation in
 each round that switches the feed to noise, because the codeword in progress
