@@ -26,7 +26,8 @@ tap accumulator ``acc``      16 bits per component                              
 tap ``c_i``                  ``asr(acc, 6)``, 10 bits                                      256 is 1.0
 equalizer output ``z``       10 bits per component
 error ``err``                ``sat(rnd(EQ_RADIUS - |z|^2, 6), 12)``
-``g``                        ``sat(rnd(z * err, 12), 10)``
+``g``                        ``sat(rnz(z * err, 12), 10)`` if ``err >= EQ_RADIUS >> 8``,
+                             else ``sat(rnd(z * err, 12), 10)``
 update operand ``yr``        ``y`` to 6 bits (``rnd 4``)
 update ``u``                 ``rnz(g * conj(yr), EQ_MU)`` if ``|err| >= EQ_RADIUS >> 8``,  accumulator units
                              else ``rnd(g * conj(yr), EQ_MU)``,
@@ -57,11 +58,11 @@ format                                     13 dB              7 dB
 ========================================== ================== ==================
 floating point                             11 / 0             10 / 0
 specification                              10 / 0             10 / 0
-tap accumulator 14 bits (``c = acc >> 4``) 10 / 0             10 / 0
+tap accumulator 14 bits (``c = acc >> 4``) 10 / 0             10 / 4.88e-05
 tap accumulator 18 bits (``c = acc >> 8``) 10 / 0             10 / 4.88e-05
 correlator operands 5 bits                 10 / 0             10 / 4.88e-05
 correlator operands 7 bits                 10 / 0             10 / 0
-detector ``zr`` 5 bits (soft shift 1)      10 / 0             10 / 2.93e-04
+detector ``zr`` 5 bits (soft shift 1)      10 / 0             10 / 1.95e-04
 detector ``zr`` 7 bits (soft shift 5)      10 / 0             10 / 0
 soft shift 3                               10 / 0             10 / 0
 soft shift 5                               10 / 0             10 / 0
@@ -70,7 +71,7 @@ soft shift 5                               10 / 0             10 / 0
 At the workload level every format delivers every codeword after lock
 without a bit error, and the floating-point receiver locks one frame earlier.
 At 7 dB the specification makes no error in ten codewords either. One error
-is 4.9e-05 here, so only the 5-bit ``zr`` (six errors) is clearly worse at
+is 4.9e-05 here, so only the 5-bit ``zr`` (four errors) is clearly worse at
 this length.
 
 The equalizer update is rounded because a truncated update (``asr``) is on
@@ -98,20 +99,20 @@ update terms (per component) that are 0 at 10 dB.
 ============= ============= ============= ============= ============= ============= ============= ==========
 receiver      13 dB         10 dB         7 dB          5 dB          floating 7 dB floating 5 dB zero terms
 ============= ============= ============= ============= ============= ============= ============= ==========
-step 2        112 / 0       112 / 0       112 / 4.4e-06 112 / 1.2e-04 113 / 4.3e-06 113 / 7.3e-05 29.6%
-step 3        112 / 0       112 / 0       112 / 4.4e-06 112 / 1.2e-04 113 / 4.3e-06 113 / 9.1e-05 30.3%
-step 4        112 / 0       112 / 0       112 / 8.7e-06 112 / 2.0e-04 113 / 8.6e-06 113 / 1.3e-04 37.1%
-step 5        112 / 0       112 / 0       112 / 8.7e-06 112 / 2.9e-04 113 / 1.7e-05 113 / 4.5e-04 39.8%
-step 6        112 / 0       112 / 0       112 / 1.3e-05 112 / 3.6e-04 113 / 5.2e-05 113 / 1.1e-03 39.6%
+step 2        112 / 0       112 / 0       112 / 4.4e-06 112 / 7.8e-05 113 / 4.3e-06 113 / 7.3e-05 27.1%
+step 3        112 / 0       112 / 0       112 / 8.7e-06 112 / 1.1e-04 113 / 4.3e-06 113 / 9.1e-05 29.5%
+step 4        112 / 0       112 / 0       112 / 8.7e-06 112 / 2.0e-04 113 / 8.6e-06 113 / 1.3e-04 36.5%
+step 5        112 / 0       112 / 0       112 / 8.7e-06 112 / 2.9e-04 113 / 1.7e-05 113 / 4.5e-04 38.6%
+step 6        112 / 0       112 / 0       112 / 1.3e-05 112 / 3.6e-04 113 / 5.2e-05 113 / 1.1e-03 37.9%
 equalizer off 112 / 4.4e-06 112 / 1.3e-04 112 / 5.2e-03 112 / 2.2e-02
 ============= ============= ============= ============= ============= ============= ============= ==========
 
 Near the radius (``|err|`` below ``EQ_RADIUS >> 8``) an update term is 0
 whenever its product ``g * conj(yr)`` lies within ``2**(EQ_MU - 1)`` of 0,
 so the equalizer has a dead zone there that widens with ``EQ_MU``. In every
-run of the study 21% to 38% of the terms are 0 at steps 2 and 3 and 30% to
-47% at steps 4 to 6. The updates with every term 0 make up 8.3% to 13% at
-steps 2 and 3 and 20% to 39% at steps 4 to 6. On every channel and at every
+run of the study 19% to 34% of the terms are 0 at steps 2 and 3 and 29% to
+44% at steps 4 to 6. The updates with every term 0 make up 8.2% to 13% at
+steps 2 and 3 and 19% to 39% at steps 4 to 6. On every channel and at every
 step both shares are lower at 5 dB than at 10 dB. Every step delivers as
 many codewords as the others, and step 3 stays within a factor of 1.3 of
 floating point at 5 dB.
@@ -120,7 +121,7 @@ Far from the radius a term is 0 only when its product is 0, and the smallest
 nonzero term is one accumulator step whatever ``EQ_MU``, so at large steps
 this floor sets the rate of adaptation. Up to the end of the first frame the
 taps of steps 5 and 6 are identical and those of step 4 differ by one
-(``(25, -11), (283, -1)`` against ``(25, -11), (284, -1)`` for seed 101 at
+(``(26, -11), (283, 0)`` against ``(26, -11), (284, 0)`` for seed 101 at
 10 dB). Steps 5 and 6 keep the taps moving about as much as step 4. At 5 dB
 the fixed-point receiver at steps 5 and 6 does better than floating point at
 the same step, and worse than at step 3.
@@ -134,11 +135,11 @@ step largest component                   range, last 10 frames               noi
 ---- ----------------------------------- ----------------------------------- ---------------------
 \    fixed             floating          fixed             floating          fixed      floating
 ==== ================= ================= ================= ================= ========== ==========
-2    429               419               78                123               1.51       1.53
-3    399               388               66                97                1.40       1.62
-4    383               333               54                73                1.52       1.63
-5    381               318               49                52                1.75       1.50
-6    381               315               51                33                2.07       1.31
+2    429               419               82                123               1.54       1.53
+3    400               388               67                97                1.43       1.62
+4    384               333               53                73                1.52       1.63
+5    382               318               48                52                1.80       1.50
+6    383               315               55                33                2.14       1.31
 ==== ================= ================= ================= ================= ========== ==========
 
 The largest component is taken over every tap and frame against the limit
@@ -180,26 +181,26 @@ Each cell gives the bit error rate over all four seeds. One error is about
 condition            SNR    step 2  step 3  step 4  step 5  step 6  equalizer off
 ==================== ====== ======= ======= ======= ======= ======= =============
 workload             10 dB  0       0       0       0       0       1.3e-04
-\                    7 dB   4.4e-06 4.4e-06 8.7e-06 8.7e-06 1.3e-05 5.2e-03
-\                    5 dB   1.2e-04 1.2e-04 2.0e-04 2.9e-04 3.6e-04 2.2e-02
+\                    7 dB   4.4e-06 8.7e-06 8.7e-06 8.7e-06 1.3e-05 5.2e-03
+\                    5 dB   7.8e-05 1.1e-04 2.0e-04 2.9e-04 3.6e-04 2.2e-02
 no echo              10 dB  0       0       0       0       0       1.7e-05
-\                    7 dB   4.4e-06 4.4e-06 0       0       4.4e-06 7.4e-04
-\                    5 dB   1.7e-04 1.5e-04 2.1e-04 2.3e-04 2.3e-04 4.3e-03
-strong echo          10 dB  4.4e-06 1.3e-04 1.8e-03 1.1e-03 3.4e-04 1.5e-03
-\                    7 dB   3.1e-04 2.1e-03 9.3e-03 5.9e-03 2.3e-03 6.7e-03
-\                    5 dB   3.2e-03 8.9e-03 2.0e-02 1.5e-02 7.4e-03 2.3e-02
+\                    7 dB   4.4e-06 0       0       4.4e-06 0       7.4e-04
+\                    5 dB   1.7e-04 1.7e-04 2.0e-04 2.4e-04 2.5e-04 4.3e-03
+strong echo          10 dB  8.8e-06 6.5e-05 1.5e-03 6.5e-04 1.4e-04 1.5e-03
+\                    7 dB   3.3e-04 1.4e-03 7.1e-03 3.9e-03 1.2e-03 6.7e-03
+\                    5 dB   3.2e-03 7.4e-03 1.7e-02 1.1e-02 5.5e-03 2.3e-02
 narrow roll-off      10 dB  0       0       0       0       0       1.5e-03
-\                    7 dB   4.4e-06 4.4e-06 8.7e-06 1.3e-05 2.2e-05 1.3e-02
-\                    5 dB   7.8e-05 7.4e-05 1.5e-04 3.2e-04 5.1e-04 4.0e-02
+\                    7 dB   4.4e-06 4.4e-06 8.7e-06 1.3e-05 2.6e-05 1.3e-02
+\                    5 dB   8.3e-05 7.4e-05 1.6e-04 3.2e-04 4.8e-04 4.0e-02
 deep scintillation   10 dB  0       0       0       0       4.3e-06 1.4e-03
-\                    7 dB   2.6e-05 2.6e-05 3.0e-05 1.7e-05 6.0e-05 5.8e-03
-\                    5 dB   3.5e-04 2.9e-04 3.1e-04 4.5e-04 5.7e-04 2.0e-02
+\                    7 dB   2.2e-05 3.0e-05 2.6e-05 3.5e-05 6.0e-05 5.8e-03
+\                    5 dB   2.9e-04 3.2e-04 3.4e-04 4.7e-04 6.4e-04 2.0e-02
 fast scintillation   10 dB  0       0       0       0       0       2.2e-04
-\                    7 dB   2.2e-05 1.3e-05 3.5e-05 4.4e-05 5.7e-05 6.7e-03
-\                    5 dB   3.5e-04 4.0e-04 5.8e-04 6.4e-04 8.3e-04 2.4e-02
+\                    7 dB   1.3e-05 1.3e-05 4.4e-05 3.9e-05 3.5e-05 6.7e-03
+\                    5 dB   3.6e-04 4.5e-04 5.9e-04 7.2e-04 8.3e-04 2.4e-02
 phase drift          10 dB  0       0       0       0       0       1.0e-03
-\                    7 dB   1.3e-05 8.7e-06 4.4e-06 3.1e-05 1.3e-05 8.3e-03
-\                    5 dB   2.1e-04 2.0e-04 3.9e-04 4.8e-04 6.1e-04 2.6e-02
+\                    7 dB   4.4e-06 8.7e-06 4.4e-06 2.6e-05 1.7e-05 8.3e-03
+\                    5 dB   2.4e-04 2.1e-04 3.7e-04 5.0e-04 6.0e-04 2.6e-02
 ==================== ====== ======= ======= ======= ======= ======= =============
 
 At each condition and level every fixed-point receiver delivered the same
@@ -207,36 +208,37 @@ number of codewords (112 to 114 over the four seeds), except with the strong
 echo, where steps 2 to 6 delivered 111 or 112. With the equalizer off, 109 or
 110 were delivered at 5 dB with the strong echo, the narrow roll-off and fast
 scintillation, and at 7 dB with the strong echo. The errors come in bursts
-(at step 3 and 5 dB the four seeds give 7, 3, 8 and 9 errors on the
+(at step 3 and 5 dB the four seeds give 6, 3, 9 and 8 errors on the
 workload channel), so a factor of two between cells with a few tens of
 errors is within the spread of the seeds.
 
 Apart from the strong echo, steps 2 and 3 differ by less than the spread of
 the seeds, and at 5 dB one of them gives the lowest error rate on every
-channel. Steps 4 to 6 cost up to a factor of 2.1 (step 4) and 6.9 (step 6)
+channel. Steps 4 to 6 cost up to a factor of 2.2 (step 4) and 6.5 (step 6)
 against step 3 at 5 dB, both with the narrow roll-off. With the strong echo
-step 2 makes 3 to 29 times fewer errors than step 3, and step 4 is the
+step 2 makes 2.3 to 7.4 times fewer errors than step 3, and step 4 is the
 worst. There the fixed-point receiver at step 2 makes fewer errors than
-floating point at the same step (3.1e-04 against 1.8e-03 at 7 dB), and at
-steps 3 to 6 it makes more (2.1e-03 against 8.8e-04 at step 3). The cause
-was not analysed. The channel model has no laser phase noise common to all
-apertures, so that case is not covered.
+floating point at the same step (3.3e-04 against 1.8e-03 at 7 dB), and at
+steps 3 to 5 it makes more (1.4e-03 against 8.8e-04 at step 3). At step 6
+it makes more only at 10 dB. The cause was not analysed. The channel model
+has no laser phase noise common to all apertures, so that case is not
+covered.
 
 On these figures the reset value of 3 is not the best choice. Step 2 does as
-well on every channel and makes 3 to 29 times fewer errors with the strong
-echo, and its larger taps (up to 447 of 511) and noise gain (2.51 against
-2.02 at step 3, both with the strong echo at 10 dB) show in no error rate.
+well on every channel and makes 2.3 to 7.4 times fewer errors with the strong
+echo, and its larger taps (up to 448 of 511) and noise gain (2.59 against
+2.03 at step 3, both with the strong echo at 10 dB) show in no error rate.
 
 The accumulator variants keep the step, because their update shift moves
 against the fraction bits (``EQ_MU + 6 - f`` for ``c = acc >> f``). The dead
 zone near the radius (half an accumulator step) and the floor of ``rnz`` far
 from it (one accumulator step) follow the accumulator step, which is four
 times coarser in tap units at 14 bits and four times finer at 18 bits. At
-7 dB the 14-bit accumulator makes no error and the 18-bit one makes one, so
-neither gains over 16 bits.
+7 dB the 14-bit and the 18-bit accumulators make one error each where 16
+bits make none, so neither gains over 16 bits.
 
 The correlator operands are not critical, since 5 and 7 bits differ from 6
-bits by at most one error. A narrower ``zr`` makes six errors at 7 dB where
+bits by at most one error. A narrower ``zr`` makes four errors at 7 dB where
 the specification makes none, and a wider one gains nothing at this length.
 The soft value truncates, so its sign is the sign of ``d`` and the hard
 decision has no offset for any shift. The shift of 4 places the wanted

@@ -1,8 +1,8 @@
 Release 1.3.2 (full-13, full-13b)
 =================================
 
-Release 1.3.2 (d069940) changes the equalizer's rounding so that the taps
-stay bounded on a clean channel at two and three taps, keeps the RTL
+Release 1.3.2 (d069940) changes the equalizer's rounding so that the side
+tap of the clean case stays bounded at two taps, keeps the RTL
 assertions off until their history lies in ``func`` after test mode, and
 adds a third round to the timing ECO for the two routed faults that run
 ``full-13`` found.
@@ -180,3 +180,13 @@ and matched flat timing within 0.025 ns in every mode and corner (9 of 9).
 
 The CI run of f590ce9 (``.ci/run`` with an empty HOME, at the lowest
 priority beside full-13) passed in 4,958 s.
+
+Later findings
+--------------
+
+Release 1.3.3 (``release_1_3_3.rst``) found two faults of this release.
+Three taps still walk until the codewords carry bit errors on other clean
+channels (cases clean_a and clean_b), so the three-tap claims above hold
+only for the channel of case clean_taps3, and the RTL now accepts two taps
+only. The gradient rounded half up freezes every tap on a weak link after a
+clipped surge (case weak_surge), and the framer then loses sync for good.

@@ -32,7 +32,7 @@ LDPC decoder. It runs on `clk_dsp` with asynchronous `clk_fec` (100 MHz) and
 Release 1.3 repairs the estimator's weight collapse, the equalizer's dead
 zone after a surge, the ring node's framing after `rst_ring_n`, the codeword
 count at a `rst_dsp_n` on the last word, the RTL assertions in scan, and the
-drift of four or five equalizer taps (the RTL now accepts 2 or 3). The
+drift of four or five equalizer taps. The
 grade's timing ECO takes the level's don't-use list. `AP_OFF` is part of
 `rtl/`, and both levels are laid out afresh from it in release 1.0's frozen
 outline; the LMS loop is now 12 cycles. Its run `full-11e` left a setup
@@ -47,8 +47,7 @@ netlists, and the vector case surge_slow catches mutant 29.
 Release 1.3.2 rounds the equalizer's gradient and update operand half up
 again, so that noise on a clean channel no longer walks the side taps; a
 step keeps its sign only while the output modulus is off the radius by a
-quarter of `EQ_RADIUS` or more, which the recovery after a surge needs.
-Three taps are checked on the RTL against the three-tap model. The RTL
+quarter of `EQ_RADIUS` or more, which the recovery after a surge needs. The RTL
 assertions wait for 16 edges in `func` after reset or test mode. The timing
 ECO buffers register clock pins over 150 ps at the typical corner and, in a
 third round, SRAM inputs still over their slew limit. Run `full-13`, a
@@ -122,7 +121,7 @@ NumPy and pytest, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make test` | CI: model tests, the `EQ_TAPS` check and the three-tap RTL run, `signoff run --only lock,design,bench,coverage,mutants`, the flow to placement with its checks and `signoff run --early`, the own, monitor and `AP_OFF` timing simulations, and for `demod_150` its lock, design, bench, placement, early sign-off and pin places |
+| `make test` | CI: model tests, the `EQ_TAPS` check and the RTL runs of the channel cases, `signoff run --only lock,design,bench,coverage,mutants`, the flow to placement with its checks and `signoff run --early`, the own, monitor and `AP_OFF` timing simulations, and for `demod_150` its lock, design, bench, placement, early sign-off and pin places |
 | `make synth` ... `make final`, `make eco` | flow stages and the timing ECO, rerun when their inputs change |
 | `make grade-150-<target>` | any target for level `demod_150`, in `build/grade_150` |
 | `make signoff` | from a clean build, both levels to GDS and their timing ECOs, `signoff run` of each, own checks and views (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
