@@ -2,6 +2,7 @@
 # of an earlier stage's inputs changes; the stamps under build/flow hold those hashes, not dates.
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 NUM_CORES ?= 8
 
 # clk_dsp period of level demod_150, from its constraints
