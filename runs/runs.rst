@@ -17,8 +17,8 @@ release_1_1.rst (full-8, release 1.1), grade_150.rst (g150-p1 to g150-3, level
 release_1_2_1.rst (full-10, release 1.2.1), repairs.rst (t-demod-1,
 t-g150-1, t-g150-2, full-11a to full-11d), release_1_3.rst (full-11e,
 release 1.3), layout_repair.rst (t-eco-1, t-eco-2), release_1_3_1.rst
-(full-12, release 1.3.1) and release_1_3_2.rst (t-g150-3, full-13, full-13b,
-release 1.3.2).
+(full-12, release 1.3.1), release_1_3_2.rst (t-g150-3, full-13, full-13b,
+release 1.3.2) and release_1_3_3.rst (full-14, release 1.3.3).
 Runs up to signoff-1 are on RTL commit 72d9108
 (place-1 on 62052cc), place-7 to eco-1 on the RTL of 9603e1e, and full-1 on
 the RTL of 92eb614, full-3 on the frozen RTL of 6aae0a5 (equalizer step
@@ -82,6 +82,8 @@ full-13   make signoff, demod, stopped   passed  0.000   passed       n/a      n
 full-13   make signoff, grade, stopped   passed  0.000   passed       n/a      n/a not read
 full-13b  ECO and sign-off, 1.3.2, demod +0.204  0.000   +0.141       n/a      0   692,760
 full-13b  ECO and sign-off, 1.3.2, grade +0.075  0.000   +0.117       n/a      0   709,951
+full-14   flows, ECO, sign-off, demod    +0.236  0.000   +0.140       n/a      0   694,226
+full-14   flows, ECO, sign-off, grade    +0.160  0.000   +0.138       n/a      0   710,131
 ========= ============================== ======= ======= ============ ======== === =============
 
 WNS and TNS are those of ``clk_dsp``, or from place-7 on the worst of the

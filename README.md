@@ -1,8 +1,8 @@
 # Hermippe-DEMOD
 
-![routed layout of level demod_150](runs/release_1_3_2_150.png)
+![routed layout of level demod_150](runs/release_1_3_3_150.png)
 
-Level `demod_150`'s layout of run `full-13b` (release 1.3.2): SRAMs yellow,
+Level `demod_150`'s layout of run `full-14` (release 1.3.3): SRAMs yellow,
 standard cell rows grey, Metal2 blue, Metal3 red. Level `demod`'s picture
 and older ones are in `runs/`.
 
@@ -28,6 +28,7 @@ LDPC decoder. It runs on `clk_dsp` with asynchronous `clk_fec` (100 MHz) and
 | 1.3 | 0995c6d | six RTL repairs, the grade ECO's don't-use list, both levels laid out afresh from one RTL; not signed off | `full-11e`, `runs/release_1_3.rst` |
 | 1.3.1 | 1a1e2ef | release 1.3 with the routed layouts repaired by the timing ECO; both levels signed off | `full-12`, `runs/release_1_3_1.rst` |
 | 1.3.2 | d069940 | equalizer rounding, assertions after test mode, a third ECO round; both levels signed off | `full-13b`, `runs/release_1_3_2.rst` |
+| 1.3.3 | 0de9d70 | `EQ_TAPS` 2 only, the gradient's sign rule; both levels laid out afresh and signed off | `full-14`, `runs/release_1_3_3.rst` |
 
 Release 1.3 repairs the estimator's weight collapse, the equalizer's dead
 zone after a surge, the ring node's framing after `rst_ring_n`, the codeword
@@ -55,8 +56,17 @@ third round, SRAM inputs still over their slew limit. Run `full-13`, a
 `demod` and was stopped during sign-off. Run `full-13b` reran the ECO of
 that clone at d069940 (every flow stage up to date) and then the sign-off
 command, own checks and views of each level, with SIGNOFF PASS at both
-levels. Later commits change only documents, run records and the own rows
-of `signoff/pending`.
+levels.
+
+Release 1.3.3 accepts two equalizer taps only, because with three the
+first and last taps walked on some clean channels until the codewords
+carried bit errors. The gradient keeps its sign while the output modulus is
+below the radius by a quarter of `EQ_RADIUS` or more. Rounded half up, as in
+release 1.3.2, it is 0 on a weak link after a clipped surge, every tap
+freezes and the framer loses sync for good. Run `full-14` laid both levels
+out afresh from a clean clone of 5b1ddb8, brought the clone to 0de9d70 (no
+flow input changed), and ran the sign-off command, own checks and views of
+each level, with SIGNOFF PASS at both levels.
 
 The scripts and patches of the `aperture_off` ECO (`eco/aperture_off/`,
 with its sign-off configuration `eco/aperture_off/signoff.toml`) stay in the
@@ -64,7 +74,7 @@ tree but are outside the build and CI. They run at commit 03b8ed4.
 
 ## Targets and results
 
-Figures of `full-13b` for both levels (`runs/release_1_3_2.rst`). A check is
+Figures of `full-14` for both levels (`runs/release_1_3_3.rst`). A check is
 an item of `signoff run` or a script under `scripts/`.
 
 | target | limit | `demod`, 7.518 ns | `demod_150`, 6.667 ns | check |
@@ -74,17 +84,17 @@ an item of `signoff run` or a script under `scripts/`.
 | coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | coverage |
 | mutants (all, control), design's bench | 26 of 30, 14 of 20 | 96.7%, 95.0% | 96.7%, 95.0% | mutants |
 | equivalence, RTL to final netlist | proved | passed | passed | equiv, rtl |
-| placed cells (requirement) | about 32,000 | 45,302, missed | 46,633, missed | `check_floorplan.tcl` |
-| placed cells (project's cell plan) | 40,000 / 44,000, within 10% | 45,302, missed | 46,633 | `check_floorplan.tcl` |
+| placed cells (requirement) | about 32,000 | 45,108, missed | 46,387, missed | `check_floorplan.tcl` |
+| placed cells (project's cell plan) | 40,000 / 44,000, within 10% | 45,108, missed | 46,387 | `check_floorplan.tcl` |
 | starting utilization | 52% | 53.1%, missed | 53.1%, missed | `check_floorplan.tcl` |
-| setup, every mode and corner | no negative slack | +0.204 ns; shift +2.950 ns | +0.075 ns; shift +1.955 ns | slack |
-| hold, every mode and corner | no negative slack | +0.141 ns | +0.117 ns | slack |
+| setup, every mode and corner | no negative slack | +0.236 ns; shift +3.069 ns | +0.160 ns; shift +1.834 ns | slack |
+| hold, every mode and corner | no negative slack | +0.140 ns | +0.138 ns | slack |
 | electrical, clocks | Liberty and specification | 28 of 28, 27 of 27 | 28 of 28, 27 of 27 | electrical, clocks |
 | antennas, LVS, routing | none, clean, no open | 0, 12 of 12, passed | 0, 12 of 12, passed | antenna, lvs, routing |
 | DRC | clean | passed | passed | drc |
-| static IR drop | 3% per rail | 0.153% | 0.170% | ir |
-| insertion delay dsp, fec, ring (slow, OCV) | at most 3.5 ns | 3.152, 3.117, 2.866 ns | 3.157, 3.012, 3.114 ns | `check_clocks.tcl` |
-| skew dsp, fec, ring (slow, OCV) | at most 0.6 ns | 0.403, 0.254, 0.116 ns | 0.354, 0.213, 0.191 ns | `check_clocks.tcl` |
+| static IR drop | 3% per rail | 0.131% | 0.210% | ir |
+| insertion delay dsp, fec, ring (slow, OCV) | at most 3.5 ns | 3.081, 3.194, 3.036 ns | 3.101, 2.907, 2.810 ns | `check_clocks.tcl` |
+| skew dsp, fec, ring (slow, OCV) | at most 0.6 ns | 0.374, 0.244, 0.320 ns | 0.346, 0.162, 0.174 ns | `check_clocks.tcl` |
 | STIL capture | two pulses per capture, bits as predicted | passed | passed | `run_stil_sim.sh` |
 
 ## Open items
@@ -98,10 +108,15 @@ command does not judge:
   Level `demod`'s final layout also exceeds the project's cell plan, so the
   own floorplan check fails there and `make signoff` ends with an error
   after every part has run.
-- The timing ECO's `repair_design` still splits fanouts with
-  `dlygate4sd3_1` at level `demod` (three cells), which that level allows.
-  The ECO should keep delay cells out of that repair.
-- The grade's setup margin is +0.075 ns (+0.256 ns in release 1.3.1).
+- The timing ECO's `repair_design` can split fanouts with `dlygate4sd3_1`
+  at level `demod`, which that level allows (three cells in release 1.3.2,
+  not counted in `full-14`). The ECO should keep delay cells out of that
+  repair.
+- With two taps the side tap still wanders on some clean channels, up to
+  about two thirds of the centre tap over 200 frames of case clean_a's
+  channel in the model, without bit errors. Two taps were run on the
+  vector cases, the weak link with seeds 81 to 100 and the fixed-point
+  study's channels; no wider sweep of clean channels was made.
 - Survivor 107 (the framer's miss count after a marker) remains.
 - The fixed-point study now favours an `EQ_MU` of 2 on the strong echo; the
   reset value stays 3 (`doc/fixed_point.rst`).
