@@ -224,6 +224,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf build/flow build/grade_150 build/signoff_demod build/signoff_150 build/views build/views_150 \
 		build/owncheck build/owncheck_150
+	mkdir -p build
 	status=0; \
 	$(MAKE) eco LEVEL=demod > build/flow_demod.log 2>&1 & \
 	demod=$$!; \
@@ -240,6 +241,8 @@ signoff:
 	done; \
 	for job in $$jobs; do wait $$job || status=1; done; \
 	for level in $$levels; do tail -60 build/signoff_level_$$level.log; done; \
+	echo "signoff: summary"; \
+	for level in $$levels; do grep -h "^SIGNOFF \|^signoff: " build/signoff_level_$$level.log; done; \
 	exit $$status
 
 # the command and the own checks of one level on its built layout, for make signoff

@@ -29,18 +29,3 @@ demod_150,setup_slack_ns,0.160005
 demod_150,synth_cells,39263
 demod_150,timed_endpoints,33989
 demod_150,wire_length_um,1.95839e+06
-demod_aperture_off,bench_sample_rate_pct,100
-demod_aperture_off,cell_area_um2,666416
-demod_aperture_off,core_area_um2,2.2131e+06
-demod_aperture_off,die_area_um2,2.27995e+06
-demod_aperture_off,excepted_endpoints,14612
-demod_aperture_off,exceptions,15
-demod_aperture_off,hold_slack_ns,0.130858
-demod_aperture_off,max_delays_ns,57.518
-demod_aperture_off,multicycles,5
-demod_aperture_off,period_ns,7.518
-demod_aperture_off,power_mw,80.8771
-demod_aperture_off,setup_slack_ns,0.170923
-demod_aperture_off,synth_cells,37901
-demod_aperture_off,timed_endpoints,31496
-demod_aperture_off,wire_length_um,1.84422e+06
