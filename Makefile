@@ -215,10 +215,11 @@ final-sims: test-view
 	bash scripts/run_controller_sim.sh || status=1; \
 	exit $$status
 
-# Full sign-off from a clean build. The flows and timing ECOs of both levels run side by side (8
+# Full sign-off from a clean checkout or build. The flows and timing ECOs of both levels run side by side (8
 # threads each). Then each level runs the command in the background and its own checks meanwhile,
 # and the clock check and views once the command has written the parasitics they read. Every part
-# runs even when another failed, and the target fails when any part failed (SIGNOFF_FLAGS=--record
+# runs even when another failed, and the target fails when any part failed. It ends with a summary:
+# each level's verdict, the parts that failed and the FAIL lines of the own checks (SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv).
 SIGNOFF_FLAGS ?=
 signoff:
@@ -242,7 +243,7 @@ signoff:
 	for job in $$jobs; do wait $$job || status=1; done; \
 	for level in $$levels; do tail -60 build/signoff_level_$$level.log; done; \
 	echo "signoff: summary"; \
-	for level in $$levels; do grep -h "^SIGNOFF \|^signoff: " build/signoff_level_$$level.log; done; \
+	for level in $$levels; do grep -h "^SIGNOFF \|^signoff: \|^FAIL " build/signoff_level_$$level.log; done; \
 	exit $$status
 
 # the command and the own checks of one level on its built layout, for make signoff

@@ -18,7 +18,8 @@ release_1_2_1.rst (full-10, release 1.2.1), repairs.rst (t-demod-1,
 t-g150-1, t-g150-2, full-11a to full-11d), release_1_3.rst (full-11e,
 release 1.3), layout_repair.rst (t-eco-1, t-eco-2), release_1_3_1.rst
 (full-12, release 1.3.1), release_1_3_2.rst (t-g150-3, full-13, full-13b,
-release 1.3.2) and release_1_3_3.rst (full-14, release 1.3.3).
+release 1.3.2), release_1_3_3.rst (full-14, release 1.3.3) and
+clean_signoff.rst (full-15, ``make signoff`` from a clean checkout).
 Runs up to signoff-1 are on RTL commit 72d9108
 (place-1 on 62052cc), place-7 to eco-1 on the RTL of 9603e1e, and full-1 on
 the RTL of 92eb614, full-3 on the frozen RTL of 6aae0a5 (equalizer step
@@ -84,6 +85,8 @@ full-13b  ECO and sign-off, 1.3.2, demod +0.204  0.000   +0.141       n/a      0
 full-13b  ECO and sign-off, 1.3.2, grade +0.075  0.000   +0.117       n/a      0   709,951
 full-14   flows, ECO, sign-off, demod    +0.236  0.000   +0.140       n/a      0   694,226
 full-14   flows, ECO, sign-off, grade    +0.160  0.000   +0.138       n/a      0   710,131
+full-15   make signoff, clean, demod     +0.236  0.000   +0.140       n/a      0   694,226
+full-15   make signoff, clean, grade     +0.160  0.000   +0.138       n/a      0   710,131
 ========= ============================== ======= ======= ============ ======== === =============
 
 WNS and TNS are those of ``clk_dsp``, or from place-7 on the worst of the
@@ -134,3 +137,9 @@ of full-11e's routed databases, and their rows are sign-off's ``slack``.
 full-12 ran on 1a1e2ef from a clean clone, rebuilt full-11e's netlists
 before the ECO byte for byte, and its rows are sign-off's worst of every
 mode with the worst hold.
+
+full-15 ran ``make signoff`` on 33837b0 from a clean clone without a
+``build`` folder, in 2 hours 44 minutes. Both levels signed off with the
+``record`` check passing, and every figure equals full-14's. The target
+exits with an error only because level ``demod`` misses the project's cell
+plan (clean_signoff.rst).

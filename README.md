@@ -74,7 +74,9 @@ tree but are outside the build and CI. They run at commit 03b8ed4.
 
 ## Targets and results
 
-Figures of `full-14` for both levels (`runs/release_1_3_3.rst`). A check is
+Figures of `full-14` for both levels (`runs/release_1_3_3.rst`). Run
+`full-15`, a `make signoff` from a clean clone of 33837b0, gave the same
+figures, with both levels signed off (`runs/clean_signoff.rst`). A check is
 an item of `signoff run` or a script under `scripts/`.
 
 | target | limit | `demod`, 7.518 ns | `demod_150`, 6.667 ns | check |
@@ -105,9 +107,10 @@ command does not judge:
 - The requirement of about 32,000 placed cells is missed at both levels,
   and the repaired netlist starts at 53.1% in the outline that release
   1.0's netlist sized at 52%. The `die_area_um2` limit keeps that outline.
-  Level `demod`'s final layout also exceeds the project's cell plan, so the
-  own floorplan check fails there and `make signoff` ends with an error
-  after every part has run.
+  Level `demod`'s final layout also exceeds the project's cell plan
+  (45,108 cells against 40,000 and a 10% margin), so the own floorplan check
+  fails there and `make signoff` ends with an error after every part has
+  run (`full-15`).
 - The timing ECO's `repair_design` can split fanouts with `dlygate4sd3_1`
   at level `demod`, which that level allows (three cells in release 1.3.2,
   not counted in `full-14`). The ECO should keep delay cells out of that
@@ -139,7 +142,7 @@ NumPy and pytest, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 | `make test` | CI: model tests, the `EQ_TAPS` check and the RTL runs of the channel cases, `signoff run --only lock,design,bench,coverage,mutants`, the flow to placement with its checks and `signoff run --early`, the own, monitor and `AP_OFF` timing simulations, and for `demod_150` its lock, design, bench, placement, early sign-off and pin places |
 | `make synth` ... `make final`, `make eco` | flow stages and the timing ECO, rerun when their inputs change |
 | `make grade-150-<target>` | any target for level `demod_150`, in `build/grade_150` |
-| `make signoff` | from a clean build, both levels to GDS and their timing ECOs, `signoff run` of each, own checks and views (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | from a clean checkout or build, both levels to GDS and their timing ECOs, `signoff run` of each, own checks and views, ending with each level's verdict and the parts that failed (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make views`, `make final-sims` | hand-off views; scan, test view, four-state and controller simulations of the timing ECO's layout |
 | `make check-floorplan`, `check-layout-floorplan`, `check-clocks`, `check-dont-use` | floorplan and scan targets, clock trees on the sign-off run's slow extraction with OCV, the level's don't-use cells in the final netlist |
 | `python3 model/make_vectors.py` | regenerates `tests/cases/` |
