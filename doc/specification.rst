@@ -228,8 +228,10 @@ For output sample ``n``::
     g[n]   = sat(rnz(z[n] * err[n], 12), 10)    if err[n] >= EQ_RADIUS[15:8]
     g[n]   = sat(rnd(z[n] * err[n], 12), 10)    otherwise    (complex times real)
     yr     = sat(rnd(y[n-i], 4), 6)
-    u_i[n] = rnz(g[n] * conj(yr), EQ_MU)     if |err[n]| >= EQ_RADIUS[15:8]
-    u_i[n] = rnd(g[n] * conj(yr), EQ_MU)     otherwise       (if enabled, else 0)
+    l_i[n] = rnd(acc_i[n+8], 11)            for a side tap (i != T/2), 0 for the centre tap
+    v_i[n] = g[n] * conj(yr) - l_i[n]
+    u_i[n] = rnz(v_i[n], EQ_MU)              if |err[n]| >= EQ_RADIUS[15:8]
+    u_i[n] = rnd(v_i[n], EQ_MU)              otherwise       (if enabled, else 0)
 
 The update of sample ``n`` is enabled when all of the following hold:
 
@@ -259,12 +261,24 @@ step keeps the sign of a nonzero product, and so does the gradient while the
 modulus lies below the radius by that much. After a surge has driven the gain
 down, ``|z|`` is small at a weak signal. With the reset radius ``err`` is then
 at most 256, so a gradient rounded half up is 0 for every ``z`` component
-below 8, and without the rule the taps could not rise again. A gradient and a
-step of at least one everywhere would turn the noise products of a clean
-channel into full steps, and the side taps would walk away from their optimum
-until the codewords carry bit errors. A gradient that keeps its sign above the
-radius as well makes the side tap wander further on a clean channel, and it
-is not needed there, because a large ``|z|`` gives a large gradient.
+below 8, and without the rule the taps could not rise again. A gradient that
+keeps its sign above the radius as well is not needed, because a large
+``|z|`` gives a large gradient.
+
+Rounding alone does not hold the side tap on a clean channel. In the
+reference model without ``l_i``, on the channels of cases clean_a and clean_b
+run for 1,300 frames with other noise, the side tap reaches 7,800 to 13,800.
+Codewords carry bit errors from frame 832 on with the gradient's sign rule
+(clean_b, seed 7), and from frames 370 and 667 on with ``g`` rounded half up
+throughout (clean_a, seeds 7 and 2). The same receiver without rounding keeps
+the side tap below 1,800 and makes no error. The leak ``l_i`` pulls a side
+tap towards zero by about ``2**-(11 + EQ_MU)`` of itself per update, a time
+constant of 16,384 updates (eight frames) at the reset step. It holds the
+side tap of those channels below 3,300 over 1,300 to 3,000 frames without a
+bit error, and the weak link keeps its climb after a clipped surge. Its cost
+and gain on noisy channels are given in the fixed-point study. The centre tap
+carries the gain and does not leak. ``l_i`` reads ``acc_i`` two cycles before
+``u_i[n]`` is added, as the accumulate below shows.
 
 Only the chosen sample of each slot adapts, so each tap is corrected through
 half of the samples it sees. With three or more taps the first and last taps
@@ -293,7 +307,7 @@ edge  registered at that edge
 7     ``z[n] * err[n]``, and whether ``|err[n]|`` reaches ``EQ_RADIUS[15:8]``
 8     ``g[n]``
 9     update product stage 1, update enable from the detector's choice and the valid flags
-10    update product stage 2 with the step shift: ``u_i[n]``
+10    update product stage 2 less the side tap's leak, with the step shift: ``u_i[n]``
 11    saturating accumulate into ``acc_i``
 12    product stage 1 of sample ``n + 10`` reads the new tap
 ===== ===========================================================

@@ -10,6 +10,8 @@ APERTURES = 4
 ALL_OFF = (1 << APERTURES) - 1
 EQ_TAPS = 2
 EQ_UPDATE_DELAY = 10
+# a side tap's leak per update is rnd(acc, EQ_LEAK) in units of the update product
+EQ_LEAK = 11
 
 SEARCH = 0
 VERIFY = 1
@@ -235,20 +237,42 @@ class Equalizer:
         self.config = config
         self.formats = formats
         self.taps = taps
-        centre = taps // 2
+        self.centre = taps // 2
         unity = 256 << formats.tap_frac
-        self.acc = [(unity, 0) if i == centre else (0, 0) for i in range(taps)]
+        self.acc = [(unity, 0) if i == self.centre else (0, 0) for i in range(taps)]
+        # the accumulators one cycle before acc, which the side taps' leak reads
+        self.previous = list(self.acc)
         self.line = collections.deque([(0, 0)] * taps, maxlen=taps)
         self.line_valid = collections.deque([True] * taps, maxlen=taps)
-        self.pending = collections.deque([[(0, 0)] * taps] * EQ_UPDATE_DELAY)
+        self.pending = collections.deque([None] * EQ_UPDATE_DELAY)
         self.update_shift = config.eq_mu + SPEC_FORMATS.tap_frac - formats.tap_frac
+        self.leak_shift = EQ_LEAK + formats.tap_frac - SPEC_FORMATS.tap_frac
 
     def coefficients(self):
         return [casr(a, self.formats.tap_frac) for a in self.acc]
 
-    def accumulate(self, updates):
+    # the update terms of one sample's entry: a side tap's product less its leak, then the step's rounding
+    def terms(self, entry):
+        products, far = entry
+        step_round = crnz if far else crnd
+        result = []
+        for i, product in enumerate(products):
+            if i != self.centre:
+                leak = crnd(self.previous[i], self.leak_shift)
+                product = csub(product, leak)
+            if self.update_shift >= 0:
+                result.append(step_round(product, self.update_shift))
+            else:
+                result.append((product[0] << -self.update_shift, product[1] << -self.update_shift))
+        return result
+
+    # entry None is a sample that takes no update
+    def accumulate(self, entry):
         width = self.formats.tap_acc_width
-        self.acc = [csat(cadd(a, u), width) for a, u in zip(self.acc, updates)]
+        before = self.acc
+        if entry is not None:
+            self.acc = [csat(cadd(a, u), width) for a, u in zip(self.acc, self.terms(entry))]
+        self.previous = before
 
     def filter(self, c):
         f = self.formats
@@ -257,26 +281,23 @@ class Equalizer:
             total = cadd(total, cmul(c[i], self.line[i]))
         return csat(crnd(total, 8), f.z_width)
 
+    # the update products g * conj(yr) of every tap and whether the step keeps its sign
     def updates(self, z):
         f = self.formats
         if not self.config.eq_en:
-            return [(0, 0)] * self.taps
+            return None
         modulus = z[0] * z[0] + z[1] * z[1]
         err = sat(rnd(self.config.eq_radius - modulus, f.err_shift), f.err_width)
         # the gradient keeps its sign only while the modulus is below the radius by a quarter of it or more,
         # and the step while it is off the radius by that much
         grad_round = crnz if err >= self.config.eq_radius >> 8 else crnd
         g = csat(grad_round((z[0] * err, z[1] * err), f.g_shift), f.g_width)
-        step_round = crnz if abs(err) >= self.config.eq_radius >> 8 else crnd
-        result = []
+        far = abs(err) >= self.config.eq_radius >> 8
+        products = []
         for i in range(self.taps):
             yr = csat(crnd(self.line[i], f.eq_y_shift), f.eq_y_width)
-            product = cmul(g, conj(yr))
-            if self.update_shift >= 0:
-                result.append(step_round(product, self.update_shift))
-            else:
-                result.append((product[0] << -self.update_shift, product[1] << -self.update_shift))
-        return result
+            products.append(cmul(g, conj(yr)))
+        return products, far
 
     def step(self, y, valid=True, selected=True):
         # acc takes u[n - 10] before the filter of sample n reads it
@@ -287,7 +308,7 @@ class Equalizer:
         if selected and all(self.line_valid):
             self.pending.append(self.updates(z))
         else:
-            self.pending.append([(0, 0)] * self.taps)
+            self.pending.append(None)
         return z
 
 

@@ -12,7 +12,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from channel import run_channel
-from demod_model import (APERTURES, EQ_TAPS, EQ_UPDATE_DELAY, FRAME_LEN, WINDOW_LEN, Config,
+from demod_model import (APERTURES, EQ_LEAK, EQ_TAPS, EQ_UPDATE_DELAY, FRAME_LEN, WINDOW_LEN, Config,
                          Demodulator, Formats, Framer, unpack_sample)
 from make_vectors import CASES, frame_of
 
@@ -43,9 +43,10 @@ class FloatDemodulator:
         self.results = {}
         self.acc = [0j] * EQ_TAPS
         self.acc[EQ_TAPS // 2] = 16384.0 + 0j
+        self.previous = list(self.acc)
         self.line = collections.deque([0j] * EQ_TAPS, maxlen=EQ_TAPS)
         self.line_valid = collections.deque([True] * EQ_TAPS, maxlen=EQ_TAPS)
-        self.pending = collections.deque([[0j] * EQ_TAPS] * EQ_UPDATE_DELAY)
+        self.pending = collections.deque([None] * EQ_UPDATE_DELAY)
         self.history = collections.deque([0j] * 2, maxlen=2)
         self.phase = 0
         self.sums = [0.0, 0.0]
@@ -75,17 +76,22 @@ class FloatDemodulator:
         self.window.append((x, y))
         self.window_clean = self.window_clean and bool(valid)
 
-        self.acc = [a + u for a, u in zip(self.acc, self.pending.popleft())]
+        # the side tap leaks by its accumulator of one cycle earlier, as in the fixed-point receiver
+        entry = self.pending.popleft()
+        before = self.acc
+        if entry is not None:
+            leak = [0j if i == EQ_TAPS // 2 else p / 2 ** EQ_LEAK for i, p in enumerate(self.previous)]
+            self.acc = [a + (u - l) / 2 ** self.config.eq_mu for a, u, l in zip(self.acc, entry, leak)]
+        self.previous = before
         self.line.appendleft(y)
         self.line_valid.appendleft(bool(valid))
         z = sum(a / 64 * v for a, v in zip(self.acc, self.line)) / 256
         err = (self.config.eq_radius - abs(z) ** 2) / 64
         g = z * err / 4096
-        step = 2 ** self.config.eq_mu
         if n % 2 == self.phase and all(self.line_valid):
-            self.pending.append([g * (v / 16).conjugate() / step for v in self.line])
+            self.pending.append([g * (v / 16).conjugate() for v in self.line])
         else:
-            self.pending.append([0j] * EQ_TAPS)
+            self.pending.append(None)
 
         zr = z / 16
         d = (zr * self.history[1].conjugate()).real
@@ -129,15 +135,15 @@ def update_statistics():
     channel = run_channel(CASES["workload"])
     demod = Demodulator()
     counts = collections.Counter()
-    compute = demod.equalizer.updates
+    compute = demod.equalizer.terms
 
-    def counted(z):
-        terms = compute(z)
+    def counted(entry):
+        terms = compute(entry)
         for term in terms:
             counts.update(term)
         return terms
 
-    demod.equalizer.updates = counted
+    demod.equalizer.terms = counted
     demod.run(channel.samples)
     total = sum(counts.values())
     print(f"workload case, update terms: {100 * counts[0] / total:.0f}% are 0, "
@@ -172,18 +178,18 @@ def step_run(job):
     updates = 0
     silent = 0
     if fixed:
-        compute = demod.equalizer.updates
+        compute = demod.equalizer.terms
 
-        def counted(z):
+        def counted(entry):
             nonlocal updates, silent
-            terms = compute(z)
+            terms = compute(entry)
             updates += 1
             silent += all(term == (0, 0) for term in terms)
             for term in terms:
                 counts.update(term)
             return terms
 
-        demod.equalizer.updates = counted
+        demod.equalizer.terms = counted
 
     def taps():
         if fixed:

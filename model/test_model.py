@@ -1,3 +1,4 @@
+import dataclasses
 import os
 import random
 import sys
@@ -86,10 +87,11 @@ class ImpulseEqualizer(Equalizer):
         self.impulse_at = impulse_at
         self.count = 0
 
+    # an update product of (512, -512) is a term of (64, -64) at the reset step of 3
     def updates(self, z):
-        value = (64, -64) if self.count == self.impulse_at else (0, 0)
+        value = (512, -512) if self.count == self.impulse_at else (0, 0)
         self.count += 1
-        return [value] * self.taps
+        return [value] * self.taps, False
 
 
 def test_equalizer_update_takes_ten_samples():
@@ -176,8 +178,8 @@ def test_equalizer_update_follows_phase():
         demod.equalize(n, y)
         update = demod.equalizer.pending[-1]
         if not selected:
-            assert update == [(0, 0)] * EQ_TAPS
-        elif update != [(0, 0)] * EQ_TAPS:
+            assert update is None
+        elif any(product != (0, 0) for product in update[0]):
             taken += 1
     assert demod.detector.phase_history == [0, 1, 1, 1]
     assert taken > 100
@@ -192,9 +194,9 @@ def test_invalid_sample_stops_tap_updates():
         equalizer.step((200, 50), valid=n != lost)
         update = equalizer.pending[-1]
         if lost <= n < lost + EQ_TAPS:
-            assert update == [(0, 0)] * EQ_TAPS
+            assert update is None
         elif n >= 1:
-            assert all(term != (0, 0) for term in update)
+            assert all(product != (0, 0) for product in update[0])
 
 
 def test_invalid_sample_discards_estimator_window():
@@ -233,7 +235,7 @@ def test_lost_sample_case_stays_locked():
 def test_equalizer_accumulator_saturates():
     equalizer = Equalizer(Config())
     equalizer.acc = [(32760, -32760)] * equalizer.taps
-    equalizer.accumulate([(100, -100)] * equalizer.taps)
+    equalizer.accumulate(([(800, -800)] * equalizer.taps, False))
     assert equalizer.acc[0] == (32767, -32768)
 
 
@@ -674,13 +676,23 @@ def test_clean_channel_keeps_side_tap_small():
     assert [errors.get(frame) for frame in range(1, params.frames)] == [0] * (params.frames - 1)
 
 
-# the side tap still wanders on these channels, to about 0.45 of unity on clean_a in 60 frames, so the
-# bound is half of unity rather than the eighth of the clean case
+# the side tap's leak holds it within a quarter of unity on these channels
 @pytest.mark.parametrize("name", ["clean_a", "clean_b"])
 def test_two_taps_stay_bounded_on_clean_channels(name):
     params = CASES[name]
     history, errors = tap_history(params, 2)
-    assert largest_side_tap(history, 2) < 8192
+    assert largest_side_tap(history, 2) < 4096
+    assert [errors.get(frame) for frame in range(1, params.frames)] == [0] * (params.frames - 1)
+
+
+# The same channels for 1,300 frames (41 ms) with other noise. Without the leak the update's rounding
+# walks the side tap: on clean_b's channel with seed 7 to 13,752, with bit errors from frame 832 on,
+# and on clean_a's with seed 2 to 8,638
+@pytest.mark.parametrize("name, seed", [("clean_b", 7), ("clean_a", 2)])
+def test_two_taps_stay_bounded_on_long_clean_channels(name, seed):
+    params = dataclasses.replace(CASES[name], seed=seed, frames=1300)
+    history, errors = tap_history(params, 2)
+    assert largest_side_tap(history, 2) < 4096
     assert [errors.get(frame) for frame in range(1, params.frames)] == [0] * (params.frames - 1)
 
 

@@ -38,10 +38,11 @@ module equalizer #(
   endfunction
 
   // lms update of one sample, straight from the formulas, for the loop check; the sign rule of the
-  // gradient and the step reads EQ_RADIUS one edge after the error does
+  // gradient and the step reads EQ_RADIUS one edge after the error does, and leak_v is the side tap's leak
   function automatic logic signed [31:0] lms_update(input logic [19:0] z_word, input logic [19:0] y_word,
                                                     input logic [15:0] radius, input logic [15:0] far_radius,
-                                                    input logic [3:0] mu, input logic enable, input logic imag);
+                                                    input logic [3:0] mu, input logic enable, input logic imag,
+                                                    input int leak_v);
     int zi;
     int zq;
     int modulus;
@@ -63,7 +64,7 @@ module equalizer #(
     gq = low ? sat(demod_pkg::rnz(zq * err, 12), 10) : sat((zq * err + 2048) >>> 12, 10);
     ri = sat((int'($signed(y_word[19:10])) + 8) >>> 4, 6);
     rq = sat((int'($signed(y_word[9:0])) + 8) >>> 4, 6);
-    v = imag ? gq * ri - gi * rq : gi * ri + gq * rq;
+    v = (imag ? gq * ri - gi * rq : gi * ri + gq * rq) - leak_v;
     if (!enable) begin
       return 0;
     end else if (mu == 4'd0) begin
@@ -98,6 +99,14 @@ module equalizer #(
       return held < 0 ? -10'sd1 : 10'sd1;
     end
     return 10'(sat((32'(held) + 32'sd2048) >>> 12, 10));
+  endfunction
+
+  // a side tap's leak, rnd(acc, EQ_LEAK) in units of the update product: the update's rounding would
+  // otherwise walk the side tap along directions that the signal hardly constrains
+  localparam int EQ_LEAK = 11;
+
+  function automatic logic signed [5:0] leak(input logic signed [15:0] acc);
+    return 6'((32'(acc) + (32'sd1 <<< (EQ_LEAK - 1))) >>> EQ_LEAK);
   endfunction
 
   // delay line, one entry per tap plus one for the product stage
@@ -319,6 +328,7 @@ module equalizer #(
   for (genvar i = 0; i < EQ_TAPS; i++) begin : g_update
     localparam int P = 6 - EQ_TAPS + i;
     localparam logic signed [15:0] ACC_RESET = (i == CENTRE) ? 16'sd16384 : 16'sd0;
+    localparam bit LEAKS = i != CENTRE;
 
     logic signed [9:0]  g_i;
     logic signed [9:0]  g_q;
@@ -337,10 +347,14 @@ module equalizer #(
     logic signed [17:0] full_q;
     logic signed [16:0] shifted_i;
     logic signed [16:0] shifted_q;
+    logic signed [5:0]  leak_i;
+    logic signed [5:0]  leak_q;
 
+    assign leak_i = LEAKS ? leak(acc_i[i]) : 6'sd0;
+    assign leak_q = LEAKS ? leak(acc_q[i]) : 6'sd0;
     assign half_step = eq_mu == 4'd0 ? 18'sd0 : 18'sd1 <<< (eq_mu - 4'd1);
-    assign raw_i = 18'(upd_prod_1) - 18'(upd_prod_3);
-    assign raw_q = 18'(upd_prod_1) - 18'(upd_prod_2);
+    assign raw_i = 18'(upd_prod_1) - 18'(upd_prod_3) - 18'(leak_i);
+    assign raw_q = 18'(upd_prod_1) - 18'(upd_prod_2) - 18'(leak_q);
     assign full_i = raw_i + half_step;
     assign full_q = raw_q + half_step;
 
@@ -384,12 +398,12 @@ module equalizer #(
       acc_i[i] == 16'(sat(32'($past(acc_i[i])) + lms_update($past(z, 7), {$past(line_i[i], 10), $past(line_q[i], 10)},
                                                             $past(eq_radius, 6), $past(eq_radius, 5), $past(eq_mu, 2),
                                                             $past(eq_en, 2) && $past(selected, 4) && &$past(line_ok, 10),
-                                                            1'b0), 16)));
+                                                            1'b0, LEAKS ? int'(leak($past(acc_i[i], 2))) : 0), 16)));
     lms_loop_q : assert property (@(posedge clk) disable iff (!checking || test_mode)
       acc_q[i] == 16'(sat(32'($past(acc_q[i])) + lms_update($past(z, 7), {$past(line_i[i], 10), $past(line_q[i], 10)},
                                                             $past(eq_radius, 6), $past(eq_radius, 5), $past(eq_mu, 2),
                                                             $past(eq_en, 2) && $past(selected, 4) && &$past(line_ok, 10),
-                                                            1'b1), 16)));
+                                                            1'b1, LEAKS ? int'(leak($past(acc_q[i], 2))) : 0), 16)));
   end
 
 endmodule
