@@ -228,7 +228,7 @@ For output sample ``n``::
     g[n]   = sat(rnz(z[n] * err[n], 12), 10)    if err[n] >= EQ_RADIUS[15:8]
     g[n]   = sat(rnd(z[n] * err[n], 12), 10)    otherwise    (complex times real)
     yr     = sat(rnd(y[n-i], 4), 6)
-    l_i[n] = rnd(acc_i[n+8], 11)            for a side tap (i != T/2), 0 for the centre tap
+    l_i[n] = rnd(acc_i[n+6], 11)            for a side tap (i != T/2), 0 for the centre tap
     v_i[n] = g[n] * conj(yr) - l_i[n]
     u_i[n] = rnz(v_i[n], EQ_MU)              if |err[n]| >= EQ_RADIUS[15:8]
     u_i[n] = rnd(v_i[n], EQ_MU)              otherwise       (if enabled, else 0)
@@ -277,8 +277,10 @@ constant of 16,384 updates (eight frames) at the reset step. It holds the
 side tap of those channels below 3,300 over 1,300 to 3,000 frames without a
 bit error, and the weak link keeps its climb after a clipped surge. Its cost
 and gain on noisy channels are given in the fixed-point study. The centre tap
-carries the gain and does not leak. ``l_i`` reads ``acc_i`` two cycles before
-``u_i[n]`` is added, as the accumulate below shows.
+carries the gain and does not leak. ``l_i`` reads ``acc_i`` four cycles
+before ``u_i[n]`` is added (see the accumulate below). It is registered from
+the accumulator and added to the update products that the step subtracts, so
+the step's path keeps its depth.
 
 Only the chosen sample of each slot adapts, so each tap is corrected through
 half of the samples it sees. With three or more taps the first and last taps
@@ -306,8 +308,8 @@ edge  registered at that edge
 6     ``err[n]``
 7     ``z[n] * err[n]``, and whether ``|err[n]|`` reaches ``EQ_RADIUS[15:8]``
 8     ``g[n]``
-9     update product stage 1, update enable from the detector's choice and the valid flags
-10    update product stage 2 less the side tap's leak, with the step shift: ``u_i[n]``
+9     update product stage 1 with the side tap's leak, update enable from the detector's choice and the valid flags
+10    update product stage 2 with the step shift: ``u_i[n]``
 11    saturating accumulate into ``acc_i``
 12    product stage 1 of sample ``n + 10`` reads the new tap
 ===== ===========================================================

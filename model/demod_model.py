@@ -240,8 +240,8 @@ class Equalizer:
         self.centre = taps // 2
         unity = 256 << formats.tap_frac
         self.acc = [(unity, 0) if i == self.centre else (0, 0) for i in range(taps)]
-        # the accumulators one cycle before acc, which the side taps' leak reads
-        self.previous = list(self.acc)
+        # the accumulators one to three cycles before acc; the side taps' leak reads the oldest
+        self.earlier = collections.deque([list(self.acc)] * 3, maxlen=3)
         self.line = collections.deque([(0, 0)] * taps, maxlen=taps)
         self.line_valid = collections.deque([True] * taps, maxlen=taps)
         self.pending = collections.deque([None] * EQ_UPDATE_DELAY)
@@ -258,7 +258,7 @@ class Equalizer:
         result = []
         for i, product in enumerate(products):
             if i != self.centre:
-                leak = crnd(self.previous[i], self.leak_shift)
+                leak = crnd(self.earlier[-1][i], self.leak_shift)
                 product = csub(product, leak)
             if self.update_shift >= 0:
                 result.append(step_round(product, self.update_shift))
@@ -272,7 +272,7 @@ class Equalizer:
         before = self.acc
         if entry is not None:
             self.acc = [csat(cadd(a, u), width) for a, u in zip(self.acc, self.terms(entry))]
-        self.previous = before
+        self.earlier.appendleft(before)
 
     def filter(self, c):
         f = self.formats

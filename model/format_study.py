@@ -43,7 +43,7 @@ class FloatDemodulator:
         self.results = {}
         self.acc = [0j] * EQ_TAPS
         self.acc[EQ_TAPS // 2] = 16384.0 + 0j
-        self.previous = list(self.acc)
+        self.earlier = collections.deque([list(self.acc)] * 3, maxlen=3)
         self.line = collections.deque([0j] * EQ_TAPS, maxlen=EQ_TAPS)
         self.line_valid = collections.deque([True] * EQ_TAPS, maxlen=EQ_TAPS)
         self.pending = collections.deque([None] * EQ_UPDATE_DELAY)
@@ -76,13 +76,13 @@ class FloatDemodulator:
         self.window.append((x, y))
         self.window_clean = self.window_clean and bool(valid)
 
-        # the side tap leaks by its accumulator of one cycle earlier, as in the fixed-point receiver
+        # the side tap leaks by its accumulator of three cycles earlier, as in the fixed-point receiver
         entry = self.pending.popleft()
         before = self.acc
         if entry is not None:
-            leak = [0j if i == EQ_TAPS // 2 else p / 2 ** EQ_LEAK for i, p in enumerate(self.previous)]
+            leak = [0j if i == EQ_TAPS // 2 else p / 2 ** EQ_LEAK for i, p in enumerate(self.earlier[-1])]
             self.acc = [a + (u - l) / 2 ** self.config.eq_mu for a, u, l in zip(self.acc, entry, leak)]
-        self.previous = before
+        self.earlier.appendleft(before)
         self.line.appendleft(y)
         self.line_valid.appendleft(bool(valid))
         z = sum(a / 64 * v for a, v in zip(self.acc, self.line)) / 256

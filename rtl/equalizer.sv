@@ -350,11 +350,9 @@ module equalizer #(
     logic signed [5:0]  leak_i;
     logic signed [5:0]  leak_q;
 
-    assign leak_i = LEAKS ? leak(acc_i[i]) : 6'sd0;
-    assign leak_q = LEAKS ? leak(acc_q[i]) : 6'sd0;
     assign half_step = eq_mu == 4'd0 ? 18'sd0 : 18'sd1 <<< (eq_mu - 4'd1);
-    assign raw_i = 18'(upd_prod_1) - 18'(upd_prod_3) - 18'(leak_i);
-    assign raw_q = 18'(upd_prod_1) - 18'(upd_prod_2) - 18'(leak_q);
+    assign raw_i = 18'(upd_prod_1) - 18'(upd_prod_3);
+    assign raw_q = 18'(upd_prod_1) - 18'(upd_prod_2);
     assign full_i = raw_i + half_step;
     assign full_q = raw_q + half_step;
 
@@ -373,6 +371,8 @@ module equalizer #(
         upd_prod_3 <= '0;
         step_i <= '0;
         step_q <= '0;
+        leak_i <= '0;
+        leak_q <= '0;
         acc_i[i] <= ACC_RESET;
         acc_q[i] <= '0;
       end else begin
@@ -383,9 +383,13 @@ module equalizer #(
         // the operand sums are formed a stage early, so each update product is a multiply alone
         r_sum <= 7'(round_i[P-1]) + 7'(round_q[P-1]);
         r_diff <= 7'(round_i[P-1]) - 7'(round_q[P-1]);
+        // the leak is registered from the accumulator and added to the products that the step
+        // subtracts, so the step path keeps its depth
+        leak_i <= LEAKS ? leak(acc_i[i]) : 6'sd0;
+        leak_q <= LEAKS ? leak(acc_q[i]) : 6'sd0;
         upd_prod_1 <= round_i[P] * g_sum;
-        upd_prod_2 <= g_i * r_sum;
-        upd_prod_3 <= g_q * r_diff;
+        upd_prod_2 <= g_i * r_sum + 17'(leak_q);
+        upd_prod_3 <= g_q * r_diff + 17'(leak_i);
         step_i <= eq_en && update_en ? shifted_i : 17'sd0;
         step_q <= eq_en && update_en ? shifted_q : 17'sd0;
         acc_i[i] <= 16'(sat(32'(acc_i[i]) + 32'(step_i), 16));
@@ -398,12 +402,12 @@ module equalizer #(
       acc_i[i] == 16'(sat(32'($past(acc_i[i])) + lms_update($past(z, 7), {$past(line_i[i], 10), $past(line_q[i], 10)},
                                                             $past(eq_radius, 6), $past(eq_radius, 5), $past(eq_mu, 2),
                                                             $past(eq_en, 2) && $past(selected, 4) && &$past(line_ok, 10),
-                                                            1'b0, LEAKS ? int'(leak($past(acc_i[i], 2))) : 0), 16)));
+                                                            1'b0, LEAKS ? int'(leak($past(acc_i[i], 4))) : 0), 16)));
     lms_loop_q : assert property (@(posedge clk) disable iff (!checking || test_mode)
       acc_q[i] == 16'(sat(32'($past(acc_q[i])) + lms_update($past(z, 7), {$past(line_i[i], 10), $past(line_q[i], 10)},
                                                             $past(eq_radius, 6), $past(eq_radius, 5), $past(eq_mu, 2),
                                                             $past(eq_en, 2) && $past(selected, 4) && &$past(line_ok, 10),
-                                                            1'b1, LEAKS ? int'(leak($past(acc_q[i], 2))) : 0), 16)));
+                                                            1'b1, LEAKS ? int'(leak($past(acc_q[i], 4))) : 0), 16)));
   end
 
 endmodule
