@@ -13,28 +13,29 @@ register reset values.
 Formats
 -------
 
-============================ ============================================================= ==========================
-quantity                     format                                                        scale
-============================ ============================================================= ==========================
-input sample ``x``           8 bits per component                                          ADC units
-weight ``w``                 10 bits per component                                         256 is 1.0
-combiner output ``y``        ``sat(rnd(sum, 8), 10)``                                      ADC units
+============================ ================================================================ ==========================
+quantity                     format                                                           scale
+============================ ================================================================ ==========================
+input sample ``x``           8 bits per component                                             ADC units
+weight ``w``                 10 bits per component                                            256 is 1.0
+combiner output ``y``        ``sat(rnd(sum, 8), 10)``                                         ADC units
 correlator operands          ``x`` to 6 bits (``rnd 2``), ``y`` to 6 bits (``rnz 4``)
 correlator result ``c``      21 bits, exact over 256 samples
 target ``t``                 10 bits, signed common exponent from 8 significant bits
-tap accumulator ``acc``      16 bits per component                                         16384 is 1.0
-tap ``c_i``                  ``asr(acc, 6)``, 10 bits                                      256 is 1.0
+tap accumulator ``acc``      16 bits per component                                            16384 is 1.0
+tap ``c_i``                  ``asr(acc, 6)``, 10 bits                                         256 is 1.0
 equalizer output ``z``       10 bits per component
 error ``err``                ``sat(rnd(EQ_RADIUS - |z|^2, 6), 12)``
 ``g``                        ``sat(rnz(z * err, 12), 10)`` if ``err >= EQ_RADIUS >> 8``,
                              else ``sat(rnd(z * err, 12), 10)``
 update operand ``yr``        ``y`` to 6 bits (``rnd 4``)
-update ``u``                 ``rnz(g * conj(yr), EQ_MU)`` if ``|err| >= EQ_RADIUS >> 8``,  accumulator units
-                             else ``rnd(g * conj(yr), EQ_MU)``,
-                             on the detector's sample only
+update ``u``                 ``rnz(g * conj(yr) - l, EQ_MU)`` if ``|err| >= EQ_RADIUS >> 8``, accumulator units
+                             else ``rnd(g * conj(yr) - l, EQ_MU)``,
+                             on the detector's sample only, with ``l = rnd(acc, 11)``
+                             for the side tap and 0 for the centre tap
 detector operand ``zr``      ``z`` to 6 bits (``rnd 4``)
 soft value                   ``sat(asr(d, 4), 4)``
-============================ ============================================================= ==========================
+============================ ================================================================ ==========================
 
 Study
 -----
@@ -45,8 +46,8 @@ the signal-to-noise ratio of one aperture at its nominal gain, once at the
 workload level (13 dB) and once well below it (7 dB). Each variant changes
 one format of the specification and keeps the rest. Where a variant moves a
 scale, the following shift is changed with it so that the signal level at
-the next stage stays the same (for the tap accumulator, the update shift
-moves with the fraction bits). Each cell gives the codewords that the framer
+the next stage stays the same (for the tap accumulator, the update and leak
+shifts move with the fraction bits). Each cell gives the codewords that the framer
 delivered and the hard-decision bit error rate over them.
 
 The table was made with::
@@ -57,22 +58,23 @@ The table was made with::
 format                                     13 dB              7 dB
 ========================================== ================== ==================
 floating point                             11 / 0             10 / 0
-specification                              10 / 0             10 / 0
-tap accumulator 14 bits (``c = acc >> 4``) 10 / 0             10 / 4.88e-05
-tap accumulator 18 bits (``c = acc >> 8``) 10 / 0             10 / 4.88e-05
-correlator operands 5 bits                 10 / 0             10 / 4.88e-05
-correlator operands 7 bits                 10 / 0             10 / 0
-detector ``zr`` 5 bits (soft shift 1)      10 / 0             10 / 1.95e-04
+specification                              10 / 0             10 / 4.88e-05
+tap accumulator 14 bits (``c = acc >> 4``) 10 / 0             10 / 9.77e-05
+tap accumulator 18 bits (``c = acc >> 8``) 10 / 0             10 / 0
+correlator operands 5 bits                 10 / 0             10 / 1.46e-04
+correlator operands 7 bits                 10 / 0             10 / 4.88e-05
+detector ``zr`` 5 bits (soft shift 1)      10 / 0             10 / 2.93e-04
 detector ``zr`` 7 bits (soft shift 5)      10 / 0             10 / 0
-soft shift 3                               10 / 0             10 / 0
-soft shift 5                               10 / 0             10 / 0
+soft shift 3                               10 / 0             10 / 4.88e-05
+soft shift 5                               10 / 0             10 / 4.88e-05
 ========================================== ================== ==================
 
 At the workload level every format delivers every codeword after lock
 without a bit error, and the floating-point receiver locks one frame earlier.
-At 7 dB the specification makes no error in ten codewords either. One error
-is 4.9e-05 here, so only the 5-bit ``zr`` (four errors) is clearly worse at
-this length.
+At 7 dB the specification makes one error in ten codewords, and the
+floating-point receiver none. One error is 4.9e-05 here, so only the 5-bit
+``zr`` (six errors) is clearly worse at this length. The other variants make
+none to three errors.
 
 The equalizer update is rounded because a truncated update (``asr``) is on
 average half a step low in every term, which pulls every tap towards negative
@@ -99,28 +101,29 @@ update terms (per component) that are 0 at 10 dB.
 ============= ============= ============= ============= ============= ============= ============= ==========
 receiver      13 dB         10 dB         7 dB          5 dB          floating 7 dB floating 5 dB zero terms
 ============= ============= ============= ============= ============= ============= ============= ==========
-step 2        112 / 0       112 / 0       112 / 4.4e-06 112 / 7.8e-05 113 / 4.3e-06 113 / 7.3e-05 27.1%
-step 3        112 / 0       112 / 0       112 / 8.7e-06 112 / 1.1e-04 113 / 4.3e-06 113 / 9.1e-05 29.5%
-step 4        112 / 0       112 / 0       112 / 8.7e-06 112 / 2.0e-04 113 / 8.6e-06 113 / 1.3e-04 36.5%
-step 5        112 / 0       112 / 0       112 / 8.7e-06 112 / 2.9e-04 113 / 1.7e-05 113 / 4.5e-04 38.6%
-step 6        112 / 0       112 / 0       112 / 1.3e-05 112 / 3.6e-04 113 / 5.2e-05 113 / 1.1e-03 37.9%
+step 2        112 / 0       112 / 0       112 / 8.7e-06 112 / 2.6e-04 113 / 4.3e-06 113 / 1.5e-04 21.9%
+step 3        112 / 0       112 / 0       112 / 8.7e-06 112 / 2.7e-04 113 / 4.3e-06 113 / 1.5e-04 27.2%
+step 4        112 / 0       112 / 0       112 / 1.3e-05 112 / 3.1e-04 113 / 1.3e-05 113 / 3.1e-04 34.4%
+step 5        112 / 0       112 / 0       112 / 4.4e-06 112 / 3.9e-04 113 / 2.2e-05 113 / 6.8e-04 37.6%
+step 6        112 / 0       112 / 0       112 / 1.3e-05 112 / 5.3e-04 113 / 7.3e-05 113 / 1.3e-03 37.5%
 equalizer off 112 / 4.4e-06 112 / 1.3e-04 112 / 5.2e-03 112 / 2.2e-02
 ============= ============= ============= ============= ============= ============= ============= ==========
 
 Near the radius (``|err|`` below ``EQ_RADIUS >> 8``) an update term is 0
-whenever its product ``g * conj(yr)`` lies within ``2**(EQ_MU - 1)`` of 0,
-so the equalizer has a dead zone there that widens with ``EQ_MU``. In every
-run of the study 19% to 34% of the terms are 0 at steps 2 and 3 and 29% to
-44% at steps 4 to 6. The updates with every term 0 make up 8.2% to 13% at
-steps 2 and 3 and 19% to 39% at steps 4 to 6. On every channel and at every
-step both shares are lower at 5 dB than at 10 dB. Every step delivers as
-many codewords as the others, and step 3 stays within a factor of 1.3 of
-floating point at 5 dB.
+whenever ``g * conj(yr) - l`` lies within ``2**(EQ_MU - 1)`` of 0, so the
+equalizer has a dead zone there that widens with ``EQ_MU``. In every run of
+the study 18% to 33% of the terms are 0 at steps 2 and 3 and 28% to 43% at
+steps 4 to 6. The updates with every term 0 make up 0.6% to 7.0% at step 2,
+7.5% to 12% at step 3 and 17% to 38% at steps 4 to 6. On every channel and at
+every step the share of zero terms is lower at 5 dB than at 10 dB, and so is
+the share of updates with every term 0, except at step 2 with the strong echo
+and the narrow roll-off. Every step delivers as many codewords as the others,
+and step 3 makes 1.8 times the errors of floating point at 5 dB.
 
-Far from the radius a term is 0 only when its product is 0, and the smallest
-nonzero term is one accumulator step whatever ``EQ_MU``, so at large steps
-this floor sets the rate of adaptation. Up to the end of the first frame the
-taps of steps 5 and 6 are identical and those of step 4 differ by one
+Far from the radius a term is 0 only when ``g * conj(yr) - l`` is 0, and the
+smallest nonzero term is one accumulator step whatever ``EQ_MU``, so at large
+steps this floor sets the rate of adaptation. At the end of the first frame
+the taps of steps 5 and 6 are identical and those of step 4 differ by one
 (``(26, -11), (283, 0)`` against ``(26, -11), (284, 0)`` for seed 101 at
 10 dB). Steps 5 and 6 keep the taps moving about as much as step 4. At 5 dB
 the fixed-point receiver at steps 5 and 6 does better than floating point at
@@ -135,11 +138,11 @@ step largest component                   range, last 10 frames               noi
 ---- ----------------------------------- ----------------------------------- ---------------------
 \    fixed             floating          fixed             floating          fixed      floating
 ==== ================= ================= ================= ================= ========== ==========
-2    429               419               82                123               1.54       1.53
-3    400               388               67                97                1.43       1.62
-4    384               333               53                73                1.52       1.63
-5    382               318               48                52                1.80       1.50
-6    383               315               55                33                2.14       1.31
+2    456               441               95                150               1.48       1.40
+3    403               391               73                111               1.51       1.47
+4    385               333               60                80                1.73       1.52
+5    384               325               59                55                1.93       1.47
+6    385               317               61                34                2.09       1.34
 ==== ================= ================= ================= ================= ========== ==========
 
 The largest component is taken over every tap and frame against the limit
@@ -181,26 +184,26 @@ Each cell gives the bit error rate over all four seeds. One error is about
 condition            SNR    step 2  step 3  step 4  step 5  step 6  equalizer off
 ==================== ====== ======= ======= ======= ======= ======= =============
 workload             10 dB  0       0       0       0       0       1.3e-04
-\                    7 dB   4.4e-06 8.7e-06 8.7e-06 8.7e-06 1.3e-05 5.2e-03
-\                    5 dB   7.8e-05 1.1e-04 2.0e-04 2.9e-04 3.6e-04 2.2e-02
+\                    7 dB   8.7e-06 8.7e-06 1.3e-05 4.4e-06 1.3e-05 5.2e-03
+\                    5 dB   2.6e-04 2.7e-04 3.1e-04 3.9e-04 5.3e-04 2.2e-02
 no echo              10 dB  0       0       0       0       0       1.7e-05
-\                    7 dB   4.4e-06 0       0       4.4e-06 0       7.4e-04
-\                    5 dB   1.7e-04 1.7e-04 2.0e-04 2.4e-04 2.5e-04 4.3e-03
-strong echo          10 dB  8.8e-06 6.5e-05 1.5e-03 6.5e-04 1.4e-04 1.5e-03
-\                    7 dB   3.3e-04 1.4e-03 7.1e-03 3.9e-03 1.2e-03 6.7e-03
-\                    5 dB   3.2e-03 7.4e-03 1.7e-02 1.1e-02 5.5e-03 2.3e-02
+\                    7 dB   4.4e-06 4.4e-06 0       4.4e-06 4.4e-06 7.4e-04
+\                    5 dB   3.2e-04 3.1e-04 3.4e-04 4.0e-04 4.8e-04 4.3e-03
+strong echo          10 dB  0       4.4e-06 7.0e-05 3.1e-05 1.7e-05 1.5e-03
+\                    7 dB   2.1e-04 3.4e-04 7.7e-04 5.9e-04 3.5e-04 6.7e-03
+\                    5 dB   2.1e-03 2.5e-03 4.3e-03 3.6e-03 2.4e-03 2.3e-02
 narrow roll-off      10 dB  0       0       0       0       0       1.5e-03
-\                    7 dB   4.4e-06 4.4e-06 8.7e-06 1.3e-05 2.6e-05 1.3e-02
-\                    5 dB   8.3e-05 7.4e-05 1.6e-04 3.2e-04 4.8e-04 4.0e-02
-deep scintillation   10 dB  0       0       0       0       4.3e-06 1.4e-03
-\                    7 dB   2.2e-05 3.0e-05 2.6e-05 3.5e-05 6.0e-05 5.8e-03
-\                    5 dB   2.9e-04 3.2e-04 3.4e-04 4.7e-04 6.4e-04 2.0e-02
+\                    7 dB   4.4e-06 0       8.7e-06 4.4e-06 4.8e-05 1.3e-02
+\                    5 dB   1.5e-04 1.4e-04 2.6e-04 4.1e-04 6.6e-04 4.0e-02
+deep scintillation   10 dB  4.3e-06 0       0       4.3e-06 0       1.4e-03
+\                    7 dB   4.3e-05 4.8e-05 5.6e-05 7.3e-05 6.5e-05 5.8e-03
+\                    5 dB   4.8e-04 4.1e-04 4.4e-04 5.4e-04 7.3e-04 2.0e-02
 fast scintillation   10 dB  0       0       0       0       0       2.2e-04
-\                    7 dB   1.3e-05 1.3e-05 4.4e-05 3.9e-05 3.5e-05 6.7e-03
-\                    5 dB   3.6e-04 4.5e-04 5.9e-04 7.2e-04 8.3e-04 2.4e-02
+\                    7 dB   2.6e-05 1.7e-05 2.6e-05 3.9e-05 2.6e-05 6.7e-03
+\                    5 dB   6.9e-04 7.6e-04 8.4e-04 9.0e-04 1.1e-03 2.4e-02
 phase drift          10 dB  0       0       0       0       0       1.0e-03
-\                    7 dB   4.4e-06 8.7e-06 4.4e-06 2.6e-05 1.7e-05 8.3e-03
-\                    5 dB   2.4e-04 2.1e-04 3.7e-04 5.0e-04 6.0e-04 2.6e-02
+\                    7 dB   1.7e-05 1.3e-05 2.2e-05 8.7e-06 3.1e-05 8.3e-03
+\                    5 dB   4.2e-04 4.3e-04 5.2e-04 6.6e-04 8.3e-04 2.6e-02
 ==================== ====== ======= ======= ======= ======= ======= =============
 
 At each condition and level every fixed-point receiver delivered the same
@@ -208,38 +211,58 @@ number of codewords (112 to 114 over the four seeds), except with the strong
 echo, where steps 2 to 6 delivered 111 or 112. With the equalizer off, 109 or
 110 were delivered at 5 dB with the strong echo, the narrow roll-off and fast
 scintillation, and at 7 dB with the strong echo. The errors come in bursts
-(at step 3 and 5 dB the four seeds give 6, 3, 9 and 8 errors on the
+(at step 3 and 5 dB the four seeds give 16, 8, 17 and 21 errors on the
 workload channel), so a factor of two between cells with a few tens of
 errors is within the spread of the seeds.
 
 Apart from the strong echo, steps 2 and 3 differ by less than the spread of
 the seeds, and at 5 dB one of them gives the lowest error rate on every
-channel. Steps 4 to 6 cost up to a factor of 2.2 (step 4) and 6.5 (step 6)
+channel. Steps 4 to 6 cost up to a factor of 1.8 (step 4) and 4.7 (step 6)
 against step 3 at 5 dB, both with the narrow roll-off. With the strong echo
-step 2 makes 2.3 to 7.4 times fewer errors than step 3, and step 4 is the
-worst. There the fixed-point receiver at step 2 makes fewer errors than
-floating point at the same step (3.3e-04 against 1.8e-03 at 7 dB), and at
-steps 3 to 5 it makes more (1.4e-03 against 8.8e-04 at step 3). At step 6
-it makes more only at 10 dB. The cause was not analysed. The channel model
-has no laser phase noise common to all apertures, so that case is not
-covered.
+step 2 makes 1.2 to 1.6 times fewer errors than step 3 at 7 and 5 dB and none
+against one at 10 dB, and step 4 is the worst. There the fixed-point receiver
+at step 2 stays within 10% of floating point at the same step (2.1e-04
+against 2.2e-04 at 7 dB). At steps 3 and 4 it makes more at every level
+(3.4e-04 against 2.6e-04 at step 3 and 7 dB), at step 5 it makes more except
+at 7 dB, and at step 6 it makes more only at 10 dB. The cause was not
+analysed. The channel model has no laser phase noise common to all
+apertures, so that case is not covered.
 
-On these figures the reset value of 3 is not the best choice. Step 2 does as
-well on every channel and makes 2.3 to 7.4 times fewer errors with the strong
-echo, and its larger taps (up to 448 of 511) and noise gain (2.59 against
-2.03 at step 3, both with the strong echo at 10 dB) show in no error rate.
+On these figures the reset value of 3 is not the best choice, although the
+margin is small. Step 2 does as well on every other channel and makes 1.2 to
+1.6 times fewer errors with the strong echo, and its larger taps (up to 440
+of 511) and noise gain (2.26 against 2.04 at step 3, both with the strong
+echo at 10 dB) show in no error rate.
 
-The accumulator variants keep the step, because their update shift moves
-against the fraction bits (``EQ_MU + 6 - f`` for ``c = acc >> f``). The dead
-zone near the radius (half an accumulator step) and the floor of ``rnz`` far
-from it (one accumulator step) follow the accumulator step, which is four
-times coarser in tap units at 14 bits and four times finer at 18 bits. At
-7 dB the 14-bit and the 18-bit accumulators make one error each where 16
-bits make none, so neither gains over 16 bits.
+The side tap leaks, and the centre tap does not. Before the step's rounding
+the side tap's update subtracts ``l = rnd(acc, 11)`` from ``g * conj(yr)``,
+where ``acc`` is the tap's accumulator four cycles before the update is added.
+This pulls the tap towards zero by about ``2**-(11 + EQ_MU)`` of itself per
+update. The floating-point receiver leaks in the same way without the
+rounding. Against the same fixed-point receiver without the leak, it costs
+errors at 5 dB on every channel except the strong echo, where it saves them.
+At step 3 and 5 dB the other six channels make 1.3 to 2.4 times the errors
+(2.4 on the workload channel), and at step 2 they make 1.7 to 3.3 times. With
+the strong echo every step makes fewer errors at every level, 2.9 times fewer
+at step 3 and 5 dB, 4.1 times fewer at step 3 and 7 dB and 1.5 times fewer at
+step 2 and 5 dB. At 7 dB the other channels change by at most nine errors per
+cell, at 10 and 13 dB by at most one, and no codeword count of the study
+changes.
 
-The correlator operands are not critical, since 5 and 7 bits differ from 6
-bits by at most one error. A narrower ``zr`` makes four errors at 7 dB where
-the specification makes none, and a wider one gains nothing at this length.
+The accumulator variants keep the step and the leak, because their update
+shift moves against the fraction bits (``EQ_MU + 6 - f`` for ``c = acc >> f``)
+and their leak shift with them (``5 + f``). The dead zone near the radius
+(half an accumulator step) and the floor of ``rnz`` far from it (one
+accumulator step) follow the accumulator step, which is four times coarser
+in tap units at 14 bits and four times finer at 18 bits. At 7 dB the 14-bit
+accumulator makes two errors and the 18-bit one none, where 16 bits make
+one. This length does not resolve a difference of one error, so neither
+width is shown to gain over 16 bits.
+
+Correlator operands of 7 bits make the same one error as 6 bits and those of
+5 bits make three, so nothing is gained above 6 bits. A narrower ``zr`` makes
+six errors at 7 dB where the specification makes one, and a wider one makes
+none, a difference of one error that this length does not resolve.
 The soft value truncates, so its sign is the sign of ``d`` and the hard
 decision has no offset for any shift. The shift of 4 places the wanted
 ``|d|`` of about 64 (at the default radius) near the middle of the soft

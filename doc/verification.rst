@@ -317,10 +317,13 @@ clean_b  103   56        0.6807, 0.8780, 0.9134, 0.9142       4.8500, 0.3471, 5.
                                                               1.3870
 ======== ===== ========= ==================================== ======================== ===============
 
-Two taps must deliver every codeword from frame 1 on. The side tap still
-wanders on these channels, and
-``test_two_taps_stay_bounded_on_clean_channels`` bounds it by half of unity
-(8192). ``make channel-sim`` (``scripts/run_channel_sim.sh``) runs the bench
+Two taps must deliver every codeword from frame 1 on, and
+``test_two_taps_stay_bounded_on_clean_channels`` holds the side tap within a
+quarter of unity (4096). ``test_two_taps_stay_bounded_on_long_clean_channels``
+runs the channel of clean_b with seed 7 and that of clean_a with seed 2 for
+1,300 frames (41 ms) in the model, with the same bound and no bit error from
+frame 1 on. Without the side tap's leak the first walks into bit errors from
+frame 832 on. ``make channel-sim`` (``scripts/run_channel_sim.sh``) runs the bench
 tests ``clean_channels`` (both cases) and ``weak_surge`` on the RTL, and
 ``make taps-check`` (``scripts/check_taps.sh``) requires that every
 ``EQ_TAPS`` other than 2 stops elaboration.

@@ -68,6 +68,15 @@ out afresh from a clean clone of 5b1ddb8, brought the clone to 0de9d70 (no
 flow input changed), and ran the sign-off command, own checks and views of
 each level, with SIGNOFF PASS at both levels.
 
+Release 1.3.4 lets the equalizer's side tap leak by `rnd(acc, 11)` in each
+update product. Without the leak the rounded updates walked the side tap on
+long clean channels until codewords carried bit errors, with the gradient's
+sign rule and also with the gradient rounded half up throughout. The leak
+is registered from the accumulator and added to the update products, so the
+step's path keeps its depth. Run `full-16b`, a `make signoff` from a clean
+clone of e6f1107, laid both levels out afresh and ran the sign-off command,
+own checks and views of each level.
+
 The scripts and patches of the `aperture_off` ECO (`eco/aperture_off/`,
 with its sign-off configuration `eco/aperture_off/signoff.toml`) stay in the
 tree but are outside the build and CI. They run at commit 03b8ed4.
@@ -115,11 +124,15 @@ command does not judge:
   at level `demod`, which that level allows (three cells in release 1.3.2,
   not counted in `full-14`). The ECO should keep delay cells out of that
   repair.
-- With two taps the side tap still wanders on some clean channels, up to
-  about two thirds of the centre tap over 200 frames of case clean_a's
-  channel in the model, without bit errors. Two taps were run on the
-  vector cases, the weak link with seeds 81 to 100 and the fixed-point
-  study's channels; no wider sweep of clean channels was made.
+- The side tap's leak was run in the model on the channels of cases clean,
+  clean_a and clean_b (16 noise draws, 1,300 to 3,000 frames, side tap at
+  most 3,235), the weak link with seeds 81 to 100 and the fixed-point
+  study's channels, and on the RTL only on the vector cases (60 frames at
+  most). No wider sweep of clean channels was made. At 5 dB and the reset
+  step the leak costs 1.3 to 2.4 times the bit errors on the fixed-point
+  study's channels without the strong echo and saves 2.9 times with it; at
+  7 dB and above a cell changes by at most nine errors
+  (`doc/fixed_point.rst`).
 - Survivor 107 (the framer's miss count after a marker) remains.
 - The fixed-point study now favours an `EQ_MU` of 2 on the strong echo; the
   reset value stays 3 (`doc/fixed_point.rst`).
