@@ -14,7 +14,7 @@ synthesized netlist at 52% starting utilization, standard cells and SRAMs
 over the core as the flow's floorplan counts them, with the synthesis
 buffers removed, and the ``die_area_um2`` limit holds that die. Both levels
 set it in ``flow/config.mk`` (``DIE_AREA``, ``CORE_AREA``). The repaired
-netlist starts at 53.1% in it, which the own floorplan check reports.
+netlist starts at 53.2% in it (run ``full-16b``), which the own floorplan check reports.
 
 ================================ ==================
 item                             value

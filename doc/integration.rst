@@ -133,17 +133,17 @@ mean clock arrival at the block's registers, not from the clock pin. A chip
 register that exchanges data with the block must therefore be balanced
 against the block's clock pin plus the block's insertion delay. The chip
 should balance against the measured insertion of each domain, since 3.5 ns
-is only an upper bound. The layouts of run ``full-14`` (release 1.3.3) give,
+is only an upper bound. The layouts of run ``full-16b`` (release 1.3.4) give,
 at the slow corner with the sign-off extraction and a 5% late derate
 (``make check-clocks``), in ns:
 
 ================ ============== ============== ============== =============
 level            ``clk_dsp``    ``clk_fec``    ``clk_ring``   mode
 ================ ============== ============== ============== =============
-``demod``        3.081, 0.374   3.194, 0.244   3.036, 0.320   func, capture
-``demod``        2.826, 0.374   2.904, 0.244   2.762, 0.320   shift
-``demod_150``    3.101, 0.346   2.907, 0.162   2.810, 0.174   func, capture
-``demod_150``    2.799, 0.346   2.600, 0.162   2.477, 0.174   shift
+``demod``        3.170, 0.422   3.278, 0.183   3.104, 0.368   func, capture
+``demod``        2.859, 0.422   2.959, 0.183   2.831, 0.368   shift
+``demod_150``    3.139, 0.437   3.088, 0.236   3.144, 0.315   func, capture
+``demod_150``    2.850, 0.437   2.792, 0.236   2.785, 0.315   shift
 ================ ============== ============== ============== =============
 
 Each cell gives the largest insertion delay and the skew of that domain's

@@ -717,7 +717,7 @@ asks for about 32,000 placed cells, which this check does not judge. Both
 levels take the frozen outline of ``flow/config.mk``, sized at 52% starting
 utilization on release 1.0's netlist, so the check compares the die and core
 with it and reports the present netlist's starting utilization without
-holding it to 52%. The repaired netlist starts at 53.1% (CI of b5e2ff4), which
+holding it to 52%. The repaired netlist starts at 53.2% (run ``full-16b``), which
 the README lists.
 
 The clock check (``scripts/check_clocks.tcl``, ``make check-clocks``) reads

@@ -8,8 +8,8 @@ signal, detects DPSK symbols, finds the frame marker and hands each
 deinterleaved codeword to the LDPC decoder on ``clk_fec``. Control and status
 travel on a daisy-chained register ring on ``clk_ring``. The block is one
 flat level (``demod``, top module ``hermippe_demod``) in IHP SG13G2 with
-eight SRAMs and 45,108 placed cells in its final layout (46,387 at level
-``demod_150``, run ``full-14``), against the requirement of about 32,000
+eight SRAMs and 45,707 placed cells in its final layout (46,668 at level
+``demod_150``, run ``full-16b``), against the requirement of about 32,000
 (section Size).
 
 Ports, registers and the ring protocol are specified in ``interface.rst``.
@@ -665,8 +665,8 @@ justifies (``fixed_point.rst``), and no function was cut. The larger units
 are the complex products: the combiner's four weight products, the
 equalizer's filter and update products and the correlator's four
 multiply-accumulates each come to about twice the plan's estimate of their
-cells. The final layouts of run ``full-14`` hold 45,108 cells at level ``demod`` and
-46,387 at level ``demod_150``, with ``AP_OFF``, the
+cells. The final layouts of run ``full-16b`` hold 45,707 cells at level ``demod`` and
+46,668 at level ``demod_150``, with ``AP_OFF``, the
 pipeline registers of the correlator and the equalizer's update, and the
 hold buffers of the routed layouts.
 

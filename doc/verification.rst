@@ -599,7 +599,7 @@ counts, gives 29 of 30 and 19 of 20. Mutant 29 is caught by the
 ``syncloss`` run (surge_slow).
 Coverage is 100% of lines and of branches with the main bench alone, since
 the lock_miss case reaches the ``SEARCH`` arm of the framer's ``VERIFY``
-state. These figures are those of run ``full-14`` at both levels, with the
+state. These figures are those of run ``full-16b`` at both levels, with the
 default draw. The same checks before the test
 mode, lock_miss and long ``rst_ring_n`` checks gave 28 of 30, 17 of 20 and
 275 of 276 branches. In the ``bench`` check the twelve runs take about 11 s

@@ -18,8 +18,9 @@ release_1_2_1.rst (full-10, release 1.2.1), repairs.rst (t-demod-1,
 t-g150-1, t-g150-2, full-11a to full-11d), release_1_3.rst (full-11e,
 release 1.3), layout_repair.rst (t-eco-1, t-eco-2), release_1_3_1.rst
 (full-12, release 1.3.1), release_1_3_2.rst (t-g150-3, full-13, full-13b,
-release 1.3.2), release_1_3_3.rst (full-14, release 1.3.3) and
-clean_signoff.rst (full-15, ``make signoff`` from a clean checkout).
+release 1.3.2), release_1_3_3.rst (full-14, release 1.3.3),
+clean_signoff.rst (full-15, ``make signoff`` from a clean checkout) and
+release_1_3_4.rst (full-16, full-16b, release 1.3.4).
 Runs up to signoff-1 are on RTL commit 72d9108
 (place-1 on 62052cc), place-7 to eco-1 on the RTL of 9603e1e, and full-1 on
 the RTL of 92eb614, full-3 on the frozen RTL of 6aae0a5 (equalizer step
@@ -87,6 +88,9 @@ full-14   flows, ECO, sign-off, demod    +0.236  0.000   +0.140       n/a      0
 full-14   flows, ECO, sign-off, grade    +0.160  0.000   +0.138       n/a      0   710,131
 full-15   make signoff, clean, demod     +0.236  0.000   +0.140       n/a      0   694,226
 full-15   make signoff, clean, grade     +0.160  0.000   +0.138       n/a      0   710,131
+full-16   grade, global route, stopped   -0.731  -77.0   not read     not read n/a not read
+full-16b  make signoff, 1.3.4, demod     +0.138  0.000   +0.140       n/a      0   701,035
+full-16b  make signoff, 1.3.4, grade     +0.153  0.000   +0.123       n/a      0   711,437
 ========= ============================== ======= ======= ============ ======== === =============
 
 WNS and TNS are those of ``clk_dsp``, or from place-7 on the worst of the
@@ -143,3 +147,10 @@ full-15 ran ``make signoff`` on 33837b0 from a clean clone without a
 ``record`` check passing, and every figure equals full-14's. The target
 exits with an error only because level ``demod`` misses the project's cell
 plan (clean_signoff.rst).
+
+full-16 ran ``make signoff`` on b1ad04e from a clean clone and was stopped
+at level ``demod_150``'s global route, whose row is the flow's repair
+table there: the side tap's leak in the step path missed by 0.731 ns.
+full-16b ran ``make signoff SIGNOFF_FLAGS=--record`` on e6f1107 from a clean
+clone, with the leak registered, and its rows are sign-off's worst of every
+mode with the worst hold (release_1_3_4.rst).

@@ -1,8 +1,8 @@
 # Hermippe-DEMOD
 
-![routed layout of level demod_150](runs/release_1_3_3_150.png)
+![routed layout of level demod_150](runs/release_1_3_4_150.png)
 
-Level `demod_150`'s layout of run `full-14` (release 1.3.3): SRAMs yellow,
+Level `demod_150`'s layout of run `full-16b` (release 1.3.4): SRAMs yellow,
 standard cell rows grey, Metal2 blue, Metal3 red. Level `demod`'s picture
 and older ones are in `runs/`.
 
@@ -29,6 +29,7 @@ LDPC decoder. It runs on `clk_dsp` with asynchronous `clk_fec` (100 MHz) and
 | 1.3.1 | 1a1e2ef | release 1.3 with the routed layouts repaired by the timing ECO; both levels signed off | `full-12`, `runs/release_1_3_1.rst` |
 | 1.3.2 | d069940 | equalizer rounding, assertions after test mode, a third ECO round; both levels signed off | `full-13b`, `runs/release_1_3_2.rst` |
 | 1.3.3 | 0de9d70 | `EQ_TAPS` 2 only, the gradient's sign rule; both levels laid out afresh and signed off | `full-14`, `runs/release_1_3_3.rst` |
+| 1.3.4 | e6f1107 | the equalizer side tap's leak; both levels laid out afresh and signed off | `full-16b`, `runs/release_1_3_4.rst` |
 
 Release 1.3 repairs the estimator's weight collapse, the equalizer's dead
 zone after a surge, the ring node's framing after `rst_ring_n`, the codeword
@@ -75,7 +76,7 @@ sign rule and also with the gradient rounded half up throughout. The leak
 is registered from the accumulator and added to the update products, so the
 step's path keeps its depth. Run `full-16b`, a `make signoff` from a clean
 clone of e6f1107, laid both levels out afresh and ran the sign-off command,
-own checks and views of each level.
+own checks and views of each level, with SIGNOFF PASS at both levels.
 
 The scripts and patches of the `aperture_off` ECO (`eco/aperture_off/`,
 with its sign-off configuration `eco/aperture_off/signoff.toml`) stay in the
@@ -83,10 +84,9 @@ tree but are outside the build and CI. They run at commit 03b8ed4.
 
 ## Targets and results
 
-Figures of `full-14` for both levels (`runs/release_1_3_3.rst`). Run
-`full-15`, a `make signoff` from a clean clone of 33837b0, gave the same
-figures, with both levels signed off (`runs/clean_signoff.rst`). A check is
-an item of `signoff run` or a script under `scripts/`.
+Figures of `full-16b`, a `make signoff` from a clean clone of e6f1107, for
+both levels (`runs/release_1_3_4.rst`). A check is an item of `signoff run`
+or a script under `scripts/`.
 
 | target | limit | `demod`, 7.518 ns | `demod_150`, 6.667 ns | check |
 |---|---|---|---|---|
@@ -95,17 +95,17 @@ an item of `signoff run` or a script under `scripts/`.
 | coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | coverage |
 | mutants (all, control), design's bench | 26 of 30, 14 of 20 | 96.7%, 95.0% | 96.7%, 95.0% | mutants |
 | equivalence, RTL to final netlist | proved | passed | passed | equiv, rtl |
-| placed cells (requirement) | about 32,000 | 45,108, missed | 46,387, missed | `check_floorplan.tcl` |
-| placed cells (project's cell plan) | 40,000 / 44,000, within 10% | 45,108, missed | 46,387 | `check_floorplan.tcl` |
-| starting utilization | 52% | 53.1%, missed | 53.1%, missed | `check_floorplan.tcl` |
-| setup, every mode and corner | no negative slack | +0.236 ns; shift +3.069 ns | +0.160 ns; shift +1.834 ns | slack |
-| hold, every mode and corner | no negative slack | +0.140 ns | +0.138 ns | slack |
+| placed cells (requirement) | about 32,000 | 45,707, missed | 46,668, missed | `check_floorplan.tcl` |
+| placed cells (project's cell plan) | 40,000 / 44,000, within 10% | 45,707, missed | 46,668 | `check_floorplan.tcl` |
+| starting utilization | 52% | 53.2%, missed | 53.2%, missed | `check_floorplan.tcl` |
+| setup, every mode and corner | no negative slack | +0.138 ns; shift +2.776 ns | +0.153 ns; shift +2.069 ns | slack |
+| hold, every mode and corner | no negative slack | +0.140 ns | +0.123 ns | slack |
 | electrical, clocks | Liberty and specification | 28 of 28, 27 of 27 | 28 of 28, 27 of 27 | electrical, clocks |
 | antennas, LVS, routing | none, clean, no open | 0, 12 of 12, passed | 0, 12 of 12, passed | antenna, lvs, routing |
 | DRC | clean | passed | passed | drc |
-| static IR drop | 3% per rail | 0.131% | 0.210% | ir |
-| insertion delay dsp, fec, ring (slow, OCV) | at most 3.5 ns | 3.081, 3.194, 3.036 ns | 3.101, 2.907, 2.810 ns | `check_clocks.tcl` |
-| skew dsp, fec, ring (slow, OCV) | at most 0.6 ns | 0.374, 0.244, 0.320 ns | 0.346, 0.162, 0.174 ns | `check_clocks.tcl` |
+| static IR drop | 3% per rail | 0.179% | 0.169% | ir |
+| insertion delay dsp, fec, ring (slow, OCV) | at most 3.5 ns | 3.170, 3.278, 3.104 ns | 3.139, 3.088, 3.144 ns | `check_clocks.tcl` |
+| skew dsp, fec, ring (slow, OCV) | at most 0.6 ns | 0.422, 0.183, 0.368 ns | 0.437, 0.236, 0.315 ns | `check_clocks.tcl` |
 | STIL capture | two pulses per capture, bits as predicted | passed | passed | `run_stil_sim.sh` |
 
 ## Open items
@@ -114,15 +114,15 @@ an item of `signoff run` or a script under `scripts/`.
 command does not judge:
 
 - The requirement of about 32,000 placed cells is missed at both levels,
-  and the repaired netlist starts at 53.1% in the outline that release
+  and the repaired netlist starts at 53.2% in the outline that release
   1.0's netlist sized at 52%. The `die_area_um2` limit keeps that outline.
   Level `demod`'s final layout also exceeds the project's cell plan
-  (45,108 cells against 40,000 and a 10% margin), so the own floorplan check
+  (45,707 cells against 40,000 and a 10% margin), so the own floorplan check
   fails there and `make signoff` ends with an error after every part has
-  run (`full-15`).
+  run (`full-16b`).
 - The timing ECO's `repair_design` can split fanouts with `dlygate4sd3_1`
   at level `demod`, which that level allows (three cells in release 1.3.2,
-  not counted in `full-14`). The ECO should keep delay cells out of that
+  not counted since). The ECO should keep delay cells out of that
   repair.
 - The side tap's leak was run in the model on the channels of cases clean,
   clean_a and clean_b (16 noise draws, 1,300 to 3,000 frames, side tap at
